@@ -1,0 +1,519 @@
+==========================================
+Attribute setup block: specification
+==========================================
+
+1 Design
+========
+
+The attribute setup block (``attribute_setup``) sits in each shader core of the
+GPU between the tile-list reader and the fragment front end. It takes vertices
+and triangles from the tile-list reader, computes the perspective plane
+equations of each triangle, premultiplies each new vertex's varyings by its 1/w,
+and serves both to the fragment front end through two quad ports and one plane
+port. It is hardened as one flat ASAP7 block with ten SRAM macros and runs at
+1.06 GHz (943 ps) at the SS corner.
+
+The sizing parameter ``LANES`` sets the number of FP32 multiply lanes. A
+triangle occupies the lanes for one frame of F = ceil(9/LANES) + ceil(16/LANES)
+cycles. ``LANES`` is 4 (F = 7) or 5 (F = 6). Three lanes give a 9-cycle frame,
+which misses the throughput of one triangle every 7 cycles. Section 12 gives
+the synthesized size of both and the choice.
+
+The block has the units below, in data-flow order. Each unit is one module in
+its own file.
+
+==================  ===========================================================
+Unit                Function
+==================  ===========================================================
+``vertex_input``    beat assembly, header decode, two-vertex varying buffer,
+                    pending-slot table, vertex sequence
+``position_table``  256 x 80-bit flip-flop array {x, y, 1/w}, one write port,
+                    one read port, one clock gate per entry
+``triangle_input``  pending-slot check, frame-aligned accept
+``setup_front``     position reads, differences, determinant, cull test,
+                    fixed-point to FP32 conversion
+``reciprocal``      FP32 reciprocal by table and one Newton step, one
+                    operation per cycle, shared by 1/det and 1/w
+``lane_scheduler``  static frame schedule of setup and premultiply operands
+``fp_mul_lane``     FP32 multiply, two stages, each stage clock-gated by the
+                    valid bit of the operation it receives (LANES copies)
+``setup_back``      1/w gradient sums, record assembly, cull
+``param_write``     collects 16 products, rotates 8 pairs to their banks
+``param_buffer``    8 banks of ``fakeram_256x64`` with their registers
+``quad_fetch``      skid and request registers, bank arbiters, stall, read
+                    crossbar, response registers
+``triangle_buffer`` ``fakeram7_256x256`` and ``fakeram_256x64``, write priority
+``plane_port``      plane request and response registers
+``axi_regs``        AXI4-Lite slave, control, status and event counters
+``clock_reset``     divider clock gate, reset pipeline
+==================  ===========================================================
+
+The ports, registers and their cycle-exact behaviour are given in the
+interface document (*Attribute setup block: interface*). This document gives the
+function, the arithmetic and the schedule that produce them.
+
+2 Function
+==========
+
+2.1 Vertices
+------------
+
+A vertex arrives on the vertex stream as five 128-bit beats. Beat 0 holds the
+screen position (x, y in signed 16.8 fixed point), w (FP32), the vertex slot
+(0 to 255) and the varying count (0 to 16). Beats 1 to 4 hold varyings 0 to 15,
+four to a beat. All five beats are sent whatever the count.
+
+For each vertex the block computes rw = recip(w) (section 3.3) and writes
+{x, y, rw} into entry ``slot`` of the position table. It then premultiplies
+the varyings: varying j becomes v_j * rw (section 3.2) for j below the count,
+and +0.0 for j at or above the count. The 16 results are written into the
+parameter buffer at address ``slot`` (section 7).
+
+2.2 Triangles
+-------------
+
+A triangle arrives on the triangle stream as one 32-bit word with a
+triangle-buffer index and three vertex slots s0, s1 and s2. Let (xi, yi, rwi)
+be the position-table entry of slot si. With exact fixed-point differences
+dij = (xi - xj, yi - yj), the block computes:
+
+- det = dx10 * dy20 - dx20 * dy10, exact, with 16 fraction bits
+- cull = (det == 0)
+- r = recip(fp32(det))
+- a0 = r * rw0, a1 = r * rw1, a2 = r * rw2 (level 1)
+- g1x = a1 * (y2 - y0), g1y = a1 * (x0 - x2)
+- g2x = a2 * (y0 - y1), g2y = a2 * (x1 - x0)
+- h0x = a0 * (y1 - y2), h0y = a0 * (x2 - x1) (level 2)
+- gwx = (g1x + g2x) + h0x and gwy = (g1y + g2y) + h0y
+
+Here x2 - x0 and the like are the FP32 values of the fixed-point differences,
+which are exact (section 3.5), and * and + are the FP32 operations of
+section 3. g1 and g2 are the gradients of lambda1/w and lambda2/w, gw that of
+1/w, so that at a pixel (px, py) the fragment front end evaluates
+lambda1/w = g1x * (px - x0) + g1y * (py - y0), lambda2/w likewise, and
+1/w = rw0 + gwx * (px - x0) + gwy * (py - y0).
+
+The record of section 8 is written to entry ``index`` of the triangle buffer.
+A culled triangle (det = 0) is written at the same latency with the cull flag
+set and g1x, g1y, g2x, g2y, gwx and gwy all +0.0. Its x0, y0, rw0 and slots are
+written as for any other triangle. Only a zero determinant culls. A negative
+determinant (clockwise order) is set up like a positive one.
+
+2.3 Fetch
+---------
+
+A quad request names three slots and a varying pair p (0 to 7) and returns
+varyings 2p and 2p + 1 of each of the three slots, as stored in the parameter
+buffer. A plane request names a triangle-buffer index and returns the record.
+
+3 Arithmetic
+============
+
+3.1 Number formats
+------------------
+
+Positions are signed 16.8 fixed point in 24-bit two's complement, from
+-32768.0 to 32767.99609375. All other values are IEEE 754 binary32 (FP32),
+with these rules everywhere in the block:
+
+- a subnormal input is read as zero of the same sign
+- rounding is to nearest, ties to even (RNE)
+- underflow is tested before rounding: a result whose exact value is nonzero
+  and smaller than 2^-126 in magnitude is zero of the exact value's sign, even
+  where rounding it to 24 bits would give 2^-126
+- overflow is tested after rounding: a result that rounds to 2^128 or more in
+  magnitude is infinity of its sign
+- every NaN result is the quiet NaN 0x7FC00000, whatever the inputs' NaN
+  payloads and signs
+
+The tests use the operand pair 0x3F000001 x 0x00FFFFFE, whose exact product is
+2^-126 - 2^-172, as the underflow case. Its result is 0x00000000, and that of
+0xBF000001 x 0x00FFFFFE is 0x80000000.
+
+3.2 Multiply
+------------
+
+x * y is the exact product rounded as in section 3.1. The special cases
+follow IEEE 754: infinity times zero is NaN, infinity times a nonzero finite
+value or infinity is infinity, zero times a finite value is zero, and the sign
+of every non-NaN result is the exclusive OR of the operands' signs.
+
+3.3 Reciprocal
+--------------
+
+recip(a) is computed by a 512-entry seed table and one Newton step. It is not
+always correctly rounded. For a normal input a = (-1)^s * 1.m * 2^(e-127),
+with 24-bit significand M = {1, m} (M / 2^23 in [1, 2)):
+
+1. Table. The index is i = m[22:14]. The 12-bit seed is
+   Y0[i] = floor((floor(2^23 / (1025 + 2i)) + 1) / 2), which is 2^22 / (1025 + 2i)
+   rounded half up. Y0 lies between 2049 and 4092 and stands for Y0 / 2^12.
+2. First product. P = M * Y0 (36 bits). Pt = P[35:10] (26 bits, truncated).
+3. Correction. Q = 2^26 - Pt (26 bits), which stands for 2 - M*Y0/2^35.
+4. Second product. R = Y0 * Q (38 bits), which stands for R / 2^37 and lies
+   between 0.4999 and 1. R[37] is always 0 and R[36:35] is never 00.
+5. Normalization. If R[36] is 1, the significand is S = R[36:13], the round
+   bit is R[12], the sticky bit is the OR of R[11:0], and the exponent is
+   E = 253 - e. Otherwise S = R[35:12], the round bit is R[11], the sticky bit
+   is the OR of R[10:0], and E = 252 - e.
+6. Rounding. S is rounded to nearest even with the round and sticky bits.
+   A carry out of S (S = 2^24) gives S = 2^23 and E + 1.
+7. Underflow. If E (before rounding) is 0 or below, the result is zero of
+   sign s. Otherwise the result is {s, E, S[22:0]} after rounding.
+
+A significand of exactly 1.0 (m = 0) skips steps 1 to 6 and gives the exact
+power of two: E = 254 - e and S = 2^23, with the underflow test of step 7
+(a = 2^127 gives zero). The special inputs give:
+
+================================  =======================================
+Input                             Result
+================================  =======================================
++0, -0 or a subnormal             infinity of the input's sign
++infinity, -infinity              zero of the input's sign
+NaN                               0x7FC00000
+================================  =======================================
+
+No reciprocal overflows, since the smallest normal input 2^-126 gives 2^126.
+
+3.4 Add
+-------
+
+x + y is the exact sum rounded as in section 3.1. The exact sum of two FP32
+values below 2^-126 in magnitude is always exactly representable, so the
+underflow rule only matters for sums of opposite signs. An exact zero sum of
+operands with opposite signs is +0. The sum of two zeros is -0 only when both
+are -0. Infinity minus infinity is NaN, and infinity plus a finite value is
+that infinity.
+
+3.5 Fixed-point conversions
+---------------------------
+
+A difference of two 16.8 positions has at most 24 magnitude bits, so its FP32
+value (difference / 256) is exact. A zero difference is +0.0.
+
+The determinant is a signed 51-bit integer with 16 fraction bits (its
+magnitude is below 2^49). fp32(det) rounds its magnitude to 24 significant
+bits by RNE, with exponent 127 + k - 16 where 2^k is the leading one of
+|det| before rounding (plus one if rounding carries). It never overflows or
+underflows. A zero determinant culls the triangle and its fp32 value is not
+used.
+
+4 Frame schedule
+================
+
+4.1 Frames
+----------
+
+After the core reset the block counts frames of F cycles with a free-running
+frame cycle k = 0 to F - 1. The first cycle after the core reset ends has k = 0
+(interface document, section on resets). Triangles are accepted only in cycles
+with k = 0. Each frame gives the lanes one triangle's nine setup operations and
+one vertex's sixteen premultiply operations. A lane operation issued in cycle t
+has its result in the lane's output register from cycle t + 2. The reciprocal
+takes an operand in cycle t and has its result from cycle t + 2.
+
+4.2 Setup stages
+----------------
+
+The table below lists what happens to a triangle accepted in cycle A. Every
+step has a fixed cycle, and a step of one triangle never waits for another.
+
+==========  ==================  =================================================
+Cycle       k (LANES 4 / 5)     Step
+==========  ==================  =================================================
+A           0 / 0               triangle accepted into the triangle register
+A+1         1 / 1               position read of s0
+A+2         2 / 2               position read of s1, differences of s1 and s0
+A+3         3 / 3               position read of s2, differences with s2
+A+4         4 / 4               determinant products, differences to FP32
+A+5         5 / 5               determinant sum and zero test
+A+6         6 / 0               determinant to FP32
+A+7         0 / 1               reciprocal, table and first product
+A+8         1 / 2               reciprocal, second product and rounding
+A+9         2 / 3               level 1 issue (a0, a1, a2 on lanes 0 to 2)
+A+11        4 / 5               level 2 issue (LANES 4: g1x, g2x, h0x on lanes 0
+                                to 2; LANES 5: g1x, g2x, h0x, g1y, g2y on lanes
+                                0 to 4)
+A+12        5 / -               LANES 4: level 2 issue of g1y, g2y, h0y
+A+13        6 / 1               add g1x + g2x
+A+14        0 / 2               add (g1x + g2x) + h0x, add g1y + g2y
+A+15        1 / 3               LANES 4: add (g1y + g2y) + h0y, record write.
+                                LANES 5: level 2 issue of h0y on lane 3
+A+17        - / 5               LANES 5: add (g1y + g2y) + h0y, record write
+==========  ==================  =================================================
+
+The setup latency ``SETUP_LATENCY`` is the number of cycles from the accept to
+the cycle whose closing edge writes the record: 15 with 4 lanes and 17 with 5.
+It is a parameter of the RTL derived from ``LANES``. The limit is 32. With 5
+lanes the sixth level 2 operation shares the next frame's level 1 cycle, where
+lane 3 is otherwise idle.
+
+4.3 Lane use within a frame
+---------------------------
+
+The table below gives each frame cycle's lane use. L1 and L2 are setup
+operations of the triangle accepted one frame earlier (for LANES 5, the h0y in
+k = 3 is that of the triangle accepted two frames earlier), and P is
+premultiply.
+
+=====  ===========================  ===========================
+k      LANES 4                      LANES 5
+=====  ===========================  ===========================
+0      P varyings 0 to 3            P varyings 0 to 3
+1      P varyings 4 to 7            P varyings 4 to 7
+2      L1 on lanes 0 to 2           P varyings 8 to 11
+3      P varyings 8 to 11           L1 on lanes 0 to 2, h0y on 3
+4      L2 on lanes 0 to 2           P varyings 12 to 15
+5      L2 on lanes 0 to 2           L2 on lanes 0 to 4
+6      P varyings 12 to 15          (none)
+=====  ===========================  ===========================
+
+Premultiply varying j goes to lane j mod 4. A lane whose varying index is at or
+above the vertex's count, and every lane with no operation, receives an
+invalid operation, and its two stages hold their registers through their clock
+gates. A stage is enabled only by the valid bit of the operation that it
+receives, so a lane stops only when it is empty. The reciprocal takes the
+determinant in k = 0 (LANES 4) or k = 1 (LANES 5). Every other cycle is free
+for a vertex's 1/w.
+
+4.4 Vertex sequence
+-------------------
+
+The vertex input has a two-entry varying buffer. Beat 0 of a vertex is
+accepted only when an entry is free and no beat 0 has been accepted earlier in
+the same frame, and it allocates that entry. Beats 1 to 4 fill the entry.
+
+The w of beat 0 enters the reciprocal in the first cycle after the beat that
+is not the determinant's cycle. x, y and the slot travel beside it, and when
+rw leaves the reciprocal (two cycles later) {x, y, rw} are written to the
+position table and rw to the vertex's entry. Because beats 1 to 4 take four
+cycles, the next beat 0 always comes after that write.
+
+A vertex is complete once its beat 4 and its rw have both been captured. It is
+premultiplied in its premultiply frame: the first frame that starts after it
+is complete and is not already taken by an older vertex. The entry is free
+again from the first cycle of the frame after the premultiply frame.
+
+The pending-slot table holds the slot of every vertex from the cycle after its
+beat 0 through the last cycle before its premultiply frame. A triangle is
+accepted in a cycle with k = 0 only when none of its three slots is pending in
+that cycle. It therefore waits only for its own vertices, and its position
+reads come after their position-table writes.
+
+4.5 Ordering of records and varyings
+------------------------------------
+
+A vertex premultiplied in the frame that starts in cycle M has its parameter
+write in arbitration cycle W = M + 8 (LANES 4) or M + 6 (LANES 5) and in the
+SRAM at the edge that closes W + 1. A triangle that refers to the vertex is
+accepted in cycle M or later, so its record is visible from M + SETUP_LATENCY
+on. A quad fetch accepted with the record's first visible plane read reads
+its banks at the edge that closes M + SETUP_LATENCY + 2, which is at least six
+cycles after the parameter write. A record therefore never becomes visible
+before the varyings of its vertices.
+
+The sustained workload brings one new 16-varying vertex with each triangle.
+Each vertex's five beats fit in one frame, its premultiply takes the next frame
+and its triangle is accepted at that frame's start, so one triangle is
+accepted every F cycles. An in-order tile-list reader, which presents each
+triangle right after the last beat of its new vertex, gets the same rate.
+
+5 Vertex and triangle layouts
+=============================
+
+The vertex beats are laid out as below.
+
+=======  ===========  ====================================================
+Beat     Bits         Field
+=======  ===========  ====================================================
+0        23:0         x, signed 16.8
+0        47:24        y, signed 16.8
+0        79:48        w, FP32
+0        87:80        slot
+0        92:88        varying count; 17 to 31 are read as 16
+0        127:93       reserved, ignored
+1 to 4   32j+31:32j   varying 4 (beat - 1) + j, FP32, for j = 0 to 3
+=======  ===========  ====================================================
+
+The triangle word is laid out as below.
+
+=======  ==================================
+Bits     Field
+=======  ==================================
+7:0      triangle-buffer index
+15:8     slot s0
+23:16    slot s1
+31:24    slot s2
+=======  ==================================
+
+6 Reciprocal and lane timing
+============================
+
+The reciprocal has two stages. The first holds the operand select, the seed
+table and the first product. The second holds the correction, the second
+product, normalization, rounding and the special cases. Each lane has two
+stages. The first holds the operand select, the fan-out from the shared
+operand registers and the partial-product tree. The second holds the final
+carry-propagate add, normalization, rounding and the special cases.
+
+The per-stage budget is the full period less the flip-flop's clock-to-output
+and setup, uncertainty and derates. Every setup stage must have positive slack
+at SS and use at least 60% of the period (566 ps), so that no stage exists only
+to wait for a slot.
+
+7 Parameter buffer and quad fetch
+=================================
+
+7.1 Layout
+----------
+
+Varying pair p (varyings 2p and 2p + 1) of slot s is stored in bank
+(s + p) mod 8 at address s. Bits 31:0 of the word hold varying 2p and bits
+63:32 varying 2p + 1. The eight pairs of a vertex therefore lie in eight
+different banks and are written in one cycle.
+
+7.2 Parameter write
+-------------------
+
+``param_write`` captures the four products of each premultiply cycle. In the
+cycle after the last products appear (W = M + 8 with LANES 4, M + 6 with 5), it
+rotates the eight pairs by the slot and loads all eight banks' address and
+write-data registers in place of a read grant. The banks write at the edge that
+closes W + 1. W is known two cycles ahead.
+
+7.3 Fetch pipeline
+------------------
+
+Each quad port has a one-entry skid register ahead of the request register, so
+that its ready is a register output and a request accepted while the ports are
+stalled is kept. The ready is high when the skid register is empty, except as
+section 7.5 says. A request accepted in cycle t passes these registers:
+
+========  ============================================================
+Edge      Register
+========  ============================================================
+end of t  request register (or the skid register when the port stalls)
+t + 1     bank address registers, after arbitration in cycle t + 1
+t + 2     SRAM read
+t + 3     bank data registers
+t + 4     response register, after the read crossbar
+========  ============================================================
+
+A fetch that meets no stall has its response valid in cycle t + 5. Responses
+on each port come in request order. The limit is 7, which leaves two cycles for
+repeater stages on the crossbar.
+
+7.4 Arbitration
+---------------
+
+The arbitration stage holds one fetch of each port, six reads in all. Each
+cycle, every bank grants one address: that of the first outstanding read in the
+order port 0 vertex 0, 1, 2, then port 1 vertex 0, 1, 2, and with it every
+other outstanding read of the same address in that bank. Reads of one address
+therefore share the access. When every outstanding read is granted, both ports
+advance, each loading its skid register's request or a new one. Otherwise both
+ports stall and the granted reads keep their data until the last read is
+granted. A fetch whose three reads and the other port's three fall into
+different banks or share addresses meets no conflict. A stall cycle is a cycle
+in which the stage holds a fetch and does not advance.
+
+7.5 Writes and readies
+----------------------
+
+In the write cycle W the stage grants nothing. Both quad readies are low in
+cycle W - 1, because a fetch accepted then would arbitrate in W. Both readies
+are also low in cycle W when, in cycle W - 1, the skid register of either port
+holds a request or the stage holds a fetch that does not advance, because that
+fetch arbitrates in W and a fetch accepted in W would wait behind it. A fetch
+accepted while the stage is not stalled therefore never waits for a write.
+
+8 Triangle buffer and plane port
+================================
+
+The record is written in one cycle to both macros at the triangle's index.
+``fakeram7_256x256`` holds bits 255:0 and ``fakeram_256x64`` bits 319:256. The
+write has priority, and ``pl_req_ready`` is low in cycle A + SETUP_LATENCY - 1,
+whose plane request would meet it. A plane request accepted in cycle t reads
+the macros at the edge that closes t + 1, and its response is valid in cycle
+t + 3. A request accepted in cycle A + SETUP_LATENCY or later returns the new
+record, and one accepted in cycle A + SETUP_LATENCY - 2 or earlier the previous
+contents.
+
+The record is laid out as below. Bits 319:297 are written as zero.
+
+=========  =====  =======================================
+Bits       Field  Format
+=========  =====  =======================================
+23:0       x0     signed 16.8
+47:24      y0     signed 16.8
+79:48      rw0    FP32
+111:80     g1x    FP32
+143:112    g1y    FP32
+175:144    g2x    FP32
+207:176    g2y    FP32
+239:208    gwx    FP32
+271:240    gwy    FP32
+279:272    s0     slot
+287:280    s1     slot
+295:288    s2     slot
+296        cull   1 when det = 0
+=========  =====  =======================================
+
+9 Registers
+===========
+
+The registers are read and written over AXI4-Lite on ``clk_axi``. Their map,
+fields and access rules are in the interface document. The event counters
+count on ``clk_core`` while the control register's enable is set.
+
+10 Clocks and resets
+====================
+
+10.1 Clocks
+-----------
+
+``clk_core`` enters at the southwest corner. ``clk_axi`` is ``clk_core``
+through a clock gate whose enable is the phase register, which samples
+``clk_axi_phase`` on every ``clk_core`` edge and has no reset. The GPU clock
+controller drives ``clk_axi_phase`` high in every other cycle from power-up on,
+through both resets, so that all ten cores and the AXI fabric share one phase.
+``clk_axi`` rises at the ``clk_core`` edge after the one that samples
+``clk_axi_phase`` high, and the fabric's 530 MHz edges coincide with those. It
+therefore runs in every reset. In test mode the gate is open. Paths between the
+clocks are synchronous and timed, and the block has no synchronizer.
+
+The lane stages, the position-table entries, the parameter-write collection
+registers and the quad response and crossbar hold registers sit behind clock
+gates that are open in test mode.
+
+10.2 Resets
+-----------
+
+``rst_core_n`` is synchronous to ``clk_core`` and passes through a two-stage
+reset pipeline. A core reset alone empties every core pipeline and port, drops
+any partly received vertex, any triangle and vertex in flight and any fetch,
+clears the pending-slot table and the counters, and holds every core-side
+ready and response valid low. The position table and the SRAM contents are
+kept, but every slot and triangle index must be written again before use. No
+SRAM is written or read while the core is in reset. The AXI side keeps
+running and reads the counters as zero.
+
+``axi_aresetn`` is synchronous to ``clk_axi`` and acts directly. An AXI reset
+alone clears the AXI handshakes and any response in flight and sets the control
+register to its reset value, while the core runs on. The exact cycles in which
+each ready falls and rises are given in the interface document.
+
+11 Test
+=======
+
+Every flip-flop is a scan flip-flop on one of 16 chains, stitched by location
+after the first global placement. The ``clk_axi`` registers are on their own
+chain. ``scan_en`` selects shift, and ``test_mode`` opens every clock gate and
+the divider gate. Both are held by case analysis (0 in the functional mode, 1
+in shift mode). ``scan_out`` is tied low in the RTL and driven by the chains
+after stitching.
+
+12 Size, floorplan and clocking
+===============================
+
+This section is completed from the trial synthesis and placement.
