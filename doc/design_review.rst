@@ -1,0 +1,194 @@
+=========================================
+Attribute setup block: design review
+=========================================
+
+1 Scope
+=======
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan with its sign-off limits. They worked concrete cases
+through it in three classes: ordinary operation (O), limits, errors and mode
+changes (E), and budgets (B). A second reading of the plan and the
+requirements added three cases (R1 to R3). Each row gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named by their ``+test=`` plusarg.
+
+2 Findings that changed the design
+==================================
+
+The findings below changed the plan or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - A snapshot of all accepted vertices made every triangle wait for the
+       newest vertex and its parameter write, so a strip with one new vertex
+       per triangle ran at 10.5 to 21 cycles per triangle.
+     - A pending-slot table, so a triangle waits only for its own slots
+       (specification, section 4.4).
+     - ``workload`` and ``in_order`` print triangle_interval_cycles, goal 7.
+       Every run checks that a fetch accepted with the first visible plane
+       read returns the new varyings.
+   * - O2
+     - moderate
+     - A conflict-free fetch accepted one cycle before a parameter write
+       waited a cycle in arbitration, giving 6 cycles, or 8 with two repeater
+       stages.
+     - Both quad readies are low in the one request cycle whose fetch would
+       meet the write (section 7.5). The figure counts every fetch not stalled
+       by a bank conflict.
+     - ``collisions``: conflict-free fetches on both ports while writes land,
+       quad_latency_cycles at most 7.
+   * - O3, E3, B5
+     - moderate
+     - With a single-port record write, "accepted at A+L returns the new
+       record, at A+L-1 the old one" cannot be observed, so a write one cycle
+       late would pass.
+     - ``pl_req_ready`` is low in exactly A+L-1. A+L returns the new record,
+       A+L-2 the old one (section 8).
+     - Every run checks the three cycles on every triangle, culled ones
+       included.
+   * - E2
+     - serious
+     - Lanes gated by their input slot froze level 1 products when a triangle
+       brought no new vertex, so level 2 read stale operands.
+     - Each lane stage is enabled by the valid bit of the operation it
+       receives, and varyings at or above the count use no lane
+       (section 4.3).
+     - ``vertices``: counts 0, 1, 4 and 16, triangles with no new vertex,
+       pauses, all checked against the model.
+   * - E4
+     - moderate
+     - In the functional mode ``scan_en`` and ``test_mode`` had no budget and
+       the scan data ports were held to 40% of ``clk_core``.
+     - ``scan_en`` and ``test_mode`` are held by case analysis in both modes.
+       Scan data keep 40% of the period in both modes.
+     - ``signoff run --early`` in both modes in CI.
+   * - E5
+     - moderate
+     - At power-up both resets are low, and a phase register with a reset
+       would stop ``clk_axi`` or run it every cycle.
+     - The phase register has no reset, and ``clk_axi_phase`` alternates from
+       power-up (section 10.1).
+     - The four-state reset simulation with the phase toggling from time
+       zero. ``core_reset`` and ``axi_reset``.
+   * - B1
+     - serious
+     - A request needing three grants in one bank must drop both readies in
+       the same cycle, a path of about 540 ps against 535 ps left by the east
+       budget.
+     - A skid register per quad port, so every ready is a register output and
+       the stall reaches only internal registers (section 7.3).
+     - Placed and routed timing of the ready paths, and the port budgets in
+       sign-off.
+   * - B2
+     - serious
+     - 23 to 24 setup stages, of which 6 to 8 used less than 60% of the
+       period.
+     - 15 stages with 4 lanes (section 4.2), two-stage lanes and reciprocal,
+       the last add driving the triangle-buffer pins.
+     - The per-stage setup report at placement and on the routed layout.
+   * - B4
+     - moderate
+     - The estimate of 62,000 cells is 19% over the required 52,000.
+     - ``LANES`` is set by the first synthesis count, and the specification
+       restates the size and its cause if it stays far off (section 12).
+     - The synthesis record in runs/.
+   * - R1
+     - serious
+     - With 4 lanes and frames at cycles 0, 7, 14 and 21, vertex A's beats in
+       cycles 3 to 7 and B's in 8 to 12 both complete in one frame. C's beats
+       in 14 to 18 would overwrite A's varyings before A's premultiply, and a
+       triangle using B accepted in 14 would become visible in 29, before B's
+       varyings (premultiplied only in 21 to 27) reach the banks.
+     - Beat 0 allocates a varying-buffer entry and waits while none is free.
+       A slot stays pending until its vertex's premultiply frame starts, so a
+       triangle is accepted no earlier than that frame, and its record is
+       visible at least six cycles after the parameter write (sections 4.4
+       and 4.5).
+     - ``vertices``: the beat pattern of the case, with every record and
+       fetch checked, including the fetch accepted with B's triangle's first
+       visible plane read.
+   * - R2
+     - moderate
+     - Fetch F conflicts in cycle n, G waits in the skid register, a write
+       owns arbitration in n+2. G moves up and is blocked, H accepted in n+2
+       waits behind G and takes 6 cycles, or 8 with two repeater stages.
+     - Both readies are also low in the write cycle when a skid entry or a
+       stalled fetch will arbitrate in it (section 7.5).
+     - ``collisions``: the exact sequence, with H's latency at 5.
+   * - R3
+     - moderate
+     - Flush to zero did not say whether underflow is tested before or after
+       rounding. 0x3F000001 x 0x00FFFFFE gives 0x00000000 one way and
+       0x00800000 the other.
+     - Underflow is tested before rounding, overflow after (section 3.1), in
+       the lanes and the reciprocal.
+     - ``special``: the pair and its negative.
+
+3 Findings left as they were
+============================
+
+The findings below were checked and needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Id
+     - Finding
+     - Reason
+   * - E1, B3
+     - The goals on the largest setup and quad latency were said to find no
+       figure.
+     - The sign-off command turns ``FIGURE NAME`` into bench_NAME,
+       bench_min_NAME and bench_max_NAME. The bench prints both figures in
+       every run that measures them.
+   * - O
+     - Adjacent pairs of one triangle fetched on the two ports conflict in two
+       banks.
+     - The rotation is fixed by the requirements. Neighbouring strip triangles
+       fetching the same pair share reads. The workload measures both.
+
+4 Open points settled in the design
+===================================
+
+The points below were passed to the design as suspicions. Each is settled in
+the specification and covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Point
+     - Settlement
+     - Covered by
+   * - Insertion delay from the southwest corner to the northeast sinks may
+       exceed 350 ps.
+     - Measured at the first clock tree by the project's own insertion and
+       skew script.
+     - Not yet run: the clock tree is not built.
+   * - The one-cycle arbitration and stall path is estimated at 760 to 860 ps.
+     - Measured at placement.
+     - The placement timing record in runs/.
+   * - A single x and y hold register could be overwritten when a 1/w is
+       delayed by the 1/det cycle.
+     - x, y and the slot travel beside the reciprocal, and beats 1 to 4 keep
+       the next beat 0 at least five cycles away (section 4.4).
+     - ``vertices``: back-to-back vertices right after reset.
+   * - The order of a counter increment and a clear, and of a read and a
+       clear, was open.
+     - Stated in the interface document, section 6.
+     - ``registers``.
+   * - A ``clk_axi_phase`` that fails to alternate breaks AXI.
+     - The input rule is stated (interface document, section 7.3), and the
+       bench's own stimulus asserts it.
+     - Every run.
