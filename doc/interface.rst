@@ -236,8 +236,10 @@ cycle N or N + 1 is dropped by the reset. The first cycle after the reset is
 R + 3, and it has frame cycle k = 0. In cycle R + 3, ``vtx_ready``,
 ``q0_req_ready``, ``q1_req_ready`` and ``pl_req_ready`` are high, and
 ``tri_ready`` is high if ``tri_valid`` was high in cycle R + 2 (an empty
-pending table). A transfer presented in cycle R + 1, the first cycle after
-``rst_core_n`` rises, is therefore accepted in cycle R + 3. Response valids
+pending table). For a reset of two cycles or more, a transfer presented in
+cycle R + 1, the first cycle after ``rst_core_n`` rises, is therefore accepted
+in cycle R + 3. After a one-cycle reset, cycle R + 1 is N + 1, so a transfer
+completed there is dropped. Response valids
 stay low until a request accepted after the reset returns.
 
 7.2 AXI reset

@@ -315,8 +315,13 @@ before the varyings of its vertices.
 The sustained workload brings one new 16-varying vertex with each triangle.
 Each vertex's five beats fit in one frame, its premultiply takes the next frame
 and its triangle is accepted at that frame's start, so one triangle is
-accepted every F cycles. An in-order tile-list reader, which presents each
-triangle right after the last beat of its new vertex, gets the same rate.
+accepted every F cycles. With 4 lanes an in-order tile-list reader, which
+presents each triangle right after the last beat of its new vertex and sends
+the next vertex only after that triangle is accepted, gets the same rate. With
+5 lanes the five beats, the cycle in which the triangle is presented and the
+registered ready exceed the 6-cycle frame, so such a reader gets one triangle
+every 12 cycles, and a reader must send the next vertex before the triangle is
+accepted to reach 6.
 
 5 Vertex and triangle layouts
 =============================
