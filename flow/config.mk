@@ -1,0 +1,79 @@
+# ==============================================================================
+# config.mk
+# Layout settings of attribute_setup, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME         = attribute_setup
+export DESIGN_NICKNAME     = attribute_setup
+export PLATFORM            = asap7
+
+# The netlist mixes LVT and SLVT, and the constraints name RVT port drivers,
+# so every library is read. LVT comes first because the platform takes taps,
+# ties and fill from the first one.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                             $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
+export SDC_FILE            = $(LAYOUT_SDC)
+
+# Also gives M8 and M9 a resistance, which the platform leaves out
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export NUM_CORES           = 4
+
+# The platform sets its own list after this file, so the list is forced. RVT
+# stays out as in synthesis, and repairs make no scan flops or clock gates.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_* *_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export TARGET_UTILIZATION  = 53
+export CORE_MARGIN_UM      = 2.16
+export MACRO_EDGE_UM       = 15
+export MACRO_CHANNEL_UM    = 24
+export MACRO_HALO_UM       = 2.16
+
+export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+
+export SCAN_CHAINS            = 16
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+export PLACE_WNS_TARGET_PS   = -47

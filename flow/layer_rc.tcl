@@ -1,0 +1,11 @@
+# ==============================================================================
+# layer_rc.tcl
+# Layer resistance and capacitance for estimates and drop
+# ==============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops every drop analysis
+# of a grid that uses them; these are the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,72 @@
+# ==============================================================================
+# pins.tcl
+# Pin sides by interface
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+proc microns { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# ------------------------------------------------------------------------------
+# Ports by edge
+# ------------------------------------------------------------------------------
+
+# The last scan chain holds the clk_axi registers, which sit with the AXI
+# block in the northwest, so its pins go to the west end of the south edge.
+set axi_chain [expr { $::env(SCAN_CHAINS) - 1 }]
+set axi_scan  [list "scan_in\[$axi_chain\]" "scan_out\[$axi_chain\]"]
+
+set sides [dict create left {} right_plane {} right_quad {} top {} bottom {}]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  if { $name eq "clk_core" || $name in $axi_scan } {
+    continue
+  }
+  switch -glob -- $name {
+    vtx_* - tri_*  { dict lappend sides left $name }
+    pl_*           { dict lappend sides right_plane $name }
+    q0_* - q1_*    { dict lappend sides right_quad $name }
+    axi_*          { dict lappend sides top $name }
+    default        { dict lappend sides bottom $name }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+set die    [$block getDieArea]
+set width  [microns [$die dx]]
+set height [microns [$die dy]]
+
+# The plane pins face the record macros in the northeast and the quad pins
+# the banks below them. The AXI pins stay west of the record macros, over the
+# register block in the northwest.
+set record_bottom $height
+set record_west   $width
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" && [string match *u_triangle_buffer* [$inst getName]] } {
+    set box [$inst getBBox]
+    set record_bottom [expr { min($record_bottom, [microns [$box yMin]]) }]
+    set record_west   [expr { min($record_west, [microns [$box xMin]]) }]
+  }
+}
+if { $record_bottom >= $height } {
+  utl::error FLW 920 "No record macro is placed; the east pins cannot be split."
+}
+set split [format %.2f [expr { $record_bottom - $::env(MACRO_EDGE_UM) }]]
+
+set_io_pin_constraint -pin_names [dict get $sides left]        -region left:*
+set_io_pin_constraint -pin_names [dict get $sides right_quad]  -region right:0-$split
+set_io_pin_constraint -pin_names [dict get $sides right_plane] -region right:$split-[format %.2f $height]
+set_io_pin_constraint -pin_names [dict get $sides top]         -region top:0-[format %.2f $record_west]
+set_io_pin_constraint -pin_names [dict get $sides bottom]      -region bottom:*
+
+# The clock enters at the southwest corner, where the spine of the GPU ends.
+set_io_pin_constraint -pin_names clk_core -region bottom:0-8
+set_io_pin_constraint -pin_names $axi_scan -region bottom:8-40

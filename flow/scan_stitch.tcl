@@ -1,0 +1,289 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by location, scan enable tree
+# ==============================================================================
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc is_output { iterm } {
+  return [expr { [$iterm getIoType] eq "OUTPUT" }]
+}
+
+# A driver left without loads is removed, and so in turn are the cells that
+# fed only it, such as the tie cell behind a scan output.
+proc remove_if_unloaded { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [is_output $iterm] && [$iterm getNet] ne "NULL" } {
+      set net [$iterm getNet]
+      if { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
+        return
+      }
+    }
+  }
+  set inputs  {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [is_output $iterm] } {
+      lappend outputs $net
+    } else {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+  foreach net $inputs {
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [is_output $iterm] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+        remove_if_unloaded [$iterm getInst]
+      }
+    }
+  }
+}
+
+# Flops in the loop order of one chain: north along the west half of the
+# group and back south along the east half, snaking across each row band.
+proc loop_order { flops } {
+  set band [expr { int(2.16 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
+  set half [expr { ([llength $by_x] + 1) / 2 }]
+  set order {}
+  foreach side [list [lrange $by_x 0 [expr { $half - 1 }]] [lrange $by_x $half end]] \
+          direction {increasing decreasing} {
+    set rows [dict create]
+    foreach entry $side {
+      dict lappend rows [expr { [lindex $entry 2] / $band }] $entry
+    }
+    set flip 0
+    foreach row [lsort -integer -$direction [dict keys $rows]] {
+      set sense [expr { $flip ? "-decreasing" : "-increasing" }]
+      foreach entry [lsort -integer $sense -index 1 [dict get $rows $row]] {
+        lappend order [lindex $entry 0]
+      }
+      set flip [expr { !$flip }]
+    }
+  }
+  return $order
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock
+# ------------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend flops $inst
+  }
+}
+if { [llength $flops] == 0 } {
+  utl::error FLW 930 "No scan flip-flop to stitch."
+}
+
+# The clk_axi registers are those behind the divider gate's output, through
+# buffers, inverters and clock gates.
+set divider {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [string match *u_divider_gate* [$inst getName]] } {
+    lappend divider $inst
+  }
+}
+if { [llength $divider] != 1 } {
+  utl::error FLW 931 "Expected one divider gate, found [llength $divider]."
+}
+set axi_flops [dict create]
+set pending   [list [[[lindex $divider 0] findITerm GCLK] getNet]]
+set seen      [dict create]
+while { [llength $pending] > 0 } {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { [is_output $iterm] } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+      dict set axi_flops [$inst getName] $inst
+    } elseif { [regexp {^(BUF|INV|HB|ICG)} $master] } {
+      foreach out [$inst getITerms] {
+        if { [is_output $out] } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+if { [dict size $axi_flops] == 0 } {
+  utl::error FLW 932 "No register is clocked through the divider gate."
+}
+set core_flops {}
+foreach flop $flops {
+  if { ![dict exists $axi_flops [$flop getName]] } {
+    lappend core_flops $flop
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+# The clk_core flops are cut into equal groups by x, one group a chain, and
+# every chain starts and ends at the south edge next to its pins. The last
+# chain holds the clk_axi registers alone.
+set chain_count $::env(SCAN_CHAINS)
+set core_chains [expr { $chain_count - 1 }]
+set by_x  [lsort -integer -index 1 [lmap flop $core_flops { list $flop {*}[center $flop] }]]
+set total [llength $by_x]
+set chains {}
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  set first [expr { $chain * $total / $core_chains }]
+  set last  [expr { ($chain + 1) * $total / $core_chains - 1 }]
+  lappend chains [loop_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
+}
+lappend chains [loop_order [dict values $axi_flops]]
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set order  [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set members [lindex $chains $chain]
+
+  # Scan input to the first flop
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set in_net  [$in_term getNet]
+  if { $in_net eq "NULL" } {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_term connect $in_net
+  }
+  set previous $in_net
+  foreach flop $members {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$flop findITerm QN]
+    if { [$qn getNet] eq "NULL" } {
+      $qn connect [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+    }
+    set previous [$qn getNet]
+  }
+
+  # Last flop to the scan output, in place of the constant that the RTL
+  # drives there
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set out_net  [$out_term getNet]
+  if { $out_net eq "NULL" } {
+    utl::error FLW 933 "scan_out\[$chain\] has no net."
+  }
+  set drivers {}
+  foreach iterm [$out_net getITerms] {
+    if { [is_output $iterm] } {
+      lappend drivers $iterm
+    }
+  }
+  if { [llength [$out_net getITerms]] != [llength $drivers] || [llength [$out_net getBTerms]] != 1 } {
+    utl::error FLW 934 "scan_out\[$chain\] has loads besides its port."
+  }
+  foreach iterm $drivers {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    remove_if_unloaded $driver
+  }
+  set last_flop  [lindex $members end]
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  lassign [center $last_flop] x y
+  $out_buffer setLocation $x $y
+  $out_buffer setPlacementStatus PLACED
+
+  set head [lindex $members 0]
+  puts $report [format "chain %2d  %5d flops  first %s at %.1f %.1f  last %s at %.1f %.1f" \
+    $chain [llength $members] \
+    [$head getName] {*}[lmap v [center $head] { expr { double($v) / $dbu }}] \
+    [$last_flop getName] {*}[lmap v [center $last_flop] { expr { double($v) / $dbu }}]]
+  puts $order "chain $chain [join [lmap flop $members { $flop getName }] { }]"
+}
+close $report
+close $order
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# scan_en is held constant by case analysis, so the repair steps never buffer
+# it. Leaves of 24 flops in chain order, then levels of up to 16 buffers,
+# are placed at the centre of their loads and kept from buffer removal.
+set leaf_size   24
+set branch_size 16
+set tree_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+
+set loads {}
+foreach chain $chains {
+  foreach flop $chain {
+    lappend loads [$flop findITerm SE]
+  }
+}
+set group_size $leaf_size
+set level 0
+set tree {}
+while { [llength $loads] > $branch_size } {
+  set next {}
+  for { set first 0 } { $first < [llength $loads] } { incr first $group_size } {
+    set group  [lrange $loads $first [expr { $first + $group_size - 1 }]]
+    set index  [llength $next]
+    set buffer [odb::dbInst_create $block $tree_master "scan_en_tree_${level}_$index"]
+    set net    [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+      lassign [center [$load getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    lappend next [$buffer findITerm A]
+    lappend tree $buffer
+  }
+  set loads $next
+  set group_size $branch_size
+  incr level
+}
+foreach load $loads {
+  $load disconnect
+  $load connect $scan_en_net
+}
+foreach buffer $tree {
+  $buffer setDoNotTouch 1
+}
+
+# The new buffers take their supply pins from the grid's connection rules
+global_connect
+
+utl::info FLW 935 "Scan: [llength $flops] flops on $chain_count chains\
+  ([dict size $axi_flops] on clk_axi), scan_en tree of $level levels."

@@ -1,0 +1,120 @@
+# ==============================================================================
+# stage_report.tcl
+# Worst path of each setup pipeline stage
+# ==============================================================================
+
+# Sourced in a timing session that has the design, libraries, constraints
+# and parasitics loaded.
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Endpoints of each stage, by the register names of the RTL (setup_front,
+# reciprocal, fp_mul_lane, setup_back). A pattern with a slash names pins.
+# Registers that only copy a value to a later cycle are not stages.
+set stage_table {
+  {A+1     "position read of s0"                 {u_setup_front.read0_q*}}
+  {A+2     "read of s1, differences"             {u_setup_front.read1_q* u_setup_front.diff_x10_q*
+                                                   u_setup_front.diff_y01_q*}}
+  {A+3     "read of s2, differences"             {u_setup_front.read2_q* u_setup_front.diff_y20_q*
+                                                   u_setup_front.diff_x02_q* u_setup_front.diff_y12_q*
+                                                   u_setup_front.diff_x21_q*}}
+  {A+4     "determinant products, FP32 diffs"    {u_setup_front.det_product_q* u_setup_front.diff_float_q*}}
+  {A+5     "determinant sum, zero test"          {u_setup_front.det_sign_q* u_setup_front.det_sum_q*
+                                                   u_setup_front.det_zero_q*}}
+  {A+6     "determinant to FP32"                 {u_setup_front.det_fp32*}}
+  {A+7     "reciprocal table, first product"     {u_reciprocal.stage1_*}}
+  {A+8     "reciprocal second product, rounding" {u_reciprocal.stage2_result*}}
+  {A+9     "lane operands, partial products"     {*u_lane.stage1_upper* *u_lane.stage1_lower*
+                                                   *u_lane.stage1_exponent* *u_lane.stage1_sign*
+                                                   *u_lane.stage1_class*}}
+  {A+10    "lane final add, rounding"            {*u_lane.stage2_product*}}
+  {A+13    "add g1x + g2x, then g1y + g2y"       {u_setup_back.partial_sum*}}
+  {A+14    "add partial sum + h0x"               {u_setup_back.gwx*}}
+  {A+15    "add partial sum + h0y, record write" {u_triangle_buffer.*u_macro/wd_in*}}
+}
+
+set floor_share 0.6
+
+# ------------------------------------------------------------------------------
+# Worst path of each stage
+# ------------------------------------------------------------------------------
+
+proc stage_endpoints { patterns } {
+  set endpoints {}
+  foreach pattern $patterns {
+    if { [string first / $pattern] >= 0 } {
+      set found [get_pins -quiet $pattern]
+    } else {
+      set found {}
+      set cells [get_cells -quiet $pattern]
+      if { [llength $cells] == 0 } {
+        error "stage pattern '$pattern' matches no register"
+      }
+      foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        if { [get_property $pin lib_pin_name] eq "D" } {
+          lappend found $pin
+        }
+      }
+    }
+    if { [llength $found] == 0 } {
+      error "stage pattern '$pattern' matches no endpoint"
+    }
+    lappend endpoints {*}$found
+  }
+  return $endpoints
+}
+
+set period  [get_property [get_clocks clk_core] period]
+set floor   [expr { $floor_share * $period }]
+set stream  [expr { [info exists ::env(STAGE_REPORT)] ? [open $::env(STAGE_REPORT) w] : "stdout" }]
+set misses  0
+
+puts $stream [format "Setup stages at SS, clk_core %.0f ps, floor %.0f ps (%.0f%% of the period)" \
+  $period $floor [expr { 100 * $floor_share }]]
+puts $stream ""
+puts $stream [format "%-6s %-38s %6s %9s %8s %6s  %-6s %s" \
+  cycle step ends slack used share result "worst path"]
+puts $stream [string repeat - 132]
+
+foreach entry $stage_table {
+  lassign $entry cycle step patterns
+  set endpoints [stage_endpoints $patterns]
+  set path [lindex [find_timing_paths -to $endpoints -path_delay max -group_path_count 1 \
+                      -endpoint_path_count 1] 0]
+  if { $path eq "" } {
+    error "stage $cycle ($step) has no timed path"
+  }
+
+  # Time used is the data arrival less the launching clock edge and its
+  # latency, so that it reads the same with ideal and propagated clocks.
+  set slack   [get_property $path slack]
+  set arrival [expr { [$path data_arrival_time] * 1e12 }]
+  set latency [expr { [$path source_clk_latency] * 1e12 }]
+  set launch  [expr { [$path target_clk_time] * 1e12 - $period }]
+  set used    [expr { $arrival - $latency - $launch }]
+  set result  ok
+  if { $slack <= 0 } {
+    set result slack
+  } elseif { $used < $floor } {
+    set result short
+  }
+  if { $result ne "ok" } {
+    incr misses
+  }
+  puts $stream [format "%-6s %-38s %6d %9.1f %8.1f %5.1f%%  %-6s %s -> %s" \
+    $cycle $step [llength $endpoints] $slack $used [expr { 100.0 * $used / $period }] $result \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+puts $stream ""
+puts $stream "[llength $stage_table] stages, $misses missing the slack or the floor"
+if { $stream ne "stdout" } {
+  close $stream
+}
+# Before the clock tree a miss is reported only; sign-off runs set
+# STAGE_REPORT_STRICT to make it an error.
+if { $misses > 0 && [info exists ::env(STAGE_REPORT_STRICT)] && $::env(STAGE_REPORT_STRICT) } {
+  error "$misses setup stages miss their slack or the floor"
+}
