@@ -1,0 +1,101 @@
+# ==============================================================================
+# Makefile : build of the attribute_setup block
+# ==============================================================================
+
+TOP            := attribute_setup
+LANES          ?= 4
+BUILD          := build
+PYTHON         ?= python3
+
+RTL_FILES      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC       := constraints/func.sdc
+
+SIGNOFF        ?= signoff
+SIGNOFF_DIR    ?= /opt/signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff FORCE
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,WORDS) rewrites $@ only when the content of FILES
+# or the WORDS change. A fresh checkout gives every file a new date, and the
+# build folder outlives it, so stages are redone by content alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Tools and layout
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SYNTH_NETLIST  := $(BUILD)/synth/lanes$(LANES)/$(TOP).v
+
+# The layout flow starts from the synthesized netlist and the functional SDC.
+LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
+LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
+
+include flow/flow.mk
+
+# The layout flow's netlist and DEF after global placement, with the scan
+# flip-flops swapped and the chains stitched
+PLACED_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_3_place_gp.v)
+PLACED_DEF     ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_3_place_gp.def)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+synth-lanes: $(BUILD)/synth/lanes4/$(TOP).v $(BUILD)/synth/lanes5/$(TOP).v
+
+$(BUILD)/synth/lanes%/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_DIR)/sdc.tcl \
+	    $(SYNTH_TOOL_FILES) scripts/slvt_share.py, \
+	    lanes=$* $(SYNTH_SETTINGS))
+
+slvt: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/slvt_share.py --limit 32 $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+equiv-synth: $(BUILD)/eq/synth-lanes$(LANES)/verdict.txt
+
+equiv: $(BUILD)/eq/place/verdict.txt
+
+$(BUILD)/eq/synth-lanes%/inputs.sha256: $(BUILD)/synth/lanes%/$(TOP).v FORCE
+	$(call content_stamp,$< $(RTL_FILES) $(EQ_TOOL_FILES), \
+	    lanes=$* $(EQ_SETTINGS))
+
+$(BUILD)/eq/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES), \
+	    lanes=$(LANES) $(EQ_SETTINGS))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff-design:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-design
+
+signoff-early: $(PLACED_DEF)
+	$(if $(PLACED_DEF),,$(error no placed layout: the layout flow names none in PLACED_DEF))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)

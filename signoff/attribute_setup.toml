@@ -1,0 +1,43 @@
+# ==============================================================================
+# attribute_setup.toml : sign-off configuration of the attribute setup block
+# ==============================================================================
+
+include = "signoff/attribute_setup.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/lanes4/attribute_setup.v"
+def   = "build/flow/results/asap7/attribute_setup/base/6_final.def"
+gds   = "build/flow/results/asap7/attribute_setup/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
