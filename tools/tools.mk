@@ -112,3 +112,14 @@ $(BUILD)/eq/synth-lanes%/verdict.txt: $(BUILD)/eq/synth-lanes%/inputs.sha256
 
 $(BUILD)/eq/place/verdict.txt: $(BUILD)/eq/place/inputs.sha256
 	$(call run_eqcheck,$(PLACED_NETLIST),$(BUILD)/synth/lanes$(LANES)/stages,$(LANES))
+
+# ------------------------------------------------------------------------------
+# Presence
+# ------------------------------------------------------------------------------
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(EQCHECK) $(POPPY) $(LAYPNR); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(GATESYN_VERSION); $(EQCHECK_VERSION)"
