@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff ci ci-function ci-layout FORCE
 
 all: synth
 
@@ -99,3 +99,20 @@ signoff-early: $(PLACED_DEF)
 
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The function checks need only the sources, so they run beside the layout
+# chain (make -j2 ci).
+ci: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
+
+ci-layout:
+	$(MAKE) layout-global-place
+	$(MAKE) equiv
+	$(MAKE) layout-check
+	$(MAKE) signoff-early

@@ -521,4 +521,99 @@ after stitching.
 12 Size, floorplan and clocking
 ===============================
 
-This section is completed from the trial synthesis and placement.
+12.1 Size
+---------
+
+The block was synthesized at the SS corner with 4 and with 5 lanes, with every
+register kept by name. The counts are given below (standard cells without the
+ten macros).
+
+=====  ======  =========  ================  ============
+LANES  Cells   Registers  Cell area (um2)   SLVT share
+=====  ======  =========  ================  ============
+4      71,133  27,375     13,128.9          11.5%
+5      73,462  27,466     13,392.6          13.3%
+=====  ======  =========  ================  ============
+
+``LANES`` is 4, the count nearer the planned 52,000 cells. The planned size is
+restated as about 71,000 synthesized cells and 82,000 placed cells (after the
+scan swap, the scan enable tree and placement repair). The cause is the
+position table: alone it synthesizes to 34,990 cells, of which 20,480 are its
+flip-flops, 256 its clock gates and about 14,250 its 80-bit 256-to-1 read
+multiplexer, half of the block. Nothing is padded or cut to reach a size. The
+synthesized netlist stays well inside the limit of 1.5 times the
+specification's 104,000 cells.
+
+12.2 Outline
+------------
+
+The die is a 2:1 rectangle with its long edges east and west. The core is
+sized from the synthesized cell area, the growth of the scan swap and the
+macro area at 53% utilization, and inset from the die edge by a margin
+m = 2.16 um (eight M4 pitches), so that
+
+    (w - 2m) (2w - 2m) = (13,128.9 + 1,995.6 + 9,113.2) um2 / 0.53
+                       = 45,731.5 um2
+
+which gives a die width w of 154.44 um after rounding to 1.08 um. The scan
+growth counts every flip-flop at the width of its scan twin (DFFHQNx1 1.080 um,
+SDFHx1 1.350 um). The outline is given below.
+
+=========================  ======================
+Figure                     Value
+=========================  ======================
+die                        154.44 x 308.88 um
+core                       150.12 x 304.56 um
+utilization at the outline 53.0%
+utilization placed         55.7%
+=========================  ======================
+
+The placed figure counts cells, taps and macros over the core area. The
+outline is fixed at RTL freeze.
+
+12.3 Floorplan
+--------------
+
+The floorplan follows the data flow from west to east. The position table,
+vertex input and triangle input fill the west half, next to the west pins and
+the clock pin. The reciprocal, setup front and lanes sit at the centre. The
+eight parameter banks stand in two columns of four on the east side, the west
+column mirrored, so that the pins of every bank (all on one edge, on M4) face
+a channel of 24 um that holds the bank registers, arbiters and read crossbar.
+A strip of 15 um between the east column and the east edge holds the quad
+request and response registers beside the quad pins. The two record macros
+stand in the northeast beside the plane pins, and the AXI registers in the
+northwest beside the AXI pins. Each macro keeps either 15 um or nothing to
+each core edge, so that no row beside it is shorter than a tap pitch.
+
+The macro placement is given below in die coordinates.
+
+===============================  ======  ===============
+Macro                            Orient  Lower left (um)
+===============================  ======  ===============
+parameter banks 0 to 3 (east)    R0      120.53, 2.16
+parameter banks 4 to 7 (west)    MY      79.70, 2.16
+record bits 255:0 (256x256)      R0      104.00, 222.72
+record bits 319:256 (256x64)     MY      63.18, 264.72
+===============================  ======  ===============
+
+12.4 Clocking
+-------------
+
+``clk_core`` enters at the southwest corner, where the GPU's clock spine ends.
+The farthest sinks, the record macros and the bank registers in the northeast,
+lie about 150 um east and 300 um north of it, 450 um by Manhattan distance. A
+trunk of large buffers on M6 and M7, with double width and spacing, runs from
+the pin to a root placed to minimize the largest latency, and the tree builder
+works below it. The divider gate sits where the trunk meets the AXI branch.
+The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
+``clk_axi`` and 80 ps of skew.
+
+12.5 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 straps at a 2.7 um pitch (3.24 um over the
+macros, whose M4 supply pins they strap), M6 and M7 straps at 5.4 um, and M8
+and M9 straps at 10.8 um, whose M9 shapes are the block's supply pins. The
+static drop limit is 3% on each rail, with 2 mW for each 256x64 macro and
+6 mW for the 256x256 macro.
