@@ -34,7 +34,7 @@ The findings below changed the plan or the specification.
        per triangle ran at 10.5 to 21 cycles per triangle.
      - A pending-slot table, so a triangle waits only for its own slots
        (specification, section 4.4).
-     - ``workload`` and ``in_order`` print triangle_interval_cycles, goal 7.
+     - ``workload`` and ``inorder`` print triangle_interval_cycles, goal 7.
        Every run checks that a fetch accepted with the first visible plane
        read returns the new varyings.
    * - O2
@@ -45,7 +45,7 @@ The findings below changed the plan or the specification.
      - Both quad readies are low in the one request cycle whose fetch would
        meet the write (section 7.5). The figure counts every fetch not stalled
        by a bank conflict.
-     - ``collisions``: conflict-free fetches on both ports while writes land,
+     - ``collide``: conflict-free fetches on both ports while writes land,
        quad_latency_cycles at most 7.
    * - O3, E3, B5
      - moderate
@@ -124,7 +124,7 @@ The findings below changed the plan or the specification.
        waits behind G and takes 6 cycles, or 8 with two repeater stages.
      - Both readies are also low in the write cycle when a skid entry or a
        stalled fetch will arbitrate in it (section 7.5).
-     - ``collisions``: the exact sequence, with H's latency at 5.
+     - ``collide``: the exact sequence, with H's latency at 5.
    * - R3
      - moderate
      - Flush to zero did not say whether underflow is tested before or after
