@@ -1,0 +1,149 @@
+# ==============================================================================
+# sim.mk : simulator commands of the scan and reset checks
+# ==============================================================================
+
+SIM_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SIM_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
+SIM_WORK     ?= $(SIM_ROOT)/build/sims
+
+.PHONY: scan-shift scan-shift-faults reset-check reset-check-fault sims-clean
+
+# ------------------------------------------------------------------------------
+# Simulator
+# ------------------------------------------------------------------------------
+
+# Poppy simulates in four states. A run that passes the wall time counts as
+# failed.
+SIM_POPPY   ?= poppy
+SIM_PYTHON  ?= python3 -B
+SIM_THREADS ?= 4
+SIM_WALL    ?= 600
+SIM_LANES   ?= $(or $(LANES),4)
+SIM_FLAGS   := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+
+# $(call sim_verdict,CHECK,LOG) follows the simulator command on the same
+# shell line. It shows the log's findings and ends with one PASS or FAIL line.
+sim_verdict = status=$$?; \
+  grep -E '^(ERROR|chain |cycle |note: )' $(2) | head -n 60; \
+  last=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -n 1); \
+  if [ -z "$$last" ]; then \
+    tail -n 20 $(2); \
+    echo "FAIL $(1): 0 checks, no result, simulator exit $$status (124 is the time-out), log $(2)"; \
+    exit 1; \
+  fi; \
+  if [ $$status -ne 0 ]; then echo "FAIL $(1): simulator exit $$status after '$$last'"; exit 1; fi; \
+  echo "$$last"; \
+  [ "$${last%% *}" = PASS ]
+
+# ------------------------------------------------------------------------------
+# Scan shift on the placed or routed netlist
+# ------------------------------------------------------------------------------
+
+# Cells come from the kit's Liberty functions, except those with a model of
+# our own in tb/cells (clock gates and SRAM macros).
+FLOW_HOME       ?= /opt/orfs/flow
+SIM_LIB_DIR      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIM_LIBERTY      = $(foreach vt,LVT SLVT RVT,                                 \
+                     $(SIM_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz     \
+                     $(SIM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     $(SIM_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz     \
+                     $(SIM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib       \
+                     $(SIM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SIM_CELL_MODELS := $(wildcard $(SIM_ROOT)/tb/cells/*.sv)
+
+SCAN_NETLIST    ?= $(or $(PLACED_NETLIST),$(SIM_ROOT)/build/flow/results/asap7/attribute_setup/base/3_3_place_gp.v)
+SCAN_CHAINS     ?= 16
+SCAN_WORK       ?= $(SIM_WORK)/scan
+SCAN_FAULTS     ?= swap tie-si tie-se
+SCAN_SOURCE      = $(abspath $(SCAN_NETLIST))
+SCAN_DIR         = $(abspath $(SCAN_WORK))
+
+# Chain lengths and inversions are traced from the netlist itself, not taken
+# from the layout flow's chain list.
+scan-shift:
+	@test -s "$(SCAN_SOURCE)" || { echo "FAIL scan-shift: 0 checks, no netlist at '$(SCAN_SOURCE)'"; exit 1; }
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)/include
+	@echo "scan shift of $(SCAN_SOURCE)"
+	@$(SIM_PYTHON) $(SIM_ROOT)/tests/scan/cell_models.py $(SCAN_SOURCE) --liberty $(SIM_LIBERTY) \
+	    --own $(SIM_CELL_MODELS) -o $(SCAN_DIR)/cells.v \
+	  || { echo "FAIL scan-shift: 0 checks, no cell models"; exit 1; }
+	@$(SIM_PYTHON) $(SIM_ROOT)/tests/scan/trace_chains.py $(SCAN_SOURCE) --liberty $(SIM_LIBERTY) \
+	    --chains $(SCAN_CHAINS) --header $(SCAN_DIR)/include/scan_chains.svh \
+	    --report $(SCAN_DIR)/scan_chains.rpt \
+	  || { echo "FAIL scan-shift: 0 checks, the chains do not trace"; exit 1; }
+	@cd $(SCAN_DIR) && timeout $(SIM_WALL) $(SIM_POPPY) sim $(SIM_FLAGS) -nospecify -I include \
+	    $(SIM_ROOT)/tests/scan/scan_shift_tb.sv cells.v $(SIM_CELL_MODELS) $(SCAN_SOURCE) \
+	    --top scan_shift_tb > sim.log 2>&1; \
+	  $(call sim_verdict,scan-shift,$(SCAN_DIR)/sim.log)
+
+# Each fault is put into a copy of the netlist, and scan-shift must fail on
+# every copy for a reason of its own, swap and tie-si in the trace and tie-se
+# in the simulation. A run that fails without a finding does not count.
+SCAN_FINDING := ^FAIL scan-shift: ([0-9]+ of [0-9]+ chains wrong|0 checks, the chains do not trace)
+
+scan-shift-faults:
+	@test -s "$(SCAN_SOURCE)" || { echo "FAIL scan-shift-faults: 0 faults, no netlist at '$(SCAN_SOURCE)'"; exit 1; }
+	@detected=0; total=0; \
+	for fault in $(SCAN_FAULTS); do \
+	  work=$(abspath $(SIM_WORK))/scan-fault-$$fault; \
+	  rm -rf $$work && mkdir -p $$work; \
+	  $(SIM_PYTHON) $(SIM_ROOT)/tests/scan/fault_netlist.py $(SCAN_SOURCE) --liberty $(SIM_LIBERTY) \
+	      --fault $$fault -o $$work/netlist.v || exit 1; \
+	  total=$$((total + 1)); \
+	  $(MAKE) --no-print-directory -f $(SIM_MAKEFILE) scan-shift \
+	      SCAN_NETLIST=$$work/netlist.v SCAN_WORK=$$work/run > $$work/check.log 2>&1; \
+	  grep -E '^(error|ERROR)' $$work/check.log | head -n 3; \
+	  grep -E '^(FAIL|PASS) ' $$work/check.log | tail -n 1; \
+	  if grep -qE '$(SCAN_FINDING)' $$work/check.log; then \
+	    detected=$$((detected + 1)); echo "fault $$fault: detected"; \
+	  else \
+	    echo "fault $$fault: not detected, log $$work/check.log"; \
+	  fi; \
+	done; \
+	if [ $$detected -eq $$total ]; then echo "PASS scan-shift-faults: $$detected of $$total faults detected"; \
+	else echo "FAIL scan-shift-faults: $$detected of $$total faults detected"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Four-state reset on the RTL
+# ------------------------------------------------------------------------------
+
+# The file list names its files from the top of the repository, so the
+# simulator runs there.
+RESET_FILE_LIST      ?= $(SIM_ROOT)/tb/rtl.f
+RESET_WORK           ?= $(SIM_WORK)/reset
+RESET_FAULT_SOURCE   ?= rtl/quad_fetch.sv
+RESET_FAULT_REGISTER ?= skid_valid
+RESET_LIST            = $(abspath $(RESET_FILE_LIST))
+RESET_DIR             = $(abspath $(RESET_WORK))
+
+reset-check:
+	@test -s "$(RESET_LIST)" || { echo "FAIL reset-check: 0 checks, no file list '$(RESET_LIST)'"; exit 1; }
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(RESET_DIR)/sim.log
+	@cd $(SIM_ROOT) && timeout $(SIM_WALL) $(SIM_POPPY) sim $(SIM_FLAGS) -G LANES=$(SIM_LANES) \
+	    -f $(RESET_LIST) tests/reset/reset_tb.sv --top reset_tb > $(RESET_DIR)/sim.log 2>&1; \
+	  $(call sim_verdict,reset-check,$(RESET_DIR)/sim.log)
+
+# The fault is a copy of one RTL file without the reset of one valid
+# register. A valid whose next value does not depend on itself would not
+# show, because in the first cycle the reset pipeline is unknown, an if on it
+# takes the else branch and the register loads a known value.
+reset-check-fault:
+	@rm -rf $(abspath $(SIM_WORK))/reset-fault
+	@cd $(SIM_ROOT) && $(SIM_PYTHON) tests/reset/drop_reset.py --file-list tb/rtl.f \
+	    --source $(RESET_FAULT_SOURCE) --register $(RESET_FAULT_REGISTER) \
+	    --out-dir $(abspath $(SIM_WORK))/reset-fault
+	@work=$(abspath $(SIM_WORK))/reset-fault; \
+	$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) reset-check \
+	    RESET_FILE_LIST=$$work/rtl.f RESET_WORK=$$work/run > $$work/check.log 2>&1; \
+	grep -E '^ERROR' $$work/check.log | head -n 3; \
+	grep -E '^(FAIL|PASS) ' $$work/check.log | tail -n 1; \
+	if grep -qE '^FAIL reset-check: .*[1-9][0-9]* errors' $$work/check.log; then \
+	  echo "PASS reset-check-fault: 1 of 1 faults detected"; \
+	else \
+	  echo "FAIL reset-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
+	fi
+
+sims-clean:
+	rm -rf $(SIM_WORK)
