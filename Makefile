@@ -48,6 +48,7 @@ LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
 
 include flow/flow.mk
+include tools/sim.mk
 
 # The layout flow's netlist and DEF after global placement, with the scan
 # flip-flops swapped and the chains stitched
