@@ -4,7 +4,8 @@ Runs of the attribute setup block
 
 Each run that decided something is listed below, newest last. Slacks are at
 SS in the functional mode. The area is the standard-cell area without the
-macros (9,113 um2). A dash marks a figure that the run does not give.
+macros (9,113 um2), taps included after placement. A dash marks a figure that
+the run does not give.
 
 ===============  ===========  ===========  ========  ========  ========  =====  ======  ==========  =======================
 Run              Commit       Stage        WNS (ps)  TNS (ps)  Hold      Over-  DRC     Area (um2)  Record
@@ -18,6 +19,6 @@ place-medium     before       placement    -156.5    -36,680   -         -      
                  6ee2236
 place-repair     before       placement    -61.2     -5,944    -         -      -       -           placement.rst
                  6ee2236
-place            6ee2236      placement    +43.3     0         -         0.099  -       15,125      placement.rst
+place            6ee2236      placement    +43.3     0         -         0.099  -       16,224      placement.rst
                                                                          (gp)
 ===============  ===========  ===========  ========  ========  ========  =====  ======  ==========  =======================
