@@ -50,6 +50,9 @@ LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
 include flow/flow.mk
 include tools/sim.mk
 
+# The layout flow starts once synthesis has written its netlist.
+layout-synth: $(SYNTH_NETLIST)
+
 # The layout flow's netlist and DEF after global placement, with the scan
 # flip-flops swapped and the chains stitched
 PLACED_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_3_place_gp.v)
