@@ -5,10 +5,15 @@
 include = "signoff/attribute_setup.limits.toml"
 design  = "design.json"
 
+# The layout folder can be pointed at a copy of a routed run with
+# -D layout=FOLDER, so that a long sign-off run reads one consistent layout.
+[vars]
+layout = "build/flow/results/asap7/attribute_setup/base"
+
 [files]
 synth = "build/synth/lanes4/attribute_setup.v"
-def   = "build/flow/results/asap7/attribute_setup/base/6_final.def"
-gds   = "build/flow/results/asap7/attribute_setup/base/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
