@@ -499,7 +499,9 @@ reset pipeline. A core reset alone empties every core pipeline and port, drops
 any partly received vertex, any triangle and vertex in flight and any fetch,
 clears the pending-slot table and the counters, and holds every core-side
 ready and response valid low. The position table and the SRAM contents are
-kept, but every slot and triangle index must be written again before use. No
+kept. A slot whose vertex was in flight (from its beat 0 to its parameter
+write) and an index whose triangle was in flight hold undefined contents until
+they are written again, and every other slot and record keeps its contents. No
 SRAM is written or read while the core is in reset. The AXI side keeps
 running and reads the counters as zero.
 
