@@ -46,3 +46,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fp_add"
+text   = ["far_exponent = far_carry ? exponent_up_two : exponent_up;", "far_overflow = far_carry ? up_two_overflow : up_overflow;"]
+reason = "a sum of like signs that carries out is below 4 - 2^-22 times the larger operand's power of two, so its halved significand never rounds up to 2 and the second carry cannot occur"
