@@ -17,6 +17,11 @@ export PLATFORM            = asap7
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC
 
+# Repairs and reports see both corners, each with its macro views
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                              $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -53,6 +58,7 @@ export CORE_MARGIN_UM      = 2.16
 export MACRO_EDGE_UM       = 15
 export MACRO_CHANNEL_UM    = 24
 export MACRO_HALO_UM       = 2.16
+export MACRO_STACK_GAP_UM  = 2.16
 
 export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
@@ -77,3 +83,44 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 export PLACE_WNS_TARGET_PS   = -47
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# Timing is repaired in the hook, after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export CLOCK_PORT             = clk_core
+export SRAM_COUNT             = 10
+export SRAM_LEAF_CELL         = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_LAYERS     = M6-M7
+export CLOCK_TRUNK_START_UM   = 2
+export CLOCK_TRUNK_STEP_UM    = 120
+
+# The corner-fed tree misses its insertion limit in LVT by about 30 ps, so
+# the trunk and the tree are built from SLVT buffers of one family.
+export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_SL
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+export HOLD_SLACK_MARGIN      = 0
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                                HB4xp67_ASAP7_75t_L
+export HOLD_BUFFER_PERCENT    = 40
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_modes.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl

@@ -13,6 +13,7 @@ include $(FLOW_ROOT)/tools/layout.mk
 LANES          ?= 4
 LAYOUT_NETLIST ?= $(FLOW_ROOT)/build/synth/lanes$(LANES)/attribute_setup.v
 LAYOUT_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/shift.sdc
 
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/attribute_setup/base
 FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/attribute_setup/base
@@ -28,7 +29,7 @@ PLACED_NETLIST ?= $(FLOW_RESULTS)/3_3_place_gp.v
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_DIR=$(FLOW_DIR) \
          LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4
+         LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) FLOW_ROOT=$(FLOW_ROOT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4
 
 FLOW_HOME ?= /opt/orfs/flow
 STAGE      = $(FLOW_DIR)/stage.sh $(FLOW_STAMPS)
@@ -37,11 +38,18 @@ STAGE      = $(FLOW_DIR)/stage.sh $(FLOW_STAMPS)
 # the design that a step saved: $(call run_script,STEP,SCRIPT,LOG)
 run_script = env STAGE_DB=$(1) FLOW_ROOT=$(FLOW_ROOT) $(ORFS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
+# The same with one corner alone in the session: $(call run_corner,STEP,SCRIPT,LOG,CORNER)
+run_corner = env STAGE_DB=$(1) $(ORFS) CORNERS=$(4) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
+
+# Files that every step from the clock tree on reads
+TIMING_INPUTS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(FLOW_DIR)/timing_modes.tcl
+
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
 .PHONY: layout-synth layout-floorplan layout-global-place layout-place \
-        layout-check layout-image layout-clean
+        layout-cts layout-route layout-clock layout-check layout-image \
+        layout-route-image layout-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -131,6 +139,59 @@ layout-place: layout-global-place
 	  -- $(call run_script,3_place,$(FLOW_DIR)/place_timing.tcl,3_place_timing)
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+layout-cts: layout-place
+	@$(STAGE) 4_1_cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) "Design,Clock tree" \
+	  -- $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(TIMING_INPUTS) \
+	     $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/cts_repair.tcl \
+	  -- $(ORFS) do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+layout-route: layout-cts
+	@$(STAGE) 5_1_grt $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) "Design,Clock tree,Global route" \
+	  -- $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_modes.tcl \
+	  -- $(ORFS) do-5_1_grt
+	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Detailed route" \
+	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
+	  -- $(ORFS) do-5_2_route
+	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/5_2_route.odb \
+	  -- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(STAGE) 6_report $(FLOW_RESULTS)/6_final.def $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@$(STAGE) 6_gds $(FLOW_RESULTS)/6_final.gds $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.def \
+	  -- $(ORFS) do-gds
+	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
+	  -- $(call run_script,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
+	@$(STAGE) 6_final_timing_slow $(FLOW_REPORTS)/6_final_timing_slow.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
+	     $(FLOW_ROOT)/scripts/stage_report.tcl \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_slow,slow)
+	@$(STAGE) 6_final_timing_fast $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# Insertion delay and skew of the last step with a tree, one corner a
+# session. A missed limit stops the target, not the flow.
+CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),6_final,4_cts)
+
+layout-clock:
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_slow,slow)
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_fast,fast)
+
+# ------------------------------------------------------------------------------
 # Floorplan check and picture
 # ------------------------------------------------------------------------------
 
@@ -153,6 +214,13 @@ layout-image:
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) \
 	  IMAGE_HEIGHT=$(IMAGE_HEIGHT) $(IMAGE_EXE) -no_splash -exit $(FLOW_DIR)/image.tcl
 	@test -s $(IMAGE_PNG)
+
+ROUTE_IMAGE_PNG ?= $(FLOW_ROOT)/runs/route.png
+
+layout-route-image:
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_PNG=$(ROUTE_IMAGE_PNG) \
+	  IMAGE_HEIGHT=$(IMAGE_HEIGHT) $(IMAGE_EXE) -no_splash -exit $(FLOW_DIR)/image.tcl
+	@test -s $(ROUTE_IMAGE_PNG)
 
 layout-clean:
 	rm -rf $(FLOW_WORK)

@@ -82,10 +82,13 @@ set low_height  [microns [$low_master getHeight]]
 
 # Two columns of four banks on the south edge. The pins of a bank are all on
 # its west edge, so the east column stands as drawn and the west column is
-# mirrored: both face the channel between them. Banks of a column abut.
+# mirrored: both face the channel between them. The lowest pin of a bank
+# (rd_out[0]) lies 24 nm beside its ground bar and can only be reached from
+# below, as it is at the core edge, so the banks of a column stand apart.
 set east_x [snap [expr { $core_x1 - $edge - $bank_width }] $x_step down]
 set west_x [snap [expr { $east_x - $channel - $bank_width }] $x_step down]
 set bank_y $core_y0
+set bank_pitch [expr { $bank_height + $::env(MACRO_STACK_GAP_UM) }]
 
 set placements {}
 for { set index 0 } { $index < 8 } { incr index } {
@@ -93,7 +96,7 @@ for { set index 0 } { $index < 8 } { incr index } {
   set row    [expr { $index % 4 }]
   set x      [expr { $column == 0 ? $east_x : $west_x }]
   set orient [expr { $column == 0 ? "R0" : "MY" }]
-  set y      [expr { $bank_y + $row * $bank_height }]
+  set y      [expr { $bank_y + $row * $bank_pitch }]
   lappend placements [lindex $banks $index] $x $y $orient
 }
 
@@ -107,7 +110,7 @@ set high_y [expr { $core_y1 - $bank_height }]
 lappend placements [lindex $record_low 0] $low_x $low_y R0
 lappend placements [lindex $record_high 0] $high_x $high_y MY
 
-set gap [expr { $low_y - ($bank_y + 4 * $bank_height) }]
+set gap [expr { $low_y - ($bank_y + 3 * $bank_pitch + $bank_height) }]
 if { $gap < 2 * $halo } {
   utl::error FLW 915 [format "The core is %.1f um too short for the banks and the record macros." \
     [expr { 2 * $halo - $gap }]]

@@ -253,7 +253,7 @@ while { [llength $loads] > $branch_size } {
   for { set first 0 } { $first < [llength $loads] } { incr first $group_size } {
     set group  [lrange $loads $first [expr { $first + $group_size - 1 }]]
     set index  [llength $next]
-    set buffer [odb::dbInst_create $block $tree_master "scan_en_tree_${level}_$index"]
+    set buffer [odb::dbInst_create $block $tree_master "scan_en_buffer_${level}_$index"]
     set net    [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
     set sum_x 0
     set sum_y 0

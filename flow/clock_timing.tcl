@@ -1,0 +1,26 @@
+# ==============================================================================
+# clock_timing.tcl
+# Clock report of a saved step at one corner
+# ==============================================================================
+
+# CORNERS names the one corner of this session. The constraints are read
+# from their sources, since a step's own copy names the libraries of both
+# corners. A routed step is extracted, an earlier one estimated with the
+# clock wires on M5.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(STAGE_DB).odb
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_DIR)/timing_modes.tcl
+
+if { [design_is_routed] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set ::env(CLOCK_CORNER) $::env(CORNERS)
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/$::env(STAGE_DB)_clock_$::env(CORNERS).rpt
+source $::env(FLOW_ROOT)/scripts/clock_report.tcl

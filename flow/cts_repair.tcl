@@ -1,0 +1,89 @@
+# ==============================================================================
+# cts_repair.tcl
+# SRAM clocks on the register tree, timing repair
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# Each macro clock pin joins the leaf net of the nearest ungated register
+# cluster, so that the macros are clocked with the registers around them.
+set leaves {}
+set pending [list [$block findNet clock_root]]
+while { [llength $pending] > 0 } {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] } {
+      set drives_registers 1
+    } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  if { $drives_registers } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        lappend leaves [list $net [$iterm getBBox]]
+      }
+    }
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 970 "The clock tree has no ungated leaf net."
+}
+
+foreach iterm $::sram_clock_pins {
+  set pin  [$iterm getBBox]
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set distance [expr { abs([$driver xMin] - [$pin xMin]) + abs([$driver yMin] - [$pin yMin]) }]
+    if { $best eq "" || $distance < [lindex $best 1] } {
+      set best [list $net $distance]
+    }
+  }
+  lassign $best net distance
+  $iterm connect $net
+
+  # The macro pin adds its wire and load to a leaf sized without them, which
+  # left the registers on it over the clock slew limit, so the leaf driver
+  # is raised to the SRAM leaf cell.
+  set stronger [[ord::get_db] findMaster $::env(SRAM_LEAF_CELL)]
+  foreach pin [$net getITerms] {
+    set driver [$pin getInst]
+    if { [$pin getIoType] eq "OUTPUT" && [[$driver getMaster] getWidth] < [$stronger getWidth] } {
+      $driver swapMaster $stronger
+    }
+  }
+  utl::info FLW 971 [format "%s clock on %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns $distance]]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/timing_modes.tcl
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Most hold misses are on scan shift paths between leaves of the tree and on
+# the SRAM inputs, which want about 50 ps at every corner. The delay cells
+# (HB*xp67), which the platform bars, take up to three buffers' delay in one
+# cell, so they are freed for hold repair alone.
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $delay_cells
+
+detailed_placement
+check_placement -verbose

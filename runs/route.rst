@@ -1,0 +1,181 @@
+=====================================
+Routing of the attribute setup block
+=====================================
+
+1 Run
+=====
+
+The placed 4-lane block was taken through the clock tree, global and
+detailed routing with their repairs, fill, the final step and the GDS merge
+(``make -f flow/flow.mk layout-route``), with four threads, both corners
+loaded in every repair, and the functional and shift modes from the clock
+tree on. The steps after placement took about twelve minutes. Setting both
+corners for the whole flow redid the placement, which came out at +48.6 ps
+(83,051 cells). The figures of the final block are given below. Slacks are
+from the flow's own extraction, one corner a session.
+
+==================================  ===================================
+Figure                              Value
+==================================  ===================================
+setup, SS, func / shift             +15.0 ps / +5,283 ps, TNS 0
+setup, FF, func / shift             +224.6 ps / +5,607 ps
+hold, SS, func and shift            +9.6 ps, 0 failing endpoints
+hold, FF, func and shift            +2.0 ps, 0 failing endpoints
+clk_core insertion, SS / FF         346.9 ps / 243.6 ps (limit 350)
+clk_axi insertion, SS / FF          308.9 ps / 216.5 ps (limit 420)
+clk_core skew, SS / FF              47.0 ps / 41.3 ps (limit 80)
+SRAM clock pins, SS                 314.1 to 321.3 ps
+largest clock pin slew, SS          52.8 ps
+global route overflow               344 tracks on 340 gcell edges,
+                                    all with free tracks (M7 mostly)
+detailed route violations           0
+antenna violations                  0 (the kit has no rules)
+standard cells (no taps, fill)      109,191, of which 22,785 hold cells
+                                    and 3,347 clock buffers
+cell area with taps                 18,442 um2
+utilization (cells, taps, macros)   60.3%
+SLVT share                          19.0%
+wire length, vias                   845,356 um, 1,126,034
+==================================  ===================================
+
+The picture ``route.png`` shows the routed block with the supply wiring left
+out.
+
+2 Clock tree
+============
+
+The first tree used the stock LVT buffers below a trunk of four LVT
+``BUFx24``. It reached 359 to 381 ps at SS on estimated wires, over the
+limit, because the trunk alone took 151 ps to the root and the position
+table's gated branches another 230 ps:
+
+.. code-block:: text
+
+     5   36.36   35.55   41.52  151.08 ^ clock_trunk_3/Y (BUFx24_ASAP7_75t_L)
+     1    1.21   18.74   20.19  242.82 ^ u_position_table.g_entry[250].u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+    15   19.92   32.44   48.52  378.45 ^ clkbuf_leaf_5__028467_/Y (BUFx12_ASAP7_75t_L)
+
+Three trunk buffers instead of four gave 369 ps, and an SLVT trunk and tree
+322 ps, on estimated wires. The routed tree reads 346.9 ps at SS, so the
+limit is met with 3 ps to spare. The latest sinks are position-table
+registers behind their clock gates, whose branches run at slews of 44 to
+63 ps between the gate and the leaves. Routed clock wires add about 30 ps to
+the estimate of the tree step. The 440 um of the plan's estimate is about right
+(pin to root 229 um, root to the farthest sink 214 um).
+
+Building the tree on the root net and on every clock gate's output
+(``-clk_nets``) left each gated branch as a tree of its own, 50 to 170 ps
+behind the rest, so the tree builder is given the clock port and keeps the
+fixed trunk instead.
+
+3 Hold
+======
+
+Both modes are repaired at both corners. Without the shift mode the flow
+would leave the scan shift paths untimed. Those paths dominate: a chain link
+between two position-table entries crosses two gated branches and carries
+their skew and the OCV derates of both, for example:
+
+.. code-block:: text
+
+                        -21.77  235.02   clock reconvergence pessimism
+                          6.89  241.90   library hold time
+                                 -4.57   slack (VIOLATED)
+
+The results of the attempts are given below (endpoints that miss hold in
+either mode at either corner after the tree, before repair, and the cells
+that hold repair added at the tree).
+
+===================================  ==========  ==========  ===============
+Attempt                              Endpoints   Hold cells  Scan wire (um)
+===================================  ==========  ==========  ===============
+LVT tree, buffers                    11,642      18,542 *    41,229
+SLVT tree, buffers                   9,002       18,613 *    41,229
+SLVT tree, chains reordered by leaf  2,395       9,017       326,352
+SLVT tree, delay cells freed         8,893       18,313      41,229
+===================================  ==========  ==========  ===============
+
+An asterisk marks a repair that stopped at its buffer limit with hold still
+missed (-23 ps at an AXI input). Reordering each chain so that the
+flip-flops of one leaf follow each other cut the misses by three quarters,
+but the chain wire grew eightfold and the global route overflowed on 29,818
+gcell edges, so it was dropped. A reorder within a window of 16 places kept
+the wire at +38% but removed only a fifth of the misses. The flow keeps the
+chains as stitched and frees the delay cells for hold repair, which then
+closes hold. Repair on global routes added 2,299 hold cells and the repair
+on extracted wires 2,245, for 68 and 27 endpoints, because the repair also
+pads ends that meet hold narrowly.
+
+4 Routing
+=========
+
+The first routed block had six shorts and six spacing faults at the seams of
+the stacked parameter banks, and the final step's extraction stopped on
+them:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:_027760_ net:VSS
+       bbox = (120.5760, 44.2080) - (120.6010, 44.2320) on Layer M4
+   [ERROR RCX-0577] 3 faults of the layout; no parasitics are kept.
+
+The net is ``rd_out[0]`` of the upper bank, whose pin lies 24 nm beside the
+bank's lowest ground bar and was reached through the bank below. The banks
+of a column now stand 2.16 um apart, as the lowest bank stands from the core
+edge, and the route is clean. The repair on extracted wires changed the
+timing as given below.
+
+===================  ==========  ==========  ==========  ==========
+Extracted            Setup SS    Hold SS     Setup FF    Hold FF
+===================  ==========  ==========  ==========  ==========
+after routing        +15.3 ps    +4.0 ps     +227.2 ps   -4.7 ps
+after the repair     +15.3 ps    +9.6 ps     +227.2 ps   +2.0 ps
+===================  ==========  ==========  ==========  ==========
+
+5 Checks
+========
+
+The sign-off command's slack, electrical and clocks checks were run on the
+previous run's block, whose tree differed only in the size of the SRAM leaf
+drivers (``--only slack,electrical,clocks``). Slack and electrical
+passed: worst setup +29.9 ps at SS and worst hold +2.6 ps at FF in both
+modes, 36 of 36 and 13 of 13 items, where the flow's own extraction read
++21.0 and +2.1 ps. The clocks check failed 2 of 16 items, the clock pin slew
+at TT:
+
+.. code-block:: text
+
+   fail slew/func/TT: 61.234 ps (at most 60), u_param_buffer.g_bank[5].bank_wdata[60]$_DFFE_PP_/CLK; 6 of 27375 pins over
+
+Those six registers share the leaf on which bank 5's clock pin was hung, a
+``BUFx6f`` driving 28 pins over 42 um of wire. The leaf drivers that take an
+SRAM clock pin are now raised to ``BUFx12f``, the same pin reads 52.8 ps at
+SS in the flow's extraction, and the clocks check passed on the final block
+(16 of 16 items, ``--only clocks``).
+
+The scan check on the final database found all 16 chains intact through the
+hold cells, all 27,375 flip-flops on exactly one chain and ``scan_en`` at every
+SE pin. It was seen failing once, with 54,658 faults, when it read the
+escaped names of ``scan_chains.txt`` as a Tcl list. The clock report passed
+at SS and FF on the tree and on the routed block. The setup stage report on
+the routed block at SS has all 13 stages with positive slack (+15.0 ps at
+A+4 to +58.2 ps at A+6), but its used-time column reads 120% to 127% of the
+period there, because the path's source clock latency that it subtracts does
+not hold the tree's latency in this tool, so the floor of 60% is not judged
+on the routed block.
+
+The following failed or was not run:
+
+- the floorplan check (``make layout-check``) on the new placement faults
+  chains 0 to 3, which now start and end about 290 um from their pins,
+  because their end flip-flops (AXI counters) were stitched in the south
+  after the first global placement and moved north in the final one. On the
+  routed DEF the check also faults the utilization (60.3%, window 50% to
+  60%) and stops on a wire query that the tool lacks.
+- the insertion delay at SS has 3 ps of margin, and sign-off's extraction
+  may read it a few picoseconds higher.
+- the slack and electrical checks of the sign-off command were not repeated
+  on the final block.
+- no equivalence proof of the final netlist, no DRC or LVS deck, and no
+  sign-off drop analysis were run.
