@@ -68,7 +68,7 @@ export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
 # Global placement
 # ------------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
 export SCAN_CHAINS            = 16

@@ -94,7 +94,7 @@ layout-floorplan: layout-synth
 layout-global-place: layout-floorplan
 	@$(STAGE) 3_1_place_gp_skip_io $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
-	  -- $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
+	  -- $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	  -- $(ORFS) do-3_1_place_gp_skip_io
 	@$(STAGE) 3_2_place_iop $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
@@ -102,7 +102,8 @@ layout-global-place: layout-floorplan
 	  -- $(ORFS) do-3_2_place_iop
 	@$(STAGE) 3_3_place_gp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
-	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
+	     $(FLOW_DIR)/pins.tcl \
 	  -- $(ORFS) do-3_3_place_gp
 	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_def.tcl \

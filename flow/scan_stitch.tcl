@@ -61,25 +61,32 @@ proc remove_if_unloaded { inst } {
 # group and back south along the east half, snaking across each row band.
 proc loop_order { flops } {
   set band [expr { int(2.16 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
-  set by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
-  set half [expr { ([llength $by_x] + 1) / 2 }]
-  set order {}
-  foreach side [list [lrange $by_x 0 [expr { $half - 1 }]] [lrange $by_x $half end]] \
-          direction {increasing decreasing} {
-    set rows [dict create]
-    foreach entry $side {
-      dict lappend rows [expr { [lindex $entry 2] / $band }] $entry
-    }
-    set flip 0
-    foreach row [lsort -integer -$direction [dict keys $rows]] {
-      set sense [expr { $flip ? "-decreasing" : "-increasing" }]
-      foreach entry [lsort -integer $sense -index 1 [dict get $rows $row]] {
-        lappend order [lindex $entry 0]
-      }
-      set flip [expr { !$flip }]
-    }
+  set rows [dict create]
+  foreach flop $flops {
+    set entry [list $flop {*}[center $flop]]
+    dict lappend rows [expr { [lindex $entry 2] / $band }] $entry
   }
-  return $order
+
+  # Each band is halved at its own median x, so that both ends of the loop
+  # lie in the southmost band even where a macro fills one side of it.
+  set north {}
+  set south {}
+  set flip  0
+  foreach row [lsort -integer -increasing [dict keys $rows]] {
+    set entries [lsort -integer -index 1 [dict get $rows $row]]
+    set half    [expr { ([llength $entries] + 1) / 2 }]
+    set west    [lmap entry [lrange $entries 0 [expr { $half - 1 }]] { lindex $entry 0 }]
+    set east    [lmap entry [lrange $entries $half end] { lindex $entry 0 }]
+    if { $flip } {
+      set west [lreverse $west]
+    } else {
+      set east [lreverse $east]
+    }
+    lappend north {*}$west
+    set south [concat $east $south]
+    set flip [expr { !$flip }]
+  }
+  return [concat $north $south]
 }
 
 # ------------------------------------------------------------------------------
@@ -287,3 +294,14 @@ global_connect
 
 utl::info FLW 935 "Scan: [llength $flops] flops on $chain_count chains\
   ([dict size $axi_flops] on clk_axi), scan_en tree of $level levels."
+
+# ------------------------------------------------------------------------------
+# Pins again
+# ------------------------------------------------------------------------------
+
+# The pins were placed before the chains existed, so the scan pins lay
+# anywhere on the south edge. Placing every pin again under the same
+# constraints brings each scan pin to the end of its chain.
+source [file join [file dirname [info script]] pins.tcl]
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+  {*}[env_var_or_empty PLACE_PINS_ARGS]
