@@ -87,11 +87,24 @@ foreach entry $stage_table {
     error "stage $cycle ($step) has no timed path"
   }
 
-  # Time used is the data arrival less the launching clock edge and its
-  # latency, so that it reads the same with ideal and propagated clocks.
+  # Time used is the data arrival less the launching clock edge and the
+  # clock's arrival at the launching register, so that it reads the same with
+  # ideal and propagated clocks. The path's own source latency leaves out a
+  # propagated tree, so the arrival is read at the register's clock pin.
+  set start       [get_property $path startpoint]
+  set clock_pin   ""
+  foreach pin [get_pins -of_objects [get_property $start instance]] {
+    if { [get_property $pin is_register_clock] } {
+      set clock_pin $pin
+      break
+    }
+  }
+  if { $clock_pin eq "" } {
+    error "stage $cycle ($step): no clock pin at the startpoint [get_full_name $start]"
+  }
   set slack   [get_property $path slack]
   set arrival [expr { [$path data_arrival_time] * 1e12 }]
-  set latency [expr { [$path source_clk_latency] * 1e12 }]
+  set latency [get_property $clock_pin arrival_max_rise]
   set launch  [expr { [$path target_clk_time] * 1e12 - $period }]
   set used    [expr { $arrival - $latency - $launch }]
   set result  ok
