@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff ci ci-function ci-layout FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff signoff-own ci ci-function ci-layout FORCE
 
 all: synth
 
@@ -101,8 +101,21 @@ signoff-early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error no placed layout: the layout flow names none in PLACED_DEF))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
 
-signoff:
+# The whole sign-off: the layout from a clean checkout to GDS, the sign-off
+# command in both modes and every group, and the project's own checks.
+FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
+
+signoff: layout-route
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) signoff-own
+
+signoff-own:
+	$(MAKE) layout-check
+	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_NETLIST)
+	$(MAKE) layout-clock
+	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) reset-check
 
 # ------------------------------------------------------------------------------
 # Continuous integration
