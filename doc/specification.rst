@@ -570,10 +570,18 @@ utilization at the outline 53.0%
 utilization placed         55.7%
 =========================  ======================
 
-The placed figure counts cells, taps and macros over the core area. The
-outline is fixed at RTL freeze.
+The placed figure counts cells, taps and macros over the core area, as the
+project's floorplan check measures it. After the clock tree, hold repair and
+routing the same measure reads 60.3%.
 
-12.3 Floorplan
+12.3 RTL freeze
+---------------
+
+The RTL is frozen at commit 6ee2236, and the outline above is fixed with it.
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is recorded with the line that asked for it.
+
+12.4 Floorplan
 --------------
 
 The floorplan follows the data flow from west to east. The position table,
@@ -599,7 +607,7 @@ record bits 255:0 (256x256)      R0      104.00, 222.72
 record bits 319:256 (256x64)     MY      63.18, 264.72
 ===============================  ======  ===============
 
-12.4 Clocking
+12.5 Clocking
 -------------
 
 ``clk_core`` enters at the southwest corner, where the GPU's clock spine ends.
@@ -609,9 +617,13 @@ trunk of large buffers on M6 and M7, with double width and spacing, runs from
 the pin to a root placed to minimize the largest latency, and the tree builder
 works below it. The divider gate sits where the trunk meets the AXI branch.
 The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
-``clk_axi`` and 80 ps of skew.
+``clk_axi`` and 80 ps of skew. The trunk takes 229 um from the pin to the
+root, and the farthest sink lies 214 um beyond it. On the routed block the
+project's clock report reads 346.3 ps of insertion on ``clk_core``, 312.0 ps
+on ``clk_axi`` and 49.0 ps of skew at SS, and the latest sinks are
+position-table registers behind their clock gates.
 
-12.5 Power grid
+12.6 Power grid
 ---------------
 
 The grid has M1 and M2 rails, M5 straps at a 2.7 um pitch (3.24 um over the
