@@ -10,9 +10,8 @@ detailed routing with their repairs, fill, the final step and the GDS merge
 (``make layout-route``), with four threads, both corners loaded in every
 repair, and the functional and shift modes from the clock tree on. The steps
 after placement take about ten minutes. The figures of the final run (the
-flow of commit "Stitch the scan chains after global placement", RTL of commit
-6ee2236) are given below. Slacks are from the flow's own extraction, one
-corner a session.
+flow of commit 0a3d8c9, RTL of commit 6ee2236) are given below. Slacks are
+from the flow's own extraction, one corner a session.
 
 ==================================  ===================================
 Figure                              Value

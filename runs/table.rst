@@ -21,4 +21,12 @@ place-repair     before       placement    -61.2     -5,944    -         -      
                  6ee2236
 place            6ee2236      placement    +43.3     0         -         0.099  -       16,224      placement.rst
                                                                          (gp)
+route-lvt        a65d8b3      detailed     +16.4     0         +0.1 (FF) 31     12      -           route.rst
+                 (before)     route
+route-reorder    a65d8b3      global       -         -         -         34,734 -       -           route.rst
+                 (before)     route
+route            a65d8b3      GDS          +15.0     0         +2.0 (FF) 344    0       18,442      route.rst
+route-chains     0a3d8c9      GDS          +14.2     0         +3.7 (FF) -      0       -           route.rst
+signoff-full1    a65d8b3      sign-off     -         -         -         -      -       -           signoff.rst
+signoff-full3    0a3d8c9      sign-off     see signoff.rst                                          signoff.rst
 ===============  ===========  ===========  ========  ========  ========  =====  ======  ==========  =======================
