@@ -1,0 +1,111 @@
+==========================================
+Sign-off runs of the attribute setup block
+==========================================
+
+1 Runs
+======
+
+The whole sign-off command was run on the routed block (``signoff run
+signoff/attribute_setup.toml -D layout=FOLDER``, both modes, every group)
+three times, each on a copy of the routed layout so that the flow could go on
+beside it. The first two stopped on faults of the project, which were
+mended before the next.
+
+=============  =========  ================================================
+Run            Commit     Outcome
+=============  =========  ================================================
+signoff-full1  a65d8b3    stopped: the final netlist could not be read
+signoff-full2  a65d8b3    stopped after structure failed (unread inputs)
+signoff-full3  0a3d8c9    28 checks passed, record failed (no baseline)
+=============  =========  ================================================
+
+2 Faults found
+==============
+
+In the first run the equiv, rtl, structure, crossings, power and ir checks
+stopped on the netlist that the sign-off command writes from the DEF:
+
+.. code-block:: text
+
+   ERROR rtl  0 of 1 items passed, 45 s
+     error run: yosys exited with 1: .../layout/final.v:321907: ERROR: Cannot
+     add cell `\clock_trunk_0' because a signal with the same name was already
+     created at .../layout/final.v:75690.7-75690.20!
+
+The clock trunk buffers and the scan enable buffers had the names of the nets
+that they drive. The buffers were renamed, and the layout was made again.
+
+The second run failed the structure check on 37 unread inputs:
+
+.. code-block:: text
+
+   FAIL structure  5 of 6 items passed, 88 s
+     fail unread_input: 37 unread inputs not listed under [[allow]]
+     what = "unread_input": axi_araddr[0], axi_araddr[1], axi_awaddr[0],
+     axi_awaddr[1], axi_wdata[10] and 32 more
+
+These are the AXI4-Lite address bits 1:0, write data bits 31:2 and strobes
+3:1, which the register map does not use (interface document, section 4).
+They are listed under ``[[allow]]`` with that reason. The run was stopped, and
+the scan chains were mended before the third (routing record, section 6).
+
+3 Third run
+===========
+
+The third run took 40 minutes with twelve cores. Every check passed but the
+record, which needs a committed baseline of the figures:
+
+.. code-block:: text
+
+   ERROR record  0 of 1 items passed, 0 s
+     error run: runs/signoff.csv has no row for attribute_setup: run once
+     with --record, and commit it
+   SIGNOFF FAIL attribute_setup (not signed off): 28 passed; failed: record;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its main figures are given below.
+
+=================================  ==============  ====================
+Figure                             Limit           Measured
+=================================  ==============  ====================
+setup slack, SS / TT / FF (func)   0               +21.3 / +164.8 /
+                                                   +235.2 ps
+hold slack, SS / TT / FF           0               +7.0 / +4.4 / +2.1 ps
+setup slack, shift, SS             0               +5,483 ps
+clock latency, clk_core SS         350 ps          317.7 ps (mean)
+clock skew                         80 ps           51.3 ps
+clock pin slew at TT               60 ps           34.4 ps
+port skew                          -               17.2 ps
+static IR drop                     3%              0.49% (3.4 mV)
+power, workload                    -               81.5 mW (54.2 mW in
+                                                   the macros)
+DRC markers beyond a stock block   0               0 (93,979 stock)
+router violations                  0               0
+coverage, lines / branches         90%             100% / 100%
+mutants, all / control             85% / 70%       100% / 95%
+placed cells                       -               105,944
+utilization (sign-off's measure)   -               59.7%
+die                                -               154.44 x 308.88 um
+=================================  ==============  ====================
+
+The clock latency here is the mean arrival at the registers. The project's
+own clock report gives the latest sink, 346.3 ps on ``clk_core`` and 312.0 ps
+on ``clk_axi`` at SS, within the limits of 350 and 420 ps.
+
+4 Notes of the run
+==================
+
+The command noted what it left out or estimated:
+
+- paths that touch the fakeram macros are estimates, since their timing views
+  are typical only (10% derate)
+- LVS traced the GDS's metal and vias to the cells' pins and took the macros
+  as black boxes by their LEF pins, since ASAP7 has no LVS deck
+- the kit has no antenna rules, so the antenna check was not applicable
+- equivalence compared the functional mode only (``scan_en`` held at 0,
+  ``scan_out`` not compared); the shift mode is covered by the project's
+  scan shift run
+- the crossings check did not search the shift mode, which only shifts the
+  chains
+- four points of the adders are left out of coverage with the reason that
+  they cannot be reached (``signoff/attribute_setup.toml``)

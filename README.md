@@ -9,55 +9,64 @@ through two quad ports and a plane port. It is hardened as one flat ASAP7
 block at 1.06 GHz (943 ps at SS) with ten SRAM macros, and handed to the GPU
 top as GDS, LEF, netlist and Liberty.
 
-<img src="doc/layout_small.png" alt="Placed block" width="160" align="right">
+<img src="doc/layout_small.png" alt="Routed block" width="160" align="right">
 
-The picture shows the placed block (north up): the eight parameter banks in
-two columns on the east side, the record macros in the northeast and the
-position table in the west half. It is a reduced copy of `runs/placement.png`,
-drawn by `make layout-image` and scaled with ImageMagick.
+The picture shows the routed block (north up, supply wiring left out): the
+eight parameter banks in two columns on the east side, the record macros in
+the northeast and the position table in the west half. It is a reduced copy
+of `runs/route.png`, drawn by `make layout-route-image` and scaled with
+ImageMagick.
 
 The design is described in `doc/specification.rst` (function, arithmetic,
-frame schedule, floorplan and clocking), `doc/interface.rst` (ports,
-registers, cycle-exact behaviour) and `doc/design_review.rst`. The tools
-that run each step, and their versions, are listed in `tools/README.rst`.
+frame schedule, size, floorplan and clocking), `doc/interface.rst` (ports,
+registers, cycle-exact behaviour) and `doc/design_review.rst`. The tools that
+run each step, and their versions, are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below come from commit 51efea5 (RTL of commit 6ee2236) unless a
-row names another run. Each names the run that measured it.
+The figures below come from commit 0a3d8c9 (RTL of commit 6ee2236, frozen)
+and name the run that measured each. `signoff-full3` is the whole sign-off
+run on that commit's routed block, recorded in `runs/signoff.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Triangle interval, sustained workload | at most 7 cycles | 7 | sign-off bench check, `build/signoff-bench` |
-| Setup latency, every triangle | at most 32 cycles, fixed | 15 | sign-off bench check |
-| Quad fetch latency without conflicts | at most 7 cycles | 5 | sign-off bench check |
-| Synthesized cells (LANES 4) | at most 156,000 (1.5 x 104,000) | 71,133 | `runs/synthesis.rst` |
-| Planned size | about 52,000 placed cells | 82,001 placed | `runs/placement.rst`; restated in the specification, section 12.1 |
-| Utilization at the outline | 53% | 53.0% (55.7% placed) | `runs/placement.rst` |
-| Setup at placement, SS, func | WNS no worse than -47 ps | +43.3 ps, TNS 0 | `runs/placement.rst` |
-| Setup stages at placement | positive slack, at least 60% of the period | 13 of 13 | `runs/placement.rst` |
-| SLVT share | at most 32% of cells | 23.8% placed | `runs/placement.rst` |
-| Equivalence of the placed netlist | proved | proved | `runs/synthesis.rst` |
-| Early sign-off on the placed DEF | pass | PARTIAL, every check run passed | `runs/placement.rst` |
-| Setup and hold in every mode, routed | met with 5% OCV | not yet routed | |
-| Insertion delay, skew | 350 / 420 ps, 80 ps | not yet measured | |
-| Static IR drop | 3% per rail | 9.0% by the flow's own estimate at placement | `runs/placement.rst` |
-| Full sign-off | SIGNOFF PASS | not yet run | |
+| Triangle interval, sustained workload | at most 7 cycles | 7 | signoff-full3, bench |
+| Setup latency, every triangle | at most 32 cycles, fixed | 15 | signoff-full3, bench |
+| Quad fetch latency without conflicts | at most 7 cycles | 5 | signoff-full3, bench |
+| Coverage, lines and branches | 90% | 100%, 99.3% | signoff-full3, coverage |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | `runs/function.rst` (bench of 42f9235) |
+| Synthesized cells (LANES 4) | at most 156,000 | 71,133 | `runs/synthesis.rst` |
+| Planned size | about 52,000 placed cells | 105,944 routed, 83,051 placed | `runs/route.rst`; restated in the specification, section 12.1 |
+| Utilization at RTL freeze | 53% | 53.0% at the outline, 55.6% placed | `runs/placement.rst`, `make layout-check` |
+| Setup and hold, func and shift, SS and FF, 5% OCV | met | met (see `runs/signoff.rst`) | signoff-full3, slack |
+| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13, 85.3% to 92.6% | `runs/route.rst` |
+| Insertion delay, clk_core / clk_axi | 350 / 420 ps | 346.3 / 312.0 ps at SS | `runs/route.rst`, `make layout-clock` |
+| Skew | 80 ps | 49.0 ps at SS, 32.2 ps at FF | `runs/route.rst` |
+| SLVT share | at most 32% of cells | 13.0% | `make signoff-own` |
+| Routing on M1 to M7 | no violation | 0 | `runs/route.rst` |
+| Static IR drop | 3% per rail | see `runs/signoff.rst` | signoff-full3, ir |
+| Scan shift through all 16 chains | no error | 0 errors, 27,375 flops | `make scan-shift` on the routed netlist |
+| Four-state reset | no unknown control output | 0 errors | `make reset-check` |
+| Full sign-off | SIGNOFF PASS | see `runs/signoff.rst` | signoff-full3 |
+
+The block is one flat level, so the flat timing across a hierarchy that the
+requirements ask of hierarchical designs does not apply.
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the full RTL
-at full size, the self-checking bench (12 runs, all passing in the sign-off
-bench check), synthesis at both lane counts with LANES set to 4, the layout
-flow through placement with scan swap and 16 stitched chains, placed timing
-at SS within the target, the per-stage setup report at placement, the
-equivalence proof of the placed netlist, and the early sign-off run on the
-placed DEF.
+Closed: the specification, interface and review table; the reference model
+and the full RTL at full size, frozen at commit 6ee2236; the self-checking
+bench (12 runs) with coverage and mutants; synthesis at both lane counts with
+LANES set to 4; scan swap and 16 chains stitched by location; the layout
+through clock tree, routing, fill and GDS with setup and hold met at SS and
+FF in both modes; the clock, stage, scan-shift and reset checks of the
+project; CI through global placement with equivalence and the early
+sign-off run.
 
-Open: clock tree, routing, GDS and the full sign-off run in both modes; the
-static IR drop (the flow's own estimate exceeds 3%); coverage and mutants in
-CI are being measured. Every failing sign-off item stands in
-`signoff/pending` with its figure. The block is not signed off.
+Open: the items listed in `signoff/pending`, each with its figure, from the
+whole sign-off run. The block is not signed off until a run gives SIGNOFF
+PASS. The planned size of 52,000 cells is restated in the specification
+(section 12.1): the flip-flop position table alone is 35,000 cells.
 
 ## Use
 
@@ -67,10 +76,10 @@ sign-off. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, layout through global placement, equivalence, floorplan check and early sign-off (CI runs `make -j2 ci`) |
+| `make ci` | The test command: function checks (bench, coverage, mutants), layout through global placement, equivalence, floorplan check and early sign-off (CI runs `make -j2 ci`) |
 | `make synth` | Synthesis of the block (`make synth-lanes` for 4 and 5 lanes) |
-| `make layout-place` | Layout through detailed placement |
+| `make layout-route` | Layout from the netlist to GDS |
 | `make equiv` | Equivalence of the placed netlist against the RTL |
-| `make signoff` | The full sign-off run |
+| `make signoff` | Layout to GDS, the whole sign-off run and the project's own checks |
 
 Stages are redone only when the content of their inputs changes.
