@@ -109,3 +109,16 @@ The command noted what it left out or estimated:
   chains
 - four points of the adders are left out of coverage with the reason that
   they cannot be reached (``signoff/attribute_setup.toml``)
+
+5 Rebuild from a clean checkout
+===============================
+
+A fresh clone of commit 0a3d8c9 with an empty build folder was taken from
+synthesis through global placement (``make ci-layout``, 11.6 minutes,
+equivalence and early sign-off passing) and then to GDS (``make
+layout-route``, 11.0 minutes). Its final DEF and netlist are byte for byte
+those of the signed layout (SHA-256 3a039ece... and 1d000514...). Its GDS has
+the same length and differs in 1,320 bytes, starting with the library's time
+stamp. The two streams were not compared shape by shape. ``make signoff``
+chains these steps with the sign-off run and the project's own checks. It was
+not run as one command from a clean checkout, but each of its parts was.
