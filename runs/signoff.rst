@@ -7,7 +7,7 @@ Sign-off runs of the attribute setup block
 
 The whole sign-off command was run on the routed block (``signoff run
 signoff/attribute_setup.toml -D layout=FOLDER``, both modes, every group)
-three times, each on a copy of the routed layout so that the flow could go on
+four times, each on a copy of the routed layout so that the flow could go on
 beside it. The first two stopped on faults of the project, which were
 mended before the next.
 
@@ -17,6 +17,7 @@ Run            Commit     Outcome
 signoff-full1  a65d8b3    stopped: the final netlist could not be read
 signoff-full2  a65d8b3    stopped after structure failed (unread inputs)
 signoff-full3  0a3d8c9    28 checks passed, record failed (no baseline)
+signoff-full4  0a3d8c9    SIGNOFF PASS, with --record
 =============  =========  ================================================
 
 2 Faults found
@@ -91,6 +92,15 @@ die                                -               154.44 x 308.88 um
 The clock latency here is the mean arrival at the registers. The project's
 own clock report gives the latest sink, 346.3 ps on ``clk_core`` and 312.0 ps
 on ``clk_axi`` at SS, within the limits of 350 and 420 ps.
+
+The fourth run repeated the third on the same layout with ``--record``,
+which wrote the baseline ``runs/signoff.csv``. It took 35 minutes with twelve
+cores and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS attribute_setup: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
 
 4 Notes of the run
 ==================

@@ -28,5 +28,7 @@ route-reorder    a65d8b3      global       -         -         -         34,734 
 route            a65d8b3      GDS          +15.0     0         +2.0 (FF) 344    0       18,442      route.rst
 route-chains     0a3d8c9      GDS          +14.2     0         +3.7 (FF) -      0       -           route.rst
 signoff-full1    a65d8b3      sign-off     -         -         -         -      -       -           signoff.rst
-signoff-full3    0a3d8c9      sign-off     see signoff.rst                                          signoff.rst
+signoff-full3    0a3d8c9      sign-off     +21.3     0         +2.1 (FF) -      0       17,962      signoff.rst
+signoff-full4    0a3d8c9      SIGNOFF      +21.3     0         +2.1 (FF) -      0       17,962      signoff.rst
+                              PASS
 ===============  ===========  ===========  ========  ========  ========  =====  ======  ==========  =======================
