@@ -68,8 +68,12 @@ export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
 # Global placement
 # ------------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+
+# Each clock gate drives at most this many registers, with clones placed
+# among them
+export GATE_SPLIT_FLOPS       = 8
 
 export SCAN_CHAINS            = 16
 export PLACE_DENSITY          = 0.62
@@ -107,6 +111,10 @@ export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                 BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                                 BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+# Scan chains are stitched again with the registers of each ungated leaf
+# net together, before timing repair
+export SCAN_ORDER_BY_LEAF     = 1
 
 export HOLD_SLACK_MARGIN      = 0
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \

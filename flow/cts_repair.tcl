@@ -69,6 +69,14 @@ foreach iterm $::sram_clock_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+if { $::env(SCAN_ORDER_BY_LEAF) } {
+  source $::env(FLOW_DIR)/scan_order.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
@@ -80,6 +88,10 @@ repair_timing_helper -setup
 # the SRAM inputs, which want about 50 ps at every corner. The delay cells
 # (HB*xp67), which the platform bars, take up to three buffers' delay in one
 # cell, so they are freed for hold repair alone.
+source $::env(FLOW_DIR)/hold_links.tcl
+report_hold_links $::env(REPORTS_DIR)/4_cts_hold_links.rpt \
+  [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]]
+
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

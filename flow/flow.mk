@@ -103,7 +103,7 @@ layout-global-place: layout-floorplan
 	@$(STAGE) 3_3_place_gp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
-	     $(FLOW_DIR)/pins.tcl \
+	     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/gate_split.tcl \
 	  -- $(ORFS) do-3_3_place_gp
 	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_def.tcl \
@@ -147,6 +147,7 @@ layout-cts: layout-place
 	@$(STAGE) 4_1_cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) "Design,Clock tree" \
 	  -- $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(TIMING_INPUTS) \
 	     $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/cts_repair.tcl \
+	     $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/scan_order.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
 # ------------------------------------------------------------------------------
@@ -172,6 +173,9 @@ layout-route: layout-cts
 	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
+	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/hold_cells.tcl \
+	  -- $(call run_script,6_final,$(FLOW_DIR)/hold_cells.tcl,6_final_hold_cells)
 	@$(STAGE) 6_final_timing_slow $(FLOW_REPORTS)/6_final_timing_slow.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	     $(FLOW_ROOT)/scripts/stage_report.tcl \
