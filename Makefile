@@ -48,6 +48,7 @@ LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
 
 include flow/flow.mk
+include flow/views.mk
 include tools/sim.mk
 
 # The layout flow starts once synthesis has written its netlist.
@@ -106,11 +107,13 @@ signoff-early: $(PLACED_DEF)
 FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
 
 signoff: layout-route
+	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) signoff-own
 
 signoff-own:
 	$(MAKE) layout-check
+	$(MAKE) views-check-damage
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_NETLIST)
 	$(MAKE) layout-clock
 	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt

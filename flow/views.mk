@@ -1,0 +1,162 @@
+# ==============================================================================
+# views.mk
+# Hand-off views of the routed block and their check
+# ==============================================================================
+
+# VIEWS_LAYOUT is the folder of the routed layout (6_final.odb, .def and
+# .gds). It defaults to the layout flow's results, which `views` then brings
+# up to date first. Any other folder is read as it stands.
+VIEWS_LAYOUT ?= $(FLOW_RESULTS)
+VIEWS_DIR    ?= $(FLOW_ROOT)/build/views
+VIEWS_WORK   ?= $(VIEWS_DIR)/work
+VIEWS_TOP    ?= attribute_setup
+VIEWS_PYTHON ?= $(or $(PYTHON),python3)
+
+VIEWS_FROM   := $(abspath $(VIEWS_LAYOUT))
+VIEWS_OUT    := $(abspath $(VIEWS_DIR))
+VIEWS_TEMP   := $(abspath $(VIEWS_WORK))
+VIEWS_ROUTE  := $(if $(filter $(abspath $(FLOW_RESULTS)),$(VIEWS_FROM)),layout-route)
+VIEWS_STAGE   = $(FLOW_DIR)/stage.sh $(VIEWS_TEMP)/stamps
+VIEWS_FILES  := $(addprefix $(VIEWS_OUT)/$(VIEWS_TOP), .gds .lef .v _ss.lib _ff.lib \
+                  _ss.spef _ff.spef _func.sdc _shift.sdc)
+
+.PHONY: views views-files views-check views-tables views-check-damage views-damage views-update
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+views: $(VIEWS_ROUTE)
+	@$(MAKE) --no-print-directory views-files
+
+# The timing views are written from the functional SDC without its port
+# drivers, which would be counted into every arc of the model.
+VIEWS_SDC    := $(VIEWS_TEMP)/func_views.sdc
+VIEWS_HELPER ?= $(or $(SIGNOFF_DIR),/opt/signoff)/sdc.tcl
+VIEWS_ENV     = env VIEW_LAYOUT=$(VIEWS_FROM) VIEW_FOLDER=$(VIEWS_OUT) VIEW_SDC=$(VIEWS_SDC)
+
+# The sessions keep their logs under VIEWS_WORK, never in the layout flow's
+# folder. A target with its own FLOW_WORK has no prerequisites, so that the
+# setting cannot reach the layout steps.
+views-files: FLOW_WORK = $(VIEWS_TEMP)
+views-files:
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_TEMP)
+	@test -s $(VIEWS_FROM)/6_final.odb || { echo "views: no routed layout in $(VIEWS_FROM)"; exit 1; }
+	@sed '/^set_driving_cell/d' $(LAYOUT_SDC) > $(VIEWS_SDC)
+	@! grep -n 'set_driving_cell' $(VIEWS_SDC) || { echo "views: a port driver is left in $(VIEWS_SDC)"; exit 1; }
+	@$(VIEWS_STAGE) views_gds $(VIEWS_OUT)/$(VIEWS_TOP).gds $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FROM)/6_final.gds \
+	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP).gds && \
+	       cp $(VIEWS_FROM)/6_final.gds $(VIEWS_OUT)/$(VIEWS_TOP).gds'
+	@$(VIEWS_STAGE) views_abstract $(VIEWS_OUT)/$(VIEWS_TOP).lef $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FROM)/6_final.odb $(FLOW_DIR)/views_abstract.tcl $(FLOW_DIR)/views_label.tcl \
+	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_OUT)/$(VIEWS_TOP).v && \
+	       $(VIEWS_ENV) $(call run_script,6_final,$(FLOW_DIR)/views_abstract.tcl,views_abstract)'
+	@$(VIEWS_STAGE) views_timing_ss $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
+	     $(FLOW_DIR)/views_label.tcl \
+	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef && \
+	       $(VIEWS_ENV) VIEW_CORNER=ss \
+	       $(call run_corner,6_final,$(FLOW_DIR)/views_timing.tcl,views_timing_ss,slow)'
+	@$(VIEWS_STAGE) views_timing_ff $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
+	     $(FLOW_DIR)/views_label.tcl \
+	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_ff.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef && \
+	       $(VIEWS_ENV) VIEW_CORNER=ff \
+	       $(call run_corner,6_final,$(FLOW_DIR)/views_timing.tcl,views_timing_ff,fast)'
+	@$(VIEWS_STAGE) views_sdc $(VIEWS_OUT)/$(VIEWS_TOP)_shift.sdc $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FROM)/6_final.odb $(TIMING_INPUTS) $(VIEWS_HELPER) $(FLOW_DIR)/views_sdc.tcl \
+	     $(FLOW_DIR)/views_label.tcl \
+	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_func.sdc $(VIEWS_OUT)/$(VIEWS_TOP)_shift.sdc && \
+	       $(VIEWS_ENV) $(call run_script,6_final,$(FLOW_DIR)/views_sdc.tcl,views_sdc)'
+	@for file in $(VIEWS_FILES); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(VIEWS_FILES)
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+VIEWS_CHECK  := $(VIEWS_TEMP)/check
+VIEWS_VERIFY  = $(VIEWS_PYTHON) $(FLOW_ROOT)/scripts/check_views.py --def $(VIEWS_FROM)/6_final.def
+
+# Port figures of the flat block (hand-off netlist and SPEF) or of the model
+# in a one-instance top, one corner a session:
+# $(call views_table,OF,CORNER,FLOW_CORNER)
+define views_table
+	@$(VIEWS_STAGE) views_table_$(1)_$(2) $(VIEWS_CHECK)/$(1)_$(2).txt $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FILES) $(FLOW_ROOT)/scripts/view_timing.tcl \
+	  -- bash -c 'rm -f $(VIEWS_CHECK)/$(1)_$(2).txt && \
+	       env VIEW_FOLDER=$(VIEWS_OUT) VIEW_CORNER=$(2) VIEW_TIMING_OF=$(1) \
+	         VIEW_TIMING_TABLE=$(VIEWS_CHECK)/$(1)_$(2).txt \
+	         $(call run_corner,6_final,$(FLOW_ROOT)/scripts/view_timing.tcl,views_table_$(1)_$(2),$(3))'
+endef
+
+views-check: views
+	@$(MAKE) --no-print-directory views-tables
+	$(VIEWS_VERIFY) --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef \
+	  --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_CHECK)/model_ss.txt \
+	  --timing ff $(VIEWS_CHECK)/block_ff.txt $(VIEWS_CHECK)/model_ff.txt
+
+views-tables: FLOW_WORK = $(VIEWS_TEMP)
+views-tables:
+	@mkdir -p $(VIEWS_CHECK)
+	$(call views_table,block,ss,slow)
+	$(call views_table,model,ss,slow)
+	$(call views_table,block,ff,fast)
+	$(call views_table,model,ff,fast)
+
+# ------------------------------------------------------------------------------
+# Check on damaged views
+# ------------------------------------------------------------------------------
+
+# A copy of the LEF has one pin moved by 0.192 um, and a copy of the SS
+# Liberty one setup arc raised by 30 ps. The target passes only if the
+# check fails on each, and on the damaged pin.
+VIEWS_DAMAGE     := $(VIEWS_TEMP)/damage
+VIEWS_MOVED_PIN  ?= vtx_valid
+VIEWS_RAISED_PIN ?= tri_valid
+
+views-check-damage: views-check
+	@$(MAKE) --no-print-directory views-damage
+
+views-damage: FLOW_WORK = $(VIEWS_TEMP)
+views-damage:
+	@rm -rf $(VIEWS_DAMAGE)
+	@mkdir -p $(VIEWS_DAMAGE)
+	@$(VIEWS_PYTHON) $(FLOW_ROOT)/tests/views/damage.py --pin $(VIEWS_MOVED_PIN) --step 0.192 \
+	  --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_DAMAGE)/$(VIEWS_TOP).lef
+	@$(VIEWS_PYTHON) $(FLOW_ROOT)/tests/views/damage.py --pin $(VIEWS_RAISED_PIN) --step 30 \
+	  --lib $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_DAMAGE)/$(VIEWS_TOP)_ss.lib
+	@env VIEW_FOLDER=$(VIEWS_OUT) VIEW_CORNER=ss VIEW_TIMING_OF=model \
+	  VIEW_TIMING_LIB=$(VIEWS_DAMAGE)/$(VIEWS_TOP)_ss.lib VIEW_TIMING_TABLE=$(VIEWS_DAMAGE)/model_ss.txt \
+	  $(call run_corner,6_final,$(FLOW_ROOT)/scripts/view_timing.tcl,views_damage_model_ss,slow) \
+	  > $(VIEWS_DAMAGE)/model_ss.log 2>&1 || { tail -20 $(VIEWS_DAMAGE)/model_ss.log; exit 1; }
+
+	@if $(VIEWS_VERIFY) --lef $(VIEWS_DAMAGE)/$(VIEWS_TOP).lef \
+	    --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_CHECK)/model_ss.txt > $(VIEWS_DAMAGE)/lef.txt; then \
+	  echo "FAIL views-check-damage: the check passed the LEF with $(VIEWS_MOVED_PIN) moved"; exit 1; \
+	fi
+	@grep -q 'FAULT  pin $(VIEWS_MOVED_PIN) differs' $(VIEWS_DAMAGE)/lef.txt || \
+	  { cat $(VIEWS_DAMAGE)/lef.txt; echo "FAIL views-check-damage: the LEF failed, not on $(VIEWS_MOVED_PIN)"; exit 1; }
+	@grep -E '^(FAULT|FAIL)' $(VIEWS_DAMAGE)/lef.txt
+
+	@if $(VIEWS_VERIFY) --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef \
+	    --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_DAMAGE)/model_ss.txt > $(VIEWS_DAMAGE)/lib.txt; then \
+	  echo "FAIL views-check-damage: the check passed the Liberty with $(VIEWS_RAISED_PIN) raised"; exit 1; \
+	fi
+	@grep -q 'FAULT  ss: $(VIEWS_RAISED_PIN) setup' $(VIEWS_DAMAGE)/lib.txt || \
+	  { cat $(VIEWS_DAMAGE)/lib.txt; echo "FAIL views-check-damage: the Liberty failed, not on $(VIEWS_RAISED_PIN)"; exit 1; }
+	@grep -E '^(FAULT|FAIL)' $(VIEWS_DAMAGE)/lib.txt
+	@echo "PASS views-check-damage: the check failed on the moved pin and on the raised arc"
+
+# ------------------------------------------------------------------------------
+# Kept copies
+# ------------------------------------------------------------------------------
+
+# The abstract and both timing models are kept in views/, and sign-off holds
+# them equal to the ones just built.
+views-update: views
+	cp $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ff.lib \
+	  $(FLOW_ROOT)/views/
