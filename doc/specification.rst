@@ -22,31 +22,31 @@ the synthesized size of both and the choice.
 The block has the units below, in data-flow order. Each unit is one module in
 its own file.
 
-==================  ===========================================================
-Unit                Function
-==================  ===========================================================
-``vertex_input``    beat assembly, header decode, two-vertex varying buffer,
-                    pending-slot table, vertex sequence
-``position_table``  256 x 80-bit flip-flop array {x, y, 1/w}, one write port,
-                    one read port, one clock gate per entry
-``triangle_input``  pending-slot check, frame-aligned accept
-``setup_front``     position reads, differences, determinant, cull test,
-                    fixed-point to FP32 conversion
-``reciprocal``      FP32 reciprocal by table and one Newton step, one
-                    operation per cycle, shared by 1/det and 1/w
-``lane_scheduler``  static frame schedule of setup and premultiply operands
-``fp_mul_lane``     FP32 multiply, two stages, each stage clock-gated by the
-                    valid bit of the operation it receives (LANES copies)
-``setup_back``      1/w gradient sums, record assembly, cull
-``param_write``     collects 16 products, rotates 8 pairs to their banks
-``param_buffer``    8 banks of ``fakeram_256x64`` with their registers
-``quad_fetch``      skid and request registers, bank arbiters, stall, read
-                    crossbar, response registers
-``triangle_buffer`` ``fakeram7_256x256`` and ``fakeram_256x64``, write priority
-``plane_port``      plane request and response registers
-``axi_regs``        AXI4-Lite slave, control, status and event counters
-``clock_reset``     divider clock gate, reset pipeline
-==================  ===========================================================
+====================  ===========================================================
+Unit                  Function
+====================  ===========================================================
+``vertex_input``      beat assembly, header decode, two-vertex varying buffer,
+                      pending-slot table, vertex sequence
+``position_table``    256 x 80-bit flip-flop array {x, y, 1/w}, one write port,
+                      one read port, one clock gate per entry
+``triangle_input``    pending-slot check, frame-aligned accept
+``setup_front``       position reads, differences, determinant, cull test,
+                      fixed-point to FP32 conversion
+``reciprocal``        FP32 reciprocal by table and one Newton step, one
+                      operation per cycle, shared by 1/det and 1/w
+``lane_scheduler``    static frame schedule of setup and premultiply operands
+``fp_mul_lane``       FP32 multiply, two stages, each stage clock-gated by the
+                      valid bit of the operation it receives (LANES copies)
+``setup_back``        1/w gradient sums, record assembly, cull
+``param_write``       collects 16 products, rotates 8 pairs to their banks
+``param_buffer``      8 banks of ``fakeram_256x64`` with their registers
+``quad_fetch``        skid and request registers, bank arbiters, stall, read
+                      crossbar, response registers
+``triangle_buffer``   ``fakeram7_256x256`` and ``fakeram_256x64``, write priority
+``plane_port``        plane request and response registers
+``axi_regs``          AXI4-Lite slave, control, status and event counters
+``clock_reset``       divider clock gate, reset pipeline
+====================  ===========================================================
 
 The ports, registers and their cycle-exact behaviour are given in the
 interface document (*Attribute setup block: interface*). This document gives the
@@ -194,7 +194,7 @@ value (difference / 256) is exact. A zero difference is +0.0.
 The determinant is a signed 51-bit integer with 16 fraction bits (its
 magnitude is below 2^49). fp32(det) rounds its magnitude to 24 significant
 bits by RNE, with exponent 127 + k - 16 where 2^k is the leading one of
-|det| before rounding (plus one if rounding carries). It never overflows or
+the magnitude of det before rounding (plus one if rounding carries). It never overflows or
 underflows. A zero determinant culls the triangle and its fp32 value is not
 used.
 
@@ -561,14 +561,14 @@ which gives a die width w of 154.44 um after rounding to 1.08 um. The scan
 growth counts every flip-flop at the width of its scan twin (DFFHQNx1 1.080 um,
 SDFHx1 1.350 um). The outline is given below.
 
-=========================  ======================
-Figure                     Value
-=========================  ======================
-die                        154.44 x 308.88 um
-core                       150.12 x 304.56 um
-utilization at the outline 53.0%
-utilization placed         55.7%
-=========================  ======================
+===========================  ======================
+Figure                       Value
+===========================  ======================
+die                          154.44 x 308.88 um
+core                         150.12 x 304.56 um
+utilization at the outline   53.0%
+utilization placed           55.7%
+===========================  ======================
 
 The placed figure counts cells, taps and macros over the core area, as the
 project's floorplan check measures it. After the clock tree, hold repair and
@@ -626,8 +626,98 @@ position-table registers behind their clock gates.
 12.6 Power grid
 ---------------
 
-The grid has M1 and M2 rails, M5 straps at a 2.7 um pitch (3.24 um over the
-macros, whose M4 supply pins they strap), M6 and M7 straps at 5.4 um, and M8
-and M9 straps at 10.8 um, whose M9 shapes are the block's supply pins. The
-static drop limit is 3% on each rail, with 2 mW for each 256x64 macro and
-6 mW for the 256x256 macro.
+The grid joins the M1 and M2 rails of the rows to straps on M5 to M9, and its
+M9 straps are the block's supply pins. VDD and VSS straps alternate on every
+layer, and each pitch below runs from one VDD strap to the next. The layers
+are given below.
+
+=====  ==========  ==========  ==========  ====================================
+Layer  Direction   Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  ====================================
+M1     horizontal  0.018       0.54        rails, joined to M2 along their
+                                           whole length
+M2     horizontal  0.018       0.54        rails
+M5     vertical    0.120       2.7         straps, at 3.24 over the macros
+                                           with vias to their M4 supply bars
+M6     horizontal  0.288       5.4         straps
+M7     vertical    0.288       5.4         straps joining M6 to M8
+M8     horizontal  1.600       10.8        straps
+M9     vertical    1.600       10.8        straps and supply pins
+=====  ==========  ==========  ==========  ====================================
+
+The rails reach M5 through a stack of 3, 2 and 2 cuts at every crossing. A
+crossing of M5 and M6 has 2 cuts, of M6 and M7 4, of M7 and M8 84 and of M8
+and M9 196. Every supply bar of every macro has a via to each M5 strap above
+it.
+
+The grid is sized for the current of the sign-off workload at TT (0.70 V),
+with 2 mW added to each 256x64 macro and 6 mW to the 256x256 macro. The loads
+of run signoff-full4 are given below. The density of the cells is taken over
+squares of 10 um.
+
+=================  ==========  ============  ==========================
+Load               Power (mW)  Current (mA)  Density (uA/um2)
+=================  ==========  ============  ==========================
+standard cells     27.3        39.0          1.1 on average, 5.8 at most
+each 256x64 macro  5.0         7.1           10.2
+256x256 macro      9.1         13.0          4.7
+block              81.5        116.4         2.55
+=================  ==========  ============  ==========================
+
+The limit of 3% of 0.70 V leaves 21 mV to each rail. A strap of pitch p that
+the layer above feeds at intervals s, under a current density J, passes
+J p s through each crossing and drops
+
+    dV = J p s (r s / 8 + R)
+
+at the middle of an interval, where r is its resistance per um and R that of
+the vias of a crossing. The resistances are the kit's, as the sign-off
+analysis takes them, at the widths above. The rails take the largest density
+of the cells and M5 to M8 that of a 256x64 macro. M9 takes the block's
+average, because each of its intervals spans cells and macros alike.
+
+The share of each layer, the drop of the present grid and the largest pitch
+that the share allows are given below. Each largest pitch holds with the
+layers below it at their present pitch.
+
+==========  ========  =========  =======  ==========  =========  =====  ================
+Layer       r         Fed every  R        Current at  Drop (mV)  Share  Largest pitch
+            (ohm/um)  (um)       (ohm)    a crossing             (mV)   in the share
+==========  ========  =========  =======  ==========  =========  =====  ================
+M1 and M2   27.9      2.7        20.2     8.5 uA      0.25       3      M5 13.9 um
+M5          3.86      5.4        5.9      148 uA      1.26       3      M6 10.1 um
+M6          1.32      5.4        2.05     297 uA      0.87       2      M7 9.9 um
+M7          1.39      10.8       0.098    593 uA      1.17       2      M8 14.2 um
+M8          0.251     10.8       0.032    1.19 mA     0.44       2      M9 23.6 um
+M9          0.251     80         none     2.2 mA      5.51       6      feeds 83 um apart
+reserve                                                          3
+total                                                 9.5        21
+==========  ========  =========  =======  ==========  =========  =====  ================
+
+The reserve covers the rails that end beside a macro halo and are fed from
+one side only, and the spread between drop solvers, which reached 1.4 times
+at the banks. The present grid meets every share, M9 with the least margin,
+and is kept. M5 at 5.4 um would raise the drop on M5 to 2.5 mV, within its
+share. M7 at 10.8 um would take M6 and M7 to 2.3 mV each, past their shares.
+
+The top must feed every M9 strap at intervals of at most 80 um along its
+length. The sign-off drop analysis feeds each net over the whole length of
+its 14 M9 straps, so M9 itself takes no drop there. The static drop of the
+signed layout under the workload's current is given below for three ways of
+feeding it.
+
+=================================  ===============  ===============  =============
+Feed                               VDD              VSS              Run
+=================================  ===============  ===============  =============
+whole M9 straps                    2.60 mV (0.37%)  3.45 mV (0.49%)  signoff-full4
+points every 80 um on each strap   9.86 mV (1.41%)  8.45 mV (1.21%)  grid-study
+north and south strap ends only    48.7 mV (6.96%)  not run          grid-study
+=================================  ===============  ===============  =============
+
+The layout flow's final report reads 51.8 mV (8.2%) on VDD and 54.4 mV
+(8.6%) on VSS for the same layout. That estimate takes the default switching
+activity at SS (258 mW at 0.63 V), which puts 36% of the power into an area
+of 80 by 40 um beside the record macros, so it does not bound the grid. Per
+milliwatt it reads 6.3 times the sign-off figure on VDD. The placement of the
+current accounts for a factor of 4.0, the lower supply for 1.1 and the
+flow's drop solver for 1.4.
