@@ -50,6 +50,7 @@ LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
 include flow/flow.mk
 include flow/views.mk
 include tools/sim.mk
+include tests/mutants/mutants.mk
 
 # The layout flow starts once synthesis has written its netlist.
 layout-synth: $(SYNTH_NETLIST)
@@ -130,6 +131,8 @@ ci: ci-function ci-layout
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
+	$(MAKE) mutant-proof
+	$(MAKE) mutant-proof-fault
 
 ci-layout:
 	$(MAKE) layout-global-place

@@ -60,3 +60,53 @@ The uncovered branches are all in the adders of the setup back end: the far
 path's carry and overflow and the near path's underflow. Each needs
 gradients near the ends of the FP32 range, which the special-value run does
 not yet reach through the adders.
+
+4 Survivor 103
+==============
+
+Survivor 103 loads ``rw1`` in every cycle except A+6, where the RTL loads it
+only in A+6. Its one reader is lane 1 in A+9, which then sees ``read1_q`` as
+it stood in A+8. That register loads only in a triangle's A+2 cycle, and the
+next triangle's A+2 is A+9 at the earliest, because triangles are accepted
+only in frame cycle 0 and a core reset clears every stage valid. The mutant
+therefore changes no output, no test can catch it, and the sign-off
+command's proof of the whole block ran out of its 20 seconds of CPU time.
+
+It is settled by a proof of its own, ``make mutant-proof``. The proof compares
+the original and the mutated copy of the triangle input, setup front and lane
+scheduler, with every input of the three free in every cycle, from the
+all-zero start of the sign-off command's check. The rest of the block is the
+same in both designs and sees only the ports of the three, so equal outputs
+there give equal block outputs. After signal correspondence, PDR found an
+inductive invariant, so the outputs are equal in every reachable cycle with
+no bound. With the select of ``rw1`` held at 0, the same proof finds outputs
+that differ in frame 10 (``make mutant-proof-fault``), and a wall time of one
+second ends it undecided, which fails.
+
+.. code-block:: text
+
+   miter : i/o =  502/    1  lat = 2376  and =  54725  lev = 99
+   miter : i/o =  502/    1  lat =  591  and =  21160  lev =105
+   Invariant F[20] : 359 clauses with 0 flops (out of 591) (cex = 0, ave = 5.62)
+   Property proved.  Time =     1.62 sec
+   PASS mutant-proof: outputs equal in every reachable state (inv)
+
+The two proofs are compared below.
+
+=========================  ==========================  ==========================
+Item                       Sign-off mutant check       make mutant-proof
+=========================  ==========================  ==========================
+scope                      whole block, macros cut     three instances, inputs
+                                                       free
+mutant 103                 undecided in 20 s of CPU    proved, unbounded, 1.6 s
+select of rw1 held at 0    not drawn                   outputs differ, frame 10
+control mutants caught     95% (19 of 20)              unchanged, the check does
+                                                       not read the proof
+=========================  ==========================  ==========================
+
+The sign-off command's check was also run with ``patience`` at 10 and 100 in
+scratch copies of the configuration (``--only mutants``, 540 s each). Its
+proof of mutant 103 kept the same 20 s CPU limit and stayed undecided. The
+own proof starts from zeros, as the sign-off check does, and other power-up
+states are not covered. A run with LANES 5 was also proved, by hand, outside
+the target. Both proof targets run in continuous integration.
