@@ -514,8 +514,9 @@ each ready falls and rises are given in the interface document.
 =======
 
 Every flip-flop is a scan flip-flop on one of 16 chains, stitched by location
-after the first global placement. The ``clk_axi`` registers are on their own
-chain. ``scan_en`` selects shift, and ``test_mode`` opens every clock gate and
+after the first global placement and stitched again once the clock tree is
+built, so that the flip-flops clocked from one leaf net of the ungated tree
+follow each other. The ``clk_axi`` registers are on their own chain. ``scan_en`` selects shift, and ``test_mode`` opens every clock gate and
 the divider gate. Both are held by case analysis (0 in the functional mode, 1
 in shift mode). ``scan_out`` is tied low in the RTL and driven by the chains
 after stitching.
@@ -538,13 +539,32 @@ LANES  Cells   Registers  Cell area (um2)   SLVT share
 =====  ======  =========  ================  ============
 
 ``LANES`` is 4, the count nearer the planned 52,000 cells. The planned size is
-restated as about 71,000 synthesized cells and 82,000 placed cells (after the
-scan swap, the scan enable tree and placement repair). The cause is the
-position table: alone it synthesizes to 34,990 cells, of which 20,480 are its
-flip-flops, 256 its clock gates and about 14,250 its 80-bit 256-to-1 read
-multiplexer, half of the block. Nothing is padded or cut to reach a size. The
-synthesized netlist stays well inside the limit of 1.5 times the
-specification's 104,000 cells.
+restated as about 71,000 synthesized cells, 87,000 placed cells and 96,000
+routed cells. The cause is the position table: alone it synthesizes to 34,990
+cells, of which 20,480 are its flip-flops, 256 its clock gates and about
+14,250 its 80-bit 256-to-1 read multiplexer, half of the block. Nothing is
+padded or cut to reach a size. The synthesized netlist stays well inside the
+limit of 1.5 times the specification's 104,000 cells.
+
+The parts of the placed and the routed block of the layout flow of commit
+b1a66b4 are given below (standard cells, without the ten macros and the fill).
+
+==================================  ==========  ==========
+Part                                Placed      Routed
+==================================  ==========  ==========
+synthesized logic                   71,210      71,214
+scan enable tree and chain ends     1,234       1,234
+timing and electrical repair        10,516      11,653
+clock gate clones                   4,072       4,072
+clock trunk and tree buffers        --          5,141
+hold repair                         42          2,770
+standard cells                      87,074      96,084
+taps                                7,694       7,694
+==================================  ==========  ==========
+
+The scan swap replaces each flip-flop by its scan twin and adds no cell. The
+clock gate clones are placed with the other cells after global placement,
+and the tree is built after placement.
 
 12.2 Outline
 ------------
@@ -616,12 +636,35 @@ lie about 150 um east and 300 um north of it, 450 um by Manhattan distance. A
 trunk of large buffers on M6 and M7, with double width and spacing, runs from
 the pin to a root placed to minimize the largest latency, and the tree builder
 works below it. The divider gate sits where the trunk meets the AXI branch.
+The trunk takes 229 um from the pin to the root, and the farthest sink lies
+214 um beyond it.
+
+Every clock gate that clocks more than eight flip-flops is cloned after global
+placement, once for each cluster of its flip-flops, and each clone is placed
+in its cluster. Every gate then drives one leaf buffer, and neighbouring
+flip-flops of different entries part only at the leaf nets of the ungated
+tree. Without the clones the flip-flops of one position-table entry span the
+whole table, and each gate drives three levels of buffers across it.
+
 The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
-``clk_axi`` and 80 ps of skew. The trunk takes 229 um from the pin to the
-root, and the farthest sink lies 214 um beyond it. On the routed block the
-project's clock report reads 346.3 ps of insertion on ``clk_core``, 312.0 ps
-on ``clk_axi`` and 49.0 ps of skew at SS, and the latest sinks are
-position-table registers behind their clock gates.
+``clk_axi`` and 80 ps of skew. The insertion on ``clk_core`` must stay at
+least 20 ps below its limit at SS on the project's own clock report, because
+the sign-off extraction can read a few picoseconds more than the flow's own
+and the GPU's spine is balanced to the block's figure. The routed block of the
+layout flow of commit b1a66b4 gives the figures below (project clock report,
+mean of early and late arrival).
+
+===================================  ==========  ==========
+Figure                               SS          FF
+===================================  ==========  ==========
+``clk_core`` insertion, latest sink  316.5 ps    220.2 ps
+``clk_core`` insertion, earliest     282.7 ps    188.8 ps
+``clk_core`` skew                    33.8 ps     31.4 ps
+``clk_axi`` insertion, latest sink   294.6 ps    196.4 ps
+``clk_axi`` skew                     6.9 ps      4.4 ps
+===================================  ==========  ==========
+
+The margin on ``clk_core`` at SS is 33.5 ps.
 
 12.6 Power grid
 ---------------

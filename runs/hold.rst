@@ -1,0 +1,145 @@
+==========================================
+Hold repair of the attribute setup block
+==========================================
+
+1 Run
+=====
+
+The routed block of commit 0a3d8c9 carried 20,769 hold cells among its
+105,944 standard cells. The runs below traced them to the clock tree of the
+position table, tried candidates at the clock tree, and took the chosen one
+through routing (flow of commit b1a66b4, RTL of commit 6ee2236). Every
+layout step ran with four threads. The tree step reports hold misses by link
+class before its hold repair (``4_cts_hold_links.rpt``), and the routed
+block its hold cells by class (``6_final_hold_cells.rpt``). The link classes
+are given below.
+
+==============  =============================================================
+Class           Clock paths of the two registers
+==============  =============================================================
+same leaf       one net of the tree drives both clock pins
+same gate       one clock gate, different nets below it
+one leaf        they part at one leaf net of the ungated tree, which drives
+                both clock gates (or both registers)
+two branches    they part higher in the tree
+other           a port, a macro, or the ``clk_axi`` domain
+==============  =============================================================
+
+2 Cause
+=======
+
+Each entry of the position table has one clock gate for its 80 flip-flops,
+and the placer spreads those flip-flops over the whole table, grouped by bit
+for the read multiplexer. In the tree of commit 0a3d8c9 the flip-flops of one
+entry spanned 51 x 169 um on average, and every gate drove a subtree of 7 to
+15 buffers in three levels across that area. A scan link stitched by
+location joins neighbours of different entries, whose clock paths then part
+above the gates. At FF such a link has about 15 ps between the flip-flop's
+clock-to-output time and its hold time with the 8 ps hold uncertainty, and
+the skew and the 5% derates of two separate branches took more than that.
+The first path below is one such link after the gates were cloned (section
+3), before the chains were reordered.
+
+.. code-block:: text
+
+     12   17.97   13.98   18.26  135.52 ^ clkbuf_5_12__f_clock_root/Y (BUFx12f_ASAP7_75t_SL)
+      6   12.18   20.54   21.95  157.47 ^ clkbuf_leaf_194_clock_root/Y (BUFx4_ASAP7_75t_SL)
+      1    0.90    7.45   10.58  168.06 ^ u_position_table.g_entry[127].u_gate.u_cell_split8/GCLK
+                                 184.93 ^ u_position_table.g_entry[127].value[8]$_DFF_P_/CLK
+     ...
+     12   26.30   18.48   23.28  156.66 ^ clkbuf_leaf_3_clock_root/Y (BUFx12f_ASAP7_75t_SL)
+     12   32.15   32.71   25.26  181.93 ^ clkbuf_leaf_170_clock_root/Y (BUFx6f_ASAP7_75t_SL)
+      1    0.70    6.64   14.33  196.25 ^ u_position_table.g_entry[111].u_gate.u_cell_split9/GCLK
+                                 217.51 ^ u_position_table.g_entry[111].value[8]$_DFF_P_/CLK
+
+3 Fix
+=====
+
+Two changes were made, both in the layout flow. After global placement each
+clock gate with more than eight flip-flops is cloned once for every cluster
+of them, found by halving the set at the median of its longer side, and each
+clone is placed at the centre of its cluster (``flow/gate_split.tcl``). The
+position table's gates become 4,096 gates of five flip-flops each, and the
+other wide gates are split alike, 4,072 clones in all. The clones keep the
+RTL, and the equivalence proof of the placed netlist covers them. Once the
+tree is built, each chain is stitched again so that the flip-flops clocked
+from one ungated leaf net follow each other, the leaves in the order in
+which the chain first met them (``flow/scan_order.tcl``). Links between
+leaves fell from 14,258 to 2,127, and the chain wire grew from 43,345 um to
+157,755 um.
+
+The candidates were judged at the clock tree. The misses before hold repair
+at FF (the same in both modes, since the scan input is timed in both) and the
+hold cells that the tree step's repair added are given below.
+
+=====================================  ======  =====  =====  ========  =====  ======  =========
+Attempt                                SI      SI     SI     SI        Other  Total   Hold
+                                       same    same   one    two                      cells
+                                       leaf    gate   leaf   branches
+=====================================  ======  =====  =====  ========  =====  ======  =========
+gates as synthesized (0a3d8c9)         0       0      186    6,745     1,004  7,935   16,185
+clones of at most 8, chains by place   0       0      0      1,918     971    2,889   8,111
+clones of at most 4, chains by place   --      --     --     --        --     2,800   8,242
+clones of at most 8, tree skew 15 ps   --      --     --     --        --     2,812   7,794
+clones of at most 8, tree without      --      --     --     --        --     3,543   8,241
+timing
+gates cloned by the tree builder       0       0      186    6,745     1,004  7,935   16,185
+clones of at most 8, chains by leaf    0       0      0      83        928    1,011   1,614
+=====================================  ======  =====  =====  ========  =====  ======  =========
+
+A dash marks a run whose report had the earlier classes, without the one
+leaf class. The tree builder's own gate cloning left the tree as it was, a
+skew limit of 15 ps raised the latency to 333 ps for 3% fewer misses, and
+a tree built without timing missed more. Clones of at most four flip-flops
+gave the same misses as eight for twice the clones.
+
+4 Result
+========
+
+The chosen flow was taken to GDS. Its hold cells by class, against the
+routed block of commit 0a3d8c9, are given below. Hold cells on a scan input
+are those on the wire between the launching flip-flop and that input.
+
+==============================  ================  ================
+Hold cells                      0a3d8c9           b1a66b4
+==============================  ================  ================
+scan input, one leaf            1,641             546
+scan input, two branches        17,816            704
+scan input, other               46                49
+data inputs                     137               280
+SRAM inputs                     989               898
+on no traced wire               140               293
+all                             20,769            2,770
+share of standard cells         19.6%             2.9%
+==============================  ================  ================
+
+The SRAM inputs need about 50 ps of hold at every corner, so their cells are
+kept. Every other figure of the routed block is given below, from the flow's
+own extraction.
+
+=================================  ================  ================
+Figure                             0a3d8c9           b1a66b4
+=================================  ================  ================
+standard cells                     105,944           96,084
+tree buffers and gate clones       3,269             9,213
+global route wire                  999,150 um        1,147,332 um
+global route overflow              8                 1
+setup, SS (func)                   +14.2 ps          +14.5 ps
+hold, FF (func and shift)          +3.7 ps           +5.9 ps
+clk_core insertion, SS / FF        346.3 / 233.7 ps  316.5 / 220.2 ps
+clk_core skew, SS / FF             49.0 / 32.2 ps    33.8 / 31.4 ps
+clk_axi insertion, SS / FF         312.0 / 210.6 ps  294.6 / 196.4 ps
+=================================  ================  ================
+
+The latest ``clk_core`` sink at SS is now 33.5 ps inside the 350 ps limit,
+because the three buffer levels below each gate became one. The scan shift
+simulation passed on the routed netlist (16 chains, 3,329 bits compared, 0
+errors), and the flow's chain check found all 16 chains intact.
+
+5 Not checked
+=============
+
+The classes of the misses were not recorded for the three attempts marked
+with dashes. The hold cells after routing were counted for the chosen flow
+and for clones without the reorder (12,666 of 104,316 cells), and not for
+the other attempts.
