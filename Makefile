@@ -13,10 +13,11 @@ FUNC_SDC       := constraints/func.sdc
 SIGNOFF        ?= signoff
 SIGNOFF_DIR    ?= /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FLAGS  ?=
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff signoff-own ci ci-function ci-layout FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
 
 all: synth
 
@@ -109,8 +110,13 @@ FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
 
 signoff: layout-route
 	$(MAKE) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
+
+# The release run is the whole sign-off with the release bars, under which
+# nothing may be open.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff-own:
 	$(MAKE) layout-check
