@@ -132,3 +132,6 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_modes.tcl
 # ------------------------------------------------------------------------------
 
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl
+
+# Slew and capacitance margin of the repair on extracted wires, in percent
+export ROUTE_SLEW_MARGIN      = 30

@@ -21,7 +21,10 @@ report_slacks routed
 # Repair round
 # ------------------------------------------------------------------------------
 
+# The sign-off extraction reads a long wire slower than the flow's own, by
+# up to 1.4 times on a net of 170 um, so slews are repaired with a margin.
 global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing_helper
 detailed_placement
 global_route -end_incremental
