@@ -14,10 +14,12 @@ SIGNOFF        ?= signoff
 SIGNOFF_DIR    ?= /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS  ?=
+SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
+.PHONY: pin-map pin-map-check
 
 all: synth
 
@@ -110,7 +112,7 @@ FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
 
 signoff: layout-route
 	$(MAKE) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
 
 # The release run is the whole sign-off with the release bars, under which
@@ -120,12 +122,29 @@ release:
 
 signoff-own:
 	$(MAKE) layout-check
+	$(MAKE) pin-map-check
 	$(MAKE) views-check-damage
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_NETLIST)
 	$(MAKE) layout-clock
 	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-check
+
+# ------------------------------------------------------------------------------
+# Pin map
+# ------------------------------------------------------------------------------
+
+# The pin tables of the integration notes are generated from the routed DEF,
+# and sign-off holds the committed tables to it.
+PIN_MAP_DEF    ?= $(FLOW_RESULTS)/6_final.def
+PIN_MAP_SOURCE ?= the routed DEF of the layout flow (make layout-route)
+PIN_MAP        := $(PYTHON) scripts/pin_map.py $(PIN_MAP_DEF) --each 'scan_*' --source '$(PIN_MAP_SOURCE)'
+
+pin-map:
+	$(PIN_MAP) -o doc/pin_map.rst
+
+pin-map-check:
+	$(PIN_MAP) --check doc/pin_map.rst
 
 # ------------------------------------------------------------------------------
 # Continuous integration
