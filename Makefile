@@ -18,7 +18,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
 .PHONY: pin-map pin-map-check
 
 all: synth
@@ -95,6 +95,26 @@ $(BUILD)/eq/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES), \
 	    lanes=$(LANES) $(EQ_SETTINGS))
 
+# The clone folding of the equivalence run must refuse a clone whose enable
+# differs from its gate's. A copy of the placed netlist has the enable of its
+# first clone moved to the scan enable, and the script must fail on it.
+equiv-merge-fault: $(PLACED_NETLIST)
+	@mkdir -p $(BUILD)/eq/merge-fault
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  clone = re.search(r"_split1\s+\(\.ENA\(([^()]*)\)", text); \
+	  clone or sys.exit("no clone in " + sys.argv[1]); \
+	  start = clone.start(1); \
+	  open(sys.argv[2], "w").write(text[:start] + "scan_en" + text[clone.end(1):])' \
+	  $(PLACED_NETLIST) $(BUILD)/eq/merge-fault/netlist.v
+	@if $(PYTHON) scripts/merge_gate_clones.py $(BUILD)/eq/merge-fault/netlist.v \
+	    -o $(BUILD)/eq/merge-fault/merged.v > $(BUILD)/eq/merge-fault/log.txt; then \
+	  echo "FAIL equiv-merge-fault: a clone on another enable was folded"; exit 1; \
+	fi
+	@grep -q 'has ENA on scan_en' $(BUILD)/eq/merge-fault/log.txt || \
+	  { cat $(BUILD)/eq/merge-fault/log.txt; echo "FAIL equiv-merge-fault: failed for another reason"; exit 1; }
+	@cat $(BUILD)/eq/merge-fault/log.txt
+	@echo "PASS equiv-merge-fault: the clone on another enable was refused"
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -162,5 +182,6 @@ ci-function:
 ci-layout:
 	$(MAKE) layout-global-place
 	$(MAKE) equiv
+	$(MAKE) equiv-merge-fault
 	$(MAKE) layout-check
 	$(MAKE) signoff-early
