@@ -84,7 +84,8 @@ $(BUILD)/synth/lanes%/$(TOP).v: $(BUILD)/synth/lanes%/inputs.sha256
 # views are read because layout repair may use those cells.
 EQ_WALL          ?= 3600
 EQ_LIBERTY       := $(SS_CELL_LIBS) $(SS_RVT_LIBS) $(SRAM_LIBS)
-EQ_TOOL_FILES    := tools/tools.mk tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.tcl
+EQ_TOOL_FILES    := tools/tools.mk tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.tcl \
+                    scripts/merge_gate_clones.py
 EQ_SETTINGS      := wall=$(EQ_WALL) $(GATESYN_VERSION) $(EQCHECK_VERSION)
 
 # $(call run_eqcheck,NETLIST,STAGES,LANES): proves NETLIST against the RTL in $(@D)
@@ -110,8 +111,14 @@ endef
 $(BUILD)/eq/synth-lanes%/verdict.txt: $(BUILD)/eq/synth-lanes%/inputs.sha256
 	$(call run_eqcheck,$(BUILD)/synth/lanes$*/$(TOP).v,$(BUILD)/synth/lanes$*/stages,$*)
 
+# eqcheck pairs no clone of a clock gate with the gate it copies, and its
+# search on the placed netlist ended undecided after 15 minutes in every
+# mode. Each clone is first checked to be the same cell on the same input
+# nets as its gate and folded back into it, and the folded netlist is proved.
 $(BUILD)/eq/place/verdict.txt: $(BUILD)/eq/place/inputs.sha256
-	$(call run_eqcheck,$(PLACED_NETLIST),$(BUILD)/synth/lanes$(LANES)/stages,$(LANES))
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/merge_gate_clones.py $(PLACED_NETLIST) -o $(@D)/merged.v
+	$(call run_eqcheck,$(@D)/merged.v,$(BUILD)/synth/lanes$(LANES)/stages,$(LANES))
 
 # ------------------------------------------------------------------------------
 # Presence
