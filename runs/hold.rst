@@ -131,6 +131,13 @@ clk_core skew, SS / FF             49.0 / 32.2 ps    33.8 / 31.4 ps
 clk_axi insertion, SS / FF         312.0 / 210.6 ps  294.6 / 196.4 ps
 =================================  ================  ================
 
+The clones cost clock power. Sign-off's power analysis of the workload
+(signoff-full4 on the old layout, signoff-clean on the new one) read 5.0 mW
+in the clock tree before and 14.4 mW after, of 81.5 and 91.3 mW in all,
+because each clone and the ungated tree that reaches it toggle in every
+cycle, where an idle entry's gate used to stop three levels of buffers.
+Merging the clones of idle neighbours was not tried.
+
 The latest ``clk_core`` sink at SS is now 33.5 ps inside the 350 ps limit,
 because the three buffer levels below each gate became one. The scan shift
 simulation passed on the routed netlist (16 chains, 3,329 bits compared, 0

@@ -132,3 +132,35 @@ the same length and differs in 1,320 bytes, starting with the library's time
 stamp. The two streams were not compared shape by shape. ``make signoff``
 chains these steps with the sign-off run and the project's own checks. It was
 not run as one command from a clean checkout, but each of its parts was.
+
+6 Sign-off from a clean checkout
+================================
+
+``make signoff`` was run as one command on a fresh clone of commit 9998099
+with an empty build folder (run signoff-clean, with the layout of the flow
+of commit b1a66b4). It took 90 minutes with four threads for the sign-off
+run, from synthesis to the verdict. The layout it built was byte for byte
+that of the working build (final DEF and netlist), the views it built passed
+the rebuilt check, and the run ended:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 1435 s
+           fail slew/func/SS: 1 pins over; worst load_slew32173/A 0.3849 ns (at most 0.32)
+   FAIL  record       14 of 17 items passed, 0 s
+           fail power_mw: 91.328, recorded as 81.474 (within 1.63)
+           fail timed_endpoints: 1.2158e+05, recorded as 1.1344e+05 (within 2.27e+03)
+           fail wire_length_um: 9.2858e+05, recorded as 7.9263e+05 (within 1.59e+04)
+   SIGNOFF FAIL attribute_setup (not signed off): 28 passed; failed: electrical, record
+
+The slew miss was on the input of a scan-enable buffer 166 um from its
+driver, which the flow's own extraction read at 270 ps. The repair on
+extracted routes now keeps a margin of 30% (commit 223b879), and an
+``--only electrical`` run on the repaired layout passed 13 of 13 items. The
+record failed because the baseline held the figures of the layout of commit
+0a3d8c9. Power rose from 81.5 to 91.3 mW, 9.4 mW of it in the clock tree,
+since the gate clones and the ungated tree that reaches them toggle in every
+cycle (hold record, section 4). The wire grew with the chain order and the
+endpoints with the clones' enable pins. The project's own checks did not run,
+since ``make signoff`` stops at a failed verdict.
+
