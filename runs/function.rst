@@ -110,3 +110,20 @@ proof of mutant 103 kept the same 20 s CPU limit and stayed undecided. The
 own proof starts from zeros, as the sign-off check does, and other power-up
 states are not covered. A run with LANES 5 was also proved, by hand, outside
 the target. Both proof targets run in continuous integration.
+
+5 Setup latency of every triangle
+=================================
+
+The bench watches every accepted triangle until its record write is seen on
+the plane port, between 8 and 20 cycles after the accept, and fails a run
+where a triangle's latency differs from the specification's fixed 15 cycles
+or where no write is seen. The bench of commit 6ee2236 only took the largest
+latency. Run bench-lat (``--only lock,design,bench`` on the bench of this
+change) passed 15 of 15 items with every latency at 15. A scratch copy whose
+comparison used 16 cycles, with its message left printing the constant of
+15, failed every one of the 12 runs, for example:
+
+.. code-block:: text
+
+   fail run/test=random,seed=11: BENCH FAIL (10 errors), after: ERROR cycle 33:
+     setup latency 15 for the triangle accepted in 19, expected 15
