@@ -547,18 +547,18 @@ padded or cut to reach a size. The synthesized netlist stays well inside the
 limit of 1.5 times the specification's 104,000 cells.
 
 The parts of the placed and the routed block of the layout flow of commit
-b1a66b4 are given below (standard cells, without the ten macros and the fill).
+223b879 are given below (standard cells, without the ten macros and the fill).
 
 ==================================  ==========  ==========
 Part                                Placed      Routed
 ==================================  ==========  ==========
 synthesized logic                   71,210      71,214
 scan enable tree and chain ends     1,234       1,234
-timing and electrical repair        10,516      11,653
+timing and electrical repair        10,516      11,655
 clock gate clones                   4,072       4,072
 clock trunk and tree buffers        --          5,141
 hold repair                         42          2,770
-standard cells                      87,074      96,084
+standard cells                      87,074      96,086
 taps                                7,694       7,694
 ==================================  ==========  ==========
 
@@ -651,7 +651,7 @@ The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
 least 20 ps below its limit at SS on the project's own clock report, because
 the sign-off extraction can read a few picoseconds more than the flow's own
 and the GPU's spine is balanced to the block's figure. The routed block of the
-layout flow of commit b1a66b4 gives the figures below (project clock report,
+layout flow of commit 223b879 gives the figures below (project clock report,
 mean of early and late arrival).
 
 ===================================  ==========  ==========
