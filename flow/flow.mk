@@ -32,6 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) FLOW_ROOT=$(FLOW_ROOT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 STAGE      = $(FLOW_DIR)/stage.sh $(FLOW_STAMPS)
 
 # Own scripts run in the same tool and with the stock flow's settings, on
