@@ -164,3 +164,24 @@ cycle (hold record, section 4). The wire grew with the chain order and the
 endpoints with the clones' enable pins. The project's own checks did not run,
 since ``make signoff`` stops at a failed verdict.
 
+7 Continuous integration from a clean clone
+===========================================
+
+``.ci/run`` was run end to end on fresh clones with an empty build folder,
+an empty HOME and a bare environment (only PATH kept), while a sign-off run
+went on beside it. The runs are given below.
+
+=====  =========  ===========  ====================================================
+Run    Commit     Time         Outcome
+=====  =========  ===========  ====================================================
+ci-1   bdf2c43    19.2 min     failed: eqcheck INCONCLUSIVE on the gate clones
+ci-2   7d3488b    13.8 min     failed: the floorplan check found no FLOW_HOME
+ci-3   890c760    17.1 min     passed
+=====  =========  ===========  ====================================================
+
+The first failure led to the folding of the clones before the proof
+(``tools/README.rst``, section 4), the second to FLOW_HOME being exported by
+the flow's make include. In ci-3 the mutant check took 850 s of the function
+half, and the layout half reached global placement,
+proved the folded netlist EQUIVALENT and passed the early sign-off run.
+
