@@ -185,3 +185,48 @@ the flow's make include. In ci-3 the mutant check took 850 s of the function
 half, and the layout half reached global placement,
 proved the folded netlist EQUIVALENT and passed the early sign-off run.
 
+8 Sign-off with the renewed baseline
+====================================
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` was run as one
+command on a fresh clone of commit 42351f1 with an empty build folder (run
+signoff-record). It took 69 minutes from synthesis to the last project
+check, with twelve threads for the sign-off run. Its layout is that of the
+flow of commit 223b879 (run route-slew), byte for byte in DEF and netlist.
+The run ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 834 s
+   PASS  slack        36 of 36 items passed, 857 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and every project check after it passed (floorplan and scan targets, pin map,
+views check and its damaged copies, SLVT share 20.1%, clock report, 13 of 13
+setup stages, scan shift with 3,329 bits and 0 errors, reset with 3,768
+checks and 0 errors). The baseline ``runs/signoff.csv`` of that run is
+committed. Its main figures are given below.
+
+=================================  ==============  ====================
+Figure                             Limit           Measured
+=================================  ==============  ====================
+setup slack, SS / TT / FF (func)   0               +20.8 / +169.3 /
+                                                   +235.5 ps
+hold slack, SS / TT / FF           0               +23.9 / +12.3 / +6.3 ps
+clock latency, clk_core SS         350 ps          306.5 ps (mean)
+clock skew                         80 ps           35.3 ps
+port skew                          -               19.5 ps
+static IR drop                     3%              0.62% (4.3 mV)
+power, workload                    -               91.3 mW (14.4 mW in
+                                                   the clock tree, 54.2
+                                                   mW in the macros)
+DRC markers beyond a stock block   0               0 (99,324 stock)
+router violations                  0               0
+coverage, lines / branches         90%             100% / 100%
+mutants, all / control             85% / 70%       100% / 95%
+placed cells                       -               96,086
+cell area                          -               18,020 um2
+die                                -               154.44 x 308.88 um
+=================================  ==============  ====================
+

@@ -18,61 +18,92 @@ of `runs/route.png`, drawn by `make layout-route-image` and scaled with
 ImageMagick.
 
 The design is described in `doc/specification.rst` (function, arithmetic,
-frame schedule, size, floorplan and clocking), `doc/interface.rst` (ports,
-registers, cycle-exact behaviour) and `doc/design_review.rst`. The tools that
-run each step, and their versions, are listed in `tools/README.rst`.
+frame schedule, size, floorplan, clocking and power grid), `doc/interface.rst`
+(ports, registers, cycle-exact behaviour), `doc/design_review.rst` and, for the
+GPU top, `doc/integration.rst` (outline, pin map, supply, clock, budgets,
+scan and the views). The tools that run each step, and their versions, are
+listed in `tools/README.rst`.
+
+## Release
+
+The release run (`make release` on a fresh clone of commit 264397d, the
+whole sign-off with the release bars) is going on; this section names its
+verdict once it has ended.
 
 ## Targets and results
 
-The figures below come from commit 0a3d8c9 (RTL of commit 6ee2236, frozen)
-and name the run that measured each. `signoff-full4` is the whole sign-off
-run on that commit's routed block, which ended SIGNOFF PASS and is recorded
-in `runs/signoff.rst`.
+The figures below come from commit 42351f1 (RTL of commit 6ee2236, frozen)
+and name the run that measured each. `signoff-record` is the whole sign-off run on that
+commit's routed block from a fresh clone, recorded in `runs/signoff.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Triangle interval, sustained workload | at most 7 cycles | 7 | signoff-full4, bench |
-| Setup latency, every triangle | at most 32 cycles, fixed | 15 | signoff-full4, bench |
-| Quad fetch latency without conflicts | at most 7 cycles | 5 | signoff-full4, bench |
-| Coverage, lines and branches | 90% | 100%, 100% (4 unreachable points excluded) | signoff-full4, coverage |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | signoff-full4, mutants |
+| Triangle interval, sustained workload | at most 7 cycles | 7 | signoff-record, bench |
+| Setup latency, every triangle | at most 32 cycles, fixed | 15 for every triangle of every run | bench-lat, bench |
+| Quad fetch latency without conflicts | at most 7 cycles | 5 | signoff-record, bench |
+| Coverage, lines and branches | 90% | 100%, 100% (4 unreachable points excluded) | signoff-record, coverage |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% (the survivor proved equivalent) | signoff-record, mutants; `make mutant-proof` |
 | Synthesized cells (LANES 4) | at most 156,000 | 71,133 | `runs/synthesis.rst` |
-| Planned size | about 52,000 placed cells | 105,944 placed cells after routing (22,800 hold cells) | signoff-full4; restated in the specification, section 12.1 |
-| Utilization at RTL freeze | 53% | 53.0% at the outline, 55.6% placed | `runs/placement.rst`, `make layout-check` |
-| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met | setup +21.3 ps (SS), hold +2.1 ps (FF) | signoff-full4, slack |
-| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13, 85.3% to 92.6% | `runs/route.rst` |
-| Insertion delay, clk_core / clk_axi | 350 / 420 ps | 346.3 / 312.0 ps at SS | `runs/route.rst`, `make layout-clock` |
-| Skew | 80 ps | 51.3 ps | signoff-full4, clocks |
-| SLVT share | at most 32% of cells | 13.0% | `make signoff-own` |
-| Routing on M1 to M7 | no violation | 0 | `runs/route.rst` |
-| Static IR drop | 3% per rail | 0.49% (3.4 mV) at 81.5 mW | signoff-full4, ir |
-| Scan shift through all 16 chains | no error | 0 errors, 27,375 flops | `make scan-shift` on the routed netlist |
-| Four-state reset | no unknown control output | 0 errors | `make reset-check` |
-| DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-full4 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-full4 |
+| Planned size | about 52,000 placed cells | 87,074 placed, 96,086 routed; restated | route-slew; specification, section 12.1 |
+| Die area (goal) | at most 47,704 um2 | 47,703.4 um2 (154.44 x 308.88 um) | signoff-record, goals |
+| Utilization at RTL freeze | 53% | 53.0% at the outline | `runs/placement.rst`, `make layout-check` |
+| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met | setup +20.8 ps (SS), hold +6.3 ps (FF) | signoff-record, slack |
+| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13, 85.7% to 90.9% | signoff-record, `6_final_stages.rpt` |
+| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps | 316.5 / 294.6 ps at SS (33.5 ps margin) | route-slew, `make layout-clock` |
+| Skew | 80 ps | 35.3 ps | signoff-record, clocks |
+| Hold repair | a few percent of the cells | 2,770 hold cells of 96,086 (2.9%) | route-slew; `runs/hold.rst` |
+| SLVT share | at most 32% of cells | 20.1% of the routed cells | signoff-record, `make signoff-own` |
+| Routing on M1 to M7 | no violation | 0 | signoff-record, routing |
+| Static IR drop | 3% per rail | 0.62% (4.3 mV) at 91.3 mW | signoff-record, ir |
+| Scan shift through all 16 chains | no error | 0 errors, 27,375 flops | signoff-record, `make scan-shift` on the routed netlist |
+| Four-state reset | no unknown control output | 0 errors | signoff-record, `make reset-check` |
+| DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-record |
+| Hand-off views | LEF pins equal, Liberty within 2 ps | 1,105 pins equal, worst 0.65 ps | signoff-record, `make views-check` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-record |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the reference model
-and the full RTL at full size, frozen at commit 6ee2236; the self-checking
-bench (12 runs) with coverage and mutants; synthesis at both lane counts with
-LANES set to 4; scan swap and 16 chains stitched by location; the layout
-through clock tree, routing, fill and GDS; the whole sign-off run, which
-ended SIGNOFF PASS with `runs/signoff.csv` as its recorded baseline; the
-project's own checks (floorplan and scan targets, SLVT share, insertion and
-skew, routed setup stages, scan shift, four-state reset); CI through global
-placement with equivalence and the early sign-off run. `signoff/pending` is
-empty.
+Closed: the specification, interface, review table and integration notes;
+the reference model and the full RTL, frozen at commit 6ee2236; the
+self-checking bench (12 runs), which holds every triangle's setup latency to
+15 cycles, with coverage and mutants, and the one surviving mutant (103)
+proved to change no output (`make mutant-proof`); synthesis at both lane
+counts with LANES set to 4; the layout with clock gates cloned by placement
+cluster and scan chains ordered by clock leaf, which brought the hold cells
+from 20,769 to 2,770 (2.9% of the cells) and the latest `clk_core` sink at SS
+to 316.5 ps, 33.5 ps inside its limit (`runs/hold.rst`); the power grid,
+derived from the sign-off current and the 3% limit (specification, section
+12.6; `runs/grid.rst`); the hand-off views built by `make views` and held
+together by `make views-check`, with the LEF and both Liberty files kept in
+`views/` and held current by the sign-off run; the die-area goal of the
+limits; `make signoff` from a fresh clone and `.ci/run` from a clean clone
+with a bare environment. `signoff/pending` is empty.
 
-Open: the hand-off views (LEF, Liberty for SS and FF, SPEF) are not yet
-written by the Makefile. The planned size of 52,000 cells is restated in the
-specification (section 12.1), since the flip-flop position table alone is
-35,000 cells. The insertion delay at SS has 3.7 ps of margin. `make signoff`
-was not run as one command from a clean checkout; its parts were, and the
-clean rebuild gave the signed layout byte for byte (`runs/signoff.rst`).
+Open or weak:
+- The clock gate clones cost clock power: the sign-off power analysis of the
+  workload reads 14.4 mW in the clock tree against 5.0 mW before them, of
+  91.3 mW in all (`runs/hold.rst`, section 4).
+- The sign-off command's own mutant check still lists survivor 103, since
+  its proof stops after 20 s of CPU whatever the patience. The project's
+  proof of it starts from the all-zero state, as that check does.
+- eqcheck pairs no clock gate clone with its gate, so `make equiv` folds the
+  clones back after checking that each is the same cell on the same nets,
+  and proves the folded netlist. The sign-off command's equiv and rtl checks
+  read the netlist with its clones (`tools/README.rst`, section 4).
+- The kit has one set of extraction rules, so the SS and FF SPEF views hold
+  the same wiring, and the SRAM timing views are typical only, so paths
+  through the macros are estimates. The Liberty pin capacitances, the LEF
+  obstructions and the shift-mode SDC view are not compared with the block by
+  any check (`doc/integration.rst`, section 11). The kit has no layout of the
+  SRAM macros, so the GDS holds them empty.
+- The top must feed every M9 strap at most 80 um apart (specification,
+  section 12.6). The sign-off drop analysis feeds the whole straps, and the
+  top's bump plan was not available to check it.
+- The stock DRC deck breaks 12 rules on any block, and the sign-off run does
+  not judge those markers.
 
 ## Use
 
@@ -82,10 +113,17 @@ sign-off. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (bench, coverage, mutants), layout through global placement, equivalence, floorplan check and early sign-off (CI runs `make -j2 ci`) |
+| `make ci` | The test command: function checks (bench, coverage, mutants, the proof of the one surviving mutant), layout through global placement, equivalence, floorplan check and early sign-off (CI runs `make -j2 ci`) |
 | `make synth` | Synthesis of the block (`make synth-lanes` for 4 and 5 lanes) |
 | `make layout-route` | Layout from the netlist to GDS |
 | `make equiv` | Equivalence of the placed netlist against the RTL |
-| `make signoff` | Layout to GDS, the whole sign-off run and the project's own checks |
+| `make views` | The hand-off views in `build/views`: merged GDS, abstract LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes |
+| `make views-check` | The views held together: LEF pins against the DEF, Liberty arcs against flat timing within 2 ps (`views-check-damage` shows it failing) |
+| `make views-update` | Copies the LEF and both Liberty files into `views/` after a layout change |
+| `make signoff` | Layout to GDS, the views, the whole sign-off run and the project's own checks |
+| `make release` | The same with the sign-off command's release bars |
 
-Stages are redone only when the content of their inputs changes.
+Stages are redone only when the content of their inputs changes. The views
+that the GPU top reads are built by `make views` from a clean checkout of the
+release commit. The LEF and the Liberty files are also kept in `views/`, and
+every sign-off run holds them equal to the rebuilt ones.
