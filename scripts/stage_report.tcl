@@ -126,8 +126,9 @@ puts $stream "[llength $stage_table] stages, $misses missing the slack or the fl
 if { $stream ne "stdout" } {
   close $stream
 }
-# Before the clock tree a miss is reported only; sign-off runs set
-# STAGE_REPORT_STRICT to make it an error.
+# A miss is reported only, unless STAGE_REPORT_STRICT is set. The layout
+# flow does not set it: the project's sign-off target fails instead when the
+# routed report's summary line counts a miss.
 if { $misses > 0 && [info exists ::env(STAGE_REPORT_STRICT)] && $::env(STAGE_REPORT_STRICT) } {
   error "$misses setup stages miss their slack or the floor"
 }
