@@ -230,3 +230,59 @@ cell area                          -               18,020 um2
 die                                -               154.44 x 308.88 um
 =================================  ==============  ====================
 
+
+9 Release run
+=============
+
+``make release SIGNOFF_JOBS=12`` (``make signoff`` with the sign-off
+command's release bars, ``signoff run signoff/attribute_setup.toml -j 12
+--release``) was run as one command on a fresh clone of commit c8316f6 with
+an empty build folder (run release-1.0), on a machine with 15 cores. It
+started at 02:24:12 and ended at 03:05:49 UTC on 2026-12-21, 42 minutes from
+synthesis to the last project check; the sign-off command took 30 minutes
+of it. The run ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      3 of 3 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        36 of 36 items passed, 600 s
+   PASS  mutants      2 of 2 items passed, 1700 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=91.327 period_ns=0.943 setup_slack_ns=0.020841
+     hold_slack_ns=0.006309 ...
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: lock, frozen,
+     antenna, levels, faults
+
+and every project check after it passed: the floorplan and scan targets, the
+pin map, the views check (1,105 pins equal, worst model difference 0.65 ps)
+and its damaged copies, the SLVT share (20.1%), the clock report (latest
+``clk_core`` sink 316.5 ps at SS), 13 of 13 setup stages, the scan shift
+(16 chains, 3,329 bits, 0 errors) and the four-state reset (3,768 checks, 0
+errors). The release bars left nothing open, and ``signoff/pending`` holds
+no row. The record check compared the 17 figures of the run with the
+baseline of run signoff-record and passed all of them.
+
+The clone lay outside the project's workspace, so the sign-off command found
+no lock to compare there (the lock line above). In the working checkout of
+the same commit, ``signoff lock`` printed ``LOCK PASS`` (0 of 1 locked files
+missing or changed) and ``signoff run signoff/attribute_setup.toml --only
+lock`` passed 2 of 2 items.
+
+The layout is that of signoff-record: the final DEF (97311c57643f) and the
+final netlist (df9968d51c98) are the same byte for byte, as are the LEF,
+netlist, Liberty, SPEF and SDC views. The GDS (f5b10856d419) differs in its
+sum, since the stream holds its time stamps; it was not compared record by
+record with the GDS of signoff-record, which no longer exists. The job's
+deliverables of this run, the setup latency of every triangle and the routed
+report of the setup stages, are given in *Job deliverables in the release
+run*.
+
+On the same machine, ``.ci/run`` on a fresh clone of commit c8316f6, with an
+empty build folder, an empty HOME and only PATH in the environment, passed
+in 10.4 minutes (run ci-4, 02:27:07 to 02:37:30 UTC, beside the release run's
+layout steps). The mutant check took 582 s, the folded netlist was proved
+EQUIVALENT and the early sign-off run passed.

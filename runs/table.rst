@@ -34,4 +34,6 @@ ci-2            7d3488b         CI, failed at the floorplan check       -       
 ci-3            890c760         CI passed                               -            -         -          -           -    -           signoff.rst
 bench-lat       f4c9372         bench                                   -            -         -          -           -    -           function.rst
 signoff-record  42351f1         SIGNOFF PASS                            +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
+ci-4            c8316f6         CI passed                               -            -         -          -           -    -           signoff.rst
+release-1.0     c8316f6         SIGNOFF PASS, release bars              +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst, stages.rst
 ==============  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

@@ -1,0 +1,109 @@
+==============================================
+Job deliverables in the release run
+==============================================
+
+The release run (*Sign-off runs of the attribute setup block*, section 9)
+shows the two deliverables of the job. Both excerpts below come from that
+run's build folder: ``make release`` on a fresh clone of commit c8316f6 with
+an empty build folder, 2026-12-21.
+
+1 Setup latency of every triangle
+=================================
+
+The bench holds every accepted triangle to the specification's fixed setup
+latency of 15 cycles. It fails a run where a record write is seen after any
+other number of cycles, or where none is seen within 20 cycles of the accept
+(*Function runs of the attribute setup block*, section 5). In the release
+run the sign-off command's bench check ran all 12 runs on the RTL and passed
+15 of 15 items. The runs' own logs (``build/signoff/attribute_setup/bench``)
+count the triangles below.
+
+========================  ==========  =========  ===========================
+Run                       Cycles      Triangles  Latency (largest, cycles)
+========================  ==========  =========  ===========================
+workload, seed 1          2,823       390        15
+inorder, seed 2           2,191       300        15
+random, seed 3            3,017       330        15
+special, seed 4           6,457       382        15
+vertices, seed 5          8,457       855        15
+collide, seed 6           1,489       200        15
+registers, seed 7         1,303       120        15
+core_reset, seed 8        2,375       292        15
+axi_reset, seed 9         2,453       330        15
+backpressure, seed 10     2,785       260        15
+random, seed 11           3,121       330        15
+backpressure, seed 12     2,851       260        15
+========================  ==========  =========  ===========================
+
+The runs accepted 4,049 triangles. The figures of the bench check read:
+
+.. code-block:: text
+
+   bench_setup_latency_cycles      15   (min 15, max 15)
+   bench_triangle_interval_cycles  7    (min 7, max 7)
+   bench_quad_latency_cycles       5    (min 5, max 5)
+
+The triangle counts are of accepted triangles. A core reset discards the
+triangles in flight, and the bench drops their watches with them, so in the
+core_reset run the few triangles in flight at each reset are not timed; the
+logs do not count them apart.
+
+2 Routed timing of the setup stages
+===================================
+
+``scripts/stage_report.tcl`` times each setup stage of the specification's
+frame schedule on the routed block at SS, with the extracted wiring, and
+counts a stage whose worst path has negative slack or uses less than 60% of
+the period as a miss. The project's sign-off target (``make signoff``, which
+the release run includes) fails unless the summary line counts no miss; the
+report counted misses (13 and 9 of 13) on the placements before the setup
+repair (*Placement of the attribute setup block*, section 2). The report of
+the release run
+(``build/flow/reports/asap7/attribute_setup/base/6_final_stages.rpt``) reads
+as below, with its last column, the worst path, given apart after it:
+
+.. code-block:: text
+
+   Setup stages at SS, clk_core 943 ps, floor 566 ps (60% of the period)
+
+   cycle  step                                     ends     slack     used  share  result worst path
+   -----------------------------------------------------------------------------------------
+   A+1    position read of s0                        80      51.0    836.2  88.7%  ok
+   A+2    read of s1, differences                   130      45.4    832.1  88.2%  ok
+   A+3    read of s2, differences                   132      48.8    825.1  87.5%  ok
+   A+4    determinant products, FP32 diffs          290      23.8    842.3  89.3%  ok
+   A+5    determinant sum, zero test                 51      14.5    845.5  89.7%  ok
+   A+6    determinant to FP32                        32      35.6    832.1  88.2%  ok
+   A+7    reciprocal table, first product            52      36.7    851.1  90.3%  ok
+   A+8    reciprocal second product, rounding        32      31.0    847.3  89.9%  ok
+   A+9    lane operands, partial products           340      25.3    848.0  89.9%  ok
+   A+10   lane final add, rounding                  128      36.3    838.6  88.9%  ok
+   A+13   add g1x + g2x, then g1y + g2y              32      21.6    857.0  90.9%  ok
+   A+14   add partial sum + h0x                      32      44.4    839.6  89.0%  ok
+   A+15   add partial sum + h0y, record write       320      43.4    808.2  85.7%  ok
+
+   13 stages, 0 missing the slack or the floor
+
+The worst path of each stage, as the report names it:
+
+.. code-block:: text
+
+   A+1   u_setup_front.stage_valid_q[3]/QN -> u_setup_front.read0_q[25]/D
+   A+2   u_setup_front.stage_valid_q[3]/QN -> u_setup_front.diff_y01_q[23]/D
+   A+3   u_setup_front.stage_valid_q[3]/QN -> u_setup_front.diff_x21_q[24]/D
+   A+4   u_setup_front.diff_x02_q[2]/QN -> u_setup_front.det_product_q[80]/D
+   A+5   u_setup_front.det_product_q[49]/QN -> u_setup_front.det_sum_q[47]/D
+   A+6   u_setup_front.det_sum_q[5]/QN -> u_setup_front.det_fp32[17]/D
+   A+7   u_lane_scheduler.frame_at[0]/QN -> u_reciprocal.stage1_truncated[20]/D
+   A+8   u_reciprocal.stage1_seed[6]/QN -> u_reciprocal.stage2_result[22]/D
+   A+9   u_vertex_input.premult_varying[112]/QN -> g_lane[3].u_lane.stage1_upper[35]/D
+   A+10  g_lane[0].u_lane.stage1_lower[12]/QN -> g_lane[0].u_lane.stage2_product[19]/D
+   A+13  g_lane[0].u_lane.stage2_product[24]/QN -> u_setup_back.partial_sum[29]/D
+   A+14  u_setup_back.h0_term[14]/QN -> u_setup_back.gwx[14]/D
+   A+15  u_setup_back.h0_term[14]/QN -> u_triangle_buffer.u_record_low.u_macro/wd_in[254]
+
+The cell suffixes (``$_DFF_P_`` and the like) are left out above. The least
+slack of a stage is +14.5 ps (A+5), and the smallest share of the period in
+use is 85.7% (A+15). The report is the flow's own timing with one corner
+loaded; the sign-off command's slack check of the same run read a worst
+setup slack of +20.8 ps at SS over the whole block.
