@@ -36,22 +36,37 @@ the pin map, the views check with its damaged copies, the SLVT share
 stages (13 of 13), the scan shift and the four-state reset. The whole run
 took 69 minutes from synthesis to the last check.
 
-The layout is identified by the SHA-256 sums of its files, of which the
-first twelve digits are given below. The layout that signoff-record rebuilt
-has the final DEF and netlist of route-slew byte for byte.
+Release 1.0 of the block is commit c8316f6. Its release run, release-1.0,
+was ``make release`` on a fresh clone of that commit with an empty build
+folder: the same run with the sign-off command's release bars, under which
+nothing may be open. It ended SIGNOFF PASS with 29 checks passed and the
+record check comparing all 17 figures with the baseline of signoff-record,
+and every project check after it passed (*Sign-off runs of the attribute
+setup block*, section 9). The figures below are those of signoff-record.
+The 15 recorded figures of release-1.0 (slacks, power, areas, wire length,
+endpoints) equal them, as do its clock arrivals, skew, power parts and drop;
+other figures of release-1.0 were not compared one by one.
 
-==============  ================  ============================
+The layout is identified by the SHA-256 sums of its files, of which the
+first twelve digits are given below. The layouts that signoff-record and
+release-1.0 rebuilt have the final DEF and netlist of route-slew byte for
+byte.
+
+==============  ================  ========================================
 File            SHA-256           Runs
-==============  ================  ============================
-final DEF       97311c57643f      route-slew, signoff-record
+==============  ================  ========================================
+final DEF       97311c57643f      route-slew, signoff-record, release-1.0
 final GDS       8e16a2e11a82      signoff-record
-final netlist   df9968d51c98      route-slew, signoff-record
-==============  ================  ============================
+final GDS       f5b10856d419      release-1.0
+final netlist   df9968d51c98      route-slew, signoff-record, release-1.0
+==============  ================  ========================================
 
 The GDS of route-slew (6e377e80ec4d) differs from that of signoff-record in
 1,720 bytes, starting with the library's time stamp. Compared record by
 record with the dates of the library and its 214 structures left out, the
-two streams hold the same 17,276,581 records.
+two streams hold the same 17,276,581 records. The GDS of release-1.0
+differs in its sum as well; it was not compared record by record with the
+others, which were no longer at hand.
 
 2 Outline
 =========
@@ -386,7 +401,8 @@ The hand-off views are built by ``make views`` from the routed layout into
 the repository (*Attribute setup block: hand-off views*), and the sign-off
 command's rebuilt check holds the kept copies equal to the ones just built.
 The views of signoff-record are given below with the first twelve digits of
-their SHA-256 sums. The views built from route-slew in the working build are
+their SHA-256 sums. Those of release-1.0 are the same, but for the GDS
+(f5b10856d419), the copy of that run's final GDS. The views built from route-slew in the working build are
 the same byte for byte, except the GDS, which is a copy of the final GDS of
 each layout (section 1). The kept copies are those of commit 223b879, and
 their sums equal the ones below.

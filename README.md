@@ -26,40 +26,54 @@ listed in `tools/README.rst`.
 
 ## Release
 
-The release run (`make release` on a fresh clone of commit 264397d, the
-whole sign-off with the release bars) is going on; this section names its
-verdict once it has ended.
+Release 1.0 is commit c8316f6. The release run, `make release` on a fresh
+clone of that commit with an empty build folder (run release-1.0, the whole
+sign-off with the sign-off command's release bars and the project's own
+checks), ended SIGNOFF PASS with 29 checks passed, nothing open and
+`signoff/pending` empty (`runs/signoff.rst`, section 9). Its report excerpts
+of the job's two deliverables, the setup latency of every triangle and the
+routed timing of the setup stages, are in `runs/stages.rst`. Later commits
+change records, documents and comments only; no input of a layout stage or
+of the views was changed.
+
+The hand-off views are built by `make views` into `build/views` from a clean
+checkout of the release commit: the merged GDS, the abstract LEF, the
+Verilog netlist, Liberty and SPEF at SS and FF, and stand-alone SDC of the
+functional and shift modes. `doc/integration.rst` tells the GPU top owner how
+to place, supply, clock, time and test the ten instances.
 
 ## Targets and results
 
-The figures below come from commit 42351f1 (RTL of commit 6ee2236, frozen)
-and name the run that measured each. `signoff-record` is the whole sign-off run on that
-commit's routed block from a fresh clone, recorded in `runs/signoff.rst`.
+The figures below come from the release run, release-1.0, on commit
+c8316f6 (RTL of commit 6ee2236, frozen; layout flow of commit 223b879), and
+name the run that measured each. Its final DEF and netlist, and all views
+but the GDS, are byte for byte those of the earlier runs route-slew and
+signoff-record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Triangle interval, sustained workload | at most 7 cycles | 7 | signoff-record, bench |
-| Setup latency, every triangle | at most 32 cycles, fixed | 15 for every triangle of every run | bench-lat, bench |
-| Quad fetch latency without conflicts | at most 7 cycles | 5 | signoff-record, bench |
-| Coverage, lines and branches | 90% | 100%, 100% (4 unreachable points excluded) | signoff-record, coverage |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% (the survivor proved equivalent) | signoff-record, mutants; `make mutant-proof` |
+| Triangle interval, sustained workload | at most 7 cycles | 7 | release-1.0, bench |
+| Setup latency, every triangle | at most 32 cycles, fixed | 15 for each of the 4,049 triangles of the 12 runs | release-1.0, bench; `runs/stages.rst` |
+| Quad fetch latency without conflicts | at most 7 cycles | 5 | release-1.0, bench |
+| Coverage, lines and branches | 90% | 100%, 100% (4 unreachable points excluded) | release-1.0, coverage |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% (the survivor proved equivalent) | release-1.0, mutants; `make mutant-proof` |
 | Synthesized cells (LANES 4) | at most 156,000 | 71,133 | `runs/synthesis.rst` |
 | Planned size | about 52,000 placed cells | 87,074 placed, 96,086 routed; restated | route-slew; specification, section 12.1 |
-| Die area (goal) | at most 47,704 um2 | 47,703.4 um2 (154.44 x 308.88 um) | signoff-record, goals |
+| Die area (goal) | at most 47,704 um2 | 47,703.4 um2 (154.44 x 308.88 um) | release-1.0, goals |
 | Utilization at RTL freeze | 53% | 53.0% at the outline | `runs/placement.rst`, `make layout-check` |
-| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met | setup +20.8 ps (SS), hold +6.3 ps (FF) | signoff-record, slack |
-| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13, 85.7% to 90.9% | signoff-record, `6_final_stages.rpt` |
-| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps | 316.5 / 294.6 ps at SS (33.5 ps margin) | route-slew, `make layout-clock` |
-| Skew | 80 ps | 35.3 ps | signoff-record, clocks |
-| Hold repair | a few percent of the cells | 2,770 hold cells of 96,086 (2.9%) | route-slew; `runs/hold.rst` |
-| SLVT share | at most 32% of cells | 20.1% of the routed cells | signoff-record, `make signoff-own` |
-| Routing on M1 to M7 | no violation | 0 | signoff-record, routing |
-| Static IR drop | 3% per rail | 0.62% (4.3 mV) at 91.3 mW | signoff-record, ir |
-| Scan shift through all 16 chains | no error | 0 errors, 27,375 flops | signoff-record, `make scan-shift` on the routed netlist |
-| Four-state reset | no unknown control output | 0 errors | signoff-record, `make reset-check` |
-| DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-record |
-| Hand-off views | LEF pins equal, Liberty within 2 ps | 1,105 pins equal, worst 0.65 ps | signoff-record, `make views-check` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-record |
+| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met | setup +20.8 ps (SS), hold +6.3 ps (FF) | release-1.0, slack |
+| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13, 85.7% to 90.9% | release-1.0, `runs/stages.rst` |
+| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps | 316.5 / 294.6 ps at SS (33.5 ps margin) | release-1.0, `make layout-clock` |
+| Skew | 80 ps | 35.3 ps | release-1.0, clocks |
+| Hold repair | a few percent of the cells | 2,770 hold cells of 96,086 (2.9%) | route-slew and release-1.0, `6_final_hold_cells.rpt`; `runs/hold.rst` |
+| SLVT share | at most 32% of cells | 20.1% of the routed cells | release-1.0, `make signoff-own` |
+| Routing on M1 to M7 | no violation | 0 | release-1.0, routing |
+| Static IR drop | 3% per rail | 0.62% (4.3 mV) at 91.3 mW | release-1.0, ir |
+| Scan shift through all 16 chains | no error | 0 errors, 27,375 flops | release-1.0, `make scan-shift` on the routed netlist |
+| Four-state reset | no unknown control output | 0 errors | release-1.0, `make reset-check` |
+| DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | release-1.0 |
+| Hand-off views | LEF pins equal, Liberty within 2 ps | 1,105 pins equal, worst 0.65 ps | release-1.0, `make views-check` |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, nothing open | release-1.0 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -79,8 +93,10 @@ derived from the sign-off current and the 3% limit (specification, section
 12.6; `runs/grid.rst`); the hand-off views built by `make views` and held
 together by `make views-check`, with the LEF and both Liberty files kept in
 `views/` and held current by the sign-off run; the die-area goal of the
-limits; `make signoff` from a fresh clone and `.ci/run` from a clean clone
-with a bare environment. `signoff/pending` is empty.
+limits; `make signoff` and `make release` from a fresh clone (runs
+signoff-record and release-1.0) and `.ci/run` from a clean clone with a bare
+environment (run ci-4, 10.4 minutes). `signoff/pending` is empty, and the
+release run left nothing open.
 
 Open or weak:
 - The clock gate clones cost clock power: the sign-off power analysis of the
@@ -104,6 +120,10 @@ Open or weak:
   top's bump plan was not available to check it.
 - The stock DRC deck breaks 12 rules on any block, and the sign-off run does
   not judge those markers.
+- The release run's clone lay outside the workspace that holds the
+  specification's lock, so that run compared no lock; the lock was compared
+  apart in the working checkout of the same commit (`runs/signoff.rst`,
+  section 9).
 
 ## Use
 
