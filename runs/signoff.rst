@@ -174,7 +174,7 @@ went on beside it. The runs are given below.
 =====  =========  ===========  ====================================================
 Run    Commit     Time         Outcome
 =====  =========  ===========  ====================================================
-ci-1   bdf2c43    19.2 min     failed: eqcheck INCONCLUSIVE on the gate clones
+ci-1   bdf2c43    19.2 min     failed: equivalence undecided on the gate clones
 ci-2   7d3488b    13.8 min     failed: the floorplan check found no FLOW_HOME
 ci-3   890c760    17.1 min     passed
 =====  =========  ===========  ====================================================

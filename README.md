@@ -105,9 +105,9 @@ Open or weak:
 - The sign-off command's own mutant check still lists survivor 103, since
   its proof stops after 20 s of CPU whatever the patience. The project's
   proof of it starts from the all-zero state, as that check does.
-- eqcheck pairs no clock gate clone with its gate, so `make equiv` folds the
-  clones back after checking that each is the same cell on the same nets,
-  and proves the folded netlist. The sign-off command's equiv and rtl checks
+- The equivalence checker pairs no clock gate clone with its gate, so
+  `make equiv` folds the clones back after checking that each is the same
+  cell on the same nets, and proves the folded netlist. The sign-off command's equiv and rtl checks
   read the netlist with its clones (`tools/README.rst`, section 4).
 - The kit has one set of extraction rules, so the SS and FF SPEF views hold
   the same wiring, and the SRAM timing views are typical only, so paths
