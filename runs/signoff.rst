@@ -270,7 +270,23 @@ The clone lay outside the project's workspace, so the sign-off command found
 no lock to compare there (the lock line above). In the working checkout of
 the same commit, ``signoff lock`` printed ``LOCK PASS`` (0 of 1 locked files
 missing or changed) and ``signoff run signoff/attribute_setup.toml --only
-lock`` passed 2 of 2 items.
+lock`` passed 2 of 2 items. The release run was then repeated in full on a
+fresh clone of c8316f6 beside the lock, with an empty build folder (run
+release-1.0b, 03:07:37 to 03:50:52 UTC, 43 minutes). It ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+
+with the same figures line as release-1.0, and every project check after it
+passed with the same figures. Its final DEF, netlist and every view but the
+GDS are byte for byte those of release-1.0. The two GDS streams differ in
+1,290 bytes; read record by record with the dates of the library and of its
+structures left out, they hold the same 17,276,581 records (a short
+comparison made for this record, not kept in the project).
 
 The layout is that of signoff-record: the final DEF (97311c57643f) and the
 final netlist (df9968d51c98) are the same byte for byte, as are the LEF,

@@ -36,4 +36,5 @@ bench-lat       f4c9372         bench                                   -       
 signoff-record  42351f1         SIGNOFF PASS                            +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
 ci-4            c8316f6         CI passed                               -            -         -          -           -    -           signoff.rst
 release-1.0     c8316f6         SIGNOFF PASS, release bars              +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst, stages.rst
+release-1.0b    c8316f6         SIGNOFF PASS, release bars, lock        +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
 ==============  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

@@ -30,7 +30,10 @@ Release 1.0 is commit c8316f6. The release run, `make release` on a fresh
 clone of that commit with an empty build folder (run release-1.0, the whole
 sign-off with the sign-off command's release bars and the project's own
 checks), ended SIGNOFF PASS with 29 checks passed, nothing open and
-`signoff/pending` empty (`runs/signoff.rst`, section 9). Its report excerpts
+`signoff/pending` empty. Its clone could not see the specification's lock;
+a second release run of the same commit from a clone beside it
+(release-1.0b) passed the lock check too, 30 checks in all, with the same
+figures and views (`runs/signoff.rst`, section 9). Its report excerpts
 of the job's two deliverables, the setup latency of every triangle and the
 routed timing of the setup stages, are in `runs/stages.rst`. Later commits
 change records, documents and comments only; no input of a layout stage or
@@ -94,9 +97,9 @@ derived from the sign-off current and the 3% limit (specification, section
 together by `make views-check`, with the LEF and both Liberty files kept in
 `views/` and held current by the sign-off run; the die-area goal of the
 limits; `make signoff` and `make release` from a fresh clone (runs
-signoff-record and release-1.0) and `.ci/run` from a clean clone with a bare
-environment (run ci-4, 10.4 minutes). `signoff/pending` is empty, and the
-release run left nothing open.
+signoff-record, release-1.0 and release-1.0b) and `.ci/run` from a clean
+clone with a bare environment (run ci-4, 10.4 minutes). `signoff/pending` is
+empty, and the release runs left nothing open.
 
 Open or weak:
 - The clock gate clones cost clock power: the sign-off power analysis of the
@@ -120,10 +123,6 @@ Open or weak:
   top's bump plan was not available to check it.
 - The stock DRC deck breaks 12 rules on any block, and the sign-off run does
   not judge those markers.
-- The release run's clone lay outside the workspace that holds the
-  specification's lock, so that run compared no lock; the lock was compared
-  apart in the working checkout of the same commit (`runs/signoff.rst`,
-  section 9).
 
 ## Use
 
