@@ -36,8 +36,10 @@ a second release run of the same commit from a clone beside it
 figures and views (`runs/signoff.rst`, section 9). Its report excerpts
 of the job's two deliverables, the setup latency of every triangle and the
 routed timing of the setup stages, are in `runs/stages.rst`. Later commits
-change records, documents and comments only; no input of a layout stage or
-of the views was changed.
+change records, documents and comments only. One comment lies in
+`scripts/stage_report.tcl`, an input of the two stage reports: rebuilt from
+commit 649e714 on the release run's build folder, only those two report
+steps ran again, and both reports came out byte for byte the same.
 
 The hand-off views are built by `make views` into `build/views` from a clean
 checkout of the release commit: the merged GDS, the abstract LEF, the
