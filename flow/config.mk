@@ -135,3 +135,10 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl
 
 # Slew and capacitance margin of the repair on extracted wires, in percent
 export ROUTE_SLEW_MARGIN      = 30
+
+# ------------------------------------------------------------------------------
+# Clock power
+# ------------------------------------------------------------------------------
+
+# The power estimate runs at the typical corner, as sign-off's power does
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -49,7 +49,7 @@ TIMING_INPUTS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(FLOW_DIR)/timing_modes.tcl
 IMAGE_EXE ?= openroad
 
 .PHONY: layout-synth layout-floorplan layout-global-place layout-place \
-        layout-cts layout-route layout-clock layout-check layout-image \
+        layout-cts layout-route layout-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
 # ------------------------------------------------------------------------------
@@ -196,6 +196,10 @@ CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),6_final,4_cts)
 layout-clock:
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_slow,slow)
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_fast,fast)
+
+# Clock power of the workload by net class, at the typical corner
+layout-clock-power:
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_power.tcl,$(CLOCK_STAGE)_clock_power,typical)
 
 # ------------------------------------------------------------------------------
 # Floorplan check and picture
