@@ -79,7 +79,12 @@ views-files:
 # ------------------------------------------------------------------------------
 
 VIEWS_CHECK  := $(VIEWS_TEMP)/check
-VIEWS_VERIFY  = $(VIEWS_PYTHON) $(FLOW_ROOT)/scripts/check_views.py --def $(VIEWS_FROM)/6_final.def
+VIEWS_VERIFY  = $(VIEWS_PYTHON) $(FLOW_ROOT)/scripts/check_views.py --def $(VIEWS_FROM)/6_final.def \
+                  --geometry $(VIEWS_CHECK)/geometry.txt
+
+# Input capacitances of a view Liberty against the block at one corner:
+# $(call views_loads,CORNER,LIBERTY)
+views_loads = --capacitance $(1) $(2) $(VIEWS_CHECK)/block_$(1)_loads.txt $(VIEWS_OUT)/$(VIEWS_TOP)_$(1).spef
 
 # Port figures of the flat block (hand-off netlist and SPEF) or of the model
 # in a one-instance top, one corner a session:
@@ -87,9 +92,9 @@ VIEWS_VERIFY  = $(VIEWS_PYTHON) $(FLOW_ROOT)/scripts/check_views.py --def $(VIEW
 define views_table
 	@$(VIEWS_STAGE) views_table_$(1)_$(2) $(VIEWS_CHECK)/$(1)_$(2).txt $(FLOW_CONFIG) Design \
 	  -- $(VIEWS_FILES) $(FLOW_ROOT)/scripts/view_timing.tcl \
-	  -- bash -c 'rm -f $(VIEWS_CHECK)/$(1)_$(2).txt && \
+	  -- bash -c 'rm -f $(VIEWS_CHECK)/$(1)_$(2).txt $(VIEWS_CHECK)/$(1)_$(2)_loads.txt && \
 	       env VIEW_FOLDER=$(VIEWS_OUT) VIEW_CORNER=$(2) VIEW_TIMING_OF=$(1) \
-	         VIEW_TIMING_TABLE=$(VIEWS_CHECK)/$(1)_$(2).txt \
+	         VIEW_TIMING_TABLE=$(VIEWS_CHECK)/$(1)_$(2).txt VIEW_LOAD_TABLE=$(VIEWS_CHECK)/$(1)_$(2)_loads.txt \
 	         $(call run_corner,6_final,$(FLOW_ROOT)/scripts/view_timing.tcl,views_table_$(1)_$(2),$(3))'
 endef
 
@@ -97,7 +102,9 @@ views-check: views
 	@$(MAKE) --no-print-directory views-tables
 	$(VIEWS_VERIFY) --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef \
 	  --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_CHECK)/model_ss.txt \
-	  --timing ff $(VIEWS_CHECK)/block_ff.txt $(VIEWS_CHECK)/model_ff.txt
+	  --timing ff $(VIEWS_CHECK)/block_ff.txt $(VIEWS_CHECK)/model_ff.txt \
+	  $(call views_loads,ss,$(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib) \
+	  $(call views_loads,ff,$(VIEWS_OUT)/$(VIEWS_TOP)_ff.lib)
 
 views-tables: FLOW_WORK = $(VIEWS_TEMP)
 views-tables:
@@ -106,17 +113,39 @@ views-tables:
 	$(call views_table,model,ss,slow)
 	$(call views_table,block,ff,fast)
 	$(call views_table,model,ff,fast)
+	@$(VIEWS_STAGE) views_geometry $(VIEWS_CHECK)/geometry.txt $(FLOW_CONFIG) Design \
+	  -- $(VIEWS_FROM)/6_final.odb $(FLOW_ROOT)/scripts/view_geometry.tcl \
+	  -- bash -c 'rm -f $(VIEWS_CHECK)/geometry.txt && \
+	       env VIEW_LAYOUT=$(VIEWS_FROM) VIEW_GEOMETRY=$(VIEWS_CHECK)/geometry.txt \
+	         $(call run_script,6_final,$(FLOW_ROOT)/scripts/view_geometry.tcl,views_geometry)'
 
 # ------------------------------------------------------------------------------
 # Check on damaged views
 # ------------------------------------------------------------------------------
 
-# A copy of the LEF has one pin moved by 0.192 um, and a copy of the SS
-# Liberty one setup arc raised by 30 ps. The target passes only if the
-# check fails on each, and on the damaged pin.
-VIEWS_DAMAGE     := $(VIEWS_TEMP)/damage
-VIEWS_MOVED_PIN  ?= vtx_valid
-VIEWS_RAISED_PIN ?= tri_valid
+# Four damaged copies: the LEF with one pin moved by 0.192 um and with the
+# largest obstruction of one layer shrunk by 5 um on every side, the SS
+# Liberty with one setup arc raised by 30 ps and with one input's
+# capacitance raised by half. The target passes only if the check fails on
+# each, and on the damaged pin or layer.
+VIEWS_DAMAGE       := $(VIEWS_TEMP)/damage
+VIEWS_MOVED_PIN    ?= vtx_valid
+VIEWS_RAISED_PIN   ?= tri_valid
+VIEWS_LOADED_PIN   ?= tri_data[3]
+VIEWS_SHRUNK_LAYER ?= M2
+VIEWS_SS_CHECK      = --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_CHECK)/model_ss.txt \
+                      $(call views_loads,ss,$(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib)
+
+# Runs the check on one damaged copy and asks for the fault:
+# $(call views_damaged,NAME,CHECK ARGUMENTS,FAULT,DAMAGE)
+define views_damaged
+	@if $(VIEWS_VERIFY) $(2) > $(VIEWS_DAMAGE)/$(1).txt; then \
+	  echo "FAIL views-check-damage: the check passed the $(4)"; exit 1; \
+	fi
+	@grep -qF 'FAULT  $(strip $(3))' $(VIEWS_DAMAGE)/$(1).txt || \
+	  { cat $(VIEWS_DAMAGE)/$(1).txt; echo "FAIL views-check-damage: the $(4) failed, not on '$(strip $(3))'"; exit 1; }
+	@grep -E '^(FAULT|FAIL)' $(VIEWS_DAMAGE)/$(1).txt
+endef
 
 views-check-damage: views-check
 	@$(MAKE) --no-print-directory views-damage
@@ -127,29 +156,30 @@ views-damage:
 	@mkdir -p $(VIEWS_DAMAGE)
 	@$(VIEWS_PYTHON) $(FLOW_ROOT)/tests/views/damage.py --pin $(VIEWS_MOVED_PIN) --step 0.192 \
 	  --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_DAMAGE)/$(VIEWS_TOP).lef
+	@$(VIEWS_PYTHON) $(FLOW_ROOT)/tests/views/damage.py --layer $(VIEWS_SHRUNK_LAYER) --step 5 \
+	  --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_DAMAGE)/$(VIEWS_TOP)_obs.lef
 	@$(VIEWS_PYTHON) $(FLOW_ROOT)/tests/views/damage.py --pin $(VIEWS_RAISED_PIN) --step 30 \
 	  --lib $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_DAMAGE)/$(VIEWS_TOP)_ss.lib
+	@$(VIEWS_PYTHON) $(FLOW_ROOT)/tests/views/damage.py --pin '$(VIEWS_LOADED_PIN)' --capacitance --step 1.5 \
+	  --lib $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_DAMAGE)/$(VIEWS_TOP)_ss_load.lib
 	@env VIEW_FOLDER=$(VIEWS_OUT) VIEW_CORNER=ss VIEW_TIMING_OF=model \
 	  VIEW_TIMING_LIB=$(VIEWS_DAMAGE)/$(VIEWS_TOP)_ss.lib VIEW_TIMING_TABLE=$(VIEWS_DAMAGE)/model_ss.txt \
 	  $(call run_corner,6_final,$(FLOW_ROOT)/scripts/view_timing.tcl,views_damage_model_ss,slow) \
 	  > $(VIEWS_DAMAGE)/model_ss.log 2>&1 || { tail -20 $(VIEWS_DAMAGE)/model_ss.log; exit 1; }
 
-	@if $(VIEWS_VERIFY) --lef $(VIEWS_DAMAGE)/$(VIEWS_TOP).lef \
-	    --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_CHECK)/model_ss.txt > $(VIEWS_DAMAGE)/lef.txt; then \
-	  echo "FAIL views-check-damage: the check passed the LEF with $(VIEWS_MOVED_PIN) moved"; exit 1; \
-	fi
-	@grep -q 'FAULT  pin $(VIEWS_MOVED_PIN) differs' $(VIEWS_DAMAGE)/lef.txt || \
-	  { cat $(VIEWS_DAMAGE)/lef.txt; echo "FAIL views-check-damage: the LEF failed, not on $(VIEWS_MOVED_PIN)"; exit 1; }
-	@grep -E '^(FAULT|FAIL)' $(VIEWS_DAMAGE)/lef.txt
-
-	@if $(VIEWS_VERIFY) --lef $(VIEWS_OUT)/$(VIEWS_TOP).lef \
-	    --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_DAMAGE)/model_ss.txt > $(VIEWS_DAMAGE)/lib.txt; then \
-	  echo "FAIL views-check-damage: the check passed the Liberty with $(VIEWS_RAISED_PIN) raised"; exit 1; \
-	fi
-	@grep -q 'FAULT  ss: $(VIEWS_RAISED_PIN) setup' $(VIEWS_DAMAGE)/lib.txt || \
-	  { cat $(VIEWS_DAMAGE)/lib.txt; echo "FAIL views-check-damage: the Liberty failed, not on $(VIEWS_RAISED_PIN)"; exit 1; }
-	@grep -E '^(FAULT|FAIL)' $(VIEWS_DAMAGE)/lib.txt
-	@echo "PASS views-check-damage: the check failed on the moved pin and on the raised arc"
+	$(call views_damaged,lef,--lef $(VIEWS_DAMAGE)/$(VIEWS_TOP).lef $(VIEWS_SS_CHECK),\
+	  pin $(VIEWS_MOVED_PIN) differs,LEF with $(VIEWS_MOVED_PIN) moved)
+	$(call views_damaged,obs,--lef $(VIEWS_DAMAGE)/$(VIEWS_TOP)_obs.lef $(VIEWS_SS_CHECK),\
+	  obs $(VIEWS_SHRUNK_LAYER):,LEF with an obstruction of $(VIEWS_SHRUNK_LAYER) shrunk)
+	$(call views_damaged,lib,--lef $(VIEWS_OUT)/$(VIEWS_TOP).lef \
+	  --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_DAMAGE)/model_ss.txt \
+	  $(call views_loads,ss,$(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib),\
+	  ss: $(VIEWS_RAISED_PIN) setup,Liberty with the arc of $(VIEWS_RAISED_PIN) raised)
+	$(call views_damaged,load,--lef $(VIEWS_OUT)/$(VIEWS_TOP).lef \
+	  --timing ss $(VIEWS_CHECK)/block_ss.txt $(VIEWS_CHECK)/model_ss.txt \
+	  $(call views_loads,ss,$(VIEWS_DAMAGE)/$(VIEWS_TOP)_ss_load.lib),\
+	  ss: capacitance of $(VIEWS_LOADED_PIN):,Liberty with the capacitance of $(VIEWS_LOADED_PIN) raised)
+	@echo "PASS views-check-damage: the check failed on the moved pin, the shrunk obstruction, the raised arc and the raised capacitance"
 
 # ------------------------------------------------------------------------------
 # Kept copies

@@ -14,6 +14,9 @@ foreach name {VIEW_TIMING_OF VIEW_TIMING_TABLE VIEW_FOLDER VIEW_CORNER DESIGN_NA
   }
 }
 set of     $::env(VIEW_TIMING_OF)
+if { $of eq "block" && ![info exists ::env(VIEW_LOAD_TABLE)] } {
+  error "view_timing: VIEW_LOAD_TABLE is not set"
+}
 set design $::env(DESIGN_NAME)
 set views  $::env(VIEW_FOLDER)/$design
 set lib    [expr { [info exists ::env(VIEW_TIMING_LIB)] ? $::env(VIEW_TIMING_LIB) : "${views}_$::env(VIEW_CORNER).lib" }]
@@ -183,3 +186,43 @@ foreach port [lsort [lmap pin [all_outputs] { get_full_name $pin }]] {
 }
 puts $stream "# end, $count ports"
 close $stream
+
+# ------------------------------------------------------------------------------
+# Port loads
+# ------------------------------------------------------------------------------
+
+# The cell pins on each input's net and the libraries of the session, from
+# which the views check sums the capacitance that the model's pin must give.
+if { $of eq "block" } {
+  set stream [open $::env(VIEW_LOAD_TABLE) w]
+  puts $stream "# block at $::env(VIEW_CORNER): libraries, and the cell pins on each input's net"
+  foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      puts $stream "library $file"
+    }
+  }
+  set count 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet -of_objects $port]
+    if { [llength $net] != 1 } {
+      error "view_timing: input $name is on [llength $net] nets"
+    }
+    puts $stream "port $name net [get_full_name $net]"
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [get_property $pin direction] ne "input" } {
+        error "view_timing: [get_full_name $pin] drives input $name"
+      }
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      puts $stream "load $name [get_full_name $pin] $cell [get_property $pin lib_pin_name]"
+    }
+    foreach other [get_ports -quiet -of_objects $net] {
+      if { [get_full_name $other] ne $name } {
+        puts $stream "load $name [get_full_name $other] port [get_full_name $other]"
+      }
+    }
+    incr count
+  }
+  puts $stream "# end, $count ports"
+  close $stream
+}
