@@ -421,11 +421,17 @@ SDC func          ``attribute_setup_func.sdc``     e504cfb6fdb4
 SDC shift         ``attribute_setup_shift.sdc``    31d4dc39cddd
 ================  ===============================  ================
 
-The checks that each view has passed in signoff-record are given below.
-The sign-off command made the checks on the layout and the rebuilt check,
-and the project's views check (``make views-check-damage``) those of the LEF
-pins and the timing models. The netlist view was compared with the final
-netlist by ``cmp``, with its first line left out.
+The checks that each view has passed are given below. Those of the LEF
+obstructions and the Liberty pin capacitances were made in run views-1, the
+others in signoff-record. Run views-1 built the layout with ``make
+layout-route`` from an empty build folder and then ran ``make
+views-check-damage`` at commit bfd33a0, for which every step of the layout
+and the views was kept by content. Its final DEF and netlist have the sums
+of section 1, and its views but the GDS those of the table above. The
+sign-off command made the checks on the layout and the rebuilt check, and
+the project's views check (``make views-check-damage``) those of the LEF
+and the timing models. The netlist view was compared with the final netlist
+by ``cmp``, with its first line left out.
 
 ================  ==========================================  ========================================
 View              Checked against                             Not checked
@@ -438,10 +444,15 @@ GDS               a copy of the final GDS. On that GDS the    the view after the
                   100 of the die's 496 windows found no
                   marker beyond the 12 rules that stock
                   blocks break
-LEF               every one of the 1,105 pins of the final    the obstructions of section 4.3
-                  DEF on the same layer and place (1,131
-                  shapes). The kept copy equal to the
-                  rebuilt one
+LEF               every one of the 1,105 pins of the final    the cells' own layouts in the GDS, which
+                  DEF on the same layer and place (1,131      the obstruction check draws from the
+                  shapes). The kept copy equal to the         cells' LEF
+                  rebuilt one. Every one of the 7,292,288
+                  shapes of the final DEF on M1 to M9
+                  (wires, vias, supply grid and the metal
+                  of the cells and macros) within the
+                  obstructions and pins of its layer
+                  (views-1)
 netlist           the final netlist of the layout but for     the view itself, by the sign-off command
                   its first line. On the layout the sign-off
                   command proved its own netlist from the
@@ -452,7 +463,10 @@ netlist           the final netlist of the layout but for     the view itself, b
 Liberty SS, FF    every port's setup, hold and latest and     paths to the macros beyond the typical
                   earliest clock-to-output time within 2 ps   macro view (section 10)
                   of flat timing of the block. The kept
-                  copies equal to the rebuilt ones
+                  copies equal to the rebuilt ones. The
+                  capacitances of each of the 324 inputs
+                  within 0.001 fF of the cell pins on its
+                  net and its SPEF total (views-1)
 SPEF SS, FF       every loaded net annotated, read by the     against the sign-off extraction at its
                   flat timing of the views check              corner
 SDC func          clocks, uncertainty, case analysis and      its port budgets against the constraints
@@ -469,6 +483,36 @@ hand-off views*, section 2.
 In the same run ``make views-check-damage`` failed the check, as it must, on
 a LEF with ``vtx_valid`` moved by 0.192 um and on an SS Liberty with the
 setup arc of ``tri_valid`` raised by 30 ps (model 87.02 ps, flat 56.95 ps).
+Run views-1 gave the same timing figures.
+
+In views-1 the model's capacitance of an input was found to be the sum of
+the cell pins on its net, each from its cell Liberty, and the net's total in
+the SPEF, with ``capacitance`` the larger of rise and fall. The largest
+difference was 0.00005 fF at SS (``scan_en``) and 0.00007 fF at FF
+(``vtx_data[75]``), the rounding of the printed values. The 37 inputs that
+drive no cell carry only the wire at their pin (0.0095 to 0.0121 fF). The
+shapes that the obstruction check drew on each layer are given below. The
+wires include the metal of their vias, and the supply the grid's vias. No
+shape lay outside the obstructions and pins.
+
+=====  =========  ========  =========  =========
+Layer  Wires      Supply    Cells      Outside
+=====  =========  ========  =========  =========
+M1     336,407    5,846     3,331,493  0
+M2     1,210,650  52,798    209,747    0
+M3     1,005,175  140,856   10         0
+M4     433,795    101,044   2,993      0
+M5     232,768    60,076    0          0
+M6     108,867    9,068     0          0
+M7     42,659     4,816     0          0
+M8     0          2,408     0          0
+M9     0          812       0          0
+=====  =========  ========  =========  =========
+
+In views-1 ``make views-check-damage`` also failed the check on an SS
+Liberty with every capacitance of ``tri_data[3]`` raised by half (9.2313 fF
+in the view, 6.1542 fF in the block) and on a LEF with its M2 obstruction
+shrunk by 5 um on every side (48,976 of 1,473,195 M2 shapes outside).
 
 Both SDC views stand alone and read no other file. Each port budget is
 written as a number against the clock pin of one register, the one nearest

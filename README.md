@@ -77,7 +77,7 @@ signoff-record.
 | Scan shift through all 16 chains | no error | 0 errors, 27,375 flops | release-1.0, `make scan-shift` on the routed netlist |
 | Four-state reset | no unknown control output | 0 errors | release-1.0, `make reset-check` |
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | release-1.0 |
-| Hand-off views | LEF pins equal, Liberty within 2 ps | 1,105 pins equal, worst 0.65 ps | release-1.0, `make views-check` |
+| Hand-off views | LEF pins equal and every routed shape under an obstruction, Liberty arcs within 2 ps and input capacitances within 0.001 fF | 1,105 pins equal, 0 of 7,292,288 shapes outside, worst 0.65 ps and 0.00007 fF | views-1 (commit bfd33a0, the layout of release-1.0), `make views-check` |
 | Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, nothing open | release-1.0 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
@@ -116,10 +116,9 @@ Open or weak:
   read the netlist with its clones (`tools/README.rst`, section 4).
 - The kit has one set of extraction rules, so the SS and FF SPEF views hold
   the same wiring, and the SRAM timing views are typical only, so paths
-  through the macros are estimates. The Liberty pin capacitances, the LEF
-  obstructions and the shift-mode SDC view are not compared with the block by
-  any check (`doc/integration.rst`, section 11). The kit has no layout of the
-  SRAM macros, so the GDS holds them empty.
+  through the macros are estimates. The shift-mode SDC view is not compared
+  with the block by any check (`doc/integration.rst`, section 11). The kit
+  has no layout of the SRAM macros, so the GDS holds them empty.
 - The top must feed every M9 strap at most 80 um apart (specification,
   section 12.6). The sign-off drop analysis feeds the whole straps, and the
   top's bump plan was not available to check it.
@@ -139,7 +138,7 @@ sign-off. `build/` may be a link to a cache folder.
 | `make layout-route` | Layout from the netlist to GDS |
 | `make equiv` | Equivalence of the placed netlist against the RTL |
 | `make views` | The hand-off views in `build/views`: merged GDS, abstract LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes |
-| `make views-check` | The views held together: LEF pins against the DEF, Liberty arcs against flat timing within 2 ps (`views-check-damage` shows it failing) |
+| `make views-check` | The views held together: LEF pins and obstructions against the DEF, Liberty arcs against flat timing within 2 ps and input capacitances against the block's cell pins and SPEF wire within 0.001 fF (`views-check-damage` shows it failing) |
 | `make views-update` | Copies the LEF and both Liberty files into `views/` after a layout change |
 | `make signoff` | Layout to GDS, the views, the whole sign-off run and the project's own checks |
 | `make release` | The same with the sign-off command's release bars |
