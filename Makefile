@@ -149,6 +149,7 @@ signoff-own:
 	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-check
+	$(MAKE) gating-check
 
 # ------------------------------------------------------------------------------
 # Pin map
@@ -178,6 +179,8 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fault
+	$(MAKE) gating-check
+	$(MAKE) gating-check-fault
 
 ci-layout:
 	$(MAKE) layout-global-place

@@ -70,7 +70,9 @@ The findings below changed the plan or the specification.
      - In the functional mode ``scan_en`` and ``test_mode`` had no budget and
        the scan data ports were held to 40% of ``clk_core``.
      - ``scan_en`` and ``test_mode`` are held by case analysis in both modes.
-       Scan data keep 40% of the period in both modes.
+       Scan data keep 40% of the period in both modes. Since release 1.1
+       ``scan_en`` is timed in shift mode with 40% of the shift period
+       (row G5).
      - ``signoff run --early`` in both modes in CI.
    * - E5
      - moderate
@@ -192,3 +194,93 @@ the specification and covered as listed.
      - The input rule is stated (interface document, section 7.3), and the
        bench's own stimulus asserts it.
      - Every run.
+
+5 Review of the group gates
+===========================
+
+The group gates of the position table (specification, section 12.5) were
+added after the RTL freeze, together with their layout steps and the timing
+of ``scan_en`` in shift mode. One reviewer who had no part in the change
+read the specification and the change and worked failing cases through it,
+with a table testbench, a proof on a scaled copy of the table and probes of
+the layout's databases. The findings are given below with the case, the fix
+and what covers it. The change was reviewed at 64 group gates of four
+entries, and the layout settled at 16 gates of sixteen entries, so the
+figures of the specification are those of the final count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A clock tree step run again on the same placement read the chain
+       order that the previous run had written, so each chain started from
+       the wrong flip-flop and 12 of 16 scan inputs drove no flip-flop.
+     - Placement writes its chain order to a file of its own, which the
+       tree step reads and never writes.
+     - The flow's chain check at the end of every layout run, which had
+       reported the 12 broken chains.
+   * - G2
+     - minor
+     - Chains that take whole groups span the table, and the chain wire at
+       placement grew from 44 to 173 mm.
+     - Kept, with 16 groups: one group to a chain keeps the links between
+       gated trees to a few per chain. The chain wire after ordering by leaf
+       is given in the hold repair record.
+     - The hold repair record (runs), chain wire by attempt.
+   * - G3
+     - minor
+     - A group gate stuck open changes no output, so neither the bench, the
+       equivalence proof nor the gate-level runs would see it, and it would
+       bring back the clock power of release 1.0.
+     - A check of its own counts the edges of every group clock against the
+       writes.
+     - ``make gating-check``, and ``make gating-check-fault`` on a copy with
+       the group gates always enabled.
+   * - G4
+     - minor
+     - The clock power estimate gave the group gates the duty of 16 entries
+       while each held four.
+     - A group gate takes the sum of the duties of the gates below it.
+     - ``make layout-clock-power``.
+   * - G5
+     - minor
+     - Comments and documents still said that ``scan_en`` is held by case
+       analysis in shift mode, and the review row E4 recorded the opposite.
+     - Comments, the flow notes, the integration notes and row E4 now say
+       that ``scan_en`` is timed in shift mode.
+     - Reading.
+   * - G6
+     - minor
+     - The specification said that both gates of a group branch drive a tree
+       across the table, and section 12.1 gave the cell counts of release
+       1.0 without saying so.
+     - Section 12.5 says that only the group gate does, and sections 12.1
+       and 12.5 give the figures of the release 1.1 layout with their run.
+     - Reading.
+   * - G7
+     - note
+     - The search for group gates in the trunk step did not leave out the
+       divider gate, which would be taken for one if every AXI register
+       were gated.
+     - The divider gate is left out by name, as in the other steps.
+     - Reading.
+   * - G8
+     - note
+     - The project's clock report checked the 350 ps limit but not the
+       20 ps margin that section 12.5 asks for at SS.
+     - The report also fails above 330 ps at SS.
+     - ``make layout-clock``.
+   * - G9
+     - note
+     - With 30 or more chains a chain would be given more grouped flip-flops
+       than its length, and the stitch stops with an error.
+     - A group that fits in no chain is now cut into pieces for the chains
+       with room left, which 16 groups need at 15 chains.
+     - The stitch reports the groups dealt to chains in every layout run.
