@@ -29,11 +29,11 @@ set report $::env(REPORTS_DIR)/$::env(STAGE_DB)_clock_power.rpt
 # from the activity of the sign-off power analysis of release 1.0. Table
 # writes come once in 7.2 cycles, spread evenly over the entries. A gate
 # with a group gate above it gives its own share of all cycles, since it
-# opens only inside its group's. A clone takes its gate's share.
+# opens only inside its group's, and a group gate opens in the cycles of
+# all its entries. A clone takes its gate's share.
 set table_writes 0.1388
 set gate_duty [list \
   {u_position_table.g_entry\[*\].u_gate.u_cell*}      [expr { $table_writes / 256 }] \
-  {u_position_table.g_group\[*\].u_gate.u_cell*}      [expr { $table_writes / 16 }] \
   {g_lane\[*\].u_lane.u_stage*_gate.u_cell*}          0.8659 \
   {u_param_write.g_bank\[*\].u_gate.u_cell*}          0.1041 \
   {u_quad_fetch.g_hold\[*\].u_hold_gate.u_cell*}      0.0 \
@@ -41,10 +41,26 @@ set gate_duty [list \
   {u_clock_reset.u_divider_gate.u_cell*}              0.5 ]
 
 proc gate_share { name } {
-  set name [string map {\\ {}} $name]
+  set plain [string map {\\ {}} $name]
   foreach { pattern duty } $::gate_duty {
-    if { [string match $pattern $name] } {
+    if { [string match $pattern $plain] } {
       return $duty
+    }
+  }
+
+  # A group gate: the sum over the distinct gates below it
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst ne "NULL" } {
+    set below [dict create]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm getIoType] eq "INPUT" && [string match ICG* [[$load getMaster] getName]] } {
+        regsub {_split[0-9]+$} [$load getName] {} base
+        dict set below $base [gate_share [$load getName]]
+      }
+    }
+    if { [dict size $below] > 0 } {
+      return [tcl::mathop::+ {*}[dict values $below]]
     }
   }
   utl::error FLW 990 "Clock gate $name has no enable duty."
@@ -97,10 +113,13 @@ while { [llength $pending] > 0 } {
 # clock pin alone. Each gate's enable toggles as it opens and closes. A
 # global activity would override the clock pins' own.
 set_power_activity -input -activity 0 -duty 0
-foreach gate [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"] {
-  set duty [gate_share [get_full_name $gate]]
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set duty [gate_share [$gate getName]]
   set transitions [expr { 2.0 * min($duty, 1.0 - $duty) }]
-  set_power_activity -pins [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] \
+  set_power_activity -pins [sta::find_pin "[$gate getName]/ENA"] \
     -density [expr { $transitions / $period }] -duty $duty
 }
 

@@ -108,6 +108,12 @@ export CLOCK_TRUNK_STEP_UM    = 120
 # The corner-fed tree misses its insertion limit in LVT by about 30 ps, so
 # the trunk and the tree are built from SLVT buffers of one family.
 export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_SL
+
+# The group gates take the clock from the first trunk buffer, beside the
+# pin, so that their branch with two gates in it ends no later than the
+# root's tree
+export CLOCK_GROUP_TAP        = 0
+export CLOCK_GROUP_PITCH_UM   = 8
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                 BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                                 BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL

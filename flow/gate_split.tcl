@@ -47,21 +47,39 @@ foreach inst [$block getInsts] {
 
 set clone_count 0
 set split_count 0
+set group_count 0
 foreach gate $gates {
   if { $limit == 0 } {
     break
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
+  set gate_loads 0
   foreach iterm [$gated_net getITerms] {
     if { [$iterm getIoType] ne "INPUT" } {
       continue
     }
-    set inst [$iterm getInst]
-    if { ![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK" } {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if { [string match ICG* $master] && $pin eq "CLK" } {
+      incr gate_loads
+      continue
+    }
+    if { ![string match SDFH* $master] || $pin ne "CLK" } {
       utl::error FLW 940 "[$gate getName] drives [$inst getName], which is no scan flip-flop clock pin."
     }
     lappend sinks [list $iterm {*}[flop_center $inst]]
+  }
+
+  # A group gate clocks entry gates alone, and the tree builder buffers its
+  # net. Its entry gates are split like any other.
+  if { $gate_loads > 0 } {
+    if { [llength $sinks] > 0 } {
+      utl::error FLW 942 "[$gate getName] drives both clock gates and flip-flops."
+    }
+    incr group_count
+    continue
   }
   if { [llength $sinks] <= $limit } {
     continue
@@ -114,4 +132,4 @@ foreach gate $gates {
 global_connect
 
 utl::info FLW 941 "Clock gates: $split_count of [llength $gates] split into clusters of\
-  at most $limit registers, $clone_count clones added."
+  at most $limit registers, $clone_count clones added, $group_count group gates left whole."

@@ -42,6 +42,30 @@ proc order_leaf { flop } {
   return [$leaf getName]
 }
 
+# The group gate above a leaf net of a gated tree, or the leaf itself where
+# no gate drives that tree
+proc order_root { leaf_name } {
+  set net [[ord::get_db_block] findNet $leaf_name]
+  for { set depth 0 } { $net ne "NULL" && $depth < 16 } { incr depth } {
+    set driver [order_driver $net]
+    if { $driver eq "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      if { [string match *u_divider_gate* [$driver getName]] } {
+        break
+      }
+      return [$driver getName]
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $leaf_name
+}
+
 proc order_distance { a b } {
   lassign $a ax ay
   lassign $b bx by
@@ -83,7 +107,9 @@ proc order_remove_unloaded { inst } {
 # chain, the registers of one leaf now follow each other, the leaves in the
 # order in which the chain first met them, so that most links part at a
 # leaf driver and few cross between branches.
-set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+# The stitched order is read from its own file, which only placement
+# writes, so that the step gives the same chains when it runs again.
+set chain_file $::env(RESULTS_DIR)/scan_chains_placed.txt
 set stream [open $chain_file r]
 set chains {}
 while { [gets $stream line] >= 0 } {
@@ -117,26 +143,43 @@ foreach members $chains {
     lappend points [order_center $flop]
   }
 
-  # Leaves by the mean place of their registers in the old order
+  # Leaves by the mean place of their registers in the old order, those
+  # below one group gate together, so that the chain leaves each gated
+  # tree once
   set groups [dict create]
   set index 0
   foreach flop $members key $keys point $points {
     dict lappend groups $key [list $flop $point $index]
     incr index
   }
-  set ranked {}
+  set roots [dict create]
   dict for { key group } $groups {
     set sum 0
     foreach entry $group {
       incr sum [lindex $entry 2]
     }
-    lappend ranked [list $key [expr { double($sum) / [llength $group] }]]
+    set root [order_root $key]
+    dict lappend roots $root [list $key [expr { double($sum) / [llength $group] }] $sum [llength $group]]
+  }
+  set root_ranks {}
+  dict for { root leaves } $roots {
+    set sum 0
+    set count 0
+    foreach leaf $leaves {
+      incr sum [lindex $leaf 2]
+      incr count [lindex $leaf 3]
+    }
+    lappend root_ranks [list $root [expr { double($sum) / $count }]]
+  }
+  set ranked {}
+  foreach item [lsort -real -index 1 $root_ranks] {
+    lappend ranked {*}[lsort -real -index 1 [dict get $roots [lindex $item 0]]]
   }
 
   # Nearest neighbour within each leaf, from the end of the previous one
   set position [order_center [lindex $members 0]]
   set order {}
-  foreach item [lsort -real -index 1 $ranked] {
+  foreach item $ranked {
     set pending [dict get $groups [lindex $item 0]]
     while { [llength $pending] > 0 } {
       set best 0
@@ -216,7 +259,7 @@ foreach members $chains {
   incr chain
 }
 
-set stream [open $chain_file w]
+set stream [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $stream [join $new_chains "\n"]
 close $stream
 

@@ -155,24 +155,91 @@ foreach flop $flops {
 # Chains
 # ------------------------------------------------------------------------------
 
-# The clk_core flops are cut into equal groups by x, one group a chain, and
+# The group gate above a flop's own clock gate, if there is one
+proc group_gate { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  set gates 0
+  for { set depth 0 } { $net ne "NULL" && $depth < 16 } { incr depth } {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [is_output $iterm] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      if { $gates == 1 } {
+        return [$driver getName]
+      }
+      incr gates
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV)} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Each chain holds the registers of whole clock gate groups, dealt out in
+# turn, so that a chain leaves a gated tree only a few times. The remaining
+# clk_core flops are cut by x to fill every chain to the same length, and
 # every chain starts and ends at the south edge next to its pins. The last
 # chain holds the clk_axi registers alone.
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr { $chain_count - 1 }]
-set by_x  [lsort -integer -index 1 [lmap flop $core_flops { list $flop {*}[center $flop] }]]
-set total [llength $by_x]
+set grouped [dict create]
+set others  {}
+foreach flop $core_flops {
+  set gate [group_gate $flop]
+  if { $gate eq "" } {
+    lappend others $flop
+  } else {
+    dict lappend grouped $gate $flop
+  }
+}
+set total  [llength $core_flops]
+set room   {}
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  lappend room [expr { ($chain + 1) * $total / $core_chains - $chain * $total / $core_chains }]
+}
+
+# A group goes whole to the chain with the most room left. One that fits
+# in no chain is cut into pieces for the chains with the most room.
+set chain_groups [lrepeat $core_chains {}]
+foreach gate [lsort -dictionary [dict keys $grouped]] {
+  set members [loop_order [dict get $grouped $gate]]
+  while { [llength $members] > 0 } {
+    set chain [lindex [lsort -integer -decreasing -indices $room] 0]
+    set take  [expr { min([llength $members], [lindex $room $chain]) }]
+    if { $take == 0 } {
+      utl::error FLW 936 "The grouped flops do not fit in $core_chains chains."
+    }
+    lset chain_groups $chain [concat [lindex $chain_groups $chain] [lrange $members 0 [expr { $take - 1 }]]]
+    lset room $chain [expr { [lindex $room $chain] - $take }]
+    set members [lrange $members $take end]
+  }
+}
+
+set by_x  [lsort -integer -index 1 [lmap flop $others { list $flop {*}[center $flop] }]]
+set first 0
 set chains {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  set first [expr { $chain * $total / $core_chains }]
-  set last  [expr { ($chain + 1) * $total / $core_chains - 1 }]
-  lappend chains [loop_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
+  set count [lindex $room $chain]
+  set strip [lmap entry [lrange $by_x $first [expr { $first + $count - 1 }]] { lindex $entry 0 }]
+  lappend chains [loop_order [concat [lindex $chain_groups $chain] $strip]]
+  incr first $count
 }
 lappend chains [loop_order [dict values $axi_flops]]
+utl::info FLW 937 "Scan: [dict size $grouped] clock gate groups dealt to $core_chains chains."
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-set order  [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set order  [open $::env(RESULTS_DIR)/scan_chains_placed.txt w]
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lindex $chains $chain]
 
@@ -233,22 +300,29 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $report
 close $order
+file copy -force $::env(RESULTS_DIR)/scan_chains_placed.txt $::env(RESULTS_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
-# scan_en is held constant by case analysis, so the repair steps never buffer
-# it. Leaves of 24 flops in chain order, then levels of up to 16 buffers,
-# are placed at the centre of their loads and kept from buffer removal.
+# scan_en is held constant by case analysis in the functional mode, so the
+# repair steps never buffer it. Leaves of 24 flops, then levels of up to 16
+# buffers, are placed at the centre of their loads and kept from buffer
+# removal. The flops are taken by place, in the loop order of strips cut by
+# x as wide as a chain's share, since grouped chains span the table.
 set leaf_size   24
 set branch_size 16
 set tree_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
+set all_by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
+set total    [llength $all_by_x]
 set loads {}
-foreach chain $chains {
-  foreach flop $chain {
+for { set strip 0 } { $strip < $chain_count } { incr strip } {
+  set first [expr { $strip * $total / $chain_count }]
+  set last  [expr { ($strip + 1) * $total / $chain_count - 1 }]
+  foreach flop [loop_order [lmap entry [lrange $all_by_x $first $last] { lindex $entry 0 }]] {
     lappend loads [$flop findITerm SE]
   }
 }

@@ -14,6 +14,10 @@
 set insertion_limit [dict create clk_core 350.0 clk_axi 420.0]
 set skew_limit      80.0
 
+# The GPU's spine is balanced to the block's figure at SS, and sign-off's
+# extraction can read a few picoseconds more than the flow's own.
+set core_margin     20.0
+
 # Groups that every clock must have
 set expected_groups [dict create \
   clk_core {registers "gated registers" "SRAM clock pins"} \
@@ -134,6 +138,9 @@ dict for {clock limit} $insertion_limit {
   if { $last > $limit } {
     lappend faults [format "%s insertion delay %.1f ps is over its limit of %.0f ps by %.1f ps" \
       $clock $last $limit [expr { $last - $limit }]]
+  } elseif { $clock eq "clk_core" && $corner eq "slow" && $last > $limit - $core_margin } {
+    lappend faults [format "%s insertion delay %.1f ps at slow leaves less than %.0f ps to its limit" \
+      $clock $last $core_margin]
   }
   if { $skew > $skew_limit } {
     lappend faults [format "%s skew %.1f ps is over its limit of %.0f ps by %.1f ps" \
@@ -141,8 +148,8 @@ dict for {clock limit} $insertion_limit {
   }
 }
 
-puts $stream [format "Limits: insertion %s, skew %.0f ps" \
-  [join [lmap {clock limit} $insertion_limit { format "%.0f ps on %s" $limit $clock }] ", "] $skew_limit]
+puts $stream [format "Limits: insertion %s, skew %.0f ps; clk_core %.0f ps inside its limit at slow" \
+  [join [lmap {clock limit} $insertion_limit { format "%.0f ps on %s" $limit $clock }] ", "] $skew_limit $core_margin]
 if { [llength $faults] == 0 } {
   puts $stream "All limits met."
 } else {
