@@ -35,8 +35,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Every flip-flop shifts its chain and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode holds every clock gate open for the whole test. scan_en is
+# timed as an input, since it falls before and rises after each capture
+# while the clock runs.
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -46,7 +47,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-set core_inputs  [get_ports {vtx_* tri_* rst_core_n clk_axi_phase q0_* q1_* pl_* scan_in*} -filter "direction == input"]
+set core_inputs  [get_ports {vtx_* tri_* rst_core_n clk_axi_phase q0_* q1_* pl_* scan_in* scan_en} -filter "direction == input"]
 set core_outputs [get_ports {vtx_* tri_* q0_* q1_* pl_* scan_out*} -filter "direction == output"]
 set axi_inputs   [get_ports axi_* -filter "direction == input"]
 set axi_outputs  [get_ports axi_* -filter "direction == output"]
