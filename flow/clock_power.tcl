@@ -48,15 +48,27 @@ proc gate_share { name } {
     }
   }
 
-  # A group gate: the sum over the distinct gates below it
+  # A group gate: the sum over the distinct gates below it, through the
+  # buffers of its tree
   set inst [[ord::get_db_block] findInst $name]
   if { $inst ne "NULL" } {
-    set below [dict create]
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      set load [$iterm getInst]
-      if { [$iterm getIoType] eq "INPUT" && [string match ICG* [[$load getMaster] getName]] } {
-        regsub {_split[0-9]+$} [$load getName] {} base
-        dict set below $base [gate_share [$load getName]]
+    set below   [dict create]
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while { [llength $pending] > 0 } {
+      set net     [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set load   [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if { [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        if { [string match ICG* $master] } {
+          regsub {_split[0-9]+$} [$load getName] {} base
+          dict set below $base [gate_share [$load getName]]
+        } elseif { [regexp {^(BUF|INV)} $master] } {
+          lappend pending [[$load findITerm Y] getNet]
+        }
       }
     }
     if { [dict size $below] > 0 } {
