@@ -133,6 +133,9 @@ export HOLD_BUFFER_PERCENT    = 40
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_modes.tcl
 
+# Hold slack of the repairs on routes, in ps
+export ROUTE_HOLD_MARGIN      = 2
+
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------

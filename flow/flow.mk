@@ -158,9 +158,11 @@ layout-cts: layout-place
 layout-route: layout-cts
 	@$(STAGE) 5_1_grt $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) "Design,Clock tree,Global route" \
 	  -- $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_modes.tcl \
+	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_ROOT)/tools/layout.mk \
 	  -- $(ORFS) do-5_1_grt
-	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Detailed route" \
+	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Global route,Detailed route" \
 	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
+	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_ROOT)/tools/layout.mk \
 	  -- $(ORFS) do-5_2_route
 	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/5_2_route.odb \

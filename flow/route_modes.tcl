@@ -4,3 +4,4 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/timing_modes.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/timing_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/hold_repair.tcl
 
 proc report_slacks { label } {
   foreach scene [get_scenes] {
