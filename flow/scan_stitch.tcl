@@ -303,19 +303,62 @@ close $order
 file copy -force $::env(RESULTS_DIR)/scan_chains_placed.txt $::env(RESULTS_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
-# Scan enable tree
+# Scan enable and test mode trees
 # ------------------------------------------------------------------------------
 
-# scan_en is held constant by case analysis in the functional mode, so the
-# repair steps never buffer it. Leaves of 24 flops, then levels of up to 16
-# buffers, are placed at the centre of their loads and kept from buffer
-# removal. The flops are taken by place, in the loop order of strips cut by
-# x as wide as a chain's share, since grouped chains span the table.
-set leaf_size   24
-set branch_size 16
-set tree_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set scan_en_net [[$block findBTerm scan_en] getNet]
+# scan_en and test_mode are held constant by case analysis in the functional
+# mode, and test_mode in shift mode too, so the repair steps see no slew on
+# their nets. Leaves of 24 loads, then levels of up to 16 buffers, are
+# placed at the centre of their loads and kept from the repairs. The loads
+# come in the order in which they are to be grouped.
+set ::leaf_size   24
+set ::branch_size 16
+set ::tree_master [$db findMaster BUFx4f_ASAP7_75t_L]
 
+proc build_tree { loads root_net prefix } {
+  set block      [ord::get_db_block]
+  set group_size $::leaf_size
+  set level      0
+  set tree       {}
+  while { [llength $loads] > $::branch_size } {
+    set next {}
+    for { set first 0 } { $first < [llength $loads] } { incr first $group_size } {
+      set group  [lrange $loads $first [expr { $first + $group_size - 1 }]]
+      set index  [llength $next]
+      set buffer [odb::dbInst_create $block $::tree_master "${prefix}_buffer_${level}_$index"]
+      set net    [odb::dbNet_create $block "${prefix}_tree_${level}_$index"]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        $load disconnect
+        $load connect $net
+        lassign [center [$load getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      lappend next [$buffer findITerm A]
+      lappend tree $buffer
+    }
+    set loads $next
+    set group_size $::branch_size
+    incr level
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $root_net
+  }
+  foreach buffer $tree {
+    $buffer setDoNotTouch 1
+  }
+  return $level
+}
+
+# Scan enable, flops taken in the loop order of strips cut by x as wide as
+# a chain's share, since grouped chains span the table
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set all_by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
 set total    [llength $all_by_x]
 set loads {}
@@ -326,42 +369,54 @@ for { set strip 0 } { $strip < $chain_count } { incr strip } {
     lappend loads [$flop findITerm SE]
   }
 }
-set group_size $leaf_size
-set level 0
-set tree {}
-while { [llength $loads] > $branch_size } {
-  set next {}
-  for { set first 0 } { $first < [llength $loads] } { incr first $group_size } {
-    set group  [lrange $loads $first [expr { $first + $group_size - 1 }]]
-    set index  [llength $next]
-    set buffer [odb::dbInst_create $block $tree_master "scan_en_buffer_${level}_$index"]
-    set net    [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      $load disconnect
-      $load connect $net
-      lassign [center [$load getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
+set level [build_tree $loads $scan_en_net scan_en]
+
+# Test mode. The placer's buffers and inverters from the port are taken out,
+# and every clock gate SE pin behind them must see the port's own polarity.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set old_tree {}
+set gates    {}
+set pending  [list [list $test_mode_net 0]]
+while { [llength $pending] > 0 } {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if { [is_output $iterm] } {
+      continue
     }
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    lappend next [$buffer findITerm A]
-    lappend tree $buffer
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] } {
+      lappend old_tree $inst
+      lappend pending [list [[$inst findITerm Y] getNet] $inverted]
+    } elseif { [string match INV* $master] } {
+      lappend old_tree $inst
+      lappend pending [list [[$inst findITerm Y] getNet] [expr { !$inverted }]]
+    } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted } {
+      lappend gates $inst
+    } else {
+      utl::error FLW 938 "test_mode reaches [$inst getName] ($master), not a clock gate's SE pin in its own polarity."
+    }
   }
-  set loads $next
-  set group_size $branch_size
-  incr level
 }
-foreach load $loads {
-  $load disconnect
-  $load connect $scan_en_net
+foreach inst $old_tree {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
 }
-foreach buffer $tree {
-  $buffer setDoNotTouch 1
+set gates_by_x [lsort -integer -index 1 [lmap gate $gates { list $gate {*}[center $gate] }]]
+set total      [llength $gates_by_x]
+set loads {}
+for { set strip 0 } { $strip < $chain_count } { incr strip } {
+  set first [expr { $strip * $total / $chain_count }]
+  set last  [expr { ($strip + 1) * $total / $chain_count - 1 }]
+  foreach gate [loop_order [lmap entry [lrange $gates_by_x $first $last] { lindex $entry 0 }]] {
+    lappend loads [$gate findITerm SE]
+  }
 }
+set test_level [build_tree $loads $test_mode_net test_mode]
+utl::info FLW 939 "test_mode: [llength $old_tree] buffers and inverters replaced by a tree of\
+  $test_level levels to [llength $gates] clock gates."
 
 # The new buffers take their supply pins from the grid's connection rules
 global_connect

@@ -7,8 +7,11 @@
 """Folds every clock gate clone of a netlist back into the gate it copies.
 
 A clone is named NAME_splitN after its gate NAME. It must be the same cell
-with the same nets on every input. Its loads move to the gate's output, and
-the clone and its output net are removed. Anything else stops the script.
+with the same nets on every input, where a net reached through buffers
+counts as the net that drives the first of them (the test mode tree, built
+by place, feeds a gate and its clones from different leaves). Its loads
+move to the gate's output, and the clone and its output net are removed.
+Anything else stops the script.
 """
 
 import argparse
@@ -19,6 +22,8 @@ INSTANCE = re.compile(r"^[ \t]*(ICG\w+)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?
                       re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 CLONE = re.compile(r"^(.*)_split(\d+)$")
+BUFFER = re.compile(r"^[ \t]*(BUF\w+)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);[ \t]*\n",
+                    re.S | re.M)
 
 
 def fail(message):
@@ -47,6 +52,20 @@ def main():
             fail(f"{name} has no {args.output_pin} pin in the netlist")
         gates[name] = (cell, pins, match.span())
 
+    # Buffer outputs traced back to the net that feeds the first buffer
+    buffered = {}
+    for match in BUFFER.finditer(text):
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        if "A" in pins and "Y" in pins:
+            buffered[pins["Y"]] = pins["A"]
+
+    def source(net):
+        seen = set()
+        while net in buffered and net not in seen:
+            seen.add(net)
+            net = buffered[net]
+        return net
+
     # Each clone against its gate
     renames = {}
     spans = []
@@ -63,7 +82,7 @@ def main():
         inputs = set(pins) | set(original_pins)
         inputs.discard(args.output_pin)
         for pin in sorted(inputs):
-            if pins.get(pin) != original_pins.get(pin):
+            if source(pins.get(pin)) != source(original_pins.get(pin)):
                 fail(f"clone {name} has {pin} on {pins.get(pin)}, its gate on {original_pins.get(pin)}")
         clone_net = pins[args.output_pin]
         if clone_net in renames or clone_net == original_pins[args.output_pin]:
