@@ -162,8 +162,9 @@ layout-route: layout-cts
 	  -- $(ORFS) do-5_1_grt
 	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Global route,Detailed route" \
 	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
-	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_ROOT)/tools/layout.mk \
-	  -- $(ORFS) do-5_2_route
+	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_ROOT)/tools/layout.mk \
+	  -- bash -c '$(ORFS) do-5_2_route && \
+	       $(call run_corner,5_2_route,$(FLOW_DIR)/route_eco.tcl,5_2_route_eco,fast)'
 	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/5_2_route.odb \
 	  -- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -179,6 +180,9 @@ layout-route: layout-cts
 	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/hold_cells.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/hold_cells.tcl,6_final_hold_cells)
+	@$(STAGE) 6_final_parts $(FLOW_REPORTS)/6_final_parts.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/cell_parts.tcl \
+	  -- $(call run_script,6_final,$(FLOW_DIR)/cell_parts.tcl,6_final_parts)
 	@$(STAGE) 6_final_timing_slow $(FLOW_REPORTS)/6_final_timing_slow.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	     $(FLOW_ROOT)/scripts/stage_report.tcl \

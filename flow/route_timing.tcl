@@ -50,6 +50,16 @@ foreach scene [list $corner shift_$corner] {
 }
 
 # ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en is timed in shift mode alone, through its tree to every SE pin
+foreach side {max min} {
+  report_checks -from [get_ports scan_en] -path_delay $side -scenes shift_$corner \
+    -fields {slew fanout} >> $report
+}
+
+# ------------------------------------------------------------------------------
 # Setup stages
 # ------------------------------------------------------------------------------
 
