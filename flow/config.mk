@@ -71,6 +71,9 @@ export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
+# Hand-off LEF whose pin map the pins keep
+export PIN_LEF                       = $(FLOW_ROOT)/views/attribute_setup.lef
+
 # Each clock gate drives at most this many registers, with clones placed
 # among them
 export GATE_SPLIT_FLOPS       = 8

@@ -99,12 +99,13 @@ layout-global-place: layout-floorplan
 	  -- $(ORFS) do-3_1_place_gp_skip_io
 	@$(STAGE) 3_2_place_iop $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
-	  -- $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_DIR)/pins.tcl \
+	  -- $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_DIR)/pins.tcl $(FLOW_ROOT)/views/attribute_setup.lef \
 	  -- $(ORFS) do-3_2_place_iop
 	@$(STAGE) 3_3_place_gp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
 	     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/gate_split.tcl \
+	     $(FLOW_ROOT)/views/attribute_setup.lef \
 	  -- $(ORFS) do-3_3_place_gp
 	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_def.tcl \

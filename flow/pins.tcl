@@ -70,3 +70,53 @@ set_io_pin_constraint -pin_names [dict get $sides bottom]      -region bottom:*
 # The clock enters at the southwest corner, where the spine of the GPU ends.
 set_io_pin_constraint -pin_names clk_core -region bottom:0-8
 set_io_pin_constraint -pin_names $axi_scan -region bottom:8-40
+
+# ------------------------------------------------------------------------------
+# Pin map of the hand-off LEF
+# ------------------------------------------------------------------------------
+
+# The GPU top places its ten instances against the pins of the hand-off LEF
+# kept in views/, so every signal pin is fixed where that LEF draws it, and
+# the constraints above only take the place of that map where it is not
+# read. The LEF must hold every signal port of the block and no other.
+set lef_pins [dict create]
+set stream [open $::env(PIN_LEF) r]
+set pin ""
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^\s*PIN\s+(\S+)} $line -> name] } {
+    set pin $name
+    set layer ""
+  } elseif { $pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)} $line] } {
+    set pin ""
+  } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name] } {
+    set layer $name
+  } elseif { $pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] } {
+    if { ![dict exists $lef_pins $pin] } {
+      dict set lef_pins $pin [list $layer $x0 $y0 $x1 $y1]
+    }
+  } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
+    set pin ""
+  }
+}
+close $stream
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  if { ![dict exists $lef_pins $name] } {
+    utl::error FLW 921 "Port $name has no pin in $::env(PIN_LEF)."
+  }
+  lassign [dict get $lef_pins $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]] \
+    -pin_size [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
+  dict unset lef_pins $name
+  incr placed
+}
+if { [dict size $lef_pins] > 0 } {
+  utl::error FLW 922 "$::env(PIN_LEF) has pins that the block lacks: [lrange [dict keys $lef_pins] 0 4]"
+}
+utl::info FLW 923 "Pins: $placed signal pins fixed as in $::env(PIN_LEF)."

@@ -234,6 +234,67 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
   lappend chains [loop_order [concat [lindex $chain_groups $chain] $strip]]
   incr first $count
 }
+
+# The scan pins stand where the pin map fixes them, so the core chains are
+# numbered to suit them: the numbering keeps the farthest chain end from its
+# pin as near as it can be (a bottleneck assignment, 15 chains to 15 pairs).
+proc port_center { name } {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+proc manhattan { a b } {
+  expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
+}
+set ::reach {}
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  set members [lindex $chains $chain]
+  set head [center [lindex $members 0]]
+  set tail [center [lindex $members end]]
+  set row {}
+  for { set pair 0 } { $pair < $core_chains } { incr pair } {
+    lappend row [expr { max([manhattan $head [port_center "scan_in\[$pair\]"]], \
+                            [manhattan $tail [port_center "scan_out\[$pair\]"]]) }]
+  }
+  lappend ::reach $row
+}
+
+# Augmenting paths over the pairs within the limit
+proc take_pair { chain limit seen_name } {
+  upvar 1 $seen_name seen
+  for { set pair 0 } { $pair < [llength $::reach] } { incr pair } {
+    if { [lindex $::reach $chain $pair] > $limit || [dict exists $seen $pair] } {
+      continue
+    }
+    dict set seen $pair 1
+    if { ![dict exists $::holder $pair] || [take_pair [dict get $::holder $pair] $limit seen] } {
+      dict set ::holder $pair $chain
+      return 1
+    }
+  }
+  return 0
+}
+proc match_within { limit } {
+  set ::holder [dict create]
+  for { set chain 0 } { $chain < [llength $::reach] } { incr chain } {
+    set seen [dict create]
+    if { ![take_pair $chain $limit seen] } {
+      return 0
+    }
+  }
+  return 1
+}
+foreach limit [lsort -integer -unique [concat {*}$::reach]] {
+  if { [match_within $limit] } {
+    break
+  }
+}
+set numbered [lrepeat $core_chains {}]
+dict for { pair chain } $::holder {
+  lset numbered $pair [lindex $chains $chain]
+}
+set chains $numbered
+utl::info FLW 938 [format "Scan: chain ends at most %.1f um from their pins." \
+  [expr { double($limit) / [$block getDbUnitsPerMicron] }]]
 lappend chains [loop_order [dict values $axi_flops]]
 utl::info FLW 937 "Scan: [dict size $grouped] clock gate groups dealt to $core_chains chains."
 
@@ -395,7 +456,7 @@ while { [llength $pending] > 0 } {
     } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted } {
       lappend gates $inst
     } else {
-      utl::error FLW 938 "test_mode reaches [$inst getName] ($master), not a clock gate's SE pin in its own polarity."
+      utl::error FLW 943 "test_mode reaches [$inst getName] ($master), not a clock gate's SE pin in its own polarity."
     }
   }
 }
@@ -423,14 +484,3 @@ global_connect
 
 utl::info FLW 935 "Scan: [llength $flops] flops on $chain_count chains\
   ([dict size $axi_flops] on clk_axi), scan_en tree of $level levels."
-
-# ------------------------------------------------------------------------------
-# Pins again
-# ------------------------------------------------------------------------------
-
-# The pins were placed before the chains existed, so the scan pins lay
-# anywhere on the south edge. Placing every pin again under the same
-# constraints brings each scan pin to the end of its chain.
-source [file join [file dirname [info script]] pins.tcl]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  {*}[env_var_or_empty PLACE_PINS_ARGS]
