@@ -28,7 +28,8 @@ Unit                  Function
 ``vertex_input``      beat assembly, header decode, two-vertex varying buffer,
                       pending-slot table, vertex sequence
 ``position_table``    256 x 80-bit flip-flop array {x, y, 1/w}, one write port,
-                      one read port, one clock gate per entry
+                      one read port, one clock gate per entry and one group
+                      gate per sixteen entries
 ``triangle_input``    pending-slot check, frame-aligned accept
 ``setup_front``       position reads, differences, determinant, cull test,
                       fixed-point to FP32 conversion
@@ -516,10 +517,21 @@ each ready falls and rises are given in the interface document.
 Every flip-flop is a scan flip-flop on one of 16 chains, stitched by location
 after the first global placement and stitched again once the clock tree is
 built, so that the flip-flops clocked from one leaf net of the ungated tree
-follow each other. The ``clk_axi`` registers are on their own chain. ``scan_en`` selects shift, and ``test_mode`` opens every clock gate and
-the divider gate. Both are held by case analysis (0 in the functional mode, 1
-in shift mode). ``scan_out`` is tied low in the RTL and driven by the chains
-after stitching.
+follow each other. The flip-flops of the position table are dealt to the
+chains by group gate (section 12.5), one group to a chain and the last group
+cut into pieces for the chains with room left, so that a chain leaves a
+group's gated tree only a few times. The scan enable tree is built by place. The ``clk_axi``
+registers are on their own chain. ``scan_out`` is tied low in the RTL and
+driven by the chains after stitching.
+
+``scan_en`` selects shift at every scan flip-flop and drives no clock gate.
+``test_mode`` opens every clock gate, the group gates and the entry gates of
+the position table alike, and the divider gate, at their SE pins, so that
+every flip-flop is clocked in both shift and capture. ``test_mode`` is
+static for a whole test and is held by case analysis (0 in the functional
+mode, 1 in shift mode). ``scan_en`` is held at 0 in the functional mode. In
+shift mode it is timed as an input with a budget of 40% of the shift period,
+because it falls before and rises after each capture while the clock runs.
 
 12 Size, floorplan and clocking
 ===============================
@@ -546,21 +558,28 @@ cells, of which 20,480 are its flip-flops, 256 its clock gates and about
 padded or cut to reach a size. The synthesized netlist stays well inside the
 limit of 1.5 times the specification's 104,000 cells.
 
-The parts of the placed and the routed block of the layout flow of commit
-223b879 are given below (standard cells, without the ten macros and the fill).
+The parts of the routed block of release 1.1 (run route-pins) are given
+below (standard cells, without the ten macros and the fill), counted by
+name from the final database (``flow/cell_parts.tcl``). The repairs size,
+buffer and rebuild logic, so about 31,000 of the 70,890 cells of the
+synthesized netlist no longer stand under their names, and the cells that
+took their place count with the repair.
 
-==================================  ==========  ==========
-Part                                Placed      Routed
-==================================  ==========  ==========
-synthesized logic                   71,210      71,214
-scan enable tree and chain ends     1,234       1,234
-timing and electrical repair        10,516      11,655
-clock gate clones                   4,072       4,072
-clock trunk and tree buffers        --          5,141
-hold repair                         42          2,770
-standard cells                      87,074      96,086
-taps                                7,694       7,694
-==================================  ==========  ==========
+===============================================  ==========
+Part                                             Routed
+===============================================  ==========
+synthesized cells under their own names          39,718
+scan enable and test mode trees, chain ends      1,429
+clock gate clones                                4,072
+clock trunk, group gate branch and tree          5,418
+cells added or rebuilt by repair                 42,151
+hold repair                                      1,969
+standard cells                                   94,757
+taps                                             7,694
+===============================================  ==========
+
+Release 1.0 (layout flow of commit 223b879) had 96,086 routed standard
+cells, of which 2,770 were hold cells.
 
 The scan swap replaces each flip-flop by its scan twin and adds no cell. The
 clock gate clones are placed with the other cells after global placement,
@@ -600,6 +619,20 @@ routing the same measure reads 60.3%.
 The RTL is frozen at commit 6ee2236, and the outline above is fixed with it.
 A later change of the RTL needs a reason from a report, a review or a failing
 test, and is recorded with the line that asked for it.
+
+The position table's group gates (section 12.5) were added after the freeze
+for release 1.1. The project's clock power estimate of the routed block of
+release 1.0, which reads within 0.2 mW of the sign-off power analysis, asked
+for them:
+
+.. code-block:: text
+
+    class                                 cells  internal mW switching mW     total mW
+    ungated tree buffers                    797        3.168        8.420       11.603
+    entry and other gates, clones          4353        2.268        0.060        2.342
+    clock tree power 14.633 mW (trunk, tree buffers and gates)
+
+The outline, the macro places and the pin map are unchanged by it.
 
 12.4 Floorplan
 --------------
@@ -642,29 +675,50 @@ The trunk takes 229 um from the pin to the root, and the farthest sink lies
 Every clock gate that clocks more than eight flip-flops is cloned after global
 placement, once for each cluster of its flip-flops, and each clone is placed
 in its cluster. Every gate then drives one leaf buffer, and neighbouring
-flip-flops of different entries part only at the leaf nets of the ungated
-tree. Without the clones the flip-flops of one position-table entry span the
-whole table, and each gate drives three levels of buffers across it.
+flip-flops of different entries part only at the leaf nets of the tree above
+the clones. The placer groups the position table's flip-flops by bit for the
+read multiplexer, so the flip-flops of one entry span the whole table. Without
+the clones each entry gate would drive three levels of buffers across it, and
+with them each entry gate becomes 16 clones of five flip-flops.
+
+The entry gates of the position table hang below 16 group gates, one for
+each sixteen entries (write addresses 16g to 16g + 15). The enable of group
+gate g is the write enable with bits 7:4 of the write address equal to g, so
+it opens in exactly the cycles in which one of its entry gates opens. The
+entry gates alone decide which entry is written. A group gate only stops the
+clock of its 256 clones in every cycle that writes none of its entries, and
+without the group gates the tree toggles at all 4,096 clones in every cycle.
+Like every clock gate, a group gate has ``test_mode`` on its SE pin and no
+connection to ``scan_en`` (section 11).
+
+A branch through a group gate holds two gates. The group gate drives a tree
+across the table to its 256 clones, and each clone drives one local leaf
+buffer. The group gates stand on a grid of 8 um at the centre of their
+clones, around a buffer of their own, and take the clock from the first
+trunk buffer beside the pin through a branch on the trunk's layers and rule,
+so that this branch ends no later than the root's tree.
 
 The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
 ``clk_axi`` and 80 ps of skew. The insertion on ``clk_core`` must stay at
 least 20 ps below its limit at SS on the project's own clock report, because
 the sign-off extraction can read a few picoseconds more than the flow's own
-and the GPU's spine is balanced to the block's figure. The routed block of the
-layout flow of commit 223b879 gives the figures below (project clock report,
-mean of early and late arrival).
+and the GPU's spine is balanced to the block's figure. The routed block of
+release 1.1 (run route-pins, layout flow of commit 57fc678) gives the figures
+below (project clock report, mean of early and late arrival).
 
 ===================================  ==========  ==========
 Figure                               SS          FF
 ===================================  ==========  ==========
-``clk_core`` insertion, latest sink  316.5 ps    220.2 ps
-``clk_core`` insertion, earliest     282.7 ps    188.8 ps
-``clk_core`` skew                    33.8 ps     31.4 ps
-``clk_axi`` insertion, latest sink   294.6 ps    196.4 ps
-``clk_axi`` skew                     6.9 ps      4.4 ps
+``clk_core`` insertion, latest sink  323.9 ps    216.8 ps
+``clk_core`` insertion, earliest     280.6 ps    182.1 ps
+``clk_core`` skew                    43.3 ps     34.8 ps
+``clk_axi`` insertion, latest sink   285.8 ps    195.6 ps
+``clk_axi`` skew                     1.6 ps      1.4 ps
 ===================================  ==========  ==========
 
-The margin on ``clk_core`` at SS is 33.5 ps.
+The margin on ``clk_core`` at SS is 26.1 ps. Release 1.0 read 316.5 ps with
+33.8 ps of skew, because its position-table clones hung directly on the
+root's tree.
 
 12.6 Power grid
 ---------------

@@ -64,6 +64,13 @@ not yet reach through the adders.
 4 Survivor 103
 ==============
 
+The RTL of release 1.1 gives the mutant check a new draw. In run ci-5
+(commit 4e46a8e) the mutation below is number 104 and the one survivor, 19
+of the 20 control mutants are caught, and of the 32 others 30 are caught and
+two are proved equivalent by the check. One of those two (11) holds the
+write enable at 1 in an entry gate's enable, which the group gate above
+already holds closed in a cycle without a write.
+
 Survivor 103 loads ``rw1`` in every cycle except A+6, where the RTL loads it
 only in A+6. Its one reader is lane 1 in A+9, which then sees ``read1_q`` as
 it stood in A+8. That register loads only in a triangle's A+2 cycle, and the

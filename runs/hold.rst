@@ -150,3 +150,100 @@ The classes of the misses were not recorded for the three attempts marked
 with dashes. The hold cells after routing were counted for the chosen flow
 and for clones without the reorder (12,666 of 104,316 cells), and not for
 the other attempts.
+
+6 Release 1.1
+=============
+
+Release 1.1 put a group gate above every sixteen entry gates of the position
+table (``clock_power.rst``), and the attempts of that job were judged with
+the same classes. The group gates took the position table's clones off the
+ungated tree, and the first placements of them moved the clones 30 to 40 ps
+later than the other flip-flops, so more links came to part at the group
+gates and their branch. The figures below are the misses before the tree
+step's hold repair at FF, and the hold cells that the repair added. The
+attempts are described in ``clock_power.rst``, section 3.
+
+=====================================  ======  =====  =====  ========  =====  ======  =========
+Attempt                                SI      SI     SI     SI        Other  Total   Hold
+                                       same    same   one    two                      cells
+                                       leaf    gate   leaf   branches
+=====================================  ======  =====  =====  ========  =====  ======  =========
+release 1.0 flow (r10)                 0       0      0      83        928    1,011   1,614
+B1, 16 groups, chains by place         0       0      0      40        1,102  1,142   2,033
+B2, 64 groups, chains by group         0       0      3      26        924    953     1,834
+X3, B2 without balancing               0       0      3      26        924    953     1,834
+B3, B2 with a buffer beside the root   0       0      5      32        907    944     2,211
+X1, B2 with a skew limit of 30 ps      0       0      0      21        899    920     1,752
+X4, B2 with clones of at most 4        0       0      263    32        950    1,245   2,893
+X5, 128 groups                         0       0      4      17        921    942     1,516
+X7, 128 groups, trunk buffer 1         0       0      4      42        1,283  1,329   2,503
+X6, 64 in a block, trunk buffer 1      0       0      4      20        899    923     1,657
+X8, 64 in a block, trunk buffer 0      0       0      2      15        918    935     1,562
+X9, 64 at their clones                 0       0      1      12        929    942     2,049
+X10, X8 with scan enable by place      0       0      1      10        947    958     1,911
+X11, 64 on a grid                      0       0      3      11        911    925     1,891
+X12, 16 on a grid (chosen)             0       0      4      8         1,170  1,182   1,704
+X13, X12 with a buffer at the tap      0       0      1      18        978    997     1,777
+X14, X12 with chains depth first       0       0      2      7         1,184  1,193   1,604
+=====================================  ======  =====  =====  ========  =====  ======  =========
+
+The scan links now miss hold only where they cross from one group's tree to
+another's, and the chains dealt by group keep those crossings to a few
+dozen. Most of the misses are on other pins: the data inputs of the response
+registers, whose output budgets count from the mean clock arrival, which
+the group gates moved, and the SRAM inputs, which need about 50 ps at every
+corner.
+
+The hold cells of the routed block are given below by the repair that added
+them, from the step logs, for X12, for X17b (route-missed) and for the final
+layout (route-pins). A dash marks a repair that the flow of that run did not
+have.
+
+==============================  ================  ================  ================
+Repair                          X12               route-missed      route-pins
+==============================  ================  ================  ================
+placement (setup repair)        40                40                64
+clock tree                      1,704             1,704             1,860
+global routes                   2,219             158               27
+extracted wires                 163               111               13
+ECO at FF alone                 --                --                6
+routed block (report)           4,126             2,013             1,969
+share of standard cells         4.2% of 97,793    2.1% of 95,678    2.1% of 94,757
+==============================  ================  ================  ================
+
+On the global routes the router's repair found 50 ends that missed hold in
+X12, but it also padded every end that met hold narrowly, as a guard against
+crosstalk that no limit of the block asks for. Its log in a run that
+repaired setup and hold in separate calls (X16) reads:
+
+.. code-block:: text
+
+   [INFO RSZ-0033] No hold violations found.
+   [INFO RSZ-9495] 2365 endpoints meet hold too narrowly for coupling and
+   variation. They are padded for up to 0.6 % of the area ...
+   [INFO RSZ-0032] Inserted 2507 hold buffers.
+
+Both repairs on routes now mend only the ends that miss a hold slack of
+2 ps (``flow/hold_repair.tcl``; the tool's option is named in ``tools/``).
+The final layout's hold cells by class are given below, beside those of
+release 1.0 (section 4).
+
+==============================  ================  ================
+Hold cells                      b1a66b4           route-pins
+==============================  ================  ================
+scan input, one leaf            546               29
+scan input, two branches        704               117
+scan input, other               49                24
+data inputs                     280               104
+SRAM inputs                     898               1,428
+on no traced wire               293               267
+all                             2,770             1,969
+share of standard cells         2.9%              2.1%
+==============================  ================  ================
+
+The SRAM inputs took 530 more hold cells than in release 1.0. Why was not
+studied.
+
+The flow's own timing of the final layout, one corner a session, reads hold
+at FF of +2.2 ps in both modes, and the sign-off run's worst hold is given in
+``clock_power.rst``, section 4.

@@ -7,34 +7,40 @@ SS in the functional mode. The area is the standard-cell area without the
 macros (9,113 um2), taps included after placement. A dash marks a figure that
 the run does not give.
 
-==============  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
-Run             Commit          Stage reached                           WNS (ps)     TNS (ps)  Hold (ps)  Over-       DRC  Area (um2)  Record
-                                                                                                          flow
-==============  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
-synth-medium    before 6ee2236  synthesis                               -108 (est.)  -         -          -           -    -           synthesis.rst
-synth-lanes4    6ee2236         synthesis                               +3 (est.)    -         -          -           -    13,128.9    synthesis.rst
-synth-lanes5    6ee2236         synthesis                               +4 (est.)    -         -          -           -    13,392.6    synthesis.rst
-place-medium    before 6ee2236  placement                               -156.5       -36,680   -          -           -    -           placement.rst
-place-repair    before 6ee2236  placement                               -61.2        -5,944    -          -           -    -           placement.rst
-place           6ee2236         placement                               +43.3        0         -          0.099 (gp)  -    16,224      placement.rst
-route-lvt       before a65d8b3  detailed route                          +16.4        0         +0.1 (FF)  31          12   -           route.rst
-route-reorder   before a65d8b3  global route                            -            -         -          34,734      -    -           route.rst
-route           a65d8b3         GDS                                     +15.0        0         +2.0 (FF)  344         0    18,442      route.rst
-route-chains    0a3d8c9         GDS                                     +14.2        0         +3.7 (FF)  8           0    -           route.rst
-signoff-full1   a65d8b3         sign-off                                -            -         -          -           -    -           signoff.rst
-signoff-full3   0a3d8c9         sign-off                                +21.3        0         +2.1 (FF)  -           0    17,962      signoff.rst
-signoff-full4   0a3d8c9         SIGNOFF PASS                            +21.3        0         +2.1 (FF)  -           0    17,962      signoff.rst
-route-clones    before b1a66b4  GDS                                     +10.4        0         +5.7 (FF)  -           0    -           hold.rst
-route-closure   b1a66b4         GDS                                     +14.5        0         +5.9 (FF)  1           0    -           hold.rst
-grid-study      0a3d8c9         drop analysis                           -            -         -          -           -    -           grid.rst
-ci-1            bdf2c43         CI, failed at equivalence               -            -         -          -           -    -           signoff.rst
-signoff-clean   9998099         sign-off, failed electrical and record  +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
-route-slew      223b879         GDS                                     +14.6        0         +5.9 (FF)  1           0    -           signoff.rst
-ci-2            7d3488b         CI, failed at the floorplan check       -            -         -          -           -    -           signoff.rst
-ci-3            890c760         CI passed                               -            -         -          -           -    -           signoff.rst
-bench-lat       f4c9372         bench                                   -            -         -          -           -    -           function.rst
-signoff-record  42351f1         SIGNOFF PASS                            +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
-ci-4            c8316f6         CI passed                               -            -         -          -           -    -           signoff.rst
-release-1.0     c8316f6         SIGNOFF PASS, release bars              +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst, stages.rst
-release-1.0b    c8316f6         SIGNOFF PASS, release bars, lock        +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
-==============  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
+=================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
+Run                Commit          Stage reached                           WNS (ps)     TNS (ps)  Hold (ps)  Over-       DRC  Area (um2)  Record
+                                                                                                             flow
+=================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
+synth-medium       before 6ee2236  synthesis                               -108 (est.)  -         -          -           -    -           synthesis.rst
+synth-lanes4       6ee2236         synthesis                               +3 (est.)    -         -          -           -    13,128.9    synthesis.rst
+synth-lanes5       6ee2236         synthesis                               +4 (est.)    -         -          -           -    13,392.6    synthesis.rst
+place-medium       before 6ee2236  placement                               -156.5       -36,680   -          -           -    -           placement.rst
+place-repair       before 6ee2236  placement                               -61.2        -5,944    -          -           -    -           placement.rst
+place              6ee2236         placement                               +43.3        0         -          0.099 (gp)  -    16,224      placement.rst
+route-lvt          before a65d8b3  detailed route                          +16.4        0         +0.1 (FF)  31          12   -           route.rst
+route-reorder      before a65d8b3  global route                            -            -         -          34,734      -    -           route.rst
+route              a65d8b3         GDS                                     +15.0        0         +2.0 (FF)  344         0    18,442      route.rst
+route-chains       0a3d8c9         GDS                                     +14.2        0         +3.7 (FF)  8           0    -           route.rst
+signoff-full1      a65d8b3         sign-off                                -            -         -          -           -    -           signoff.rst
+signoff-full3      0a3d8c9         sign-off                                +21.3        0         +2.1 (FF)  -           0    17,962      signoff.rst
+signoff-full4      0a3d8c9         SIGNOFF PASS                            +21.3        0         +2.1 (FF)  -           0    17,962      signoff.rst
+route-clones       before b1a66b4  GDS                                     +10.4        0         +5.7 (FF)  -           0    -           hold.rst
+route-closure      b1a66b4         GDS                                     +14.5        0         +5.9 (FF)  1           0    -           hold.rst
+grid-study         0a3d8c9         drop analysis                           -            -         -          -           -    -           grid.rst
+ci-1               bdf2c43         CI, failed at equivalence               -            -         -          -           -    -           signoff.rst
+signoff-clean      9998099         sign-off, failed electrical and record  +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
+route-slew         223b879         GDS                                     +14.6        0         +5.9 (FF)  1           0    -           signoff.rst
+ci-2               7d3488b         CI, failed at the floorplan check       -            -         -          -           -    -           signoff.rst
+ci-3               890c760         CI passed                               -            -         -          -           -    -           signoff.rst
+bench-lat          f4c9372         bench                                   -            -         -          -           -    -           function.rst
+signoff-record     42351f1         SIGNOFF PASS                            +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
+ci-4               c8316f6         CI passed                               -            -         -          -           -    -           signoff.rst
+release-1.0        c8316f6         SIGNOFF PASS, release bars              +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst, stages.rst
+release-1.0b       c8316f6         SIGNOFF PASS, release bars, lock        +20.8        0         +6.3 (FF)  -           0    18,020      signoff.rst
+route-group16      26d1991         GDS                                     +19.2        0         +3.9 (FF)  27          0    -           clock_power.rst
+ci-5               4e46a8e         CI passed                               -            -         -          -           -    -           signoff.rst
+route-missed       cc17632         GDS, sign-off electrical failed         +25.2        0         +2.2 (FF)  27          0    -           clock_power.rst
+signoff-test-mode  3e4faef         sign-off slack, electrical, clocks      +35.5        0         +1.0 (FF)  -           -    -           signoff.rst
+route-pins         57fc678         GDS                                     +11.7        0         +2.2 (FF)  78          0    -           clock_power.rst
+signoff-1.1        1e8369c         SIGNOFF PASS                            +19.6        0         +1.8 (FF)  -           0    18,069      signoff.rst
+=================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

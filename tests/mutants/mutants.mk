@@ -23,7 +23,7 @@ MUTANT_RTL   := $(addprefix $(MUTANT_ROOT)/,$(shell cd $(MUTANT_ROOT) && \
                   $(MUTANT_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 MUTANT_CELLS := $(wildcard $(MUTANT_ROOT)/tb/cells/*.sv)
 
-# Survivor 103 inverts the hold select of rw1. The fault case holds the
+# Survivor 104 (103 before release 1.1) inverts the hold select of rw1. The fault case holds the
 # select at 0, so that rw1 never loads and lane 1 reads a stale value in A+9.
 MUTANT_MODE       ?= inv
 MUTANT_FAULT_MODE ?= const0
