@@ -22,6 +22,7 @@ if { [dict size $synthesized] == 0 } {
 set classes {
   taps            {^TAP}
   fill            {^(FILLER|DECAP)}
+  ties            {^TIE}
   hold            {^hold[0-9]+$}
   clones          {_split[0-9]+$}
   clock           {^(clkbuf_|clock_|clkload)}
@@ -33,10 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { [$master isBlock] } {
     continue
   }
-  set name  [$inst getName]
+  set name  [string map {\\ {}} [$inst getName]]
   set class ""
   foreach { label pattern } $classes {
-    set subject [expr { $label in {taps fill} ? [$master getName] : $name }]
+    set subject [expr { $label in {taps fill ties} ? [$master getName] : $name }]
     if { [regexp $pattern $subject] && ($label ne "clones" || [string match ICG* [$master getName]]) } {
       set class $label
       break
@@ -50,9 +51,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set report [open $::env(REPORTS_DIR)/$::env(STAGE_DB)_parts.rpt w]
 set cells 0
-foreach class {synthesized scan clones clock repair hold} label {
-  "synthesized cells, names kept" "scan enable, test mode trees, chain ends" "clock gate clones"
-  "clock trunk and tree buffers" "cells added or rebuilt by repair" "hold repair"
+foreach class {synthesized ties scan clones clock repair hold} label {
+  "synthesized cells, names kept" "tie cells" "scan enable, test mode trees, chain ends"
+  "clock gate clones" "clock trunk and tree buffers" "cells added or rebuilt by repair" "hold repair"
 } {
   set count [expr { [dict exists $counts $class] ? [dict get $counts $class] : 0 }]
   incr cells $count

@@ -90,10 +90,13 @@ while { [gets $stream line] >= 0 } {
     set pin ""
   } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name] } {
     set layer $name
+  } elseif { $pin ne "" && [regexp {^\s*(POLYGON|RECT\s+MASK)} $line] } {
+    utl::error FLW 924 "Pin $pin of $::env(PIN_LEF) has a shape that is not a plain rectangle."
   } elseif { $pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] } {
-    if { ![dict exists $lef_pins $pin] } {
-      dict set lef_pins $pin [list $layer $x0 $y0 $x1 $y1]
+    if { [dict exists $lef_pins $pin] } {
+      utl::error FLW 924 "Pin $pin of $::env(PIN_LEF) has more than one shape."
     }
+    dict set lef_pins $pin [list $layer $x0 $y0 $x1 $y1]
   } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
     set pin ""
   }

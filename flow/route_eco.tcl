@@ -48,6 +48,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 {*
 if { ![design_is_routed] } {
   utl::error FLW 986 "The hold repair at FF left unrouted nets."
 }
+if { [file size $::env(REPORTS_DIR)/5_route_eco_drc.rpt] > 0 } {
+  utl::error FLW 987 "The hold repair at FF left routing faults, listed in 5_route_eco_drc.rpt."
+}
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_hold repaired

@@ -171,16 +171,41 @@ foreach members $chains {
     }
     lappend root_ranks [list $root [expr { double($sum) / $count }]]
   }
+
+  # The stitched chain starts and ends next to its scan pins, which the pin
+  # map fixes, so its first and last registers keep their places: their
+  # group gates and leaves go first and last.
+  set first_leaf [lindex $keys 0]
+  set last_leaf  [lindex $keys end]
+  set first_root [order_root $first_leaf]
+  set last_root  [order_root $last_leaf]
+  set root_order [lmap item [lsort -real -index 1 $root_ranks] { lindex $item 0 }]
+  set root_order [lsearch -all -inline -exact -not $root_order $first_root]
+  set root_order [concat [list $first_root] $root_order]
+  if { $last_root ne $first_root } {
+    set root_order [lsearch -all -inline -exact -not $root_order $last_root]
+    lappend root_order $last_root
+  }
   set ranked {}
-  foreach item [lsort -real -index 1 $root_ranks] {
-    lappend ranked {*}[lsort -real -index 1 [dict get $roots [lindex $item 0]]]
+  foreach root $root_order {
+    set leaves [lmap leaf [lsort -real -index 1 [dict get $roots $root]] { lindex $leaf 0 }]
+    if { $root eq $first_root } {
+      set leaves [concat [list $first_leaf] [lsearch -all -inline -exact -not $leaves $first_leaf]]
+    }
+    if { $root eq $last_root && $last_leaf ne $first_leaf } {
+      set leaves [concat [lsearch -all -inline -exact -not $leaves $last_leaf] [list $last_leaf]]
+    }
+    lappend ranked {*}[lmap leaf $leaves { list $leaf }]
   }
 
-  # Nearest neighbour within each leaf, from the end of the previous one
+  # Nearest neighbour within each leaf, from the end of the previous one.
+  # The first register starts the first leaf, and the last one is kept back
+  # to close the chain.
+  set last_flop [lindex $members end]
   set position [order_center [lindex $members 0]]
   set order {}
   foreach item $ranked {
-    set pending [dict get $groups [lindex $item 0]]
+    set pending [lsearch -all -inline -not -index 0 [dict get $groups [lindex $item 0]] $last_flop]
     while { [llength $pending] > 0 } {
       set best 0
       set best_distance -1
@@ -198,6 +223,13 @@ foreach members $chains {
       lappend order [lindex $entry 0]
       set position [lindex $entry 1]
     }
+  }
+  if { [llength $members] > 1 } {
+    lappend order $last_flop
+  }
+  if { [lindex $order 0] ne [lindex $members 0] || [lindex $order end] ne $last_flop
+       || [llength $order] != [llength $members] } {
+    utl::error FLW 984 "Chain $chain lost its stitched ends or registers in the reorder."
   }
 
   # Counts of links between leaves and of chain wire, before and after

@@ -44,6 +44,11 @@ def main():
 
     text = open(args.netlist).read()
 
+    # Nets are traced by name, which holds only within one module
+    modules = re.findall(r"^\s*module\s", text, re.M)
+    if len(modules) != 1:
+        fail(f"the netlist holds {len(modules)} modules; only a flat netlist is read")
+
     gates = {}
     for match in INSTANCE.finditer(text):
         cell, name, body = match.group(1), plain(match.group(2)), match.group(3)
