@@ -55,6 +55,7 @@ proc reaches { net target } {
 # ------------------------------------------------------------------------------
 
 set faults {}
+set far_end  0
 set on_chain [dict create]
 set chains 0
 set stream [open $::env(RESULTS_DIR)/scan_chains.txt r]
@@ -90,6 +91,27 @@ while { [gets $stream line] >= 0 } {
   }
   if { ![reaches $from [$block findBTerm "scan_out\[$chain\]"]] } {
     lappend faults "chain $chain: $link does not reach scan_out\[$chain\]"
+  }
+
+  # The scan ports have 40% of the period outside, so a chain's first and
+  # last flip-flop must lie within a fifth of the block's height of their
+  # pins. The clk_axi chain runs to its registers in the north and back, so
+  # only its offset along the edge counts.
+  if { [llength $members] > 0 } {
+    set reach [expr { [[$block getDieArea] dy] / 5 }]
+    foreach flop [list [lindex $members 0] [lindex $members end]] \
+            port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set pin  [[$block findBTerm $port] getBBox]
+      set cell [$flop getBBox]
+      set along [expr { abs(([$pin xMin] + [$pin xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2) }]
+      set across [expr { abs(([$pin yMin] + [$pin yMax]) / 2 - ([$cell yMin] + [$cell yMax]) / 2) }]
+      set distance [expr { $chain == $::env(SCAN_CHAINS) - 1 ? $along : $along + $across }]
+      set far_end [expr { max($far_end, $chain == $::env(SCAN_CHAINS) - 1 ? 0 : $distance) }]
+      if { $distance > $reach } {
+        lappend faults [format "chain %d: %s lies %.1f um from %s" $chain [$flop getName] \
+          [expr { double($distance) / [$block getDbUnitsPerMicron] }] $port]
+      }
+    }
   }
   incr chains
 }
@@ -129,6 +151,9 @@ dict for {name chain} $on_chain {
 set report [open $::env(REPORTS_DIR)/$::env(STAGE_DB)_scan.rpt w]
 puts $report "Scan chains of $::env(STAGE_DB): $chains chains, [dict size $on_chain] flip-flops on them,\
   $flops scan flip-flops in the block, [llength $faults] faults"
+puts $report [format "  core chain ends at most %.1f um from their pins (reach %.1f um)" \
+  [expr { double($far_end) / [$block getDbUnitsPerMicron] }] \
+  [expr { double([[$block getDieArea] dy]) / 5 / [$block getDbUnitsPerMicron] }]]
 foreach fault [lrange $faults 0 99] {
   puts $report "  $fault"
 }
@@ -136,4 +161,6 @@ close $report
 if { $chains == 0 || [llength $faults] > 0 } {
   error "scan_check: $chains chains, [llength $faults] faults, see $::env(STAGE_DB)_scan.rpt"
 }
-utl::info FLW 990 "Scan: $chains chains intact, [dict size $on_chain] flip-flops, scan enable reaches all."
+utl::info FLW 990 [format "Scan: %d chains intact, %d flip-flops, scan enable reaches all,\
+  core chain ends at most %.1f um from their pins." $chains [dict size $on_chain] \
+  [expr { double($far_end) / [$block getDbUnitsPerMicron] }]]
