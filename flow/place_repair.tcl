@@ -7,6 +7,34 @@
 # placed wires, before the clock tree, and the cells are legalized again.
 # Hold waits for the tree.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Every signal port keeps the buffer that the stock flow put beside it, so
+# that the top meets a buffer at each pin. The repairs would rebuild it:
+# one layout ended with tri_data[5] on an AO22 input. The nets at the ports
+# and their buffers are kept out of every repair from here on. The clock
+# pin is left to the tree step, which stops on a net that it may not touch.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]
+       || [$bterm getName] eq "clk_core" } {
+    continue
+  }
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      incr buffers
+    }
+  }
+  if { $buffers > 0 } {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 952 "Ports: $kept port nets and their buffers kept out of repair."
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

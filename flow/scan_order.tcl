@@ -274,8 +274,14 @@ foreach members $chains {
     utl::error FLW 982 "No scan_out_buffer_$chain at the end of chain $chain."
   }
   set old_end [[$out_buffer findITerm A] getNet]
+
+  # The port buffer is kept from the repairs, and is released only to move
+  # its input to the new last register
+  set kept [$out_buffer isDoNotTouch]
+  $out_buffer setDoNotTouch 0
   [$out_buffer findITerm A] disconnect
   [$out_buffer findITerm A] connect $previous
+  $out_buffer setDoNotTouch $kept
   set old_end_driver [order_driver $old_end]
   if { $old_end_driver ne "" && ![string match SDFH* [[$old_end_driver getMaster] getName]] } {
     lappend old_drivers [$old_end_driver getName]
