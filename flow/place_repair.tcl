@@ -12,7 +12,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # that the top meets a buffer at each pin. The repairs would rebuild it:
 # one layout ended with tri_data[5] on an AO22 input. The nets at the ports
 # and their buffers are kept out of every repair from here on. The clock
-# pin is left to the tree step, which stops on a net that it may not touch.
+# pin is left to the tree step, which stops on a net that it may not touch,
+# and the scan enable and test mode pins to the repairs, which buffer the
+# long nets from the pins to their trees.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -23,7 +25,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set buffers 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+    if { [regexp {^(input|output)[0-9]+$|^scan_out_buffer_} [$inst getName]] } {
       $inst setDoNotTouch 1
       incr buffers
     }
