@@ -284,3 +284,71 @@ figures of the specification are those of the final count.
      - A group that fits in no chain is now cut into pieces for the chains
        with room left, which 16 groups need at 15 chains.
      - The stitch reports the groups dealt to chains in every layout run.
+
+A second reviewer, who had no part in either change, read the layout
+changes made after that review: the hold repair on routes, the ``test_mode``
+tree, the hold ECO at FF alone, the cell parts report and the pins fixed to
+the hand-off LEF. The findings are given below, numbered on from the first
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G10
+     - serious
+     - The cell parts report compared the database's names, which escape
+       the brackets of a bus index, with the netlist's, which do not, and
+       counted 27,625 synthesized cells as repair.
+     - Names are compared with the escapes taken out, and tie cells get a
+       class of their own. Section 12.1 of the specification gives the
+       counts of the mended report.
+     - ``6_final_parts.rpt`` of every layout run.
+   * - G11
+     - serious
+     - The reorder of the chains by clock leaf after the tree ignored the
+       chain ends, which the stitch had matched to the fixed scan pins: on
+       the final layout one chain ended 263.0 um from its pin, against
+       59.8 um after placement.
+     - The reorder keeps each chain's first and last flip-flop in place,
+       with their group gates and leaves first and last, and stops the step
+       if a chain loses them.
+     - The tree step's own check, and the routed block's chain check,
+       which now holds every chain end within a fifth of the block's
+       height of its pin (59.9 um at most on run route-ends, 61.8 um
+       allowed). A copy with a sixth of the height failed on 4 ends.
+   * - G12
+     - minor
+     - The flow notes gave the figures of the hold ECO at FF alone from an
+       earlier layout (78 buffers), and said that it mends failing ends,
+       while it mends the ends under the 2 ps margin.
+     - The notes give the final run's figures and say so.
+     - Reading.
+   * - G13
+     - minor
+     - The pin reader of the hand-off LEF kept the first rectangle of a pin
+       and dropped any other shape, port, mask or polygon without a word.
+     - It stops on a second shape or port, on a masked rectangle and on a
+       polygon. Every pin of the kept LEF has one rectangle.
+     - The placement step, which reads the LEF in every layout run.
+   * - G14
+     - note
+     - The clone folding traces buffers by net name across the whole file,
+       so in a netlist of several modules a same-named net of another
+       module could let an inverted clone pass.
+     - It refuses a netlist of more than one module. The placed netlist has
+       one.
+     - ``make equiv``.
+   * - G15
+     - note
+     - The hold ECO at FF alone cannot see setup at SS, and checked only for
+       unrouted nets. No end with less than 4 ps of hold at FF had less than
+       99.97 ps of setup at SS on the layout reviewed.
+     - The ECO also stops on any routing fault that its detailed route
+       reports. Setup at SS after it is judged by the sign-off run.
+     - The sign-off slack check.

@@ -558,23 +558,24 @@ cells, of which 20,480 are its flip-flops, 256 its clock gates and about
 padded or cut to reach a size. The synthesized netlist stays well inside the
 limit of 1.5 times the specification's 104,000 cells.
 
-The parts of the routed block of release 1.1 (run route-pins) are given
+The parts of the routed block of release 1.1 (run route-final) are given
 below (standard cells, without the ten macros and the fill), counted by
 name from the final database (``flow/cell_parts.tcl``). The repairs size,
-buffer and rebuild logic, so about 31,000 of the 70,890 cells of the
-synthesized netlist no longer stand under their names, and the cells that
-took their place count with the repair.
+buffer and rebuild logic, so 2,742 of the 70,866 cells of the synthesized
+netlist other than its 24 tie cells no longer stand under their names, and
+the cells that took their place count with the repair.
 
 ===============================================  ==========
 Part                                             Routed
 ===============================================  ==========
-synthesized cells under their own names          39,718
+synthesized cells under their own names          68,124
+tie cells                                        24
 scan enable and test mode trees, chain ends      1,429
 clock gate clones                                4,072
-clock trunk, group gate branch and tree          5,418
-cells added or rebuilt by repair                 42,151
-hold repair                                      1,969
-standard cells                                   94,757
+clock trunk, group gate branch and tree          5,453
+cells added or rebuilt by repair                 13,414
+hold repair                                      2,383
+standard cells                                   94,899
 taps                                             7,694
 ===============================================  ==========
 
@@ -703,20 +704,20 @@ The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
 least 20 ps below its limit at SS on the project's own clock report, because
 the sign-off extraction can read a few picoseconds more than the flow's own
 and the GPU's spine is balanced to the block's figure. The routed block of
-release 1.1 (run route-pins, layout flow of commit 57fc678) gives the figures
+release 1.1 (run route-final, layout flow of commit 6defad8) gives the figures
 below (project clock report, mean of early and late arrival).
 
 ===================================  ==========  ==========
 Figure                               SS          FF
 ===================================  ==========  ==========
-``clk_core`` insertion, latest sink  323.9 ps    216.8 ps
-``clk_core`` insertion, earliest     280.6 ps    182.1 ps
-``clk_core`` skew                    43.3 ps     34.8 ps
-``clk_axi`` insertion, latest sink   285.8 ps    195.6 ps
-``clk_axi`` skew                     1.6 ps      1.4 ps
+``clk_core`` insertion, latest sink  320.2 ps    217.9 ps
+``clk_core`` insertion, earliest     277.4 ps    180.6 ps
+``clk_core`` skew                    42.8 ps     37.3 ps
+``clk_axi`` insertion, latest sink   290.9 ps    199.6 ps
+``clk_axi`` skew                     1.7 ps      1.5 ps
 ===================================  ==========  ==========
 
-The margin on ``clk_core`` at SS is 26.1 ps. Release 1.0 read 316.5 ps with
+The margin on ``clk_core`` at SS is 29.8 ps. Release 1.0 read 316.5 ps with
 33.8 ps of skew, because its position-table clones hung directly on the
 root's tree.
 

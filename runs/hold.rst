@@ -185,6 +185,7 @@ X11, 64 on a grid                      0       0      3      11        911    92
 X12, 16 on a grid (chosen)             0       0      4      8         1,170  1,182   1,704
 X13, X12 with a buffer at the tap      0       0      1      18        978    997     1,777
 X14, X12 with chains depth first       0       0      2      7         1,184  1,193   1,604
+final (route-final)                    0       0      3      11        1,345  1,359   1,866
 =====================================  ======  =====  =====  ========  =====  ======  =========
 
 The scan links now miss hold only where they cross from one group's tree to
@@ -196,19 +197,19 @@ corner.
 
 The hold cells of the routed block are given below by the repair that added
 them, from the step logs, for X12, for X17b (route-missed) and for the final
-layout (route-pins). A dash marks a repair that the flow of that run did not
+layout (route-final). A dash marks a repair that the flow of that run did not
 have.
 
 ==============================  ================  ================  ================
-Repair                          X12               route-missed      route-pins
+Repair                          X12               route-missed      route-final
 ==============================  ================  ================  ================
 placement (setup repair)        40                40                64
-clock tree                      1,704             1,704             1,860
-global routes                   2,219             158               27
+clock tree                      1,704             1,704             1,866
+global routes                   2,219             158               399
 extracted wires                 163               111               13
-ECO at FF alone                 --                --                6
-routed block (report)           4,126             2,013             1,969
-share of standard cells         4.2% of 97,793    2.1% of 95,678    2.1% of 94,757
+ECO at FF alone                 --                --                42
+routed block (report)           4,126             2,013             2,383
+share of standard cells         4.2% of 97,793    2.1% of 95,678    2.5% of 94,899
 ==============================  ================  ================  ================
 
 On the global routes the router's repair found 50 ends that missed hold in
@@ -229,20 +230,23 @@ The final layout's hold cells by class are given below, beside those of
 release 1.0 (section 4).
 
 ==============================  ================  ================
-Hold cells                      b1a66b4           route-pins
+Hold cells                      b1a66b4           route-final
 ==============================  ================  ================
-scan input, one leaf            546               29
-scan input, two branches        704               117
-scan input, other               49                24
-data inputs                     280               104
-SRAM inputs                     898               1,428
-on no traced wire               293               267
-all                             2,770             1,969
-share of standard cells         2.9%              2.1%
+scan input, one leaf            546               25
+scan input, two branches        704               151
+scan input, other               49                49
+data inputs                     280               339
+SRAM inputs                     898               1,465
+on no traced wire               293               354
+all                             2,770             2,383
+share of standard cells         2.9%              2.5%
 ==============================  ================  ================
 
-The SRAM inputs took 530 more hold cells than in release 1.0. Why was not
-studied.
+The SRAM inputs took 567 more hold cells than in release 1.0. Why was not
+studied. The hold cells of the last layouts varied from 1,941 to 2,383 with
+small changes of the flow (route-ports and route-final differ only in which
+port nets the repairs may touch), most of it in the repair on the global
+routes (39 and 399).
 
 The flow's own timing of the final layout, one corner a session, reads hold
 at FF of +2.2 ps in both modes, and the sign-off run's worst hold is given in

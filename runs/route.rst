@@ -33,7 +33,7 @@ setup stages at SS                  13 of 13 positive, 85.3% to 92.6%
 ==================================  ===================================
 
 The picture ``route.png`` shows the routed block with the supply wiring left
-out. It now shows the block of release 1.1 (run route-pins), drawn again
+out. It now shows the block of release 1.1 (run route-final), drawn again
 from that layout.
 
 2 Clock tree

@@ -302,3 +302,118 @@ empty build folder, an empty HOME and only PATH in the environment, passed
 in 10.4 minutes (run ci-4, 02:27:07 to 02:37:30 UTC, beside the release run's
 layout steps). The mutant check took 582 s, the folded netlist was proved
 EQUIVALENT and the early sign-off run passed.
+
+10 Release 1.1 layout
+=====================
+
+Release 1.1 adds the position table's group gates (*Clock power of the
+position table*). Its layouts were checked as given below before the last
+whole run. Each run after route-missed mended the faults of the one before.
+
+========================  =========  ==================================================
+Run                       Commit     Outcome
+========================  =========  ==================================================
+route-missed              cc17632    ``--only slack,electrical,clocks``: slack passed,
+                                     electrical failed on 23 clock gate SE pins
+signoff-test-mode         3e4faef    ``--only slack,electrical,clocks``: all passed,
+                                     setup at SS +35.5 ps, hold at FF +1.0 ps
+signoff-1.1               1e8369c    ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF
+                                     PASS, 29 checks; its baseline was committed as
+                                     cbfa5a6
+signoff-ends              3dcfaec    the same, stopped after electrical failed on one
+                                     port without a buffer
+signoff-ports             7c7cd29    the same, stopped after electrical failed on the
+                                     ``test_mode`` net and rebuilt on the Liberty views,
+                                     which had not been copied
+signoff-final             6defad8    the same: SIGNOFF PASS, 29 checks; its
+                                     baseline is committed as c1eaf03
+========================  =========  ==================================================
+
+The electrical check of route-missed failed on the slew of the ``test_mode``
+net, which case analysis hides from the flow's repairs:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 448 s
+     fail slew/func/SS: 23 pins over; worst
+       u_position_table.g_entry[185].u_gate.u_cell_split6/SE 0.3379 ns (at most 0.32)
+
+One ``INVx1`` that the setup repair after the tree had left drove 22 SE pins
+over 29 um. Keeping the placer's tree out of the repairs made it worse (49
+pins, up to 0.88 ns), so the scan stitch now builds the ``test_mode`` tree
+by place, as it does the ``scan_en`` tree, and the electrical check passed
+(signoff-test-mode). The pins were then fixed to the pin map of release 1.0,
+and that layout passed the whole run (signoff-1.1).
+
+A review of these late changes (*Attribute setup block: design review*,
+section 5, rows G10 to G15) found the chain ends moved up to 263.0 um from
+their fixed pins by the reorder after the tree. With the ends kept, the
+electrical check failed on a port whose buffer a repair had rebuilt:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 412 s
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: tri_data[5]
+
+Keeping every port net and its buffer from the repairs then left the
+``test_mode`` pin driving the 12 upper buffers of its tree unbuffered
+(signoff-ports):
+
+.. code-block:: text
+
+   fail slew/func/SS: 21 pins over; worst test_mode_buffer_1_11/A 0.6896 ns (at most 0.32)
+
+Only the buffers that the stock flow puts at the ports, and the scan output
+buffers, are now kept from the repairs (run route-final).
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran as one command in
+the working checkout at commit 6defad8, on the layout of route-final, with
+every layout step kept by content (run signoff-final, 17:34 to 18:02 UTC on
+2026-12-21). It ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+     note: survivor 104 (control): rtl/setup_front.sv:220: ...
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=70890 die_area_um2=47703 core_area_um2=45721
+     cell_area_um2=18087 wire_length_um=1.0067e+06 power_mw=82.511 period_ns=0.943
+     setup_slack_ns=0.020571 hold_slack_ns=0.002405 timed_endpoints=1.4899e+05
+     exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna, levels,
+     faults, record
+
+and every project check after it passed: floorplan and scan targets, pin
+map, views check with its four damaged copies, SLVT share 26.2%, clock
+report, 13 of 13 setup stages, scan shift (16 chains, 3,329 bits, 0 errors),
+four-state reset (3,768 checks, 0 errors) and the group gate check (20,456
+cycles, 10,068 group clock edges, 0 errors). Its ``runs/signoff.csv`` is
+committed as the baseline of release 1.1. The main figures are given below.
+
+=================================  ==============  ==========================
+Figure                             Limit           Measured
+=================================  ==============  ==========================
+setup slack, SS / TT / FF (func)   0               +20.6 / +162.1 / +231.2 ps
+hold slack, SS / TT / FF           0               +16.7 / +7.8 / +2.4 ps
+clock latency, clk_core SS         350 ps          297.0 ps (mean)
+clock skew                         80 ps           40.7 ps
+port skew                          -               24.0 ps
+static IR drop                     3%              0.50% (3.5 mV)
+power, workload                    -               82.5 mW (5.34 mW in the
+                                                   clock tree, 54.2 mW in
+                                                   the macros)
+DRC markers beyond a stock block   0               0 (105,020 stock)
+coverage, lines / branches         90%             100% / 100%
+mutants, all / control             85% / 70%       100% / 95%
+synthesized cells                  -               70,890
+cell area                          -               18,087 um2
+die                                -               154.44 x 308.88 um
+=================================  ==============  ==========================
+
+The figure ``exceptions`` fell from 4 to 3 with the one change of the
+constraints, the case analysis on ``scan_en`` in shift mode, which was
+taken out. The synthesized netlist of the release 1.1 RTL has 70,890 cells
+by the sign-off command's count, against 71,133 for release 1.0. The SLVT
+share rose from 20.8% in signoff-1.1 to 26.2%, under the limit of 32%.

@@ -43,4 +43,11 @@ route-missed       cc17632         GDS, sign-off electrical failed         +25.2
 signoff-test-mode  3e4faef         sign-off slack, electrical, clocks      +35.5        0         +1.0 (FF)  -           -    -           signoff.rst
 route-pins         57fc678         GDS                                     +11.7        0         +2.2 (FF)  78          0    -           clock_power.rst
 signoff-1.1        1e8369c         SIGNOFF PASS                            +19.6        0         +1.8 (FF)  -           0    18,069      signoff.rst
+route-ends         9baf1bd         GDS                                     +19.0        0         +2.1 (FF)  73          -    -           clock_power.rst
+signoff-ends       3dcfaec         sign-off, stopped after electrical      -            -         -          -           -    -           signoff.rst
+                                   failed
+route-ports        7c7cd29         GDS                                     +15.0        0         +2.5 (FF)  47          0    -           clock_power.rst
+signoff-ports      7c7cd29         sign-off, stopped after electrical      -            -         -          -           -    -           signoff.rst
+                                   and rebuilt failed
+route-final        6defad8         GDS                                     +9.6         0         +2.2 (FF)  36          0    -           clock_power.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
