@@ -417,3 +417,47 @@ constraints, the case analysis on ``scan_en`` in shift mode, which was
 taken out. The synthesized netlist of the release 1.1 RTL has 70,890 cells
 by the sign-off command's count, against 71,133 for release 1.0. The SLVT
 share rose from 20.8% in signoff-1.1 to 26.2%, under the limit of 32%.
+
+11 Release run of release 1.1
+=============================
+
+``make release SIGNOFF_JOBS=12`` was run as one command on a fresh clone of
+commit c1eaf03, beside the specification's lock, with an empty build folder
+(run release-1.1), on a machine with 15 cores. It started at 18:04:51 and
+ended at 18:40:20 UTC on 2026-12-21, 36 minutes from synthesis to the last
+project check. The run ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 425 s
+   PASS  mutants      2 of 2 items passed, 1083 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=82.511 period_ns=0.943 setup_slack_ns=0.020571
+     hold_slack_ns=0.002405 ...
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+
+and every project check after it passed: the floorplan and scan targets, the
+pin map, the views check and its four damaged copies, the SLVT share
+(26.2%), the clock report, 13 of 13 setup stages, the scan shift (16
+chains, 3,329 bits, 0 errors), the four-state reset (3,768 checks, 0
+errors) and the group gate check (0 errors). The release bars left nothing
+open, and ``signoff/pending`` holds no row. The record check compared the
+17 figures of the run with the baseline of run signoff-final and passed all
+of them.
+
+The layout is that of signoff-final: the final DEF (22e482310c17) and the
+final netlist (50dca75020e3) are the same byte for byte, as are the LEF,
+netlist, Liberty, SPEF and SDC views. The GDS (2caf4b89bd68) differs in its
+sum from that of signoff-final (dda8414e597c), since the stream holds its
+time stamps; the two were not compared record by record.
+
+On the same machine, ``.ci/run`` on a fresh clone of commit c1eaf03, with an
+empty build folder, an empty HOME and only PATH in the environment, passed
+in 7.7 minutes (run ci-7, 18:04:53 to 18:12:35 UTC, beside the release run's
+layout steps). The folded netlist was proved EQUIVALENT, and the group gate
+check and its fault case passed. An earlier run on commit 4e46a8e (ci-5,
+9.0 minutes) and one on commit cbfa5a6 (ci-6, 7.7 minutes) passed as well.

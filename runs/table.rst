@@ -50,4 +50,8 @@ route-ports        7c7cd29         GDS                                     +15.0
 signoff-ports      7c7cd29         sign-off, stopped after electrical      -            -         -          -           -    -           signoff.rst
                                    and rebuilt failed
 route-final        6defad8         GDS                                     +9.6         0         +2.2 (FF)  36          0    -           clock_power.rst
+signoff-final      6defad8         SIGNOFF PASS                            +20.6        0         +2.4 (FF)  -           0    18,087      signoff.rst
+ci-6               cbfa5a6         CI passed                               -            -         -          -           -    -           signoff.rst
+ci-7               c1eaf03         CI passed                               -            -         -          -           -    -           signoff.rst
+release-1.1        c1eaf03         SIGNOFF PASS, release bars, lock        +20.6        0         +2.4 (FF)  -           0    18,087      signoff.rst, clock_power.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
