@@ -245,7 +245,6 @@ of it. The run ended:
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      3 of 3 items passed, 3 s
    N/A   antenna      the kit has no antenna rules
    PASS  slack        36 of 36 items passed, 600 s
@@ -267,7 +266,8 @@ no row. The record check compared the 17 figures of the run with the
 baseline of run signoff-record and passed all of them.
 
 The clone lay outside the project's workspace, so the sign-off command found
-no lock to compare there (the lock line above). In the working checkout of
+no lock to compare there, and its lock check did not apply (a line of the
+excerpt above is left out). In the working checkout of
 the same commit, ``signoff lock`` printed ``LOCK PASS`` (0 of 1 locked files
 missing or changed) and ``signoff run signoff/attribute_setup.toml --only
 lock`` passed 2 of 2 items. The release run was then repeated in full on a
