@@ -53,7 +53,8 @@ ended SIGNOFF PASS with 30 checks passed (the lock and the record check of
 all 17 recorded figures among them), nothing open and `signoff/pending`
 empty, and every project check after it passed (`runs/signoff.rst`, section
 11). Its final DEF, netlist and every view but the GDS are byte for byte
-those of run signoff-final.
+those of run signoff-final. Later commits change documents, records and the
+layout picture only.
 
 The hand-off views are built by `make views` into `build/views` from a clean
 checkout of the release commit: the merged GDS, the abstract LEF, the
