@@ -19,7 +19,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
-.PHONY: pin-map pin-map-check
+.PHONY: pin-map pin-map-check spare-check spare-check-fault
 
 all: synth
 
@@ -143,6 +143,8 @@ release:
 signoff-own:
 	$(MAKE) layout-check
 	$(MAKE) pin-map-check
+	$(MAKE) spare-check
+	$(MAKE) spare-check-fault
 	$(MAKE) views-check-damage
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_NETLIST)
 	$(MAKE) layout-clock
@@ -168,6 +170,34 @@ pin-map-check:
 	$(PIN_MAP) --check doc/pin_map.rst
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Every register of the routed block must lie within reach of a spare group,
+# each group must hold the whole mix with its inputs tied and its outputs
+# open, and enough spare flops must sit on clk_axi.
+SPARE_DEF   ?= $(FLOW_RESULTS)/6_final.def
+SPARE_LEFS  := $(addprefix $(ASAP7_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                 asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeram7_256x256.lef)
+SPARE_CHECK  = $(PYTHON) scripts/spare_check.py --reach-um 20 --min-axi-flops 4 --lef $(SPARE_LEFS) --
+
+spare-check:
+	$(SPARE_CHECK) $(SPARE_DEF)
+
+# Every other group renamed away in a copy: registers then lie out of reach
+spare-check-fault:
+	@mkdir -p $(BUILD)/spare-fault
+	sed -E 's/spare_g([0-9]*[02468])_/removed_g\1_/g' $(SPARE_DEF) > $(BUILD)/spare-fault/damaged.def
+	@if $(SPARE_CHECK) $(BUILD)/spare-fault/damaged.def > $(BUILD)/spare-fault/log.txt; then \
+	  cat $(BUILD)/spare-fault/log.txt; echo "FAIL spare-check-fault: the damaged copy passed"; exit 1; \
+	fi
+	@cat $(BUILD)/spare-fault/log.txt
+	@grep -q 'from its nearest group' $(BUILD)/spare-fault/log.txt || \
+	  { echo "FAIL spare-check-fault: failed for another reason"; exit 1; }
+	@echo "PASS spare-check-fault: registers out of reach were found"
+	@rm -f $(BUILD)/spare-fault/damaged.def
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -187,4 +217,5 @@ ci-layout:
 	$(MAKE) equiv
 	$(MAKE) equiv-merge-fault
 	$(MAKE) layout-check
+	$(MAKE) spare-check SPARE_DEF=$(PLACED_DEF)
 	$(MAKE) signoff-early

@@ -22,6 +22,7 @@ if { [dict size $synthesized] == 0 } {
 set classes {
   taps            {^TAP}
   fill            {^(FILLER|DECAP)}
+  spares          {^spare_g[0-9]+_}
   ties            {^TIE}
   hold            {^hold[0-9]+$}
   clones          {_split[0-9]+$}
@@ -51,9 +52,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set report [open $::env(REPORTS_DIR)/$::env(STAGE_DB)_parts.rpt w]
 set cells 0
-foreach class {synthesized ties scan clones clock repair hold} label {
+foreach class {synthesized ties scan clones clock repair hold spares} label {
   "synthesized cells, names kept" "tie cells" "scan enable, test mode trees, chain ends"
   "clock gate clones" "clock trunk and tree buffers" "cells added or rebuilt by repair" "hold repair"
+  "spare groups, tie cells included"
 } {
   set count [expr { [dict exists $counts $class] ? [dict get $counts $class] : 0 }]
   incr cells $count

@@ -78,6 +78,13 @@ export PIN_LEF                       = $(FLOW_ROOT)/views/attribute_setup.lef
 # among them
 export GATE_SPLIT_FLOPS       = 8
 
+# Spare groups on a diamond lattice of this pitch, every register within
+# the cover distance of one (Manhattan), the lattice origin searched in
+# steps
+export SPARE_LATTICE_UM       = 18
+export SPARE_COVER_UM         = 18
+export SPARE_SEARCH_UM        = 3
+
 export SCAN_CHAINS            = 16
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1

@@ -105,6 +105,7 @@ layout-global-place: layout-floorplan
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
 	     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/gate_split.tcl \
+	     $(FLOW_DIR)/spare_cells.tcl \
 	     $(FLOW_ROOT)/views/attribute_setup.lef \
 	  -- $(ORFS) do-3_3_place_gp
 	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(FLOW_CONFIG) Design \
