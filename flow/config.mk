@@ -111,6 +111,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_PORT             = clk_core
 export SRAM_COUNT             = 10
 export SRAM_LEAF_CELL         = BUFx12f_ASAP7_75t_SL
+
+# The banks' clock pins get their own buffer this many levels above their
+# nearest leaf
+export SRAM_TAP_MACROS        = u_param_buffer.*
+export SRAM_TAP_LEVELS        = 2
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
 export CLOCK_TRUNK_STEP_UM    = 120
@@ -143,8 +148,9 @@ export HOLD_BUFFER_PERCENT    = 40
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_modes.tcl
 
-# Hold slack of the repairs on routes, in ps
-export ROUTE_HOLD_MARGIN      = 2
+# Hold slack of the repairs on routes, in ps. Sign-off read one scan link
+# 3.7 ps below the flow's own figure, so the repairs aim at 5 ps.
+export ROUTE_HOLD_MARGIN      = 5
 
 # ------------------------------------------------------------------------------
 # Detailed route

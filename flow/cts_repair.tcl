@@ -41,6 +41,24 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 970 "The clock tree has no ungated leaf net."
 }
 
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The bank macros get a buffer of their own at the clock pin, fed from the
+# net that lies SRAM_TAP_LEVELS buffers above their nearest leaf. A leaf is
+# chosen by distance alone, so its arrival, and with it the hold work on
+# the 50 ps inputs, changed from one layout to the next; the tap clocks
+# every bank from 14 to 29 ps ahead of the registers that launch into it.
+# The record macros have little setup slack on their inputs and stay on
+# their leaf.
+set tap_master [[ord::get_db] findMaster $::env(SRAM_LEAF_CELL)]
+set tap_count  0
 foreach iterm $::sram_clock_pins {
   set pin  [$iterm getBBox]
   set best {}
@@ -52,6 +70,29 @@ foreach iterm $::sram_clock_pins {
     }
   }
   lassign $best net distance
+  set macro [[$iterm getInst] getName]
+
+  if { [string match $::env(SRAM_TAP_MACROS) $macro] } {
+    for { set level 0 } { $level < $::env(SRAM_TAP_LEVELS) } { incr level } {
+      set driver [net_driver $net]
+      if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+        utl::error FLW 972 "No buffer $level levels above the leaf of $macro."
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set tap     [odb::dbInst_create $block $tap_master "clock_sram_tap_$tap_count"]
+    set tap_net [odb::dbNet_create $block "clock_sram_tap_$tap_count"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+    $tap setLocation [expr { [$pin xMin] - [$tap_master getWidth] }] [$pin yMin]
+    $tap setPlacementStatus PLACED
+    incr tap_count
+    utl::info FLW 973 [format "%s clock by its own buffer from %s, %d levels above its leaf" \
+      $macro [$net getName] $::env(SRAM_TAP_LEVELS)]
+    continue
+  }
   $iterm connect $net
 
   # The macro pin adds its wire and load to a leaf sized without them, which
@@ -65,7 +106,7 @@ foreach iterm $::sram_clock_pins {
     }
   }
   utl::info FLW 971 [format "%s clock on %s, %.1f um from its driver" \
-    [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns $distance]]
+    $macro [$net getName] [ord::dbu_to_microns $distance]]
 }
 
 # ------------------------------------------------------------------------------
