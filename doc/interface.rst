@@ -143,9 +143,8 @@ The registers are 32 bits wide at word addresses on ``axi_awaddr`` and
 =======  ===============  ======  ==========  ====================================
 Offset   Name             Access  Reset       Content
 =======  ===============  ======  ==========  ====================================
-0x000    IDENT            RO      0x415301LL  31:16 0x4153, 15:8 revision 0x01,
-                                              7:0 LANES (LL)
-0x004    CONTROL          RW      0x00000001  0 COUNT_EN, 1 CLEAR (reads 0)
+0x000    IDENT            RO      0x415302LL  identification (fields below)
+0x004    CONTROL          RW      0x00000001  control (fields below)
 0x008    STATUS           RO      -           0 CORE_RESET, 1 IDLE
 0x010    TRIANGLES        RO      0           triangles accepted
 0x014    CULLED           RO      0           culled records written
@@ -158,6 +157,23 @@ Offset   Name             Access  Reset       Content
 0x02C    PLANE_READS      RO      0           plane requests accepted
 =======  ===============  ======  ==========  ====================================
 
+The fields of IDENT and CONTROL are given below. The release column gives
+the first release with the field as stated.
+
+========  =====  ========  ======  ======  ==========================================  =======
+Register  Bits   Field     Access  Reset   Function                                    Release
+========  =====  ========  ======  ======  ==========================================  =======
+IDENT     31:16  ID        RO      0x4153  block code                                  1.0
+IDENT     15:8   REVISION  RO      0x02    register map revision (0x01 up to 1.2)      1.3
+IDENT     7:0    LANES     RO      LANES   number of multiply lanes                    1.0
+CONTROL   0      COUNT_EN  RW      1       the counters count while 1                  1.0
+CONTROL   1      CLEAR     WO      0       1 clears every counter, reads 0             1.0
+CONTROL   2      CULL_CW   RW      0       cull a triangle with det < 0 (clockwise)    1.3
+CONTROL   3      CULL_CCW  RW      0       cull a triangle with det > 0                1.3
+                                           (counter-clockwise)
+CONTROL   31:4   (none)    RO      0       reads 0                                     1.0
+========  =====  ========  ======  ======  ==========================================  =======
+
 CORE_RESET is 1 while the core logic is in reset. IDLE is 1 when no vertex
 beat, triangle, lane operation, parameter write, fetch or plane read is in the
 block. The counters are 32 bits and wrap. Each counts its events on
@@ -167,11 +183,22 @@ another read in its bank. A WRITE_STALLS cycle is a cycle in which both quad
 readies are low because of a parameter write (specification, section 7.5), so
 each parameter write adds one or two.
 
-A write of CONTROL with ``axi_wstrb[0]`` set loads COUNT_EN from bit 0, and
-with bit 1 set clears every counter. A write with ``axi_wstrb[0]`` clear has no
-effect and answers OKAY. A write to any other mapped address, which is read
-only, or to an unmapped address has no effect and answers SLVERR. A read of an
-unmapped address answers SLVERR with data 0.
+A write of CONTROL with ``axi_wstrb[0]`` set loads COUNT_EN, CULL_CW and
+CULL_CCW from bits 0, 2 and 3, and with bit 1 set clears every counter. A
+write with ``axi_wstrb[0]`` clear has no effect and answers OKAY. A write to
+any other mapped address, which is read only, or to an unmapped address has
+no effect and answers SLVERR. A read of an unmapped address answers SLVERR
+with data 0.
+
+CULL_CW and CULL_CCW select the culling by facing of the specification,
+section 2.2. For a triangle accepted in cycle A they are sampled at the
+``clk_core`` edge that closes cycle A + 6. A CONTROL write therefore applies
+to the triangle when it takes effect at a ``clk_axi`` edge that closes cycle
+A + 5 or earlier, and not when it takes effect at the edge that closes A + 6
+or later. An AXI reset alone sets CONTROL to its reset value at the edge that
+closes its first AXI cycle N (section 7.2) while the core runs on, so every
+triangle whose fields are sampled after that edge, and before the next
+CONTROL write, is culled only for a zero determinant.
 
 5 AXI4-Lite timing
 ==================
@@ -250,8 +277,9 @@ is low. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low in cycles N + 1 to R + 1, and the control register
 takes its reset value at the edges that close cycles N to R. A transfer in
 cycle N is dropped. In cycle R + 2 the three readies are high. An access
-presented in cycle R + 1 is therefore accepted in cycle R + 2. The core is not
-affected.
+presented in cycle R + 1 is therefore accepted in cycle R + 2. The core runs
+on. Up to release 1.2 it is not affected at all. From release 1.3 the cleared
+CULL_CW and CULL_CCW apply to the triangles that section 4 gives.
 
 7.3 Inputs
 ----------

@@ -79,7 +79,7 @@ be the position-table entry of slot si. With exact fixed-point differences
 dij = (xi - xj, yi - yj), the block computes:
 
 - det = dx10 * dy20 - dx20 * dy10, exact, with 16 fraction bits
-- cull = (det == 0)
+- cull = (det == 0) or (det < 0 and CULL_CW) or (det > 0 and CULL_CCW)
 - r = recip(fp32(det))
 - a0 = r * rw0, a1 = r * rw1, a2 = r * rw2 (level 1)
 - g1x = a1 * (y2 - y0), g1y = a1 * (x0 - x2)
@@ -95,10 +95,18 @@ lambda1/w = g1x * (px - x0) + g1y * (py - y0), lambda2/w likewise, and
 1/w = rw0 + gwx * (px - x0) + gwy * (py - y0).
 
 The record of section 8 is written to entry ``index`` of the triangle buffer.
-A culled triangle (det = 0) is written at the same latency with the cull flag
-set and g1x, g1y, g2x, g2y, gwx and gwy all +0.0. Its x0, y0, rw0 and slots are
-written as for any other triangle. Only a zero determinant culls. A negative
-determinant (clockwise order) is set up like a positive one.
+A culled triangle is written at the same latency with the cull flag set and
+g1x, g1y, g2x, g2y, gwx and gwy all +0.0. Its x0, y0, rw0 and slots are
+written as for any other triangle, and it is counted in CULLED.
+
+A zero determinant always culls. From release 1.3 a triangle can also be
+culled by its facing, given by the sign of the exact determinant. A negative
+determinant is clockwise order and a positive one counter-clockwise.
+CULL_CW in the control register culls clockwise triangles and CULL_CCW
+counter-clockwise ones, so both set cull every triangle. Both clear, their
+reset value, give the behaviour of release 1.2, in which a negative
+determinant is set up like a positive one. The fields are taken once for each
+triangle, in the cycle that the interface document gives.
 
 2.3 Fetch
 ---------
@@ -462,7 +470,7 @@ Bits       Field  Format
 279:272    s0     slot
 287:280    s1     slot
 295:288    s2     slot
-296        cull   1 when det = 0
+296        cull   1 when culled (section 2.2)
 =========  =====  =======================================
 
 9 Registers
@@ -819,3 +827,82 @@ of 80 by 40 um beside the record macros, so it does not bound the grid. Per
 milliwatt it reads 6.3 times the sign-off figure on VDD. The placement of the
 current accounts for a factor of 4.0, the lower supply for 1.1 and the
 flow's drop solver for 1.4.
+
+12.7 Spare cells
+----------------
+
+From release 1.2 the standard cell area holds groups of spare cells, so that a
+late fix can be made on the metal and via layers alone. The groups are placed
+by the layout flow after global placement (``flow/spare_cells.tcl``) and are
+not in the RTL or the synthesized netlist.
+
+A late fix in this block is typically a changed condition or a new control
+bit: one to four registers, a few two-input functions and a multiplexer for
+each register's enable or reset, an inverter for a polarity, and a buffer
+where a new net is long or meets a port. Each group holds one such fix. Its
+cells are given below, all in LVT.
+
+=================  ================================  =====
+Role               Cell                              Count
+=================  ================================  =====
+inverter           INVx2                             2
+buffer             BUFx2, BUFx4f                     2
+NAND, NOR          NAND2x1, NOR2x1                   2
+AND-OR-invert      AOI21x1, AOI22x1                  2
+OR-AND-invert      OAI21x1, OAI22x1                  2
+exclusive OR       XOR2x1                            1
+2:1 multiplexer    AO22x1                            1
+scan flip-flop     SDFHx1                            2
+tie cell           TIELOx1                           1
+=================  ================================  =====
+
+The kit has no multiplexer cell, so a 2:1 multiplexer is the AO22 with one of
+the group's inverters on its select. Every input of a group is tied to the
+group's tie cell and every output is open. The tie cell, its net and every
+gate of a group are kept out of the repairs (``dont_touch``), so they are
+never sized, buffered or removed. The flip-flops are not, because a flip-flop
+that may not be touched stops the clock tree builder. They cannot be sized
+either, since no repair may use a scan flip-flop. Cells are named
+``spare_gNNN_ROLE`` (``spare_g012_aoi1``), and the tie net
+``spare_gNNN_tie_net``.
+
+The spare flip-flops are clocked and scanned like any other register. D is
+tied low, CLK is on the ungated ``clk_core`` tree, or on the ``clk_axi`` net
+of the divider gate for a group in or within 8 um of the AXI registers, and
+SE and SI are stitched into the chains (``clk_axi`` ones into the chain of the
+``clk_axi`` registers). A fix that takes one changes only the nets on its D
+and QN pins.
+
+A fix must find a group within 20 um (Manhattan) of any register it touches.
+With 2 um kept for the legalisation of the group and the spread of its cells,
+the groups stand on a diamond lattice of pitch p = 18 um, that is, on a grid
+of 18 um whose two indices add up to an even number. Every point then lies
+within p of a lattice point, and each point covers 2 p^2 = 648 um2. A lattice
+point inside a macro moves just outside its halo, and the flow searches the
+lattice origin over one period in steps of 3 um. Registers that no point
+covers (beside the macros) each get a group at the register that reaches most
+of the others, and lattice points that cover no register alone are dropped.
+Four units where late fixes are most likely get groups of their own, at the
+centres of clusters of their registers: the cull test (2), the setup front
+(3), the AXI registers (3) and the bank arbiters and fetch control (4).
+
+The groups of the routed block of run route-r12a are given below, measured
+by ``make spare-check`` on the routed DEF.
+
+===================================  ===============================
+Figure                               Routed (route-r12a)
+===================================  ===============================
+groups                               93 (64 lattice, 12 dense, 17 beside macros)
+spare cells                          1,395 of 96,320 (1.45%)
+spare flip-flops                     186, of which 6 on ``clk_axi``
+farthest register from its group     18.9 um
+largest spread of a group's cells    3.8 um
+utilization of the rows              50.0% with the spares, 49.5% without
+===================================  ===============================
+
+The 36,500 um2 of rows would take 56 groups at the lattice's density alone.
+The edges of the core and of the macros and the dense units add 37, so the spares take 1.45% of the
+standard cells rather than the 1% that a uniform pattern would give. The 186
+spare flip-flops take about 0.05 mW at their clock pins and about 0.14 mW as
+their share of the ungated tree's power, estimated from the clock power
+report of the typical corner (``make layout-clock-power``).
