@@ -112,10 +112,10 @@ export CLOCK_PORT             = clk_core
 export SRAM_COUNT             = 10
 export SRAM_LEAF_CELL         = BUFx12f_ASAP7_75t_SL
 
-# The banks' clock pins get their own buffer this many levels above their
-# nearest leaf
+# The banks' clock pins get their own buffer, fed from the net this many
+# buffers below clock_root on the way to their nearest leaf
 export SRAM_TAP_MACROS        = u_param_buffer.*
-export SRAM_TAP_LEVELS        = 2
+export SRAM_TAP_DEPTH         = 3
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
 export CLOCK_TRUNK_STEP_UM    = 120

@@ -51,12 +51,12 @@ proc net_driver { net } {
 }
 
 # The bank macros get a buffer of their own at the clock pin, fed from the
-# net that lies SRAM_TAP_LEVELS buffers above their nearest leaf. A leaf is
-# chosen by distance alone, so its arrival, and with it the hold work on
-# the 50 ps inputs, changed from one layout to the next; the tap clocks
-# every bank from 14 to 29 ps ahead of the registers that launch into it.
-# The record macros have little setup slack on their inputs and stay on
-# their leaf.
+# net SRAM_TAP_DEPTH buffers below clock_root on the way to their nearest
+# leaf. A leaf is chosen by distance alone, so its arrival, and with it the
+# hold work on the 50 ps inputs, changed from one layout to the next. The
+# tap clocks every bank at one depth of the tree, ahead of the registers
+# that launch into it. The record macros have little setup slack on their
+# inputs and stay on their leaf.
 set tap_master [[ord::get_db] findMaster $::env(SRAM_LEAF_CELL)]
 set tap_count  0
 foreach iterm $::sram_clock_pins {
@@ -73,13 +73,19 @@ foreach iterm $::sram_clock_pins {
   set macro [[$iterm getInst] getName]
 
   if { [string match $::env(SRAM_TAP_MACROS) $macro] } {
-    for { set level 0 } { $level < $::env(SRAM_TAP_LEVELS) } { incr level } {
+    set path [list $net]
+    while { [$net getName] ne "clock_root" } {
       set driver [net_driver $net]
       if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-        utl::error FLW 972 "No buffer $level levels above the leaf of $macro."
+        utl::error FLW 972 "The leaf of $macro does not lead to clock_root through buffers."
       }
       set net [[$driver findITerm A] getNet]
+      set path [linsert $path 0 $net]
     }
+    if { [llength $path] <= $::env(SRAM_TAP_DEPTH) } {
+      utl::error FLW 974 "The leaf of $macro is only [expr { [llength $path] - 1 }] levels below clock_root."
+    }
+    set net [lindex $path $::env(SRAM_TAP_DEPTH)]
     set tap     [odb::dbInst_create $block $tap_master "clock_sram_tap_$tap_count"]
     set tap_net [odb::dbNet_create $block "clock_sram_tap_$tap_count"]
     $tap_net setSigType CLOCK
@@ -89,8 +95,8 @@ foreach iterm $::sram_clock_pins {
     $tap setLocation [expr { [$pin xMin] - [$tap_master getWidth] }] [$pin yMin]
     $tap setPlacementStatus PLACED
     incr tap_count
-    utl::info FLW 973 [format "%s clock by its own buffer from %s, %d levels above its leaf" \
-      $macro [$net getName] $::env(SRAM_TAP_LEVELS)]
+    utl::info FLW 973 [format "%s clock by its own buffer from %s, %d levels below clock_root" \
+      $macro [$net getName] $::env(SRAM_TAP_DEPTH)]
     continue
   }
   $iterm connect $net

@@ -51,6 +51,7 @@ dict for { role master_name } $group_cells {
 
 set core   [$block getCoreArea]
 set edge   [um 3.0]
+set ::block $block
 set ::x_low  [expr { [$core xMin] + $edge }]
 set ::x_high [expr { [$core xMax] - $edge }]
 set ::y_low  [expr { [$core yMin] + $edge }]
@@ -359,13 +360,119 @@ foreach anchor $anchors {
 # stitched next.
 set axi_margin [um 8.0]
 lassign $axi_box axi_x0 axi_y0 axi_x1 axi_y1
-set row_width [um 4.4]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 
-set group_index 0
-set axi_flops   0
-set cell_count  0
+# Each group is placed legally at once, in three rows of sites beside its
+# anchor, and fixed there, so that legalisation and the repairs move the
+# logic around it and the group stays together. Rows are looked up by their
+# lower edge; taps and groups already placed are kept clear.
+set ::rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::core_y0    [[$block getCoreArea] yMin]
+set ::taken      [dict create]
+set halo [um $::env(MACRO_HALO_UM)]
+foreach inst [$block getInsts] {
+  set grow [expr { [[$inst getMaster] isBlock] ? $halo : 0 }]
+  if { [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} } {
+    set box [$inst getBBox]
+    set y0  [expr { [$box yMin] - $grow - ([$box yMin] - $grow - $::core_y0) % $::row_height }]
+    for { set y $y0 } { $y < [$box yMax] + $grow } { incr y $::row_height } {
+      dict lappend ::taken $y [list [expr { [$box xMin] - $grow }] [expr { [$box xMax] + $grow }]]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set y0  [expr { [$box yMin] - ([$box yMin] - $::core_y0) % $::row_height }]
+  for { set y $y0 } { $y < [$box yMax] } { incr y $::row_height } {
+    dict lappend ::taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc row_free { y x0 x1 } {
+  if { ![dict exists $::rows $y] } {
+    return ""
+  }
+  set orient ""
+  foreach row [dict get $::rows $y] {
+    lassign $row rx0 rx1 row_orient
+    if { $x0 >= $rx0 && $x1 <= $rx1 } {
+      set orient $row_orient
+    }
+  }
+  if { $orient eq "" } {
+    return ""
+  }
+  if { [dict exists $::taken $y] } {
+    foreach span [dict get $::taken $y] {
+      lassign $span tx0 tx1
+      if { $x0 < $tx1 && $x1 > $tx0 } {
+        return ""
+      }
+    }
+  }
+  return $orient
+}
+
+# Three rows of cells, widest first into the shortest row
+proc pack_rows { members } {
+  set packed [list {} {} {}]
+  set widths [list 0 0 0]
+  foreach inst [lsort -command { apply {{ a b } {
+    expr { [[$b getMaster] getWidth] - [[$a getMaster] getWidth] } }} } $members] {
+    set row [lindex [lsort -integer -indices $widths] 0]
+    lset packed $row [concat [lindex $packed $row] [list $inst]]
+    lset widths $row [expr { [lindex $widths $row] + [[$inst getMaster] getWidth] }]
+  }
+  return [list $packed [tcl::mathfunc::max {*}$widths]]
+}
+
+proc place_group { members anchor_x anchor_y } {
+  lassign [pack_rows $members] packed width
+  set first_row [expr { ($anchor_y - $::core_y0) / $::row_height - 1 }]
+  set left      [expr { $anchor_x - $width / 2 }]
+  foreach row_step {0 1 -1 2 -2 3 -3} {
+    for { set step 0 } { $step <= 400 } { incr step } {
+      foreach sign {1 -1} {
+        set x0 [expr { $left + $sign * $step * $::site_width }]
+        set x0 [expr { $x0 - ($x0 - [[$::block getCoreArea] xMin]) % $::site_width }]
+        set orients {}
+        for { set row 0 } { $row < 3 } { incr row } {
+          set y [expr { $::core_y0 + ($first_row + $row_step + $row) * $::row_height }]
+          set orient [row_free $y $x0 [expr { $x0 + $width }]]
+          if { $orient eq "" } {
+            break
+          }
+          lappend orients $y $orient
+        }
+        if { [llength $orients] < 6 } {
+          continue
+        }
+        foreach row_members $packed { y orient } $orients {
+          set x $x0
+          foreach inst $row_members {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr x [[$inst getMaster] getWidth]
+          }
+          dict lappend ::taken $y [list $x0 [expr { $x0 + $width }]]
+        }
+        return [expr { abs($x0 - $left) + abs($row_step) * $::row_height }]
+      }
+    }
+  }
+  utl::error FLW 966 "No free rows for a spare group near [ord::dbu_to_microns $anchor_x] [ord::dbu_to_microns $anchor_y]."
+}
+
+set group_index   0
+set axi_flops     0
+set cell_count    0
+set largest_shift 0
 foreach anchor $anchors {
   lassign $anchor kind anchor_x anchor_y
   set prefix [format "spare_g%03d" $group_index]
@@ -402,25 +509,13 @@ foreach anchor $anchors {
   }
   $tie_net setDoNotTouch 1
 
-  # Cells in rows of about 4.4 um around the anchor; detailed placement
-  # legalises them.
-  set x [expr { $anchor_x - $row_width / 2 }]
-  set y [expr { $anchor_y - $row_height }]
-  foreach inst $members {
-    set width [[$inst getMaster] getWidth]
-    if { $x + $width > $anchor_x + $row_width / 2 } {
-      set x [expr { $anchor_x - $row_width / 2 }]
-      incr y $row_height
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr x $width
-    incr cell_count
-  }
+  set shift [place_group $members $anchor_x $anchor_y]
+  set largest_shift [expr { max($largest_shift, $shift) }]
+  incr cell_count [llength $members]
   incr group_index
 }
 
 if { $axi_flops < 4 } {
   utl::error FLW 964 "Only $axi_flops spare flops on clk_axi."
 }
-utl::info FLW 965 "Spare groups: $group_index ([dict get $kinds lattice] lattice, [dict get $kinds dense] dense, [dict get $kinds cover] cover, lattice origin [lmap value $origin { expr { $value / double($dbu) } }] um), $cell_count cells, $axi_flops clk_axi flops."
+utl::info FLW 965 "Spare groups: $group_index ([dict get $kinds lattice] lattice, [dict get $kinds dense] dense, [dict get $kinds cover] cover, lattice origin [lmap value $origin { expr { $value / double($dbu) } }] um), $cell_count cells, $axi_flops clk_axi flops, groups up to [ord::dbu_to_microns $largest_shift] um from their anchors."
