@@ -19,7 +19,8 @@ SIGNOFF_JOBS   ?= $(THREADS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
-.PHONY: pin-map pin-map-check spare-check spare-check-fault
+.PHONY: views-eco views-eco-update signoff-eco signoff-own-eco
+.PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
 
@@ -51,9 +52,11 @@ LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 include tools/sim.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 # The layout flow starts once synthesis has written its netlist.
 layout-synth: $(SYNTH_NETLIST)
@@ -140,6 +143,36 @@ signoff: layout-route
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# ECO 1 on the routed block: its layout variant, views, the sign-off command
+# on its own configuration and the project's checks of the change
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_VIEWS          := $(BUILD)/views-eco1
+
+views-eco: layout-eco
+	$(MAKE) views VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
+
+views-eco-update: views-eco
+	@mkdir -p views/eco1
+	cp $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib views/eco1/
+
+signoff-eco: layout-eco eco-synth
+	$(MAKE) views-eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-own-eco
+
+signoff-own-eco:
+	$(MAKE) clock-wires
+	$(MAKE) clock-wires-fault
+	$(MAKE) pin-map-check PIN_MAP_DEF=$(ECO_RESULTS)/6_final.def
+	$(MAKE) views-check VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
+	$(PYTHON) scripts/slvt_share.py --limit 32 $(ECO_RESULTS)/6_final.v
+	$(MAKE) layout-eco-clock
+	grep -q ', 0 missing the slack or the floor' $(ECO_REPORTS)/6_final_stages.rpt
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(SIM_WORK)/scan-eco1
+	$(MAKE) eco-reset-check
+	$(MAKE) eco-reset-check-fault
+	$(MAKE) gating-check
+
 signoff-own:
 	$(MAKE) layout-check
 	$(MAKE) pin-map-check
@@ -196,6 +229,37 @@ spare-check-fault:
 	  { echo "FAIL spare-check-fault: failed for another reason"; exit 1; }
 	@echo "PASS spare-check-fault: registers out of reach were found"
 	@rm -f $(BUILD)/spare-fault/damaged.def
+
+# ------------------------------------------------------------------------------
+# Clock wires of the ECO
+# ------------------------------------------------------------------------------
+
+# The sign-off command compares the clock tree's cells, places and sinks, not
+# its wires, so every clock net of the ECO's DEF is held to the routed shapes
+# of release 1.2 here.
+CLOCK_WIRES = $(PYTHON) scripts/clock_wires.py --lef $(SPARE_LEFS) --
+
+clock-wires:
+	$(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+
+# One segment of the first leaf net moved by one site in a copy
+clock-wires-fault:
+	@mkdir -p $(BUILD)/clock-wires-fault
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  net = re.search(r"^\s*- clknet_leaf_\S+ .*?\+ ROUTED \S+ \( (\d+) ", text, re.M | re.S); \
+	  net or sys.exit("no routed leaf net in " + sys.argv[1]); \
+	  moved = str(int(net.group(1)) + 54); \
+	  open(sys.argv[2], "w").write(text[:net.start(1)] + moved + text[net.end(1):])' \
+	  $(ECO_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/moved.def
+	@if $(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/moved.def \
+	    > $(BUILD)/clock-wires-fault/log.txt; then \
+	  cat $(BUILD)/clock-wires-fault/log.txt; echo "FAIL clock-wires-fault: the moved segment passed"; exit 1; \
+	fi
+	@cat $(BUILD)/clock-wires-fault/log.txt
+	@grep -q 'shapes differ' $(BUILD)/clock-wires-fault/log.txt || \
+	  { echo "FAIL clock-wires-fault: failed for another reason"; exit 1; }
+	@echo "PASS clock-wires-fault: the moved clock segment was found"
+	@rm -f $(BUILD)/clock-wires-fault/moved.def
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -1,9 +1,67 @@
 # ==============================================================================
-# attribute_setup_eco.toml : sign-off configuration of ECO 1, design and function
+# attribute_setup_eco.toml : sign-off configuration of ECO 1
 # ==============================================================================
 
 include = "signoff/attribute_setup.limits.toml"
 design  = "build/eco/design.json"
+
+# The ECO's layout is a variant beside the routed block of release 1.2,
+# which is its start.
+[vars]
+layout = "build/flow/results/asap7/attribute_setup/eco1"
+start  = "build/flow/results/asap7/attribute_setup/base"
+
+[files]
+synth = "build/eco/synth/lanes4/attribute_setup.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$start/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "ECO 1 is made on the metal and via layers of the signal routing (M1 to M7) alone, by wiring spare cells that release 1.2 placed; cells, places, the clock tree and the supply layers M8 and M9 stay"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The nets of the change as the ECO script lists them (runs/eco1.rst): its
+# new nets, the tie nets of the groups it used and the nets whose pins it
+# moved. No neighbour is routed again.
+[[goal]]
+figure = "nets_rerouted"
+max    = 66
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract is release 1.2's, unchanged. The timing views gain the arcs
+# of axi_wdata[3:2] and are kept apart from release 1.2's.
+[[rebuilt]]
+committed = "views/attribute_setup.lef"
+built     = "build/views-eco1/attribute_setup.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built     = "build/views-eco1/*.lib"
 
 # ------------------------------------------------------------------------------
 # Modes

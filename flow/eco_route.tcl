@@ -1,0 +1,95 @@
+# ==============================================================================
+# eco_route.tcl
+# Routes the nets of a metal-only change, every other wire held
+# ==============================================================================
+
+read_db $::env(ECO_EDIT_ODB)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Nets of the change
+# ------------------------------------------------------------------------------
+
+set routed [dict create]
+set stream [open $::env(ECO_NETS) r]
+while { [gets $stream name] >= 0 } {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error ECO 40 "Net $name of the change is not in the design."
+  }
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+    utl::error ECO 41 "Net $name of the change is a supply or clock net."
+  }
+  dict set routed $name $net
+}
+close $stream
+if { [dict size $routed] == 0 } {
+  utl::error ECO 42 "The change names no net."
+}
+
+dict for { name net } $routed {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+
+# The router moves neighbours and clock trunks to make way, whatever their
+# wire type. A special net is never routed, and its wires stand as they are,
+# so every other signal net is made special for the route and made regular
+# again before the design is written.
+set held {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $routed [$net getName]] } {
+    continue
+  }
+  $net setSpecial
+  lappend held $net
+}
+utl::info ECO 43 "[dict size $routed] nets to route, [llength $held] nets held."
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+set start [clock milliseconds]
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -verbose 1
+utl::info ECO 44 [format "Route of the change: %.1f s." [expr { ([clock milliseconds] - $start) / 1000.0 }]]
+
+foreach net $held {
+  $net clearSpecial
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+set open {}
+dict for { name net } $routed {
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+    lappend open $name
+  }
+}
+if { [llength $open] > 0 } {
+  utl::error ECO 45 "Nets of the change left without wire: [join [lrange $open 0 9] {, }]"
+}
+
+set faults [check_wiring]
+if { $faults != 0 } {
+  utl::error ECO 46 "The wiring has $faults opens, dead ends or rings."
+}
+drt::check_drc -output_file $::env(ECO_DRC_REPORT)
+set stream [open $::env(ECO_DRC_REPORT) r]
+set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if { $violations != 0 } {
+  utl::error ECO 47 "The routed change has $violations design rule violations ($::env(ECO_DRC_REPORT))."
+}
+utl::info ECO 48 "Wiring and design rules: no fault."
+write_db $::env(ECO_ROUTED_ODB)
