@@ -217,18 +217,25 @@ SPARE_CHECK  = $(PYTHON) scripts/spare_check.py --reach-um 20 --min-axi-flops 4 
 spare-check:
 	$(SPARE_CHECK) $(SPARE_DEF)
 
-# Every other group renamed away in a copy: registers then lie out of reach
+# Four damaged copies, each of which must fail on its own rule: every other
+# group renamed away, a spare flop clocked from its tie cell, a register's
+# pin hung on a spare tie net, and a spare flop's output taken off its chain
+SPARE_FAULTS := groups:from+its+nearest+group clock:does+not+reach+clk_core \
+                tie:tie_net:+drives chain:QN+is+not+on+a+scan+chain
+
 spare-check-fault:
 	@mkdir -p $(BUILD)/spare-fault
-	sed -E 's/spare_g([0-9]*[02468])_/removed_g\1_/g' $(SPARE_DEF) > $(BUILD)/spare-fault/damaged.def
-	@if $(SPARE_CHECK) $(BUILD)/spare-fault/damaged.def > $(BUILD)/spare-fault/log.txt; then \
-	  cat $(BUILD)/spare-fault/log.txt; echo "FAIL spare-check-fault: the damaged copy passed"; exit 1; \
-	fi
-	@cat $(BUILD)/spare-fault/log.txt
-	@grep -q 'from its nearest group' $(BUILD)/spare-fault/log.txt || \
-	  { echo "FAIL spare-check-fault: failed for another reason"; exit 1; }
-	@echo "PASS spare-check-fault: registers out of reach were found"
+	@for fault in $(SPARE_FAULTS); do \
+	  mode=$${fault%%:*}; says=$$(echo $${fault#*:} | tr + ' '); \
+	  $(PYTHON) tests/spares/damage.py $$mode $(SPARE_DEF) $(BUILD)/spare-fault/damaged.def || exit 1; \
+	  if $(SPARE_CHECK) $(BUILD)/spare-fault/damaged.def > $(BUILD)/spare-fault/$$mode.txt; then \
+	    cat $(BUILD)/spare-fault/$$mode.txt; echo "FAIL spare-check-fault: the $$mode copy passed"; exit 1; \
+	  fi; \
+	  grep -F "$$says" $(BUILD)/spare-fault/$$mode.txt | head -n 1 || \
+	    { cat $(BUILD)/spare-fault/$$mode.txt; echo "FAIL spare-check-fault: the $$mode copy failed for another reason"; exit 1; }; \
+	done
 	@rm -f $(BUILD)/spare-fault/damaged.def
+	@echo "PASS spare-check-fault: the check failed on each of the $(words $(SPARE_FAULTS)) damaged copies"
 
 # ------------------------------------------------------------------------------
 # Clock wires of the ECO
@@ -271,6 +278,9 @@ ci: ci-function ci-layout
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
+	$(MAKE) eco-source
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/ci/eco-bench
+	$(MAKE) eco-reset-check
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fault
 	$(MAKE) gating-check

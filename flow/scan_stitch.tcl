@@ -189,20 +189,25 @@ proc group_gate { flop } {
 # turn, so that a chain leaves a gated tree only a few times. The remaining
 # clk_core flops are cut by x to fill every chain to the same length, and
 # every chain starts and ends at the south edge next to its pins. The last
-# chain holds the clk_axi registers alone.
+# chain holds the clk_axi registers alone. The spare flops join the chain
+# whose strip they stand in once the strips are cut, so that they do not
+# move the cuts and with them the chain ends.
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr { $chain_count - 1 }]
 set grouped [dict create]
 set others  {}
+set spares  {}
 foreach flop $core_flops {
   set gate [group_gate $flop]
-  if { $gate eq "" } {
+  if { [string match spare_g* [$flop getName]] } {
+    lappend spares $flop
+  } elseif { $gate eq "" } {
     lappend others $flop
   } else {
     dict lappend grouped $gate $flop
   }
 }
-set total  [llength $core_flops]
+set total  [expr { [llength $core_flops] - [llength $spares] }]
 set room   {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   lappend room [expr { ($chain + 1) * $total / $core_chains - $chain * $total / $core_chains }]
@@ -225,14 +230,40 @@ foreach gate [lsort -dictionary [dict keys $grouped]] {
   }
 }
 
-set by_x  [lsort -integer -index 1 [lmap flop $others { list $flop {*}[center $flop] }]]
-set first 0
-set chains {}
+set by_x   [lsort -integer -index 1 [lmap flop $others { list $flop {*}[center $flop] }]]
+set first  0
+set strips {}
+set edges  {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set count [lindex $room $chain]
-  set strip [lmap entry [lrange $by_x $first [expr { $first + $count - 1 }]] { lindex $entry 0 }]
-  lappend chains [loop_order [concat [lindex $chain_groups $chain] $strip]]
+  set entries [lrange $by_x $first [expr { $first + $count - 1 }]]
+  lappend strips [lmap entry $entries { lindex $entry 0 }]
+  lappend edges [list [lindex $entries 0 1] [lindex $entries end 1]]
   incr first $count
+}
+foreach spare $spares {
+  set x [lindex [center $spare] 0]
+  set best -1
+  set best_distance -1
+  for { set chain 0 } { $chain < $core_chains } { incr chain } {
+    lassign [lindex $edges $chain] low high
+    if { $low eq "" } {
+      continue
+    }
+    set distance [expr { $x < $low ? $low - $x : ($x > $high ? $x - $high : 0) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $chain
+      set best_distance $distance
+    }
+  }
+  if { $best_distance < 0 } {
+    utl::error FLW 945 "No chain has a strip for spare flop [$spare getName]."
+  }
+  lset strips $best [concat [lindex $strips $best] [list $spare]]
+}
+set chains {}
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  lappend chains [loop_order [concat [lindex $chain_groups $chain] [lindex $strips $chain]]]
 }
 
 # The scan pins stand where the pin map fixes them, so the core chains are

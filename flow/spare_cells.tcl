@@ -121,13 +121,6 @@ proc free_point { x y } {
 # Registers
 # ------------------------------------------------------------------------------
 
-set ::flops {}
-foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
-    lappend ::flops [list $inst {*}[inst_center $inst]]
-  }
-}
-
 set clk_core_net [[$block findBTerm clk_core] getNet]
 set scan_en_net  [[$block findBTerm scan_en] getNet]
 set clk_axi_net  "NULL"
@@ -138,6 +131,47 @@ foreach inst [$block getInsts] {
 }
 if { $clk_core_net eq "NULL" || $scan_en_net eq "NULL" || $clk_axi_net eq "NULL" } {
   utl::error FLW 961 "Spare cells need the clk_core, scan_en and clk_axi nets."
+}
+
+# The clk_axi registers are those behind the divider gate's output, through
+# buffers, inverters and clock gates. Each register is kept with its clock.
+set axi_registers [dict create]
+set pending       [list $clk_axi_net]
+set seen          [dict create]
+while { [llength $pending] > 0 } {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+      dict set axi_registers [$inst getName] 1
+    } elseif { [regexp {^(BUF|INV|HB|ICG)} $master] } {
+      foreach out [$inst getITerms] {
+        if { [$out getIoType] eq "OUTPUT" } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+set ::flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set clock [expr { [dict exists $axi_registers [$inst getName]] ? "clk_axi" : "clk_core" }]
+    lappend ::flops [list $inst {*}[inst_center $inst] $clock]
+  }
+}
+if { [dict size $axi_registers] == 0 } {
+  utl::error FLW 967 "No register is clocked through the divider gate."
 }
 
 # ------------------------------------------------------------------------------
@@ -180,35 +214,31 @@ proc cluster_centres { points count } {
   return $centres
 }
 
+# The AXI unit's groups are drawn from its clk_axi registers and hold
+# clk_axi flops. The unit's counters are clk_core registers and are covered
+# like the rest of the core.
 set dense_units {
-  cull_test   {^u_setup_front\.(cull|det_zero_q|det_sign_q)}                                          2
-  setup_front {^u_setup_front\.}                                                                      3
-  axi         {^u_axi_regs\.}                                                                         3
-  fetch       {^u_quad_fetch\.(bank_d|stage_|skid_|tag_d|direct_d|capture_d|granted|fetch_valid|rsp_valid|req_ready|write_)} 4
+  cull_test   clk_core {^u_setup_front\.(cull|det_zero_q|det_sign_q)}                                          2
+  setup_front clk_core {^u_setup_front\.}                                                                      3
+  axi         clk_axi  {^u_axi_regs\.}                                                                         3
+  fetch       clk_core {^u_quad_fetch\.(bank_d|stage_|skid_|tag_d|direct_d|capture_d|granted|fetch_valid|rsp_valid|req_ready|write_)} 4
 }
 set dense_anchors {}
-set axi_box {}
-foreach { unit pattern count } $dense_units {
+foreach { unit clock pattern count } $dense_units {
   set points {}
   foreach flop $::flops {
-    lassign $flop inst x y
-    if { [regexp $pattern [$inst getName]] } {
+    lassign $flop inst x y flop_clock
+    if { $flop_clock eq $clock && [regexp $pattern [$inst getName]] } {
       lappend points [list $x $y]
     }
   }
   if { [llength $points] < $count } {
     utl::error FLW 962 "Spare unit $unit matches [llength $points] registers."
   }
-  if { $unit eq "axi" } {
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set axi_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-                      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  }
   foreach centre [cluster_centres $points $count] {
     set point [free_point {*}$centre]
     if { $point ne "" } {
-      lappend dense_anchors [list $unit {*}$point]
+      lappend dense_anchors [list $unit {*}$point $clock]
     }
   }
 }
@@ -232,7 +262,7 @@ proc lattice { pitch offset_x offset_y } {
       }
       set point [free_point $x $y]
       if { $point ne "" } {
-        lappend points [list lattice {*}$point]
+        lappend points [list lattice {*}$point clk_core]
       }
     }
     incr row
@@ -240,60 +270,69 @@ proc lattice { pitch offset_x offset_y } {
   return $points
 }
 
-# Registers out of every group's reach (beside the macros) are taken
-# greedily: the next group goes to the register that reaches most of the
-# rest. Lattice points that only cover registers which other groups cover
-# too are then dropped, those with the fewest registers first.
+# A register counts as covered by a group of its own clock only. Registers
+# out of every such group's reach (beside the macros) are taken greedily:
+# the next group goes to the register that reaches most of the rest. Lattice
+# points that only cover registers which other groups cover too are then
+# dropped, those with the fewest registers first.
+proc covers { anchor flop cover } {
+  return [expr { [lindex $anchor 3] eq [lindex $flop 3]
+                 && abs([lindex $anchor 1] - [lindex $flop 1]) + abs([lindex $anchor 2] - [lindex $flop 2]) <= $cover }]
+}
+
 proc plan { anchors cover } {
-  set uncovered {}
-  foreach flop $::flops {
-    lassign $flop inst x y
-    set near 0
-    foreach anchor $anchors {
-      if { abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y) <= $cover } {
-        set near 1
-        break
+  foreach clock {clk_core clk_axi} {
+    set uncovered {}
+    foreach flop $::flops {
+      if { [lindex $flop 3] ne $clock } {
+        continue
       }
-    }
-    if { !$near } {
-      set point [free_point $x $y]
-      if { $point eq "" } {
-        utl::error FLW 963 "No free point for a spare group near [$inst getName]."
-      }
-      lappend uncovered $point
-    }
-  }
-  while { [llength $uncovered] > 0 } {
-    set best       {}
-    set best_count 0
-    foreach candidate $uncovered {
-      lassign $candidate cx cy
-      set count 0
-      foreach point $uncovered {
-        if { abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $cover } {
-          incr count
+      set near 0
+      foreach anchor $anchors {
+        if { [covers $anchor $flop $cover] } {
+          set near 1
+          break
         }
       }
-      if { $count > $best_count } {
-        set best       $candidate
-        set best_count $count
+      if { !$near } {
+        set point [free_point [lindex $flop 1] [lindex $flop 2]]
+        if { $point eq "" } {
+          utl::error FLW 963 "No free point for a spare group near [[lindex $flop 0] getName]."
+        }
+        lappend uncovered $point
       }
     }
-    lappend anchors [list cover {*}$best]
-    lassign $best cx cy
-    set uncovered [lmap point $uncovered {
-      if { abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $cover } { continue }
-      set point
-    }]
+    while { [llength $uncovered] > 0 } {
+      set best       {}
+      set best_count 0
+      foreach candidate $uncovered {
+        lassign $candidate cx cy
+        set count 0
+        foreach point $uncovered {
+          if { abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $cover } {
+            incr count
+          }
+        }
+        if { $count > $best_count } {
+          set best       $candidate
+          set best_count $count
+        }
+      }
+      lappend anchors [list cover {*}$best $clock]
+      lassign $best cx cy
+      set uncovered [lmap point $uncovered {
+        if { abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $cover } { continue }
+        set point
+      }]
+    }
   }
 
   set near_counts [lrepeat [llength $::flops] 0]
   set covered_by  [lrepeat [llength $anchors] {}]
   for { set index 0 } { $index < [llength $::flops] } { incr index } {
-    lassign [lindex $::flops $index] inst x y
+    set flop [lindex $::flops $index]
     for { set anchor 0 } { $anchor < [llength $anchors] } { incr anchor } {
-      lassign [lindex $anchors $anchor] kind ax ay
-      if { abs($ax - $x) + abs($ay - $y) <= $cover } {
+      if { [covers [lindex $anchors $anchor] $flop $cover] } {
         lset near_counts $index [expr { [lindex $near_counts $index] + 1 }]
         lset covered_by $anchor [concat [lindex $covered_by $anchor] $index]
       }
@@ -355,12 +394,8 @@ foreach anchor $anchors {
 # Groups
 # ------------------------------------------------------------------------------
 
-# Groups in and beside the AXI registers hold clk_axi flops, all others
-# clk_core ones. The flops' scan inputs are left for the chains, which are
-# stitched next.
-set axi_margin [um 8.0]
-lassign $axi_box axi_x0 axi_y0 axi_x1 axi_y1
-
+# Each group's flops are on the clock of its anchor. Their scan inputs are
+# left for the chains, which are stitched next.
 # Each group is placed legally at once, in three rows of sites beside its
 # anchor, and fixed there, so that legalisation and the repairs move the
 # logic around it and the group stays together. Rows are looked up by their
@@ -474,10 +509,9 @@ set axi_flops     0
 set cell_count    0
 set largest_shift 0
 foreach anchor $anchors {
-  lassign $anchor kind anchor_x anchor_y
-  set prefix [format "spare_g%03d" $group_index]
-  set on_axi [expr { $anchor_x >= $axi_x0 - $axi_margin && $anchor_x <= $axi_x1 + $axi_margin &&
-                     $anchor_y >= $axi_y0 - $axi_margin && $anchor_y <= $axi_y1 + $axi_margin }]
+  lassign $anchor kind anchor_x anchor_y clock
+  set prefix    [format "spare_g%03d" $group_index]
+  set on_axi    [expr { $clock eq "clk_axi" }]
   set clock_net [expr { $on_axi ? $clk_axi_net : $clk_core_net }]
 
   set tie     [odb::dbInst_create $block $tie_master "${prefix}_tie"]

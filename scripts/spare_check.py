@@ -233,50 +233,119 @@ def main():
         print(f"FAIL spare-check: {error}")
         return 1
 
-    # Clock domain of each spare flop, traced from the divider gate's output
-    # through buffers, inverters and clock gates
-    axi_sinks = set()
-    gate = [name for name, (master, *_) in components.items()
-            if master.startswith("ICG") and arguments.axi_gate in name]
-    if len(gate) != 1:
-        print(f"FAIL spare-check: {len(gate)} divider gates named *{arguments.axi_gate}*")
-        return 1
-    pending = [pin_net.get((gate[0], "GCLK"))]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net is None or net in seen:
-            continue
-        seen.add(net)
-        for inst, pin in nets[net]:
+    # Drivers and loads by net
+    driver = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
             master = components.get(inst, ("",))[0]
-            if directions[master].get(pin) != "INPUT":
-                continue
-            if FLOP_MASTER.match(master) and pin == "CLK":
-                axi_sinks.add(inst)
+            if inst == "PIN" or directions[master].get(pin) == "OUTPUT":
+                driver[net] = (inst, pin)
+
+    # The clock of a register, traced from its clock pin back to clk_core
+    # through buffers and inverters: clk_axi where the way passes the
+    # divider gate, None where it passes any other clock gate or ends
+    # elsewhere.
+    def clock_of(name):
+        net = pin_net.get((name, "CLK"))
+        clock = "clk_core"
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            inst, pin = driver[net]
+            if inst == "PIN":
+                return clock if pin == "clk_core" else None
+            master = components[inst][0]
+            if master.startswith("ICG"):
+                if arguments.axi_gate not in inst or clock == "clk_axi":
+                    return None
+                clock = "clk_axi"
+                net = pin_net.get((inst, "CLK"))
             elif CLOCK_CELL.match(master):
-                pending.extend(pin_net.get((inst, out)) for out, kind in directions[master].items()
-                               if kind == "OUTPUT")
-    spare_flops = [groups[index][role] for index in group_centres for role in ("flop0", "flop1")]
-    axi_spares = sum(1 for name in spare_flops if name in axi_sinks)
+                net = pin_net.get((inst, "A"))
+            else:
+                return None
+        return None
+
+    # A scan link, followed through buffers, inverters and hold cells to the
+    # flop or port at its other end
+    def scan_end(net, forward):
+        for _ in range(64):
+            if net is None:
+                return None
+            if forward:
+                ends = [(inst, pin) for inst, pin in nets.get(net, [])
+                        if (inst, pin) != driver.get(net)]
+                for inst, pin in ends:
+                    master = components.get(inst, ("",))[0]
+                    if (inst == "PIN" and pin.startswith("scan_out")) or (FLOP_MASTER.match(master) and pin == "SI"):
+                        return inst
+                through = [(inst, pin) for inst, pin in ends if CLOCK_CELL.match(components.get(inst, ("",))[0])]
+                if not through:
+                    return None
+                net = pin_net.get((through[0][0], "Y"))
+            else:
+                if net not in driver:
+                    return None
+                inst, pin = driver[net]
+                master = components.get(inst, ("",))[0]
+                if (inst == "PIN" and pin.startswith("scan_in")) or (FLOP_MASTER.match(master) and pin == "QN"):
+                    return inst
+                if not CLOCK_CELL.match(master):
+                    return None
+                net = pin_net.get((inst, "A"))
+        return None
+
+    spare_flops = {}
+    for index, members in groups.items():
+        if index not in group_centres:
+            continue
+        for role in ("flop0", "flop1"):
+            name = members[role]
+            clock = clock_of(name)
+            if clock is None:
+                faults.append(f"{name}: its clock does not reach clk_core through buffers and the divider gate alone")
+                continue
+            spare_flops[name] = (index, clock)
+            if scan_end(pin_net.get((name, "SI")), False) is None:
+                faults.append(f"{name}: SI is not on a scan chain")
+            if scan_end(pin_net.get((name, "QN")), True) is None:
+                faults.append(f"{name}: QN is not on a scan chain")
+    axi_spares = sum(1 for index, clock in spare_flops.values() if clock == "clk_axi")
     if axi_spares < arguments.min_axi_flops:
         faults.append(f"{axi_spares} spare flops on clk_axi, fewer than {arguments.min_axi_flops}")
 
-    # Reach from every register of the design
-    worst = (0.0, None, None)
+    # Tie nets hold their own group's pins only
+    for index, members in groups.items():
+        tie_net = pin_net.get((members.get("tie"), "L"))
+        for inst, pin in nets.get(tie_net, []):
+            match = SPARE_NAME.match(inst)
+            if not match or int(match.group(1)) != index:
+                faults.append(f"spare_g{index:03d}_tie_net: drives {inst}/{pin}")
+
+    # Reach from every register of the design to a group with a spare flop
+    # on the register's own clock
+    clock_groups = {"clk_core": set(), "clk_axi": set()}
+    for index, clock in spare_flops.values():
+        clock_groups[clock].add(index)
+    worst = {"clk_core": (0.0, None, None), "clk_axi": (0.0, None, None)}
     design_flops = 0
     for name, (master, x, y, orientation) in components.items():
         if not FLOP_MASTER.match(master) or SPARE_NAME.match(name):
             continue
         design_flops += 1
+        clock = clock_of(name) or "clk_core"
+        if not clock_groups[clock]:
+            faults.append(f"no spare flop on {clock}")
+            break
         fx, fy = centre(name)
-        distance, nearest = min((abs(fx - cx) + abs(fy - cy), index)
-                                for index, (cx, cy) in group_centres.items())
-        if distance > worst[0]:
-            worst = (distance, name, nearest)
-    if worst[0] > arguments.reach_um:
-        faults.append(f"{worst[1]} is {worst[0]:.1f} um from its nearest group "
-                      f"spare_g{worst[2]:03d} (reach {arguments.reach_um} um)")
+        distance, nearest = min((abs(fx - group_centres[index][0]) + abs(fy - group_centres[index][1]), index)
+                                for index in clock_groups[clock])
+        if distance > worst[clock][0]:
+            worst[clock] = (distance, name, nearest)
+    for clock, (distance, name, nearest) in worst.items():
+        if distance > arguments.reach_um:
+            faults.append(f"{name} ({clock}) is {distance:.1f} um from its nearest group "
+                          f"with a {clock} flop, spare_g{nearest:03d} (reach {arguments.reach_um} um)")
 
     # Utilization of the rows outside the macros
     core_area = (core[2] - core[0]) / units * (core[3] - core[1]) / units
@@ -298,7 +367,10 @@ def main():
     print(f"spare cells       {spare_cells} of {cells} standard cells ({100.0 * spare_cells / cells:.2f}%)")
     print(f"spare flops       {len(spare_flops)} ({axi_spares} on clk_axi, {len(spare_flops) - axi_spares} on clk_core)")
     print(f"group spread      {spread_worst:.1f} um at most")
-    print(f"worst reach       {worst[0]:.1f} um ({worst[1]} to spare_g{worst[2]:03d}) over {design_flops} registers")
+    for clock, (distance, name, nearest) in worst.items():
+        if name:
+            print(f"worst reach       {distance:.1f} um on {clock} ({name} to spare_g{nearest:03d})")
+    print(f"registers         {design_flops}")
     print(f"utilization       {100.0 * cell_area / free:.1f}% with spares, "
           f"{100.0 * (cell_area - spare_area) / free:.1f}% without")
     for fault in faults[:40]:
@@ -306,7 +378,7 @@ def main():
     if faults:
         print(f"FAIL spare-check: {len(faults)} faults")
         return 1
-    print(f"PASS spare-check: {len(groups)} groups, every register within {arguments.reach_um} um")
+    print(f"PASS spare-check: {len(groups)} groups, every register within {arguments.reach_um} um of a spare flop on its clock")
     return 0
 
 
