@@ -168,9 +168,8 @@ IDENT     15:8   REVISION  RO      0x02    register map revision (0x01 up to 1.2
 IDENT     7:0    LANES     RO      LANES   number of multiply lanes                    1.0
 CONTROL   0      COUNT_EN  RW      1       the counters count while 1                  1.0
 CONTROL   1      CLEAR     WO      0       1 clears every counter, reads 0             1.0
-CONTROL   2      CULL_CW   RW      0       cull a triangle with det < 0 (clockwise)    1.3
-CONTROL   3      CULL_CCW  RW      0       cull a triangle with det > 0                1.3
-                                           (counter-clockwise)
+CONTROL   2      CULL_CW   RW      0       culling of clockwise triangles              1.3
+CONTROL   3      CULL_CCW  RW      0       culling of counter-clockwise triangles      1.3
 CONTROL   31:4   (none)    RO      0       reads 0                                     1.0
 ========  =====  ========  ======  ======  ==========================================  =======
 
@@ -184,21 +183,20 @@ readies are low because of a parameter write (specification, section 7.5), so
 each parameter write adds one or two.
 
 A write of CONTROL with ``axi_wstrb[0]`` set loads COUNT_EN, CULL_CW and
-CULL_CCW from bits 0, 2 and 3, and with bit 1 set clears every counter. A
-write with ``axi_wstrb[0]`` clear has no effect and answers OKAY. A write to
-any other mapped address, which is read only, or to an unmapped address has
-no effect and answers SLVERR. A read of an unmapped address answers SLVERR
-with data 0.
+CULL_CCW from bits 0, 2 and 3 whatever bit 1 holds, and with bit 1 set also
+clears every counter. A write with ``axi_wstrb[0]`` clear has no effect and
+answers OKAY. A write to any other mapped address, which is read only, or to
+an unmapped address has no effect and answers SLVERR. A read of an unmapped
+address answers SLVERR with data 0.
 
 CULL_CW and CULL_CCW select the culling by facing of the specification,
 section 2.2. For a triangle accepted in cycle A they are sampled at the
-``clk_core`` edge that closes cycle A + 6. A CONTROL write therefore applies
-to the triangle when it takes effect at a ``clk_axi`` edge that closes cycle
-A + 5 or earlier, and not when it takes effect at the edge that closes A + 6
-or later. An AXI reset alone sets CONTROL to its reset value at the edge that
-closes its first AXI cycle N (section 7.2) while the core runs on, so every
-triangle whose fields are sampled after that edge, and before the next
-CONTROL write, is culled only for a zero determinant.
+``clk_core`` edge that closes cycle A + 6. A change of the fields at a
+``clk_axi`` edge that closes cycle A + 5 or earlier applies to the triangle.
+A change at the edge that closes A + 6 or later does not, and the triangle
+keeps the fields held before that edge, whether the change comes from a
+CONTROL write or from an AXI reset. The edges at which an AXI reset clears
+the fields are given in section 7.2.
 
 5 AXI4-Lite timing
 ==================
@@ -269,6 +267,9 @@ in cycle R + 3. After a one-cycle reset, cycle R + 1 is N + 1, so a transfer
 completed there is dropped. Response valids
 stay low until a request accepted after the reset returns.
 
+A core reset leaves the control register unchanged, so COUNT_EN, CULL_CW and
+CULL_CCW keep the values last written.
+
 7.2 AXI reset
 -------------
 
@@ -278,8 +279,9 @@ is low. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 takes its reset value at the edges that close cycles N to R. A transfer in
 cycle N is dropped. In cycle R + 2 the three readies are high. An access
 presented in cycle R + 1 is therefore accepted in cycle R + 2. The core runs
-on. Up to release 1.2 it is not affected at all. From release 1.3 the cleared
-CULL_CW and CULL_CCW apply to the triangles that section 4 gives.
+on and, up to release 1.2, is not affected at all. From release 1.3 CULL_CW
+and CULL_CCW are clear after the edge that closes cycle N, and section 4
+gives the triangles to which that applies.
 
 7.3 Inputs
 ----------

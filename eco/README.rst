@@ -89,13 +89,20 @@ registers (seed 7)     IDENT and CONTROL read back. Each field setting 00, 01,
                        the corners of the position range and at det = +2^-16
                        and -2^-16, and zero area from a point on an edge and
                        from a repeated slot, with CULLED read after each
-                       setting. Then CONTROL writes aimed at the edges that
-                       close A + 5, A + 6 and A + 7 of triangles in a strip,
-                       twice for each edge in each direction. Random writes of
-                       the fields beside the first strip.
-axi_reset (seed 9)     An AXI reset in mid-traffic after culls with CULL_CW
-                       set, a second with both set, each with a write of both
-                       fields left open, and CONTROL read after each.
+                       setting. CONTROL written 0x1, then 0xF (CLEAR with both
+                       fields), and read back as 0xD. Then CONTROL writes
+                       aimed at the edges that close A + 5, A + 6 and A + 7 of
+                       triangles in a strip, twice for each edge in each
+                       direction. Random writes of the fields beside the
+                       first strip.
+axi_reset (seed 9)     Eight AXI resets in mid-traffic, of three clk_axi
+                       cycles and one in turn, each after culls with the
+                       fields set (CULL_CW, both, CULL_CCW, both), with a
+                       write of both fields left open, and CONTROL read after
+                       each. The first low cycle N of each is aimed at a
+                       triangle that the fields cull, so that N closes at
+                       A + 4, A + 5, A + 6 or A + 7, twice for each. The strip
+                       is clockwise, counter-clockwise and zero area in turn.
 random (seeds 3, 11)   Writes of random fields at any cycle of a mesh of both
                        facings with many zero-area triangles.
 =====================  ========================================================
@@ -105,9 +112,10 @@ its throughput and the power figures that its activity gives stay
 comparable between the releases.
 
 A run fails when its case did not take place: a field setting that met no
-triangle of some facing (registers and random), an aimed write that missed
-its edge or an edge not reached (registers), no triangle culled by facing
-(random), or an AXI reset without culls before it (axi_reset).
+triangle of some facing (registers, axi_reset and random), an aimed write
+that missed its edge or an edge not reached (registers), no triangle culled
+by facing (random), or an AXI reset without culls before it or an offset of
+N met fewer than twice (axi_reset).
 
 4 Fault cases
 =============

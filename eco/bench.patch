@@ -71,7 +71,7 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
      if (!axi_idle() || n % 2 == 1)
        return;
      phase++;
-@@ -1946,15 +1988,158 @@
+@@ -1946,18 +1988,172 @@
          if (triangle_queue.size() > 0) begin
            axi_delay = 2;
            if (chance(10))
@@ -85,11 +85,11 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
 -          axi_read(REG_STATUS);
 -          stimulus_complete = 1'b1;
 +          facing_step = 1;
-+        end
-+      end
-+    endcase
-+  endfunction
-+
+         end
+       end
+     endcase
+   endfunction
+ 
 +  // Facing vertices: a small triangle O, A, B with C on the line O-A, the
 +  // corners P, Q, R of the position range, and E, U, V whose products nearly
 +  // cancel (Cassini's identity F32 F34 - F33^2 = -1 gives det = -2^-16).
@@ -190,16 +190,27 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
 +        facing_step = (facing_combination < 4) ? 2 : 5;
 +      end
 +
-+      // CONTROL writes in mid-traffic, each aimed at one triangle of a strip
++      // CLEAR written together with both fields
 +      5: if (axi_idle() && n % 2 == 0) begin
++        axi_write(REG_CONTROL, 32'h1, 4'h1);
++        axi_write(REG_CONTROL, 32'hF, 4'h1);
++        facing_step = 6;
++      end
++      6: if (axi_idle() && n % 2 == 0) begin
++        axi_read(REG_CONTROL);
++        facing_step = 7;
++      end
++
++      // CONTROL writes in mid-traffic, each aimed at one triangle of a strip
++      7: if (axi_idle() && n % 2 == 0) begin
 +        axi_write(REG_CONTROL, 32'h1, 4'h1);
 +        build_strip(40, 'h80, 64, 'h60, 1'b0, 16, 600, 0, 0);
 +        aim_rise    = 1'b1;
 +        aim_open    = 1'b0;
 +        aim_request = -1;
-+        facing_step = 6;
++        facing_step = 8;
 +      end
-+      6: begin
++      8: begin
 +        if (aim_open && model.events.write_done) begin
 +          if (n - 1 != aim_target)
 +            fail($sformatf("CONTROL write aimed at cycle %0d took effect in %0d", aim_target, n - 1));
@@ -217,13 +228,13 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
 +        if (aim_open && n == aim_request)
 +          axi_timed(1'b1, REG_CONTROL, {28'd0, 1'b0, aim_rise, 2'b01}, n, 0, 0, 0);
 +        if (aims_complete() && !aim_open) begin
-+          facing_step = 7;
++          facing_step = 9;
 +        end else if (triangle_queue.size() == 0 && !aim_open) begin
 +          fail({"mid-traffic CONTROL writes not all placed:", aim_summary()});
-+          facing_step = 7;
-         end
-       end
-+      7: if (core_idle() && axi_idle() && n % 2 == 0) begin
++          facing_step = 9;
++        end
++      end
++      9: if (core_idle() && axi_idle() && n % 2 == 0) begin
 +        axi_write(REG_CONTROL, 32'h1, 4'h1);
 +        axi_read(REG_CONTROL);
 +        axi_read(REG_IDENT);
@@ -231,38 +242,152 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
 +        stimulus_complete = 1'b1;
 +      end
 +      default: ;
-     endcase
++    endcase
++  endfunction
++
+   // -------------------------------------------------------------- core reset
+   bit [7:0] kept_slot;
+   bit [7:0] kept_index;
+@@ -2069,55 +2265,120 @@
    endfunction
  
-@@ -2079,8 +2264,9 @@
+   // --------------------------------------------------------------- AXI reset
++  // The strip is wound clockwise. Every third triangle is turned
++  // counter-clockwise by swapping s0 and s1, and every third has s2 = s0.
+   function automatic void prepare_axi_reset();
+     build_strip(330, 0, 256, 0, 1'b0, 16, 0, 0, 0);
++    foreach (triangle_queue[t]) begin
++      bit [7:0] s0, s1, s2, index;
++      {s2, s1, s0, index} = triangle_queue[t].word;
++      if (t % 3 == 1)
++        triangle_queue[t].word = {s2, s0, s1, index};
++      else if (t % 3 == 2)
++        triangle_queue[t].word = {s0, s1, s0, index};
++    end
+     fetch_pairs      = 6;
+     background_quad  = 20;
+     background_plane = 20;
+     axi_delay        = 3;
+     phase            = 0;
++    phase_cycle      = 300;
    endfunction
  
    // Each AXI reset lands while a write and a read are open, with COUNT_EN
 -  // cleared beforehand, and new accesses are presented in the first clk_axi
 -  // cycle after it.
-+  // cleared and the facing fields set beforehand (CULL_CW, then both), and
-+  // new accesses are presented in the first clk_axi cycle after it. The open
-+  // write would set both fields.
++  // cleared and the facing fields set beforehand, and new accesses are
++  // presented in the first clk_axi cycle after it. The open write would set
++  // both fields. The fields go CULL_CW, both, CULL_CCW, both, and the resets
++  // are three clk_axi cycles and one in turn.
++  //
++  // The first low cycle N of each reset is aimed at a triangle that the
++  // fields cull, so that N closes 4 to 7 cycles after its accept: A + 4 and
++  // A + 5 clear its fields before the sampling edge, A + 6 and A + 7 do not.
++  // clk_axi edges close odd cycles, so the parity of A allows 4 and 6 or 5
++  // and 7. The reset is driven 2 or 4 cycles after the choice, once the open
++  // accesses are in.
++  localparam int       AXI_RESETS   = 8;
++  localparam bit [1:0] RESET_FIELDS [4] = '{2'b01, 2'b11, 2'b10, 2'b11};
++
    int axi_release;
++  int axi_round;
++  int reset_aim_seen [4];
++
++  function automatic int reset_offset_for(int n);
++    int accepted;
++    int facing;
++    int best;
++    int fewest;
++    if (model.triangles.size() == 0)
++      return -1;
++    accepted = model.triangles[$].accepted;
++    facing   = model.triangles[$].facing;
++    if (accepted < n - 2 || !((facing < 0 && model.cull_cw) || (facing > 0 && model.cull_ccw)))
++      return -1;
++    best   = -1;
++    fewest = reset_aim_seen[0];
++    foreach (reset_aim_seen[offset])
++      if (reset_aim_seen[offset] < fewest)
++        fewest = reset_aim_seen[offset];
++    for (int offset = 4; offset <= 7; offset++)
++      if ((accepted + offset) % 2 == 1 && reset_aim_seen[offset - 4] == fewest)
++        best = offset;
++    return best;
++  endfunction
++
++  function automatic string reset_aim_summary();
++    string text;
++    text = "";
++    for (int offset = 4; offset <= 7; offset++)
++      text = {text, $sformatf(" A + %0d %0d", offset, reset_aim_seen[offset - 4])};
++    return text;
++  endfunction
  
    function automatic void direct_axi_reset(int n);
-@@ -2088,11 +2274,12 @@
++    int offset;
+     if (n % 2 == 1)
        return;
      case (phase)
-       0, 5: if (n > 300 + 900 * (phase / 5) && axi_idle()) begin
+-      0, 5: if (n > 300 + 900 * (phase / 5) && axi_idle()) begin
 -        axi_timed(1'b1, REG_CONTROL, 32'h0, n, 0, 0, 0);
-+        axi_timed(1'b1, REG_CONTROL, (phase == 0) ? 32'h4 : 32'hC, n, 0, 0, 0);
+-        phase++;
++      0: if (n > phase_cycle && axi_idle()) begin
++        axi_timed(1'b1, REG_CONTROL, {28'd0, RESET_FIELDS[axi_round % 4], 2'b00}, n, 0, 0, 0);
 +        phase_cycle = n + 40;
-         phase++;
++        phase       = 1;
        end
 -      1, 6: if (axi_idle()) begin
 -        axi_timed(1'b1, REG_CONTROL, 32'h1, n, 0, 6, 0);
-+      1, 6: if (n >= phase_cycle && axi_idle()) begin
-+        axi_timed(1'b1, REG_CONTROL, 32'hD, n, 0, 6, 0);
-         axi_timed(1'b0, REG_Q0_FETCHES, 32'h0, n, 0, 0, 9);
-         phase_cycle = n + 4;
-         phase++;
-@@ -2167,6 +2354,7 @@
+-        axi_timed(1'b0, REG_Q0_FETCHES, 32'h0, n, 0, 0, 9);
+-        phase_cycle = n + 4;
+-        phase++;
++      1: if (n >= phase_cycle && axi_idle()) begin
++        offset = reset_offset_for(n);
++        if (offset > 0) begin
++          axi_timed(1'b1, REG_CONTROL, 32'hD, n, 0, 6, 0);
++          axi_timed(1'b0, REG_Q0_FETCHES, 32'h0, n, 0, 0, 9);
++          phase_cycle = model.triangles[$].accepted + offset - 1;
++          phase       = 2;
++        end else if (triangle_queue.size() == 0) begin
++          fail($sformatf("AXI reset %0d found no triangle to aim at", axi_round + 1));
++          phase = 5;
++        end
+       end
+-      2, 7: if (n == phase_cycle) begin
++      2: if (n == phase_cycle) begin
+         drive.axi_aresetn = 1'b0;
+-        phase_cycle = n + ((phase == 2) ? 6 : 2);
+-        phase++;
++        phase_cycle       = n + ((axi_round % 2 == 0) ? 6 : 2);
++        phase             = 3;
+       end
+-      3, 8: if (n == phase_cycle) begin
++      3: if (n == phase_cycle) begin
+         drive.axi_aresetn = 1'b1;
+         write_queue.delete();
+         read_queue.delete();
+         axi_timed(1'b1, 12'h040, 32'h1, n, 0, 0, 0);
+         axi_timed(1'b0, REG_CONTROL, 32'h0, n, 0, 0, 0);
+         axi_release = n;
+-        phase++;
++        phase       = 4;
+       end
+-      4, 9: if (n == axi_release + 4) begin
++      4: if (n == axi_release + 4) begin
+         if (!(model.events.aw_done && model.events.w_done && model.events.read_done))
+           fail("an access presented in the first clk_axi cycle after the AXI reset was not accepted in the next");
+         read_all_registers();
+-        phase = (phase == 4) ? 5 : 10;
++        axi_round++;
++        phase_cycle = n;
++        phase       = (axi_round < AXI_RESETS) ? 0 : 5;
+       end
+-      10: if (triangle_queue.size() > 0) begin
++      5: if (triangle_queue.size() > 0) begin
+         if (axi_idle() && chance(20))
+           axi_read(12'(4 * random_range(0, 11)));
+       end else begin
+@@ -2167,6 +2428,7 @@
        "registers":  direct_registers(n);
        "core_reset": direct_core_reset(n);
        "axi_reset":  direct_axi_reset(n);
@@ -270,15 +395,18 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
        default:      if (vertex_queue.size() == 0 && triangle_queue.size() == 0) stimulus_complete = 1'b1;
      endcase
    endfunction
-@@ -2215,6 +2403,20 @@
+@@ -2213,8 +2475,28 @@
+       fail("too few register reads during the core resets");
+     if (test_name == "registers" && (idle_seen == 0 || busy_seen == 0))
        fail("STATUS.IDLE was not read both set and clear");
-     if (test_name == "axi_reset" && axi_reset_count != 2)
+-    if (test_name == "axi_reset" && axi_reset_count != 2)
++    if (test_name == "axi_reset" && axi_reset_count != AXI_RESETS)
        fail("not every AXI reset ran");
 +    $display("facing: %0d culled by facing", facing_culls);
 +    foreach (facing_seen[fields])
 +      $display("facing: fields %b sampled by %0d clockwise, %0d zero and %0d counter-clockwise", 2'(fields),
 +               facing_seen[fields][0], facing_seen[fields][1], facing_seen[fields][2]);
-+    if (test_name == "registers" || test_name == "random")
++    if (test_name == "registers" || test_name == "random" || test_name == "axi_reset")
 +      foreach (facing_seen[fields, facing])
 +        if (facing_seen[fields][facing] == 0)
 +          fail($sformatf("no triangle of facing %0d sampled with fields %b", facing - 1, 2'(fields)));
@@ -286,12 +414,18 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
 +      $display("facing: CONTROL writes in mid-traffic at%s", aim_summary());
 +    if (test_name == "random" && facing_culls == 0)
 +      fail("no triangle was culled by facing");
-+    if (test_name == "axi_reset" && axi_resets_with_fields != 2)
++    if (test_name == "axi_reset" && axi_resets_with_fields != AXI_RESETS)
 +      fail("not every AXI reset came after culls by facing");
++    if (test_name == "axi_reset") begin
++      $display("facing: AXI resets at%s", reset_aim_summary());
++      foreach (reset_aim_seen[offset])
++        if (reset_aim_seen[offset] < AIM_REPEATS)
++          fail({"AXI resets not aimed at every offset:", reset_aim_summary()});
++    end
  
      if (errors == 0)
        $display("BENCH PASS");
-@@ -2283,10 +2485,16 @@
+@@ -2283,10 +2565,27 @@
        drop_watches();
      if (current.axi_edge && !current.axi_aresetn) begin
        axi_exempt_until = cycle + 6;
@@ -300,6 +434,17 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
          axi_reset_count++;
 +        if (previous_fields != 0 && facing_culls > culls_at_axi_reset)
 +          axi_resets_with_fields++;
++
++        // triangles whose facing the fields culled, by the offset of N
++        foreach (model.triangles[t]) begin
++          int offset;
++          int facing;
++          offset = cycle - model.triangles[t].accepted;
++          facing = model.triangles[t].facing;
++          if (offset >= 4 && offset <= 7 &&
++              ((facing < 0 && previous_fields[0]) || (facing > 0 && previous_fields[1])))
++            reset_aim_seen[offset - 4]++;
++        end
 +      end
 +      if (axi_reset_last != cycle - 2)
 +        culls_at_axi_reset = facing_culls;
@@ -309,7 +454,7 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
  
      // power-up resets
      if (n == POWER_UP_CORE + 1)
-@@ -2375,6 +2583,21 @@
+@@ -2375,6 +2674,24 @@
      axi_exempt_until     = 0;
      a_base               = 0;
      axi_release          = 0;
@@ -324,6 +469,9 @@ ECO 1, release 1.3: culling by facing, testbench cases in the registers, AXI res
 +    culls_at_axi_reset   = 0;
 +    axi_resets_with_fields = 0;
 +    previous_fields      = '0;
++    axi_round            = 0;
++    foreach (reset_aim_seen[offset])
++      reset_aim_seen[offset] = 0;
 +    foreach (facing_seen[fields, facing])
 +      facing_seen[fields][facing] = 0;
 +    foreach (aim_seen[offset, rise])

@@ -18,7 +18,7 @@ ECO 1, release 1.3: culling by facing, reset check reads CONTROL after each rese
          axi_write(CONTROL, 32'd1);
        end
      join
-@@ -471,10 +472,14 @@
+@@ -471,11 +472,20 @@
      // rst_core_n rises
      core_reset_pulse(cycle + 4, cycle + 7);
      core_traffic(8'd9);
@@ -32,5 +32,11 @@ ECO 1, release 1.3: culling by facing, reset check reads CONTROL after each rese
      axi_read(IDENT, IDENT_VALUE);
 +    axi_read(CONTROL, 32'd1);
      axi_read(TRIANGLES, 32'd1);
++
++    // Core reset alone with both facing fields set, which it keeps
++    axi_write(CONTROL, 32'hD);
++    core_reset_pulse(cycle + 4, cycle + 7);
++    axi_read(CONTROL, 32'hD);
      repeat (100) next_cycle();
  
+     $display("note: axi_bresp or axi_rresp unknown with its valid low in %0d cycles", codes_unknown);
