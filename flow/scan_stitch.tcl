@@ -189,9 +189,9 @@ proc group_gate { flop } {
 # turn, so that a chain leaves a gated tree only a few times. The remaining
 # clk_core flops are cut by x to fill every chain to the same length, and
 # every chain starts and ends at the south edge next to its pins. The last
-# chain holds the clk_axi registers alone. The spare flops join the chain
-# whose strip they stand in once the strips are cut, so that they do not
-# move the cuts and with them the chain ends.
+# chain holds the clk_axi registers alone. The spare flops are dealt to the
+# chains once the strips are cut, so that they do not move the cuts and with
+# them the chain ends.
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr { $chain_count - 1 }]
 set grouped [dict create]
@@ -233,37 +233,49 @@ foreach gate [lsort -dictionary [dict keys $grouped]] {
 set by_x   [lsort -integer -index 1 [lmap flop $others { list $flop {*}[center $flop] }]]
 set first  0
 set strips {}
-set edges  {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set count [lindex $room $chain]
-  set entries [lrange $by_x $first [expr { $first + $count - 1 }]]
-  lappend strips [lmap entry $entries { lindex $entry 0 }]
-  lappend edges [list [lindex $entries 0 1] [lindex $entries end 1]]
+  lappend strips [lmap entry [lrange $by_x $first [expr { $first + $count - 1 }]] { lindex $entry 0 }]
   incr first $count
 }
-foreach spare $spares {
-  set x [lindex [center $spare] 0]
-  set best -1
-  set best_distance -1
-  for { set chain 0 } { $chain < $core_chains } { incr chain } {
-    lassign [lindex $edges $chain] low high
-    if { $low eq "" } {
-      continue
-    }
-    set distance [expr { $x < $low ? $low - $x : ($x > $high ? $x - $high : 0) }]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best $chain
-      set best_distance $distance
+
+# The spares are dealt by x, strip after strip, in the shares that keep
+# every chain's length within one of the others. Each goes into its chain's
+# loop where it adds the least wire, never at an end, so that the chain ends
+# stay those of the design's registers.
+proc insert_spare { order spare } {
+  lassign [center $spare] x y
+  set best 1
+  set best_cost -1
+  for { set index 1 } { $index < [llength $order] } { incr index } {
+    lassign [center [lindex $order [expr { $index - 1 }]]] ax ay
+    lassign [center [lindex $order $index]] bx by
+    set cost [expr { abs($x - $ax) + abs($y - $ay) + abs($x - $bx) + abs($y - $by)
+                     - abs($ax - $bx) - abs($ay - $by) }]
+    if { $best_cost < 0 || $cost < $best_cost } {
+      set best      $index
+      set best_cost $cost
     }
   }
-  if { $best_distance < 0 } {
-    utl::error FLW 945 "No chain has a strip for spare flop [$spare getName]."
-  }
-  lset strips $best [concat [lindex $strips $best] [list $spare]]
+  return [linsert $order $best $spare]
 }
+
+set all_total   [expr { $total + [llength $spares] }]
+set spares_by_x [lsort -integer -index 1 [lmap flop $spares { list $flop {*}[center $flop] }]]
+set first  0
 set chains {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  lappend chains [loop_order [concat [lindex $chain_groups $chain] [lindex $strips $chain]]]
+  set length [expr { ($chain + 1) * $total / $core_chains - $chain * $total / $core_chains }]
+  set target [expr { ($chain + 1) * $all_total / $core_chains - $chain * $all_total / $core_chains }]
+  set order  [loop_order [concat [lindex $chain_groups $chain] [lindex $strips $chain]]]
+  foreach entry [lrange $spares_by_x $first [expr { $first + $target - $length - 1 }]] {
+    set order [insert_spare $order [lindex $entry 0]]
+  }
+  lappend chains $order
+  incr first [expr { $target - $length }]
+}
+if { $first != [llength $spares] } {
+  utl::error FLW 945 "Dealt $first of [llength $spares] spare flops to the chains."
 }
 
 # The scan pins stand where the pin map fixes them, so the core chains are
