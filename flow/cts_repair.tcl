@@ -87,7 +87,7 @@ foreach iterm $::sram_clock_pins {
     }
     set net [lindex $path $::env(SRAM_TAP_DEPTH)]
     set tap     [odb::dbInst_create $block $tap_master "clock_sram_tap_$tap_count"]
-    set tap_net [odb::dbNet_create $block "clock_sram_tap_$tap_count"]
+    set tap_net [odb::dbNet_create $block "clock_sram_tap_net_$tap_count"]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $net
     [$tap findITerm Y] connect $tap_net
