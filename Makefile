@@ -148,8 +148,15 @@ release:
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_VIEWS          := $(BUILD)/views-eco1
 
-views-eco: layout-eco
+# The top simulates the block as RTL, so the ECO's views also hold the
+# patched RTL and a file list of it.
+views-eco: layout-eco eco-source
 	$(MAKE) views VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
+	@rm -rf $(ECO_VIEWS)/rtl
+	@mkdir -p $(ECO_VIEWS)/rtl
+	@cp $(ECO_RTL_FILES) $(ECO_VIEWS)/rtl/
+	@printf '%s\n' $(addprefix rtl/,$(notdir $(RTL_FILES))) > $(ECO_VIEWS)/$(TOP)_rtl.f
+	@echo "views-eco: patched RTL in $(ECO_VIEWS)/rtl, file list $(ECO_VIEWS)/$(TOP)_rtl.f"
 
 views-eco-update: views-eco
 	@mkdir -p views/eco1

@@ -352,3 +352,146 @@ review.
      - The ECO also stops on any routing fault that its detailed route
        reports. Setup at SS after it is judged by the sign-off run.
      - The sign-off slack check.
+
+6 Review of the spare cells
+===========================
+
+The spare cells of release 1.2 (specification, section 12.7) were reviewed
+by one reviewer who had no part in them, from the specification, the flow
+scripts, the spare check and the routed block of route-r12e, with probes of
+its DEF and five damaged copies of it. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - major
+     - The AXI unit also holds the 256 ``clk_core`` counters, and every group
+       drawn around the unit held ``clk_axi`` flip-flops, so 225 counters
+       had no ``clk_core`` spare flip-flop within 20 um (37.3 um at most).
+       The check measured reach to any group and passed.
+     - The AXI unit's groups are drawn from its ``clk_axi`` registers alone,
+       and a register counts as covered only by a group with a flip-flop
+       on its own clock. The counters are now at most 18.4 um from one
+       (route-r12h and route-r12k).
+     - ``make spare-check``, which measures reach for each clock and failed
+       at 38.3 um on route-r12f.
+   * - S2
+     - major
+     - The spare check passed five broken copies: a spare flop clocked from
+       another group's tie cell, one on a gated clock, one out of its scan
+       chain, a design pin on a spare tie net, and all ``clk_axi`` spares
+       moved 130 to 300 um south.
+     - The check traces each spare flop's clock to ``clk_core`` through
+       buffers and the divider gate alone, follows its scan input and
+       output to the chain, holds each tie net to its own group and
+       measures reach per clock.
+     - ``make spare-check-fault``: a copy with a flop clocked from its tie
+       cell, one with a design pin on a tie net, one with a flop's output
+       off its chain and one with half the groups gone each fail on their
+       own rule. The gated clock and the moved ``clk_axi`` spares fall
+       under the clock and reach rules, and have no damaged copy of their
+       own.
+   * - S3
+     - minor
+     - The table of section 12.7 came from a layout made before the groups
+       were placed legally (route-r12a).
+     - Remeasured on route-r12k, which the table names.
+     - Reading.
+   * - S4
+     - minor
+     - The spare flops' clock pin power was given as an even share of all
+       register pins (0.05 mW), but the spares are never gated.
+     - Section 12.7 gives 0.29 mW, the growth of the register pins' power
+       between release 1.1 and 1.2 in the clock power report.
+     - ``make layout-clock-power``.
+   * - S5
+     - low
+     - Spare flops are among the latest ungated sinks, and one starts the
+       worst functional hold path (+14 ps at SS).
+     - None needed. The clock and hold reports are read again on the ECO's
+       layout.
+     - ``runs/eco1.rst``.
+   * - S6
+     - none found
+     - Group contents, tied inputs and open outputs, reach, clock trees and
+       chains, repairs (no spare cell sized, buffered, moved or removed),
+       placement clear of taps, halos and blockages, the derivation of
+       spacing and count, outline, macros, pin map and LEF, and the
+       metal-only claim.
+     - None.
+     - The reviewer's own probes.
+
+7 Review of ECO 1
+=================
+
+The function of ECO 1 (culling by facing, specification section 2.2 and
+interface section 4) was reviewed before its layout by one reviewer who had
+no part in it, from the specification, the interface and the patches. The
+reviewer applied the patches to copies, ran the testbench in the sign-off
+command, built nine wrong designs and ran a stand-alone check of the
+determinant's sign on 200,000 triangles. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - No AXI reset was aimed at the sampling edge, and the AXI reset run's
+       triangles were all clockwise: a design that clears the fields one
+       ``clk_axi`` cycle late passed all twelve runs.
+     - The AXI reset run aims eight resets so that their first low cycle
+       closes at A + 4 to A + 7 of culled triangles, twice each, over
+       clockwise, counter-clockwise and zero-area triangles.
+     - The AXI reset run (it fails on the late design with 16 errors).
+   * - E2
+     - low
+     - A CONTROL write of CLEAR with the fields was never checked: a design
+       that ignores the fields when CLEAR is set passed.
+     - The registers run writes 0x1, then 0xF, and reads 0xD.
+     - The registers run.
+   * - E3
+     - low
+     - That a core reset keeps the fields was neither stated nor tested: a
+       design that clears them on a core reset passed.
+     - Interface section 7.1 states it, and the reset check writes 0xD,
+       pulses the core reset and reads 0xD.
+     - ``make eco-reset-check``.
+   * - E4
+     - low
+     - Interface section 4 did not say which fields a triangle takes when
+       they change at its own sampling edge.
+     - It states once that the triangle keeps the fields held before that
+       edge, whether the change comes from a write or an AXI reset.
+     - Reading; the registers and AXI reset runs aim changes at that edge.
+   * - E5
+     - low
+     - The AXI reset cycles and the cull rule were stated more than once.
+     - The reset cycles stand in interface section 7.2 only and the rule in
+       specification section 2.2 only.
+     - Reading.
+   * - E6
+     - none found
+     - Writes at, before and after A + 6 for both parities of A, a write
+       with ``axi_wstrb[0]`` clear, address and data in different cycles,
+       reads of CONTROL and IDENT, det = 0 with both fields set, the sign of
+       det at the corners of the position range, CULLED, both fields clear
+       against release 1.2 (its testbench passes with only IDENT changed),
+       no new ``clk_core`` register, and the ``clk_axi`` to ``clk_core``
+       path as a timed synchronous path.
+     - None.
+     - The reviewer's runs; the testbench catches wrong designs with
+       late, early and same-edge sampling, an ignored strobe and lost held
+       data.

@@ -99,14 +99,12 @@ A culled triangle is written at the same latency with the cull flag set and
 g1x, g1y, g2x, g2y, gwx and gwy all +0.0. Its x0, y0, rw0 and slots are
 written as for any other triangle, and it is counted in CULLED.
 
-A zero determinant always culls. From release 1.3 a triangle can also be
-culled by its facing, given by the sign of the exact determinant. A negative
-determinant is clockwise order and a positive one counter-clockwise.
-CULL_CW in the control register culls clockwise triangles and CULL_CCW
-counter-clockwise ones, so both set cull every triangle. Both clear, their
-reset value, give the behaviour of release 1.2, in which a negative
-determinant is set up like a positive one. The fields are taken once for each
-triangle, in the cycle that the interface document gives.
+The facing of a triangle is the sign of the exact determinant, negative for
+clockwise order and positive for counter-clockwise. CULL_CW and CULL_CCW are
+fields of the control register from release 1.3. Both clear, their reset
+value, give the behaviour of release 1.2, in which a negative determinant is
+set up like a positive one. The fields are taken once for each triangle, in
+the cycle that the interface document gives.
 
 2.3 Fetch
 ---------
@@ -566,26 +564,28 @@ cells, of which 20,480 are its flip-flops, 256 its clock gates and about
 padded or cut to reach a size. The synthesized netlist stays well inside the
 limit of 1.5 times the specification's 104,000 cells.
 
-The parts of the routed block of release 1.1 (run route-final) are given
-below (standard cells, without the ten macros and the fill), counted by
-name from the final database (``flow/cell_parts.tcl``). The repairs size,
-buffer and rebuild logic, so 2,742 of the 70,866 cells of the synthesized
-netlist other than its 24 tie cells no longer stand under their names, and
-the cells that took their place count with the repair.
+The parts of the routed blocks of release 1.1 (run route-final) and release
+1.2 (run route-r12k) are given below (standard cells, without the ten macros
+and the fill), counted by name from the final database
+(``flow/cell_parts.tcl``). The repairs size, buffer and rebuild logic, so in
+release 1.2 2,436 of the 70,866 cells of the synthesized netlist other than
+its 24 tie cells no longer stand under their names, and the cells that took
+their place count with the repair.
 
-===============================================  ==========
-Part                                             Routed
-===============================================  ==========
-synthesized cells under their own names          68,124
-tie cells                                        24
-scan enable and test mode trees, chain ends      1,429
-clock gate clones                                4,072
-clock trunk, group gate branch and tree          5,453
-cells added or rebuilt by repair                 13,414
-hold repair                                      2,383
-standard cells                                   94,899
-taps                                             7,694
-===============================================  ==========
+===============================================  ==========  ==========
+Part                                             1.1         1.2
+===============================================  ==========  ==========
+synthesized cells under their own names          68,124      68,430
+tie cells                                        24          24
+scan enable and test mode trees, chain ends      1,429       1,437
+clock gate clones                                4,072       4,072
+clock trunk, group gate branch and tree          5,453       5,368
+cells added or rebuilt by repair                 13,414      12,793
+hold repair                                      2,383       1,709
+spare groups (section 12.7)                      0           1,410
+standard cells                                   94,899      95,243
+taps                                             7,694       7,694
+===============================================  ==========  ==========
 
 Release 1.0 (layout flow of commit 223b879) had 96,086 routed standard
 cells, of which 2,770 were hold cells.
@@ -857,52 +857,71 @@ tie cell           TIELOx1                           1
 =================  ================================  =====
 
 The kit has no multiplexer cell, so a 2:1 multiplexer is the AO22 with one of
-the group's inverters on its select. Every input of a group is tied to the
-group's tie cell and every output is open. The tie cell, its net and every
-gate of a group are kept out of the repairs (``dont_touch``), so they are
-never sized, buffered or removed. The flip-flops are not, because a flip-flop
-that may not be touched stops the clock tree builder. They cannot be sized
-either, since no repair may use a scan flip-flop. Cells are named
-``spare_gNNN_ROLE`` (``spare_g012_aoi1``), and the tie net
-``spare_gNNN_tie_net``.
+the group's inverters on its select. An exclusive OR with one input left on
+the tie cell is a buffer with about the delay of a hold cell. Every input of
+a group is tied to the group's tie cell and every output is open. The tie
+cell, its net and every gate of a group are kept out of the repairs
+(``dont_touch``), so they are never sized, buffered or removed. The
+flip-flops are not, because a flip-flop that may not be touched stops the
+clock tree builder. They cannot be sized either, since no repair may use a
+scan flip-flop. Cells are named ``spare_gNNN_ROLE`` (``spare_g012_aoi1``),
+and the tie net ``spare_gNNN_tie_net``.
+
+Each group is placed legally at once, in three rows of free sites beside its
+anchor, clear of taps, macro halos and blockages, and is held there (FIRM),
+so that legalisation moves the logic around it and the group stays within
+about 2 um of its centre.
 
 The spare flip-flops are clocked and scanned like any other register. D is
-tied low, CLK is on the ungated ``clk_core`` tree, or on the ``clk_axi`` net
-of the divider gate for a group in or within 8 um of the AXI registers, and
-SE and SI are stitched into the chains (``clk_axi`` ones into the chain of the
-``clk_axi`` registers). A fix that takes one changes only the nets on its D
-and QN pins.
+tied low, CLK is on the ungated ``clk_core`` tree, or for the AXI unit's
+groups on the ``clk_axi`` net of the divider gate, and SE and SI are
+stitched into the chains (``clk_axi`` ones into the chain of the ``clk_axi``
+registers, ``clk_core`` ones into the chain whose strip they stand in). A
+fix that takes one changes only the nets on its D and QN pins.
 
-A fix must find a group within 20 um (Manhattan) of any register it touches.
-With 2 um kept for the legalisation of the group and the spread of its cells,
-the groups stand on a diamond lattice of pitch p = 18 um, that is, on a grid
-of 18 um whose two indices add up to an even number. Every point then lies
-within p of a lattice point, and each point covers 2 p^2 = 648 um2. A lattice
-point inside a macro moves just outside its halo, and the flow searches the
-lattice origin over one period in steps of 3 um. Registers that no point
-covers (beside the macros) each get a group at the register that reaches most
-of the others, and lattice points that cover no register alone are dropped.
-Four units where late fixes are most likely get groups of their own, at the
-centres of clusters of their registers: the cull test (2), the setup front
-(3), the AXI registers (3) and the bank arbiters and fetch control (4).
+A fix must find a spare flip-flop of its own clock, and the gates beside it,
+within 20 um (Manhattan) of any register it touches. With 2 um kept for the
+spread of a group's cells, the groups stand on a diamond lattice of pitch
+p = 18 um, that is, on a grid of 18 um whose two indices add up to an even
+number. Every point then lies within p of a lattice point, and each point
+covers 2 p^2 = 648 um2. A lattice point inside a macro moves just outside
+its halo, and the flow searches the lattice origin over one period in steps
+of 3 um for the fewest groups. Four units where late fixes are most likely
+get groups of their own, at the centres of clusters of their registers: the
+cull test (2), the setup front (3), the AXI unit's ``clk_axi`` registers (3)
+and the bank arbiters and fetch control (4). A register counts as covered
+only by a group whose flip-flops share its clock. Registers that no group of
+their clock covers each get a group at the register that reaches most of the
+others, and lattice points that cover no register alone are dropped.
 
-The groups of the routed block of run route-r12a are given below, measured
-by ``make spare-check`` on the routed DEF.
+The groups of the routed block of release 1.2 (run route-r12k) are given
+below, measured by ``make spare-check`` on the routed DEF.
 
-===================================  ===============================
-Figure                               Routed (route-r12a)
-===================================  ===============================
-groups                               93 (64 lattice, 12 dense, 17 beside macros)
-spare cells                          1,395 of 96,320 (1.45%)
-spare flip-flops                     186, of which 6 on ``clk_axi``
-farthest register from its group     18.9 um
-largest spread of a group's cells    3.8 um
-utilization of the rows              50.0% with the spares, 49.5% without
-===================================  ===============================
+=======================================  ===================================
+Figure                                   Routed (route-r12k)
+=======================================  ===================================
+groups                                   94 (70 lattice, 12 dense, 12 beside
+                                         the macros)
+spare cells                              1,410 of 95,243 (1.48%)
+spare flip-flops                         188, of which 6 on ``clk_axi``
+farthest ``clk_core`` register from a    18.4 um
+group with a ``clk_core`` flip-flop
+farthest ``clk_axi`` register from a     5.8 um
+group with a ``clk_axi`` flip-flop
+largest spread of a group's cells        1.6 um
+utilization of the rows                  49.6% with the spares, 49.1% without
+=======================================  ===================================
 
 The 36,500 um2 of rows would take 56 groups at the lattice's density alone.
-The edges of the core and of the macros and the dense units add 37, so the spares take 1.45% of the
-standard cells rather than the 1% that a uniform pattern would give. The 186
-spare flip-flops take about 0.05 mW at their clock pins and about 0.14 mW as
-their share of the ungated tree's power, estimated from the clock power
-report of the typical corner (``make layout-clock-power``).
+The edges of the core and of the macros and the dense units add 38, so the
+spares take 1.48% of the standard cells rather than the 1% that a uniform
+pattern would give. The check also traces each spare flip-flop's clock to
+``clk_core`` (through the divider gate alone for ``clk_axi``), follows its
+scan input and output to the chain, and holds each tie net to its own group.
+
+The spare flip-flops are never gated. The clock pins of all registers take
+7.84 mW in release 1.1 (route-final) and 8.13 mW in release 1.2
+(route-r12k), of the project's clock power report at the typical corner
+(``make layout-clock-power``), so the 188 spare flip-flops take about
+0.29 mW at their pins. The tree itself, without the register pins, takes
+5.48 and 5.43 mW.

@@ -251,3 +251,105 @@ routes (39 and 399).
 The flow's own timing of the final layout, one corner a session, reads hold
 at FF of +2.2 ps in both modes, and the sign-off run's worst hold is given in
 ``clock_power.rst``, section 4.
+
+7 Release 1.2
+=============
+
+7.1 Cause
+---------
+
+Every input of both SRAM macros has a hold time of 50 ps in its view at FF,
+flat over the slew range, and a launching register gives about 32 ps from
+clock to output, so almost every macro input needs added delay. The tree
+step hung each macro's clock pin on the ungated leaf whose driver lay
+nearest, whatever that leaf's arrival. In route-final the macros were
+clocked 10.1 ps after the registers that launch into them on average,
+against 4.1 ps in X17b, a layout of the same clock structure, and the mean
+miss per input deepened from -22.3 to -31.5 ps. That took 429 more SRAM hold
+cells at the tree step and 74 more on the global routes. The 567 extra SRAM
+cells of release 1.1 therefore came from the leaf that each macro happened
+to meet, not from the group gates. These figures were read on the release
+1.1 databases (route-final and X17b) by the tree step's timing and repair
+on scratch copies. The release 1.0 database was not on hand, so its part
+rests on the records of section 4.
+
+The spread between layouts of one structure lies mostly in the repair on
+the global routes (39 cells in route-ports, 399 in route-final). In
+route-final 232 ends fell under the repair's 2 ps on the global routes, 192
+of them fed from input ports, whose paths lost 11.4 ps on average between
+the tree step's estimate and the global routes, against 4.0 ps in X17b.
+
+7.2 Fix
+-------
+
+Each parameter bank's clock pin now gets a buffer of its own
+(``SRAM_LEAF_CELL``) beside the pin, fed from the net three buffers below
+``clock_root`` on the way to its nearest leaf (``flow/cts_repair.tcl``,
+``SRAM_TAP_DEPTH``). The banks are then clocked at one depth of the tree,
+ahead of the registers that launch into them. The two record macros stay
+on their leaf, since their inputs have only 8 to 38 ps of setup at SS. A
+first form took the net two levels above each leaf (route-r12c). One bank's
+leaf hung a level higher than the others, so its tap came 24 ps ahead of
+them and the skew over all sinks reached 83.5 ps at SS. The fixed depth of
+route-r12d, route-r12e and route-r12k keeps it at 63.8, 69.4 and 73.5 ps.
+
+The repairs on routes now aim at 5 ps rather than 2 ps
+(``ROUTE_HOLD_MARGIN``). On route-r12a, the first layout with spare cells
+and the 2 ps aim, sign-off read one scan link (position table to a bank
+write data register) at -1.6 ps at FF where the flow read +2.1 ps.
+
+The port-fed part of the spread was not changed. A tree-step estimate
+closer to the routed wires would be the first thing to try, and it was not
+measured.
+
+7.3 Results
+-----------
+
+The hold cells of the routed block by class are given below for the layouts
+of this job, all with the spare cells of ``spares.rst``. Route-r12a has the
+leaf of release 1.1, route-r12b and route-r12c the tap two levels above the
+leaf, and route-r12d, route-r12e and route-r12k the tap at depth 3.
+Route-r12b differs from route-r12c only in that a remap of the repairs took
+the inverter off port ``tri_data[5]``, which the flow now keeps. Route-r12e
+and route-r12k differ in the placement of the spare groups and the chains
+(``spares.rst``). Route-r12k is the layout of release 1.2.
+
+==============================  ======  ======  ======  ======  ======  ======
+Hold cells                      r12a    r12b    r12c    r12d    r12e    r12k
+==============================  ======  ======  ======  ======  ======  ======
+scan input, one leaf            54      105     93      86      87      121
+scan input, two branches        159     175     131     127     118     124
+scan input, other               39      46      35      51      41      53
+data inputs                     222     342     154     330     253     299
+SRAM inputs                     1,488   1,008   823     904     1,019   732
+on no traced wire               247     356     271     327     219     380
+all                             2,209   2,032   1,507   1,825   1,737   1,709
+share of standard cells         2.3%    2.1%    1.6%    1.9%    1.8%    1.8%
+==============================  ======  ======  ======  ======  ======  ======
+
+The same hold cells by the repair that added them, from the step logs, are
+given below. Route-r12b and route-r12d started at the tree step and keep the
+61 cells of route-r12a's placement.
+
+==============================  ======  ======  ======  ======  ======  ======
+Repair                          r12a    r12b    r12c    r12d    r12e    r12k
+==============================  ======  ======  ======  ======  ======  ======
+placement (setup repair)        61      61      61      61      61      61
+clock tree, setup repair        71      107     60      69      92      101
+clock tree, hold repair         1,941   1,457   1,253   1,352   1,407   1,169
+global routes                   72      218     98      86      138     151
+extracted wires                 7       52      35      60      39      31
+ECO at FF alone                 57      138     0       197     0       196
+routed block (report)           2,209   2,032   1,507   1,825   1,737   1,709
+==============================  ======  ======  ======  ======  ======  ======
+
+The SRAM inputs took 340 to 756 fewer cells than in route-r12a, in which the
+macros hang on their nearest leaf. The cells still vary by several hundred
+between layouts of one structure (1,507 to 2,107 over the layouts with the
+tap, route-r12h among them with 2,107 and 1,148 on the SRAM inputs), now in
+the data inputs, the SRAM inputs, the repair on the global routes and the
+ECO at FF, which follow the port budgets and the repairs' 5 ps aim. A tap
+chosen by arrival, the net nearest 40 ps ahead of the leaf (route-r12i, not
+taken), chose the same taps as route-r12h on that tree and gave 1,993 cells.
+The worst FF hold at sign-off and the other figures of route-r12k are in
+``signoff.rst``, section 12.

@@ -461,3 +461,58 @@ in 7.7 minutes (run ci-7, 18:04:53 to 18:12:35 UTC, beside the release run's
 layout steps). The folded netlist was proved EQUIVALENT, and the group gate
 check and its fault case passed. An earlier run on commit 4e46a8e (ci-5,
 9.0 minutes) and one on commit cbfa5a6 (ci-6, 7.7 minutes) passed as well.
+
+12 Release 1.2
+==============
+
+Release 1.2 adds the spare cells and the bank clock taps
+(``spares.rst``, ``hold.rst`` section 7) to the layout of release 1.1. Its
+sign-off runs are given below. Each ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in the working checkout.
+
+- On route-r12a, ``--only slack,electrical,clocks`` read hold at FF of -1.6
+  ps on one scan link (position table to a bank's write data register),
+  where the flow read +2.1 ps. The repairs on routes now aim at 5 ps.
+- On route-r12b the electrical check failed on port ``tri_data[5]``, which a
+  remap had left on an AO22 input. Lone port cells are now kept.
+- On route-r12e and route-r12j the equivalence, structure, crossings and
+  RTL checks stopped at reading the netlist, since the bank taps' buffer
+  and net had one name.
+- Signoff-r12h on route-r12h ended SIGNOFF PASS (29 checks, setup +19.6 ps,
+  hold +4.6 ps), but the project's floorplan and scan check then failed on
+  core chains of unequal length (1,822 to 1,845), and the layout was
+  replaced.
+- Signoff-r12k on route-r12k (flow of commit 523156d) ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 338 s
+   PASS  slack        36 of 36 items passed, 342 s
+   PASS  power        3 of 3 items passed, 657 s
+   PASS  clocks       16 of 16 items passed, 1108 s
+   figures: ... power_mw=82.566 period_ns=0.943 setup_slack_ns=0.031081
+     hold_slack_ns=0.004943 ...
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+
+and every project check after it passed: the floorplan and scan targets,
+the pin map, the spare check and its four damaged copies, the views check
+and its four damaged copies, the SLVT share (26.3%), the clock report, 13 of
+13 setup stages, the scan shift (16 chains, 3,333 bits, 0 errors), the
+four-state reset (3,768 checks, 0 errors) and the group gate check (0
+errors). The record check wrote the run's 15 figures to ``signoff.csv`` as
+the new baseline. The run took 22 minutes.
+
+The figures of release 1.1 and 1.2 are given below.
+
+=====================================  ================  ================
+Figure                                 signoff-final     signoff-r12k
+=====================================  ================  ================
+setup at SS                            +20.6 ps          +31.1 ps
+hold at FF                             +2.4 ps           +4.9 ps
+power, sign-off workload               82.5 mW           82.6 mW
+clock / sequential / combinational     5.34 / 10.74 /    5.29 / 11.02 /
+                                       12.19 mW          12.02 mW
+cell area                              18,087 um2        18,164 um2
+static IR drop, worst rail             0.50%             0.51%
+=====================================  ================  ================

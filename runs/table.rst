@@ -54,4 +54,15 @@ signoff-final      6defad8         SIGNOFF PASS                            +20.6
 ci-6               cbfa5a6         CI passed                               -            -         -          -           -    -           signoff.rst
 ci-7               c1eaf03         CI passed                               -            -         -          -           -    -           signoff.rst
 release-1.1        c1eaf03         SIGNOFF PASS, release bars, lock        +20.6        0         +2.4 (FF)  -           0    18,087      signoff.rst, clock_power.rst
+route-r12a         6222771         GDS, sign-off hold missed -1.6 ps      +3.3         0         +2.1 (FF)  -           0    -           spares.rst, hold.rst
+route-r12b         before a25cea0  GDS, sign-off electrical failed         +17.2        0         +5.0 (FF)  -           0    -           spares.rst, hold.rst
+route-r12c         a25cea0         GDS                                     +14.9        0         +5.1 (FF)  -           0    -           spares.rst, hold.rst
+route-r12d         before 8047781  GDS                                     +20.1        0         +5.1 (FF)  -           0    -           spares.rst, hold.rst
+route-r12e         before 8047781  GDS, sign-off stopped at the netlist    +20.0        0         +5.2 (FF)  -           0    -           spares.rst, hold.rst
+route-r12g         before 237fc7f  GDS, scan chain end 64.7 um             -            -         -          -           -    -           spares.rst
+route-r12h         237fc7f         GDS                                     +6.9         0         +5.2 (FF)  -           0    -           spares.rst, hold.rst
+signoff-r12h       237fc7f         SIGNOFF PASS, floorplan check failed    +19.6        0         +4.6 (FF)  -           0    18,425      spares.rst
+route-r12i         not committed   GDS                                     +27.2        0         +5.1 (FF)  -           0    -           spares.rst, hold.rst
+route-r12j         e9364e5         GDS, sign-off stopped at the netlist    +24.0        0         +5.1 (FF)  -           0    -           spares.rst
+route-r12k         523156d         GDS                                     +24.0        0         +5.1 (FF)  34          0    -           spares.rst, hold.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

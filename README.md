@@ -27,78 +27,78 @@ listed in `tools/README.rst`.
 
 ## Release
 
-Release 1.1 is commit c1eaf03. It takes back the clock power that release
-1.0 spent on the position table's clock gate clones: a group gate above
-every sixteen entry gates stops the clock of 256 clones in every cycle that
-writes none of its entries (`runs/clock_power.rst`). Release 1.0 is commit
-c8316f6, whose files are unchanged there.
+Release 1.2 designs spare cells into the base layers, so
+that a late fix can be made on the metal and via layers alone: 94 groups of
+15 cells (inverters, two buffers, NAND2, NOR2, AOI/OAI 21 and 22, XOR2, an
+AO22 as the 2:1 mux, two scan flip-flops and a tie cell), every register
+within 20 um of a spare flip-flop on its own clock (specification, section
+12.7; `runs/spares.rst`). It also finds and fixes the cause of the SRAM hold
+work that release 1.1 left unexplained (`runs/hold.rst`, section 7). The RTL,
+testbench and bench of release 1.1 are unchanged. Release 1.1 is commit
+c1eaf03 and release 1.0 commit c8316f6, whose files are unchanged there.
 
-| Change from 1.0 | Release 1.0 | Release 1.1 |
+| Change from 1.1 | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Position table clocking | 256 entry gates, 4,096 clones on the ungated tree | 16 group gates above them, on a branch of their own from the first trunk buffer |
-| Clock tree power, sign-off workload | 14.4 mW | 5.34 mW (target at most 6.0) |
-| Block power, sign-off workload | 91.3 mW | 82.5 mW: clock 5.34, sequential 10.74, combinational 12.19, macros 54.24 |
-| Hold cells | 2,770 of 96,086 (2.9%) | 2,383 of 94,899 (2.5%) |
-| Hold repair on routes | pads narrowly met ends | mends only ends under 2 ps, then an ECO at FF alone |
-| `test_mode` and `scan_en` trees | `scan_en` by place, `test_mode` by repair | both by place |
-| Port buffers | left to the repairs | the stock port buffers kept from them |
-| Scan chain ends | reordered freely after the tree | kept within reach of the fixed scan pins, checked on the routed block |
-| `scan_en` timing | case analysis in both modes | timed in shift mode as an input |
-| Pins | placed by the placer | fixed where the 1.0 LEF draws them; LEF unchanged |
-| Views check | LEF pins, Liberty arcs | also input capacitances and LEF obstructions |
+| Spare cells | none | 94 groups, 1,410 cells (1.48%), 188 spare flip-flops (6 on `clk_axi`), placed legally and held |
+| Farthest register from a spare flip-flop of its clock | - | 18.4 um (`clk_core`), 5.8 um (`clk_axi`) |
+| Bank SRAM clocks | on the nearest ungated leaf | a buffer of its own, from the net three levels below the root on the way to that leaf |
+| SRAM input hold cells | 1,465 | 732 |
+| Hold cells | 2,383 of 94,899 (2.5%) | 1,709 of 95,243 (1.8%) |
+| Hold repair on routes | ends under 2 ps | ends under 5 ps |
+| Port cells kept from the repairs | stock port buffers | also any lone buffer or inverter at a port |
+| Clock tree power, sign-off workload | 5.34 mW | 5.29 mW |
+| Setup at SS, hold at FF (sign-off) | +20.6 ps, +2.4 ps | +31.1 ps, +4.9 ps |
 
-The release run, `make release` on a fresh clone of the release commit with
-an empty build folder beside the specification's lock (run release-1.1),
-ended SIGNOFF PASS with 30 checks passed (the lock and the record check of
-all 17 recorded figures among them), nothing open and `signoff/pending`
-empty, and every project check after it passed (`runs/signoff.rst`, section
-11). Its final DEF, netlist and every view but the GDS are byte for byte
-those of run signoff-final. Later commits change documents, records and the
-layout picture only.
+The release run of release 1.2 (`make release` on a fresh clone of the
+release commit beside the specification's lock, with an empty build folder)
+is recorded in `runs/signoff.rst`, section 12.
 
 The hand-off views are built by `make views` into `build/views` from a clean
 checkout of the release commit: the merged GDS, the abstract LEF, the
 Verilog netlist, Liberty and SPEF at SS and FF, and stand-alone SDC of the
 functional and shift modes. `doc/integration.rst` tells the GPU top owner how
 to place, supply, clock, time and test the ten instances. The outline, the
-macro places, the pin map and the LEF are those of release 1.0.
+macro places, the pin map and the LEF are those of release 1.0 (the LEF's
+SHA-256 begins 094e476e57d8); the Liberty views of release 1.2 differ from
+release 1.1's in their timing figures.
 
 ## Targets and results
 
-The figures below come from the layout of commit 6defad8 (RTL of commit
-01a9e99), which the release commit c1eaf03 builds unchanged: the layout run
-route-final, the sign-off run signoff-final on that layout (`make signoff
-SIGNOFF_FLAGS=--record`) and the release run release-1.1. Each row names
-the run that measured it.
+The figures below come from the layout of commit 523156d (RTL of commit
+01a9e99, which release 1.1 had as well): the layout run route-r12k, the
+sign-off run signoff-r12k on that layout (`make signoff
+SIGNOFF_FLAGS=--record`) and the release run release-1.2. Each row names the
+run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Triangle interval, sustained workload | at most 7 cycles | 7 | signoff-final, bench |
-| Setup latency, every triangle | at most 32 cycles, fixed | 15 for every triangle of the 12 runs | signoff-final, bench; `runs/stages.rst` (release-1.0) |
-| Quad fetch latency without conflicts | at most 7 cycles | 5 | signoff-final, bench |
-| Coverage, lines and branches | 90% | 100%, 100% (4 unreachable points excluded) | signoff-final, coverage |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% (the survivor proved equivalent) | signoff-final, mutants; `make mutant-proof` |
-| Synthesized cells (LANES 4) | at most 156,000 | 70,890 | signoff-final, size |
-| Planned size | about 52,000 placed cells | 94,899 routed; restated | route-final; specification, section 12.1 |
-| Die area (goal) | at most 47,704 um2 | 47,703.4 um2 (154.44 x 308.88 um) | signoff-final, goals |
+| Triangle interval, sustained workload | at most 7 cycles | 7 | signoff-r12k, bench |
+| Setup latency, every triangle | at most 32 cycles, fixed | 15 for every triangle of the 12 runs | signoff-r12k, bench; `runs/stages.rst` (release-1.0) |
+| Quad fetch latency without conflicts | at most 7 cycles | 5 | signoff-r12k, bench |
+| Coverage, lines and branches | 90% | 100%, 100% (4 unreachable points excluded) | signoff-r12k, coverage |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% (the survivor proved equivalent) | signoff-r12k, mutants; `make mutant-proof` |
+| Synthesized cells (LANES 4) | at most 156,000 | 70,890 | signoff-r12k, size |
+| Planned size | about 52,000 placed cells | 95,243 routed, 1,410 of them spares; restated | route-r12k; specification, section 12.1 |
+| Die area (goal) | at most 47,704 um2 | 47,703.4 um2 (154.44 x 308.88 um) | signoff-r12k, goals |
 | Utilization at RTL freeze | 53% | 53.0% at the outline | `runs/placement.rst`, `make layout-check` |
-| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met | setup +20.6 ps (SS), hold +2.4 ps (FF) | signoff-final, slack |
-| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13, 83.3% to 90.4% | route-final, `6_final_stages.rpt` |
-| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps; 1.1: clk_core at most 330 ps | 320.2 / 290.9 ps at SS | signoff-final, `make layout-clock` |
-| Skew | 80 ps | 40.7 ps | signoff-final, clocks |
-| Clock tree power, sign-off workload (1.1) | at most 6.0 mW | 5.34 mW (14.4 in 1.0) | signoff-final, power; `runs/clock_power.rst` |
-| Block power, sign-off workload (1.1) | reported with its parts | 82.5 mW: clock 5.34, sequential 10.74, combinational 12.19, macros 54.24 | signoff-final, power |
-| Hold repair (1.1: at most 3%) | a few percent of the cells | 2,383 hold cells of 94,899 (2.5%) | route-final, `6_final_hold_cells.rpt`; `runs/hold.rst` |
-| SLVT share | at most 32% of cells | 26.2% of the routed cells | signoff-final, `make signoff-own` |
-| Routing on M1 to M7 | no violation | 0 | signoff-final, routing |
-| Static IR drop | 3% per rail | 0.50% (3.5 mV) at 82.5 mW | signoff-final, ir |
-| Scan shift through all 16 chains | no error | 0 errors, 27,375 flops; chain ends at most 60.1 um from their pins | signoff-final, `make scan-shift` on the routed netlist; route-final, scan check |
-| Four-state reset | no unknown control output | 0 errors | signoff-final, `make reset-check` |
-| Group gates open only in their writes | no error | 0 errors in 20,456 cycles | signoff-final, `make gating-check` |
-| DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-final |
-| Hand-off views | LEF pins equal and every routed shape under an obstruction, Liberty arcs within 2 ps and input capacitances within 0.001 fF | 1,105 pins equal, 0 of 7,516,487 shapes outside, worst 0.72 ps and 0.00009 fF | signoff-final, `make views-check` |
-| LEF of release 1.0 kept | unchanged | same file (094e476e57d8) | route-final, `make views` |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks, nothing open | release-1.1 |
+| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met | setup +31.1 ps (SS), hold +4.9 ps (FF) | signoff-r12k, slack |
+| Setup stages, routed, SS | positive, at least 60% of the period | 13 of 13 | route-r12k, `6_final_stages.rpt` |
+| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps; from 1.1: clk_core at most 330 ps | 318.9 / 289.4 ps at SS | route-r12k, `make layout-clock` |
+| Skew | 80 ps | 73.5 ps over all sinks with the SRAM clock pins, 41.0 ps over the registers (SS) | route-r12k, `make layout-clock` |
+| Clock tree power, sign-off workload (from 1.1) | at most 6.0 mW | 5.29 mW | signoff-r12k, power |
+| Block power, sign-off workload | reported with its parts | 82.6 mW: clock 5.29, sequential 11.02, combinational 12.02, macros 54.25 | signoff-r12k, power |
+| Hold repair (from 1.1: at most 3%) | a few percent of the cells | 1,709 hold cells of 95,243 (1.8%) | route-r12k, `6_final_hold_cells.rpt`; `runs/hold.rst` |
+| Spare cells (1.2) | about 1%, every register within 20 um of a group, the mix in each | 1.48%; 18.4 um (`clk_core`), 5.8 um (`clk_axi`); 94 of 94 groups whole | signoff-r12k, `make spare-check` |
+| SLVT share | at most 32% of cells | 26.3% of the routed cells | signoff-r12k, `make signoff-own` |
+| Routing on M1 to M7 | no violation | 0 | signoff-r12k, routing |
+| Static IR drop | 3% per rail | 0.51% (3.6 mV) at 82.6 mW | signoff-r12k, ir |
+| Scan shift through all 16 chains | no error | 0 errors, 27,563 flops; chain ends at most 60.0 um from their pins | signoff-r12k, `make scan-shift` on the routed netlist; route-r12k, scan check |
+| Four-state reset | no unknown control output | 0 errors | signoff-r12k, `make reset-check` |
+| Group gates open only in their writes | no error | 0 errors in 20,456 cycles | signoff-r12k, `make gating-check` |
+| DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r12k |
+| Hand-off views | LEF pins equal and every routed shape under an obstruction, Liberty arcs within 2 ps and input capacitances within 0.001 fF | pass | signoff-r12k, `make views-check` |
+| LEF of release 1.0 kept | unchanged | same file (094e476e57d8) | route-r12k, `make views` |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS on signoff-r12k (29 checks); release run in `runs/signoff.rst`, section 12 | release-1.2 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -116,17 +116,23 @@ change no output (`make mutant-proof`); the group gate check and its fault
 case (`make gating-check`); synthesis at both lane counts with LANES set to
 4; the layout with clock gates cloned by placement cluster below the group
 gates, scan chains dealt by group and ordered by clock leaf with their ends
-kept near the pins, hold repair on routes of the ends under 2 ps only, the
-stock port buffers kept from the repairs, and the pins of release 1.0; every target of
-release 1.1 (`runs/clock_power.rst`); the power grid
-(`runs/grid.rst`); the hand-off views built by `make views` and held
-together by `make views-check`, with the LEF and both Liberty files kept in
-`views/`; `make signoff` and `make release` (runs
-signoff-final and release-1.1) and `.ci/run` from a clean clone with a bare
-environment (run ci-7). `signoff/pending` is empty, and the release run
-left nothing open.
+kept near the pins, hold repair on routes of the ends under 5 ps only, the
+port cells kept from the repairs, the pins of release 1.0, the bank SRAM
+clock taps and the spare cells of release 1.2 with their review
+(`doc/design_review.rst`, section 6) and their check (`make spare-check`,
+with four damaged copies in `make spare-check-fault`); every target of
+release 1.1 and 1.2; the power grid (`runs/grid.rst`); the hand-off views
+built by `make views` and held together by `make views-check`, with the LEF
+and both Liberty files kept in `views/`; `make signoff` on release 1.2's
+layout (run signoff-r12k). `signoff/pending` is empty.
 
 Open or weak:
+- ECO 1 (culling by facing, release 1.3) is under way: its patches, testbench
+  cases and review (`eco/README.rst`, `doc/design_review.rst`, section 7), the
+  layout script on the spare cells and the ECO's sign-off configuration are
+  in the repository, and `make layout-eco` routes it on release 1.2's
+  database (`runs/eco1.rst`). It is not signed off in this release, and
+  `make signoff` runs release 1.2 alone.
 - The sign-off command's own mutant check still lists survivor 104, since
   its proof stops after 20 s of CPU whatever the patience. The project's
   proof of it starts from the all-zero state, as that check does.
@@ -135,12 +141,18 @@ Open or weak:
   cell on the same nets, traced back through buffers, and proves the folded
   netlist. The sign-off command's equiv and rtl checks read the netlist with
   its clones (`tools/README.rst`, section 4).
-- The SRAM inputs took 1,465 hold cells against 898 in release 1.0, which
-  was not studied, and the hold cells varied from 1,941 to 2,383 over the
-  last three layouts (`runs/hold.rst`, section 6). The worst hold slack at
-  sign-off is +2.4 ps (FF, a scan link), against +6.3 ps in release 1.0,
-  since the repairs no longer pad ends that meet hold. The chain ends lie
-  up to 60.1 um from their fixed scan pins, against a reach of 61.8 um.
+- The hold cells still vary by several hundred between layouts of one
+  structure (1,507 to 2,107 over the layouts with the bank taps), in the
+  data inputs fed from the ports and in the repairs on routes
+  (`runs/hold.rst`, section 7); a tree-step estimate closer to the routed
+  wires was not tried. The skew over all sinks, with the bank clocks taken
+  ahead on purpose, is 73.5 ps at SS, 6.5 ps inside the limit. The chain
+  ends lie up to 60.0 um from their fixed scan pins, against a reach of
+  61.8 um.
+- The spare check measures a register's reach to the centre of its nearest
+  group, not to each of the group's cells; a gated clock on a spare flop and
+  far ``clk_axi`` spares fail its clock and reach rules but have no damaged
+  copy of their own (`runs/spares.rst`, section 4).
 - The kit has one set of extraction rules, so the SS and FF SPEF views hold
   the same wiring, and the SRAM timing views are typical only, so paths
   through the macros are estimates. The shift-mode SDC view is not compared
@@ -163,8 +175,8 @@ Open or weak:
   top's bump plan was not available to check it.
 - The stock DRC deck breaks 12 rules on any block, and the sign-off run does
   not judge those markers.
-- Release 1.0 (commit c8316f6) was not built again during this work; its
-  files are unchanged in that commit.
+- Releases 1.0 and 1.1 (commits c8316f6 and c1eaf03) were not built again
+  during this work; their files are unchanged in those commits.
 
 ## Use
 
@@ -182,6 +194,8 @@ sign-off. `build/` may be a link to a cache folder.
 | `make views` | The hand-off views in `build/views`: merged GDS, abstract LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes |
 | `make views-check` | The views held together: LEF pins and obstructions against the DEF, Liberty arcs against flat timing within 2 ps and input capacitances against the block's cell pins and SPEF wire within 0.001 fF (`views-check-damage` shows it failing) |
 | `make views-update` | Copies the LEF and both Liberty files into `views/` after a layout change |
+| `make spare-check` | The spare groups of the routed block: mix, ties, clocks, chains and reach per clock (`spare-check-fault` shows it failing) |
+| `make layout-eco` | ECO 1 on the spare cells of the routed block, as the layout variant `eco1` (`runs/eco1.rst`) |
 | `make signoff` | Layout to GDS, the views, the whole sign-off run and the project's own checks |
 | `make release` | The same with the sign-off command's release bars |
 
