@@ -215,11 +215,14 @@ pin-map-check:
 
 # Every register of the routed block must lie within reach of a spare group,
 # each group must hold the whole mix with its inputs tied and its outputs
-# open, and enough spare flops must sit on clk_axi.
+# open, and enough spare flops must sit on clk_axi. At global placement the
+# registers may still stand over the macros, so the reach is judged on the
+# routed block alone.
 SPARE_DEF   ?= $(FLOW_RESULTS)/6_final.def
 SPARE_LEFS  := $(addprefix $(ASAP7_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeram7_256x256.lef)
-SPARE_CHECK  = $(PYTHON) scripts/spare_check.py --reach-um 20 --min-axi-flops 4 --lef $(SPARE_LEFS) --
+SPARE_REACH ?=
+SPARE_CHECK  = $(PYTHON) scripts/spare_check.py --reach-um 20 --min-axi-flops 4 $(SPARE_REACH) --lef $(SPARE_LEFS) --
 
 spare-check:
 	$(SPARE_CHECK) $(SPARE_DEF)
@@ -298,5 +301,5 @@ ci-layout:
 	$(MAKE) equiv
 	$(MAKE) equiv-merge-fault
 	$(MAKE) layout-check
-	$(MAKE) spare-check SPARE_DEF=$(PLACED_DEF)
+	$(MAKE) spare-check SPARE_DEF=$(PLACED_DEF) SPARE_REACH=--no-reach
 	$(MAKE) signoff-early

@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--spread-um", type=float, default=6.0,
                         help="largest distance from a group's centre to its cells")
     parser.add_argument("--min-axi-flops", type=int, default=4)
+    parser.add_argument("--no-reach", action="store_true",
+                        help="leave out the reach, for a placement whose cells are not yet legal")
     parser.add_argument("--axi-gate", default="u_divider_gate")
     arguments = parser.parse_args()
 
@@ -343,7 +345,7 @@ def main():
         if distance > worst[clock][0]:
             worst[clock] = (distance, name, nearest)
     for clock, (distance, name, nearest) in worst.items():
-        if distance > arguments.reach_um:
+        if distance > arguments.reach_um and not arguments.no_reach:
             faults.append(f"{name} ({clock}) is {distance:.1f} um from its nearest group "
                           f"with a {clock} flop, spare_g{nearest:03d} (reach {arguments.reach_um} um)")
 
@@ -370,6 +372,8 @@ def main():
     for clock, (distance, name, nearest) in worst.items():
         if name:
             print(f"worst reach       {distance:.1f} um on {clock} ({name} to spare_g{nearest:03d})")
+    if arguments.no_reach:
+        print("note: the reach is not judged here, since the cells are not yet legal")
     print(f"registers         {design_flops}")
     print(f"utilization       {100.0 * cell_area / free:.1f}% with spares, "
           f"{100.0 * (cell_area - spare_area) / free:.1f}% without")
@@ -378,7 +382,10 @@ def main():
     if faults:
         print(f"FAIL spare-check: {len(faults)} faults")
         return 1
-    print(f"PASS spare-check: {len(groups)} groups, every register within {arguments.reach_um} um of a spare flop on its clock")
+    if arguments.no_reach:
+        print(f"PASS spare-check: {len(groups)} groups whole, tied, clocked and chained; reach not judged")
+    else:
+        print(f"PASS spare-check: {len(groups)} groups, every register within {arguments.reach_um} um of a spare flop on its clock")
     return 0
 
 
