@@ -129,14 +129,16 @@ signoff-early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error no placed layout: the layout flow names none in PLACED_DEF))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
 
-# The whole sign-off: the layout from a clean checkout to GDS, the sign-off
-# command in both modes and every group, and the project's own checks.
+# The whole sign-off: the layout of release 1.2 from a clean checkout to GDS,
+# the sign-off command in both modes and every group, and the project's own
+# checks, then ECO 1 on that layout with its own configuration and checks.
 FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
 
 signoff: layout-route
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
+	$(MAKE) signoff-eco
 
 # The release run is the whole sign-off with the release bars, under which
 # nothing may be open.
@@ -162,7 +164,7 @@ views-eco-update: views-eco
 	@mkdir -p views/eco1
 	cp $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib views/eco1/
 
-signoff-eco: layout-eco eco-synth
+signoff-eco: layout-eco eco-netlist
 	$(MAKE) views-eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own-eco

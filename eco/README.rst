@@ -14,8 +14,9 @@ fields clear, their reset value, the block behaves as release 1.2. The
 function is given in *Attribute setup block: specification*, section 2.2,
 and the sampling cycle in *Attribute setup block: interface*, section 4.
 
-The change will be made on the metal layers with the spare cells of release
-1.2, so it adds no ``clk_core`` register. Its four flip-flops are all on
+The change is made on the metal and via layers of release 1.2's routed block,
+with its spare cells (``eco1_spares.tcl``, record *ECO 1: culling by facing
+on the metal layers*), so it adds no ``clk_core`` register. Its four flip-flops are all on
 ``clk_axi`` in ``axi_regs``: the two fields and bits 3:2 of the write data
 register ``w_data_reg``. The cull register of ``setup_front`` reads the fields
 directly at the ``clk_core`` edge that closes A + 6. ``clk_axi`` is
@@ -38,6 +39,8 @@ File                     Content
                          tests)
 ``reset.patch``          CONTROL read after each reset in the reset check
 ``late_sampling.patch``  fault case with the fields sampled at A + 7
+``eco1_spares.tcl``      the change on the routed block: the spare cells that
+                         it takes and the nets that it wires
 ``design.py``            design description naming the patched copies
 ``eco.mk``               the make targets below
 =======================  ======================================================
@@ -45,9 +48,10 @@ File                     Content
 2 Building
 ==========
 
-The targets are given below. Each works on copies under ``build/eco``, and
-all but ``eco-reset-check-fault`` are redone only when the content of their
-inputs changes.
+The targets are given below. The first five work on copies under
+``build/eco``, and the layout targets on the layout variant beside release
+1.2's routed block. All but the fault cases are redone only when the content
+of their inputs changes.
 
 ==============================  ===============================================
 Target                          Result
@@ -62,6 +66,17 @@ Target                          Result
 ``make eco-reset-check-fault``  the same check on a copy without the reset of
                                 CULL_CW, which must fail
 ``make eco-bench-faults``       the patched testbench on two wrong designs
+``make layout-eco``             the change on the spare cells of the routed
+                                block, routed with every other net held, as
+                                the layout variant ``eco1``
+``make views-eco``              the ECO's hand-off views, with the patched RTL
+                                and its file list, in ``build/views-eco1``
+``make clock-wires``            every clock net's routed shapes of the ECO
+                                held to release 1.2's (``clock-wires-fault``
+                                shows it failing)
+``make signoff-eco``            the sign-off command on the ECO's
+                                configuration and the project's checks of the
+                                change; ``make signoff`` ends with it
 ==============================  ===============================================
 
 The sign-off configuration ``signoff/attribute_setup_eco.toml`` reads

@@ -12,7 +12,7 @@ ECO_INPUTS    = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/cells/*.
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_NETLIST   = $(ECO_DIR)/synth/lanes$(LANES)/$(TOP).v
 
-.PHONY: eco-source eco-synth eco-reset-check eco-reset-check-fault eco-bench-faults
+.PHONY: eco-source eco-synth eco-netlist eco-reset-check eco-reset-check-fault eco-bench-faults
 
 # $(call eco_patch,FOLDER,PATCHES) applies each patch to the copies in FOLDER
 define eco_patch
@@ -48,6 +48,26 @@ $(ECO_DESIGN): $(ECO_DIR)/source.sha256
 eco-synth: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DIR) \
 	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_NETLIST)
+
+# The netlist that the ECO's layout is proved against: release 1.2's
+# synthesized netlist with the cones of the registers that the change gives
+# copied in from the synthesis of the patched RTL. A fresh synthesis builds
+# the lanes' products another way, which the equivalence check could not
+# decide for 151 registers.
+ECO_REGISTERS := u_axi_regs.w_data_reg[2] u_axi_regs.w_data_reg[3] u_axi_regs.cull_cw \
+                 u_axi_regs.cull_ccw u_axi_regs.axi_rdata[2] u_axi_regs.axi_rdata[3] \
+                 u_axi_regs.axi_rdata[8] u_axi_regs.axi_rdata[9] u_setup_front.cull
+ECO_PATCHED   := $(ECO_DIR)/patched/$(TOP).v
+
+eco-netlist: $(ECO_PATCHED)
+
+$(ECO_DIR)/patched/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	@$(MAKE) --no-print-directory eco-synth
+	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) eco/patch_netlist.py,$(ECO_REGISTERS))
+
+$(ECO_PATCHED): $(ECO_DIR)/patched/inputs.sha256
+	$(PYTHON) eco/patch_netlist.py $(SYNTH_NETLIST) $(ECO_NETLIST) \
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') -o $@
 
 # ------------------------------------------------------------------------------
 # Four-state reset

@@ -12,7 +12,7 @@ layout = "build/flow/results/asap7/attribute_setup/eco1"
 start  = "build/flow/results/asap7/attribute_setup/base"
 
 [files]
-synth = "build/eco/synth/lanes4/attribute_setup.v"
+synth = "build/eco/patched/attribute_setup.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
@@ -23,8 +23,8 @@ gds   = "$layout/6_final.gds"
 [frozen]
 start  = "$start/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "ECO 1 is made on the metal and via layers of the signal routing (M1 to M7) alone, by wiring spare cells that release 1.2 placed; cells, places, the clock tree and the supply layers M8 and M9 stay"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "ECO 1 is made on the metal and via layers of the signal routing alone (M1 to M7, V1 to V6 may change), by wiring spare cells that release 1.2 placed; cells, places, pins, the clock tree and the supply layers M8 and M9 with their vias stay"
 
 [[goal]]
 figure = "cells_added"
