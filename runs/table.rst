@@ -65,4 +65,11 @@ signoff-r12h       237fc7f         SIGNOFF PASS, floorplan check failed    +19.6
 route-r12i         not committed   GDS                                     +27.2        0         +5.1 (FF)  -           0    -           spares.rst, hold.rst
 route-r12j         e9364e5         GDS, sign-off stopped at the netlist    +24.0        0         +5.1 (FF)  -           0    -           spares.rst
 route-r12k         523156d         GDS                                     +24.0        0         +5.1 (FF)  34          0    -           spares.rst, hold.rst
+signoff-r12k       523156d         SIGNOFF PASS                            +31.1        0         +4.9 (FF)  -           0    18,164      signoff.rst
+ci-12              c338eb3         CI, failed at the spare check           -            -         -          -           -    -           signoff.rst
+release-1.2a       c338eb3         sign-off, stopped by the memory limit   -            -         -          -           -    -           signoff.rst, eco1.rst
+eco1-r12k          b7f2c6e         ECO on the spares, GDS                  +24.0        0         +5.1 (FF)  -           0    -           eco1.rst
+signoff-eco1       b7f2c6e         sign-off, frozen failed, stopped        -            -         -          -           -    -           eco1.rst
+signoff-eco2       before b9fa820  sign-off, equiv undecided               +31.1        0         +4.9 (FF)  -           0    18,164      eco1.rst
+signoff-equiv      b9fa820         equiv alone, passed                     -            -         -          -           -    -           eco1.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

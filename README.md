@@ -11,12 +11,12 @@ top as GDS, LEF, netlist and Liberty.
 
 <img src="doc/layout_small.png" alt="Routed block" width="160" align="right">
 
-The picture shows the routed block of release 1.1 (run route-final, north
-up, supply wiring left out): the
-eight parameter banks in two columns on the east side, the record macros in
-the northeast and the position table in the west half. It is a reduced copy
-of `runs/route.png`, drawn by `make layout-route-image` and scaled with
-ImageMagick.
+The picture shows the routed block of release 1.3 (run eco1-r12k, north
+up, supply wiring left out): the eight parameter banks in two columns on the
+east side, the record macros in the northeast and the position table in the
+west half. It is a reduced copy of `runs/route.png`, drawn by the flow's
+picture script (`flow/image.tcl`, as `make layout-route-image` runs it) from
+the ECO's final DEF and scaled with ImageMagick.
 
 The design is described in `doc/specification.rst` (function, arithmetic,
 frame schedule, size, floorplan, clocking and power grid), `doc/interface.rst`
@@ -27,31 +27,36 @@ listed in `tools/README.rst`.
 
 ## Release
 
-Release 1.2 designs spare cells into the base layers, so
-that a late fix can be made on the metal and via layers alone: 94 groups of
-15 cells (inverters, two buffers, NAND2, NOR2, AOI/OAI 21 and 22, XOR2, an
-AO22 as the 2:1 mux, two scan flip-flops and a tie cell), every register
-within 20 um of a spare flip-flop on its own clock (specification, section
-12.7; `runs/spares.rst`). It also finds and fixes the cause of the SRAM hold
-work that release 1.1 left unexplained (`runs/hold.rst`, section 7). The RTL,
-testbench and bench of release 1.1 are unchanged. Release 1.1 is commit
-c1eaf03 and release 1.0 commit c8316f6, whose files are unchanged there.
+Release 1.3 is ECO 1, culling by facing, made on the metal and via layers of
+release 1.2 alone with its spare cells: CONTROL bits 2 and 3 (CULL_CW,
+CULL_CCW) cull clockwise or counter-clockwise triangles, and IDENT reads
+revision 0x02 (specification, section 2.2; interface, section 4). The RTL,
+model, testbench and reset check changes are patches in `eco/`, which make
+applies to copies; the repository's RTL and testbench stay those of release
+1.2, whose layout `make` rebuilds before the ECO is made on it
+(`runs/eco1.rst`). Release 1.2 designed the spare cells into the base
+layers (specification, section 12.7; `runs/spares.rst`) and fixed the cause
+of the SRAM hold work that release 1.1 left unexplained (`runs/hold.rst`,
+section 7). Release 1.1 is commit c1eaf03 and release 1.0 commit c8316f6.
+The release commits of 1.2 and 1.3 are named in `runs/signoff.rst`,
+sections 12 and 13.
 
-| Change from 1.1 | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Spare cells | none | 94 groups, 1,410 cells (1.48%), 188 spare flip-flops (6 on `clk_axi`), placed legally and held |
-| Farthest register from a spare flip-flop of its clock | - | 18.4 um (`clk_core`), 5.8 um (`clk_axi`) |
-| Bank SRAM clocks | on the nearest ungated leaf | a buffer of its own, from the net three levels below the root on the way to that leaf |
-| SRAM input hold cells | 1,465 | 732 |
-| Hold cells | 2,383 of 94,899 (2.5%) | 1,709 of 95,243 (1.8%) |
-| Hold repair on routes | ends under 2 ps | ends under 5 ps |
-| Port cells kept from the repairs | stock port buffers | also any lone buffer or inverter at a port |
-| Clock tree power, sign-off workload | 5.34 mW | 5.29 mW |
-| Setup at SS, hold at FF (sign-off) | +20.6 ps, +2.4 ps | +31.1 ps, +4.9 ps |
+| Change | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Function | zero-area culling | as 1.1 | culling by facing too (CONTROL bits 3:2), IDENT revision 0x02 |
+| Spare cells | none | 94 groups, 1,410 cells (1.48%), 188 spare flip-flops (6 on `clk_axi`), every register within 20 um of a spare flip-flop of its clock | 38 of them wired into ECO 1 |
+| Base layers | - | new layout | those of 1.2: no cell added, removed, moved or resized |
+| Bank SRAM clocks | on the nearest ungated leaf | a buffer of its own, three levels below the root | as 1.2 |
+| Hold cells | 2,383 of 94,899 (2.5%) | 1,709 of 95,243 (1.8%), 732 of them on SRAM inputs (1,465 in 1.1) | as 1.2 |
+| Setup at SS, hold at FF (sign-off) | +20.6 ps, +2.4 ps | +31.1 ps, +4.9 ps | +31.1 ps, +4.9 ps |
+| Clock tree power, block power | 5.34 mW, 82.5 mW | 5.29 mW, 82.6 mW | 5.29 mW, 82.6 mW |
+| Ports read | `axi_wdata[1:0]` of the write data | as 1.1 | also `axi_wdata[3:2]`, timed at 945 ps |
+| Views | LEF of 1.0, Liberty of 1.1 | LEF of 1.0, Liberty in `views/` | LEF of 1.0, Liberty in `views/eco1/`, patched RTL and its file list |
 
-The release run of release 1.2 (`make release` on a fresh clone of the
-release commit beside the specification's lock, with an empty build folder)
-is recorded in `runs/signoff.rst`, section 12.
+Each release run (`make release` on a fresh clone of the release commit
+beside the specification's lock, with an empty build folder) is recorded in
+`runs/signoff.rst`: release 1.2 in section 12 and release 1.3, which builds
+release 1.2, makes the ECO and signs off both configurations, in section 13.
 
 The hand-off views are built by `make views` into `build/views` from a clean
 checkout of the release commit: the merged GDS, the abstract LEF, the
@@ -59,16 +64,22 @@ Verilog netlist, Liberty and SPEF at SS and FF, and stand-alone SDC of the
 functional and shift modes. `doc/integration.rst` tells the GPU top owner how
 to place, supply, clock, time and test the ten instances. The outline, the
 macro places, the pin map and the LEF are those of release 1.0 (the LEF's
-SHA-256 begins 094e476e57d8); the Liberty views of release 1.2 differ from
-release 1.1's in their timing figures.
+SHA-256 begins 094e476e57d8). The ECO's views are built by `make views-eco`
+into `build/views-eco1`, with the patched RTL and its file list for the top's
+simulation, and `doc/integration.rst`, section 12, says what the top takes
+again for releases 1.2 and 1.3.
 
 ## Targets and results
 
 The figures below come from the layout of commit 523156d (RTL of commit
 01a9e99, which release 1.1 had as well): the layout run route-r12k, the
 sign-off run signoff-r12k on that layout (`make signoff
-SIGNOFF_FLAGS=--record`) and the release run release-1.2. Each row names the
-run that measured it.
+SIGNOFF_FLAGS=--record`) and the release runs. The rows marked 1.3 come from
+ECO 1 on that layout: its layout run eco1-r12k (`make layout-eco`, commit
+b9fa820's scripts), its sign-off runs signoff-eco2 and signoff-equiv, and
+the project's checks of the change. The ECO leaves the base figures above
+them as they are but where a row says otherwise. Each row names the run that
+measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -89,6 +100,10 @@ run that measured it.
 | Block power, sign-off workload | reported with its parts | 82.6 mW: clock 5.29, sequential 11.02, combinational 12.02, macros 54.25 | signoff-r12k, power |
 | Hold repair (from 1.1: at most 3%) | a few percent of the cells | 1,709 hold cells of 95,243 (1.8%) | route-r12k, `6_final_hold_cells.rpt`; `runs/hold.rst` |
 | Spare cells (1.2) | about 1%, every register within 20 um of a group, the mix in each | 1.48%; 18.4 um (`clk_core`), 5.8 um (`clk_axi`); 94 of 94 groups whole | signoff-r12k, `make spare-check` |
+| Metal-only ECO (1.3) | no cell added, removed, moved or resized; no net rerouted but the change's | 0, 0, 0, 0; 66 nets, all the change's | signoff-eco2, frozen and goals |
+| Frozen base of the ECO (1.3) | ports, pins, pin order, outline, base layers, clock tree, M8 and M9 unchanged | 0 changes in each | signoff-eco2, frozen |
+| Clock wires of the ECO (1.3) | every clock net's routed shapes those of 1.2 | 9,738 clock nets, every shape equal | `make clock-wires` on eco1-r12k |
+| ECO function (1.3) | equal to the patched RTL | equal to the patched netlist (equiv) and to the patched RTL (rtl); 12 runs of the patched testbench on RTL and netlists | signoff-eco2 (rtl, gatesim, bench), signoff-equiv (equiv) |
 | SLVT share | at most 32% of cells | 26.3% of the routed cells | signoff-r12k, `make signoff-own` |
 | Routing on M1 to M7 | no violation | 0 | signoff-r12k, routing |
 | Static IR drop | 3% per rail | 0.51% (3.6 mV) at 82.6 mW | signoff-r12k, ir |
@@ -121,18 +136,28 @@ port cells kept from the repairs, the pins of release 1.0, the bank SRAM
 clock taps and the spare cells of release 1.2 with their review
 (`doc/design_review.rst`, section 6) and their check (`make spare-check`,
 with four damaged copies in `make spare-check-fault`); every target of
-release 1.1 and 1.2; the power grid (`runs/grid.rst`); the hand-off views
-built by `make views` and held together by `make views-check`, with the LEF
-and both Liberty files kept in `views/`; `make signoff` on release 1.2's
-layout (run signoff-r12k). `signoff/pending` is empty.
+release 1.1 and 1.2; ECO 1 of release 1.3 on the metal layers with its
+function review (`doc/design_review.rst`, section 7), its patched testbench
+cases in the twelve runs, its reset check, its layout on 38 spare cells with
+only its 66 nets routed, its frozen base, its clock wire check (`make
+clock-wires`, with a moved segment in `make clock-wires-fault`) and its
+views; the power grid (`runs/grid.rst`); the hand-off views built by `make
+views` and `make views-eco` and held together by `make views-check`, with
+the LEF and the Liberty files kept in `views/` and `views/eco1/`; `make
+signoff` on release 1.2's layout and the ECO (runs signoff-r12k,
+signoff-eco2 and signoff-equiv). `signoff/pending` is empty.
 
 Open or weak:
-- ECO 1 (culling by facing, release 1.3) is under way: its patches, testbench
-  cases and review (`eco/README.rst`, `doc/design_review.rst`, section 7), the
-  layout script on the spare cells and the ECO's sign-off configuration are
-  in the repository, and `make layout-eco` routes it on release 1.2's
-  database (`runs/eco1.rst`). It is not signed off in this release, and
-  `make signoff` runs release 1.2 alone.
+- The ECO's layout is proved against release 1.2's synthesized netlist with
+  the cones of the nine changed registers copied in from a synthesis of the
+  patched RTL (`eco/patch_netlist.py`), since a fresh synthesis builds the
+  lanes' products another way and the equivalence check left 151 lane
+  registers undecided against it (run signoff-eco2). The rtl check holds the
+  layout to the patched RTL itself. The wrong designs of the function review
+  were run once by hand and are not make targets (`runs/eco1.rst`).
+- One inverter of the change stands 50.5 um from the pins it joins, since
+  the AXI corner's three groups hold fewer inverters than the change takes;
+  its paths meet timing with room (`runs/eco1.rst`, section 3).
 - The sign-off command's own mutant check still lists survivor 104, since
   its proof stops after 20 s of CPU whatever the patience. The project's
   proof of it starts from the all-zero state, as that check does.
@@ -186,7 +211,7 @@ sign-off. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (bench, coverage, mutants, the proof of the one surviving mutant), layout through global placement, equivalence, floorplan check and early sign-off (CI runs `make -j2 ci`) |
+| `make ci` | The test command: function checks (bench, coverage, mutants, the proof of the one surviving mutant), the ECO's patched testbench and reset check, layout through global placement, equivalence, floorplan and spare checks and early sign-off (CI runs `make -j2 ci`) |
 | `make synth` | Synthesis of the block (`make synth-lanes` for 4 and 5 lanes) |
 | `make layout-route` | Layout from the netlist to GDS |
 | `make equiv` | Equivalence of the placed netlist against the RTL |
@@ -196,7 +221,9 @@ sign-off. `build/` may be a link to a cache folder.
 | `make views-update` | Copies the LEF and both Liberty files into `views/` after a layout change |
 | `make spare-check` | The spare groups of the routed block: mix, ties, clocks, chains and reach per clock (`spare-check-fault` shows it failing) |
 | `make layout-eco` | ECO 1 on the spare cells of the routed block, as the layout variant `eco1` (`runs/eco1.rst`) |
-| `make signoff` | Layout to GDS, the views, the whole sign-off run and the project's own checks |
+| `make views-eco` | The ECO's hand-off views in `build/views-eco1`, with the patched RTL and its file list |
+| `make signoff-eco` | The ECO's layout, views, sign-off on `signoff/attribute_setup_eco.toml` and project checks; `make signoff` ends with it |
+| `make signoff` | Release 1.2's layout to GDS, the views, the whole sign-off run and the project's own checks, then ECO 1 on it with its own sign-off and checks |
 | `make release` | The same with the sign-off command's release bars |
 
 Stages are redone only when the content of their inputs changes. The views
