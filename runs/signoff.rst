@@ -516,3 +516,34 @@ clock / sequential / combinational     5.34 / 10.74 /    5.29 / 11.02 /
 cell area                              18,087 um2        18,164 um2
 static IR drop, worst rail             0.50%             0.51%
 =====================================  ================  ================
+
+``make release SIGNOFF_JOBS=12`` was run as one command on a fresh clone of
+commit c338eb3, the release commit of release 1.2, beside the
+specification's lock, with an empty build folder (run release-1.2). It
+started at 23:49:15 and ended at 00:16:55 UTC on 2026-12-21/22, 28 minutes
+from synthesis to the last project check. The run ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=82.566 period_ns=0.943 setup_slack_ns=0.031081
+     hold_slack_ns=0.004943 ...
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+
+and every project check after it passed, as in signoff-r12k. The release
+bars left nothing open, and ``signoff/pending`` holds no row. Its final DEF
+(b3f3d5b90dd5) and netlist (15dc65f4c294) are those of route-r12k byte for
+byte. A first attempt (release-1.2a), started beside the ECO's first
+sign-off run, was stopped by the machine's memory limit during its own
+sign-off and is not counted.
+
+``.ci/run`` on a fresh clone of commit c338eb3 (run ci-12) failed at the
+spare check on the placed DEF, where a register still stood over a bank
+macro 22.1 um from a group. The check at global placement now leaves the
+reach to the routed block (commit b65b89f), and ``.ci/run`` on a fresh clone
+of commit 5c1faba, with an empty build folder, an empty HOME and only PATH in
+the environment, passed in 7.2 minutes (run ci-13, 23:59:42 to 00:06:52
+UTC).

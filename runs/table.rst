@@ -72,4 +72,6 @@ eco1-r12k          b7f2c6e         ECO on the spares, GDS                  +24.0
 signoff-eco1       b7f2c6e         sign-off, frozen failed, stopped        -            -         -          -           -    -           eco1.rst
 signoff-eco2       before b9fa820  sign-off, equiv undecided               +31.1        0         +4.9 (FF)  -           0    18,164      eco1.rst
 signoff-equiv      b9fa820         equiv alone, passed                     -            -         -          -           -    -           eco1.rst
+release-1.2        c338eb3         SIGNOFF PASS, release bars, lock        +31.1        0         +4.9 (FF)  -           0    18,164      signoff.rst
+ci-13              5c1faba         CI passed                               -            -         -          -           -    -           signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

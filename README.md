@@ -37,9 +37,9 @@ applies to copies; the repository's RTL and testbench stay those of release
 (`runs/eco1.rst`). Release 1.2 designed the spare cells into the base
 layers (specification, section 12.7; `runs/spares.rst`) and fixed the cause
 of the SRAM hold work that release 1.1 left unexplained (`runs/hold.rst`,
-section 7). Release 1.1 is commit c1eaf03 and release 1.0 commit c8316f6.
-The release commits of 1.2 and 1.3 are named in `runs/signoff.rst`,
-sections 12 and 13.
+section 7). Release 1.3 is commit 5c1faba, release 1.2 commit c338eb3,
+release 1.1 commit c1eaf03 and release 1.0 commit c8316f6; the files of each
+are unchanged in its commit.
 
 | Change | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -113,7 +113,7 @@ measured it.
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r12k |
 | Hand-off views | LEF pins equal and every routed shape under an obstruction, Liberty arcs within 2 ps and input capacitances within 0.001 fF | pass | signoff-r12k, `make views-check` |
 | LEF of release 1.0 kept | unchanged | same file (094e476e57d8) | route-r12k, `make views` |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS on signoff-r12k (29 checks); release run in `runs/signoff.rst`, section 12 | release-1.2 |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | 1.2: SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open; 1.3: see `runs/signoff.rst`, section 13 | release-1.2, release-1.3 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -145,7 +145,10 @@ views; the power grid (`runs/grid.rst`); the hand-off views built by `make
 views` and `make views-eco` and held together by `make views-check`, with
 the LEF and the Liberty files kept in `views/` and `views/eco1/`; `make
 signoff` on release 1.2's layout and the ECO (runs signoff-r12k,
-signoff-eco2 and signoff-equiv). `signoff/pending` is empty.
+signoff-eco2 and signoff-equiv); `make release` of release 1.2 from a fresh
+clone (run release-1.2, SIGNOFF PASS, nothing open); `.ci/run` from a clean
+clone with a bare environment (run ci-13, 7.2 minutes). `signoff/pending` is
+empty.
 
 Open or weak:
 - The ECO's layout is proved against release 1.2's synthesized netlist with
