@@ -643,6 +643,12 @@ for them:
 
 The outline, the macro places and the pin map are unchanged by it.
 
+Release 1.2 leaves the RTL as it is. ECO 1 (release 1.3) was asked for as a
+metal-only change: culling by facing (section 2.2). Its RTL change is a
+patch in ``eco/`` that make applies to a copy, and the repository's RTL stays
+as in release 1.2, so that make rebuilds the database on which the ECO is
+made.
+
 12.4 Floorplan
 --------------
 

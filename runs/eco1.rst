@@ -92,7 +92,11 @@ The worst path into the cull register starts at ``stage_valid_q[6]``, as
 before the change, so the fields' path from ``clk_axi`` has more slack than
 the table shows. The sign-off command read the ECO's configuration at
 +31.1 ps of setup at SS and +4.9 ps of hold at FF in both modes, as for
-release 1.2, with 82.6 mW under the workload (signoff-eco2).
+release 1.2, with 82.6 mW under the workload (signoff-eco2). The project's
+clock report of the ECO's block reads the ``clk_core`` sinks from 245.3 to
+318.9 ps at SS (73.5 ps over all sinks, 41.0 ps over the registers), as in
+release 1.2, and the ``clk_axi`` sinks from 284.0 to 289.6 ps (283.6 to
+289.4 ps in release 1.2), since the clock wires are release 1.2's.
 
 4 Sign-off of the change
 ========================
