@@ -547,3 +547,54 @@ reach to the routed block (commit b65b89f), and ``.ci/run`` on a fresh clone
 of commit 5c1faba, with an empty build folder, an empty HOME and only PATH in
 the environment, passed in 7.2 minutes (run ci-13, 23:59:42 to 00:06:52
 UTC).
+
+13 Release 1.3
+==============
+
+Release 1.3 is ECO 1 on the routed block of release 1.2 (``eco1.rst``). Its
+configuration ``signoff/attribute_setup_eco.toml`` includes the same locked
+limits, freezes the start (release 1.2's DEF) and sets the ECO's goals. Its
+sign-off runs while the change was made are given in ``eco1.rst``, section
+4.
+
+``make release SIGNOFF_JOBS=12`` was run as one command on a fresh clone of
+commit 5c1faba, the release commit of release 1.3, beside the
+specification's lock, with an empty build folder (run release-1.3). It
+rebuilt release 1.2 from synthesis to GDS, signed it off with the release
+bars and ran the project's checks, then made the ECO, built its views and
+signed off the ECO's configuration with the release bars, with the
+project's checks of the change. It started at 00:18:14 and ended at
+01:07:57 UTC on 2026-12-22, 50 minutes. The two sign-off runs ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       10 of 10 items passed, 309 s
+   PASS  equiv        6 of 6 items passed, 356 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=71004 ... power_mw=82.569 period_ns=0.943
+     setup_slack_ns=0.031057 hold_slack_ns=0.004943 ...
+   SIGNOFF PASS attribute_setup_eco: 31 passed; not applicable: antenna,
+     levels, faults
+
+Every project check passed on both: for release 1.2 the floorplan and scan
+targets, the pin map, the spare check and its four damaged copies, the
+views check and its damaged copies, the SLVT share (26.3%), the clock
+report, 13 of 13 setup stages, the scan shift (3,333 bits, 0 errors), the
+four-state reset and the group gate check; for the ECO the clock wires
+(9,738 clock nets, every shape equal) and their fault case, the pin map, the
+views check, the SLVT share (26.3%), the clock report, 13 of 13 setup
+stages, the scan shift on the ECO's netlist (3,333 bits, 0 errors), the
+four-state reset on the patched RTL (4,414 checks, 0 errors) and its fault
+case, and the group gate check. The release bars left nothing open in
+either configuration, and ``signoff/pending`` holds no row.
+
+The layouts are those of route-r12k and eco1-r12k byte for byte: release
+1.2's final DEF b3f3d5b90dd5, the ECO's final DEF 20cd934e0271 and final
+netlist 672a7992d09a.

@@ -74,4 +74,6 @@ signoff-eco2       before b9fa820  sign-off, equiv undecided               +31.1
 signoff-equiv      b9fa820         equiv alone, passed                     -            -         -          -           -    -           eco1.rst
 release-1.2        c338eb3         SIGNOFF PASS, release bars, lock        +31.1        0         +4.9 (FF)  -           0    18,164      signoff.rst
 ci-13              5c1faba         CI passed                               -            -         -          -           -    -           signoff.rst
+release-1.3        5c1faba         SIGNOFF PASS, release bars, lock,       +31.1        0         +4.9 (FF)  -           0    18,164      signoff.rst, eco1.rst
+                                   both configurations
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

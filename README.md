@@ -39,7 +39,8 @@ layers (specification, section 12.7; `runs/spares.rst`) and fixed the cause
 of the SRAM hold work that release 1.1 left unexplained (`runs/hold.rst`,
 section 7). Release 1.3 is commit 5c1faba, release 1.2 commit c338eb3,
 release 1.1 commit c1eaf03 and release 1.0 commit c8316f6; the files of each
-are unchanged in its commit.
+are unchanged in its commit. Commits after 5c1faba change documents and
+records only.
 
 | Change | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -113,7 +114,7 @@ measured it.
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r12k |
 | Hand-off views | LEF pins equal and every routed shape under an obstruction, Liberty arcs within 2 ps and input capacitances within 0.001 fF | pass | signoff-r12k, `make views-check` |
 | LEF of release 1.0 kept | unchanged | same file (094e476e57d8) | route-r12k, `make views` |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | 1.2: SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open; 1.3: see `runs/signoff.rst`, section 13 | release-1.2, release-1.3 |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | 1.2: SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open; 1.3: both configurations in one run, release 1.2's with 30 checks and the ECO's with 31 (lock, frozen, equiv, goals and record 17 of 17 among them), nothing open | release-1.2, release-1.3 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -146,7 +147,9 @@ views` and `make views-eco` and held together by `make views-check`, with
 the LEF and the Liberty files kept in `views/` and `views/eco1/`; `make
 signoff` on release 1.2's layout and the ECO (runs signoff-r12k,
 signoff-eco2 and signoff-equiv); `make release` of release 1.2 from a fresh
-clone (run release-1.2, SIGNOFF PASS, nothing open); `.ci/run` from a clean
+clone (run release-1.2, SIGNOFF PASS, nothing open) and of release 1.3,
+which signs off both configurations in one run (run release-1.3, SIGNOFF
+PASS on both, nothing open, every project check passed); `.ci/run` from a clean
 clone with a bare environment (run ci-13, 7.2 minutes). `signoff/pending` is
 empty.
 
