@@ -19,7 +19,6 @@ SIGNOFF_JOBS   ?= $(THREADS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
-.PHONY: views-eco views-eco-update signoff-eco signoff-own-eco
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -56,7 +55,7 @@ include flow/eco.mk
 include flow/views.mk
 include tools/sim.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
+include tests/bench/bench.mk
 
 # The layout flow starts once synthesis has written its netlist.
 layout-synth: $(SYNTH_NETLIST)
@@ -129,58 +128,19 @@ signoff-early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error no placed layout: the layout flow names none in PLACED_DEF))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
 
-# The whole sign-off: the layout of release 1.2 from a clean checkout to GDS,
-# the sign-off command in both modes and every group, and the project's own
-# checks, then ECO 1 on that layout with its own configuration and checks.
+# The whole sign-off: the layout from a clean checkout to GDS, the sign-off
+# command in both modes and every group, and the project's own checks
 FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
 
 signoff: layout-route
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
-	$(MAKE) signoff-eco
 
 # The release run is the whole sign-off with the release bars, under which
 # nothing may be open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-
-# ECO 1 on the routed block: its layout variant, views, the sign-off command
-# on its own configuration and the project's checks of the change
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_VIEWS          := $(BUILD)/views-eco1
-
-# The top simulates the block as RTL, so the ECO's views also hold the
-# patched RTL and a file list of it.
-views-eco: layout-eco eco-source
-	$(MAKE) views VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
-	@rm -rf $(ECO_VIEWS)/rtl
-	@mkdir -p $(ECO_VIEWS)/rtl
-	@cp $(ECO_RTL_FILES) $(ECO_VIEWS)/rtl/
-	@printf '%s\n' $(addprefix rtl/,$(notdir $(RTL_FILES))) > $(ECO_VIEWS)/$(TOP)_rtl.f
-	@echo "views-eco: patched RTL in $(ECO_VIEWS)/rtl, file list $(ECO_VIEWS)/$(TOP)_rtl.f"
-
-views-eco-update: views-eco
-	@mkdir -p views/eco1
-	cp $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib views/eco1/
-
-signoff-eco: layout-eco eco-netlist
-	$(MAKE) views-eco
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-own-eco
-
-signoff-own-eco:
-	$(MAKE) clock-wires
-	$(MAKE) clock-wires-fault
-	$(MAKE) pin-map-check PIN_MAP_DEF=$(ECO_RESULTS)/6_final.def
-	$(MAKE) views-check VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
-	$(PYTHON) scripts/slvt_share.py --limit 32 $(ECO_RESULTS)/6_final.v
-	$(MAKE) layout-eco-clock
-	grep -q ', 0 missing the slack or the floor' $(ECO_REPORTS)/6_final_stages.rpt
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(SIM_WORK)/scan-eco1
-	$(MAKE) eco-reset-check
-	$(MAKE) eco-reset-check-fault
-	$(MAKE) gating-check
 
 signoff-own:
 	$(MAKE) layout-check
@@ -193,7 +153,10 @@ signoff-own:
 	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-check
+	$(MAKE) reset-check-fault
+	$(MAKE) reset-check-fault RESET_FAULT_SOURCE=rtl/axi_regs.sv RESET_FAULT_REGISTER=cull_cw
 	$(MAKE) gating-check
+	$(MAKE) bench-faults
 
 # ------------------------------------------------------------------------------
 # Pin map
@@ -254,8 +217,8 @@ spare-check-fault:
 # ------------------------------------------------------------------------------
 
 # The sign-off command compares the clock tree's cells, places and sinks, not
-# its wires, so every clock net of the ECO's DEF is held to the routed shapes
-# of release 1.2 here.
+# its wires, so every clock net of an ECO's DEF is held to the routed shapes
+# of the base layout here.
 CLOCK_WIRES = $(PYTHON) scripts/clock_wires.py --lef $(SPARE_LEFS) --
 
 clock-wires:
@@ -290,9 +253,8 @@ ci: ci-function ci-layout
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
-	$(MAKE) eco-source
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/ci/eco-bench
-	$(MAKE) eco-reset-check
+	$(MAKE) bench-faults BENCH_FAULTS=late
+	$(MAKE) reset-check
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fault
 	$(MAKE) gating-check

@@ -137,6 +137,10 @@ module attribute_setup #(
   logic [7:0]           pos_rd_addr;
   logic [79:0]          pos_rd_data;
 
+  // Facing fields of CONTROL, on clk_axi
+  logic                 cull_cw;
+  logic                 cull_ccw;
+
   // Setup front results
   logic                 setup_valid;
   logic [31:0]          det_fp32;
@@ -262,6 +266,8 @@ module attribute_setup #(
     .s2          (tri_s2),
     .pos_rd_addr (pos_rd_addr),
     .pos_rd_data (pos_rd_data),
+    .cull_cw     (cull_cw),
+    .cull_ccw    (cull_ccw),
     .out_valid   (setup_valid),
     .det_fp32    (det_fp32),
     .cull        (cull),
@@ -491,7 +497,9 @@ module attribute_setup #(
     .ev_conflict_stall (ev_conflict_stall),
     .ev_write_stall    (ev_write_stall),
     .ev_plane_read     (ev_plane_read),
-    .idle              (idle)
+    .idle              (idle),
+    .cull_cw           (cull_cw),
+    .cull_ccw          (cull_ccw)
   );
 
   // ==========================================================================

@@ -37,7 +37,10 @@ module axi_regs #(
   input  logic        ev_conflict_stall,
   input  logic        ev_write_stall,
   input  logic        ev_plane_read,
-  input  logic        idle
+  input  logic        idle,
+
+  output logic        cull_cw,
+  output logic        cull_ccw
 );
 
   localparam int COUNTERS = 8;
@@ -50,7 +53,7 @@ module axi_regs #(
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [31:0] IDENT_VALUE = {16'h4153, 8'h01, 8'(LANES)};
+  localparam logic [31:0] IDENT_VALUE = {16'h4153, 8'h02, 8'(LANES)};
 
   logic count_enable;
   logic clear;
@@ -83,10 +86,10 @@ module axi_regs #(
   logic        aw_held;
   logic        w_held;
   logic [9:0]  aw_word_reg;
-  logic [1:0]  w_data_reg;
+  logic [3:0]  w_data_reg;
   logic        w_strb_reg;
   logic [9:0]  write_word;
-  logic [1:0]  write_data;
+  logic [3:0]  write_data;
   logic        write_strb;
   logic        write_now;
   logic        write_control;
@@ -98,8 +101,8 @@ module axi_regs #(
   assign w_fire  = axi_wvalid && axi_wready;
 
   assign write_word = aw_held ? aw_word_reg : axi_awaddr[11:2];
-  // Only CONTROL is writable, so only its two bits and byte strobe are kept
-  assign write_data = w_held ? w_data_reg : axi_wdata[1:0];
+  // Only CONTROL is writable, so only its four bits and byte strobe are kept
+  assign write_data = w_held ? w_data_reg : axi_wdata[3:0];
   assign write_strb = w_held ? w_strb_reg : axi_wstrb[0];
 
   // The write takes effect when the later of address and data arrives
@@ -115,7 +118,7 @@ module axi_regs #(
       aw_word_reg <= axi_awaddr[11:2];
     end
     if (w_fire) begin
-      w_data_reg <= axi_wdata[1:0];
+      w_data_reg <= axi_wdata[3:0];
       w_strb_reg <= axi_wstrb[0];
     end
     if (write_now) begin
@@ -148,10 +151,14 @@ module axi_regs #(
     if (!axi_aresetn) begin
       count_enable <= 1'b1;
       clear        <= 1'b0;
+      cull_cw      <= 1'b0;
+      cull_ccw     <= 1'b0;
     end else begin
       clear <= write_control && write_strb && write_data[1];
       if (write_control && write_strb) begin
         count_enable <= write_data[0];
+        cull_cw      <= write_data[2];
+        cull_ccw     <= write_data[3];
       end
     end
   end
@@ -176,7 +183,7 @@ module axi_regs #(
     if (read_word == WORD_IDENT) begin
       read_value = IDENT_VALUE;
     end else if (read_word == WORD_CONTROL) begin
-      read_value = {31'd0, count_enable};
+      read_value = {28'd0, cull_ccw, cull_cw, 1'b0, count_enable};
     end else if (read_word == WORD_STATUS) begin
       read_value = {30'd0, idle, core_reset};
     end else if (read_word >= WORD_COUNTER && read_word < WORD_COUNTER + 10'(COUNTERS)) begin

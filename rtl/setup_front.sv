@@ -11,6 +11,8 @@ module setup_front (
   input  logic [7:0]  s1,
   input  logic [7:0]  s2,
   input  logic [79:0] pos_rd_data,
+  input  logic        cull_cw,
+  input  logic        cull_ccw,
   output logic [7:0]  pos_rd_addr,
   output logic        out_valid,
   output logic [31:0] det_fp32,
@@ -216,10 +218,13 @@ module setup_front (
   assign det_round_up    = det_round_bit && (det_sticky_bit || det_fraction[0]);
   assign det_rounded     = {8'd111 + {2'd0, det_leading}, det_fraction} + 31'(det_round_up);
 
+  // The facing fields are clk_axi registers, read here at the clk_core edge
+  // that closes A+6. clk_axi is clk_core through the divider gate, so this is
+  // a timed path of one clk_core period and needs no synchronizer.
   always_ff @(posedge clk) begin
     if (stage_valid_q[6]) begin
       det_fp32 <= {det_sign_q, det_rounded};
-      cull     <= det_zero_q;
+      cull     <= det_zero_q | (det_sign_q ? cull_cw : cull_ccw);
       d_y2_y0  <= diff_float_q[0];
       d_x0_x2  <= diff_float_q[1];
       d_y0_y1  <= diff_float_q[2];

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# design.py : design description naming the patched copies
+# design.py : design description of patched copies
 # ==============================================================================
 
 import argparse

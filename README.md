@@ -27,6 +27,16 @@ listed in `tools/README.rst`.
 
 ## Release
 
+Main now carries the work on release 2.0, the derivative whose position
+table is two SRAM macros. ECO 1 of release 1.3 is folded into the
+repository's RTL, model, testbench and reset check, so main's function is
+that of release 1.3 and its testbench and model are the locked ones. The
+ECO's patches, its script and its sign-off configuration stay in release
+1.3's commit: `git checkout 5c1faba && make release` rebuilds release 1.2's
+layout, makes ECO 1 on it and signs off both. The figures below are those
+of the 1.x releases until release 2.0 replaces them. Releases 1.0 to 1.3
+were signed off against the testbench of their time.
+
 Release 1.3 is ECO 1, culling by facing, made on the metal and via layers of
 release 1.2 alone with its spare cells: CONTROL bits 2 and 3 (CULL_CW,
 CULL_CCW) cull clockwise or counter-clockwise triangles, and IDENT reads
@@ -217,7 +227,7 @@ sign-off. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (bench, coverage, mutants, the proof of the one surviving mutant), the ECO's patched testbench and reset check, layout through global placement, equivalence, floorplan and spare checks and early sign-off (CI runs `make -j2 ci`) |
+| `make ci` | The test command: function checks (bench, coverage, mutants, the proof of the one surviving mutant, the late-sampling fault of the testbench), layout through global placement, equivalence, floorplan and spare checks and early sign-off (CI runs `make -j2 ci`) |
 | `make synth` | Synthesis of the block (`make synth-lanes` for 4 and 5 lanes) |
 | `make layout-route` | Layout from the netlist to GDS |
 | `make equiv` | Equivalence of the placed netlist against the RTL |
@@ -226,10 +236,9 @@ sign-off. `build/` may be a link to a cache folder.
 | `make views-check` | The views held together: LEF pins and obstructions against the DEF, Liberty arcs against flat timing within 2 ps and input capacitances against the block's cell pins and SPEF wire within 0.001 fF (`views-check-damage` shows it failing) |
 | `make views-update` | Copies the LEF and both Liberty files into `views/` after a layout change |
 | `make spare-check` | The spare groups of the routed block: mix, ties, clocks, chains and reach per clock (`spare-check-fault` shows it failing) |
-| `make layout-eco` | ECO 1 on the spare cells of the routed block, as the layout variant `eco1` (`runs/eco1.rst`) |
-| `make views-eco` | The ECO's hand-off views in `build/views-eco1`, with the patched RTL and its file list |
-| `make signoff-eco` | The ECO's layout, views, sign-off on `signoff/attribute_setup_eco.toml` and project checks; `make signoff` ends with it |
-| `make signoff` | Release 1.2's layout to GDS, the views, the whole sign-off run and the project's own checks, then ECO 1 on it with its own sign-off and checks |
+| `make layout-eco` | A metal-only change on the spare cells of the routed block (`ECO_SCRIPT`), as its own layout variant; no change is pending |
+| `make bench-faults` | The testbench on the design without culling by facing and with the facing fields sampled late; each must fail |
+| `make signoff` | The layout to GDS, the views, the whole sign-off run and the project's own checks |
 | `make release` | The same with the sign-off command's release bars |
 
 Stages are redone only when the content of their inputs changes. The views
