@@ -27,9 +27,9 @@ Unit                  Function
 ====================  ===========================================================
 ``vertex_input``      beat assembly, header decode, two-vertex varying buffer,
                       pending-slot table, vertex sequence
-``position_table``    256 x 80-bit flip-flop array {x, y, 1/w}, one write port,
-                      one read port, one clock gate per entry and one group
-                      gate per sixteen entries
+``position_table``    {x, y, 1/w} of 256 slots in two ``fakeram_256x64``
+                      macros, frame-scheduled reads and writes, one held
+                      write
 ``triangle_input``    pending-slot check, frame-aligned accept
 ``setup_front``       position reads, differences, determinant, cull test,
                       fixed-point to FP32 conversion
@@ -228,13 +228,16 @@ step has a fixed cycle, and a step of one triangle never waits for another.
 ==========  ==================  =================================================
 Cycle       k (LANES 4 / 5)     Step
 ==========  ==================  =================================================
-A           0 / 0               triangle accepted into the triangle register
-A+1         1 / 1               position read of s0
-A+2         2 / 2               position read of s1, differences of s1 and s0
-A+3         3 / 3               position read of s2, differences with s2
-A+4         4 / 4               determinant products, differences to FP32
-A+5         5 / 5               determinant sum and zero test
-A+6         6 / 0               determinant to FP32
+A           0 / 0               triangle accepted into the triangle register,
+                                positions of s0 and s1 read
+A+1         1 / 1               differences of s1 and s0 to FP32, position of
+                                s2 read
+A+2         2 / 2               differences with s2 to FP32, second halves of
+                                rw0 and rw1 read
+A+3         3 / 3               determinant products
+A+4         4 / 4               determinant sum and zero test
+A+5         5 / 5               determinant to FP32
+A+6         6 / 0               cull test with the facing fields
 A+7         0 / 1               reciprocal, table and first product
 A+8         1 / 2               reciprocal, second product and rounding
 A+9         2 / 3               level 1 issue (a0, a1, a2 on lanes 0 to 2)
@@ -248,6 +251,12 @@ A+15        1 / 3               LANES 4: add (g1y + g2y) + h0y, record write.
                                 LANES 5: level 2 issue of h0y on lane 3
 A+17        - / 5               LANES 5: add (g1y + g2y) + h0y, record write
 ==========  ==================  =================================================
+
+A position read in a cycle returns its word from the macro in the next
+cycle, so each step that uses positions is timed from the macro's clock pin
+(section 4.6). The determinant's sign and zero test wait in their registers
+from A+4 to A+6, where the facing fields of the control register are sampled
+(interface document, section 4). The cull test is not a setup stage.
 
 The setup latency ``SETUP_LATENCY`` is the number of cycles from the accept to
 the cycle whose closing edge writes the record: 15 with 4 lanes and 17 with 5.
@@ -292,9 +301,12 @@ the same frame, and it allocates that entry. Beats 1 to 4 fill the entry.
 
 The w of beat 0 enters the reciprocal in the first cycle after the beat that
 is not the determinant's cycle. x, y and the slot travel beside it, and when
-rw leaves the reciprocal (two cycles later) {x, y, rw} are written to the
-position table and rw to the vertex's entry. Because beats 1 to 4 take four
-cycles, the next beat 0 always comes after that write.
+rw leaves the reciprocal (two cycles later) {x, y, rw} are offered to the
+position table and rw is written to the vertex's entry. The position table
+writes the entry in the same cycle, or holds the whole write (slot, x, y and
+rw) until the frame's first write cycle (section 4.6). The next beat 0 can
+come before that write, and reloads the registers that offered it, so the
+held write keeps its own copy.
 
 A vertex is complete once its beat 4 and its rw have both been captured. It is
 premultiplied in its premultiply frame: the first frame that starts after it
@@ -305,7 +317,7 @@ The pending-slot table holds the slot of every vertex from the cycle after its
 beat 0 through the last cycle before its premultiply frame. A triangle is
 accepted in a cycle with k = 0 only when none of its three slots is pending in
 that cycle. It therefore waits only for its own vertices, and its position
-reads come after their position-table writes.
+reads come after their position-table writes (section 4.6).
 
 4.5 Ordering of records and varyings
 ------------------------------------
@@ -329,6 +341,62 @@ the next vertex only after that triangle is accepted, gets the same rate. With
 registered ready exceed the 6-cycle frame, so such a reader gets one triangle
 every 12 cycles, and a reader must send the next vertex before the triangle is
 accepted to reach 6.
+
+4.6 Position reads and writes
+-----------------------------
+
+The position table is two ``fakeram_256x64`` macros with one port each. Both
+hold x and y of every slot, and each holds one half of its rw, so that a
+64-bit word is {x, y, rw[15:0]} in macro 0 and {x, y, rw[31:16]} in macro 1
+(bits 63:40 x, 39:16 y, 15:0 the half). Every bit of both words is used.
+
+A triangle's reads go out at the edges that close frame cycles 0, 1 and 2
+and use the port of each macro as given below. The ready of a triangle looks
+at the word of the previous cycle, which the source holds into the accept
+cycle, so the first reads are addressed from a register that takes the
+triangle word's slots in every cycle with a valid word. The second and third
+reads are addressed from the triangle register.
+
+=====  ========  ========  ==============================================
+Edge   Macro 0   Macro 1   Used in the next cycle for
+=====  ========  ========  ==============================================
+A      s0        s1        x0, y0, x1, y1, low half of rw0, high of rw1
+A+1    s2        s2        x2, y2 and rw2
+A+2    s1        s0        low half of rw1, high half of rw0
+=====  ========  ========  ==============================================
+
+The read of A goes out whenever the ready is high. A ready in a cycle with
+k = 0 always ends in an accept, because the source held a valid word through
+the cycle before, in which the ready was low. The macros are enabled only for
+these reads and for writes, and never while the core is in reset.
+
+A write is offered in the cycle in which its rw leaves the reciprocal. The
+macros are written only at edges that close frame cycles 3 to F - 1, which
+no read uses. A write offered in cycles 0 to 2 is held in one register with
+its slot, x, y and rw, and written at the edge that closes cycle 3 of the
+same frame.
+
+One held write is enough. Beat 0 of a vertex in cycle b offers its write in
+cycle b + 3, or b + 4 when b + 1 is the determinant's cycle, and a held
+write is written at most three cycles after it is offered, by b + 7. The
+next beat 0 comes no earlier than b + 5 and offers its write no earlier than
+b + 8.
+
+The pending-slot table still covers every slot until its write is in the
+macros. A vertex is complete only once its rw is captured, in the cycle in
+which its write is offered. If that cycle has k of 3 or more, the write
+closes it. If k is 0 to 2, the held write closes cycle 3 of the same frame.
+In both cases the write is in the macros before the first frame that starts
+after completion, which is the vertex's premultiply frame at the earliest.
+The slot stays pending until that frame starts, and a triangle that reads it
+is accepted in that frame's first cycle or later, so its first read closes
+a cycle after the write. A triangle accepted before a vertex's beat 0 has
+read all its positions by the edge that closes A + 2, and the earliest write
+of that vertex closes b + 3, so it still reads the slot's former position.
+
+A core reset drops a held write with its vertex. The read and write cycles
+for each case where a read and a write meet are listed in the interface
+document.
 
 5 Vertex and triangle layouts
 =============================
@@ -494,9 +562,9 @@ through both resets, so that all ten cores and the AXI fabric share one phase.
 therefore runs in every reset. In test mode the gate is open. Paths between the
 clocks are synchronous and timed, and the block has no synchronizer.
 
-The lane stages, the position-table entries, the parameter-write collection
-registers and the quad response and crossbar hold registers sit behind clock
-gates that are open in test mode.
+The lane stages, the parameter-write collection registers and the quad
+response and crossbar hold registers sit behind clock gates that are open in
+test mode.
 
 10.2 Resets
 -----------
