@@ -155,7 +155,6 @@ signoff-own:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-fault
 	$(MAKE) reset-check-fault RESET_FAULT_SOURCE=rtl/axi_regs.sv RESET_FAULT_REGISTER=cull_cw
-	$(MAKE) gating-check
 	$(MAKE) bench-faults
 
 # ------------------------------------------------------------------------------
@@ -257,8 +256,6 @@ ci-function:
 	$(MAKE) reset-check
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fault
-	$(MAKE) gating-check
-	$(MAKE) gating-check-fault
 
 ci-layout:
 	$(MAKE) layout-global-place

@@ -134,8 +134,14 @@ module attribute_setup #(
   logic [7:0]           tri_s0;
   logic [7:0]           tri_s1;
   logic [7:0]           tri_s2;
-  logic [7:0]           pos_rd_addr;
-  logic [79:0]          pos_rd_data;
+  logic                 pos_rd_en;
+  logic [7:0]           pos_rd_addr0;
+  logic [7:0]           pos_rd_addr1;
+  logic [63:0]          pos_rd_data0;
+  logic [63:0]          pos_rd_data1;
+  logic                 position_write_open;
+  logic [7:0]           next_s0;
+  logic [7:0]           next_s1;
 
   // Facing fields of CONTROL, on clk_axi
   logic                 cull_cw;
@@ -222,13 +228,17 @@ module attribute_setup #(
   );
 
   position_table u_position_table (
-    .clk       (clk_core),
-    .test_mode (test_mode),
-    .wr_en     (pos_wr_en),
-    .wr_addr   (pos_wr_addr),
-    .wr_data   (pos_wr_data),
-    .rd_addr   (pos_rd_addr),
-    .rd_data   (pos_rd_data)
+    .clk        (clk_core),
+    .core_reset (core_reset),
+    .rd_en      (pos_rd_en),
+    .rd_addr0   (pos_rd_addr0),
+    .rd_addr1   (pos_rd_addr1),
+    .rd_data0   (pos_rd_data0),
+    .rd_data1   (pos_rd_data1),
+    .write_open (position_write_open),
+    .wr_en      (pos_wr_en),
+    .wr_addr    (pos_wr_addr),
+    .wr_data    (pos_wr_data)
   );
 
   // ==========================================================================
@@ -251,6 +261,8 @@ module attribute_setup #(
     .new_slot_taken     (new_slot_taken),
     .tri_accept         (tri_accept),
     .setup_start        (setup_start),
+    .next_s0            (next_s0),
+    .next_s1            (next_s1),
     .tri_index          (tri_index),
     .tri_s0             (tri_s0),
     .tri_s1             (tri_s1),
@@ -263,9 +275,15 @@ module attribute_setup #(
     .start       (setup_start),
     .s0          (tri_s0),
     .s1          (tri_s1),
-    .s2          (tri_s2),
-    .pos_rd_addr (pos_rd_addr),
-    .pos_rd_data (pos_rd_data),
+    .s2           (tri_s2),
+    .first_read   (tri_ready),
+    .first_s0     (next_s0),
+    .first_s1     (next_s1),
+    .pos_rd_en    (pos_rd_en),
+    .pos_rd_addr0 (pos_rd_addr0),
+    .pos_rd_addr1 (pos_rd_addr1),
+    .pos_rd_data0 (pos_rd_data0),
+    .pos_rd_data1 (pos_rd_data1),
     .cull_cw     (cull_cw),
     .cull_ccw    (cull_ccw),
     .out_valid   (setup_valid),
@@ -304,6 +322,7 @@ module attribute_setup #(
     .premult_slot_next  (premult_slot_next),
     .premult_group_next (premult_group_next),
     .recip_free         (recip_free),
+    .position_write_open (position_write_open),
     .recip_operand      (recip_operand),
     .recip_result       (recip_result),
     .w_operand          (w_operand),

@@ -17,6 +17,7 @@ module lane_scheduler #(
 
   // Reciprocal sharing
   output logic                recip_free,
+  output logic                position_write_open,
   output logic [31:0]         recip_operand,
   input  logic [31:0]         recip_result,
   input  logic [31:0]         w_operand,
@@ -80,6 +81,10 @@ module lane_scheduler #(
   // ==========================================================================
 
   assign recip_free    = ~frame_at[DET_CYCLE];
+
+  // The position reads of a triangle go out at the edges that close frame
+  // cycles 0 to 2, so the position table is written only in the others.
+  assign position_write_open = ~(frame_at[0] | frame_at[1] | frame_at[2]);
   assign recip_operand = recip_free ? w_operand : det_fp32;
 
   // ==========================================================================

@@ -1,59 +1,94 @@
 // ============================================================================
 // position_table.sv
-// Flip-flop table of vertex x, y and 1/w
+// Vertex x, y and 1/w in two SRAM macros
 // ============================================================================
 
 module position_table (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        core_reset,
+
+  // Reads of the setup front
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr0,
+  input  logic [7:0]  rd_addr1,
+  output logic [63:0] rd_data0,
+  output logic [63:0] rd_data1,
+
+  // Write of a vertex, and the frame cycles open to it
+  input  logic        write_open,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
-  input  logic [79:0] wr_data,
-  input  logic [7:0]  rd_addr,
-  output logic [79:0] rd_data
+  input  logic [79:0] wr_data
 );
 
-  localparam int GROUP_ENTRIES = 16;
-  localparam int GROUPS        = 256 / GROUP_ENTRIES;
-  localparam int GROUP_BITS    = $clog2(GROUPS);
+  // Each macro holds x and y of every slot with one half of its 1/w:
+  // bits 63:40 x, 39:16 y, 15:0 the half (macro 0 low, macro 1 high).
 
-  logic [79:0] entry [256];
+  // ==========================================================================
+  // Held write
+  // ==========================================================================
 
-  // Group gates
-  // The entry gates alone decide which entry is written. A group gate only
-  // stops the clock of sixteen idle entry gates, and it opens whenever one
-  // of them does.
-  logic [GROUPS-1:0] group_clk;
+  // A write that arrives in a read cycle waits here with its slot and
+  // position, because the next vertex's beat 0 may reload the registers that
+  // feed it before the frame's first write cycle. It is written by the end
+  // of that frame, before the next write can arrive.
+  logic        held_valid;
+  logic [7:0]  held_addr;
+  logic [79:0] held_data;
+  logic        hold_now;
+  logic        write_now;
+  logic [7:0]  write_addr;
+  logic [79:0] write_data;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (wr_en && wr_addr[7 -: GROUP_BITS] == GROUP_BITS'(g)),
-      .test_mode (test_mode),
-      .gated_clk (group_clk[g])
-    );
-  end
+  assign hold_now  = wr_en & ~write_open;
+  assign write_now = write_open & (held_valid | wr_en) & ~core_reset;
 
-  // One clock gate per entry
-  for (genvar i = 0; i < 256; i++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk       (group_clk[i / GROUP_ENTRIES]),
-      .enable    (wr_en && wr_addr == 8'(i)),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    logic [79:0] value;
-
-    always_ff @(posedge entry_clk) begin
-      value <= wr_data;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= hold_now | (held_valid & ~write_open);
     end
-
-    assign entry[i] = value;
   end
 
-  assign rd_data = entry[rd_addr];
+  always_ff @(posedge clk) begin
+    if (hold_now) begin
+      held_addr <= wr_addr;
+      held_data <= wr_data;
+    end
+  end
+
+  assign write_addr = held_valid ? held_addr : wr_addr;
+  assign write_data = held_valid ? held_data : wr_data;
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  logic        enable;
+  logic [7:0]  addr0;
+  logic [7:0]  addr1;
+
+  assign enable = (rd_en | write_now) & ~core_reset;
+  assign addr0  = write_now ? write_addr : rd_addr0;
+  assign addr1  = write_now ? write_addr : rd_addr1;
+
+  sram_256x64 u_sram0 (
+    .clk   (clk),
+    .ce    (enable),
+    .we    (write_now),
+    .addr  (addr0),
+    .wdata ({write_data[79:32], write_data[15:0]}),
+    .rdata (rd_data0)
+  );
+
+  sram_256x64 u_sram1 (
+    .clk   (clk),
+    .ce    (enable),
+    .we    (write_now),
+    .addr  (addr1),
+    .wdata ({write_data[79:32], write_data[31:16]}),
+    .rdata (rd_data1)
+  );
 
 endmodule

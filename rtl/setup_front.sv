@@ -10,10 +10,16 @@ module setup_front (
   input  logic [7:0]  s0,
   input  logic [7:0]  s1,
   input  logic [7:0]  s2,
-  input  logic [79:0] pos_rd_data,
+  input  logic        first_read,
+  input  logic [7:0]  first_s0,
+  input  logic [7:0]  first_s1,
+  input  logic [63:0] pos_rd_data0,
+  input  logic [63:0] pos_rd_data1,
   input  logic        cull_cw,
   input  logic        cull_ccw,
-  output logic [7:0]  pos_rd_addr,
+  output logic        pos_rd_en,
+  output logic [7:0]  pos_rd_addr0,
+  output logic [7:0]  pos_rd_addr1,
   output logic        out_valid,
   output logic [31:0] det_fp32,
   output logic        cull,
@@ -35,13 +41,22 @@ module setup_front (
   // ==========================================================================
 
   // A difference of two 16.8 positions has at most 24 magnitude bits, so its
-  // FP32 value (difference / 256) needs no rounding.
-  function automatic logic [31:0] difference_to_float(input logic [24:0] difference);
+  // FP32 value (difference / 256) needs no rounding. Both orders are
+  // subtracted at once, so that the magnitude needs no negation after the
+  // sign is known.
+  function automatic logic [31:0] difference_to_float(input logic signed [24:0] minuend,
+                                                      input logic signed [24:0] subtrahend);
+    logic [24:0] forward;
+    logic [24:0] backward;
+    logic        negative;
     logic [23:0] magnitude;
     logic [4:0]  leading;
     logic [22:0] fraction;
 
-    magnitude = difference[24] ? 24'(-difference) : difference[23:0];
+    forward   = 25'(minuend - subtrahend);
+    backward  = 25'(subtrahend - minuend);
+    negative  = forward[24];
+    magnitude = negative ? backward[23:0] : forward[23:0];
     if (magnitude == 24'd0) begin
       return 32'd0;
     end
@@ -54,7 +69,15 @@ module setup_front (
     end
 
     fraction = 23'(magnitude << (5'd23 - leading));
-    return {difference[24], 8'd119 + {3'd0, leading}, fraction};
+    return {negative, 8'd119 + {3'd0, leading}, fraction};
+  endfunction
+
+  function automatic logic signed [24:0] position_x(input logic [63:0] word);
+    return 25'(signed'(word[63:40]));
+  endfunction
+
+  function automatic logic signed [24:0] position_y(input logic [63:0] word);
+    return 25'(signed'(word[39:16]));
   endfunction
 
   // ==========================================================================
@@ -75,78 +98,111 @@ module setup_front (
   end
 
   // ==========================================================================
-  // A+1 to A+3: position reads and differences
+  // Position reads
   // ==========================================================================
 
+  // The triangle word is held from the cycle before its accept, so the first
+  // read goes out in the accept cycle. Macro 0 reads s0, s2 and s1 at the
+  // edges that close A, A+1 and A+2, macro 1 s1, s2 and s0.
+  assign pos_rd_en = first_read | start | stage_valid_q[2];
+
   always_comb begin
-    if (stage_valid_q[2]) begin
-      pos_rd_addr = s1;
-    end else if (stage_valid_q[3]) begin
-      pos_rd_addr = s2;
+    if (start) begin
+      pos_rd_addr0 = s2;
+      pos_rd_addr1 = s2;
+    end else if (stage_valid_q[2]) begin
+      pos_rd_addr0 = s1;
+      pos_rd_addr1 = s0;
     end else begin
-      pos_rd_addr = s0;
+      pos_rd_addr0 = first_s0;
+      pos_rd_addr1 = first_s1;
     end
   end
 
-  logic signed [24:0] read_x;
-  logic signed [24:0] read_y;
-  logic        [31:0] read_rw;
+  // ==========================================================================
+  // A+1: s0 and s1, their differences in FP32
+  // ==========================================================================
 
-  assign read_x  = 25'(signed'(pos_rd_data[79:56]));
-  assign read_y  = 25'(signed'(pos_rd_data[55:32]));
-  assign read_rw = pos_rd_data[31:0];
+  logic signed [24:0] read_x0;
+  logic signed [24:0] read_y0;
+  logic signed [24:0] read_x1;
+  logic signed [24:0] read_y1;
 
-  // read0_q and read1_q hold {x, y, rw} of s0 and s1
-  logic        [79:0] read0_q;
-  logic        [79:0] read1_q;
-  logic        [31:0] read2_q;
-  logic signed [24:0] read0_x;
-  logic signed [24:0] read0_y;
-  logic signed [24:0] read1_x;
-  logic signed [24:0] read1_y;
+  assign read_x0 = position_x(pos_rd_data0);
+  assign read_y0 = position_y(pos_rd_data0);
+  assign read_x1 = position_x(pos_rd_data1);
+  assign read_y1 = position_y(pos_rd_data1);
 
-  assign read0_x = 25'(signed'(read0_q[79:56]));
-  assign read0_y = 25'(signed'(read0_q[55:32]));
-  assign read1_x = 25'(signed'(read1_q[79:56]));
-  assign read1_y = 25'(signed'(read1_q[55:32]));
-
+  logic signed [24:0] x0_q;
+  logic signed [24:0] y0_q;
+  logic signed [24:0] x1_q;
+  logic signed [24:0] y1_q;
   logic signed [24:0] diff_x10_q;
   logic signed [24:0] diff_y01_q;
-  logic signed [24:0] diff_y20_q;
-  logic signed [24:0] diff_x02_q;
-  logic signed [24:0] diff_y12_q;
-  logic signed [24:0] diff_x21_q;
+  logic        [15:0] rw0_low_q;
+  logic        [15:0] rw1_high_q;
+  logic        [31:0] float_y01_q;
+  logic        [31:0] float_x10_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      read0_q <= pos_rd_data;
+      x0_q        <= read_x0;
+      y0_q        <= read_y0;
+      x1_q        <= read_x1;
+      y1_q        <= read_y1;
+      diff_x10_q  <= read_x1 - read_x0;
+      diff_y01_q  <= read_y0 - read_y1;
+      rw0_low_q   <= pos_rd_data0[15:0];
+      rw1_high_q  <= pos_rd_data1[15:0];
+      float_y01_q <= difference_to_float(read_y0, read_y1);
+      float_x10_q <= difference_to_float(read_x1, read_x0);
     end
-    if (stage_valid_q[2]) begin
-      read1_q    <= pos_rd_data;
-      diff_x10_q <= read_x - read0_x;
-      diff_y01_q <= read0_y - read_y;
-    end
-    if (stage_valid_q[3]) begin
-      read2_q <= read_rw;
-    end
-  end
-
-  // Registers that are read only in the cycle after they load have no
-  // enable, to save the hold multiplexers.
-  always_ff @(posedge clk) begin
-    diff_y20_q <= read_y - read0_y;
-    diff_x02_q <= read0_x - read_x;
-    diff_y12_q <= read1_y - read_y;
-    diff_x21_q <= read_x - read1_x;
   end
 
   // ==========================================================================
-  // A+4: determinant products, differences to FP32
+  // A+2: s2 and its differences in FP32
+  // ==========================================================================
+
+  // Both macros return s2. Macro 0's copy feeds the differences with s0 and
+  // macro 1's those with s1, which halves the load on each output.
+  logic signed [24:0] read_x2_first;
+  logic signed [24:0] read_y2_first;
+  logic signed [24:0] read_x2_second;
+  logic signed [24:0] read_y2_second;
+
+  assign read_x2_first  = position_x(pos_rd_data0);
+  assign read_y2_first  = position_y(pos_rd_data0);
+  assign read_x2_second = position_x(pos_rd_data1);
+  assign read_y2_second = position_y(pos_rd_data1);
+
+  logic signed [24:0] diff_y20_q;
+  logic signed [24:0] diff_x02_q;
+  logic        [31:0] rw2_q;
+  logic        [31:0] float_y20_q;
+  logic        [31:0] float_x02_q;
+  logic        [31:0] float_y12_q;
+  logic        [31:0] float_x21_q;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q[2]) begin
+      diff_y20_q  <= read_y2_first - y0_q;
+      diff_x02_q  <= x0_q - read_x2_first;
+      rw2_q       <= {pos_rd_data1[15:0], pos_rd_data0[15:0]};
+      float_y20_q <= difference_to_float(read_y2_first, y0_q);
+      float_x02_q <= difference_to_float(x0_q, read_x2_first);
+      float_y12_q <= difference_to_float(y1_q, read_y2_second);
+      float_x21_q <= difference_to_float(read_x2_second, x1_q);
+    end
+  end
+
+  // ==========================================================================
+  // A+3: determinant products, the other halves of rw0 and rw1
   // ==========================================================================
 
   // det = (x1 - x0)(y2 - y0) - (x0 - x2)(y0 - y1), with 16 fraction bits
   logic signed [1:0][48:0] det_product_q;
-  logic        [5:0][31:0] diff_float_q;
+  logic        [15:0]      rw1_low_q;
+  logic        [15:0]      rw0_high_q;
 
   always_ff @(posedge clk) begin
     det_product_q[0] <= 49'(diff_x10_q * diff_y20_q);
@@ -154,18 +210,14 @@ module setup_front (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid_q[4]) begin
-      diff_float_q[0] <= difference_to_float(diff_y20_q);
-      diff_float_q[1] <= difference_to_float(diff_x02_q);
-      diff_float_q[2] <= difference_to_float(diff_y01_q);
-      diff_float_q[3] <= difference_to_float(diff_x10_q);
-      diff_float_q[4] <= difference_to_float(diff_y12_q);
-      diff_float_q[5] <= difference_to_float(diff_x21_q);
+    if (stage_valid_q[3]) begin
+      rw1_low_q  <= pos_rd_data0[15:0];
+      rw0_high_q <= pos_rd_data1[15:0];
     end
   end
 
   // ==========================================================================
-  // A+5: determinant sum and zero test
+  // A+4: determinant sum and zero test
   // ==========================================================================
 
   // The sum is kept as sign and magnitude. Both differences share one carry
@@ -185,13 +237,15 @@ module setup_front (
   logic        det_zero_q;
 
   always_ff @(posedge clk) begin
-    det_sign_q <= det_value[49];
-    det_sum_q  <= det_value[49] ? det_negated : det_value[48:0];
-    det_zero_q <= (det_product_q[0] == det_product_q[1]);
+    if (stage_valid_q[4]) begin
+      det_sign_q <= det_value[49];
+      det_zero_q <= (det_product_q[0] == det_product_q[1]);
+    end
+    det_sum_q <= det_value[49] ? det_negated : det_value[48:0];
   end
 
   // ==========================================================================
-  // A+6: determinant to FP32, output registers
+  // A+5: determinant to FP32, output registers
   // ==========================================================================
 
   logic [5:0]  det_leading;
@@ -218,24 +272,33 @@ module setup_front (
   assign det_round_up    = det_round_bit && (det_sticky_bit || det_fraction[0]);
   assign det_rounded     = {8'd111 + {2'd0, det_leading}, det_fraction} + 31'(det_round_up);
 
+  always_ff @(posedge clk) begin
+    if (stage_valid_q[5]) begin
+      det_fp32 <= {det_sign_q, det_rounded};
+      d_y2_y0  <= float_y20_q;
+      d_x0_x2  <= float_x02_q;
+      d_y0_y1  <= float_y01_q;
+      d_x1_x0  <= float_x10_q;
+      d_y1_y2  <= float_y12_q;
+      d_x2_x1  <= float_x21_q;
+      rw0      <= {rw0_high_q, rw0_low_q};
+      rw1      <= {rw1_high_q, rw1_low_q};
+      rw2      <= rw2_q;
+      x0       <= 24'(x0_q);
+      y0       <= 24'(y0_q);
+    end
+  end
+
+  // ==========================================================================
+  // A+6: cull
+  // ==========================================================================
+
   // The facing fields are clk_axi registers, read here at the clk_core edge
   // that closes A+6. clk_axi is clk_core through the divider gate, so this is
   // a timed path of one clk_core period and needs no synchronizer.
   always_ff @(posedge clk) begin
     if (stage_valid_q[6]) begin
-      det_fp32 <= {det_sign_q, det_rounded};
-      cull     <= det_zero_q | (det_sign_q ? cull_cw : cull_ccw);
-      d_y2_y0  <= diff_float_q[0];
-      d_x0_x2  <= diff_float_q[1];
-      d_y0_y1  <= diff_float_q[2];
-      d_x1_x0  <= diff_float_q[3];
-      d_y1_y2  <= diff_float_q[4];
-      d_x2_x1  <= diff_float_q[5];
-      rw0      <= read0_q[31:0];
-      rw1      <= read1_q[31:0];
-      rw2      <= read2_q;
-      x0       <= read0_q[79:56];
-      y0       <= read0_q[55:32];
+      cull <= det_zero_q | (det_sign_q ? cull_cw : cull_ccw);
     end
   end
 

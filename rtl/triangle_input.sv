@@ -25,6 +25,8 @@ module triangle_input (
   // Accepted triangle
   output logic        tri_accept,
   output logic        setup_start,
+  output logic [7:0]  next_s0,
+  output logic [7:0]  next_s1,
   output logic [7:0]  tri_index,
   output logic [7:0]  tri_s0,
   output logic [7:0]  tri_s1,
@@ -70,6 +72,16 @@ module triangle_input (
   end
 
   assign tri_accept = tri_valid & tri_ready;
+
+  // Slots of the word that the next ready looks at. The source holds that
+  // word into the accept cycle, so the first position reads can go out from
+  // these registers then.
+  always_ff @(posedge clk) begin
+    if (tri_valid) begin
+      next_s0 <= tri_data[15:8];
+      next_s1 <= tri_data[23:16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

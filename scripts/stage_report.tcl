@@ -14,16 +14,15 @@
 # reciprocal, fp_mul_lane, setup_back). A pattern with a slash names pins.
 # Registers that only copy a value to a later cycle are not stages.
 set stage_table {
-  {A+1     "position read of s0"                 {u_setup_front.read0_q*}}
-  {A+2     "read of s1, differences"             {u_setup_front.read1_q* u_setup_front.diff_x10_q*
-                                                   u_setup_front.diff_y01_q*}}
-  {A+3     "read of s2, differences"             {u_setup_front.read2_q* u_setup_front.diff_y20_q*
-                                                   u_setup_front.diff_x02_q* u_setup_front.diff_y12_q*
-                                                   u_setup_front.diff_x21_q*}}
-  {A+4     "determinant products, FP32 diffs"    {u_setup_front.det_product_q* u_setup_front.diff_float_q*}}
-  {A+5     "determinant sum, zero test"          {u_setup_front.det_sign_q* u_setup_front.det_sum_q*
+  {A+1     "s0 and s1 read, differences to FP32" {u_setup_front.diff_x10_q* u_setup_front.diff_y01_q*
+                                                   u_setup_front.float_y01_q* u_setup_front.float_x10_q*}}
+  {A+2     "s2 read, differences to FP32"        {u_setup_front.diff_y20_q* u_setup_front.diff_x02_q*
+                                                   u_setup_front.float_y20_q* u_setup_front.float_x02_q*
+                                                   u_setup_front.float_y12_q* u_setup_front.float_x21_q*}}
+  {A+3     "determinant products"                {u_setup_front.det_product_q*}}
+  {A+4     "determinant sum, zero test"          {u_setup_front.det_sign_q* u_setup_front.det_sum_q*
                                                    u_setup_front.det_zero_q*}}
-  {A+6     "determinant to FP32"                 {u_setup_front.det_fp32*}}
+  {A+5     "determinant to FP32"                 {u_setup_front.det_fp32*}}
   {A+7     "reciprocal table, first product"     {u_reciprocal.stage1_*}}
   {A+8     "reciprocal second product, rounding" {u_reciprocal.stage2_result*}}
   {A+9     "lane operands, partial products"     {*u_lane.stage1_upper* *u_lane.stage1_lower*
