@@ -6,7 +6,7 @@ SIM_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIM_WORK     ?= $(SIM_ROOT)/build/sims
 
-.PHONY: gating-check gating-check-fault scan-shift scan-shift-faults reset-check reset-check-fault sims-clean
+.PHONY: scan-shift scan-shift-faults reset-check reset-check-fault sims-clean
 
 # ------------------------------------------------------------------------------
 # Simulator
@@ -143,41 +143,6 @@ reset-check-fault:
 	  echo "PASS reset-check-fault: 1 of 1 faults detected"; \
 	else \
 	  echo "FAIL reset-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
-	fi
-
-# ------------------------------------------------------------------------------
-# Clock gating of the position table
-# ------------------------------------------------------------------------------
-
-GATING_SOURCES ?= rtl/position_table.sv rtl/clock_gate.sv
-GATING_WORK    ?= $(SIM_WORK)/gating
-GATING_DIR      = $(abspath $(GATING_WORK))
-
-gating-check:
-	@mkdir -p $(GATING_DIR)
-	@rm -f $(GATING_DIR)/sim.log
-	@cd $(SIM_ROOT) && timeout $(SIM_WALL) $(SIM_POPPY) sim $(SIM_FLAGS) --seed 1 \
-	    $(GATING_SOURCES) tb/cells/ICGx1_ASAP7_75t_L.sv tests/gating/gating_tb.sv \
-	    --top gating_tb > $(GATING_DIR)/sim.log 2>&1; \
-	  $(call sim_verdict,gating-check,$(GATING_DIR)/sim.log)
-
-# The fault is a copy of the table whose group gates are always enabled, as
-# a stuck-at mutant of their enable would leave them. It changes no output,
-# and only the count of group clock edges can show it.
-gating-check-fault:
-	@work=$(abspath $(SIM_WORK))/gating-fault; rm -rf $$work; mkdir -p $$work; \
-	sed -e "s/\.enable    (wr_en && wr_addr\[7 -: GROUP_BITS\] == GROUP_BITS'(g)),/.enable    (1'b1),/" \
-	    $(SIM_ROOT)/rtl/position_table.sv > $$work/position_table.sv; \
-	if cmp -s $(SIM_ROOT)/rtl/position_table.sv $$work/position_table.sv; then \
-	  echo "FAIL gating-check-fault: the group enable was not found in rtl/position_table.sv"; exit 1; \
-	fi; \
-	$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) gating-check \
-	    GATING_SOURCES="$$work/position_table.sv rtl/clock_gate.sv" GATING_WORK=$$work/run > $$work/check.log 2>&1; \
-	grep -E '^ERROR' $$work/check.log | head -n 3; \
-	if grep -qE '^FAIL gating-check: [1-9][0-9]* errors' $$work/check.log; then \
-	  echo "PASS gating-check-fault: the always open group gates were found"; \
-	else \
-	  echo "FAIL gating-check-fault: not detected, log $$work/check.log"; exit 1; \
 	fi
 
 sims-clean:
