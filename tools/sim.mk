@@ -6,7 +6,8 @@ SIM_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIM_WORK     ?= $(SIM_ROOT)/build/sims
 
-.PHONY: scan-shift scan-shift-faults reset-check reset-check-fault sims-clean
+.PHONY: scan-shift scan-shift-faults reset-check reset-check-fault position-check position-check-fault \
+        sims-clean
 
 # ------------------------------------------------------------------------------
 # Simulator
@@ -143,6 +144,51 @@ reset-check-fault:
 	  echo "PASS reset-check-fault: 1 of 1 faults detected"; \
 	else \
 	  echo "FAIL reset-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Position writes of back-to-back vertices on the RTL
+# ------------------------------------------------------------------------------
+
+POSITION_FILE_LIST    ?= $(SIM_ROOT)/tb/rtl.f
+POSITION_WORK         ?= $(SIM_WORK)/position
+POSITION_SEED         ?= 1
+POSITION_FAULT_SOURCE ?= position_table.sv
+POSITION_FAULT_EDIT   ?= s/assign write_addr = held_valid ? held_addr : wr_addr;/assign write_addr = wr_addr;/; s/assign write_data = held_valid ? held_data : wr_data;/assign write_data = held_valid ? {wr_data[79:32], held_data[31:0]} : wr_data;/
+POSITION_LIST          = $(abspath $(POSITION_FILE_LIST))
+POSITION_DIR           = $(abspath $(POSITION_WORK))
+
+position-check:
+	@test -s "$(POSITION_LIST)" || { echo "FAIL position-check: 0 checks, no file list '$(POSITION_LIST)'"; exit 1; }
+	@mkdir -p $(POSITION_DIR)
+	@rm -f $(POSITION_DIR)/sim.log
+	@cd $(SIM_ROOT) && timeout $(SIM_WALL) $(SIM_POPPY) sim $(SIM_FLAGS) -G LANES=$(SIM_LANES) -G SEED=$(POSITION_SEED) \
+	    -f $(POSITION_LIST) model/attribute_setup_arith.sv tests/position/position_tb.sv \
+	    --top position_tb > $(POSITION_DIR)/sim.log 2>&1; \
+	  $(call sim_verdict,position-check,$(POSITION_DIR)/sim.log)
+
+# The fault is a copy of rtl/ in which the sed edit changes one file. The
+# check must fail on it with record errors. The default edit keeps only rw
+# in the held write and takes the slot, x and y from the head registers,
+# which only a beat 0 five cycles after the last one can show.
+position-check-fault:
+	@work=$(abspath $(SIM_WORK))/position-fault; rm -rf $$work; mkdir -p $$work; \
+	cp -r $(SIM_ROOT)/rtl $$work/rtl; \
+	sed -e '$(POSITION_FAULT_EDIT)' $(SIM_ROOT)/rtl/$(POSITION_FAULT_SOURCE) > $$work/rtl/$(POSITION_FAULT_SOURCE); \
+	changed=$$(diff $(SIM_ROOT)/rtl/$(POSITION_FAULT_SOURCE) $$work/rtl/$(POSITION_FAULT_SOURCE) | grep -c '^>'); \
+	if [ "$$changed" -lt 1 ]; then \
+	  echo "FAIL position-check-fault: the edit changed no line of rtl/$(POSITION_FAULT_SOURCE)"; exit 1; \
+	fi; \
+	diff $(SIM_ROOT)/rtl/$(POSITION_FAULT_SOURCE) $$work/rtl/$(POSITION_FAULT_SOURCE) | grep '^[<>]'; \
+	sed -e "s|^rtl/|$$work/rtl/|" $(POSITION_LIST) > $$work/rtl.f; \
+	$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) position-check \
+	    POSITION_FILE_LIST=$$work/rtl.f POSITION_WORK=$$work/run > $$work/check.log 2>&1; \
+	grep -E '^ERROR' $$work/check.log | head -n 3; \
+	grep -E '^(FAIL|PASS) ' $$work/check.log | tail -n 1; \
+	if grep -qE 'FAIL position-check: [1-9][0-9]* errors in' $$work/check.log; then \
+	  echo "PASS position-check-fault: 1 of 1 faults detected"; \
+	else \
+	  echo "FAIL position-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
 	fi
 
 sims-clean:
