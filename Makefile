@@ -155,6 +155,8 @@ signoff-own:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-fault
 	$(MAKE) reset-check-fault RESET_FAULT_SOURCE=rtl/axi_regs.sv RESET_FAULT_REGISTER=cull_cw
+	$(MAKE) position-check
+	$(MAKE) position-check-fault
 	$(MAKE) bench-faults
 
 # ------------------------------------------------------------------------------
@@ -256,6 +258,8 @@ ci-function:
 	$(MAKE) reset-check
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fault
+	$(MAKE) position-check
+	$(MAKE) position-check-fault
 
 ci-layout:
 	$(MAKE) layout-global-place
