@@ -234,8 +234,19 @@ different addresses                             vertex 0 before 1 before 2. Both
                                                 the last read is granted
 triangle and an in-flight vertex slot           the triangle is not accepted while any of its slots is
                                                 pending (specification, section 4.4)
-position-table write and read of one entry      never meet for a legal stream: a slot is pending until
-                                                after its write
+position read and position write                never in one cycle: reads go to the macros at the edges
+                                                that close frame cycles 0 to 2, writes at the others
+                                                (specification, section 4.6)
+position write and a triangle reading the slot  the triangle reads the new position: the slot is
+                                                pending until the vertex's premultiply frame starts,
+                                                and the write is in the macros before that
+triangle and a later vertex reusing its slot    the triangle reads the old position if the vertex's beat
+                                                0 is accepted in the accept cycle or later: its reads
+                                                close by A + 2, the earliest write closes beat 0 + 3
+held position write and the next beat 0         the held write keeps its own slot, x, y and 1/w; the
+                                                next vertex's write comes at least one cycle after it
+held position write and core reset              the write is dropped with its vertex, and the slot's
+                                                contents are undefined until it is written again
 AXI read and write in one cycle                 the read returns the value from before the write
 AXI read of a counter                           the value before the ``clk_core`` edge that completes
                                                 the read's address transfer
