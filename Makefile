@@ -179,25 +179,31 @@ pin-map-check:
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Every register of the routed block must lie within reach of a spare group,
-# each group must hold the whole mix with its inputs tied and its outputs
-# open, and enough spare flops must sit on clk_axi. At global placement the
-# registers may still stand over the macros, so the reach is judged on the
-# routed block alone.
-SPARE_DEF   ?= $(FLOW_RESULTS)/6_final.def
-SPARE_LEFS  := $(addprefix $(ASAP7_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-                 asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeram7_256x256.lef)
-SPARE_REACH ?=
-SPARE_CHECK  = $(PYTHON) scripts/spare_check.py --reach-um 20 --min-axi-flops 4 $(SPARE_REACH) --lef $(SPARE_LEFS) --
+# Every register of the routed block must lie within reach of each cell of
+# a spare group with a flop on its clock, each group must hold the whole mix
+# with its inputs tied and its outputs open, spare flops must hang on
+# ungated nets of their clock, and the clk_axi groups must hold what ECO 1
+# took in the AXI corner. At global placement the registers may still stand
+# over the macros, so the reach is judged on the routed block alone.
+SPARE_DEF       ?= $(FLOW_RESULTS)/6_final.def
+SPARE_LEFS      := $(addprefix $(ASAP7_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                     asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeram7_256x256.lef)
+SPARE_AXI_KINDS := inv:9 buf:2 bufx4:2 nand:1 nor:4 aoi21:2 oai21:2 aoi22:2 oai22:2 xor:4 mux:2 flop:4
+SPARE_REACH     ?=
+SPARE_CHECK      = $(PYTHON) scripts/spare_check.py --reach-um 20 --min-axi-flops 4 $(SPARE_REACH) \
+                     --axi-kinds $(SPARE_AXI_KINDS) --lef $(SPARE_LEFS) --
 
 spare-check:
 	$(SPARE_CHECK) $(SPARE_DEF)
 
-# Four damaged copies, each of which must fail on its own rule: every other
-# group renamed away, a spare flop clocked from its tie cell, a register's
-# pin hung on a spare tie net, and a spare flop's output taken off its chain
-SPARE_FAULTS := groups:from+its+nearest+group clock:does+not+reach+clk_core \
-                tie:tie_net:+drives chain:QN+is+not+on+a+scan+chain
+# Damaged copies, each of which must fail on its own rule: every other group
+# renamed away, a spare flop clocked from its tie cell, a register's pin hung
+# on a spare tie net, a spare flop's output taken off its chain, a spare flop
+# behind a design clock gate, the clk_axi groups moved half the die away, and
+# one clk_axi group's flops put on clk_core
+SPARE_FAULTS := groups:of+its+nearest+group clock:does+not+reach+clk_core \
+                tie:tie_net:+drives chain:QN+is+not+on+a+scan+chain \
+                gated:on+a+gated+clock axi-far:group+with+a+clk_axi+flop axi-kinds:AXI+corner:
 
 spare-check-fault:
 	@mkdir -p $(BUILD)/spare-fault

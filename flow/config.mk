@@ -80,9 +80,12 @@ export GATE_SPLIT_FLOPS       = 8
 
 # Spare groups on a diamond lattice of this pitch, every register within
 # the cover distance of one (Manhattan), the lattice origin searched in
-# steps
-export SPARE_LATTICE_UM       = 18
-export SPARE_COVER_UM         = 18
+# steps. The reach of 20 um is counted to a group's farthest cell, about
+# 1.6 um from the group's centre, a group can stand about 1 um off its
+# anchor, and registers still move some 2 um after global placement, so
+# pitch and cover are 16 um.
+export SPARE_LATTICE_UM       = 16
+export SPARE_COVER_UM         = 16
 export SPARE_SEARCH_UM        = 3
 
 export SCAN_CHAINS            = 16

@@ -216,11 +216,13 @@ proc cluster_centres { points count } {
 
 # The AXI unit's groups are drawn from its clk_axi registers and hold
 # clk_axi flops. The unit's counters are clk_core registers and are covered
-# like the rest of the core.
+# like the rest of the core. ECO 1 took nine inverters, four NOR2 and four
+# XOR2 beside the clk_axi registers, where three groups held six, three and
+# three, so the unit has five.
 set dense_units {
   cull_test   clk_core {^u_setup_front\.(cull|det_zero_q|det_sign_q)}                                          2
   setup_front clk_core {^u_setup_front\.}                                                                      3
-  axi         clk_axi  {^u_axi_regs\.}                                                                         3
+  axi         clk_axi  {^u_axi_regs\.}                                                                         5
   fetch       clk_core {^u_quad_fetch\.(bank_d|stage_|skid_|tag_d|direct_d|capture_d|granted|fetch_valid|rsp_valid|req_ready|write_)} 4
 }
 set dense_anchors {}

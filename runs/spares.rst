@@ -1,6 +1,6 @@
-=====================================
-Spare cells of release 1.2
-=====================================
+===========
+Spare cells
+===========
 
 1 Run
 =====
@@ -120,3 +120,91 @@ outside the check. A gated clock on a spare flop and ``clk_axi`` spares far
 from their registers fail the check's clock and reach rules, but have no
 damaged copy of their own. Whether the groups hold what a given late fix
 needs is shown only for ECO 1 (``eco1.rst``).
+
+5 Reach to every cell and the AXI corner
+========================================
+
+From release 2.0 the spare check measures the reach from a register to each
+cell of its nearest group, which is the group with a flip-flop on the
+register's clock whose farthest cell is nearest. A group's cells lie up to
+1.6 um from its centre, and a group stood up to 0.8 um off its anchor, so
+with pitch and cover of 18 um a register at the edge of its cover could lie
+20.4 um from a cell before it moved at all. Between global placement and the
+routed block the registers moved 0.5 um at the median, 2.0 um at the 99th
+percentile and 23 um at most. Pitch and cover are now 16 um, which leaves
+about 2 um.
+
+ECO 1 took 36 of its 38 cells beside the ``clk_axi`` registers (record of
+ECO 1, section 2), where the AXI unit's three groups held too few inverters,
+NOR2 and XOR2. Its take is given below by kind. The check now requires at least
+these in the ``clk_axi`` groups that lie wholly within reach of a
+``clk_axi`` register, and the AXI unit has five groups.
+
+=========================  ==========  =====
+Cell                       Check name  Count
+=========================  ==========  =====
+INVx2                      inv         9
+BUFx2                      buf         2
+BUFx4f                     bufx4       2
+NAND2x1                    nand        1
+NOR2x1                     nor         4
+AOI21x1                    aoi21       2
+OAI21x1                    oai21       2
+AOI22x1                    aoi22       2
+OAI22x1                    oai22       2
+XOR2x1                     xor         4
+AO22x1                     mux         2
+SDFHx1 on ``clk_axi``      flop        4
+all                                    36
+=========================  ==========  =====
+
+A spare flip-flop behind any clock gate but the divider gate now fails on a
+rule of its own. The fault run has three more damaged copies: a spare
+flip-flop clocked from a lane's clock gate, every ``clk_axi`` group moved
+half the die's height away, and one ``clk_axi`` group's flip-flops put on
+``clk_core``. Each fails on its own message, as the four older ones do.
+
+Two layouts were routed. Route-s20a has the settings of release 1.3 and
+route-s20b the new ones, run again from global placement. Their figures are
+given below.
+
+=========================================  ====================  ====================
+Figure                                     route-s20a            route-s20b
+=========================================  ====================  ====================
+spare groups                               90 (70 lattice, 12    110 (93 lattice, 14
+                                           dense, 8 cover)       dense, 3 cover)
+spare cells                                1,350 of 96,518       1,650 of 98,333
+                                           (1.40%)               (1.68%)
+spare flops on ``clk_axi``                 6                     10
+largest offset of a group from its anchor  0.8 um                1.3 um
+farthest cell of the nearest group         19.8 um               17.9 um
+(``clk_core``)
+farthest cell of the nearest group         9.7 um                9.5 um
+(``clk_axi``)
+nearest group's centre (``clk_core``)      18.7 um               16.7 um
+inverters, NOR2, XOR2 in the AXI corner    6, 3, 3               10, 5, 5
+setup at SS (flow, final report)           +27.4 ps              -3.3 ps
+spare check                                fails (AXI corner)    passes
+=========================================  ====================  ====================
+
+The spare check of route-s20b reads:
+
+.. code-block:: text
+
+   spare cells       1650 of 98333 standard cells (1.68%)
+   spare flops       220 (10 on clk_axi, 210 on clk_core)
+   worst reach       17.9 um on clk_core (u_position_table.g_entry[57].value[36]$_DFF_P_ to spare_g087_tie)
+   worst reach       9.5 um on clk_axi (u_axi_regs.axi_rdata[1]$_DFFE_PP_ to spare_g009_xor0)
+   AXI corner        5 clk_axi groups, inv 10 of 9, buf 5 of 2, bufx4 5 of 2, nand 5 of 1, nor 5 of 4, ...
+   PASS spare-check: 110 groups, every register within 20.0 um of each cell of a group with a spare flop on its clock
+
+Both layouts stopped at the scan check of the routed block, with 15 faults
+each (chain ends up to 95.4 and 95.9 um from their pins, reach 61.8 um), so
+the flow's own timing reports of the routed block were not written, and the
+setup figures above come from the final report. The path of route-s20b
+that misses by 3.3 ps runs from port ``vtx_valid`` through two hold buffers
+to ``u_axi_regs.counter[2][28]``. The outline of release 2.0 (about 128 x
+257 um) was not laid out, since the present macro placement does not fit
+it. Scaled by the area outside the macros, it would hold about 57 lattice
+groups at 16 um, some 75 groups (1,100 cells) in all. ECO 1 was not run on
+the new groups, because it is now part of the sources.

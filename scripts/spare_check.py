@@ -26,6 +26,23 @@ GROUP = {
     "flop0": "SDFHx1_ASAP7_75t_L",
     "flop1": "SDFHx1_ASAP7_75t_L",
 }
+
+# Kinds of spare cell, as a fix asks for them, and the roles that hold them
+KINDS = {
+    "inv": ("inv0", "inv1"),
+    "buf": ("buf0",),
+    "bufx4": ("buf1",),
+    "nand": ("nand0",),
+    "nor": ("nor0",),
+    "aoi21": ("aoi0",),
+    "oai21": ("oai0",),
+    "aoi22": ("aoi1",),
+    "oai22": ("oai1",),
+    "xor": ("xor0",),
+    "mux": ("mux0",),
+    "flop": ("flop0", "flop1"),
+}
+
 SPARE_NAME = re.compile(r"^spare_g(\d+)_(\w+)$")
 FLOP_MASTER = re.compile(r"^(SDF|DFF)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|HB|ICG)")
@@ -140,19 +157,35 @@ def read_def(path):
 # Check
 # ------------------------------------------------------------------------------
 
+def kind_counts(words):
+    counts = {}
+    for word in words:
+        kind, _, count = word.partition(":")
+        if kind not in KINDS or not count.isdigit():
+            raise argparse.ArgumentTypeError(f"{word}: not KIND:COUNT with a kind of {sorted(KINDS)}")
+        counts[kind] = int(count)
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cell groups of a routed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach-um", type=float, default=20.0,
-                        help="largest distance from a register to its nearest group")
+                        help="largest distance from a register to every cell of its nearest group")
     parser.add_argument("--spread-um", type=float, default=6.0,
                         help="largest distance from a group's centre to its cells")
     parser.add_argument("--min-axi-flops", type=int, default=4)
     parser.add_argument("--no-reach", action="store_true",
                         help="leave out the reach, for a placement whose cells are not yet legal")
     parser.add_argument("--axi-gate", default="u_divider_gate")
+    parser.add_argument("--axi-kinds", nargs="*", default=[], metavar="KIND:COUNT",
+                        help="least number of each kind in the clk_axi groups within reach of the clk_axi registers")
     arguments = parser.parse_args()
+    try:
+        axi_kinds = kind_counts(arguments.axi_kinds)
+    except argparse.ArgumentTypeError as error:
+        parser.error(str(error))
 
     faults = []
     try:
@@ -244,29 +277,31 @@ def main():
                 driver[net] = (inst, pin)
 
     # The clock of a register, traced from its clock pin back to clk_core
-    # through buffers and inverters: clk_axi where the way passes the
-    # divider gate, None where it passes any other clock gate or ends
-    # elsewhere.
+    # through buffers, inverters and clock gates: clk_axi where the way
+    # passes the divider gate, None where it ends elsewhere. The other clock
+    # gates on the way are returned with it.
     def clock_of(name):
         net = pin_net.get((name, "CLK"))
         clock = "clk_core"
+        gates = []
         for _ in range(64):
             if net is None or net not in driver:
-                return None
+                return None, gates
             inst, pin = driver[net]
             if inst == "PIN":
-                return clock if pin == "clk_core" else None
+                return (clock if pin == "clk_core" else None), gates
             master = components[inst][0]
             if master.startswith("ICG"):
-                if arguments.axi_gate not in inst or clock == "clk_axi":
-                    return None
-                clock = "clk_axi"
+                if arguments.axi_gate in inst and clock == "clk_core":
+                    clock = "clk_axi"
+                else:
+                    gates.append(inst)
                 net = pin_net.get((inst, "CLK"))
             elif CLOCK_CELL.match(master):
                 net = pin_net.get((inst, "A"))
             else:
-                return None
-        return None
+                return None, gates
+        return None, gates
 
     # A scan link, followed through buffers, inverters and hold cells to the
     # flop or port at its other end
@@ -303,9 +338,12 @@ def main():
             continue
         for role in ("flop0", "flop1"):
             name = members[role]
-            clock = clock_of(name)
+            clock, gates = clock_of(name)
             if clock is None:
                 faults.append(f"{name}: its clock does not reach clk_core through buffers and the divider gate alone")
+                continue
+            if gates:
+                faults.append(f"{name}: on a gated clock, behind {gates[0]}, not on an ungated net of {clock}")
                 continue
             spare_flops[name] = (index, clock)
             if scan_end(pin_net.get((name, "SI")), False) is None:
@@ -324,30 +362,68 @@ def main():
             if not match or int(match.group(1)) != index:
                 faults.append(f"spare_g{index:03d}_tie_net: drives {inst}/{pin}")
 
-    # Reach from every register of the design to a group with a spare flop
-    # on the register's own clock
+    # The farthest cell of a group from a point, as the largest of the four
+    # sums and differences of the coordinates
+    extremes = {}
+    for index in group_centres:
+        points = [centre(name) for name in groups[index].values()]
+        sums = [x + y for x, y in points]
+        differences = [x - y for x, y in points]
+        extremes[index] = (min(sums), max(sums), min(differences), max(differences))
+
+    def farthest(x, y, index):
+        low_sum, high_sum, low_difference, high_difference = extremes[index]
+        return max(x + y - low_sum, high_sum - x - y, x - y - low_difference, high_difference - x + y)
+
+    # Reach from every register of the design to every cell of its nearest
+    # group with a spare flop on the register's own clock. The nearest group
+    # is the one whose farthest cell is nearest.
     clock_groups = {"clk_core": set(), "clk_axi": set()}
     for index, clock in spare_flops.values():
         clock_groups[clock].add(index)
     worst = {"clk_core": (0.0, None, None), "clk_axi": (0.0, None, None)}
+    axi_points = []
     design_flops = 0
     for name, (master, x, y, orientation) in components.items():
         if not FLOP_MASTER.match(master) or SPARE_NAME.match(name):
             continue
         design_flops += 1
-        clock = clock_of(name) or "clk_core"
+        clock = clock_of(name)[0] or "clk_core"
         if not clock_groups[clock]:
             faults.append(f"no spare flop on {clock}")
             break
         fx, fy = centre(name)
-        distance, nearest = min((abs(fx - group_centres[index][0]) + abs(fy - group_centres[index][1]), index)
-                                for index in clock_groups[clock])
+        if clock == "clk_axi":
+            axi_points.append((fx, fy))
+        distance, nearest = min((farthest(fx, fy, index), index) for index in clock_groups[clock])
         if distance > worst[clock][0]:
             worst[clock] = (distance, name, nearest)
+    far_cells = {}
     for clock, (distance, name, nearest) in worst.items():
+        if name is None:
+            continue
+        fx, fy = centre(name)
+        far_cells[clock] = max(groups[nearest].values(),
+                               key=lambda cell: abs(centre(cell)[0] - fx) + abs(centre(cell)[1] - fy))
         if distance > arguments.reach_um and not arguments.no_reach:
-            faults.append(f"{name} ({clock}) is {distance:.1f} um from its nearest group "
-                          f"with a {clock} flop, spare_g{nearest:03d} (reach {arguments.reach_um} um)")
+            faults.append(f"{name} ({clock}) is {distance:.1f} um from {far_cells[clock]}, the farthest cell "
+                          f"of its nearest group with a {clock} flop (reach {arguments.reach_um} um)")
+
+    # Kinds held by the clk_axi groups that lie wholly within reach of a
+    # clk_axi register
+    corner_groups = sorted(index for index in clock_groups["clk_axi"]
+                           if arguments.no_reach
+                           or any(farthest(x, y, index) <= arguments.reach_um for x, y in axi_points))
+    held = dict.fromkeys(KINDS, 0)
+    for index in corner_groups:
+        for kind, roles in KINDS.items():
+            for role in roles:
+                if kind != "flop" or spare_flops.get(groups[index][role], (None, None))[1] == "clk_axi":
+                    held[kind] += 1
+    for kind, needed in axi_kinds.items():
+        if held[kind] < needed:
+            faults.append(f"AXI corner: {held[kind]} {kind} in the clk_axi groups within reach, "
+                          f"fewer than {needed}")
 
     # Utilization of the rows outside the macros
     core_area = (core[2] - core[0]) / units * (core[3] - core[1]) / units
@@ -371,7 +447,10 @@ def main():
     print(f"group spread      {spread_worst:.1f} um at most")
     for clock, (distance, name, nearest) in worst.items():
         if name:
-            print(f"worst reach       {distance:.1f} um on {clock} ({name} to spare_g{nearest:03d})")
+            print(f"worst reach       {distance:.1f} um on {clock} ({name} to {far_cells[clock]})")
+    print(f"AXI corner        {len(corner_groups)} clk_axi groups, "
+          + ", ".join(f"{kind} {held[kind]}" + (f" of {axi_kinds[kind]}" if kind in axi_kinds else "")
+                      for kind in KINDS))
     if arguments.no_reach:
         print("note: the reach is not judged here, since the cells are not yet legal")
     print(f"registers         {design_flops}")
@@ -385,7 +464,8 @@ def main():
     if arguments.no_reach:
         print(f"PASS spare-check: {len(groups)} groups whole, tied, clocked and chained; reach not judged")
     else:
-        print(f"PASS spare-check: {len(groups)} groups, every register within {arguments.reach_um} um of a spare flop on its clock")
+        print(f"PASS spare-check: {len(groups)} groups, every register within {arguments.reach_um} um "
+              f"of each cell of a group with a spare flop on its clock")
     return 0
 
 
