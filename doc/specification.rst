@@ -743,6 +743,48 @@ record bits 255:0 (256x256)      R0      104.00, 222.72
 record bits 319:256 (256x64)     MY      63.18, 264.72
 ===============================  ======  ===============
 
+The signal pins keep their names, edges and order on the outline of release
+2.0, and ``clk_core`` stays within 8 um of the southwest corner. The pins of
+the west and east edges are on M4 and those of the north and south edges on
+M5. Both layers have tracks 0.048 um apart, and neighbouring pins stand at
+least two tracks (0.096 um) apart, the closest pitch of release 1.x. On the
+east edge the quad pins lie below a point 15 um under the record macros and
+the plane pins above it. The AXI pins take the north edge west of the record
+macros.
+
+For the working case (die 128.52 x 257.04 um), with the record macros where
+the rule of release 1.x puts them, the east edge parts at 155.88 um and the
+AXI pins end at 37.26 um. The rule stands the record macros on the north
+core edge, the 256x256 macro 15 um from the east core edge and the 256x64
+macro a channel of 24 um west of it. The length that n pins need at the
+closest pitch, (n - 1) x 0.096 um, and their mean pitch over the region are
+given below for each edge.
+
+=============  =====  ====  ================  ===========  ==========  ====
+Edge           Layer  Pins  Region (um)       Needed (um)  Mean pitch  Fits
+                                                           (um)
+=============  =====  ====  ================  ===========  ==========  ====
+west           M4     164   0 to 257.04       15.65        1.567       yes
+north, AXI     M5     107   0 to 37.26        10.18        0.348       yes
+east, quad     M4     464   0 to 155.88       44.45        0.336       yes
+east, plane    M4     331   155.88 to 257.04  31.68        0.306       yes
+east, all      M4     795   0 to 257.04       76.22        0.323       yes
+south          M5     37    0 to 128.52       3.46         3.474       yes
+=============  =====  ====  ================  ===========  ==========  ====
+
+Every edge fits. The east edge, the fullest, needs 76.2 um of its 257.04 um
+at the closest pitch. Its two regions hold their pins for any point of
+parting between about 45 and 225 um, so they fit wherever the record macros
+stand in the northeast. The AXI pins need the west edge of the record
+macros at least 10.2 um from the die's west edge.
+
+The pin map of release 1.x cannot be carried over. It places 98 pins beyond
+the new outline (90 plane pins and 7 triangle pins above 257.04 um, and
+``rst_core_n`` at x = 148.428 um), and scaled to the new edges its closest
+pins would stand 0.080 um apart, under two tracks. The pins of release 2.0
+are therefore placed again within the regions above, in the order of
+release 1.x, and their map becomes the hand-off LEF that later layouts keep.
+
 12.5 Clocking
 -------------
 
@@ -822,7 +864,8 @@ M5     vertical    0.120       2.7         straps, at 3.24 over the macros
 M6     horizontal  0.288       5.4         straps
 M7     vertical    0.288       5.4         straps joining M6 to M8
 M8     horizontal  1.600       10.8        straps
-M9     vertical    1.600       10.8        straps and supply pins
+M9     vertical    1.600       5.4         straps and supply pins (10.8 in
+                                           release 1.x)
 =====  ==========  ==========  ==========  ====================================
 
 The rails reach M5 through a stack of 3, 2 and 2 cuts at every crossing. A
@@ -831,20 +874,27 @@ and M9 196. Every supply bar of every macro has a via to each M5 strap above
 it.
 
 The grid is sized for the current of the sign-off workload at TT (0.70 V),
-with 2 mW added to each 256x64 macro and 6 mW to the 256x256 macro. The loads
-of run signoff-full4 are given below. The density of the cells is taken over
-squares of 10 um.
+with 2 mW added to each 256x64 macro and 6 mW to the 256x256 macro. Release
+2.0 is sized before its first layout, for a block power of 82.6 mW on a core
+of 124.20 x 252.72 um (die 128.52 x 257.04 um). The power is taken as
+release 1.3's, on the expectation that the two position macros draw about
+what the flip-flop table they replace drew, and the cells take what the
+twelve macros leave. The densities of a square of cells and of a macro are
+those of run signoff-full4, since neither changes with the outline. Only the
+mean density rises, by the ratio of the core areas. The loads are given
+below.
 
-=================  ==========  ============  ==========================
-Load               Power (mW)  Current (mA)  Density (uA/um2)
-=================  ==========  ============  ==========================
-standard cells     27.3        39.0          1.1 on average, 5.8 at most
-each 256x64 macro  5.0         7.1           10.2
-256x256 macro      9.1         13.0          4.7
-block              81.5        116.4         2.55
-=================  ==========  ============  ==========================
+=====================  ==========  ============  ==========================
+Load                   Power (mW)  Current (mA)  Density (uA/um2)
+=====================  ==========  ============  ==========================
+standard cells         18.5        26.4          5.8 at most (10 um square)
+each 256x64 macro      5.0         7.1           10.2
+256x256 macro          9.1         13.0          4.7
+block                  82.6        118.0         3.76 (2.55 in release 1.x)
+=====================  ==========  ============  ==========================
 
-The limit of 3% of 0.70 V leaves 21 mV to each rail. A strap of pitch p that
+The limit of 3% of 0.70 V leaves 21 mV to each rail, and it is shared
+between the block and the GPU top, whose drops add. A strap of pitch p that
 the layer above feeds at intervals s, under a current density J, passes
 J p s through each crossing and drops
 
@@ -853,38 +903,61 @@ J p s through each crossing and drops
 at the middle of an interval, where r is its resistance per um and R that of
 the vias of a crossing. The resistances are the kit's, as the sign-off
 analysis takes them, at the widths above. The rails take the largest density
-of the cells and M5 to M8 that of a 256x64 macro. M9 takes the block's
-average, because each of its intervals spans cells and macros alike.
+of the cells and M5 to M8 that of a 256x64 macro. M9 takes the block's mean,
+because each of its intervals spans cells and macros alike.
 
-The share of each layer, the drop of the present grid and the largest pitch
-that the share allows are given below. Each largest pitch holds with the
-layers below it at their present pitch.
+The formula is scaled by what run grid-study read on the signed layout of
+release 1.0 (81.5 mW). The open drop solver read up to 1.4 times the
+router's on M5 at the banks. Fed at points 80 um apart along each M9 strap,
+the worst VDD drop rose by 7.26 mV over the whole-strap feed, 1.32 times the
+formula's 5.51 mV for M9. Each drop is therefore multiplied by 1.4 (M1 to M8)
+or 1.32 (M9) before it is held to the share of its layer.
 
-==========  ========  =========  =======  ==========  =========  =====  ================
-Layer       r         Fed every  R        Current at  Drop (mV)  Share  Largest pitch
-            (ohm/um)  (um)       (ohm)    a crossing             (mV)   in the share
-==========  ========  =========  =======  ==========  =========  =====  ================
-M1 and M2   27.9      2.7        20.2     8.5 uA      0.25       3      M5 13.9 um
-M5          3.86      5.4        5.9      148 uA      1.26       3      M6 10.1 um
-M6          1.32      5.4        2.05     297 uA      0.87       2      M7 9.9 um
-M7          1.39      10.8       0.098    593 uA      1.17       2      M8 14.2 um
-M8          0.251     10.8       0.032    1.19 mA     0.44       2      M9 23.6 um
-M9          0.251     80         none     2.2 mA      5.51       6      feeds 83 um apart
-reserve                                                          3
-total                                                 9.5        21
-==========  ========  =========  =======  ==========  =========  =====  ================
+The drop of each layer, its share and the largest pitch of the layer above
+(for M9 the largest feed interval) that the share allows are given below,
+for the grid of release 2.0 fed every 80 um. Each largest pitch holds with
+the layers below at their pitch.
 
-The reserve covers the rails that end beside a macro halo and are fed from
-one side only, and the spread between drop solvers, which reached 1.4 times
-at the banks. The present grid meets every share, M9 with the least margin,
-and is kept. M5 at 5.4 um would raise the drop on M5 to 2.5 mV, within its
-share. M7 at 10.8 um would take M6 and M7 to 2.3 mV each, past their shares.
+==========  ========  =========  =======  ==========  =========  ===========  =====  ================
+Layer       r         Fed every  R        Current at  Drop (mV)  With spread  Share  Largest in
+            (ohm/um)  (um)       (ohm)    a crossing             (mV)         (mV)   the share
+==========  ========  =========  =======  ==========  =========  ===========  =====  ================
+M1 and M2   27.9      2.7        20.2     8.4 uA      0.25       0.35         3      M5 11.4 um
+M5          3.86      5.4        5.9      148 uA      1.26       1.77         3      M6 8.0 um
+M6          1.32      5.4        2.05     297 uA      0.87       1.22         2      M7 7.8 um
+M7          1.39      10.8       0.098    593 uA      1.17       1.64         2      M8 11.9 um
+M8          0.251     5.4        0.032    593 uA      0.12       0.17         2      M9 19.9 um
+M9          0.251     80         none     1.62 mA     4.07       5.36         6      feeds 85 um apart
+block                                                 7.75       10.51        18
+top                                                                           3
+total                                                                         21
+==========  ========  =========  =======  ==========  =========  ===========  =====  ================
 
-The top must feed every M9 strap at intervals of at most 80 um along its
-length. The sign-off drop analysis feeds each net over the whole length of
-its 14 M9 straps, so M9 itself takes no drop there. The static drop of the
-signed layout under the workload's current is given below for three ways of
-feeding it.
+The rails and M5 to M8 keep the widths and pitches of release 1.x, since
+their densities are local. On the M9 pitch of release 1.x (10.8 um) the
+mean density of release 2.0 would drop 8.14 mV on M9 between feeds 80 um
+apart, 10.72 mV with the spread, against a share of 6 mV. The share then
+asks for feeds at most 60 um apart or an M9 pitch of at most 6.0 um. M9 is
+set to 5.4 um, at the same width of 1.6 um and with 1.1 um between the
+straps of the two nets (the kit asks 1.0 um beside straps this wide), so
+that the feed interval given to the top stays 80 um. The same change feeds
+M8 every 5.4 um, which takes its drop from 0.44 to 0.12 mV. At this pitch
+M9 keeps its share with the spread up to a block power of about 92 mW.
+
+The block's own share is 18 mV (2.57%) of each rail, from the feed points
+on its M9 straps to the cell rails, and the top's grid up to the feed points
+has the other 3 mV (0.43%). Release 1.x held these 3 mV in reserve for the
+spread between solvers and for rails fed from one side beside a macro halo.
+The spread is now carried in each layer's figure, and a rail fed from one
+side drops four times as much along its length (0.32 mV in place of
+0.08 mV), which stays within the share of the rails.
+
+The top must feed every M9 strap of both nets at intervals of at most 80 um
+along its length. The sign-off drop analysis feeds each net over the whole
+length of its M9 straps, so M9 itself takes no drop there, and the figure
+at the feed interval comes from a grid study of the routed layout. The
+static drop of the signed layout of release 1.0 under its workload current
+is given below for three ways of feeding it.
 
 =================================  ===============  ===============  =============
 Feed                               VDD              VSS              Run
@@ -894,13 +967,18 @@ points every 80 um on each strap   9.86 mV (1.41%)  8.45 mV (1.21%)  grid-study
 north and south strap ends only    48.7 mV (6.96%)  not run          grid-study
 =================================  ===============  ===============  =============
 
-The layout flow's final report reads 51.8 mV (8.2%) on VDD and 54.4 mV
-(8.6%) on VSS for the same layout. That estimate takes the default switching
-activity at SS (258 mW at 0.63 V), which puts 36% of the power into an area
-of 80 by 40 um beside the record macros, so it does not bound the grid. Per
-milliwatt it reads 6.3 times the sign-off figure on VDD. The placement of the
-current accounts for a factor of 4.0, the lower supply for 1.1 and the
-flow's drop solver for 1.4.
+The table of the layers is printed by ``scripts/grid_pitch.py --power 82.6
+--die 128.52 257.04 --pitch M9=5.4``, which ends with an error when a layer
+passes its share. The outline and power of the first synthesis are put in
+the same way.
+
+The layout flow's own drop report does not bound the grid. For release 1.0
+it read 51.8 mV (8.2%) on VDD and 54.4 mV (8.6%) on VSS, because it takes
+the default switching activity at SS (258 mW at 0.63 V) and puts 36% of that
+power into an area of 80 by 40 um beside the record macros. Per milliwatt it
+read 6.3 times the sign-off figure on VDD. The placement of the current
+accounts for a factor of 4.0, the lower supply for 1.1 and the flow's drop
+solver for 1.4.
 
 12.7 Spare cells
 ----------------

@@ -12,8 +12,8 @@ was changed alone, with the router's drop solver and with the open
 ``analyze_power_grid``, on the signed database. The runs took 10 s each in
 the router and 2 to 4 minutes each in the open tool, with at most four
 threads. The strap pitches were then derived from the trusted current with
-``scripts/grid_pitch.py``, whose output is the second table of the
-specification's section 12.6.
+``scripts/grid_pitch.py``, whose output was the table of shares in the
+specification's section 12.6 for release 1.x (section 5 gives release 2.0).
 
 2 Cause
 =======
@@ -73,3 +73,81 @@ leaves glitch power out, as sign-off does. VSS with feeds at the strap ends
 only was not run. The statement in the placement record that about 11% of
 each bank's pin metal takes no via holds for the placed block of that
 record, and was not found on the signed layout.
+
+5 Release 2.0
+=============
+
+5.1 Cause
+---------
+
+Release 2.0 puts the position table into two 256x64 macros, and the core
+shrinks from 150.12 x 304.56 um to about 124.20 x 252.72 um (die 128.52 x
+257.04 um, the working case until the first synthesis) at about the same
+power. The mean density on M9 rises from 2.55 to 3.76 uA/um2 at 82.6 mW.
+The densities of a square of cells and of a macro stay as they were, so the
+rails and M5 to M8 keep their drops. On the grid of release 1.x, fed every
+80 um, M9 alone grows from 5.51 to 8.14 mV against its share of 6 mV. The
+script, run on that grid and the new outline, ends as below (exit status 1).
+
+.. code-block:: text
+
+    M9              0.251        80     none   3.25 mA      8.14       10.72      6  feeds 60 um apart, or pitch 6.0 um
+
+    block drop 12.14 mV (1.73%), 16.32 mV with the spread, against its share of 18 mV (2.57%)
+    left to the top up to the feed points: 3 mV (0.43%) of 21 mV
+    FAIL: over the share on M9
+
+The figures of section 3 show that the formula already read low on M9. Fed
+every 80 um, the worst VDD drop of the signed layout rose by 7.26 mV over
+the whole-strap feed, 1.32 times the formula's 5.51 mV, so M9 of release 1.0
+passed its share in that study while the total of 9.86 mV stayed within
+21 mV. The script now multiplies each drop by the spread that this run
+found (1.32 on M9, 1.4 between solvers on the lower layers) before it holds
+the drop to its share, and it exits with status 1 when a share is passed.
+
+5.2 Fix
+-------
+
+The feed interval and the M9 pitch were both derived from the share. With
+the spread, feeds at most 60 um apart hold M9 on its pitch of 10.8 um, and
+at 80 um the pitch must come to 6.0 um or less. The pitch is halved to
+5.4 um at the same width of 1.6 um, with 1.1 um between the straps of the
+two nets, so that the interval given to the top stays 80 um. The lower
+layers and every width are unchanged. The drops of the working case are
+given below against release 1.x (``scripts/grid_pitch.py --power 82.6 --die
+128.52 257.04 --pitch M9=5.4``, exit status 0).
+
+===============================  ================  ================  ================
+Drop (mV), with the spread       1.x (10.8 um)     2.0, M9 10.8 um   2.0, M9 5.4 um
+===============================  ================  ================  ================
+mean density                     2.55 uA/um2       3.76 uA/um2       3.76 uA/um2
+rails and M2 to M5 vias (3)      0.35              0.35              0.35
+M5 and V5 (3)                    1.77              1.77              1.77
+M6 and V6 (2)                    1.22              1.22              1.22
+M7 and V7 (2)                    1.64              1.64              1.64
+M8 and V8 (2)                    0.62              0.62              0.17
+M9, feeds 80 um apart (6)        7.26              10.72             5.36
+block (18)                       12.85             16.32             10.51
+===============================  ================  ================  ================
+
+The share of each layer is given in parentheses. The block's own share is
+the 18 mV of its layers, 2.57% of the rail from the feed points down, and
+the top keeps 3 mV (0.43%) for its grid up to the feed points. Release 1.x
+had held those 3 mV in reserve inside the block for the spread, which each
+layer's figure now carries. M9 at 5.4 um holds its share up to about 92 mW
+of block power.
+
+The M9 line of the grid script (``flow/pdn.tcl``) must take the new pitch
+and spacing, and the LEF's supply pins become about 22 straps of each net in
+place of 14.
+
+5.3 Not checked
+---------------
+
+No layout of release 2.0 exists, so the figures above are estimates. The
+spread factors come from one layout of release 1.0 with one workload seed
+and are taken to hold on the smaller core, where the macros cover a third
+of the area in place of a fifth. The power of 82.6 mW and the outline are
+the working case and will be replaced by the first synthesis. The sign-off
+drop check and a grid study with feeds every 80 um on the first routed
+layout must confirm the M9 figure, on VDD and VSS.

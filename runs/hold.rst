@@ -353,3 +353,128 @@ chosen by arrival, the net nearest 40 ps ahead of the leaf (route-r12i, not
 taken), chose the same taps as route-r12h on that tree and gave 1,993 cells.
 The worst FF hold at sign-off and the other figures of route-r12k are in
 ``signoff.rst``, section 12.
+
+8 Release 2.0 budget
+====================
+
+8.1 Cap
+-------
+
+Release 2.0 keeps the position table in two 256x64 macros, clocked like the
+parameter banks, and its 20,480 flip-flops, 256 gates and read multiplexer
+leave the netlist. No layout of it exists yet, so the hold cells are
+budgeted by class from the layouts of release 1.2 before the first one is
+made. The routed block of route-r12k holds 1.34 standard cells for each
+cell of its synthesized netlist (95,243 for 70,890). Without the table's
+34,990 cells the netlist comes to about 35,900 cells and the routed block to
+about 48,200, so the cap of 3% is about 1,450 hold cells. The cap moves with
+the first synthesis as 3% of 1.34 times its cell count. The table's clones
+and their leaf buffers made its part of the block costlier than the rest,
+so the routed count, and the cap with it, may come out lower.
+
+8.2 Budget by class
+-------------------
+
+The expected hold cells of release 2.0 and the budget of each class are
+given below, beside route-r12k and the range over the release 1.2 layouts
+of section 7.3 (route-r12a to route-r12k).
+
+==============================  ======  ============  ========  ======  ==========================
+Hold cells                      r12k    r12a to r12k  Expected  Budget  Estimate from
+==============================  ======  ============  ========  ======  ==========================
+scan input, one leaf            121     54 to 121     31        35      r12k times 0.26
+scan input, two branches        124     118 to 175    32        45      r12k times 0.26, budget
+                                                                        from the largest
+scan input, other               53      35 to 53      53        55      r12k, unchanged
+data inputs                     299     154 to 342    299       340     r12k, budget from the
+                                                                        largest
+SRAM inputs                     732     732 to 1,488  848       595     r12k per input, times
+                                                                        1,080 inputs
+on no traced wire               380     219 to 380    380       380     r12k, unchanged
+all                             1,709   1,507 to      1,643     1,450
+                                        2,209
+share of standard cells         1.8%    1.6% to 2.3%  3.4%      3.0%    of about 48,200
+==============================  ======  ============  ========  ======  ==========================
+
+The scan classes follow the links between flip-flops. About 7,200 scan
+flip-flops remain of route-r12k's 27,563 (the registers outside the table,
+the position table's write register and the spares), 0.26 of them, and the
+crossings between group trees that made most of the two-branch links leave
+with the table. The scan links at ports and into the ``clk_axi`` chain stay.
+The data-input cells were mostly on the response registers, whose port
+budgets count from the mean clock arrival (section 6), and the untraced
+cells stand on wires that reach their pin through a logic gate. Neither class can be split by unit from the reports of release 1.2,
+so both keep route-r12k's count as the expectation. Cells ahead of the
+multiplexers that choose the position macros' address and write data count
+as untraced.
+
+The macros of release 2.0 have 1,080 inputs against 932, since each 256x64
+macro has 8 address, 64 data, ``ce`` and ``we`` inputs (74) and the 256x256
+macro 266. The two position macros add 148 pins on about 100 nets, because x,
+y, ``ce`` and ``we`` reach both of them. At route-r12k's 0.79 cells for each
+input, with the position macros on taps of their own like the banks, the
+class comes to 848. On the nearest leaf, as every macro of route-r12a (1.60
+for each input), the two position macros alone would take about 240. The
+expected total of 1,643 passes the cap by about 190, and the other classes
+leave 595 cells to the SRAM inputs, 0.55 for each input. The SRAM inputs
+are therefore budgeted below their count of route-r12k, and the clock
+arrivals of section 8.3, not delay cells, must take the difference.
+
+8.3 SRAM inputs
+---------------
+
+Every macro input needs 50 ps of hold at FF, and a launching register gives
+about 32 ps from clock to output (section 7.1), so with the 8 ps of hold
+uncertainty an input on a short wire misses by about 20 to 26 ps when the
+macro and its launching register are clocked together. Route-final read a
+mean miss of -31.5 ps with the macros 10.1 ps behind their launching
+registers, and X17b -22.3 ps at 4.1 ps behind. Each picosecond by which the
+macro's clock leads that of its launching registers takes a picosecond off
+the miss, at the price of a picosecond of setup at the macro's inputs. The
+fix is therefore made on the two clock arrivals, as follows.
+
+- Each position macro is clocked from a buffer of its own, fed from the
+  tree at the depth of the banks' taps (section 7.2). The macros that take
+  a tap (``SRAM_TAP_MACROS``) are the banks and the position macros, 10 of
+  the 12.
+- The lead of each tapped macro is measured at FF at the tree step, as the
+  mean clock arrival of the registers that launch into it less the
+  macro's own, and must be at least 25 ps. A fixed depth gave the banks
+  their lead in release 1.2 without a figure for it. The lead costs about
+  1.5 times as much setup at SS (about 37 ps) at the macro's inputs, and it
+  counts in the skew over all sinks. That skew was 73.5 ps in route-r12k
+  against the limit of 80 ps, with 41.0 ps over the registers alone.
+- The record macros stay on their leaf, since their inputs have only 8 to
+  38 ps of setup at SS. The registers that launch only into their address,
+  ``ce`` and ``we`` inputs, on short paths with setup to spare, are
+  clocked from a buffer of their own below that leaf, so that they launch
+  at least 25 ps at FF after the macro's clock. The same lag takes hold
+  from the paths into those registers, which count as data inputs.
+
+Delay cells then remain on the record macros' data inputs and on inputs
+whose launching registers also drive paths without setup to spare. The
+split of route-r12k's 732 SRAM cells by macro was not recorded. If the
+record macros, which stayed on their leaf, kept route-r12a's 1.60 cells for
+each of their 340 inputs, they held about 540 of them, and the banks about
+190 (0.32 for each input). The record macros would then hold most of the
+class, and the lag of their launching registers is the larger part of the
+fix.
+
+The first layout is judged by the class report of the routed block
+(``6_final_hold_cells.rpt``) against the budget above. That report counts
+the SRAM inputs as one class, and for this budget it must give them by
+macro group (banks, position macros, record macros), beside the lead or
+lag of each macro at FF from the tree step.
+
+8.4 Not checked
+---------------
+
+No layout of release 2.0 exists. The routed count and the cap rest on the
+ratio of routed to synthesized cells of route-r12k. The scan classes are
+scaled by the number of flip-flops, and the data-input and untraced classes
+are taken unchanged, although some of their cells may have served the
+table. The split of the SRAM class by macro is inferred from route-r12a and
+route-r12k, which also differ in the hold aim of the repairs on routes (2
+and 5 ps). The setup that the position macros' inputs can give for a lead
+of 37 ps at SS is known only after the stage schedule of release 2.0 is
+placed.
