@@ -54,7 +54,6 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include tools/sim.mk
-include tests/mutants/mutants.mk
 include tests/bench/bench.mk
 
 # The layout flow starts once synthesis has written its netlist.
@@ -156,6 +155,7 @@ signoff-own:
 	$(MAKE) reset-check-fault
 	$(MAKE) reset-check-fault RESET_FAULT_SOURCE=rtl/axi_regs.sv RESET_FAULT_REGISTER=cull_cw
 	$(MAKE) position-check
+	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault
 	$(MAKE) bench-faults
 
@@ -262,9 +262,8 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
 	$(MAKE) bench-faults BENCH_FAULTS=late
 	$(MAKE) reset-check
-	$(MAKE) mutant-proof
-	$(MAKE) mutant-proof-fault
 	$(MAKE) position-check
+	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault
 
 ci-layout:

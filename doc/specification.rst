@@ -10,7 +10,7 @@ GPU between the tile-list reader and the fragment front end. It takes vertices
 and triangles from the tile-list reader, computes the perspective plane
 equations of each triangle, premultiplies each new vertex's varyings by its 1/w,
 and serves both to the fragment front end through two quad ports and one plane
-port. It is hardened as one flat ASAP7 block with ten SRAM macros and runs at
+port. It is hardened as one flat ASAP7 block with twelve SRAM macros and runs at
 1.06 GHz (943 ps) at the SS corner.
 
 The sizing parameter ``LANES`` sets the number of FP32 multiply lanes. A
@@ -365,9 +365,11 @@ A+1    s2        s2        x2, y2 and rw2
 A+2    s1        s0        low half of rw1, high half of rw0
 =====  ========  ========  ==============================================
 
-The read of A goes out whenever the ready is high. A ready in a cycle with
-k = 0 always ends in an accept, because the source held a valid word through
-the cycle before, in which the ready was low. The macros are enabled only for
+The read of A goes out whenever the ready is high. Under the stream rules a
+ready in a cycle with k = 0 always ends in an accept, because the source held
+a valid word through the cycle before, in which the ready was low. A source
+that drops its valid there gets a read that nothing uses, and no write is
+lost to it, since no write goes to the macros in that cycle. The macros are enabled only for
 these reads and for writes, and never while the core is in reset.
 
 A write is offered in the cycle in which its rw leaves the reciprocal. The
@@ -591,16 +593,13 @@ each ready falls and rises are given in the interface document.
 Every flip-flop is a scan flip-flop on one of 16 chains, stitched by location
 after the first global placement and stitched again once the clock tree is
 built, so that the flip-flops clocked from one leaf net of the ungated tree
-follow each other. The flip-flops of the position table are dealt to the
-chains by group gate (section 12.5), one group to a chain and the last group
-cut into pieces for the chains with room left, so that a chain leaves a
-group's gated tree only a few times. The scan enable tree is built by place. The ``clk_axi``
+follow each other. The scan enable tree is built by place. The ``clk_axi``
 registers are on their own chain. ``scan_out`` is tied low in the RTL and
 driven by the chains after stitching.
 
 ``scan_en`` selects shift at every scan flip-flop and drives no clock gate.
-``test_mode`` opens every clock gate, the group gates and the entry gates of
-the position table alike, and the divider gate, at their SE pins, so that
+``test_mode`` opens every clock gate and the divider gate at their SE pins,
+so that
 every flip-flop is clocked in both shift and capture. ``test_mode`` is
 static for a whole test and is held by case analysis (0 in the functional
 mode, 1 in shift mode). ``scan_en`` is held at 0 in the functional mode. In
