@@ -495,3 +495,116 @@ determinant's sign on 200,000 triangles. The findings are given below.
      - The reviewer's runs; the testbench catches wrong designs with
        late, early and same-edge sampling, an ignored strobe and lost held
        data.
+
+8 Review of the position memory
+===============================
+
+The position table of release 2.0 (specification sections 4.2, 4.4 and 4.6,
+interface section 6) was reviewed after its RTL by one reviewer who had no
+part in it, from the specification, the interface, the RTL and the change
+against release 1.3. The reviewer worked cases through cycle by cycle and
+ran the RTL beside release 1.3's on the same random legal stimulus, 12 seeds
+of 30,000 cycles at each lane count, comparing every output, record write
+and parameter write in every cycle, with assertions on the new table's
+rules. There was no difference, and three wrong designs (a dropped held
+write, the wrong half of 1/w, a stale first read address) were caught. That
+side-by-side bench was run by hand and is not a make target. The faults
+listed before the change (D1 to D5) are rows of the same table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The lock held release 1.2's testbench and model, so the folded RTL
+       would fail the registers run at its first IDENT read (0x41530204
+       against 0x41530104), and the late-sampling fault would go uncaught.
+     - The lock holds release 1.3's testbench and model, and ECO 1 was
+       folded into the sources as the first change.
+     - ``signoff lock`` (10 locked files) and the testbench on the folded
+       RTL; ``make bench-faults`` (the late-sampling design fails the
+       registers run).
+   * - D2
+     - serious
+     - With a 218 ps macro read in place of the 836 ps multiplexer, stages
+       A + 1 to A + 3 would use about 250 to 450 ps, under the floor of
+       566 ps.
+     - Specification section 4.2 reads two slots in one cycle and puts the
+       differences and their FP32 conversion in the cycle after each read;
+       the twelve stages are timed from their register or macro clock pin.
+     - The routed stage report (12 of 12, the macros as launch points of
+       A + 1 and A + 2).
+   * - D3
+     - moderate
+     - A beat 0 in k = 4 gives rw in k = 0, a read cycle; the write waits to
+       k = 3, and the next beat 0 in b + 5 reloads the head registers, so a
+       register of rw alone writes the wrong slot.
+     - The held write keeps its slot, x, y and rw; specification section
+       4.4 is restated.
+     - ``make position-check`` (beat 0 in every k, all orders of the new
+       slots) and its fault case, which keeps only rw (9 errors).
+   * - D4
+     - moderate
+     - Without the table the hold cap of 3% is about 1,450 cells, while the
+       SRAM, data-input and untraced classes of route-r12k took 1,411
+       before the new macros' inputs.
+     - A hold budget by class before the first layout (*Hold repair*,
+       section 8); the SRAM inputs fixed at their clock arrival.
+     - The hold cell report by class on the routed block.
+   * - D5
+     - moderate
+     - About 80 mW on a core of about 31,000 um2 raises the mean current
+       density from 2.55 to about 3.8 uA/um2, and at the 80 um feed
+       interval the M9 drop grows past its 6 mV share.
+     - The M9 pitch halves to 5.4 um with the feed interval kept; the
+       block's share is stated in the integration notes.
+     - ``scripts/grid_pitch.py`` and the sign-off drop check.
+   * - R1
+     - moderate
+     - No project check exercised five lanes beyond the reset check: a
+       design without the held write failed the locked testbench at four
+       lanes but passed every check at five.
+     - The position check also runs with five lanes.
+     - ``make position-check SIM_LANES=5`` and the fault case there.
+   * - R2
+     - moderate
+     - The synthesis estimate left 0 to 3 ps on the products and the first
+       conversion stage, the macro access taking 240 ps of the 840 ps
+       stages, and the flow had no place for the two new macros.
+     - The position macros stand beside the setup front, each clocked from
+       its own tap.
+     - The routed timing and stage reports.
+   * - R3
+     - minor
+     - Sections 1, 11 and 12 of the specification and the clock power
+       script still described the flip-flop table, ten macros and the
+       table's gates.
+     - Brought to the new table.
+     - Reading; the clock power script on the routed block.
+   * - R4
+     - minor
+     - The specification said a ready in k = 0 always ends in an accept,
+       which holds only for a source that keeps its valid; the interface
+       rows of where reads and writes meet were missing.
+     - The sentence is qualified (the read is then unused and no write is
+       lost), and interface section 6 gives the rows.
+     - Reading.
+   * - R5
+     - none found
+     - Beat 0 in every frame cycle at both lane counts, held writes offered
+       in k = 0 to 2, a core reset in every cycle of a held write and of
+       the reads, the first read after a reset (R + 3) and after a valid
+       that rose in the cycle before, a vertex reusing a slot in the accept
+       cycle of a triangle that reads it, the word layout, the difference
+       conversion on 64 edge pairs and 3 million random pairs against
+       release 1.3's, and every consumer of the front's registers with a
+       triangle every frame.
+     - None needed.
+     - The side-by-side runs above; the locked testbench and the reset
+       check.
