@@ -612,109 +612,69 @@ because it falls before and rises after each capture while the clock runs.
 12.1 Size
 ---------
 
-The block was synthesized at the SS corner with 4 and with 5 lanes, with every
-register kept by name. The counts are given below (standard cells without the
-ten macros).
+The block of release 2.0 was synthesized at the SS corner with 4 and with 5
+lanes, with every register kept by name. The counts are given below
+(standard cells without the twelve macros, whose area is 10,517.6 um2).
 
 =====  ======  =========  ================  ============
 LANES  Cells   Registers  Cell area (um2)   SLVT share
 =====  ======  =========  ================  ============
-4      71,133  27,375     13,128.9          11.5%
-5      73,462  27,466     13,392.6          13.3%
+4      40,143  6,958      5,355.3           23.6%
+5      41,884  7,049      5,564.4           23.0%
 =====  ======  =========  ================  ============
 
-``LANES`` is 4, the count nearer the planned 52,000 cells. The planned size is
-restated as about 71,000 synthesized cells, 87,000 placed cells and 96,000
-routed cells. The cause is the position table: alone it synthesizes to 34,990
-cells, of which 20,480 are its flip-flops, 256 its clock gates and about
-14,250 its 80-bit 256-to-1 read multiplexer, half of the block. Nothing is
-padded or cut to reach a size. The synthesized netlist stays well inside the
-limit of 1.5 times the specification's 104,000 cells.
+``LANES`` stays 4. Five lanes would bring the count nearer the planned
+52,000 cells, but they change the frame to 6 cycles and the setup latency to
+17, and the block keeps the port behaviour of release 1.3. The planned size
+is restated as about 40,000 synthesized cells and, with the scan and clock
+structures, the repairs and the spare groups, about 48,000 routed cells
+(table below). Nothing is padded or cut to reach a size.
 
-The parts of the routed blocks of release 1.1 (run route-final) and release
-1.2 (run route-r12k) are given below (standard cells, without the ten macros
-and the fill), counted by name from the final database
-(``flow/cell_parts.tcl``). The repairs size, buffer and rebuild logic, so in
-release 1.2 2,436 of the 70,866 cells of the synthesized netlist other than
-its 24 tie cells no longer stand under their names, and the cells that took
-their place count with the repair.
-
-===============================================  ==========  ==========
-Part                                             1.1         1.2
-===============================================  ==========  ==========
-synthesized cells under their own names          68,124      68,430
-tie cells                                        24          24
-scan enable and test mode trees, chain ends      1,429       1,437
-clock gate clones                                4,072       4,072
-clock trunk, group gate branch and tree          5,453       5,368
-cells added or rebuilt by repair                 13,414      12,793
-hold repair                                      2,383       1,709
-spare groups (section 12.7)                      0           1,410
-standard cells                                   94,899      95,243
-taps                                             7,694       7,694
-===============================================  ==========  ==========
-
-Release 1.0 (layout flow of commit 223b879) had 96,086 routed standard
-cells, of which 2,770 were hold cells.
-
-The scan swap replaces each flip-flop by its scan twin and adds no cell. The
-clock gate clones are placed with the other cells after global placement,
-and the tree is built after placement.
+Releases 1.0 to 1.3 held the position table in 20,480 flip-flops with 272
+clock gates and an 80-bit 256-to-1 read multiplexer of about 14,250 cells.
+They synthesized to 71,133 cells (27,375 registers, 13,128.9 um2) with ten
+macros, and routed to 95,243 standard cells in release 1.2 (run route-r12k).
 
 12.2 Outline
 ------------
 
 The die is a 2:1 rectangle with its long edges east and west. The core is
-sized from the synthesized cell area, the growth of the scan swap and the
-macro area at 53% utilization, and inset from the die edge by a margin
-m = 2.16 um (eight M4 pitches), so that
+sized from the cell area of the synthesized netlist as the floorplan reads
+it, the growth of the scan swap and the macro area at 53% utilization, and
+inset from the die edge by a margin m = 2.16 um (eight M4 pitches), so that
 
-    (w - 2m) (2w - 2m) = (13,128.9 + 1,995.6 + 9,113.2) um2 / 0.53
-                       = 45,731.5 um2
+    (w - 2m) (2w - 2m) = (5,553.4 + 507.2 + 10,517.6) um2 / 0.53
+                       = 31,279.7 um2
 
-which gives a die width w of 154.44 um after rounding to 1.08 um. The scan
+which gives a die width w of 128.52 um after rounding to 1.08 um. The scan
 growth counts every flip-flop at the width of its scan twin (DFFHQNx1 1.080 um,
-SDFHx1 1.350 um). The outline is given below.
+SDFHx1 1.350 um). The floorplan reads 5,553.4 um2 of cells where synthesis
+reports 5,355.3 um2 (the cause was not traced), and its figure sets the
+outline, which is given below beside that of release 1.x.
 
-===========================  ======================
-Figure                       Value
-===========================  ======================
-die                          154.44 x 308.88 um
-core                         150.12 x 304.56 um
-utilization at the outline   53.0%
-utilization placed           55.7%
-===========================  ======================
+===========================  =====================  =====================
+Figure                       Release 2.0            Release 1.x
+===========================  =====================  =====================
+die                          128.52 x 257.04 um     154.44 x 308.88 um
+die area                     33,034.8 um2           47,703.4 um2
+core                         124.20 x 252.72 um     150.12 x 304.56 um
+utilization at the outline   52.8%                  53.0%
+===========================  =====================  =====================
 
-The placed figure counts cells, taps and macros over the core area, as the
-project's floorplan check measures it. After the clock tree, hold repair and
-routing the same measure reads 60.3%.
+The die area is a goal of the project's sign-off configuration.
 
 12.3 RTL freeze
 ---------------
 
-The RTL is frozen at commit 6ee2236, and the outline above is fixed with it.
-A later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded with the line that asked for it.
+The RTL of release 2.0 is frozen at commit f7627de, and the outline above is
+fixed with it. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded with the line that asked for it.
 
-The position table's group gates (section 12.5) were added after the freeze
-for release 1.1. The project's clock power estimate of the routed block of
-release 1.0, which reads within 0.2 mW of the sign-off power analysis, asked
-for them:
-
-.. code-block:: text
-
-    class                                 cells  internal mW switching mW     total mW
-    ungated tree buffers                    797        3.168        8.420       11.603
-    entry and other gates, clones          4353        2.268        0.060        2.342
-    clock tree power 14.633 mW (trunk, tree buffers and gates)
-
-The outline, the macro places and the pin map are unchanged by it.
-
-Release 1.2 leaves the RTL as it is. ECO 1 (release 1.3) was asked for as a
-metal-only change: culling by facing (section 2.2). Its RTL change is a
-patch in ``eco/`` that make applies to a copy, and the repository's RTL stays
-as in release 1.2, so that make rebuilds the database on which the ECO is
-made.
+Releases 1.0 to 1.3 were frozen at commit 6ee2236. The group gates of the
+position table were added after that freeze for release 1.1, from the
+project's clock power estimate, and ECO 1 (release 1.3, culling by facing)
+was made on the metal layers of release 1.2 from a patch to the RTL. Release
+2.0 folds that patch into the RTL.
 
 12.4 Floorplan
 --------------

@@ -85,3 +85,13 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
           "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]",
           "axi_wstrb[3]"]
 reason = "AXI4-Lite address bits 1:0, write data bits 31:2 and byte strobes 3:1 are not used by the register map"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Outline of release 2.0, fixed at its RTL freeze: 128.52 x 257.04 um, 53%
+# utilization (specification, section 12.2)
+[[goal]]
+figure = "die_area_um2"
+max    = 33035
