@@ -26,14 +26,9 @@ set report $::env(REPORTS_DIR)/$::env(STAGE_DB)_clock_power.rpt
 # ------------------------------------------------------------------------------
 
 # Share of cycles in which each gate is open in the sign-off workload, read
-# from the activity of the sign-off power analysis of release 1.0. Table
-# writes come once in 7.2 cycles, spread evenly over the entries. A gate
-# with a group gate above it gives its own share of all cycles, since it
-# opens only inside its group's, and a group gate opens in the cycles of
-# all its entries. A clone takes its gate's share.
-set table_writes 0.1388
+# from the activity of the sign-off power analysis of release 1.0. A clone
+# takes its gate's share.
 set gate_duty [list \
-  {u_position_table.g_entry\[*\].u_gate.u_cell*}      [expr { $table_writes / 256 }] \
   {g_lane\[*\].u_lane.u_stage*_gate.u_cell*}          0.8659 \
   {u_param_write.g_bank\[*\].u_gate.u_cell*}          0.1041 \
   {u_quad_fetch.g_hold\[*\].u_hold_gate.u_cell*}      0.0 \
@@ -45,34 +40,6 @@ proc gate_share { name } {
   foreach { pattern duty } $::gate_duty {
     if { [string match $pattern $plain] } {
       return $duty
-    }
-  }
-
-  # A group gate: the sum over the distinct gates below it, through the
-  # buffers of its tree
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst ne "NULL" } {
-    set below   [dict create]
-    set pending [list [[$inst findITerm GCLK] getNet]]
-    while { [llength $pending] > 0 } {
-      set net     [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$net getITerms] {
-        set load   [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if { [$iterm getIoType] ne "INPUT" } {
-          continue
-        }
-        if { [string match ICG* $master] } {
-          regsub {_split[0-9]+$} [$load getName] {} base
-          dict set below $base [gate_share [$load getName]]
-        } elseif { [regexp {^(BUF|INV)} $master] } {
-          lappend pending [[$load findITerm Y] getNet]
-        }
-      }
-    }
-    if { [dict size $below] > 0 } {
-      return [tcl::mathop::+ {*}[dict values $below]]
     }
   }
   utl::error FLW 990 "Clock gate $name has no enable duty."
@@ -149,7 +116,7 @@ dict for { share names } $by_share {
 
 set scene [sta::cmd_scene]
 set sums [dict create]
-foreach name {trunk ungated group_gates gates gated registers} {
+foreach name {trunk ungated gates gated registers} {
   dict set sums $name [list 0 0.0 0.0 0.0]
 }
 foreach inst [$block getInsts] {
@@ -160,7 +127,7 @@ foreach inst [$block getInsts] {
     if { [string match clock_trunk_buffer_* $name] } {
       set class trunk
     } elseif { $class eq "gate" } {
-      set class [expr { [string match *g_group* $name] ? "group_gates" : "gates" }]
+      set class gates
     }
   } elseif { [string match SDFH* $master] || [string match DFF* $master] } {
     set class registers
@@ -178,9 +145,8 @@ puts $stream "Clock power of $::env(STAGE_DB) at the typical corner, workload ac
 puts $stream ""
 puts $stream [format "%-34s %8s %12s %12s %12s" class cells "internal mW" "switching mW" "total mW"]
 set tree_total 0.0
-foreach { name title } {trunk "trunk" ungated "ungated tree buffers" group_gates "group gates" \
-                         gates "entry and other gates, clones" gated "gated tree buffers" \
-                         registers "register clock pins"} {
+foreach { name title } {trunk "trunk" ungated "ungated tree buffers" gates "clock gates and clones" \
+                         gated "gated tree buffers" registers "register clock pins"} {
   lassign [dict get $sums $name] count internal switching total
   puts $stream [format "%-34s %8d %12.3f %12.3f %12.3f" $title $count [expr { $internal * 1e3 }] \
     [expr { $switching * 1e3 }] [expr { $total * 1e3 }]]

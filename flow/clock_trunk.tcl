@@ -29,7 +29,7 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# The tree builder would give the ten macros a tree of their own, clocked
+# The tree builder would give the macros a tree of their own, clocked
 # well ahead of the registers. Their pins leave the clock net here and join
 # the register tree after it is built (cts_repair.tcl).
 set clock_port [$block findBTerm $::env(CLOCK_PORT)]
@@ -53,8 +53,8 @@ foreach iterm $::sram_clock_pins {
 # ------------------------------------------------------------------------------
 
 # The root goes where the farthest sink is nearest in Manhattan distance,
-# the centre of the sinks' bounding box turned by 45 degrees. The register
-# mass would pull it southwest, towards the position table.
+# at the centre of the sinks' bounding box turned by 45 degrees rather than
+# the centre of the register mass.
 set sink_points {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
@@ -154,88 +154,12 @@ $divider setLocation [expr { [$root_box xMax] + [dbu 1.0] }] [$root_box yMin]
 $divider setPlacementStatus PLACED
 
 # ------------------------------------------------------------------------------
-# Group gates
-# ------------------------------------------------------------------------------
-
-# A group gate clocks only entry gates, whose clones span the table, so a
-# branch through it holds two gates and would be the longest in the tree.
-# The group gates take the clock from a buffer of their own, fed from a
-# trunk buffer ahead of the root.
-set group_gates {}
-foreach gate [expr { $::env(CLOCK_GROUP_TAP) >= 0 ? [clock_gates] : {} }] {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  if { $gated_net eq "NULL" || [string match *u_divider_gate* [$gate getName]] } {
-    continue
-  }
-  set loads [lmap iterm [$gated_net getITerms] {
-    expr { [$iterm getIoType] eq "INPUT" ? [[$iterm getInst] getMaster] : [continue] }
-  }]
-  if { [llength $loads] > 0 && [llength [lsearch -all -inline -not -glob [lmap load_master $loads { $load_master getName }] ICG*]] == 0 } {
-    lappend group_gates $gate
-  }
-}
-
-set group_fixed {}
-set trunk_extra {}
-if { [llength $group_gates] > 0 } {
-  set tap [lindex $trunk $::env(CLOCK_GROUP_TAP)]
-  if { $tap eq "" || $tap eq [lindex $trunk end] } {
-    utl::error FLW 966 "No trunk buffer $::env(CLOCK_GROUP_TAP) ahead of the root to feed the group gates."
-  }
-  set group_buffer [odb::dbInst_create $block $master clock_group_buffer]
-  set group_net    [odb::dbNet_create $block clock_group]
-  $group_net setSigType CLOCK
-  [$group_buffer findITerm A] connect [[$tap findITerm Y] getNet]
-  [$group_buffer findITerm Y] connect $group_net
-
-  # Centre of the entry gates below the group gates
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach gate $group_gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if { [$iterm getIoType] eq "INPUT" } {
-        set box [[$iterm getInst] getBBox]
-        incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        incr count
-      }
-    }
-  }
-  set center_x [expr { $sum_x / $count }]
-  set center_y [expr { $sum_y / $count }]
-  $group_buffer setLocation [expr { $center_x - [$master getWidth] / 2 }] $center_y
-  $group_buffer setPlacementStatus PLACED
-
-  # The gates stand on a square grid around the buffer, at a pitch that
-  # leaves room for the first buffers of their trees, and the tree builder
-  # buffers their clock net.
-  set pitch   [dbu $::env(CLOCK_GROUP_PITCH_UM)]
-  set columns [expr { int(ceil(sqrt([llength $group_gates]))) }]
-  set index 0
-  foreach gate $group_gates {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $group_net
-    set column [expr { $index % $columns - ($columns - 1) / 2.0 }]
-    set row    [expr { $index / $columns - ($columns - 1) / 2.0 }]
-    $gate setLocation [expr { round($center_x + $column * $pitch) }] [expr { round($center_y + $row * $pitch) }]
-    $gate setPlacementStatus PLACED
-    incr index
-  }
-  set group_fixed [concat [list $group_buffer] $group_gates]
-  lassign [center [$tap getBBox]] tap_x tap_y
-  utl::info FLW 965 [format "Clock groups: %d group gates around their buffer at %.1f %.1f,\
-    fed from trunk buffer %d at %.1f %.1f." [llength $group_gates] [microns $center_x] [microns $center_y] \
-    $::env(CLOCK_GROUP_TAP) $tap_x $tap_y]
-}
-
-# ------------------------------------------------------------------------------
 # Legalize and hold
 # ------------------------------------------------------------------------------
 
 global_connect
 detailed_placement
-foreach inst [concat $trunk [list $divider] $group_fixed] {
+foreach inst [concat $trunk [list $divider]] {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
 }
@@ -248,9 +172,6 @@ foreach buffer [lrange $trunk 0 end-1] {
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  $net setDoNotTouch 1
-}
-foreach net $trunk_extra {
   $net setDoNotTouch 1
 }
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)

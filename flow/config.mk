@@ -39,6 +39,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export NUM_CORES           = 4
 
+# Setup slack in ps that every repair aims at. The position reads closed at
+# 10 ps after routing without it.
+export SETUP_SLACK_MARGIN  = 20
+
 # The platform sets its own list after this file, so the list is forced. RVT
 # stays out as in synthesis, and repairs make no scan flops or clock gates.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
@@ -56,13 +60,17 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export TARGET_UTILIZATION  = 53
 export CORE_MARGIN_UM      = 2.16
 export MACRO_EDGE_UM       = 15
-export MACRO_CHANNEL_UM    = 24
+export MACRO_CHANNEL_UM    = 22
 export MACRO_HALO_UM       = 2.16
 export MACRO_STACK_GAP_UM  = 2.16
 
 export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
+
+# Pitch of the M9 straps, which are the supply pins, from one VDD strap to
+# the next
+export PDN_M9_PITCH_UM     = 5.4
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -71,8 +79,8 @@ export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
-# Hand-off LEF whose pin map the pins keep
-export PIN_LEF                       = $(FLOW_ROOT)/views/attribute_setup.lef
+# Side, layer and order of every signal pin, from the 1.x hand-off LEF
+export PIN_ORDER                     = $(FLOW_DIR)/pin_order.txt
 
 # Each clock gate drives at most this many registers, with clones placed
 # among them
@@ -89,7 +97,7 @@ export SPARE_COVER_UM         = 16
 export SPARE_SEARCH_UM        = 3
 
 export SCAN_CHAINS            = 16
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -112,13 +120,19 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 export CLOCK_PORT             = clk_core
-export SRAM_COUNT             = 10
+export SRAM_COUNT             = 12
 export SRAM_LEAF_CELL         = BUFx12f_ASAP7_75t_SL
 
-# The banks' clock pins get their own buffer, fed from the net this many
-# buffers below clock_root on the way to their nearest leaf
-export SRAM_TAP_MACROS        = u_param_buffer.*
-export SRAM_TAP_DEPTH         = 3
+# Every macro clock pin gets a tap of two inverters, fed from the net this
+# many buffers below clock_root on the way to its nearest leaf. The tree has
+# three levels below the root, so a tap at depth 1 clocks the macros ahead
+# of the registers that launch into their inputs, which want 50 ps of hold.
+# With one buffer at the pin, the long tap wires on the tree's first level
+# took the skew over all sinks to 81 ps. Two buffers, the first beside the
+# tree, came too late for the 256x256 macro.
+export SRAM_TAP_MACROS        = u_param_buffer.* u_position_table.* u_triangle_buffer.*
+export SRAM_TAP_DEPTH         = 1
+export SRAM_TAP_CELLS         = INVx11_ASAP7_75t_SL INVx5_ASAP7_75t_SL
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
 export CLOCK_TRUNK_STEP_UM    = 120
@@ -127,11 +141,6 @@ export CLOCK_TRUNK_STEP_UM    = 120
 # the trunk and the tree are built from SLVT buffers of one family.
 export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_SL
 
-# The group gates take the clock from the first trunk buffer, beside the
-# pin, so that their branch with two gates in it ends no later than the
-# root's tree
-export CLOCK_GROUP_TAP        = 0
-export CLOCK_GROUP_PITCH_UM   = 8
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                 BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                                 BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL

@@ -50,14 +50,23 @@ proc net_driver { net } {
   return ""
 }
 
-# The bank macros get a buffer of their own at the clock pin, fed from the
-# net SRAM_TAP_DEPTH buffers below clock_root on the way to their nearest
-# leaf. A leaf is chosen by distance alone, so its arrival, and with it the
-# hold work on the 50 ps inputs, changed from one layout to the next. The
-# tap clocks every bank at one depth of the tree, ahead of the registers
-# that launch into it. The record macros have little setup slack on their
-# inputs and stay on their leaf.
-set tap_master [[ord::get_db] findMaster $::env(SRAM_LEAF_CELL)]
+# Each macro gets a tap of its own, a row of SRAM_TAP_CELLS fed from the net
+# SRAM_TAP_DEPTH buffers below clock_root on the way to its nearest leaf,
+# the first cell beside that net's driver and the last beside the clock pin.
+# A leaf is chosen by distance alone, so its arrival, and with it the hold
+# work on the 50 ps inputs, changed from one layout to the next. The tap
+# clocks each macro at one depth of the tree, ahead of the registers that
+# launch into it, and a position macro's read then starts early for the
+# setup front. The long wire to the macro hangs on the tap's first cell, so
+# that the registers below the same net keep their arrival.
+set tap_masters {}
+foreach cell $::env(SRAM_TAP_CELLS) {
+  set master [[ord::get_db] findMaster $cell]
+  if { $master eq "NULL" } {
+    utl::error FLW 975 "No SRAM tap cell $cell."
+  }
+  lappend tap_masters $master
+}
 set tap_count  0
 foreach iterm $::sram_clock_pins {
   set pin  [$iterm getBBox]
@@ -72,7 +81,13 @@ foreach iterm $::sram_clock_pins {
   lassign $best net distance
   set macro [[$iterm getInst] getName]
 
-  if { [string match $::env(SRAM_TAP_MACROS) $macro] } {
+  set tapped 0
+  foreach pattern $::env(SRAM_TAP_MACROS) {
+    if { [string match $pattern $macro] } {
+      set tapped 1
+    }
+  }
+  if { $tapped } {
     set path [list $net]
     while { [$net getName] ne "clock_root" } {
       set driver [net_driver $net]
@@ -85,18 +100,29 @@ foreach iterm $::sram_clock_pins {
     if { [llength $path] <= $::env(SRAM_TAP_DEPTH) } {
       utl::error FLW 974 "The leaf of $macro is only [expr { [llength $path] - 1 }] levels below clock_root."
     }
-    set net [lindex $path $::env(SRAM_TAP_DEPTH)]
-    set tap     [odb::dbInst_create $block $tap_master "clock_sram_tap_$tap_count"]
-    set tap_net [odb::dbNet_create $block "clock_sram_tap_net_$tap_count"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $net
-    [$tap findITerm Y] connect $tap_net
-    $iterm connect $tap_net
-    $tap setLocation [expr { [$pin xMin] - [$tap_master getWidth] }] [$pin yMin]
-    $tap setPlacementStatus PLACED
+    set net     [lindex $path $::env(SRAM_TAP_DEPTH)]
+    set source  [[net_driver $net] getBBox]
+    set stages  [llength $tap_masters]
+    set input   $net
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set master  [lindex $tap_masters $stage]
+      set share   [expr { $stages == 1 ? 1.0 : double($stage) / ($stages - 1) }]
+      set suffix  [expr { $stage == $stages - 1 ? "" : "_$stage" }]
+      set tap     [odb::dbInst_create $block $master "clock_sram_tap_$tap_count$suffix"]
+      set tap_net [odb::dbNet_create $block "clock_sram_tap_net_$tap_count$suffix"]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $input
+      [$tap findITerm Y] connect $tap_net
+      set x [expr { round([$source xMax] + $share * ([$pin xMin] - [$master getWidth] - [$source xMax])) }]
+      set y [expr { round([$source yMin] + $share * ([$pin yMin] - [$source yMin])) }]
+      $tap setLocation $x $y
+      $tap setPlacementStatus PLACED
+      set input $tap_net
+    }
+    $iterm connect $input
     incr tap_count
-    utl::info FLW 973 [format "%s clock by its own buffer from %s, %d levels below clock_root" \
-      $macro [$net getName] $::env(SRAM_TAP_DEPTH)]
+    utl::info FLW 973 [format "%s clock by a tap of %d cells from %s, %d levels below clock_root" \
+      $macro $stages [$net getName] $::env(SRAM_TAP_DEPTH)]
     continue
   }
   $iterm connect $net

@@ -99,14 +99,13 @@ layout-global-place: layout-floorplan
 	  -- $(ORFS) do-3_1_place_gp_skip_io
 	@$(STAGE) 3_2_place_iop $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
-	  -- $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_DIR)/pins.tcl $(FLOW_ROOT)/views/attribute_setup.lef \
+	  -- $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_order.txt \
 	  -- $(ORFS) do-3_2_place_iop
 	@$(STAGE) 3_3_place_gp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) \
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
 	     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/gate_split.tcl \
-	     $(FLOW_DIR)/spare_cells.tcl \
-	     $(FLOW_ROOT)/views/attribute_setup.lef \
+	     $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/pin_order.txt \
 	  -- $(ORFS) do-3_3_place_gp
 	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_def.tcl \
@@ -219,9 +218,11 @@ layout-clock-power:
 CHECK_DEF    ?= $(firstword $(wildcard $(FLOW_RESULTS)/3_place.def) $(FLOW_RESULTS)/3_3_place_gp.def)
 CHECK_LEGAL  ?= $(if $(filter %/3_place.def,$(CHECK_DEF)),1,0)
 CHECK_CONFIG ?= $(FLOW_CONFIG)
+CHECK_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
 
 layout-check:
 	env CHECK_DEF=$(CHECK_DEF) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CHECK_CONFIG) \
+	  CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) \
 	  $(PNR_EXE) -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 IMAGE_DEF    ?= $(FLOW_RESULTS)/3_place.def

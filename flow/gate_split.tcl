@@ -32,9 +32,9 @@ proc split_cluster { sinks limit } {
 # Gates to split
 # ------------------------------------------------------------------------------
 
-# A gate whose registers are spread over the table drives a buffered subtree
-# across it, and scan links between neighbouring registers of different
-# entries then part right after the gates. Each gate is cloned once for
+# A gate whose registers are spread wide drives a buffered subtree across
+# them, and scan links between neighbouring registers of different gates
+# then part right after the gates. Each gate is cloned once for
 # every cluster of its registers and placed in it, so that every gate drives
 # its registers directly. The divider gate makes clk_axi and is left alone.
 set limit $::env(GATE_SPLIT_FLOPS)
@@ -47,14 +47,12 @@ foreach inst [$block getInsts] {
 
 set clone_count 0
 set split_count 0
-set group_count 0
 foreach gate $gates {
   if { $limit == 0 } {
     break
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
-  set gate_loads 0
   foreach iterm [$gated_net getITerms] {
     if { [$iterm getIoType] ne "INPUT" } {
       continue
@@ -62,25 +60,12 @@ foreach gate $gates {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin    [[$iterm getMTerm] getName]
-    if { [string match ICG* $master] && $pin eq "CLK" } {
-      incr gate_loads
-      continue
-    }
     if { ![string match SDFH* $master] || $pin ne "CLK" } {
       utl::error FLW 940 "[$gate getName] drives [$inst getName], which is no scan flip-flop clock pin."
     }
     lappend sinks [list $iterm {*}[flop_center $inst]]
   }
 
-  # A group gate clocks entry gates alone, and the tree builder buffers its
-  # net. Its entry gates are split like any other.
-  if { $gate_loads > 0 } {
-    if { [llength $sinks] > 0 } {
-      utl::error FLW 942 "[$gate getName] drives both clock gates and flip-flops."
-    }
-    incr group_count
-    continue
-  }
   if { [llength $sinks] <= $limit } {
     continue
   }
@@ -132,4 +117,4 @@ foreach gate $gates {
 global_connect
 
 utl::info FLW 941 "Clock gates: $split_count of [llength $gates] split into clusters of\
-  at most $limit registers, $clone_count clones added, $group_count group gates left whole."
+  at most $limit registers, $clone_count clones added."

@@ -1,6 +1,6 @@
 # ==============================================================================
 # macro_place.tcl
-# Parameter and triangle buffer macros on the east side
+# Banks, record and position macros by data flow
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -10,8 +10,8 @@ proc microns { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-# x steps of two sites keep the macros on the M1 and M3 tracks. In y the
-# macros stand on the core edges, which the outline puts on the M4 pitch.
+# x steps of two sites keep the macros on the M1 and M3 tracks, y steps of
+# the M4 pitch keep their pins on the M4 tracks.
 proc snap { value step direction } {
   set count [expr { $value / $step }]
   if { $direction eq "up" } {
@@ -23,6 +23,7 @@ proc snap { value step direction } {
 }
 
 set x_step 0.108
+set y_step 0.048
 
 # ------------------------------------------------------------------------------
 # Find the macros
@@ -31,6 +32,7 @@ set x_step 0.108
 set banks       {}
 set record_low  {}
 set record_high {}
+set positions   {}
 set others      {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -45,19 +47,27 @@ foreach inst [$block getInsts] {
     lappend record_low $inst
   } elseif { $cell eq "fakeram_256x64" && [string match *u_triangle_buffer* $name] } {
     lappend record_high $inst
+  } elseif { $cell eq "fakeram_256x64" && [string match *u_position_table* $name] } {
+    lappend positions $inst
   } else {
     lappend others $name
   }
 }
-if { [llength $banks] != 8 || [llength $record_low] != 1 || [llength $record_high] != 1 } {
-  utl::error FLW 910 "Expected 8 banks and 2 record macros, found [llength $banks],\
-    [llength $record_low] and [llength $record_high]."
+if { [llength $banks] != 8 || [llength $record_low] != 1 || [llength $record_high] != 1
+     || [llength $positions] != 2 } {
+  utl::error FLW 910 "Expected 8 banks, 2 record and 2 position macros, found [llength $banks],\
+    [expr { [llength $record_low] + [llength $record_high] }] and [llength $positions]."
 }
 if { [llength $others] > 0 } {
   utl::error FLW 911 "Macros with no place in the floorplan: $others"
 }
-set banks [lsort -dictionary -index 0 [lmap bank $banks { list [$bank getName] $bank }]]
-set banks [lmap entry $banks { lindex $entry 1 }]
+proc by_name { insts } {
+  return [lmap entry [lsort -dictionary -index 0 [lmap inst $insts { list [$inst getName] $inst }]] {
+    lindex $entry 1
+  }]
+}
+set banks     [by_name $banks]
+set positions [by_name $positions]
 
 # ------------------------------------------------------------------------------
 # Positions
@@ -80,15 +90,18 @@ set low_master  [[lindex $record_low 0] getMaster]
 set low_width   [microns [$low_master getWidth]]
 set low_height  [microns [$low_master getHeight]]
 
-# Two columns of four banks on the south edge. The pins of a bank are all on
-# its west edge, so the east column stands as drawn and the west column is
+# Parameter banks: two columns of four in the southeast, beside the quad
+# pins, at the edge distance from the south edge, so that rows run between
+# the banks and the scan pins below them. The pins of a bank are all on its
+# west edge, so the east column stands as drawn and the west column is
 # mirrored: both face the channel between them. The lowest pin of a bank
 # (rd_out[0]) lies 24 nm beside its ground bar and can only be reached from
-# below, as it is at the core edge, so the banks of a column stand apart.
+# below, so the banks of a column stand apart.
 set east_x [snap [expr { $core_x1 - $edge - $bank_width }] $x_step down]
 set west_x [snap [expr { $east_x - $channel - $bank_width }] $x_step down]
-set bank_y $core_y0
+set bank_y [snap [expr { $core_y0 + $edge }] $y_step up]
 set bank_pitch [expr { $bank_height + $::env(MACRO_STACK_GAP_UM) }]
+set bank_top   [expr { $bank_y + 3 * $bank_pitch + $bank_height }]
 
 set placements {}
 for { set index 0 } { $index < 8 } { incr index } {
@@ -100,20 +113,42 @@ for { set index 0 } { $index < 8 } { incr index } {
   lappend placements [lindex $banks $index] $x $y $orient
 }
 
-# The record macros sit on the north edge in the northeast, with the plane
-# pins, and face a channel as well: the 256x256 array as drawn, the 256x64
-# one mirrored west of it.
-set low_x  [snap [expr { $core_x1 - $edge - $low_width }] $x_step down]
-set low_y  [expr { $core_y1 - $low_height }]
-set high_x [snap [expr { $low_x - $channel - $bank_width }] $x_step down]
+# Record macros on the north edge, facing each other across the channel
+# that holds the record write and the plane port. The 256x64 one stands over
+# the east bank column beside the plane pins. The 256x256 one is too tall to
+# stand over the banks, so it stands west of them, mirrored, at the edge
+# distance from the west edge.
+set high_x $east_x
 set high_y [expr { $core_y1 - $bank_height }]
-lappend placements [lindex $record_low 0] $low_x $low_y R0
-lappend placements [lindex $record_high 0] $high_x $high_y MY
+set low_x  [snap [expr { $core_x0 + $edge }] $x_step up]
+set low_y  [expr { $core_y1 - $low_height }]
+lappend placements [lindex $record_high 0] $high_x $high_y R0
+lappend placements [lindex $record_low 0] $low_x $low_y MY
 
-set gap [expr { $low_y - ($bank_y + 3 * $bank_pitch + $bank_height) }]
-if { $gap < 2 * $halo } {
-  utl::error FLW 915 [format "The core is %.1f um too short for the banks and the record macros." \
-    [expr { 2 * $halo - $gap }]]
+set short [expr { 2 * $halo - ($high_y - $bank_top) }]
+if { $short > 1e-3 } {
+  utl::error FLW 915 [format "The core is %.2f um too short for the banks and the 256x64 record macro." $short]
+}
+set short [expr { 2 * $halo - ($west_x - ($low_x + $low_width)) }]
+if { $short > 1e-3 } {
+  utl::error FLW 916 [format "The core is %.2f um too narrow for the 256x256 record macro west of the banks." $short]
+}
+
+# Position macros: a column of two on the west side, mirrored to face the
+# setup front, at the edge distance from the west pins so that the vertex
+# and triangle inputs keep a strip beside them. The column is centred in the
+# height that the 256x256 record macro leaves free.
+set position_x   [snap [expr { $core_x0 + $edge }] $x_step up]
+set column_height [expr { 2 * $bank_height + $::env(MACRO_STACK_GAP_UM) }]
+set free_top     [expr { $low_y - 2 * $halo }]
+set position_y   [snap [expr { ($core_y0 + $free_top - $column_height) / 2 }] $y_step down]
+if { $position_y - $core_y0 < $edge - 1e-3 || $free_top - ($position_y + $column_height) < 2 * $halo - 1e-3 } {
+  utl::error FLW 917 "The position macros do not fit below the 256x256 record macro."
+}
+set row 0
+foreach inst $positions {
+  lappend placements $inst $position_x [expr { $position_y + $row * $bank_pitch }] MY
+  incr row
 }
 
 foreach {inst x y orient} $placements {
@@ -126,7 +161,7 @@ foreach {inst x y orient} $placements {
 # ------------------------------------------------------------------------------
 
 # A hard blockage covers each macro and its halo, so that no cell crowds the
-# pin edges and no sliver of row is left between stacked banks.
+# pin edges and no sliver of row is left between stacked macros.
 foreach {inst x y orient} $placements {
   set box [$inst getBBox]
   create_blockage -region [list \

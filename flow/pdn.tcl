@@ -32,7 +32,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # a tenth of the M7 tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch $::env(PDN_M9_PITCH_UM) -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,125 +1,116 @@
 # ==============================================================================
 # pins.tcl
-# Pin sides by interface
+# Signal pins in their order, at a regular pitch
 # ==============================================================================
 
 set block [ord::get_db_block]
-
-proc microns { value } {
-  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
-}
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Ports by edge
+# Pin order
 # ------------------------------------------------------------------------------
 
-# The last scan chain holds the clk_axi registers, which sit with the AXI
-# block in the northwest, so its pins go to the west end of the south edge.
-set axi_chain [expr { $::env(SCAN_CHAINS) - 1 }]
-set axi_scan  [list "scan_in\[$axi_chain\]" "scan_out\[$axi_chain\]"]
-
-set sides [dict create left {} right_plane {} right_quad {} top {} bottom {}]
-foreach bterm [$block getBTerms] {
-  if { [$bterm getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$bterm getName]
-  if { $name eq "clk_core" || $name in $axi_scan } {
-    continue
-  }
-  switch -glob -- $name {
-    vtx_* - tri_*  { dict lappend sides left $name }
-    pl_*           { dict lappend sides right_plane $name }
-    q0_* - q1_*    { dict lappend sides right_quad $name }
-    axi_*          { dict lappend sides top $name }
-    default        { dict lappend sides bottom $name }
-  }
-}
-
-# ------------------------------------------------------------------------------
-# Regions
-# ------------------------------------------------------------------------------
-
-set die    [$block getDieArea]
-set width  [microns [$die dx]]
-set height [microns [$die dy]]
-
-# The plane pins face the record macros in the northeast and the quad pins
-# the banks below them. The AXI pins stay west of the record macros, over the
-# register block in the northwest.
-set record_bottom $height
-set record_west   $width
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "BLOCK" && [string match *u_triangle_buffer* [$inst getName]] } {
-    set box [$inst getBBox]
-    set record_bottom [expr { min($record_bottom, [microns [$box yMin]]) }]
-    set record_west   [expr { min($record_west, [microns [$box xMin]]) }]
-  }
-}
-if { $record_bottom >= $height } {
-  utl::error FLW 920 "No record macro is placed; the east pins cannot be split."
-}
-set split [format %.2f [expr { $record_bottom - $::env(MACRO_EDGE_UM) }]]
-
-set_io_pin_constraint -pin_names [dict get $sides left]        -region left:*
-set_io_pin_constraint -pin_names [dict get $sides right_quad]  -region right:0-$split
-set_io_pin_constraint -pin_names [dict get $sides right_plane] -region right:$split-[format %.2f $height]
-set_io_pin_constraint -pin_names [dict get $sides top]         -region top:0-[format %.2f $record_west]
-set_io_pin_constraint -pin_names [dict get $sides bottom]      -region bottom:*
-
-# The clock enters at the southwest corner, where the spine of the GPU ends.
-set_io_pin_constraint -pin_names clk_core -region bottom:0-8
-set_io_pin_constraint -pin_names $axi_scan -region bottom:8-40
-
-# ------------------------------------------------------------------------------
-# Pin map of the hand-off LEF
-# ------------------------------------------------------------------------------
-
-# The GPU top places its ten instances against the pins of the hand-off LEF
-# kept in views/, so every signal pin is fixed where that LEF draws it, and
-# the constraints above only take the place of that map where it is not
-# read. The LEF must hold every signal port of the block and no other.
-set lef_pins [dict create]
-set stream [open $::env(PIN_LEF) r]
-set pin ""
+# The GPU top keeps each pin's side, layer and order along its edge from the
+# 1.x hand-off LEF. The order lives in its own file, so that the flow never
+# reads the LEF that it writes.
+set edges [dict create west {} north {} east {} south {}]
+set layers [dict create]
+set stream [open $::env(PIN_ORDER) r]
 while { [gets $stream line] >= 0 } {
-  if { [regexp {^\s*PIN\s+(\S+)} $line -> name] } {
-    set pin $name
-    set layer ""
-  } elseif { $pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)} $line] } {
-    set pin ""
-  } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name] } {
-    set layer $name
-  } elseif { $pin ne "" && [regexp {^\s*(POLYGON|RECT\s+MASK)} $line] } {
-    utl::error FLW 924 "Pin $pin of $::env(PIN_LEF) has a shape that is not a plain rectangle."
-  } elseif { $pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] } {
-    if { [dict exists $lef_pins $pin] } {
-      utl::error FLW 924 "Pin $pin of $::env(PIN_LEF) has more than one shape."
-    }
-    dict set lef_pins $pin [list $layer $x0 $y0 $x1 $y1]
-  } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
-    set pin ""
+  if { [regexp {^\s*(#|$)} $line] } {
+    continue
   }
+  if { ![regexp {^(west|north|east|south)\s+(M\d)\s+(\S+)\s*$} $line -> edge layer name] } {
+    utl::error FLW 924 "Unreadable line in $::env(PIN_ORDER): $line"
+  }
+  if { [dict exists $layers $name] } {
+    utl::error FLW 924 "Pin $name stands twice in $::env(PIN_ORDER)."
+  }
+  dict lappend edges $edge $name
+  dict set layers $name $layer
 }
 close $stream
 
-set placed 0
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
-  set name [$bterm getName]
-  if { ![dict exists $lef_pins $name] } {
-    utl::error FLW 921 "Port $name has no pin in $::env(PIN_LEF)."
+  if { ![dict exists $layers [$bterm getName]] } {
+    utl::error FLW 921 "Port [$bterm getName] has no place in $::env(PIN_ORDER)."
   }
-  lassign [dict get $lef_pins $name] layer x0 y0 x1 y1
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]] \
-    -pin_size [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
-  dict unset lef_pins $name
-  incr placed
 }
-if { [dict size $lef_pins] > 0 } {
-  utl::error FLW 922 "$::env(PIN_LEF) has pins that the block lacks: [lrange [dict keys $lef_pins] 0 4]"
+dict for { name layer } $layers {
+  if { [$block findBTerm $name] eq "NULL" } {
+    utl::error FLW 922 "$::env(PIN_ORDER) holds $name, which the block lacks."
+  }
 }
-utl::info FLW 923 "Pins: $placed signal pins fixed as in $::env(PIN_LEF)."
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Each edge's pins run at one pitch over the core's extent along it,
+# centred. The pitch is the largest whole number of the layer's tracks that
+# fits, and every pin stands on a track.
+set die    [$block getDieArea]
+set margin [expr { round($::env(CORE_MARGIN_UM) * $dbu) }]
+set depth  [expr { round(0.084 * $dbu) }]
+set width  [expr { round(0.024 * $dbu) }]
+
+set report [open $::env(REPORTS_DIR)/pins.rpt w]
+puts $report [format "%-6s %-6s %6s %10s %10s %10s" edge layer pins "pitch um" "first um" "last um"]
+set placed 0
+dict for { edge names } $edges {
+  set count [llength $names]
+  if { $count == 0 } {
+    continue
+  }
+  set layer [dict get $layers [lindex $names 0]]
+  foreach name $names {
+    if { [dict get $layers $name] ne $layer } {
+      utl::error FLW 925 "The $edge edge mixes layers $layer and [dict get $layers $name]."
+    }
+  }
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if { $edge in {west east} } {
+    set tracks [$grid getGridY]
+    set low    [expr { [$die yMin] + $margin }]
+    set high   [expr { [$die yMax] - $margin }]
+  } else {
+    set tracks [$grid getGridX]
+    set low    [expr { [$die xMin] + $margin }]
+    set high   [expr { [$die xMax] - $margin }]
+  }
+  set origin [lindex $tracks 0]
+  set step   [expr { [lindex $tracks 1] - $origin }]
+  set pitch  [expr { $count > 1 ? (($high - $low) / ($count - 1) / $step) * $step : $step }]
+  if { $pitch < $step } {
+    utl::error FLW 926 "The $edge edge cannot hold its $count pins on $layer tracks."
+  }
+  set first [expr { ($low + $high - ($count - 1) * $pitch) / 2 }]
+  set first [expr { $origin + (($first - $origin + $step / 2) / $step) * $step }]
+
+  set index 0
+  foreach name $names {
+    set along [expr { $first + $index * $pitch }]
+    switch -- $edge {
+      west  { set x [expr { [$die xMin] + $depth / 2 }]; set y $along; set size [list $depth $width] }
+      east  { set x [expr { [$die xMax] - $depth / 2 }]; set y $along; set size [list $depth $width] }
+      south { set x $along; set y [expr { [$die yMin] + $depth / 2 }]; set size [list $width $depth] }
+      north { set x $along; set y [expr { [$die yMax] - $depth / 2 }]; set size [list $width $depth] }
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -pin_size [lmap value $size { expr { double($value) / $dbu }}]
+    incr index
+    incr placed
+  }
+  puts $report [format "%-6s %-6s %6d %10.3f %10.3f %10.3f" $edge $layer $count \
+    [expr { double($pitch) / $dbu }] [expr { double($first) / $dbu }] \
+    [expr { double($first + ($count - 1) * $pitch) / $dbu }]]
+  utl::info FLW 923 [format "Pins: %d on the %s edge (%s) every %.3f um from %.3f um." \
+    $count $edge $layer [expr { double($pitch) / $dbu }] [expr { double($first) / $dbu }]]
+}
+close $report
+utl::info FLW 927 "Pins: $placed signal pins placed in the order of $::env(PIN_ORDER)."

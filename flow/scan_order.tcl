@@ -42,30 +42,6 @@ proc order_leaf { flop } {
   return [$leaf getName]
 }
 
-# The group gate above a leaf net of a gated tree, or the leaf itself where
-# no gate drives that tree
-proc order_root { leaf_name } {
-  set net [[ord::get_db_block] findNet $leaf_name]
-  for { set depth 0 } { $net ne "NULL" && $depth < 16 } { incr depth } {
-    set driver [order_driver $net]
-    if { $driver eq "" } {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      if { [string match *u_divider_gate* [$driver getName]] } {
-        break
-      }
-      return [$driver getName]
-    }
-    if { ![regexp {^(BUF|INV)} $master] } {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $leaf_name
-}
-
 proc order_distance { a b } {
   lassign $a ax ay
   lassign $b bx by
@@ -143,59 +119,31 @@ foreach members $chains {
     lappend points [order_center $flop]
   }
 
-  # Leaves by the mean place of their registers in the old order, those
-  # below one group gate together, so that the chain leaves each gated
-  # tree once
+  # Leaves by the mean place of their registers in the old order
   set groups [dict create]
   set index 0
   foreach flop $members key $keys point $points {
     dict lappend groups $key [list $flop $point $index]
     incr index
   }
-  set roots [dict create]
+  set leaf_ranks {}
   dict for { key group } $groups {
     set sum 0
     foreach entry $group {
       incr sum [lindex $entry 2]
     }
-    set root [order_root $key]
-    dict lappend roots $root [list $key [expr { double($sum) / [llength $group] }] $sum [llength $group]]
-  }
-  set root_ranks {}
-  dict for { root leaves } $roots {
-    set sum 0
-    set count 0
-    foreach leaf $leaves {
-      incr sum [lindex $leaf 2]
-      incr count [lindex $leaf 3]
-    }
-    lappend root_ranks [list $root [expr { double($sum) / $count }]]
+    lappend leaf_ranks [list $key [expr { double($sum) / [llength $group] }]]
   }
 
   # The stitched chain starts and ends next to its scan pins, which the pin
-  # map fixes, so its first and last registers keep their places: their
-  # group gates and leaves go first and last.
+  # order fixes, so its first and last registers keep their places: their
+  # leaves go first and last.
   set first_leaf [lindex $keys 0]
   set last_leaf  [lindex $keys end]
-  set first_root [order_root $first_leaf]
-  set last_root  [order_root $last_leaf]
-  set root_order [lmap item [lsort -real -index 1 $root_ranks] { lindex $item 0 }]
-  set root_order [lsearch -all -inline -exact -not $root_order $first_root]
-  set root_order [concat [list $first_root] $root_order]
-  if { $last_root ne $first_root } {
-    set root_order [lsearch -all -inline -exact -not $root_order $last_root]
-    lappend root_order $last_root
-  }
-  set ranked {}
-  foreach root $root_order {
-    set leaves [lmap leaf [lsort -real -index 1 [dict get $roots $root]] { lindex $leaf 0 }]
-    if { $root eq $first_root } {
-      set leaves [concat [list $first_leaf] [lsearch -all -inline -exact -not $leaves $first_leaf]]
-    }
-    if { $root eq $last_root && $last_leaf ne $first_leaf } {
-      set leaves [concat [lsearch -all -inline -exact -not $leaves $last_leaf] [list $last_leaf]]
-    }
-    lappend ranked {*}[lmap leaf $leaves { list $leaf }]
+  set ranked [lmap item [lsort -real -index 1 $leaf_ranks] { lindex $item 0 }]
+  set ranked [concat [list $first_leaf] [lsearch -all -inline -exact -not $ranked $first_leaf]]
+  if { $last_leaf ne $first_leaf } {
+    set ranked [concat [lsearch -all -inline -exact -not $ranked $last_leaf] [list $last_leaf]]
   }
 
   # Nearest neighbour within each leaf, from the end of the previous one.
@@ -205,7 +153,7 @@ foreach members $chains {
   set position [order_center [lindex $members 0]]
   set order {}
   foreach item $ranked {
-    set pending [lsearch -all -inline -not -index 0 [dict get $groups [lindex $item 0]] $last_flop]
+    set pending [lsearch -all -inline -not -index 0 [dict get $groups $item] $last_flop]
     while { [llength $pending] > 0 } {
       set best 0
       set best_distance -1

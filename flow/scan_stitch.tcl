@@ -89,6 +89,25 @@ proc loop_order { flops } {
   return [concat $north $south]
 }
 
+# Flops of one chain from west to east, snaking up and down across columns
+# of 2.16 um, so that its ends lie at its two sides.
+proc sweep_order { flops } {
+  set band [expr { int(2.16 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set columns [dict create]
+  foreach flop $flops {
+    set entry [list $flop {*}[center $flop]]
+    dict lappend columns [expr { [lindex $entry 1] / $band }] $entry
+  }
+  set order {}
+  set flip  0
+  foreach column [lsort -integer -increasing [dict keys $columns]] {
+    set entries [lmap entry [lsort -integer -index 2 [dict get $columns $column]] { lindex $entry 0 }]
+    lappend order {*}[expr { $flip ? [lreverse $entries] : $entries }]
+    set flip [expr { !$flip }]
+  }
+  return $order
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops by clock
 # ------------------------------------------------------------------------------
@@ -155,86 +174,28 @@ foreach flop $flops {
 # Chains
 # ------------------------------------------------------------------------------
 
-# The group gate above a flop's own clock gate, if there is one
-proc group_gate { flop } {
-  set net [[$flop findITerm CLK] getNet]
-  set gates 0
-  for { set depth 0 } { $net ne "NULL" && $depth < 16 } { incr depth } {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if { [is_output $iterm] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" } {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      if { $gates == 1 } {
-        return [$driver getName]
-      }
-      incr gates
-      set net [[$driver findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|INV)} $master] } {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Each chain holds the registers of whole clock gate groups, dealt out in
-# turn, so that a chain leaves a gated tree only a few times. The remaining
-# clk_core flops are cut by x to fill every chain to the same length, and
-# every chain starts and ends at the south edge next to its pins. The last
-# chain holds the clk_axi registers alone. The spare flops are dealt to the
-# chains once the strips are cut, so that they do not move the cuts and with
-# them the chain ends.
+# Each chain holds a strip of the clk_core registers cut by x, all strips of
+# one length, and runs from the south edge and back next to its pins. The
+# last chain holds the clk_axi registers alone. The spare flops are dealt to
+# the chains once the strips are cut, so that they do not move the cuts and
+# with them the chain ends.
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr { $chain_count - 1 }]
-set grouped [dict create]
-set others  {}
-set spares  {}
+set others {}
+set spares {}
 foreach flop $core_flops {
-  set gate [group_gate $flop]
   if { [string match spare_g* [$flop getName]] } {
     lappend spares $flop
-  } elseif { $gate eq "" } {
-    lappend others $flop
   } else {
-    dict lappend grouped $gate $flop
+    lappend others $flop
   }
 }
-set total  [expr { [llength $core_flops] - [llength $spares] }]
-set room   {}
-for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  lappend room [expr { ($chain + 1) * $total / $core_chains - $chain * $total / $core_chains }]
-}
-
-# A group goes whole to the chain with the most room left. One that fits
-# in no chain is cut into pieces for the chains with the most room.
-set chain_groups [lrepeat $core_chains {}]
-foreach gate [lsort -dictionary [dict keys $grouped]] {
-  set members [loop_order [dict get $grouped $gate]]
-  while { [llength $members] > 0 } {
-    set chain [lindex [lsort -integer -decreasing -indices $room] 0]
-    set take  [expr { min([llength $members], [lindex $room $chain]) }]
-    if { $take == 0 } {
-      utl::error FLW 936 "The grouped flops do not fit in $core_chains chains."
-    }
-    lset chain_groups $chain [concat [lindex $chain_groups $chain] [lrange $members 0 [expr { $take - 1 }]]]
-    lset room $chain [expr { [lindex $room $chain] - $take }]
-    set members [lrange $members $take end]
-  }
-}
-
+set total  [llength $others]
 set by_x   [lsort -integer -index 1 [lmap flop $others { list $flop {*}[center $flop] }]]
 set first  0
 set strips {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  set count [lindex $room $chain]
+  set count [expr { ($chain + 1) * $total / $core_chains - $chain * $total / $core_chains }]
   lappend strips [lmap entry [lrange $by_x $first [expr { $first + $count - 1 }]] { lindex $entry 0 }]
   incr first $count
 }
@@ -267,7 +228,7 @@ set chains {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set length [expr { ($chain + 1) * $total / $core_chains - $chain * $total / $core_chains }]
   set target [expr { ($chain + 1) * $all_total / $core_chains - $chain * $all_total / $core_chains }]
-  set order  [loop_order [concat [lindex $chain_groups $chain] [lindex $strips $chain]]]
+  set order  [loop_order [lindex $strips $chain]]
   foreach entry [lrange $spares_by_x $first [expr { $first + $target - $length - 1 }]] {
     set order [insert_spare $order [lindex $entry 0]]
   }
@@ -278,7 +239,7 @@ if { $first != [llength $spares] } {
   utl::error FLW 945 "Dealt $first of [llength $spares] spare flops to the chains."
 }
 
-# The scan pins stand where the pin map fixes them, so the core chains are
+# The scan pins stand where the pin order puts them, so the core chains are
 # numbered to suit them: the numbering keeps the farthest chain end from its
 # pin as near as it can be (a bottleneck assignment, 15 chains to 15 pairs).
 proc port_center { name } {
@@ -288,15 +249,25 @@ proc port_center { name } {
 proc manhattan { a b } {
   expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
 }
-set ::reach {}
-for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  set members [lindex $chains $chain]
+
+# A loop may run either way, whichever brings its ends nearer the pair.
+proc pair_reach { members pair } {
   set head [center [lindex $members 0]]
   set tail [center [lindex $members end]]
+  set in   [port_center "scan_in\[$pair\]"]
+  set out  [port_center "scan_out\[$pair\]"]
+  set ahead   [expr { max([manhattan $head $in], [manhattan $tail $out]) }]
+  set reverse [expr { max([manhattan $tail $in], [manhattan $head $out]) }]
+  return [list [expr { min($ahead, $reverse) }] [expr { $reverse < $ahead }]]
+}
+proc pair_order { members pair } {
+  return [expr { [lindex [pair_reach $members $pair] 1] ? [lreverse $members] : $members }]
+}
+set ::reach {}
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set row {}
   for { set pair 0 } { $pair < $core_chains } { incr pair } {
-    lappend row [expr { max([manhattan $head [port_center "scan_in\[$pair\]"]], \
-                            [manhattan $tail [port_center "scan_out\[$pair\]"]]) }]
+    lappend row [lindex [pair_reach [lindex $chains $chain] $pair] 0]
   }
   lappend ::reach $row
 }
@@ -333,13 +304,15 @@ foreach limit [lsort -integer -unique [concat {*}$::reach]] {
 }
 set numbered [lrepeat $core_chains {}]
 dict for { pair chain } $::holder {
-  lset numbered $pair [lindex $chains $chain]
+  lset numbered $pair [pair_order [lindex $chains $chain] $pair]
 }
 set chains $numbered
 utl::info FLW 938 [format "Scan: chain ends at most %.1f um from their pins." \
   [expr { double($limit) / [$block getDbUnitsPerMicron] }]]
-lappend chains [loop_order [dict values $axi_flops]]
-utl::info FLW 937 "Scan: [dict size $grouped] clock gate groups dealt to $core_chains chains."
+# The clk_axi registers sit together by the AXI pins on the north edge,
+# while the chain's pins lie far apart on the south edge, so that chain runs
+# across its registers from one side to the other.
+lappend chains [pair_order [sweep_order [dict values $axi_flops]] $core_chains]
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -461,7 +434,7 @@ proc build_tree { loads root_net prefix } {
 }
 
 # Scan enable, flops taken in the loop order of strips cut by x as wide as
-# a chain's share, since grouped chains span the table
+# a chain's share
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set all_by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
 set total    [llength $all_by_x]

@@ -18,12 +18,12 @@ proc microns { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-foreach name {CHECK_DEF CHECK_CONFIG FLOW_HOME} {
+foreach name {CHECK_DEF CHECK_CONFIG CHECK_PIN_ORDER FLOW_HOME} {
   if { ![info exists ::env($name)] } {
     error "$name is not set"
   }
 }
-foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG)] {
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_PIN_ORDER)] {
   if { ![file readable $file] } {
     error "cannot read $file"
   }
@@ -162,6 +162,7 @@ proc pin_side { inst } {
 
 set banks       {}
 set records     {}
+set positions   {}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } {
@@ -206,6 +207,8 @@ foreach inst [$block getInsts] {
     lappend banks $inst
   } elseif { [string match *u_triangle_buffer* $name] } {
     lappend records $inst
+  } elseif { [string match *u_position_table* $name] } {
+    lappend positions $inst
   } else {
     fault "macro: $name has no place in the floorplan"
   }
@@ -233,8 +236,8 @@ foreach inst [expr { $legal ? [$block getInsts] : {} }] {
   }
 }
 
-# Two columns of four banks on the east side, facing each other across the
-# channel, with the quad strip east of them
+# Two columns of four banks on the east side, level with each other and
+# facing each other across the channel, with the quad strip east of them
 if { [llength $banks] != 8 } {
   fault "macro: [llength $banks] parameter banks, not 8"
 } else {
@@ -268,13 +271,21 @@ if { [llength $banks] != 8 } {
     if { $strip < $edge_keep - 0.001 } {
       fault [format "macro: the east strip is %.2f um" $strip]
     }
-    if { [lindex $lefts 0] < ($core_x0 + $core_x1) / 2 } {
+    if { [microns [[[lindex $east_column 0] getBBox] xMax]] - ($core_x0 + $core_x1) / 2 < 0
+         || [lindex $lefts 0] < $core_x0 + ($core_x1 - $core_x0) / 3 } {
       fault "macro: the banks are not on the east side"
+    }
+    set bottoms [lmap column [list $west_column $east_column] {
+      tcl::mathfunc::min {*}[lmap bank $column { microns [[$bank getBBox] yMin] }]
+    }]
+    if { abs([lindex $bottoms 0] - [lindex $bottoms 1]) > 0.001 } {
+      fault [format "macro: the bank columns start at %.2f and %.2f um" {*}$bottoms]
     }
   }
 }
 
-# The record macros in the northeast, facing each other
+# The record macros on the north edge, facing each other, the east one in
+# the northeast beside the plane pins
 if { [llength $records] != 2 } {
   fault "macro: [llength $records] record macros, not 2"
 } else {
@@ -282,13 +293,34 @@ if { [llength $records] != 2 } {
   set record_west [lindex $records 0 1]
   set record_east [lindex $records 1 1]
   foreach record [list $record_west $record_east] {
-    set box [$record getBBox]
-    if { [microns [$box yMin]] < ($core_y0 + $core_y1) / 2 || [microns [$box xMax]] < ($core_x0 + $core_x1) / 2 } {
-      fault "macro: [$record getName] is not in the northeast"
+    if { abs([microns [[$record getBBox] yMax]] - $core_y1) > 0.001 } {
+      fault "macro: [$record getName] is not on the north edge"
     }
+  }
+  if { [microns [[$record_east getBBox] xMin]] < ($core_x0 + $core_x1) / 2 } {
+    fault "macro: [$record_east getName] is not in the northeast"
   }
   if { [pin_side $record_west] ne "east" || [pin_side $record_east] ne "west" } {
     fault "macro: the record macros do not face each other"
+  }
+}
+
+# The position macros in one column in the west half, facing east to the
+# setup front
+if { [llength $positions] != 2 } {
+  fault "macro: [llength $positions] position macros, not 2"
+} else {
+  set lefts [lsort -unique -real [lmap position $positions { microns [[$position getBBox] xMin] }]]
+  if { [llength $lefts] != 1 } {
+    fault "macro: the position macros do not stand in one column"
+  }
+  foreach position $positions {
+    if { [microns [[$position getBBox] xMax]] > ($core_x0 + $core_x1) / 2 } {
+      fault "macro: [$position getName] is not in the west half"
+    }
+    if { [pin_side $position] ne "east" } {
+      fault "macro: [$position getName] faces [pin_side $position], not the setup front"
+    }
   }
 }
 
@@ -344,6 +376,63 @@ foreach bterm [$block getBTerms] {
 }
 if { $supply_pins == 0 } {
   fault "pin: the supply nets have no pins on M9"
+}
+
+# Each edge keeps the side, layer and order of the pin order file, at one
+# pitch. Pins of the file that the layout lacks are counted, not listed.
+set order [dict create]
+set stream [open $::env(CHECK_PIN_ORDER)]
+foreach line [split [read $stream] "\n"] {
+  if { [regexp {^(west|north|east|south)\s+(M\d)\s+(\S+)\s*$} $line -> edge layer name] } {
+    dict lappend order $edge [list $name $layer]
+  } elseif { ![regexp {^\s*(#|$)} $line] } {
+    fault "pin: unreadable line in $::env(CHECK_PIN_ORDER): $line"
+  }
+}
+close $stream
+set listed  [dict create]
+set missing 0
+dict for { edge entries } $order {
+  set steps {}
+  set previous ""
+  foreach entry $entries {
+    lassign $entry name layer
+    dict set listed $name 1
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {
+      incr missing
+      continue
+    }
+    set box [$bterm getBBox]
+    set along [expr { $edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2 }]
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if { $pin_layer ne $layer } {
+      fault "pin: $name is on $pin_layer, not $layer"
+    }
+    if { $previous ne "" } {
+      if { $along <= [lindex $previous 1] } {
+        fault "pin: $name stands before [lindex $previous 0] on the $edge edge"
+      }
+      lappend steps [expr { $along - [lindex $previous 1] }]
+    }
+    set previous [list $name $along]
+  }
+  if { [llength $steps] > 0 } {
+    set low  [tcl::mathfunc::min {*}$steps]
+    set high [tcl::mathfunc::max {*}$steps]
+    note [format "%s edge: %d pins, pitch %.3f um" $edge [expr { [llength $steps] + 1 }] [microns $high]]
+    if { $high - $low > 1 } {
+      fault [format "pin: the %s edge has pitches from %.3f to %.3f um" $edge [microns $low] [microns $high]]
+    }
+  }
+}
+if { $missing > 0 } {
+  fault "pin: $missing pins of $::env(CHECK_PIN_ORDER) are not placed"
+}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]] } {
+    fault "pin: [$bterm getName] is not in $::env(CHECK_PIN_ORDER)"
+  }
 }
 
 # Signal wires, where there are any, stay on M1 to M7
