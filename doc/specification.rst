@@ -679,130 +679,111 @@ was made on the metal layers of release 1.2 from a patch to the RTL. Release
 12.4 Floorplan
 --------------
 
-The floorplan follows the data flow from west to east. The position table,
-vertex input and triangle input fill the west half, next to the west pins and
-the clock pin. The reciprocal, setup front and lanes sit at the centre. The
-eight parameter banks stand in two columns of four on the east side, the west
-column mirrored, so that the pins of every bank (all on one edge, on M4) face
-a channel of 24 um that holds the bank registers, arbiters and read crossbar.
-A strip of 15 um between the east column and the east edge holds the quad
-request and response registers beside the quad pins. The two record macros
-stand in the northeast beside the plane pins, and the AXI registers in the
-northwest beside the AXI pins. Each macro keeps either 15 um or nothing to
-each core edge, so that no row beside it is shorter than a tap pitch.
+The floorplan follows the data flow from west to east. The vertex input,
+triangle input and the two position macros sit in the west, next to the
+west pins and the clock pin, with the setup front beside the macros' pins.
+The reciprocal and lanes sit at the centre. The eight parameter banks stand
+in two columns of four in the southeast, the west column mirrored, so that
+the pins of every bank (all on one edge, on M4) face a channel of 22 um that
+holds the bank registers, arbiters and read crossbar. A strip of 15 um
+between the east column and the east edge holds the quad request and
+response registers beside the quad pins. Each macro keeps either 15 um or
+nothing to each core edge, so that no row beside it is shorter than a tap
+pitch.
+
+The east side of release 1.x stacked four banks under the 84 um record
+macro, which needs 262.8 um with its gaps and halos, against a core 252.72 um
+tall. The 256x256 record macro therefore stands on the north edge in the
+northwest, mirrored to face east, and the 256x64 record macro on the north
+edge above the east bank column, beside the plane pins, facing west. The two
+face each other across a channel of 44 x 57 um above the banks, which holds
+the record registers and the plane port. The banks stand 15 um above the
+south edge, so that the scan chain ends of the south pins below them lie
+within reach of their pins, and the AXI registers lie under the north pins
+between the record macros. The position macros stand in one column 15 um
+from the west core edge, mirrored to face the setup front.
 
 The macro placement is given below in die coordinates.
 
 ===============================  ======  ===============
 Macro                            Orient  Lower left (um)
 ===============================  ======  ===============
-parameter banks 0 to 3 (east)    R0      120.53, 2.16
-parameter banks 4 to 7 (west)    MY      79.70, 2.16
-record bits 255:0 (256x256)      R0      104.00, 222.72
-record bits 319:256 (256x64)     MY      63.18, 264.72
+parameter banks 0 to 3 (east)    R0      94.61, 17.18 (pitch 44.16)
+parameter banks 4 to 7 (west)    MY      55.84, 17.18 (pitch 44.16)
+record bits 255:0 (256x256)      MY      17.17, 170.88
+record bits 319:256 (256x64)     R0      94.61, 212.88
+position macro 0                 MY      17.17, 41.28
+position macro 1                 MY      17.17, 85.44
 ===============================  ======  ===============
 
-The signal pins keep their names, edges and order on the outline of release
-2.0, and ``clk_core`` stays within 8 um of the southwest corner. The pins of
-the west and east edges are on M4 and those of the north and south edges on
-M5. Both layers have tracks 0.048 um apart, and neighbouring pins stand at
-least two tracks (0.096 um) apart, the closest pitch of release 1.x. On the
-east edge the quad pins lie below a point 15 um under the record macros and
-the plane pins above it. The AXI pins take the north edge west of the record
-macros.
+The signal pins keep their names, edges, layers and the order of release
+1.x. Neighbouring pins stand at least two tracks (0.096 um) apart, the
+closest pitch of release 1.x, and each edge places its pins at one pitch on
+its tracks, as given below. ``clk_core`` stays at the southwest corner. The
+pin map of release 1.x places 98 pins beyond the new outline, so the order
+is kept in a file written once from the LEF of release 1.x, and the pins are
+placed again in that order.
 
-For the working case (die 128.52 x 257.04 um), with the record macros where
-the rule of release 1.x puts them, the east edge parts at 155.88 um and the
-AXI pins end at 37.26 um. The rule stands the record macros on the north
-core edge, the 256x256 macro 15 um from the east core edge and the 256x64
-macro a channel of 24 um west of it. The length that n pins need at the
-closest pitch, (n - 1) x 0.096 um, and their mean pitch over the region are
-given below for each edge.
-
-=============  =====  ====  ================  ===========  ==========  ====
-Edge           Layer  Pins  Region (um)       Needed (um)  Mean pitch  Fits
-                                                           (um)
-=============  =====  ====  ================  ===========  ==========  ====
-west           M4     164   0 to 257.04       15.65        1.567       yes
-north, AXI     M5     107   0 to 37.26        10.18        0.348       yes
-east, quad     M4     464   0 to 155.88       44.45        0.336       yes
-east, plane    M4     331   155.88 to 257.04  31.68        0.306       yes
-east, all      M4     795   0 to 257.04       76.22        0.323       yes
-south          M5     37    0 to 128.52       3.46         3.474       yes
-=============  =====  ====  ================  ===========  ==========  ====
-
-Every edge fits. The east edge, the fullest, needs 76.2 um of its 257.04 um
-at the closest pitch. Its two regions hold their pins for any point of
-parting between about 45 and 225 um, so they fit wherever the record macros
-stand in the northeast. The AXI pins need the west edge of the record
-macros at least 10.2 um from the die's west edge.
-
-The pin map of release 1.x cannot be carried over. It places 98 pins beyond
-the new outline (90 plane pins and 7 triangle pins above 257.04 um, and
-``rst_core_n`` at x = 148.428 um), and scaled to the new edges its closest
-pins would stand 0.080 um apart, under two tracks. The pins of release 2.0
-are therefore placed again within the regions above, in the order of
-release 1.x, and their map becomes the hand-off LEF that later layouts keep.
+=====  =====  ====  ==========  ==============
+Edge   Layer  Pins  Pitch (um)  Span (um)
+=====  =====  ====  ==========  ==============
+west   M4     164   1.536       3.32 to 253.69
+north  M5     107   1.152       3.23 to 125.34
+east   M4     795   0.288       14.17 to 242.84
+south  M5     37    3.408       2.94 to 125.63
+=====  =====  ====  ==========  ==============
 
 12.5 Clocking
 -------------
 
 ``clk_core`` enters at the southwest corner, where the GPU's clock spine ends.
-The farthest sinks, the record macros and the bank registers in the northeast,
-lie about 150 um east and 300 um north of it, 450 um by Manhattan distance. A
-trunk of large buffers on M6 and M7, with double width and spacing, runs from
-the pin to a root placed to minimize the largest latency, and the tree builder
-works below it. The divider gate sits where the trunk meets the AXI branch.
-The trunk takes 229 um from the pin to the root, and the farthest sink lies
-214 um beyond it.
+A trunk of three large buffers on M6 and M7, with double width and spacing,
+runs 178.6 um from the pin to a root at (52.8, 126.2) um, placed to minimize
+the largest latency, and the tree builder works below it. The farthest sink
+lies 165.3 um beyond the root. The divider gate sits where the trunk meets
+the AXI branch.
 
 Every clock gate that clocks more than eight flip-flops is cloned after global
 placement, once for each cluster of its flip-flops, and each clone is placed
-in its cluster. Every gate then drives one leaf buffer, and neighbouring
-flip-flops of different entries part only at the leaf nets of the tree above
-the clones. The placer groups the position table's flip-flops by bit for the
-read multiplexer, so the flip-flops of one entry span the whole table. Without
-the clones each entry gate would drive three levels of buffers across it, and
-with them each entry gate becomes 16 clones of five flip-flops.
+in its cluster, so that every gate drives one leaf buffer. The gates of
+release 2.0 are those of the lanes, the parameter-write collection and the
+quad fetch path. The position table's group and entry gates of release 1.x
+retired with its flip-flops.
 
-The entry gates of the position table hang below 16 group gates, one for
-each sixteen entries (write addresses 16g to 16g + 15). The enable of group
-gate g is the write enable with bits 7:4 of the write address equal to g, so
-it opens in exactly the cycles in which one of its entry gates opens. The
-entry gates alone decide which entry is written. A group gate only stops the
-clock of its 256 clones in every cycle that writes none of its entries, and
-without the group gates the tree toggles at all 4,096 clones in every cycle.
-Like every clock gate, a group gate has ``test_mode`` on its SE pin and no
-connection to ``scan_en`` (section 11).
-
-A branch through a group gate holds two gates. The group gate drives a tree
-across the table to its 256 clones, and each clone drives one local leaf
-buffer. The group gates stand on a grid of 8 um at the centre of their
-clones, around a buffer of their own, and take the clock from the first
-trunk buffer beside the pin through a branch on the trunk's layers and rule,
-so that this branch ends no later than the root's tree.
+Each of the twelve macros takes its clock from a tap of two inverters, fed
+from the net one buffer below the root on the way to its nearest leaf, so
+that the macros are clocked ahead of the registers that launch into their
+inputs, which need about 50 ps of hold at every corner. The tree has three
+levels below the root, so a tap deeper in it came as late as the leaves.
+With one buffer at the pin the long tap wires took the skew over all sinks
+to 81 ps, and with the first buffer beside the tree the 256x256 macro came
+too late.
 
 The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
 ``clk_axi`` and 80 ps of skew. The insertion on ``clk_core`` must stay at
 least 20 ps below its limit at SS on the project's own clock report, because
 the sign-off extraction can read a few picoseconds more than the flow's own
-and the GPU's spine is balanced to the block's figure. The routed block of
-release 1.1 (run route-final, layout flow of commit 6defad8) gives the figures
-below (project clock report, mean of early and late arrival).
+and the GPU's spine is balanced to the block's figure. Release 1.1 and 1.2
+also held the latest sink at SS to 330 ps. The routed block of release 2.0
+(run route-r20a) gives the figures below (project clock report, mean of
+early and late arrival).
 
-===================================  ==========  ==========
-Figure                               SS          FF
-===================================  ==========  ==========
-``clk_core`` insertion, latest sink  320.2 ps    217.9 ps
-``clk_core`` insertion, earliest     277.4 ps    180.6 ps
-``clk_core`` skew                    42.8 ps     37.3 ps
-``clk_axi`` insertion, latest sink   290.9 ps    199.6 ps
-``clk_axi`` skew                     1.7 ps      1.5 ps
-===================================  ==========  ==========
+======================================  ==========  ==========
+Figure                                  SS          FF
+======================================  ==========  ==========
+``clk_core`` insertion, latest sink     252.7 ps    171.0 ps
+``clk_core`` registers, earliest        226.2 ps    153.3 ps
+``clk_core`` macro clock pins           182.3 to    123.4 to
+                                        196.4 ps    135.7 ps
+``clk_core`` skew, all sinks            70.4 ps     47.6 ps
+``clk_core`` skew, registers            23.7 ps     17.7 ps
+``clk_axi`` insertion, latest sink      223.1 ps    147.2 ps
+``clk_axi`` skew                        2.3 ps      2.5 ps
+======================================  ==========  ==========
 
-The margin on ``clk_core`` at SS is 29.8 ps. Release 1.0 read 316.5 ps with
-33.8 ps of skew, because its position-table clones hung directly on the
-root's tree.
+The latest sink at SS lies 97.3 ps inside its limit. Release 1.2 read
+318.9 ps, with 73.5 ps of skew over all sinks (run route-r12k), since the
+flip-flop table and its gates spanned a die a third larger.
 
 12.6 Power grid
 ---------------
