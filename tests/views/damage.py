@@ -49,7 +49,9 @@ def shift_arc(source, target, pin, kind, step):
                       lambda match: f"{float(match.group()) + step:.2f}",
                       text[values + 7:stop])
         text = text[:values + 7] + body + text[stop:]
-        close = stop
+        close = values + 7 + len(body)
+    # The raised values can be longer, so the next pin is found again
+    end = text.find("\n    pin(", start + 1)
     if end >= 0 and close > end:
         sys.exit(f"damage: the {kind} arc of {pin} is not where expected")
     open(target, "w").write(text)
