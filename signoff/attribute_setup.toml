@@ -75,7 +75,7 @@ reason = "a sum of like signs that carries out is below 4 - 2^-22 times the larg
 [[allow]]
 what   = "unread_input"
 names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
-          "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]",
+          "axi_wdata[4]", "axi_wdata[5]",
           "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]",
           "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]",
           "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
@@ -84,7 +84,7 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
           "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
           "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]",
           "axi_wstrb[3]"]
-reason = "AXI4-Lite address bits 1:0, write data bits 31:2 and byte strobes 3:1 are not used by the register map"
+reason = "AXI4-Lite address bits 1:0, write data bits 31:4 and byte strobes 3:1 are not used by the register map"
 
 # ------------------------------------------------------------------------------
 # Goals
