@@ -972,44 +972,54 @@ registers, ``clk_core`` ones into the chain whose strip they stand in). A
 fix that takes one changes only the nets on its D and QN pins.
 
 A fix must find a spare flip-flop of its own clock, and the gates beside it,
-within 20 um (Manhattan) of any register it touches. With 2 um kept for the
-spread of a group's cells, the groups stand on a diamond lattice of pitch
-p = 18 um, that is, on a grid of 18 um whose two indices add up to an even
-number. Every point then lies within p of a lattice point, and each point
-covers 2 p^2 = 648 um2. A lattice point inside a macro moves just outside
-its halo, and the flow searches the lattice origin over one period in steps
-of 3 um for the fewest groups. Four units where late fixes are most likely
-get groups of their own, at the centres of clusters of their registers: the
-cull test (2), the setup front (3), the AXI unit's ``clk_axi`` registers (3)
-and the bank arbiters and fetch control (4). A register counts as covered
-only by a group whose flip-flops share its clock. Registers that no group of
-their clock covers each get a group at the register that reaches most of the
-others, and lattice points that cover no register alone are dropped.
+within 20 um (Manhattan) of any register it touches, counted to every cell of
+the group. A group's cells lie up to 1.6 um from its centre, a group stands
+up to about 1 um off its anchor, and a register moves about 2 um after global
+placement, so the groups stand on a diamond lattice of pitch p = 16 um, that
+is, on a grid of 16 um whose two indices add up to an even number. Every
+point then lies within p of a lattice point, and each point covers
+2 p^2 = 512 um2. A lattice point inside a macro moves just outside its halo,
+and the flow searches the lattice origin over one period in steps of 3 um
+for the fewest groups. Four units where late fixes are most likely get
+groups of their own, at the centres of clusters of their registers: the cull
+test (2), the setup front (3), the AXI unit's ``clk_axi`` registers (5) and
+the bank arbiters and fetch control (4). The AXI unit's five groups hold at
+least as many cells of each kind as ECO 1 took there (9 inverters, 4 NOR2,
+4 XOR2, 4 ``clk_axi`` flip-flops and two or fewer of the rest), where three
+groups had held too few. A register counts as covered only by a group whose
+flip-flops share its clock. Registers that no group of their clock covers
+each get a group at the register that reaches most of the others, and
+lattice points that cover no register alone are dropped.
 
-The groups of the routed block of release 1.2 (run route-r12k) are given
-below, measured by ``make spare-check`` on the routed DEF.
+The groups of the routed block of release 2.0 (run route-r20a) are given
+below beside those of release 1.2, measured by ``make spare-check`` on the
+routed DEF. Release 1.2 measured the reach to a group's centre.
 
-=======================================  ===================================
-Figure                                   Routed (route-r12k)
-=======================================  ===================================
-groups                                   94 (70 lattice, 12 dense, 12 beside
-                                         the macros)
-spare cells                              1,410 of 95,243 (1.48%)
-spare flip-flops                         188, of which 6 on ``clk_axi``
-farthest ``clk_core`` register from a    18.4 um
-group with a ``clk_core`` flip-flop
-farthest ``clk_axi`` register from a     5.8 um
-group with a ``clk_axi`` flip-flop
-largest spread of a group's cells        1.6 um
-utilization of the rows                  49.6% with the spares, 49.1% without
-=======================================  ===================================
+=======================================  ==================  ==================
+Figure                                   2.0 (route-r20a)    1.2 (route-r12k)
+=======================================  ==================  ==================
+groups                                   79                  94
+spare cells                              1,185 of 49,016     1,410 of 95,243
+                                         (2.42%)             (1.48%)
+spare flip-flops                         158, 10 on          188, 6 on
+                                         ``clk_axi``         ``clk_axi``
+farthest ``clk_core`` register from      17.4 um             18.4 um (centre)
+each cell of a group of its clock
+farthest ``clk_axi`` register            6.2 um              5.8 um (centre)
+largest spread of a group's cells        1.6 um              1.6 um
+=======================================  ==================  ==================
 
-The 36,500 um2 of rows would take 56 groups at the lattice's density alone.
-The edges of the core and of the macros and the dense units add 38, so the
-spares take 1.48% of the standard cells rather than the 1% that a uniform
-pattern would give. The check also traces each spare flip-flop's clock to
-``clk_core`` (through the divider gate alone for ``clk_axi``), follows its
-scan input and output to the chain, and holds each tie net to its own group.
+The reach governs the count. The rows of release 2.0 take about 20,900 um2
+beside the macros, which the lattice alone covers with about 41 groups, and
+the edges of the core and the macros and the dense units add the rest. The
+block has half the cells of release 1.2 on two thirds of its area, so the
+share is 2.42% where about 1% was expected. A count of 1% (33 groups, 19 of
+them on the lattice after the dense units) would need a lattice pitch of
+about 23 um, beyond the reach. The check also traces
+each spare flip-flop's clock to ``clk_core`` (through the divider gate alone
+for ``clk_axi``) and fails one behind a design clock gate, follows its scan
+input and output to the chain, holds each tie net to its own group, and
+counts the kinds in the ``clk_axi`` groups within reach.
 
 The spare flip-flops are never gated. The clock pins of all registers take
 7.84 mW in release 1.1 (route-final) and 8.13 mW in release 1.2
