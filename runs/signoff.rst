@@ -598,3 +598,49 @@ either configuration, and ``signoff/pending`` holds no row.
 The layouts are those of route-r12k and eco1-r12k byte for byte: release
 1.2's final DEF b3f3d5b90dd5, the ECO's final DEF 20cd934e0271 and final
 netlist 672a7992d09a.
+
+14 Release 2.0
+==============
+
+Release 2.0 keeps the position table in two SRAM macros on an outline
+derived again (``release20.rst``). Its sign-off runs used the layout of
+route-r20a (layout scripts of commit 54f2d55, RTL of commit f7627de).
+
+signoff-r20a (``signoff run`` with 12 jobs, commit 7d71cd9) ended SIGNOFF
+FAIL with 28 checks passed and two failed. The structure check found two
+names of the unread-input allowance that match no finding, since
+``axi_wdata[3:2]`` are read from release 1.3 on; they left the list. The
+record check failed on every figure that the change moves, against the
+baseline of release 1.2:
+
+.. code-block:: text
+
+   fail listed: 2 [[allow]] names that match no finding: unread_input
+     axi_wdata[2], unread_input axi_wdata[3]
+   fail die_area_um2: 33035, recorded as 47703 (within 954)
+   fail power_mw: 91.034, recorded as 82.566 (within 1.65)
+   fail synth_cells: 40143, recorded as 70890 (within 1.42e+03)
+
+signoff-r20b (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``,
+commit 2a711b8 with the allowance fixed) ended SIGNOFF PASS, and its figures
+became the baseline in ``signoff.csv``, from which the rows of ECO 1's
+retired configuration were taken out:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... synth_cells=40143 die_area_um2=33035 core_area_um2=31388
+     cell_area_um2=6955 wire_length_um=4.2584e+05 power_mw=91.034
+     setup_slack_ns=0.030799 hold_slack_ns=0.003838 timed_endpoints=39448 ...
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+
+Every project check of ``make signoff-own`` passed in the same run: the
+floorplan and scan targets, the pin map, the spare check (79 groups, 17.4 um
+worst reach) and its seven damaged copies, the views check and its four
+damaged copies, the SLVT share (27.7%), the clock report, 12 of 12 setup
+stages, the scan shift (16 chains, 1,956 bits, 0 errors), the four-state
+reset and its two fault cases, the position check at four and five lanes
+and its fault case, and the testbench's two fault cases. The views damage
+case had first stopped on the new Liberty, whose ``tri_valid`` setup values
+gain a digit when raised; the script was fixed in commit 71b8f62.

@@ -107,3 +107,56 @@ slack of a stage is +14.5 ps (A+5), and the smallest share of the period in
 use is 85.7% (A+15). The report is the flow's own timing with one corner
 loaded; the sign-off command's slack check of the same run read a worst
 setup slack of +20.8 ps at SS over the whole block.
+
+3 Release 2.0
+=============
+
+Release 2.0 reads the positions from two SRAM macros and has twelve setup
+stages (*Attribute setup block: specification*, section 4.2). The stages
+A+1 and A+2 are timed from the clock pin of the position macro that
+launches them, and the report finds that pin as it finds a register's. The
+routed report of route-r20a
+(``build/flow/reports/asap7/attribute_setup/base/6_final_stages.rpt``) reads
+as below, with the worst path of each stage given apart after it:
+
+.. code-block:: text
+
+   Setup stages at SS, clk_core 943 ps, floor 566 ps (60% of the period)
+
+   cycle  step                                     ends     slack     used  share  result
+   ------------------------------------------------------------------------------------
+   A+1    s0 and s1 read, differences to FP32       114      29.4    887.6  94.1%  ok
+   A+2    s2 read, differences to FP32              178      31.4    885.0  93.8%  ok
+   A+3    determinant products                       98      39.6    846.7  89.8%  ok
+   A+4    determinant sum, zero test                 51      55.5    835.8  88.6%  ok
+   A+5    determinant to FP32                        32      62.5    809.5  85.8%  ok
+   A+7    reciprocal table, first product            52      41.6    842.8  89.4%  ok
+   A+8    reciprocal second product, rounding        32      38.8    825.5  87.5%  ok
+   A+9    lane operands, partial products           340      43.7    838.2  88.9%  ok
+   A+10   lane final add, rounding                  128      57.2    810.6  86.0%  ok
+   A+13   add g1x + g2x, then g1y + g2y              32      44.7    819.9  86.9%  ok
+   A+14   add partial sum + h0x                      32      74.4    817.1  86.6%  ok
+   A+15   add partial sum + h0y, record write       320      49.3    758.9  80.5%  ok
+
+   12 stages, 0 missing the slack or the floor
+
+.. code-block:: text
+
+   A+1   u_position_table.u_sram0.u_macro/rd_out[40] -> u_setup_front.float_x10_q[21]/D
+   A+2   u_position_table.u_sram0.u_macro/rd_out[16] -> u_setup_front.float_y20_q[22]/D
+   A+3   u_setup_front.diff_y01_q[2]/QN -> u_setup_front.det_product_q[82]/D
+   A+4   u_setup_front.det_product_q[12]/QN -> u_setup_front.det_sum_q[33]/D
+   A+5   u_setup_front.det_sum_q[20]/QN -> u_setup_front.det_fp32[16]/D
+   A+7   u_lane_scheduler.frame_at[0]/QN -> u_reciprocal.stage1_truncated[19]/D
+   A+8   u_reciprocal.stage1_truncated[1]/QN -> u_reciprocal.stage2_result[30]/D
+   A+9   u_vertex_input.premult_varying[98]/QN -> g_lane[3].u_lane.stage1_lower[24]/D
+   A+10  g_lane[2].u_lane.stage1_lower[13]/QN -> g_lane[2].u_lane.stage2_product[26]/D
+   A+13  g_lane[0].u_lane.stage2_product[1]/QN -> u_setup_back.partial_sum[10]/D
+   A+14  u_setup_back.partial_sum[28]/QN -> u_setup_back.gwx[2]/D
+   A+15  u_setup_back.partial_sum[28]/QN -> u_triangle_buffer.u_record_high.u_macro/wd_in[6]
+
+The least slack of a stage is +29.4 ps (A+1, from the position macro), and
+the smallest share of the period in use is 80.5% (A+15). The sign-off
+command's slack check of signoff-r20b read a worst setup slack of +30.8 ps
+at SS over the whole block. The testbench's figures in signoff-r20b read a
+setup latency of 15, an interval of 7 and a quad latency of 5.

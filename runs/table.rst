@@ -4,7 +4,8 @@ Runs of the attribute setup block
 
 Each run that decided something is listed below, newest last. Slacks are at
 SS in the functional mode. The area is the standard-cell area without the
-macros (9,113 um2), taps included after placement. A dash marks a figure that
+macros (9,113 um2 in release 1.x, 10,517.6 um2 in release 2.0), taps
+included after placement. A dash marks a figure that
 the run does not give.
 
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
@@ -76,4 +77,12 @@ release-1.2        c338eb3         SIGNOFF PASS, release bars, lock        +31.1
 ci-13              5c1faba         CI passed                               -            -         -          -           -    -           signoff.rst
 release-1.3        5c1faba         SIGNOFF PASS, release bars, lock,       +31.1        0         +4.9 (FF)  -           0    18,164      signoff.rst, eco1.rst
                                    both configurations
+fold-bench         eee0c40         testbench on the folded RTL             -            -         -          -           -    -           release20.rst
+synth-r20          f7627de         synthesis, 4 and 5 lanes                0 (est.)     -         -          -           -    5,355.3     release20.rst
+func-r20           f7627de         testbench, coverage, mutants            -            -         -          -           -    -           release20.rst
+s20a               eee0c40         GDS, 1.x outline                        +27.4        0         -          -           -    -           spares.rst
+s20b               before 2b8641e  GDS, 1.x outline                        -3.3         -         -          -           -    -           spares.rst
+route-r20a         54f2d55         GDS                                     +24.7        0         +5.1 (FF)  -           0    -           release20.rst
+signoff-r20a       7d71cd9         sign-off, structure and record failed   +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
+signoff-r20b       2a711b8         SIGNOFF PASS, baseline recorded         +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
