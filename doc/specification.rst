@@ -626,9 +626,26 @@ LANES  Cells   Registers  Cell area (um2)   SLVT share
 ``LANES`` stays 4. Five lanes would bring the count nearer the planned
 52,000 cells, but they change the frame to 6 cycles and the setup latency to
 17, and the block keeps the port behaviour of release 1.3. The planned size
-is restated as about 40,000 synthesized cells and, with the scan and clock
-structures, the repairs and the spare groups, about 48,000 routed cells
-(table below). Nothing is padded or cut to reach a size.
+is restated as about 40,000 synthesized cells, 46,000 placed cells and
+49,000 routed cells. Nothing is padded or cut to reach a size. The parts of
+the routed block of release 2.0 (run route-r20a) are given below beside
+those of release 1.2 (run route-r12k), counted by name from the final
+database (``flow/cell_parts.tcl``).
+
+===============================================  ==========  ==========
+Part                                             1.2         2.0
+===============================================  ==========  ==========
+synthesized cells under their own names          68,430      36,875
+tie cells                                        24          24
+scan enable and test mode trees, chain ends      1,437       345
+clock gate clones                                4,072       232
+clock trunk and tree buffers                     5,368       653
+cells added or rebuilt by repair                 12,793      9,036
+hold repair                                      1,709       666
+spare groups (section 12.7)                      1,410       1,185
+standard cells                                   95,243      49,016
+taps                                             7,694       6,645
+===============================================  ==========  ==========
 
 Releases 1.0 to 1.3 held the position table in 20,480 flip-flops with 272
 clock gates and an 80-bit 256-to-1 read multiplexer of about 14,250 cells.
