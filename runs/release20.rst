@@ -13,7 +13,10 @@ behaviour of release 1.3 (*Attribute setup block: specification*, sections
 and the floorplan, clock tree, grid, scan chains, spare cells and hold
 structure are laid out for it. ECO 1 of release 1.3 is folded into the
 sources first, since the specification's lock holds release 1.3's testbench
-and model.
+and model. The position table's 16 group gates and 256 entry gates retired
+with its flip-flops, and with them the group gate check (``make
+gating-check``) and its fault case; the clock gates of the lanes, the
+parameter-write collection and the quad fetch path stay.
 
 The runs of the change are given below. Every layout step ran with four
 threads.
