@@ -644,3 +644,41 @@ reset and its two fault cases, the position check at four and five lanes
 and its fault case, and the testbench's two fault cases. The views damage
 case had first stopped on the new Liberty, whose ``tri_valid`` setup values
 gain a digit when raised; the script was fixed in commit 71b8f62.
+
+``.ci/run`` was run on a fresh clone of commit d2d20f2 with a bare
+environment and no HOME (run ci-14). It passed in 5 minutes 40 seconds:
+the function checks with coverage and mutants, the late-sampling fault, the
+reset and position checks, the layout to global placement, the equivalence
+proof of the placed netlist (EQUIVALENT) and its fault case, the floorplan
+and spare checks and the early sign-off. The clone did not stand beside the
+specification's lock, so the lock check was not applicable there.
+
+``make release SIGNOFF_JOBS=12`` was run as one command on a fresh clone of
+commit 080fb57, the release commit of release 2.0, beside the
+specification's lock, with an empty build folder (run release-2.0). It
+synthesized the RTL, made the layout to GDS, built the views, ran the
+sign-off command with the release bars and then the project's checks. It
+started at 05:13:22 and ended at 05:31:41 UTC on 2026-12-22, 18 minutes.
+The sign-off run ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=40143 die_area_um2=33035 ... power_mw=91.034
+     period_ns=0.943 setup_slack_ns=0.030799 hold_slack_ns=0.003838 ...
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+
+Every project check passed after it, as in signoff-r20b: the spare check
+and its seven damaged copies, the views check and its four, the SLVT share
+(27.7%), 12 of 12 setup stages, the scan shift (1,956 bits, 0 errors), the
+reset check and its two fault cases, the position check at four and five
+lanes and its fault case, and the testbench's two fault cases (late: 1 of 1
+runs fail; without facing: 4 of 4). The release bars left nothing open, and
+``signoff/pending`` holds no row. The final DEF (46cdc2f5a4b6), netlist
+(f87a6b5e6e4c), LEF (d0f1af546f4a) and both Liberty files (f19cac03a571 SS,
+49ffd913088b FF) equal those of route-r20a and signoff-r20b; the GDS
+differs in its dates only, as in earlier releases. Commits after 080fb57
+change documents and records only.

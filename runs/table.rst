@@ -85,4 +85,6 @@ s20b               before 2b8641e  GDS, 1.x outline                        -3.3 
 route-r20a         54f2d55         GDS                                     +24.7        0         +5.1 (FF)  -           0    -           release20.rst
 signoff-r20a       7d71cd9         sign-off, structure and record failed   +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
 signoff-r20b       2a711b8         SIGNOFF PASS, baseline recorded         +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
+ci-14              d2d20f2         CI passed                               -            -         -          -           -    -           signoff.rst
+release-2.0        080fb57         SIGNOFF PASS, release bars, lock        +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

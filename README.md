@@ -37,9 +37,10 @@ release 1.3, which the specification's lock holds. Releases 1.0 to 1.3 were
 signed off against the testbench of their time, and each is rebuilt from its
 own commit: `git checkout 5c1faba && make release` builds release 1.2's
 layout, makes ECO 1 on it and signs off both configurations (release 1.3).
-Release 1.3 is commit 5c1faba, release 1.2 commit c338eb3, release 1.1
-commit c1eaf03 and release 1.0 commit c8316f6; the files of each are
-unchanged in its commit.
+Release 2.0 is commit 080fb57, release 1.3 commit 5c1faba, release 1.2
+commit c338eb3, release 1.1 commit c1eaf03 and release 1.0 commit c8316f6;
+the files of each are unchanged in its commit. Commits after 080fb57 change
+documents and records only.
 
 | Change | Release 1.3 | Release 2.0 |
 |---|---|---|
@@ -57,7 +58,11 @@ unchanged in its commit.
 The record of the change is `runs/release20.rst`: the first synthesis, the
 outline, the layouts that decided something, a before-and-after table and
 the answer on power. The sign-off runs are in `runs/signoff.rst`, section
-14.
+14: the release run release-2.0 (`make release` on a fresh clone of commit
+080fb57 beside the specification's lock, with an empty build folder) ended
+SIGNOFF PASS with 30 checks, nothing open, every project check passed and
+the layout of route-r20a rebuilt byte for byte (the GDS but for its dates),
+in 18 minutes.
 
 The hand-off views are built by `make views` into `build/views` from a clean
 checkout of the release commit: the merged GDS, the abstract LEF, the
@@ -94,15 +99,16 @@ SIGNOFF PASS. Each row names the run that measured it.
 | Block power, sign-off workload | reported with its parts | 91.0 mW: clock 5.23, sequential 9.85, combinational 11.60, macros 64.36 | signoff-r20b, power |
 | Hold cells | at most 3% of routed cells | 666 of 49,016 (1.36%), 30 on SRAM inputs | route-r20a, `6_final_hold_cells.rpt`; `runs/hold.rst`, section 8 |
 | Spare cells | about 1%, every register within 20 um of each cell of a group with a flop of its clock, the AXI corner's kinds | 2.42% (the reach governs); 17.4 um (`clk_core`), 6.2 um (`clk_axi`); every kind in the AXI corner | signoff-r20b, `make spare-check` |
-| SLVT share | at most 32% of cells | see `runs/release20.rst` | signoff-r20b, `make signoff-own` |
+| SLVT share | at most 32% of cells | 27.7% of the routed cells | signoff-r20b, `make signoff-own` |
 | Routing on M1 to M7 | no violation | 0 | signoff-r20b, routing |
 | Static IR drop | 3% per rail | 0.89% (6.2 mV) at 91.0 mW | signoff-r20b, ir |
-| Scan shift through all 16 chains | no error | see `runs/release20.rst` | signoff-r20b, `make scan-shift` |
+| Scan shift through all 16 chains | no error | 0 errors, 1,956 bits; chain ends within reach of their pins | signoff-r20b, `make scan-shift` on the routed netlist; route-r20a, scan check |
 | Four-state reset | no unknown control output | 0 errors | signoff-r20b, `make reset-check` |
 | Position writes of back-to-back vertices | no error, at 4 and 5 lanes | 0 errors in 89 and 78 records; the held write's fault fails | signoff-r20b, `make position-check` |
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r20b |
 | Hand-off views | LEF pins equal and every routed shape under an obstruction, Liberty arcs within 2 ps and input capacitances within 0.001 fF | pass | signoff-r20b, `make views-check` |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | see `runs/signoff.rst`, section 14 | release-2.0 |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open, every project check passed | release-2.0 |
+| Continuous integration | within 20 minutes | passed in 5.7 minutes, bare environment | ci-14 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -123,7 +129,10 @@ the new pin pitches, the M9 pitch derived for the new density
 first layout (`runs/hold.rst`, section 8); the spare check measuring reach
 to every cell with seven damaged copies; the views, with the new LEF and
 Liberty kept in `views/`; `make signoff` on release 2.0 (run signoff-r20b,
-SIGNOFF PASS). `signoff/pending` is empty.
+SIGNOFF PASS) and `make release` from a fresh clone of commit 080fb57 (run
+release-2.0, SIGNOFF PASS with the release bars, nothing open); `.ci/run`
+from a clean clone with a bare environment (run ci-14, 5.7 minutes).
+`signoff/pending` is empty.
 
 Open or weak:
 - The two position macros take 10.1 mW, about 5 mW each like a parameter
