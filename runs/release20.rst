@@ -31,9 +31,9 @@ s20a, s20b        eee0c40  layouts of the folded RTL on the 1.x outline for
                            the spare check (*Spare cells*, section 5)
 flow attempts     none     working copies of the layout scripts, not kept
 route-r20a        54f2d55  the layout of release 2.0, to GDS
-signoff-r20a      7d71cd9  sign-off on route-r20a, failed structure and
+signoff-r20a      fd697ba  sign-off on route-r20a, failed structure and
                            record
-signoff-r20b      2a711b8  ``make signoff SIGNOFF_FLAGS=--record`` on
+signoff-r20b      b21d53b  ``make signoff SIGNOFF_FLAGS=--record`` on
                            route-r20a, SIGNOFF PASS
 ================  =======  ===============================================
 

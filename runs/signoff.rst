@@ -606,7 +606,7 @@ Release 2.0 keeps the position table in two SRAM macros on an outline
 derived again (``release20.rst``). Its sign-off runs used the layout of
 route-r20a (layout scripts of commit 54f2d55, RTL of commit f7627de).
 
-signoff-r20a (``signoff run`` with 12 jobs, commit 7d71cd9) ended SIGNOFF
+signoff-r20a (``signoff run`` with 12 jobs, commit fd697ba) ended SIGNOFF
 FAIL with 28 checks passed and two failed. The structure check found two
 names of the unread-input allowance that match no finding, since
 ``axi_wdata[3:2]`` are read from release 1.3 on; they left the list. The
@@ -622,7 +622,7 @@ baseline of release 1.2:
    fail synth_cells: 40143, recorded as 70890 (within 1.42e+03)
 
 signoff-r20b (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``,
-commit 2a711b8 with the allowance fixed) ended SIGNOFF PASS, and its figures
+commit b21d53b, with the allowance fixed) ended SIGNOFF PASS, and its figures
 became the baseline in ``signoff.csv``, from which the rows of ECO 1's
 retired configuration were taken out:
 

@@ -83,8 +83,8 @@ func-r20           f7627de         testbench, coverage, mutants            -    
 s20a               eee0c40         GDS, 1.x outline                        +27.4        0         -          -           -    -           spares.rst
 s20b               before 2b8641e  GDS, 1.x outline                        -3.3         -         -          -           -    -           spares.rst
 route-r20a         54f2d55         GDS                                     +24.7        0         +5.1 (FF)  -           0    -           release20.rst
-signoff-r20a       7d71cd9         sign-off, structure and record failed   +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
-signoff-r20b       2a711b8         SIGNOFF PASS, baseline recorded         +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
+signoff-r20a       fd697ba         sign-off, structure and record failed   +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
+signoff-r20b       b21d53b         SIGNOFF PASS, baseline recorded         +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
 ci-14              d2d20f2         CI passed                               -            -         -          -           -    -           signoff.rst
 release-2.0        080fb57         SIGNOFF PASS, release bars, lock        +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

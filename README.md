@@ -77,7 +77,7 @@ top takes again for release 2.0.
 The figures below come from the layout of commit 54f2d55 on the RTL frozen at
 commit f7627de: the layout run route-r20a (`make layout-route`) and the
 sign-off run signoff-r20b on it (`make signoff SIGNOFF_FLAGS=--record`,
-commit 2a711b8 with its configuration fixed in the next commit), which ended
+commit b21d53b), which ended
 SIGNOFF PASS. Each row names the run that measured it.
 
 | Target | Limit | Measured | Run |
