@@ -568,6 +568,13 @@ The lane stages, the parameter-write collection registers and the quad
 response and crossbar hold registers sit behind clock gates that are open in
 test mode.
 
+Each of the twelve SRAM macros takes its clock through a clock gate of its
+own in its wrapper, whose enable is the macro's chip enable. The gate opens
+in exactly the cycles in which its macro reads or writes, and the chip
+enable stays on the macro. Every chip enable is formed from registers and
+the registered core reset, is low in every core reset cycle and is known
+from the first cycle after either reset. An AXI reset touches no macro.
+
 10.2 Resets
 -----------
 
@@ -598,9 +605,9 @@ registers are on their own chain. ``scan_out`` is tied low in the RTL and
 driven by the chains after stitching.
 
 ``scan_en`` selects shift at every scan flip-flop and drives no clock gate.
-``test_mode`` opens every clock gate and the divider gate at their SE pins,
-so that
-every flip-flop is clocked in both shift and capture. ``test_mode`` is
+``test_mode`` opens every clock gate, the macros' gates included, and the
+divider gate at their SE pins, so that every flip-flop and macro is clocked
+in both shift and capture. ``test_mode`` is
 static for a whole test and is held by case analysis (0 in the functional
 mode, 1 in shift mode). ``scan_en`` is held at 0 in the functional mode. In
 shift mode it is timed as an input with a budget of 40% of the shift period,
@@ -686,6 +693,15 @@ The die area is a goal of the project's sign-off configuration.
 The RTL of release 2.0 is frozen at commit f7627de, and the outline above is
 fixed with it. A later change of the RTL needs a reason from a report, a
 review or a failing test, and is recorded with the line that asked for it.
+
+Release 2.1 changes the RTL after that freeze for one reason from a report.
+The power record of release 2.0 (*Release 2.0: the position table in SRAM*,
+section 5) found that every macro's clock pin toggles in every cycle and
+draws the kit's clock pin energy whether the macro is enabled or not, which
+took the block from 82.6 to 91.0 mW. The change gates each macro's clock
+with its chip enable (section 10.1) and adds ``test_mode`` to the three
+units that hold macros. Function, ports, their cycle behaviour and the
+outline are unchanged.
 
 Releases 1.0 to 1.3 were frozen at commit 6ee2236. The group gates of the
 position table were added after that freeze for release 1.1, from the
@@ -775,6 +791,20 @@ levels below the root, so a tap deeper in it came as late as the leaves.
 With one buffer at the pin the long tap wires took the skew over all sinks
 to 81 ps, and with the first buffer beside the tree the 256x256 macro came
 too late.
+
+In release 2.1 each macro's gate is a stage of its tap, placed and sized
+by the flow and never cloned, and the gate's enable is timed as a clock
+gating check at SS and FF with the gate's own clock arrival. The enable
+is the chip enable's logic, a few gates from its registers, and the check
+is reported for each gate. The gate must not move the macro clock pin later.
+Each macro's lead at FF over the mean arrival of the registers that launch
+into its inputs must be at least that of release 2.0, which keeps the SRAM
+input hold class at its cause, and the setup stages A+1 and A+2, which
+launch at the position macros, must keep at least 20 ps of slack at SS after
+routing. Since the macros already lead the registers, a macro pin that came
+earlier than in release 2.0 would add to the skew over all sinks, which
+release 2.0 held at 70.4 ps against 80 ps. A macro whose gate cannot meet
+these stays ungated, with its reason in the record.
 
 The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
 ``clk_axi`` and 80 ps of skew. The insertion on ``clk_core`` must stay at
@@ -1044,3 +1074,27 @@ The spare flip-flops are never gated. The clock pins of all registers take
 (``make layout-clock-power``), so the 188 spare flip-flops take about
 0.29 mW at their pins. The tree itself, without the register pins, takes
 5.48 and 5.43 mW.
+
+12.8 Power
+----------
+
+The block power is that of the sign-off power run, at TT on the routed
+block with its parasitics, under the activity of the sign-off workload
+(test ``workload``, seed 1), with 2 mW added to each 256x64 macro and 6 mW
+to the 256x256 macro. Release 1.3 drew 82.6 mW and release 2.0 91.0 mW, of
+which the twelve macros took 64.4 mW. The macros' clock pins took 34.2 mW
+of that, since the kit's typical Liberty charges 1.345 pJ on each clock
+edge whether the macro is enabled or not.
+
+In the workload each macro is enabled in 55% of the cycles (the banks 34%
+to 37% in the other long runs), so a gate that opens only in the enabled
+cycles saves 1.28 mW a macro and 15.3 mW for the twelve (*Release 2.1:
+gated macro clocks*, section 1). The block of release 2.1 is therefore
+expected to draw about 76 mW, and its goal is at most 82.6 mW, release
+1.3's figure, on the sign-off command's power figure. The power grid
+(section 12.6) was sized for 82.6 mW and holds its share to about 92 mW.
+
+The saving is an estimate on the kit's macro model. A compiled SRAM that
+stops its own clock in cycles without an access would draw less than this
+model when idle, and would gain less from the gate.
+

@@ -1,0 +1,166 @@
+// ============================================================================
+// gate_check.sv
+// Macro clock edges against chip-enable cycles
+// ============================================================================
+
+module macro_count #(
+  parameter string NAME = ""
+) (
+  input logic clk,
+  input logic macro_clk,
+  input logic ce,
+  input logic we
+);
+
+  longint cycles;
+  longint reads;
+  longint writes;
+  longint unknown;
+  longint before_reset;
+  longint edges;
+  bit     known;
+
+  initial begin
+    cycles  = 0;
+    reads   = 0;
+    writes  = 0;
+    unknown = 0;
+    before_reset = 0;
+    edges   = 0;
+    known   = 0;
+  end
+
+  // Chip enable as the macro samples it. The enable is unknown until the
+  // reset has reached its registers, and those cycles are counted apart.
+  always @(posedge clk) begin
+    known |= (ce === 1'b0 || ce === 1'b1);
+    cycles++;
+    if (!known) begin
+      before_reset++;
+    end else if (ce === 1'b1 && we === 1'b1) begin
+      writes++;
+    end else if (ce === 1'b1 && we !== 1'b1) begin
+      reads++;
+    end else if (ce !== 1'b0) begin
+      unknown++;
+    end
+  end
+
+  always @(posedge macro_clk) begin
+    if (macro_clk === 1'b1 && known) begin
+      edges++;
+    end
+  end
+
+  task automatic report(input bit measure, inout int errors);
+    longint enabled;
+    enabled = reads + writes;
+    $display("macro %-12s cycles %6d before reset %2d read %6d write %6d idle %6d unknown %2d edges %6d enabled %5.1f%%",
+             NAME, cycles, before_reset, reads, writes, cycles - before_reset - enabled - unknown,
+             unknown, edges, 100.0 * enabled / (cycles - before_reset));
+    if (unknown != 0 || (!measure && edges != enabled)) begin
+      $display("ERROR %s: %0d clock edges for %0d enabled cycles, %0d cycles with the enable unknown",
+               NAME, edges, enabled, unknown);
+      errors++;
+    end
+  endtask
+
+endmodule
+
+module gate_check;
+
+  localparam int MACROS = 12;
+
+  // Run: the testbench's own plusargs; +gate_measure reports without judging
+  bit measure;
+  initial measure = $test$plusargs("gate_measure");
+
+  // Macros
+  macro_count #(.NAME("bank0")) u_bank0 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[0].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[0].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[0].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[0].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank1")) u_bank1 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[1].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[1].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[1].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[1].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank2")) u_bank2 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[2].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[2].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[2].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[2].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank3")) u_bank3 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[3].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[3].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[3].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[3].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank4")) u_bank4 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[4].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[4].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[4].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[4].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank5")) u_bank5 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[5].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[5].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[5].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[5].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank6")) u_bank6 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[6].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[6].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[6].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[6].u_bank.u_macro.we_in));
+  macro_count #(.NAME("bank7")) u_bank7 (
+    .clk       (attribute_setup_tb.dut.u_param_buffer.g_bank[7].u_bank.clk),
+    .macro_clk (attribute_setup_tb.dut.u_param_buffer.g_bank[7].u_bank.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_param_buffer.g_bank[7].u_bank.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_param_buffer.g_bank[7].u_bank.u_macro.we_in));
+  macro_count #(.NAME("position0")) u_position0 (
+    .clk       (attribute_setup_tb.dut.u_position_table.u_sram0.clk),
+    .macro_clk (attribute_setup_tb.dut.u_position_table.u_sram0.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_position_table.u_sram0.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_position_table.u_sram0.u_macro.we_in));
+  macro_count #(.NAME("position1")) u_position1 (
+    .clk       (attribute_setup_tb.dut.u_position_table.u_sram1.clk),
+    .macro_clk (attribute_setup_tb.dut.u_position_table.u_sram1.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_position_table.u_sram1.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_position_table.u_sram1.u_macro.we_in));
+  macro_count #(.NAME("record_low")) u_record_low (
+    .clk       (attribute_setup_tb.dut.u_triangle_buffer.u_record_low.clk),
+    .macro_clk (attribute_setup_tb.dut.u_triangle_buffer.u_record_low.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_triangle_buffer.u_record_low.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_triangle_buffer.u_record_low.u_macro.we_in));
+  macro_count #(.NAME("record_high")) u_record_high (
+    .clk       (attribute_setup_tb.dut.u_triangle_buffer.u_record_high.clk),
+    .macro_clk (attribute_setup_tb.dut.u_triangle_buffer.u_record_high.u_macro.clk),
+    .ce        (attribute_setup_tb.dut.u_triangle_buffer.u_record_high.u_macro.ce_in),
+    .we        (attribute_setup_tb.dut.u_triangle_buffer.u_record_high.u_macro.we_in));
+
+  // Table
+  final begin
+    int errors;
+    errors = 0;
+    u_bank0.report(measure, errors);
+    u_bank1.report(measure, errors);
+    u_bank2.report(measure, errors);
+    u_bank3.report(measure, errors);
+    u_bank4.report(measure, errors);
+    u_bank5.report(measure, errors);
+    u_bank6.report(measure, errors);
+    u_bank7.report(measure, errors);
+    u_position0.report(measure, errors);
+    u_position1.report(measure, errors);
+    u_record_low.report(measure, errors);
+    u_record_high.report(measure, errors);
+    if (measure) begin
+      $display("PASS gate-measure: %0d macros counted", MACROS);
+    end else if (errors == 0) begin
+      $display("PASS gate-check: %0d macros, every clock edge on an enabled cycle", MACROS);
+    end else begin
+      $display("FAIL gate-check: %0d of %0d macros with clock edges outside their enabled cycles",
+               errors, MACROS);
+    end
+  end
+
+endmodule
