@@ -626,8 +626,8 @@ lanes, with every register kept by name. The counts are given below
 =====  ======  =========  ================  ============
 LANES  Cells   Registers  Cell area (um2)   SLVT share
 =====  ======  =========  ================  ============
-4      40,143  6,958      5,355.3           23.6%
-5      41,884  7,049      5,564.4           23.0%
+4      40,143  6,958      5,553.4           23.6%
+5      41,884  7,049      5,762.5           23.0%
 =====  ======  =========  ================  ============
 
 ``LANES`` stays 4. Five lanes would bring the count nearer the planned
@@ -672,9 +672,13 @@ inset from the die edge by a margin m = 2.16 um (eight M4 pitches), so that
 
 which gives a die width w of 128.52 um after rounding to 1.08 um. The scan
 growth counts every flip-flop at the width of its scan twin (DFFHQNx1 1.080 um,
-SDFHx1 1.350 um). The floorplan reads 5,553.4 um2 of cells where synthesis
-reports 5,355.3 um2 (the cause was not traced), and its figure sets the
-outline, which is given below beside that of release 1.x.
+SDFHx1 1.350 um). Synthesis and the floorplan read the same 40,143 cells of
+5,553.4 um2, cell by cell. Release 2.0 had given 5,355.3 um2 as the
+synthesized figure, because it took the twelve macros at their LEF area
+(10,517.6 um2) from a synthesis total that counts them at their Liberty
+area (10,319.6 um2), which is 198.1 um2 less. The outline was computed from
+the floorplan's figure, so it is unaffected, and it is given below beside
+that of release 1.x.
 
 ===========================  =====================  =====================
 Figure                       Release 2.0            Release 1.x

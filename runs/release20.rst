@@ -65,7 +65,9 @@ select of rw1, left with the code it lived in.
 =========
 
 The floorplan reads 5,553.4 um2 of cells where synthesis reports 5,355.3
-um2, and with the scan swap's 507.2 um2 and the macros the core needs
+um2 (release 2.1 traced the difference to the macros taken at their LEF area
+from a total with their Liberty area; synthesis reads 5,553.4 um2 too,
+*Attribute setup block: specification*, section 12.2), and with the scan swap's 507.2 um2 and the macros the core needs
 31,279.7 um2 at 53%. The 2:1 die comes to 128.52 x 257.04 um (33,034.8 um2),
 with a core of 124.20 x 252.72 um, 52.8% used at the outline. The estimate
 before synthesis was about 33,000 um2. Release 1.x had 154.44 x 308.88 um

@@ -78,7 +78,7 @@ ci-13              5c1faba         CI passed                               -    
 release-1.3        5c1faba         SIGNOFF PASS, release bars, lock,       +31.1        0         +4.9 (FF)  -           0    18,164      signoff.rst, eco1.rst
                                    both configurations
 fold-bench         eee0c40         testbench on the folded RTL             -            -         -          -           -    -           release20.rst
-synth-r20          f7627de         synthesis, 4 and 5 lanes                0 (est.)     -         -          -           -    5,355.3     release20.rst
+synth-r20          f7627de         synthesis, 4 and 5 lanes                0 (est.)     -         -          -           -    5,553.4     release20.rst
 func-r20           f7627de         testbench, coverage, mutants            -            -         -          -           -    -           release20.rst
 s20a               eee0c40         GDS, 1.x outline                        +27.4        0         -          -           -    -           spares.rst
 s20b               before 2b8641e  GDS, 1.x outline                        -3.3         -         -          -           -    -           spares.rst
