@@ -608,3 +608,148 @@ listed before the change (D1 to D5) are rows of the same table.
      - None needed.
      - The side-by-side runs above; the locked testbench and the reset
        check.
+
+9 Review of the gated macro clocks
+==================================
+
+The gating of the twelve macro clocks of release 2.1 (specification sections
+10.1, 11, 12.3, 12.5 and 12.8) was reviewed before its RTL by one reviewer
+who had no part in it, from the requirements and the plan: the specification
+at commit f74af66 and the record of the measurement and decision (*Release
+2.1: gated macro clocks*, sections 1 and 2). The reviewer worked the cases
+through the RTL of release 2.0 and estimated the gate's delay from the
+kit's Liberty, without running a simulation or a layout. No access is lost
+or duplicated by a gate while the chip enable stays on the macro: a read and
+a write meeting on one macro open the gate once, a stalled grant is masked
+and never issued again, every macro output is used only in the cycle after
+its read edge, every chip enable holds the registered core reset, and
+``test_mode`` clocks the macros in shift and capture as before. The enable
+has about 450 ps of setup to spare at SS and about 90 ps of hold at FF by
+the reviewer's estimate. The faults G1 to G5 were found in a reading of the
+change's requirements before the plan, and E1 and E2 in the review of
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A gate in series with a macro's tap inverters adds about 33 to 55 ps
+       at SS, and stages A + 1 and A + 2, launched at the position macros
+       with +29.4 and +31.4 ps, would go negative.
+     - The macro clock pin may not move later; A + 1 and A + 2 keep at
+       least 20 ps after routing, or that macro stays ungated with its
+       reason (specification section 12.5).
+     - The routed stage report; the macro clock report of each macro's
+       arrival beside release 2.0's.
+   * - G2
+     - serious
+     - At FF the gate adds 15 to 23 ps, which takes the macros' 17 to 48 ps
+       lead over their launching registers below the 25 ps that the SRAM
+       input hold class needs.
+     - Each macro's lead at FF is at least release 2.0's; the hold budget
+       gives the SRAM class by macro group with the gate's delay included
+       (*Hold repair*, section 9).
+     - The hold cell report by class and the macro clock report's leads at
+       FF.
+   * - G3
+     - serious
+     - A gate whose enable is widened changes no access, because the chip
+       enable still decides each one, so the testbench passes, and with
+       four gates stuck open the block still reads under 82.6 mW.
+     - A project gate check counts each gated macro's clock edges against
+       its chip-enable cycles on the workload, with a fault case of a gate
+       held open.
+     - ``make gate-check`` and ``make gate-check-fault``.
+   * - G4
+     - moderate
+     - The reviewer of the change was to read records beyond the
+       requirements and the plan.
+     - The reviewer gets the requirements and the plan; the findings are
+       rows of this table.
+     - This section.
+   * - G5
+     - moderate
+     - A missed power goal left pending cannot pass a run with the release
+       bars, which admit nothing open.
+     - A miss after three attempts would end the release run SIGNOFF OPEN
+       with that row alone, and the README would say so.
+     - The release run.
+   * - E1
+     - moderate
+     - The layouts that chose release 2.0's floorplan and taps ran from a
+       working copy and cannot be rebuilt.
+     - Every layout that decides something runs from a commit on main, and
+       the runs table names it; a failed attempt is committed and recorded
+       too.
+     - The runs table and the record of release 2.1, section 4.
+   * - E2
+     - minor
+     - The outline was sized from the floorplan's 5,553.4 um2 of cells where
+       the specification gave 5,355.3 um2 for synthesis, untraced.
+     - Traced: the macros were taken at their LEF area from a total that
+       counts them at their Liberty area; synthesis reads 5,553.4 um2 too.
+       The outline stands.
+     - Specification section 12.2 (cell-by-cell count of the synthesized
+       netlist and the floorplan's database).
+   * - H1
+     - serious
+     - The wrapper's ICGx1 driving a macro pin takes 141 to 159 ps at SS
+       with a 325 ps slew, above the macro's 227 ps limit; an ICGx5 is still
+       16 to 22 ps later than the tap of two inverters. Only an ICGx8DC
+       matches the inverters at the cell, and it then drives the long tap
+       wire itself, which costs about 8 to 12 ps more at SS.
+     - The gate takes the place of both tap inverters, beside the tree, and
+       is resized by the tap script to the tap's gate cell; the figures of
+       each macro are judged at the tree step against route-r20a before a
+       routed run.
+     - The macro clock report at the tree step and on the routed block;
+       the routed stage report (A + 1 and A + 2); the skew over all sinks.
+   * - H2
+     - serious
+     - The flow looks for the macro clock pins on the ``clk_core`` net and
+       stops; the obvious repair, moving each macro pin onto its tap,
+       clocks the macro in every cycle, and only the power figure would
+       show it.
+     - The tap ends at the gate, which the flow finds as the driver of each
+       macro clock pin; the flow checks after the tree and on the routed
+       database that every macro clock pin is driven by a gate of its own
+       whose enable is that macro's chip enable and whose SE is
+       ``test_mode``.
+     - The flow's macro gate check at the tree and route steps; the gate
+       check on the RTL; the sign-off power figure.
+   * - H3
+     - moderate
+     - The gate check compared totals only, so a gate one cycle late or a
+       bank's gate driven by another bank's enable (all banks count 1,170
+       reads and 392 writes) would pass it, and nothing ran it.
+     - The gate check judges every cycle: each gated edge must fall in a
+       cycle whose chip enable is 1, and each such cycle must have one
+       gated edge. It is a make target of the project checks and CI.
+     - ``make gate-check``, its fault case of a gate held open, and the
+       testbench fault cases of a late gate and a write's gate held closed.
+   * - H4
+     - minor
+     - The reset check looked at ports only, so nothing showed that the
+       twelve chip enables and gated clocks are known after either reset;
+       the enables are unknown in the first two power-up cycles.
+     - The reset check holds every macro's enable and gated clock known
+       from the third power-up cycle and after each reset; specification
+       section 10.1 says when.
+     - ``make reset-check`` and a fault case with one enable register
+       without reset.
+   * - H5
+     - minor
+     - Release 2.0's sign-off record holds the power figure at 91.0 mW
+       within about 1.6 mW, so the expected drop would fail the record, and
+       no limit bounds the power.
+     - The power goal of 82.6 mW is in the project's sign-off
+       configuration, and the first passing run of release 2.1 is recorded
+       with the record option.
+     - The sign-off goals and record checks.

@@ -572,8 +572,11 @@ Each of the twelve SRAM macros takes its clock through a clock gate of its
 own in its wrapper, whose enable is the macro's chip enable. The gate opens
 in exactly the cycles in which its macro reads or writes, and the chip
 enable stays on the macro. Every chip enable is formed from registers and
-the registered core reset, is low in every core reset cycle and is known
-from the first cycle after either reset. An AXI reset touches no macro.
+the registered core reset. The enables are unknown in the first two cycles
+after power-up, while the reset pipeline fills, and low from the third
+cycle of a core reset to its end, so that every gate is closed and known
+then and in the first cycle after the reset. An AXI reset touches no
+macro.
 
 10.2 Resets
 -----------
