@@ -18,49 +18,77 @@ module macro_count #(
   longint unknown;
   longint before_reset;
   longint edges;
+  longint mismatches;
   bit     known;
+  bit     enabled_now;
+  bit     edge_now;
 
   initial begin
-    cycles  = 0;
-    reads   = 0;
-    writes  = 0;
-    unknown = 0;
+    cycles       = 0;
+    reads        = 0;
+    writes       = 0;
+    unknown      = 0;
     before_reset = 0;
-    edges   = 0;
-    known   = 0;
+    edges        = 0;
+    mismatches   = 0;
+    known        = 0;
+    enabled_now  = 0;
+    edge_now     = 0;
   end
 
-  // Chip enable as the macro samples it. The enable is unknown until the
-  // reset has reached its registers, and those cycles are counted apart.
+  // Chip enable as the macro samples it at the clock edge. The enable is
+  // unknown until the reset has reached its registers, and those cycles are
+  // counted apart.
   always @(posedge clk) begin
     known |= (ce === 1'b0 || ce === 1'b1);
     cycles++;
+    enabled_now = (ce === 1'b1);
     if (!known) begin
       before_reset++;
     end else if (ce === 1'b1 && we === 1'b1) begin
       writes++;
-    end else if (ce === 1'b1 && we !== 1'b1) begin
+    end else if (ce === 1'b1) begin
       reads++;
     end else if (ce !== 1'b0) begin
       unknown++;
     end
   end
 
+  // The gated edge follows the clock edge in the same time step
   always @(posedge macro_clk) begin
     if (macro_clk === 1'b1 && known) begin
       edges++;
+      if (clk !== 1'b1) begin
+        mismatches++;
+        if (mismatches <= 3) begin
+          $display("ERROR %s: gated clock edge at %0t outside the clock's high phase", NAME, $time);
+        end
+      end
+      edge_now = 1;
     end
+  end
+
+  // Cycle by cycle: one gated edge in every enabled cycle and none otherwise
+  always @(negedge clk) begin
+    if (known && edge_now != enabled_now) begin
+      mismatches++;
+      if (mismatches <= 3) begin
+        $display("ERROR %s: cycle %0d has chip enable %0b and %0s gated clock edge", NAME, cycles,
+                 enabled_now, edge_now ? "a" : "no");
+      end
+    end
+    edge_now = 0;
   end
 
   task automatic report(input bit measure, inout int errors);
     longint enabled;
     enabled = reads + writes;
-    $display("macro %-12s cycles %6d before reset %2d read %6d write %6d idle %6d unknown %2d edges %6d enabled %5.1f%%",
+    $display("macro %-12s cycles %6d before reset %2d read %6d write %6d idle %6d unknown %2d edges %6d enabled %5.1f%% apart %0d",
              NAME, cycles, before_reset, reads, writes, cycles - before_reset - enabled - unknown,
-             unknown, edges, 100.0 * enabled / (cycles - before_reset));
-    if (unknown != 0 || (!measure && edges != enabled)) begin
-      $display("ERROR %s: %0d clock edges for %0d enabled cycles, %0d cycles with the enable unknown",
-               NAME, edges, enabled, unknown);
+             unknown, edges, 100.0 * enabled / (cycles - before_reset), mismatches);
+    if (unknown != 0 || (!measure && (edges != enabled || mismatches != 0))) begin
+      $display("ERROR %s: %0d clock edges for %0d enabled cycles, %0d cycles apart, %0d with the enable unknown",
+               NAME, edges, enabled, mismatches, unknown);
       errors++;
     end
   endtask
