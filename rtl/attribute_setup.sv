@@ -230,6 +230,7 @@ module attribute_setup #(
   position_table u_position_table (
     .clk        (clk_core),
     .core_reset (core_reset),
+    .test_mode  (test_mode),
     .rd_en      (pos_rd_en),
     .rd_addr0   (pos_rd_addr0),
     .rd_addr1   (pos_rd_addr1),
@@ -411,6 +412,7 @@ module attribute_setup #(
   param_buffer u_param_buffer (
     .clk         (clk_core),
     .core_reset  (core_reset),
+    .test_mode   (test_mode),
     .write_valid (write_valid),
     .write_addr  (write_addr),
     .write_data  (write_data),
@@ -453,6 +455,7 @@ module attribute_setup #(
 
   triangle_buffer u_triangle_buffer (
     .clk          (clk_core),
+    .test_mode    (test_mode),
     .record_write (record_write),
     .record_index (record_index),
     .record_data  (record_data),

@@ -6,6 +6,7 @@
 module param_buffer (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         test_mode,
 
   input  logic         write_valid,
   input  logic [7:0]   write_addr,
@@ -50,12 +51,13 @@ module param_buffer (
     // Gate the enable with the reset to keep an access that was issued
     // just before the reset from reaching the macro inside it
     sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_enable && !core_reset),
-      .we    (bank_write),
-      .addr  (bank_address),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata)
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (bank_enable && !core_reset),
+      .we        (bank_write),
+      .addr      (bank_address),
+      .wdata     (bank_wdata),
+      .rdata     (bank_rdata)
     );
 
     // Bank data register

@@ -6,6 +6,7 @@
 module position_table (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        test_mode,
 
   // Reads of the setup front
   input  logic        rd_en,
@@ -74,21 +75,23 @@ module position_table (
   assign addr1  = write_now ? write_addr : rd_addr1;
 
   sram_256x64 u_sram0 (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (write_now),
-    .addr  (addr0),
-    .wdata ({write_data[79:32], write_data[15:0]}),
-    .rdata (rd_data0)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (enable),
+    .we        (write_now),
+    .addr      (addr0),
+    .wdata     ({write_data[79:32], write_data[15:0]}),
+    .rdata     (rd_data0)
   );
 
   sram_256x64 u_sram1 (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (write_now),
-    .addr  (addr1),
-    .wdata ({write_data[79:32], write_data[31:16]}),
-    .rdata (rd_data1)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (enable),
+    .we        (write_now),
+    .addr      (addr1),
+    .wdata     ({write_data[79:32], write_data[31:16]}),
+    .rdata     (rd_data1)
   );
 
 endmodule

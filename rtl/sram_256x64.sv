@@ -5,6 +5,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -12,8 +13,19 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro clock runs only in cycles that read or write, because the
+  // macro draws its clock pin energy on every edge, enabled or not
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

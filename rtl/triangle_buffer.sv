@@ -5,6 +5,7 @@
 
 module triangle_buffer (
   input  logic         clk,
+  input  logic         test_mode,
 
   input  logic         record_write,
   input  logic [7:0]   record_index,
@@ -22,21 +23,23 @@ module triangle_buffer (
   assign address = record_write ? record_index : plane_index;
 
   sram_256x256 u_record_low (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (record_write),
-    .addr  (address),
-    .wdata (record_data[255:0]),
-    .rdata (record_rdata[255:0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (enable),
+    .we        (record_write),
+    .addr      (address),
+    .wdata     (record_data[255:0]),
+    .rdata     (record_rdata[255:0])
   );
 
   sram_256x64 u_record_high (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (record_write),
-    .addr  (address),
-    .wdata (record_data[319:256]),
-    .rdata (record_rdata[319:256])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (enable),
+    .we        (record_write),
+    .addr      (address),
+    .wdata     (record_data[319:256]),
+    .rdata     (record_rdata[319:256])
   );
 
 endmodule

@@ -95,3 +95,9 @@ reason = "AXI4-Lite address bits 1:0, write data bits 31:4 and byte strobes 3:1 
 [[goal]]
 figure = "die_area_um2"
 max    = 33035
+
+# Release 1.3's power under the sign-off workload, which release 2.1 must
+# not exceed (specification, section 12.8)
+[[goal]]
+figure = "power_mw"
+max    = 82.6
