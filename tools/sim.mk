@@ -1,5 +1,5 @@
 # ==============================================================================
-# sim.mk : simulator commands of the scan and reset checks
+# sim.mk : simulator commands of the project's checks
 # ==============================================================================
 
 SIM_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -7,7 +7,7 @@ SIM_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIM_WORK     ?= $(SIM_ROOT)/build/sims
 
 .PHONY: scan-shift scan-shift-faults reset-check reset-check-fault position-check position-check-fault \
-        sims-clean
+        reset-check-gate-fault gate-check gate-check-fault sims-clean
 
 # ------------------------------------------------------------------------------
 # Simulator
@@ -25,7 +25,7 @@ SIM_FLAGS   := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timesca
 # $(call sim_verdict,CHECK,LOG) follows the simulator command on the same
 # shell line. It shows the log's findings and ends with one PASS or FAIL line.
 sim_verdict = status=$$?; \
-  grep -E '^(ERROR|chain |cycle |note: )' $(2) | head -n 60; \
+  grep -E '^(ERROR|chain |cycle |macro |note: )' $(2) | head -n 60; \
   last=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -n 1); \
   if [ -z "$$last" ]; then \
     tail -n 20 $(2); \
@@ -146,6 +146,28 @@ reset-check-fault:
 	  echo "FAIL reset-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
 	fi
 
+# The gate fault is a copy of rtl/ in which the record_low gate stays open
+# until the first access, on a register without reset. Its enable is unknown
+# from the reset to that access, which only the gate enable rule can see.
+RESET_GATE_PATCH ?= tests/reset/unknown_gate.patch
+
+reset-check-gate-fault:
+	@work=$(abspath $(SIM_WORK))/reset-gate-fault; rm -rf $$work; mkdir -p $$work; \
+	cp -r $(SIM_ROOT)/rtl $$work/rtl; \
+	patch -d $$work -p1 --forward --quiet --no-backup-if-mismatch < $(SIM_ROOT)/$(RESET_GATE_PATCH) \
+	  || { echo "FAIL reset-check-gate-fault: $(RESET_GATE_PATCH) does not apply"; exit 1; }; \
+	sed -e "s|^rtl/|$$work/rtl/|" $(RESET_LIST) > $$work/rtl.f; \
+	$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) reset-check \
+	    RESET_FILE_LIST=$$work/rtl.f RESET_WORK=$$work/run > $$work/check.log 2>&1; \
+	grep -E '^ERROR' $$work/check.log | head -n 3; \
+	grep -E '^(FAIL|PASS) ' $$work/check.log | tail -n 1; \
+	if grep -qE '^FAIL reset-check: [1-9][0-9]* errors' $$work/check.log \
+	    && grep -q 'clock gate enable of macro record_low unknown' $$work/check.log; then \
+	  echo "PASS reset-check-gate-fault: 1 of 1 faults detected"; \
+	else \
+	  echo "FAIL reset-check-gate-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
+	fi
+
 # ------------------------------------------------------------------------------
 # Position writes of back-to-back vertices on the RTL
 # ------------------------------------------------------------------------------
@@ -189,6 +211,57 @@ position-check-fault:
 	  echo "PASS position-check-fault: 1 of 1 faults detected"; \
 	else \
 	  echo "FAIL position-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Macro clock gates on the sign-off workload
+# ------------------------------------------------------------------------------
+
+# gate_check.sv is a second top beside the testbench. The testbench reads its
+# vectors from tests/cases, so the simulator runs at the top of the
+# repository.
+GATE_FILE_LIST    ?= $(SIM_ROOT)/tb/rtl.f
+GATE_WORK         ?= $(SIM_WORK)/gates
+GATE_RUN          ?= +test=workload +seed=1
+GATE_FAULT_SOURCE ?= sram_256x256.sv
+GATE_FAULT_EDIT   ?= s/\.enable    (ce),/.enable    (1),/
+GATE_LIST          = $(abspath $(GATE_FILE_LIST))
+GATE_DIR           = $(abspath $(GATE_WORK))
+
+gate-check:
+	@test -s "$(GATE_LIST)" || { echo "FAIL gate-check: 0 checks, no file list '$(GATE_LIST)'"; exit 1; }
+	@mkdir -p $(GATE_DIR)
+	@rm -f $(GATE_DIR)/sim.log
+	@cd $(SIM_ROOT) && timeout $(SIM_WALL) $(SIM_POPPY) sim $(SIM_FLAGS) -f $(GATE_LIST) \
+	    model/attribute_setup_arith.sv model/attribute_setup_model.sv tb/attribute_setup_tb.sv \
+	    tests/gates/gate_check.sv --top attribute_setup_tb --top gate_check $(GATE_RUN) \
+	    > $(GATE_DIR)/sim.log 2>&1; \
+	  status=$$?; \
+	  if grep -qE '^(PASS|FAIL) gate-check:' $(GATE_DIR)/sim.log && ! grep -q '^BENCH PASS' $(GATE_DIR)/sim.log; then \
+	    echo "FAIL gate-check: the testbench did not pass" >> $(GATE_DIR)/sim.log; \
+	  fi; \
+	  (exit $$status); $(call sim_verdict,gate-check,$(GATE_DIR)/sim.log)
+
+# The fault is a copy of rtl/ with one gate held open. The macro still reads
+# and writes correctly, so only the edge count can show it.
+gate-check-fault:
+	@work=$(abspath $(SIM_WORK))/gate-fault; rm -rf $$work; mkdir -p $$work; \
+	cp -r $(SIM_ROOT)/rtl $$work/rtl; \
+	sed -e '$(GATE_FAULT_EDIT)' $(SIM_ROOT)/rtl/$(GATE_FAULT_SOURCE) > $$work/rtl/$(GATE_FAULT_SOURCE); \
+	changed=$$(diff $(SIM_ROOT)/rtl/$(GATE_FAULT_SOURCE) $$work/rtl/$(GATE_FAULT_SOURCE) | grep -c '^>'); \
+	if [ "$$changed" -lt 1 ]; then \
+	  echo "FAIL gate-check-fault: the edit changed no line of rtl/$(GATE_FAULT_SOURCE)"; exit 1; \
+	fi; \
+	diff $(SIM_ROOT)/rtl/$(GATE_FAULT_SOURCE) $$work/rtl/$(GATE_FAULT_SOURCE) | grep '^[<>]'; \
+	sed -e "s|^rtl/|$$work/rtl/|" $(GATE_LIST) > $$work/rtl.f; \
+	$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) gate-check \
+	    GATE_FILE_LIST=$$work/rtl.f GATE_WORK=$$work/run > $$work/check.log 2>&1; \
+	grep -E '^ERROR' $$work/check.log | head -n 3; \
+	grep -E '^(FAIL|PASS) ' $$work/check.log | tail -n 1; \
+	if grep -qE '^FAIL gate-check: [1-9][0-9]* of [0-9]+ macros' $$work/check.log; then \
+	  echo "PASS gate-check-fault: 1 of 1 faults detected"; \
+	else \
+	  echo "FAIL gate-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
 	fi
 
 sims-clean:
