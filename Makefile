@@ -154,6 +154,9 @@ signoff-own:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-fault
 	$(MAKE) reset-check-fault RESET_FAULT_SOURCE=rtl/axi_regs.sv RESET_FAULT_REGISTER=cull_cw
+	$(MAKE) reset-check-gate-fault
+	$(MAKE) gate-check
+	$(MAKE) gate-check-fault
 	$(MAKE) position-check
 	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault
@@ -262,6 +265,9 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
 	$(MAKE) bench-faults BENCH_FAULTS=late
 	$(MAKE) reset-check
+	$(MAKE) reset-check-gate-fault
+	$(MAKE) gate-check
+	$(MAKE) gate-check-fault
 	$(MAKE) position-check
 	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault

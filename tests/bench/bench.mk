@@ -5,11 +5,17 @@
 # Each fault is a copy of the sources with one patch applied and its own
 # design description, judged by the sign-off command's testbench check alone.
 # A fault is caught only if every run named for it fails.
-BENCH_FAULTS           := late no_facing
-BENCH_FAULT_PATCH_late      := tests/bench/late_sampling.patch
-BENCH_FAULT_PATCH_no_facing := tests/bench/no_facing.patch
+BENCH_FAULTS           := late no_facing late_gate write_gate
+BENCH_FAULT_PATCH_late       := tests/bench/late_sampling.patch
+BENCH_FAULT_PATCH_no_facing  := tests/bench/no_facing.patch
+BENCH_FAULT_PATCH_late_gate  := tests/bench/late_gate.patch
+BENCH_FAULT_PATCH_write_gate := tests/bench/write_gate.patch
 BENCH_FAULT_RUNS_late       := test=registers,seed=7
 BENCH_FAULT_RUNS_no_facing  := test=registers,seed=7 test=axi_reset,seed=9 test=random,seed=3 \
+                               test=random,seed=11
+BENCH_FAULT_RUNS_late_gate  := test=workload,seed=1 test=random,seed=3 test=core_reset,seed=8 \
+                               test=backpressure,seed=10
+BENCH_FAULT_RUNS_write_gate := test=workload,seed=1 test=collide,seed=6 test=registers,seed=7 \
                                test=random,seed=11
 BENCH_FAULT_DIR        := $(BUILD)/bench-faults
 BENCH_FAULT_MACROS     := fakeram_256x64 fakeram7_256x256

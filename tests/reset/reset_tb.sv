@@ -275,6 +275,48 @@ module reset_tb;
   end
 
   // ==========================================================================
+  // Macro clock gates
+  // ==========================================================================
+
+  // The enable of each macro clock gate is sampled at the rising edge, where
+  // its latch closes, from the first cycle after the power-up core reset to
+  // the end, later resets of either kind included. An unknown enable gives
+  // the macro an unknown clock.
+  localparam int GATES = 12;
+
+  localparam string GATE_NAMES [GATES] = '{
+    "bank0", "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7",
+    "position0", "position1", "record_low", "record_high"};
+
+  wire [GATES-1:0] gate_enables = {
+    dut.u_triangle_buffer.u_record_high.u_clock_gate.u_cell.ENA,
+    dut.u_triangle_buffer.u_record_low.u_clock_gate.u_cell.ENA,
+    dut.u_position_table.u_sram1.u_clock_gate.u_cell.ENA,
+    dut.u_position_table.u_sram0.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[7].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[6].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[5].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[4].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[3].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[2].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[1].u_bank.u_clock_gate.u_cell.ENA,
+    dut.u_param_buffer.g_bank[0].u_bank.u_clock_gate.u_cell.ENA};
+
+  int gate_cycles;
+
+  always @(posedge clk_core) begin
+    if (core_last.size() > 0 && cycle >= core_last[0] + 3) begin
+      gate_cycles++;
+      for (int gate = 0; gate < GATES; gate++) begin
+        checks++;
+        if ($isunknown(gate_enables[gate])) begin
+          fail($sformatf("clock gate enable of macro %s unknown", GATE_NAMES[gate]));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Stimulus
   // ==========================================================================
 
@@ -489,6 +531,7 @@ module reset_tb;
     repeat (100) next_cycle();
 
     $display("note: axi_bresp or axi_rresp unknown with its valid low in %0d cycles", codes_unknown);
+    $display("note: %0d macro clock gate enables checked in each of %0d cycles", GATES, gate_cycles);
     if (errors == 0 && checks > 0) begin
       $display("PASS reset-check: %0d cycles, %0d checks, 0 errors", cycle, checks);
     end else begin

@@ -177,7 +177,7 @@ sign-off. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (bench, coverage, mutants, the late-sampling fault of the testbench, the reset and position checks), layout through global placement, equivalence, floorplan and spare checks and early sign-off (CI runs `make -j2 ci`) |
+| `make ci` | The test command: function checks (bench, coverage, mutants, the late-sampling fault of the testbench, the reset, macro gate and position checks), layout through global placement, equivalence, floorplan and spare checks and early sign-off (CI runs `make -j2 ci`) |
 | `make synth` | Synthesis of the block (`make synth-lanes` for 4 and 5 lanes) |
 | `make layout-route` | Layout from the netlist to GDS |
 | `make equiv` | Equivalence of the placed netlist against the RTL |
@@ -187,7 +187,8 @@ sign-off. `build/` may be a link to a cache folder.
 | `make views-update` | Copies the LEF and both Liberty files into `views/` after a layout change |
 | `make spare-check` | The spare groups of the routed block: mix, ties, clocks, chains and reach per clock (`spare-check-fault` shows it failing) |
 | `make layout-eco` | A metal-only change on the spare cells of the routed block (`ECO_SCRIPT`), as its own layout variant; no change is pending |
-| `make bench-faults` | The testbench on the design without culling by facing and with the facing fields sampled late; each must fail |
+| `make bench-faults` | The testbench on the design without culling by facing, with the facing fields sampled late, with the `record_low` clock gate opening a cycle late and with it closed in write cycles; each must fail |
+| `make gate-check` | Clock edges of each SRAM macro against its read and write cycles on the sign-off workload (`gate-check-fault` shows it failing) |
 | `make signoff` | The layout to GDS, the views, the whole sign-off run and the project's own checks |
 | `make release` | The same with the sign-off command's release bars |
 
