@@ -524,3 +524,46 @@ block holds 666 hold cells, 1.36% of its 49,016 routed cells. The data
 inputs kept release 1.2's count and passed their budget by 8 cells, and the
 two-branch scan links by 3, inside the total. The hold slack at FF is
 +5.1 ps in the flow's own timing, the aim of the repairs on routes.
+
+9 Release 2.1 budget
+====================
+
+Release 2.1 puts a clock gate in each macro's tap and changes nothing else
+that hold repair sees, so the budget is written from route-r20a before the
+first layout of release 2.1. The cap stays at 3% of the routed cells, about
+1,470 of route-r20a's 49,016. Each gate (an ICGx8DC) is slower than the
+tap inverter it replaces by about 15 ps at FF, so the taps must start
+earlier in the tree for the gate's delay to leave the macro's lead at FF at
+least that of release 2.0 (*Attribute setup block: specification*, section
+12.5). At the tree step the chosen taps gave every macro a lead at FF of
+27.6 to 38.3 ps, against 25.6 to 36.7 ps at release 2.0's tree step (the
+macro clock report, ``4_cts_sram_clock_fast.rpt``). With that lead the
+SRAM inputs keep release 2.0's count. If a macro's lead fell short by d ps,
+its inputs that launch from registers on short wires would take one delay
+cell for each 10 to 15 ps of it, and the budget by group allows for about
+5 ps on every macro.
+
+==============================  ======  ======  ==================================
+Hold cells                      r20a    Budget  Reason
+==============================  ======  ======  ==================================
+scan input, one leaf            1       10      r20a, with room for a changed
+                                                chain order
+scan input, two branches        48      60      r20a plus a quarter
+scan input, other               56      65      r20a plus a sixth
+data inputs                     348     380     r20a plus a tenth
+SRAM inputs, banks              not     50      r20a's 30 for the class, plus
+                                split           5 ps of lead on every macro
+SRAM inputs, position macros    not     25
+                                split
+SRAM inputs, record macros      not     25
+                                split
+on no traced wire               183     250     r20a plus a third (route repairs)
+all                             666     865
+share of standard cells         1.36%   1.8%    of about 49,000
+==============================  ======  ======  ==================================
+
+The routed block is judged by ``6_final_hold_cells.rpt``, which now gives
+the SRAM inputs by macro group, beside each macro's lead at FF on the
+routed block (``6_final_sram_clock_fast.rpt``). Release 2.0's split of its
+30 SRAM cells by group was not recorded, since its report counted the class
+as one.
