@@ -22,3 +22,17 @@ proc divider_gates { } {
   }
   return $gates
 }
+
+# Macro group of an SRAM instance, by its place in the hierarchy
+proc sram_group { name } {
+  foreach { pattern group } {
+    u_param_buffer.*    banks
+    u_position_table.*  positions
+    u_triangle_buffer.* records
+  } {
+    if { [string match $pattern $name] } {
+      return $group
+    }
+  }
+  error "sram_group: $name lies in no macro group"
+}

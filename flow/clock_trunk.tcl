@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_trunk.tcl
-# Clock trunk, divider gate and SRAM clock pins
+# Clock trunk, divider gate and SRAM clock gates
 # ==============================================================================
 
 source $::env(FLOW_DIR)/clock_nets.tcl
@@ -26,26 +26,54 @@ proc center { box } {
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ------------------------------------------------------------------------------
 
-# The tree builder would give the macros a tree of their own, clocked
-# well ahead of the registers. Their pins leave the clock net here and join
-# the register tree after it is built (cts_repair.tcl).
+# Every macro clock pin hangs on the gated clock of a gate of its own, which
+# the tree builder would balance with the register gates, well ahead of the
+# registers. The gates leave the clock net here and become a stage of each
+# macro's tap after the register tree is built (cts_repair.tcl).
 set clock_port [$block findBTerm $::env(CLOCK_PORT)]
 set clock_net  [$clock_port getNet]
 set ::sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
-    lappend ::sram_clock_pins $iterm
+set ::sram_gates {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
   }
+  set macro [$inst getName]
+  set gated {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    if { [string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
+      lappend gated $iterm
+    }
+  }
+  if { [llength $gated] != 1 } {
+    utl::error FLW 944 "$macro has [llength $gated] pins on a clock gate, where its clock pin\
+      must hang on one."
+  }
+  set pin  [lindex $gated 0]
+  set net  [$pin getNet]
+  set gate [[$net getFirstOutput] getInst]
+  if { [llength [$net getITerms]] != 2 } {
+    utl::error FLW 946 "The gate [$gate getName] of $macro drives more than its macro."
+  }
+  if { [[$gate findITerm CLK] getNet] ne $clock_net } {
+    utl::error FLW 947 "The gate [$gate getName] of $macro is not clocked by $::env(CLOCK_PORT)."
+  }
+  lappend ::sram_clock_pins $pin
+  lappend ::sram_gates $gate
 }
-if { [llength $::sram_clock_pins] != $::env(SRAM_COUNT) } {
-  utl::error FLW 960 "Expected $::env(SRAM_COUNT) SRAM clock pins on $::env(CLOCK_PORT),\
-    found [llength $::sram_clock_pins]."
+if { [llength $::sram_gates] != $::env(SRAM_COUNT) } {
+  utl::error FLW 960 "Expected $::env(SRAM_COUNT) gated SRAM clock pins on $::env(CLOCK_PORT),\
+    found [llength $::sram_gates]."
 }
-foreach iterm $::sram_clock_pins {
-  $iterm disconnect
+foreach gate $::sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # ------------------------------------------------------------------------------

@@ -123,16 +123,29 @@ export CLOCK_PORT             = clk_core
 export SRAM_COUNT             = 12
 export SRAM_LEAF_CELL         = BUFx12f_ASAP7_75t_SL
 
-# Every macro clock pin gets a tap of two inverters, fed from the net this
-# many buffers below clock_root on the way to its nearest leaf. The tree has
-# three levels below the root, so a tap at depth 1 clocks the macros ahead
-# of the registers that launch into their inputs, which want 50 ps of hold.
-# With one buffer at the pin, the long tap wires on the tree's first level
-# took the skew over all sinks to 81 ps. Two buffers, the first beside the
-# tree, came too late for the 256x256 macro.
+# Every macro gets a tap fed from the net this many buffers below
+# clock_root on the way to its nearest leaf (0 is clock_root, -1 the trunk
+# net at the root buffer's input), ahead of the registers that launch into
+# its inputs, which want 50 ps of hold. The tap is a row of cells, where
+# gate is the macro's own clock gate, resized to SRAM_GATE_CELL. The gate
+# adds about 15 ps at FF over the inverter that drove the pin, so the taps
+# start at the root, a buffer beside it carries the long wire and the gate
+# stands at the pin.
 export SRAM_TAP_MACROS        = u_param_buffer.* u_position_table.* u_triangle_buffer.*
-export SRAM_TAP_DEPTH         = 1
-export SRAM_TAP_CELLS         = INVx11_ASAP7_75t_SL INVx5_ASAP7_75t_SL
+export SRAM_TAP_DEPTH         = 0
+export SRAM_TAP_CELLS         = BUFx12f_ASAP7_75t_SL gate
+export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
+
+# Rows of their own (pattern:depth:cell+cell), first match first. The record
+# macros and banks 0, 3 and 4 came 4 to 11 ps short of their hold lead at FF
+# on the root, so they take the trunk with a small first buffer, which
+# keeps the root's own delay. Banks 2, 5 and 6 stand nearest the root and
+# take a weaker buffer, because they set the earliest clock of the block.
+# The database escapes the brackets of g_bank, which ?? matches.
+export SRAM_TAP_ROWS          = u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+                                u_param_buffer.g_bank??[034]*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
+                                u_param_buffer.g_bank??[256]*:0:BUFx6f_ASAP7_75t_SL+gate
+
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
 export CLOCK_TRUNK_STEP_UM    = 120

@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# Each macro clock pin joins the leaf net of the nearest ungated register
-# cluster, so that the macros are clocked with the registers around them.
+# Each macro gate's clock joins the leaf net of the nearest ungated
+# register cluster, so that the macros are clocked with the registers
+# around them.
 set leaves {}
 set pending [list [$block findNet clock_root]]
 while { [llength $pending] > 0 } {
@@ -51,24 +52,79 @@ proc net_driver { net } {
 }
 
 # Each macro gets a tap of its own, a row of SRAM_TAP_CELLS fed from the net
-# SRAM_TAP_DEPTH buffers below clock_root on the way to its nearest leaf,
-# the first cell beside that net's driver and the last beside the clock pin.
-# A leaf is chosen by distance alone, so its arrival, and with it the hold
-# work on the 50 ps inputs, changed from one layout to the next. The tap
-# clocks each macro at one depth of the tree, ahead of the registers that
-# launch into it, and a position macro's read then starts early for the
-# setup front. The long wire to the macro hangs on the tap's first cell, so
-# that the registers below the same net keep their arrival.
-set tap_masters {}
-foreach cell $::env(SRAM_TAP_CELLS) {
-  set master [[ord::get_db] findMaster $cell]
-  if { $master eq "NULL" } {
-    utl::error FLW 975 "No SRAM tap cell $cell."
+# SRAM_TAP_DEPTH buffers below clock_root on the way to its nearest leaf
+# (depth 0 is clock_root itself), the first cell beside that net's driver
+# and the last beside the clock pin. A leaf is chosen by distance alone, so
+# its arrival, and with it the hold work on the 50 ps inputs, changed from
+# one layout to the next. The tap clocks each macro at one depth of the tree,
+# ahead of the registers that launch into it, and a position macro's read
+# then starts early for the setup front. The long wire to the macro hangs on
+# the tap's first cell, so that the registers below the same net keep their
+# arrival. The token gate in the row stands for the macro's own clock gate,
+# which is resized to SRAM_GATE_CELL.
+proc tap_row { cells setting } {
+  set masters {}
+  set gate_stage -1
+  foreach cell $cells {
+    if { $cell eq "gate" } {
+      if { $gate_stage >= 0 } {
+        utl::error FLW 976 "$setting names the gate twice."
+      }
+      set gate_stage [llength $masters]
+      lappend masters gate
+      continue
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if { $master eq "NULL" } {
+      utl::error FLW 975 "No SRAM tap cell $cell."
+    }
+    lappend masters $master
   }
-  lappend tap_masters $master
+  if { $gate_stage < 0 } {
+    utl::error FLW 977 "$setting has no place for the macro's gate."
+  }
+
+  # The gate must see the clock, and the macro too, in its own phase. An
+  # odd count of inverters on either side would latch the enable on the
+  # wrong level or clock the macro on the falling edge.
+  set inverters [lmap master $masters {
+    expr { $master ne "gate" && [string match INV* [$master getName]] }
+  }]
+  set before [tcl::mathop::+ 0 {*}[lrange $inverters 0 $gate_stage]]
+  set after  [tcl::mathop::+ 0 {*}[lrange $inverters $gate_stage end]]
+  if { $before % 2 || $after % 2 } {
+    utl::error FLW 978 "$setting has $before inverters before the gate and $after after it,\
+      each of which must be even."
+  }
+  return $masters
 }
-set tap_count  0
-foreach iterm $::sram_clock_pins {
+
+# A macro that matches the pattern of an SRAM_TAP_ROWS entry
+# (pattern:depth:cell+cell) takes that depth and row instead. Depth -1 is
+# the trunk net at the root buffer's input, with the first cell beside the
+# root buffer.
+set taps [list * $::env(SRAM_TAP_DEPTH) [tap_row $::env(SRAM_TAP_CELLS) SRAM_TAP_CELLS]]
+if { [info exists ::env(SRAM_TAP_ROWS)] } {
+  foreach entry [lreverse $::env(SRAM_TAP_ROWS)] {
+    lassign [split $entry :] pattern depth cells
+    if { ![string is integer -strict $depth] || $depth < -1 } {
+      utl::error FLW 969 "SRAM_TAP_ROWS entry $entry has no depth of -1 or more."
+    }
+    set taps [linsert $taps 0 $pattern $depth [tap_row [split $cells +] "SRAM_TAP_ROWS ($pattern)"]]
+  }
+}
+
+set gate_master ""
+if { [info exists ::env(SRAM_GATE_CELL)] && $::env(SRAM_GATE_CELL) ne "" } {
+  set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+  if { $gate_master eq "NULL" } {
+    utl::error FLW 979 "No SRAM gate cell $::env(SRAM_GATE_CELL)."
+  }
+}
+
+set tap_count 0
+set matched [dict create]
+foreach iterm $::sram_clock_pins gate $::sram_gates {
   set pin  [$iterm getBBox]
   set best {}
   foreach leaf $leaves {
@@ -80,6 +136,9 @@ foreach iterm $::sram_clock_pins {
   }
   lassign $best net distance
   set macro [[$iterm getInst] getName]
+  if { $gate_master ne "" } {
+    $gate swapMaster $gate_master
+  }
 
   set tapped 0
   foreach pattern $::env(SRAM_TAP_MACROS) {
@@ -97,22 +156,43 @@ foreach iterm $::sram_clock_pins {
       set net [[$driver findITerm A] getNet]
       set path [linsert $path 0 $net]
     }
-    if { [llength $path] <= $::env(SRAM_TAP_DEPTH) } {
+    foreach { pattern depth tap_masters } $taps {
+      if { [string match $pattern $macro] } {
+        dict set matched $pattern 1
+        break
+      }
+    }
+    if { [llength $path] <= $depth } {
       utl::error FLW 974 "The leaf of $macro is only [expr { [llength $path] - 1 }] levels below clock_root."
     }
-    set net     [lindex $path $::env(SRAM_TAP_DEPTH)]
-    set source  [[net_driver $net] getBBox]
-    set stages  [llength $tap_masters]
-    set input   $net
+    if { $depth < 0 } {
+      set root   [net_driver [lindex $path 0]]
+      set net    [[$root findITerm A] getNet]
+      set source [$root getBBox]
+      $net setDoNotTouch 0
+    } else {
+      set net    [lindex $path $depth]
+      set source [[net_driver $net] getBBox]
+    }
+    set gated_net [$iterm getNet]
+    $iterm disconnect
+    set stages    [llength $tap_masters]
+    set input     $net
     for { set stage 0 } { $stage < $stages } { incr stage } {
-      set master  [lindex $tap_masters $stage]
-      set share   [expr { $stages == 1 ? 1.0 : double($stage) / ($stages - 1) }]
-      set suffix  [expr { $stage == $stages - 1 ? "" : "_$stage" }]
-      set tap     [odb::dbInst_create $block $master "clock_sram_tap_$tap_count$suffix"]
-      set tap_net [odb::dbNet_create $block "clock_sram_tap_net_$tap_count$suffix"]
-      $tap_net setSigType CLOCK
-      [$tap findITerm A] connect $input
-      [$tap findITerm Y] connect $tap_net
+      set master [lindex $tap_masters $stage]
+      if { $master eq "gate" } {
+        set tap     $gate
+        set master  [$gate getMaster]
+        set tap_net $gated_net
+        [$tap findITerm CLK] connect $input
+      } else {
+        set tap     [odb::dbInst_create $block $master "clock_sram_tap_${tap_count}_$stage"]
+        set tap_net [odb::dbNet_create $block "clock_sram_tap_net_${tap_count}_$stage"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $input
+        [$tap findITerm Y] connect $tap_net
+      }
+      set share [expr { $stages == 1 ? 1.0 : double($stage) / ($stages - 1) }]
       set x [expr { round([$source xMax] + $share * ([$pin xMin] - [$master getWidth] - [$source xMax])) }]
       set y [expr { round([$source yMin] + $share * ([$pin yMin] - [$source yMin])) }]
       $tap setLocation $x $y
@@ -120,16 +200,18 @@ foreach iterm $::sram_clock_pins {
       set input $tap_net
     }
     $iterm connect $input
+    if { $depth < 0 } {
+      $net setDoNotTouch 1
+    }
     incr tap_count
-    utl::info FLW 973 [format "%s clock by a tap of %d cells from %s, %d levels below clock_root" \
-      $macro $stages [$net getName] $::env(SRAM_TAP_DEPTH)]
+    utl::info FLW 973 [format "%s clock by a tap of %d cells from %s (depth %d)" \
+      $macro $stages [$net getName] $depth]
     continue
   }
-  $iterm connect $net
+  [$gate findITerm CLK] connect $net
 
-  # The macro pin adds its wire and load to a leaf sized without them, which
-  # left the registers on it over the clock slew limit, so the leaf driver
-  # is raised to the SRAM leaf cell.
+  # The gate adds its wire and load to a leaf sized without them, so the
+  # leaf driver is raised to the SRAM leaf cell as it was for the macro pin.
   set stronger [[ord::get_db] findMaster $::env(SRAM_LEAF_CELL)]
   foreach pin [$net getITerms] {
     set driver [$pin getInst]
@@ -137,8 +219,15 @@ foreach iterm $::sram_clock_pins {
       $driver swapMaster $stronger
     }
   }
-  utl::info FLW 971 [format "%s clock on %s, %.1f um from its driver" \
+  utl::info FLW 971 [format "%s gate clock on %s, %.1f um from its driver" \
     $macro [$net getName] [ord::dbu_to_microns $distance]]
+}
+
+# A row whose pattern matches no macro would be dropped unseen
+foreach { pattern depth row } [lrange $taps 0 end-3] {
+  if { ![dict exists $matched $pattern] } {
+    utl::error FLW 968 "SRAM_TAP_ROWS pattern $pattern matches no tapped macro."
+  }
 }
 
 # ------------------------------------------------------------------------------

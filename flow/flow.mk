@@ -45,11 +45,15 @@ run_corner = env STAGE_DB=$(1) $(ORFS) CORNERS=$(4) run RUN_SCRIPT=$(2) RUN_LOG_
 # Files that every step from the clock tree on reads
 TIMING_INPUTS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(FLOW_DIR)/timing_modes.tcl
 
+# Files of the SRAM clock report
+SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram_clock_timing.tcl \
+                    $(FLOW_ROOT)/scripts/sram_clock_report.tcl
+
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
 .PHONY: layout-synth layout-floorplan layout-global-place layout-place \
-        layout-cts layout-route layout-clock layout-clock-power layout-check layout-image \
+        layout-cts layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
 # ------------------------------------------------------------------------------
@@ -151,6 +155,12 @@ layout-cts: layout-place
 	     $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/cts_repair.tcl \
 	     $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/scan_order.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
+	@$(STAGE) 4_cts_sram_clock_slow $(FLOW_REPORTS)/4_cts_sram_clock_slow.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/4_cts.odb $(SRAM_CLOCK_INPUTS) \
+	  -- $(call run_corner,4_cts,$(FLOW_DIR)/sram_clock_timing.tcl,4_cts_sram_clock_slow,slow)
+	@$(STAGE) 4_cts_sram_clock_fast $(FLOW_REPORTS)/4_cts_sram_clock_fast.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/4_cts.odb $(SRAM_CLOCK_INPUTS) \
+	  -- $(call run_corner,4_cts,$(FLOW_DIR)/sram_clock_timing.tcl,4_cts_sram_clock_fast,fast)
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -179,7 +189,8 @@ layout-route: layout-cts
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
 	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(FLOW_CONFIG) Design \
-	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/hold_cells.tcl \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/hold_links.tcl \
+	     $(FLOW_DIR)/hold_cells.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/hold_cells.tcl,6_final_hold_cells)
 	@$(STAGE) 6_final_parts $(FLOW_REPORTS)/6_final_parts.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/cell_parts.tcl \
@@ -191,6 +202,12 @@ layout-route: layout-cts
 	@$(STAGE) 6_final_timing_fast $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
+	@$(STAGE) 6_final_sram_clock_slow $(FLOW_REPORTS)/6_final_sram_clock_slow.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_slow,slow)
+	@$(STAGE) 6_final_sram_clock_fast $(FLOW_REPORTS)/6_final_sram_clock_fast.rpt $(FLOW_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_fast,fast)
 
 # ------------------------------------------------------------------------------
 # Clock report
@@ -203,6 +220,11 @@ CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),6_final,4_cts)
 layout-clock:
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_slow,slow)
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_fast,fast)
+
+# Arrival and lead of every SRAM macro, and the enable checks of its gate
+layout-sram-clock:
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/sram_clock_timing.tcl,$(CLOCK_STAGE)_sram_clock_slow,slow)
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/sram_clock_timing.tcl,$(CLOCK_STAGE)_sram_clock_fast,fast)
 
 # Clock power of the workload by net class, at the typical corner
 layout-clock-power:

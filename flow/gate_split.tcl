@@ -36,7 +36,9 @@ proc split_cluster { sinks limit } {
 # them, and scan links between neighbouring registers of different gates
 # then part right after the gates. Each gate is cloned once for
 # every cluster of its registers and placed in it, so that every gate drives
-# its registers directly. The divider gate makes clk_axi and is left alone.
+# its registers directly. The divider gate makes clk_axi and is left alone,
+# and so is the gate of each SRAM macro, which becomes a stage of the
+# macro's clock tap (cts_repair.tcl).
 set limit $::env(GATE_SPLIT_FLOPS)
 set gates {}
 foreach inst [$block getInsts] {
@@ -47,18 +49,24 @@ foreach inst [$block getInsts] {
 
 set clone_count 0
 set split_count 0
+set macro_count 0
 foreach gate $gates {
   if { $limit == 0 } {
     break
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
+  set macro_gate 0
   foreach iterm [$gated_net getITerms] {
     if { [$iterm getIoType] ne "INPUT" } {
       continue
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] getType] eq "BLOCK" } {
+      set macro_gate 1
+      break
+    }
     set pin    [[$iterm getMTerm] getName]
     if { ![string match SDFH* $master] || $pin ne "CLK" } {
       utl::error FLW 940 "[$gate getName] drives [$inst getName], which is no scan flip-flop clock pin."
@@ -66,6 +74,10 @@ foreach gate $gates {
     lappend sinks [list $iterm {*}[flop_center $inst]]
   }
 
+  if { $macro_gate } {
+    incr macro_count
+    continue
+  }
   if { [llength $sinks] <= $limit } {
     continue
   }
@@ -117,4 +129,4 @@ foreach gate $gates {
 global_connect
 
 utl::info FLW 941 "Clock gates: $split_count of [llength $gates] split into clusters of\
-  at most $limit registers, $clone_count clones added."
+  at most $limit registers, $clone_count clones added, $macro_count macro gates kept."

@@ -112,7 +112,7 @@ proc report_hold_links { file scenes } {
 # buffers from the input to the driver, by link class
 proc report_hold_cells { file } {
   set block [ord::get_db_block]
-  set counts [dict create]
+  set counts [dict create "SRAM,banks" 0 "SRAM,positions" 0 "SRAM,records" 0]
   set seen   [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -147,7 +147,13 @@ proc report_hold_cells { file } {
         continue
       }
       set kind  [expr { [[$pin getMTerm] getName] eq "SI" ? "SI" : ([[$inst getMaster] getType] eq "BLOCK" ? "SRAM" : "D") }]
-      set class [expr { $kind eq "SI" ? [hold_link_class $driver $inst] : "other" }]
+      if { $kind eq "SI" } {
+        set class [hold_link_class $driver $inst]
+      } elseif { $kind eq "SRAM" } {
+        set class [sram_group [$inst getName]]
+      } else {
+        set class other
+      }
       dict incr counts "$kind,$class" $hold
     }
   }
