@@ -139,17 +139,20 @@ export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
 # Rows of their own (pattern:depth:cell+cell), first match first. The record
 # macros and banks 0, 3 and 4 came 4 to 11 ps short of their hold lead at FF
 # on the root, so they take the trunk with a small first buffer, which
-# keeps the root's own delay. Banks 1, 2, 5 and 6 and position macro 1
-# stand nearest the root and set the earliest clock of the block, so they
-# take weaker buffers. In route-r21a banks 3 and 4 came 0.3 and 1.8 ps
-# short of release 2.0's lead at FF, and the earliest macro (172.0 ps at SS)
-# took the skew over all sinks to 75.4 ps.
-# The database escapes the brackets of g_bank, which ?? matches.
+# keeps the root's own delay. The database escapes the brackets of g_bank,
+# which ?? matches. Every bank must lead its launching registers at FF by at
+# least release 2.0's lead, and no macro may come much earlier at SS than
+# 177 ps, or the skew over all sinks passes release 2.0's 70.4 ps. With the
+# tree of route-r21a and route-r21b that window was closed for banks 3 and
+# 4 and under 1 ps wide for the others, so the registers that launch into
+# the banks take a lag of one buffer (SRAM_LAUNCH_LAG) and the banks' taps
+# are set for about 180 ps at SS.
 export SRAM_TAP_ROWS          = u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??0*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??[34]*:-1:BUFx5_ASAP7_75t_SL+BUFx6f_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??[1256]*:0:BUFx4_ASAP7_75t_SL+gate \
-                                u_position_table.u_sram1*:0:BUFx6f_ASAP7_75t_SL+gate
+                                u_param_buffer.g_bank??[34]*:-1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
+                                u_param_buffer.g_bank??[1256]*:0:BUFx5_ASAP7_75t_SL+gate \
+                                u_position_table.u_sram1*:0:BUFx5_ASAP7_75t_SL+gate
+export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx2_ASAP7_75t_SL
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2

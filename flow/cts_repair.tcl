@@ -231,6 +231,40 @@ foreach { pattern depth row } [lrange $taps 0 end-3] {
 }
 
 # ------------------------------------------------------------------------------
+# Launching registers of the banks
+# ------------------------------------------------------------------------------
+
+# The registers that launch into a bank's address, data, ce and we inputs,
+# and nowhere else, take their clock through one buffer on each leaf net.
+# The lead of a bank over them at FF then no longer forces the bank's clock
+# earlier than the skew over all sinks allows, since the tree placed some of
+# them up to 8 ps earlier than release 2.0's tree did. Each entry is
+# pattern:cell, the pattern naming the registers.
+set lag_count 0
+foreach entry $::env(SRAM_LAUNCH_LAG) {
+  lassign [split $entry :] pattern cell
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match $pattern [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  if { [dict size $by_net] == 0 } {
+    utl::error FLW 979 "SRAM_LAUNCH_LAG pattern $pattern matches no scan flip-flop."
+  }
+  dict for { net registers } $by_net {
+    set pins [lmap inst $registers { get_pins [$inst getName]/CLK }]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -buffer_name clock_lag_$lag_count -net_name clock_lag_net_$lag_count
+    [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
+    incr lag_count
+  }
+  utl::info FLW 977 [format "%s: registers on %d leaf nets clocked through %s" \
+    $pattern [dict size $by_net] $cell]
+}
+
+# ------------------------------------------------------------------------------
 # Scan order
 # ------------------------------------------------------------------------------
 
