@@ -140,19 +140,22 @@ export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
 # macros and banks 0, 3 and 4 came 4 to 11 ps short of their hold lead at FF
 # on the root, so they take the trunk with a small first buffer, which
 # keeps the root's own delay. The database escapes the brackets of g_bank,
-# which ?? matches. Every bank must lead its launching registers at FF by at
-# least release 2.0's lead, and no macro may come much earlier at SS than
-# 177 ps, or the skew over all sinks passes release 2.0's 70.4 ps. With the
-# tree of route-r21a and route-r21b that window was closed for banks 3 and
-# 4 and under 1 ps wide for the others, so the registers that launch into
-# the banks take a lag of one buffer (SRAM_LAUNCH_LAG) and the banks' taps
-# are set for about 180 ps at SS.
-export SRAM_TAP_ROWS          = u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+# which ?? matches. Every macro must lead its launching registers at FF by
+# at least release 2.0's lead, and no macro may come earlier at SS than
+# about 177 ps, or the skew over all sinks passes release 2.0's 70.4 ps.
+# The tree clocks the banks' launching registers up to 8 ps earlier than
+# release 2.0's tree did, which closed that window for banks 3 and 4, so
+# those registers take a lag of one buffer (SRAM_LAUNCH_LAG). A BUFx2 there
+# lagged them by 32 ps at SS and made them the latest sinks of the block
+# (route-r21c), so the lag is a BUFx6f. The rows share the root and trunk
+# nets, so a change in one moves the others by a few picoseconds.
+export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx6f_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+                                u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??0*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??[34]*:-1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??[1256]*:0:BUFx5_ASAP7_75t_SL+gate \
-                                u_position_table.u_sram1*:0:BUFx5_ASAP7_75t_SL+gate
-export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx2_ASAP7_75t_SL
+                                u_position_table.u_sram1*:0:BUFx6f_ASAP7_75t_SL+gate
+export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx6f_ASAP7_75t_SL
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
