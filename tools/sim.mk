@@ -6,7 +6,7 @@ SIM_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIM_WORK     ?= $(SIM_ROOT)/build/sims
 
-.PHONY: scan-shift scan-shift-faults reset-check reset-check-fault position-check position-check-fault \
+.PHONY: scan-shift scan-shift-faults reset-check reset-check-fault position-check position-check-fault gate-check-mutant \
         reset-check-gate-fault gate-check gate-check-fault sims-clean
 
 # ------------------------------------------------------------------------------
@@ -262,6 +262,28 @@ gate-check-fault:
 	  echo "PASS gate-check-fault: 1 of 1 faults detected"; \
 	else \
 	  echo "FAIL gate-check-fault: 0 of 1 faults detected, log $$work/check.log"; exit 1; \
+	fi
+
+# The sign-off mutant check left survivor 110, which widens bank 0's grant
+# into idle cycles: no access changes, so only the bank enable rule of the
+# gate check can show it. The patch is the mutant as an RTL edit.
+GATE_MUTANT_PATCH ?= $(SIM_ROOT)/tests/gates/mutant_110.patch
+
+gate-check-mutant:
+	@work=$(abspath $(SIM_WORK))/gate-mutant; rm -rf $$work; mkdir -p $$work; \
+	cp -r $(SIM_ROOT)/rtl $$work/rtl; \
+	patch -d $$work -p1 --forward --quiet --no-backup-if-mismatch < $(GATE_MUTANT_PATCH) \
+	  || { echo "FAIL gate-check-mutant: $(GATE_MUTANT_PATCH) does not apply"; exit 1; }; \
+	sed -e "s|^rtl/|$$work/rtl/|" $(GATE_LIST) > $$work/rtl.f; \
+	$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) gate-check \
+	    GATE_FILE_LIST=$$work/rtl.f GATE_WORK=$$work/run > $$work/check.log 2>&1; \
+	grep -E '^ERROR' $$work/check.log | head -n 3; \
+	grep -E '^(FAIL|PASS) ' $$work/check.log | tail -n 1; \
+	if grep -qE '^FAIL gate-check: [1-9][0-9]* of [0-9]+ macros' $$work/check.log \
+	   && grep -q '^BENCH PASS' $$work/run/sim.log; then \
+	  echo "PASS gate-check-mutant: the testbench passes the mutant and the gate check fails it"; \
+	else \
+	  echo "FAIL gate-check-mutant: the mutant was not caught by the gate check alone, log $$work/check.log"; exit 1; \
 	fi
 
 sims-clean:
