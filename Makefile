@@ -157,6 +157,7 @@ signoff-own:
 	$(MAKE) reset-check-gate-fault
 	$(MAKE) gate-check
 	$(MAKE) gate-check-fault
+	$(MAKE) gate-check-mutant
 	$(MAKE) position-check
 	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault
@@ -268,6 +269,7 @@ ci-function:
 	$(MAKE) reset-check-gate-fault
 	$(MAKE) gate-check
 	$(MAKE) gate-check-fault
+	$(MAKE) gate-check-mutant
 	$(MAKE) position-check
 	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault

@@ -95,6 +95,52 @@ module macro_count #(
 
 endmodule
 
+module bank_rule #(
+  parameter int BANK = 0
+) (
+  input logic        clk,
+  input logic        core_reset,
+  input logic        write_valid,
+  input logic [5:0]  grant,
+  input logic [17:0] read_banks,
+  input logic        ce
+);
+
+  // A bank reads or writes in cycle t only if the parameter write or a
+  // granted quad read of that bank asked for it in cycle t - 1, outside the
+  // core reset. The rule is taken from the per-read grants of the quad
+  // fetch, so that a wrong bank enable shows even where the gate opens with
+  // it, and an access that no port asked for costs power unseen.
+  logic   expected;
+  bit     started;
+  longint errors;
+
+  initial begin
+    started = 0;
+    errors  = 0;
+  end
+
+  always @(posedge clk) begin
+    logic requested;
+    if (started && ce !== (expected && core_reset !== 1'b1)) begin
+      errors++;
+      if (errors <= 3) begin
+        $display("ERROR bank%0d: chip enable %b at %0t where the write and the grants ask %b",
+                 BANK, ce, $time, expected && core_reset !== 1'b1);
+      end
+    end
+    requested = (write_valid === 1'b1);
+    for (int r = 0; r < 6; r++) begin
+      if (grant[r] === 1'b1 && read_banks[3*r +: 3] == 3'(BANK)) begin
+        requested = 1'b1;
+      end
+    end
+    expected = requested && core_reset !== 1'b1;
+    started |= (core_reset === 1'b1);
+  end
+
+endmodule
+
 module gate_check;
 
   localparam int MACROS = 12;
@@ -165,9 +211,30 @@ module gate_check;
     .ce        (attribute_setup_tb.dut.u_triangle_buffer.u_record_high.u_macro.ce_in),
     .we        (attribute_setup_tb.dut.u_triangle_buffer.u_record_high.u_macro.we_in));
 
+  // Bank enables against the write and the grants
+  logic [17:0] read_banks;
+
+  assign read_banks = {attribute_setup_tb.dut.u_quad_fetch.stage_bank[5],
+                       attribute_setup_tb.dut.u_quad_fetch.stage_bank[4],
+                       attribute_setup_tb.dut.u_quad_fetch.stage_bank[3],
+                       attribute_setup_tb.dut.u_quad_fetch.stage_bank[2],
+                       attribute_setup_tb.dut.u_quad_fetch.stage_bank[1],
+                       attribute_setup_tb.dut.u_quad_fetch.stage_bank[0]};
+
+  for (genvar b = 0; b < 8; b++) begin : g_rule
+    bank_rule #(.BANK(b)) u_rule (
+      .clk         (attribute_setup_tb.dut.u_param_buffer.clk),
+      .core_reset  (attribute_setup_tb.dut.u_param_buffer.core_reset),
+      .write_valid (attribute_setup_tb.dut.u_param_buffer.write_valid),
+      .grant       (attribute_setup_tb.dut.u_quad_fetch.grant),
+      .read_banks  (read_banks),
+      .ce          (attribute_setup_tb.dut.u_param_buffer.g_bank[b].u_bank.ce));
+  end
+
   // Table
   final begin
     int errors;
+    longint rule_errors;
     errors = 0;
     u_bank0.report(measure, errors);
     u_bank1.report(measure, errors);
@@ -181,12 +248,19 @@ module gate_check;
     u_position1.report(measure, errors);
     u_record_low.report(measure, errors);
     u_record_high.report(measure, errors);
+    rule_errors = g_rule[0].u_rule.errors + g_rule[1].u_rule.errors + g_rule[2].u_rule.errors
+                + g_rule[3].u_rule.errors + g_rule[4].u_rule.errors + g_rule[5].u_rule.errors
+                + g_rule[6].u_rule.errors + g_rule[7].u_rule.errors;
+    $display("bank enables: %0d cycles against the write and the grants", rule_errors);
+    if (!measure && rule_errors != 0) begin
+      errors++;
+    end
     if (measure) begin
       $display("PASS gate-measure: %0d macros counted", MACROS);
     end else if (errors == 0) begin
       $display("PASS gate-check: %0d macros, every clock edge on an enabled cycle", MACROS);
     end else begin
-      $display("FAIL gate-check: %0d of %0d macros with clock edges outside their enabled cycles",
+      $display("FAIL gate-check: %0d of %0d macros with clock edges outside their enabled cycles or bank enables no port asked for",
                errors, MACROS);
     end
   end
