@@ -147,15 +147,19 @@ export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
 # release 2.0's tree did, which closed that window for banks 3 and 4, so
 # those registers take a lag of one buffer (SRAM_LAUNCH_LAG). A BUFx2 there
 # lagged them by 32 ps at SS and made them the latest sinks of the block
-# (route-r21c), so the lag is a BUFx6f. The rows share the root and trunk
-# nets, so a change in one moves the others by a few picoseconds.
-export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx6f_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+# (route-r21c). A BUFx6f lags them by about 16 ps at SS and 11 ps at FF,
+# which banks 3 and 4 need, while the other banks take a BUFx12f, since
+# their lagged registers set the latest sink (route-r21d). The rows share the
+# root and trunk nets, so a change in one moves the others by a few
+# picoseconds.
+export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??0*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??[34]*:-1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??[1256]*:0:BUFx5_ASAP7_75t_SL+gate \
                                 u_position_table.u_sram1*:0:BUFx6f_ASAP7_75t_SL+gate
-export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx6f_ASAP7_75t_SL
+export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[34]??.bank_[aew]*:BUFx6f_ASAP7_75t_SL \
+                                u_param_buffer.g_bank??[01256-7]??.bank_[aew]*:BUFx12f_ASAP7_75t_SL
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
