@@ -142,24 +142,29 @@ export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
 # keeps the root's own delay. The database escapes the brackets of g_bank,
 # which ?? matches. Every macro must lead its launching registers at FF by
 # at least release 2.0's lead, and no macro may come earlier at SS than
-# about 177 ps, or the skew over all sinks passes release 2.0's 70.4 ps.
-# The tree clocks the banks' launching registers up to 8 ps earlier than
-# release 2.0's tree did, which closed that window for banks 3 and 4, so
-# those registers take a lag of one buffer (SRAM_LAUNCH_LAG). A BUFx2 there
-# lagged them by 32 ps at SS and made them the latest sinks of the block
-# (route-r21c). A BUFx6f lags them by about 16 ps at SS and 11 ps at FF,
-# which banks 3 and 4 need, while the other banks take a BUFx12f, since
-# their lagged registers set the latest sink (route-r21d). The rows share the
-# root and trunk nets, so a change in one moves the others by a few
-# picoseconds.
+# about 176 ps, or the skew over all sinks passes release 2.0's 70.4 ps.
+# The rows share the root and trunk nets, so a change in one moves the
+# others by a few picoseconds.
 export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??0*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??[34]*:-1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??[1256]*:0:BUFx5_ASAP7_75t_SL+gate \
-                                u_position_table.u_sram1*:0:BUFx6f_ASAP7_75t_SL+gate
-export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[34]??.bank_[aew]*:BUFx6f_ASAP7_75t_SL \
-                                u_param_buffer.g_bank??[01256-7]??.bank_[aew]*:BUFx12f_ASAP7_75t_SL
+                                u_param_buffer.g_bank??6*:0:BUFx4f_ASAP7_75t_SL+gate \
+                                u_param_buffer.g_bank??[125]*:0:BUFx5_ASAP7_75t_SL+gate \
+                                u_position_table.u_sram1*:0:BUFx5_ASAP7_75t_SL+gate \
+                                u_position_table.u_sram0*:0:BUFx10_ASAP7_75t_SL+gate
+
+# The tree clocks the launching registers of banks 3, 4 and 7 up to 8 ps
+# earlier than release 2.0's tree did, which closed their window between
+# the lead and the skew, so those registers take their clock through one
+# buffer on each leaf net. A lag sets the latest sink of the block if it
+# lifts a bank's latest register past about 245 ps at SS: a BUFx2 lagged
+# by 32 ps (route-r21c), a BUFx6f by 16 ps and a BUFx12f by 9 ps at SS
+# (route-r21d and route-r21e, 6 to 11 ps at FF), so each bank takes the
+# smallest lag that its lead needs.
+export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??3??.bank_[aew]*:BUFx6f_ASAP7_75t_SL \
+                                u_param_buffer.g_bank??4??.bank_[aew]*:BUFx10_ASAP7_75t_SL \
+                                u_param_buffer.g_bank??7??.bank_[aew]*:BUFx12f_ASAP7_75t_SL
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
