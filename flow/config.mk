@@ -141,7 +141,7 @@ export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
 # on the root, so they take the trunk with a small first buffer, which
 # keeps the root's own delay. The database escapes the brackets of g_bank,
 # which ?? matches. Every macro must lead its launching registers at FF by
-# at least release 2.0's lead, and no macro may come earlier at SS than
+# at least release 2.0's lead, and no macro should come earlier at SS than
 # about 176 ps, or the skew over all sinks passes release 2.0's 70.4 ps.
 # The rows share the root and trunk nets, so a change in one moves the
 # others by a few picoseconds.
@@ -149,22 +149,17 @@ export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_
                                 u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??0*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
                                 u_param_buffer.g_bank??[34]*:-1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??6*:0:BUFx4f_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??[125]*:0:BUFx5_ASAP7_75t_SL+gate \
-                                u_position_table.u_sram1*:0:BUFx5_ASAP7_75t_SL+gate \
-                                u_position_table.u_sram0*:0:BUFx10_ASAP7_75t_SL+gate
+                                u_param_buffer.g_bank??[1256]*:0:BUFx5_ASAP7_75t_SL+gate \
+                                u_position_table.u_sram1*:0:BUFx6f_ASAP7_75t_SL+gate
 
-# The tree clocks the launching registers of banks 3, 4 and 7 up to 8 ps
-# earlier than release 2.0's tree did, which closed their window between
-# the lead and the skew, so those registers take their clock through one
-# buffer on each leaf net. A lag sets the latest sink of the block if it
-# lifts a bank's latest register past about 245 ps at SS: a BUFx2 lagged
-# by 32 ps (route-r21c), a BUFx6f by 16 ps and a BUFx12f by 9 ps at SS
-# (route-r21d and route-r21e, 6 to 11 ps at FF), so each bank takes the
-# smallest lag that its lead needs.
-export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??3??.bank_[aew]*:BUFx6f_ASAP7_75t_SL \
-                                u_param_buffer.g_bank??4??.bank_[aew]*:BUFx10_ASAP7_75t_SL \
-                                u_param_buffer.g_bank??7??.bank_[aew]*:BUFx12f_ASAP7_75t_SL
+# The tree clocks the banks' launching registers up to 8 ps earlier than
+# release 2.0's tree did, which closed the window between a bank's lead and
+# the skew, so those registers take a lag of one buffer on each leaf net.
+# A lag of 9 to 32 ps at SS (route-r21c to route-r21f) made a lagged
+# register the latest sink of the block wherever its leaf was late already,
+# so a lag that lifts its leaf past SRAM_LAUNCH_LATEST_PS is taken out.
+export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx8_ASAP7_75t_SL
+export SRAM_LAUNCH_LATEST_PS  = 246
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2

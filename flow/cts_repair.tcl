@@ -231,40 +231,6 @@ foreach { pattern depth row } [lrange $taps 0 end-3] {
 }
 
 # ------------------------------------------------------------------------------
-# Launching registers of the banks
-# ------------------------------------------------------------------------------
-
-# The registers that launch into a bank's address, data, ce and we inputs,
-# and nowhere else, take their clock through one buffer on each leaf net.
-# The lead of a bank over them at FF then no longer forces the bank's clock
-# earlier than the skew over all sinks allows, since the tree placed some of
-# them up to 8 ps earlier than release 2.0's tree did. Each entry is
-# pattern:cell, the pattern naming the registers.
-set lag_count 0
-foreach entry $::env(SRAM_LAUNCH_LAG) {
-  lassign [split $entry :] pattern cell
-  set by_net [dict create]
-  foreach inst [$block getInsts] {
-    if { ![string match $pattern [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } {
-      continue
-    }
-    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  if { [dict size $by_net] == 0 } {
-    utl::error FLW 979 "SRAM_LAUNCH_LAG pattern $pattern matches no scan flip-flop."
-  }
-  dict for { net registers } $by_net {
-    set pins [lmap inst $registers { get_pins [$inst getName]/CLK }]
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -buffer_name clock_lag_$lag_count -net_name clock_lag_net_$lag_count
-    [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
-    incr lag_count
-  }
-  utl::info FLW 977 [format "%s: registers on %d leaf nets clocked through %s" \
-    $pattern [dict size $by_net] $cell]
-}
-
-# ------------------------------------------------------------------------------
 # Scan order
 # ------------------------------------------------------------------------------
 
@@ -278,6 +244,66 @@ if { $::env(SCAN_ORDER_BY_LEAF) } {
 
 source $::env(FLOW_DIR)/timing_modes.tcl
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Launching registers of the banks
+# ------------------------------------------------------------------------------
+
+# The registers that launch into a bank's address, data, ce and we inputs,
+# and nowhere else, take their clock through one buffer on each leaf net,
+# so that the bank leads them at FF by its lead of release 2.0 without a
+# clock so early that the skew over all sinks grows. A lag that lifts any
+# register of its leaf net past SRAM_LAUNCH_LATEST_PS (late arrival, the
+# slowest scene) would make it the latest sink of the block, and is taken
+# out again. Each entry of SRAM_LAUNCH_LAG is pattern:cell.
+set lags {}
+foreach entry $::env(SRAM_LAUNCH_LAG) {
+  lassign [split $entry :] pattern cell
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] } {
+      dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  if { [dict size $by_net] == 0 } {
+    utl::error FLW 979 "SRAM_LAUNCH_LAG pattern $pattern matches no scan flip-flop."
+  }
+  dict for { net registers } $by_net {
+    set number [llength $lags]
+    insert_buffer -buffer_cell $cell -load_pins [lmap inst $registers { get_pins [$inst getName]/CLK }] \
+      -buffer_name clock_lag_$number -net_name clock_lag_net_$number
+    set lag_net [[[lindex $registers 0] findITerm CLK] getNet]
+    $lag_net setSigType CLOCK
+    lappend lags [list [[$lag_net getFirstOutput] getInst] [$block findNet $net] $lag_net $registers]
+  }
+}
+
+estimate_parasitics -placement
+set lag_kept 0
+foreach lag $lags {
+  lassign $lag buffer net lag_net registers
+  set latest 0.0
+  foreach inst $registers {
+    set latest [expr { max($latest, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]) }]
+  }
+  if { $latest > $::env(SRAM_LAUNCH_LATEST_PS) } {
+    foreach inst $registers {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lag_net
+  } else {
+    incr lag_kept
+  }
+}
+if { [llength $lags] > 0 } {
+  estimate_parasitics -placement
+}
+utl::info FLW 977 [format "Launching registers of the banks lagged on %d of %d leaf nets" \
+  $lag_kept [llength $lags]]
+
 repair_timing_helper -setup
 
 # Most hold misses are on scan shift paths between leaves of the tree and on
