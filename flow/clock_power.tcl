@@ -27,8 +27,12 @@ set report $::env(REPORTS_DIR)/$::env(STAGE_DB)_clock_power.rpt
 
 # Share of cycles in which each gate is open in the sign-off workload, read
 # from the activity of the sign-off power analysis of release 1.0. A clone
-# takes its gate's share.
+# takes its gate's share. The macro gates of release 2.1 open in the
+# cycles that the gate check counts as enabled (1,562 or 1,551 of 2,824).
 set gate_duty [list \
+  {u_param_buffer.g_bank\[*\].u_bank.u_clock_gate.u_cell*} 0.5531 \
+  {u_position_table.u_sram*.u_clock_gate.u_cell*}      0.5531 \
+  {u_triangle_buffer.u_record_*.u_clock_gate.u_cell*}  0.5492 \
   {g_lane\[*\].u_lane.u_stage*_gate.u_cell*}          0.8659 \
   {u_param_write.g_bank\[*\].u_gate.u_cell*}          0.1041 \
   {u_quad_fetch.g_hold\[*\].u_hold_gate.u_cell*}      0.0 \

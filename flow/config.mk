@@ -157,9 +157,12 @@ export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_
 # the skew, so those registers take a lag of one buffer on each leaf net.
 # A lag of 9 to 32 ps at SS (route-r21c to route-r21f) made a lagged
 # register the latest sink of the block wherever its leaf was late already,
-# so a lag that lifts its leaf past SRAM_LAUNCH_LATEST_PS is taken out.
+# so a lag that lifts its leaf past the latest of the other flip-flops, less
+# SRAM_LAUNCH_MARGIN_PS, is taken out. A fixed limit of 246 ps took out
+# every lag in route-r21g, because the tree step's late arrivals at SS lie
+# above the routed means.
 export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx8_ASAP7_75t_SL
-export SRAM_LAUNCH_LATEST_PS  = 246
+export SRAM_LAUNCH_MARGIN_PS  = 2
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2

@@ -253,15 +253,45 @@ estimate_parasitics -placement
 # and nowhere else, take their clock through one buffer on each leaf net,
 # so that the bank leads them at FF by its lead of release 2.0 without a
 # clock so early that the skew over all sinks grows. A lag that lifts any
-# register of its leaf net past SRAM_LAUNCH_LATEST_PS (late arrival, the
-# slowest scene) would make it the latest sink of the block, and is taken
-# out again. Each entry of SRAM_LAUNCH_LAG is pattern:cell.
+# register of its leaf net past the latest of the other flip-flops, less
+# SRAM_LAUNCH_MARGIN_PS, would make it the latest sink of the block, and is
+# taken out again. Arrivals are late ones in the slowest scene. Each entry
+# of SRAM_LAUNCH_LAG is pattern:cell.
+proc latest_arrival { registers } {
+  set latest 0.0
+  foreach inst $registers {
+    set latest [expr { max($latest, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]) }]
+  }
+  return $latest
+}
+
+set lagged  [dict create]
+set others  {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set matched 0
+  foreach entry $::env(SRAM_LAUNCH_LAG) {
+    lassign [split $entry :] pattern cell
+    if { [string match $pattern [$inst getName]] } {
+      dict lappend lagged $entry $inst
+      set matched 1
+      break
+    }
+  }
+  if { !$matched } {
+    lappend others $inst
+  }
+}
+set lag_limit [expr { [latest_arrival $others] - $::env(SRAM_LAUNCH_MARGIN_PS) }]
+
 set lags {}
 foreach entry $::env(SRAM_LAUNCH_LAG) {
   lassign [split $entry :] pattern cell
   set by_net [dict create]
-  foreach inst [$block getInsts] {
-    if { [string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [dict exists $lagged $entry] } {
+    foreach inst [dict get $lagged $entry] {
       dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
     }
   }
@@ -282,11 +312,7 @@ estimate_parasitics -placement
 set lag_kept 0
 foreach lag $lags {
   lassign $lag buffer net lag_net registers
-  set latest 0.0
-  foreach inst $registers {
-    set latest [expr { max($latest, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]) }]
-  }
-  if { $latest > $::env(SRAM_LAUNCH_LATEST_PS) } {
+  if { [latest_arrival $registers] > $lag_limit } {
     foreach inst $registers {
       set iterm [$inst findITerm CLK]
       $iterm disconnect
@@ -301,8 +327,8 @@ foreach lag $lags {
 if { [llength $lags] > 0 } {
   estimate_parasitics -placement
 }
-utl::info FLW 977 [format "Launching registers of the banks lagged on %d of %d leaf nets" \
-  $lag_kept [llength $lags]]
+utl::info FLW 977 [format "Launching registers of the banks lagged on %d of %d leaf nets, below %.1f ps" \
+  $lag_kept [llength $lags] $lag_limit]
 
 repair_timing_helper -setup
 
