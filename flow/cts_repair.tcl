@@ -300,8 +300,17 @@ foreach entry $::env(SRAM_LAUNCH_LAG) {
   }
   dict for { net registers } $by_net {
     set number [llength $lags]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [ord::dbu_to_microns [expr { $sum_x / [llength $registers] }]] \
+                       [ord::dbu_to_microns [expr { $sum_y / [llength $registers] }]]]
     insert_buffer -buffer_cell $cell -load_pins [lmap inst $registers { get_pins [$inst getName]/CLK }] \
-      -buffer_name clock_lag_$number -net_name clock_lag_net_$number
+      -location $location -buffer_name clock_lag_$number -net_name clock_lag_net_$number
     set lag_net [[[lindex $registers 0] findITerm CLK] getNet]
     $lag_net setSigType CLOCK
     lappend lags [list [[$lag_net getFirstOutput] getInst] [$block findNet $net] $lag_net $registers]
@@ -312,7 +321,9 @@ estimate_parasitics -placement
 set lag_kept 0
 foreach lag $lags {
   lassign $lag buffer net lag_net registers
-  if { [latest_arrival $registers] > $lag_limit } {
+  set latest [latest_arrival $registers]
+  utl::info FLW 976 [format "%s: %d registers, latest %.1f ps" [$net getName] [llength $registers] $latest]
+  if { $latest > $lag_limit } {
     foreach inst $registers {
       set iterm [$inst findITerm CLK]
       $iterm disconnect
