@@ -160,8 +160,10 @@ export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_
 # so a lag that lifts its leaf past the latest of the other flip-flops, less
 # SRAM_LAUNCH_MARGIN_PS, is taken out. A fixed limit of 246 ps took out
 # every lag in route-r21g, because the tree step's late arrivals at SS lie
-# above the routed means.
-export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx8_ASAP7_75t_SL
+# above the routed means. A BUFx8 lagged a leaf by about 20 ps in the tree
+# step's estimate, so that only 6 of 46 lags stayed (route-r21h and
+# route-r21i), and the lag is a BUFx16f.
+export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx16f_ASAP7_75t_SL
 export SRAM_LAUNCH_MARGIN_PS  = 2
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
