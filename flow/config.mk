@@ -91,9 +91,13 @@ export GATE_SPLIT_FLOPS       = 8
 # steps. The reach of 20 um is counted to a group's farthest cell, about
 # 1.6 um from the group's centre, a group can stand about 1 um off its
 # anchor, and registers still move some 2 um after global placement, so
-# pitch and cover are 16 um.
+# pitch and cover are 16 um. The setup repair after placement moved 17 of
+# 7,116 registers by more than 2 um and one by 13 um, out of reach, in the
+# layouts route-r21a to route-r21j, so a lattice point stays unless each of
+# its registers has another group within 2 um (SPARE_MOVE_UM of 14).
 export SPARE_LATTICE_UM       = 16
 export SPARE_COVER_UM         = 16
+export SPARE_MOVE_UM          = 14
 export SPARE_SEARCH_UM        = 3
 
 export SCAN_CHAINS            = 16

@@ -329,14 +329,22 @@ proc plan { anchors cover } {
     }
   }
 
-  set near_counts [lrepeat [llength $::flops] 0]
+  # A lattice point is dropped only if every register that it covers has
+  # another group within the cover less SPARE_MOVE_UM, because the setup
+  # repair after placement moves a few registers by up to 15 um.
+  set firm_cover  [expr { $cover - [um $::env(SPARE_MOVE_UM)] }]
+  set firm_counts [lrepeat [llength $::flops] 0]
   set covered_by  [lrepeat [llength $anchors] {}]
+  set firm_by     [lrepeat [llength $anchors] {}]
   for { set index 0 } { $index < [llength $::flops] } { incr index } {
     set flop [lindex $::flops $index]
     for { set anchor 0 } { $anchor < [llength $anchors] } { incr anchor } {
       if { [covers [lindex $anchors $anchor] $flop $cover] } {
-        lset near_counts $index [expr { [lindex $near_counts $index] + 1 }]
         lset covered_by $anchor [concat [lindex $covered_by $anchor] $index]
+      }
+      if { [covers [lindex $anchors $anchor] $flop $firm_cover] } {
+        lset firm_counts $index [expr { [lindex $firm_counts $index] + 1 }]
+        lset firm_by $anchor [concat [lindex $firm_by $anchor] $index]
       }
     }
   }
@@ -347,14 +355,15 @@ proc plan { anchors cover } {
     }
     set needed 0
     foreach index [lindex $covered_by $anchor] {
-      if { [lindex $near_counts $index] < 2 } {
+      set others [expr { [lindex $firm_counts $index] - ($index in [lindex $firm_by $anchor]) }]
+      if { $others < 1 } {
         set needed 1
         break
       }
     }
     if { !$needed } {
-      foreach index [lindex $covered_by $anchor] {
-        lset near_counts $index [expr { [lindex $near_counts $index] - 1 }]
+      foreach index [lindex $firm_by $anchor] {
+        lset firm_counts $index [expr { [lindex $firm_counts $index] - 1 }]
       }
       lappend dropped $anchor
     }
