@@ -168,7 +168,9 @@ export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_
 # step's estimate, so that only 6 of 46 lags stayed (route-r21h and
 # route-r21i), and the lag is a BUFx16f.
 export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx16f_ASAP7_75t_SL
-export SRAM_LAUNCH_MARGIN_PS  = 2
+# With 2 ps, 8 of 43 lags stayed in route-r21k and bank 6 came 0.1 ps short
+# of its lead.
+export SRAM_LAUNCH_MARGIN_PS  = 1
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export CLOCK_TRUNK_START_UM   = 2
