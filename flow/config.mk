@@ -212,6 +212,14 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl
 # Slew and capacitance margin of the repair on extracted wires, in percent
 export ROUTE_SLEW_MARGIN      = 30
 
+# SLVT cells of ample slack go back to LVT after the repairs (vt_recover.tcl):
+# the share goal in percent of the logic cells, under the specification's
+# 32 %, the least setup slack at SS of a cell that may be swapped, and the
+# slack in ps under which a path's swapped cells return to SLVT.
+export VT_RECOVER_SHARE       = 30
+export VT_RECOVER_SLACK_PS    = 100
+export VT_RECOVER_FLOOR_PS    = 60
+
 # ------------------------------------------------------------------------------
 # Clock power
 # ------------------------------------------------------------------------------

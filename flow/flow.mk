@@ -173,9 +173,11 @@ layout-route: layout-cts
 	  -- $(ORFS) do-5_1_grt
 	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Global route,Detailed route" \
 	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
-	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_ROOT)/tools/layout.mk \
+	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/vt_recover.tcl \
+	     $(FLOW_ROOT)/tools/layout.mk \
 	  -- bash -c '$(ORFS) do-5_2_route && \
-	       $(call run_corner,5_2_route,$(FLOW_DIR)/route_eco.tcl,5_2_route_eco,fast)'
+	       $(call run_corner,5_2_route,$(FLOW_DIR)/route_eco.tcl,5_2_route_eco,fast) && \
+	       $(call run_corner,5_2_route,$(FLOW_DIR)/vt_recover.tcl,5_2_route_vt,slow)'
 	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/5_2_route.odb \
 	  -- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
