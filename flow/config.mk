@@ -209,6 +209,11 @@ export ROUTE_HOLD_MARGIN      = 5
 
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl
 
+# Hold slack of the scripted repair at FF alone on the routed block, in ps.
+# On route-r21m sign-off read 3.5 ps at FF where this flow read 5.1 ps (a
+# scan link into a spare flip-flop), under release 2.0's +3.8 ps.
+export ROUTE_ECO_HOLD_MARGIN  = 7
+
 # Slew and capacitance margin of the repair on extracted wires, in percent
 export ROUTE_SLEW_MARGIN      = 30
 

@@ -8,7 +8,7 @@
 # ps from the FF mean that the sign-off timing takes, one corner at a time.
 # After the repair on extracted wires, 59 input ports then missed hold by up
 # to 2.1 ps at FF alone. This step repairs hold again with the fast corner
-# alone, and routes the changed nets.
+# alone, to ROUTE_ECO_HOLD_MARGIN, and routes the changed nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,6 +17,7 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FLOW_DIR)/timing_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/hold_repair.tcl
+set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_ECO_HOLD_MARGIN)
 
 proc report_hold { label } {
   foreach scene [get_scenes] {
