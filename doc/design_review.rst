@@ -753,3 +753,17 @@ release 2.0.
        configuration, and the first passing run of release 2.1 is recorded
        with the record option.
      - The sign-off goals and record checks.
+
+Results on the layout of release 2.1 (route-r21m, sign-off run
+signoff-r21c; *Release 2.1: gated macro clocks*, sections 5 to 7): G1, A + 1
+and A + 2 close at +57.1 and +49.1 ps and no macro pin comes later at FF
+than in release 2.0; G2, every macro's lead at FF is at least release
+2.0's, by 1.1 to 9.3 ps, and the SRAM class took 17 hold cells of its 100;
+G3 and H3, the gate check passes on the workload and fails on its fault
+case, and both testbench fault cases fail in 4 of 4 runs; H1 and H2, the
+flow's macro gate check passed at the tree and route steps; H4, the reset
+check passes and fails on its fault case; H5, the sign-off power is 74.99
+mW against the goal of 82.6 mW, recorded; G5, the goal was met at the
+first layout that closed, so no pending row was needed. Hold at FF reads
++3.5 ps on route-r21m, 0.3 ps under release 2.0's +3.8 ps, which the
+change was not to spend; that item is open.

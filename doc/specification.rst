@@ -790,14 +790,20 @@ release 2.0 are those of the lanes, the parameter-write collection and the
 quad fetch path. The position table's group and entry gates of release 1.x
 retired with its flip-flops.
 
-Each of the twelve macros takes its clock from a tap of two inverters, fed
-from the net one buffer below the root on the way to its nearest leaf, so
-that the macros are clocked ahead of the registers that launch into their
-inputs, which need about 50 ps of hold at every corner. The tree has three
-levels below the root, so a tap deeper in it came as late as the leaves.
-With one buffer at the pin the long tap wires took the skew over all sinks
-to 81 ps, and with the first buffer beside the tree the 256x256 macro came
-too late.
+Each of the twelve macros takes its clock from a tap of its own, whose last
+stage is the macro's clock gate (an ICGx8DC beside the macro pin) and whose
+one or two buffers stand beside the tree, so that the macros are clocked
+ahead of the registers that launch into their inputs, which need about 50
+ps of hold at every corner. The taps of the record macros and of banks 0, 3
+and 4 start at the trunk net ahead of the root buffer, the others at the
+root, and the buffers of each group are chosen for its arrival. Release 2.0
+fed taps of two inverters from the net one buffer below the root; with the
+gate in them they came about 32 ps late. The registers that launch only
+into a bank (its address, data, enable and write registers) take their
+clock through one BUFx16f on each leaf net, except where that leaf would
+come within 1 ps of the latest sink of the block, because the tree clocks them up to 8
+ps earlier than release 2.0's did and a bank clocked early enough to lead
+them by its lead of release 2.0 would widen the skew over all sinks.
 
 In release 2.1 each macro's gate is a stage of its tap, placed and sized
 by the flow and never cloned, and the gate's enable is timed as a clock
@@ -818,26 +824,29 @@ The limits are 350 ps of insertion delay on ``clk_core``, 420 ps on
 least 20 ps below its limit at SS on the project's own clock report, because
 the sign-off extraction can read a few picoseconds more than the flow's own
 and the GPU's spine is balanced to the block's figure. Release 1.1 and 1.2
-also held the latest sink at SS to 330 ps. The routed block of release 2.0
-(run route-r20a) gives the figures below (project clock report, mean of
-early and late arrival).
+also held the latest sink at SS to 330 ps. The routed block of release 2.1
+(run route-r21m) gives the figures below beside release 2.0's (run
+route-r20a), from the project clock report as the mean of early and late
+arrival.
 
-======================================  ==========  ==========
-Figure                                  SS          FF
-======================================  ==========  ==========
-``clk_core`` insertion, latest sink     252.7 ps    171.0 ps
-``clk_core`` registers, earliest        226.2 ps    153.3 ps
-``clk_core`` macro clock pins           182.3 to    123.4 to
-                                        196.4 ps    135.7 ps
-``clk_core`` skew, all sinks            70.4 ps     47.6 ps
-``clk_core`` skew, registers            23.7 ps     17.7 ps
-``clk_axi`` insertion, latest sink      223.1 ps    147.2 ps
-``clk_axi`` skew                        2.3 ps      2.5 ps
-======================================  ==========  ==========
+======================================  ==========  ==========  ==========  ==========
+Figure                                  2.1 SS      2.1 FF      2.0 SS      2.0 FF
+======================================  ==========  ==========  ==========  ==========
+``clk_core`` insertion, latest sink     245.5 ps    170.3 ps    252.7 ps    171.0 ps
+``clk_core`` registers, earliest        215.2 ps    146.4 ps    226.2 ps    153.3 ps
+``clk_core`` macro clock pins           175.7 to    118.9 to    182.3 to    123.4 to
+                                        187.4 ps    126.4 ps    196.4 ps    135.7 ps
+``clk_core`` skew, all sinks            69.9 ps     51.4 ps     70.4 ps     47.6 ps
+``clk_core`` skew, registers            28.5 ps     23.8 ps     23.7 ps     17.7 ps
+``clk_axi`` insertion, latest sink      234.1 ps    156.8 ps    223.1 ps    147.2 ps
+``clk_axi`` skew                        7.4 ps      5.1 ps      2.3 ps      2.5 ps
+======================================  ==========  ==========  ==========  ==========
 
-The latest sink at SS lies 97.3 ps inside its limit. Release 1.2 read
+The latest sink at SS lies 104.5 ps inside its limit. Release 1.2 read
 318.9 ps, with 73.5 ps of skew over all sinks (run route-r12k), since the
-flip-flop table and its gates spanned a die a third larger.
+flip-flop table and its gates spanned a die a third larger. Each macro's
+arrival and lead beside release 2.0's are given in the record of the
+change (*Release 2.1: gated macro clocks*, section 5).
 
 12.6 Power grid
 ---------------
@@ -1104,4 +1113,8 @@ expected to draw about 76 mW, and its goal is at most 82.6 mW, release
 The saving is an estimate on the kit's macro model. A compiled SRAM that
 stops its own clock in cycles without an access would draw less than this
 model when idle, and would gain less from the gate.
+
+On the layout of release 2.1 (run route-r21m, sign-off run signoff-r21c)
+the block draws 74.99 mW, of which the macros take 48.89 mW (15.47 mW less
+than in release 2.0) and the clock tree 5.38 mW with the twelve gates.
 

@@ -682,3 +682,38 @@ runs fail; without facing: 4 of 4). The release bars left nothing open, and
 49ffd913088b FF) equal those of route-r20a and signoff-r20b; the GDS
 differs in its dates only, as in earlier releases. Commits after 080fb57
 change documents and records only.
+
+15 Release 2.1
+==============
+
+Release 2.1 gates the twelve macro clocks (``release21.rst``). The power
+goal of 82.6 mW stands in ``signoff/attribute_setup.toml``.
+
+signoff-r21a (layout route-r21j, commit d5a39fd) ended SIGNOFF PASS at
+75.57 mW, and ``make signoff-own`` failed at the spare check: one lane
+register lay 23.9 um from the farthest cell of its nearest group.
+signoff-r21b (route-r21l, commit 23b940d) ended SIGNOFF PASS, and
+``make signoff-own`` failed at the SLVT share, 33.4 % of the logic cells.
+
+signoff-r21c (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on
+route-r21m, commit 6838344, after ``make views-update``) ended SIGNOFF PASS
+with every project check of ``make signoff-own`` passing, and its figures
+became the baseline in ``signoff.csv``:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  power        3 of 3 items passed, 769 s
+   figures: ... synth_cells=39502 die_area_um2=33035 core_area_um2=31388
+     cell_area_um2=6863.9 wire_length_um=4.2012e+05 power_mw=74.995
+     setup_slack_ns=0.045487 hold_slack_ns=0.003516 timed_endpoints=39532 ...
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+   PASS spare-check: 89 groups, every register within 20.0 um of each cell
+     of a group with a spare flop on its clock
+   slvt_share   30.0 %  (limit 32 %)
+   PASS reset-check: 310 cycles, 8038 checks, 0 errors
+   PASS gate-check: 12 macros, every clock edge on an enabled cycle
+
+Its hold at FF, +3.5 ps on a scan link into a spare flip-flop, lies 0.3 ps
+under release 2.0's +3.8 ps.

@@ -87,4 +87,23 @@ signoff-r20a       fd697ba         sign-off, structure and record failed   +30.8
 signoff-r20b       b21d53b         SIGNOFF PASS, baseline recorded         +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
 ci-14              d2d20f2         CI passed                               -            -         -          -           -    -           signoff.rst
 release-2.0        080fb57         SIGNOFF PASS, release bars, lock        +30.8        0         +3.8 (FF)  -           0    6,955.0     signoff.rst
+gate-measure       f0c69fc         gate check, measuring mode              -            -         -          -           -    -           release21.rst
+func-r21           68d6f64         testbench, coverage, mutants            -            -         -          -           -    -           release21.rst
+route-r21a         2931071         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21b         561d6d8         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21c         c962a33         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21d         3c2679b         GDS, skew missed                        -            -         -          -           -    -           release21.rst
+route-r21e         0646027         GDS                                     -            -         -          -           -    -           release21.rst
+route-r21f         8e6a657         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21g         1521fc8         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21h         f4e8ddc         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21i         99c5a83         GDS, macro lead or skew missed          -            -         -          -           -    -           release21.rst
+route-r21j         d5a39fd         GDS                                     -            -         -          -           -    -           release21.rst
+route-r21k         3c63775         GDS, bank 6 lead 0.1 ps short           -            -         -          -           -    -           release21.rst
+signoff-r21a       d5a39fd         SIGNOFF PASS, spare check failed        -            -         -          -           -    -           release21.rst
+route-r21l         23b940d         GDS                                     +35.3        0         +5.1 (FF)  -           -    -           release21.rst
+signoff-r21b       23b940d         SIGNOFF PASS, SLVT check failed         -            -         -          -           -    -           release21.rst
+route-r21m         6838344         GDS                                     +35.3        0         +5.1 (FF)  -           -    -           release21.rst
+signoff-r21c       6838344         SIGNOFF PASS, hold FF under 2.0's       +45.5        0         +3.5 (FF)  -           0    6,863.9     release21.rst
+route-r21n         f4240a6         GDS                                     +35.3        0         +7.1 (FF)  -           -    -           release21.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
