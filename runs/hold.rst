@@ -571,30 +571,29 @@ as one.
 9.1 Result
 ----------
 
-The hold cells of route-r21m (the layout of release 2.1, with the hold
-cells of route-r21l, which it only changes in Vt) are given below by
+The hold cells of route-r21n, the layout of release 2.1, are given below by
 class against the budget (``6_final_hold_cells.rpt``), beside route-r20a.
 
 ==============================  ======  ======  ======
-Hold cells                      Budget  r21m    r20a
+Hold cells                      Budget  r21n    r20a
 ==============================  ======  ======  ======
 scan input, one leaf            10      1       1
-scan input, two branches        60      21      48
+scan input, two branches        60      27      48
 scan input, other               65      62      56
-data inputs                     380     187     348
+data inputs                     380     190     348
 SRAM inputs, banks              50      14      30 (all
 SRAM inputs, position macros    25      0       groups)
-SRAM inputs, record macros      25      3
+SRAM inputs, record macros      25      8
 on no traced wire               250     196     183
-all                             865     484     666
-share of standard cells         1.8%    1.01%   1.36%
+all                             865     498     666
+share of standard cells         1.8%    1.04%   1.36%
 ==============================  ======  ======  ======
 
 Every class is within its budget, and every macro leads its launching
 registers at FF by at least its lead of release 2.0 (*Release 2.1: gated
-macro clocks*, section 5). The data-input class fell from 348 to 187
+macro clocks*, section 5). The data-input class fell from 348 to 190
 cells. The banks' launching registers, which now take a lag on 11 of their
 43 leaf nets, are part of it, but the fall was not traced register by
 register. The hold cells of the layouts before route-r21l ranged from 484
 to 858 (same record, section 4), most of it in the data-input and untraced
-classes.
+classes; route-r21n's repair at FF to 7 ps added 14 to route-r21m's 484.

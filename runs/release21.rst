@@ -30,18 +30,18 @@ the rest milliwatts.
 Macro              Read  Write  Idle  Enabled  Clock  Other  Fixed  Total  Saving
                                                pin    pins
 =================  ====  =====  ====  =======  =====  =====  =====  =====  ======
-bank 0             1170  392    1260  55.3%    2.852  0.152  2.0 259.6   135.7
-bank 1             1170  392    1260  55.3%    2.852  0.148  2.0 342.3   109.1
-bank 2             1170  392    1260  55.3%    2.852  0.158  2.0 455.4   101.9
-bank 3             1170  392    1260  55.3%    2.852  0.172  2.0 462.2   100.3
-bank 4             1170  392    1260  55.3%    2.852  0.151  2.0 241.9   166.1
-bank 5             1170  392    1260  55.3%    2.852  0.149  2.0 328.0   114.3
-bank 6             1170  392    1260  55.3%    2.852  0.171  2.0 439.8   111.2
-bank 7             1170  392    1260  55.3%    2.852  0.194  2.0 446.5   110.0
-position 0         1170  392    1260  55.3%    2.852  0.187  2.0 249.3   149.6
-position 1         1170  392    1260  55.3%    2.852  0.200  2.0 261.3   143.1
-record, 256x256    1161  390    1271  54.9%    2.852  0.299  6.0 233.8   160.3
-record, 256x64     1161  390    1271  54.9%    2.852  0.148  2.0 235.0   158.8
+bank 0             1170  392    1260  55.3%    2.852  0.152  2.0    5.004  1.275
+bank 1             1170  392    1260  55.3%    2.852  0.148  2.0    5.000  1.275
+bank 2             1170  392    1260  55.3%    2.852  0.158  2.0    5.010  1.275
+bank 3             1170  392    1260  55.3%    2.852  0.172  2.0    5.024  1.275
+bank 4             1170  392    1260  55.3%    2.852  0.151  2.0    5.003  1.275
+bank 5             1170  392    1260  55.3%    2.852  0.149  2.0    5.001  1.275
+bank 6             1170  392    1260  55.3%    2.852  0.171  2.0    5.024  1.275
+bank 7             1170  392    1260  55.3%    2.852  0.194  2.0    5.046  1.275
+position 0         1170  392    1260  55.3%    2.852  0.187  2.0    5.039  1.275
+position 1         1170  392    1260  55.3%    2.852  0.200  2.0    5.052  1.275
+record, 256x256    1161  390    1271  54.9%    2.852  0.299  6.0    9.151  1.286
+record, 256x64     1161  390    1271  54.9%    2.852  0.148  2.0    5.001  1.286
 all twelve                                     34.23  2.13   28.0   64.36  15.32
 =================  ====  =====  ====  =======  =====  =====  =====  =====  ======
 
@@ -212,12 +212,14 @@ What each run changed and showed:
   flow read at +5.1 ps or more.
 - route-r21n lets the scripted hold repair at FF alone aim at 7 ps in place
   of 5 ps. It added 14 hold cells (498), the flow reads +7.1 ps at FF, and
-  every clock figure equals route-r21m's.
+  every clock figure equals route-r21m's. Its sign-off run (signoff-r21d)
+  ended SIGNOFF PASS at 75.00 mW with hold at FF +5.2 ps. It is the layout
+  of release 2.1.
 
 5 Macro clocks
 ==============
 
-The macro clock pins of route-r21m (equal to route-r21l's) are given below beside those of release
+The macro clock pins of route-r21n (equal to route-r21l's and route-r21m's) are given below beside those of release
 2.0 (route-r20a), as the mean of early and late arrival in ps. The lead is
 the mean arrival of the registers that launch into the macro less the
 macro's own. Enable setup is the slack of the gate's clock gating check at
@@ -302,8 +304,8 @@ miter was run once to settle the question and is not kept as a check.
 7 Before and after
 ==================
 
-Release 2.1's figures come from route-r21m and its sign-off run
-signoff-r21c (``make signoff`` with ``--record``, commit 6838344), release
+Release 2.1's figures come from route-r21n and its sign-off run
+signoff-r21d (``make signoff`` with ``--record``, commit f4240a6), release
 2.0's from route-r20a and signoff-r20b, release 1.3's from route-r12k and
 signoff-r12k (*Release 2.0: the position table in SRAM*, section 6). Power
 is the sign-off command's figure at TT under the sign-off workload, with
@@ -312,18 +314,18 @@ the specification's fixed macro power.
 =====================================  ============  ============  ============
 Figure                                 1.3           2.0           2.1
 =====================================  ============  ============  ============
-block power (mW)                       82.57         91.03         74.99
+block power (mW)                       82.57         91.03         75.00
   clock tree                           5.29          5.23          5.38
   sequential                           11.02         9.85          9.66
   combinational                        12.02         11.60         11.06
   macros                               54.25         64.36         48.89
 synthesized cells                      70,890        40,143        39,502
-routed standard cells                  95,243        49,016        47,914
-cell area, routed (um2)                18,164.3      6,955.0       6,863.9
+routed standard cells                  95,243        49,016        47,928
+cell area, routed (um2)                18,164.3      6,955.0       6,865.0
 die area (um2)                         47,703.4      33,034.8      33,034.8
 setup at SS, sign-off (ps)             +31.1         +30.8         +45.5
-hold at FF, sign-off (ps)              +4.9          +3.8          +3.5
-hold cells                             1,709 (1.8%)  666 (1.36%)   484 (1.01%)
+hold at FF, sign-off (ps)              +4.9          +3.8          +5.2
+hold cells                             1,709 (1.8%)  666 (1.36%)   498 (1.04%)
 clk_core latest sink, SS (ps)          318.9         252.7         245.5
 clk_axi latest sink, SS (ps)           -             223.1         234.1
 skew, all sinks / registers, SS (ps)   73.5 / 41.0   70.4 / 23.7   69.9 / 28.5
@@ -333,9 +335,9 @@ SLVT share of routed cells             26.3%         27.7%         30.0%
 setup stages                           13 of 13      12 of 12      12 of 12
 =====================================  ============  ============  ============
 
-The hold cells of route-r21m by class are in *Hold repair*, section 9.1.
+The hold cells of route-r21n by class are in *Hold repair*, section 9.1.
 The per-macro power is below, in mW with the fixed part included (2.0 from
-section 1, 2.1 from ``power/instances.tsv`` of signoff-r21c). Each gate
+section 1, 2.1 from ``power/instances.tsv`` of signoff-r21d). Each gate
 takes 0.012 mW, 0.14 mW for the twelve, inside the clock tree's figure.
 
 =================  =====  =====
@@ -357,16 +359,16 @@ all twelve         64.36  48.89
 =================  =====  =====
 
 The macros gained 15.47 mW, close to the 15.32 mW that section 1
-expected, and the block draws 16.04 mW less than release 2.0 and 7.58 mW
+expected, and the block draws 16.04 mW less than release 2.0 and 7.57 mW
 less than release 1.3. The cell parts fell by 0.7 mW with the SLVT cells
 swapped to LVT and the fewer hold cells; the clock tree rose by 0.15 mW,
 about the twelve gates' own power.
 
-Hold at FF reads +3.5 ps at sign-off, 0.3 ps under release 2.0's +3.8 ps,
-on the scan link from ``u_param_buffer.g_bank[1].bank_wdata[31]`` to a spare
-flip-flop's scan input, which the flow read at +5.1 ps or more. The margin of
-release 2.0 is therefore spent by 0.3 ps on this layout, and is open. The
-skew over all sinks, 69.9 ps, is within release 2.0's 70.4 ps.
+Hold at FF reads +5.2 ps at sign-off on route-r21n, 1.4 ps over release
+2.0's +3.8 ps, on the write data of the 256x256 record macro. On route-r21m
+it read +3.5 ps, on a scan link into a spare flip-flop that the flow read
+at +5.1 ps or more, which the repair at FF aimed at 7 ps mended. The skew
+over all sinks, 69.9 ps, is within release 2.0's 70.4 ps.
 
 8 Not checked
 =============
@@ -381,6 +383,6 @@ skew over all sinks, 69.9 ps, is within release 2.0's 70.4 ps.
   macro clock report read again.
 - The miter that showed survivor 110 not equivalent was run once and is not
   kept as a check.
-- The fall of the data-input hold class from 348 to 187 cells was not
+- The fall of the data-input hold class from 348 to 190 cells was not
   traced register by register, and 196 hold cells lie on no traced wire.
 - The integration at the GPU top with the new views has not been built.
