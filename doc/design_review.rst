@@ -764,6 +764,6 @@ case, and both testbench fault cases fail in 4 of 4 runs; H1 and H2, the
 flow's macro gate check passed at the tree and route steps; H4, the reset
 check passes and fails on its fault case; H5, the sign-off power is 74.99
 mW against the goal of 82.6 mW, recorded; G5, the goal was met at the
-first layout that closed, so no pending row was needed. Hold at FF reads
-+3.5 ps on route-r21m, 0.3 ps under release 2.0's +3.8 ps, which the
-change was not to spend; that item is open.
+first layout that closed, so no pending row was needed. Hold at FF read
++3.5 ps on route-r21m, 0.3 ps under release 2.0's +3.8 ps; with the repair
+at FF aimed at 7 ps, route-r21n (signoff-r21d) reads +5.2 ps.

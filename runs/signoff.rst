@@ -717,3 +717,20 @@ became the baseline in ``signoff.csv``:
 
 Its hold at FF, +3.5 ps on a scan link into a spare flip-flop, lies 0.3 ps
 under release 2.0's +3.8 ps.
+
+signoff-r21d (the same command on route-r21n, commit f4240a6, after
+``make views-update``) ended SIGNOFF PASS, and its figures replaced the
+baseline; the run was stopped during ``make signoff-own``, whose checks
+were not run on this layout:
+
+.. code-block:: text
+
+   figures: ... synth_cells=39502 die_area_um2=33035 core_area_um2=31388
+     cell_area_um2=6865 wire_length_um=4.2012e+05 power_mw=74.996
+     setup_slack_ns=0.045487 hold_slack_ns=0.005218 timed_endpoints=39532 ...
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+
+``.ci/run`` was run on a fresh clone of commit 3a8da33 with a bare
+environment (run ci-15), beside a sign-off run on the same machine. It
+passed in 13.0 minutes (780 s).

@@ -106,4 +106,6 @@ signoff-r21b       23b940d         SIGNOFF PASS, SLVT check failed         -    
 route-r21m         6838344         GDS                                     +35.3        0         +5.1 (FF)  -           -    -           release21.rst
 signoff-r21c       6838344         SIGNOFF PASS, hold FF under 2.0's       +45.5        0         +3.5 (FF)  -           0    6,863.9     release21.rst
 route-r21n         f4240a6         GDS                                     +35.3        0         +7.1 (FF)  -           -    -           release21.rst
+ci-15              3a8da33         CI passed                               -            -         -          -           -    -           signoff.rst
+signoff-r21d       f4240a6         SIGNOFF PASS, baseline recorded         +45.5        0         +5.2 (FF)  -           0    6,865.0     signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

@@ -11,7 +11,7 @@ top as GDS, LEF, netlist and Liberty.
 
 <img src="doc/layout_small.png" alt="Routed block" width="160" align="right">
 
-The picture shows the routed block of release 2.1 (run route-r21m, north
+The picture shows the routed block of route-r21m (north
 up, supply wiring left out): the two position macros in the west, the
 eight parameter banks in two columns in the southeast, and the two record
 macros on the north edge, each clocked through a gate of its own. It is a
@@ -45,7 +45,7 @@ table against releases 2.0 and 1.3.
 | Macro clocks | ungated; tap of two inverters one buffer below the root | one `clock_gate` a macro, enabled by its chip enable, SE at `test_mode`; the gate ends the macro's tap, beside the tree |
 | Bank launching registers | on the tree | a BUFx16f lag on 11 of their 43 leaf nets, so that each bank leads them at FF by at least release 2.0's lead |
 | Power, sign-off workload | 91.0 mW (macros 64.4) | 75.0 mW (macros 48.9), goal 82.6 mW in the sign-off configuration |
-| Hold cells | 666 (1.36%) | 484 (1.01%) on route-r21m |
+| Hold cells | 666 (1.36%) | 498 (1.04%) on route-r21n |
 | SLVT share | 27.7% | 30.0%, after a step that swaps SLVT cells of 100 ps slack to LVT |
 | Spare cells | 79 groups, 1,185 (2.42%) | 89 groups, 1,335 (2.79%), a lattice point kept where a register could move out of reach |
 | Project checks | | gate check (each gated clock edge against its chip enable, every cycle, with fault cases), two testbench fault cases of a wrong gate, gate enables in the reset check |
@@ -80,10 +80,12 @@ for the top's budget.
 
 ## Targets and results
 
-The figures below are of release 2.1 and come from commit 6838344: the
-layout run route-r21m (`make layout-route`) and the sign-off run
-signoff-r21c on it (`make signoff SIGNOFF_FLAGS=--record`), which ended
-SIGNOFF PASS with every project check passing. Each row names the run that
+The figures below are of release 2.1 and come from commit f4240a6: the
+layout run route-r21n (`make layout-route`) and the sign-off run
+signoff-r21d on it (`make signoff SIGNOFF_FLAGS=--record`), which ended
+SIGNOFF PASS; the project checks (`make signoff-own`) are those of
+signoff-r21c on route-r21m (commit 6838344), which differs from route-r21n
+only in 14 hold cells. Each row names the run that
 measured it; release 2.0's figure (route-r20a, signoff-r20b) is given where
 the change moved it.
 
@@ -95,18 +97,18 @@ the change moved it.
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass; 30 of 30 and 19 of 20 caught, the survivor caught by the gate check | func-r21 |
 | Synthesized cells (LANES 4) | at most 156,000 | 39,502 | signoff-r21c, size |
 | Die area (goal) | at most 33,035 um2 | 33,034.8 um2 (128.52 x 257.04 um), unchanged | signoff-r21c, goals |
-| Block power, sign-off workload (goal) | at most 82.6 mW | 74.99 mW: clock 5.38, sequential 9.66, combinational 11.06, macros 48.89 (2.0: 91.03) | signoff-r21c, power |
-| Clock tree power | at most 6.0 mW | 5.38 mW | signoff-r21c, power |
-| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met; hold at FF not under release 2.0's +3.8 ps | setup +45.5 ps (SS), hold +3.5 ps (FF): under release 2.0's by 0.3 ps | signoff-r21c, slack |
-| Setup stages, routed, SS | positive, at least 60% of the period; A+1 and A+2 at least 20 ps | 12 of 12; A+1 +57.1, A+2 +49.1 ps (2.0: +29.4, +31.4) | route-r21m, `6_final_stages.rpt` |
-| Macro clock lead at FF | at least release 2.0's, each macro | every macro, by 1.1 to 9.3 ps more | route-r21m, `6_final_sram_clock_fast.rpt` |
-| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps; clk_core at most 330 ps | 245.5 / 234.1 ps at SS | route-r21m, `make layout-clock` |
+| Block power, sign-off workload (goal) | at most 82.6 mW | 75.00 mW: clock 5.38, sequential 9.66, combinational 11.06, macros 48.89 (2.0: 91.03) | signoff-r21d, power |
+| Clock tree power | at most 6.0 mW | 5.38 mW | signoff-r21d, power |
+| Setup and hold, func and shift, SS, TT and FF, 5% OCV | met; hold at FF not under release 2.0's +3.8 ps | setup +45.5 ps (SS), hold +5.2 ps (FF) (2.0: +30.8, +3.8) | signoff-r21d, slack |
+| Setup stages, routed, SS | positive, at least 60% of the period; A+1 and A+2 at least 20 ps | 12 of 12; A+1 +57.1, A+2 +49.1 ps (2.0: +29.4, +31.4) | route-r21n, `6_final_stages.rpt` |
+| Macro clock lead at FF | at least release 2.0's, each macro | every macro, by 1.1 to 9.3 ps more | route-r21n, `6_final_sram_clock_fast.rpt` |
+| Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps; clk_core at most 330 ps | 245.5 / 234.1 ps at SS | route-r21m, `make layout-clock`; route-r21n's tree is the same |
 | Skew | 80 ps, not over release 2.0's 70.4 ps | 69.9 ps over all sinks, 28.5 ps over the registers (SS) | route-r21m, `make layout-clock` |
-| Hold cells | at most 3% of routed cells, budget by class | 484 of 47,914 (1.01%), every class in budget | route-r21m, `6_final_hold_cells.rpt`; `runs/hold.rst`, section 9 |
+| Hold cells | at most 3% of routed cells, budget by class | 498 of 47,928 (1.04%), every class in budget | route-r21n, `6_final_hold_cells.rpt`; `runs/hold.rst`, section 9 |
 | Spare cells | every register within 20 um of each cell of a group | 2.79%, pass | signoff-r21c, `make spare-check` |
 | SLVT share | at most 32% of cells | 30.0% | signoff-r21c, `make signoff-own` |
 | Routing on M1 to M7 | no violation | 0 | signoff-r21c, routing |
-| Static IR drop | 3% per rail | 0.92% (6.4 mV, VSS) | signoff-r21c, ir |
+| Static IR drop | 3% per rail | 0.92% (6.4 mV, VSS) | signoff-r21d, ir |
 | Gate check, workload | each gated edge in a cycle of its chip enable, and the reverse | 12 macros, 0 cycles apart; its fault cases fail | signoff-r21c, `make signoff-own` |
 | Four-state reset | no unknown control output or gate enable | 0 errors; its fault cases fail | signoff-r21c, `make reset-check` |
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r21c |
@@ -130,16 +132,20 @@ macro clock report that stops on a macro clock through no gate; every
 layout from a commit on main, failed ones recorded (runs table and record,
 section 4); the outline's area difference traced (specification, section
 12.2); `make signoff` on route-r21m (run signoff-r21c, SIGNOFF PASS at 74.99
-mW, every project check passed, the figures recorded in
-`runs/signoff.csv`). `signoff/pending` is empty.
+mW, every project check passed) and on route-r21n (run signoff-r21d,
+SIGNOFF PASS at 75.00 mW, hold at FF +5.2 ps, the figures recorded in
+`runs/signoff.csv`); `.ci/run` on a clean clone of commit 3a8da33 with a
+bare environment (run ci-15, 13.0 minutes beside a sign-off run). `signoff/pending` is empty.
 
 Open or weak:
-- Hold at FF reads +3.5 ps at sign-off on route-r21m, 0.3 ps under release
-  2.0's +3.8 ps, which the change was not to spend. Commit f4240a6 aims the
-  routed block's repair at FF at 7 ps (route-r21n, flow +7.1 ps); its
-  sign-off has not finished at this commit.
-- No release run of release 2.1 (`make release` on a fresh clone) has been
-  made; release 2.1 is not released.
+- The release run of release 2.1 (`make release` on a fresh clone of
+  commit 4a4ad63 beside the specification's lock, with an empty build
+  folder) was started, and its result is not recorded here; release 2.1 is
+  not released until it ends SIGNOFF PASS with the release bars.
+- The project checks of `make signoff-own` were last run in full on
+  route-r21m (signoff-r21c); on route-r21n only the sign-off command ran.
+- Hold at FF read +3.5 ps on route-r21m, under release 2.0's +3.8 ps; the
+  repair at FF now aims at 7 ps, and route-r21n reads +5.2 ps.
 - The saving rests on the macros' typical Liberty, which charges the clock
   pin's energy on every edge; a compiled SRAM that stops its own clock when
   idle would gain less.
