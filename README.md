@@ -11,7 +11,7 @@ top as GDS, LEF, netlist and Liberty.
 
 <img src="doc/layout_small.png" alt="Routed block" width="160" align="right">
 
-The picture shows the routed block of route-r21m (north
+The picture shows the routed block of release 2.1 (run route-r21n, north
 up, supply wiring left out): the two position macros in the west, the
 eight parameter banks in two columns in the southeast, and the two record
 macros on the north edge, each clocked through a gate of its own. It is a
