@@ -734,3 +734,21 @@ were not run on this layout:
 ``.ci/run`` was run on a fresh clone of commit 3a8da33 with a bare
 environment (run ci-15), beside a sign-off run on the same machine. It
 passed in 13.0 minutes (780 s).
+
+``make release SIGNOFF_JOBS=12`` was run as one command on a fresh clone of
+commit 4a4ad63 beside the specification's lock, with an empty build folder
+(run release-2.1). It synthesized the RTL, made the layout to GDS, built
+the views and ran the sign-off command with the release bars, which ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      3 of 3 items passed, 4 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=74.996 period_ns=0.943 setup_slack_ns=0.045487
+     hold_slack_ns=0.005218 timed_endpoints=39532 ...
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+
+The project checks that follow in the same command had not ended when this
+record was written.

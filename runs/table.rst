@@ -108,4 +108,5 @@ signoff-r21c       6838344         SIGNOFF PASS, hold FF under 2.0's       +45.5
 route-r21n         f4240a6         GDS                                     +35.3        0         +7.1 (FF)  -           -    -           release21.rst
 ci-15              3a8da33         CI passed                               -            -         -          -           -    -           signoff.rst
 signoff-r21d       f4240a6         SIGNOFF PASS, baseline recorded         +45.5        0         +5.2 (FF)  -           0    6,865.0     signoff.rst
+release-2.1        4a4ad63         SIGNOFF PASS, release bars, lock        +45.5        0         +5.2 (FF)  -           0    6,865.0     signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

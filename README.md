@@ -113,7 +113,7 @@ the change moved it.
 | Four-state reset | no unknown control output or gate enable | 0 errors; its fault cases fail | signoff-r21c, `make reset-check` |
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r21c |
 | Hand-off views | LEF pins equal, Liberty arcs within 2 ps | pass; LEF unchanged | signoff-r21c, `make views-check` |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | not run for release 2.1 | - |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open; project checks not yet ended | release-2.1 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -138,10 +138,13 @@ SIGNOFF PASS at 75.00 mW, hold at FF +5.2 ps, the figures recorded in
 bare environment (run ci-15, 13.0 minutes beside a sign-off run). `signoff/pending` is empty.
 
 Open or weak:
-- The release run of release 2.1 (`make release` on a fresh clone of
-  commit 4a4ad63 beside the specification's lock, with an empty build
-  folder) was started, and its result is not recorded here; release 2.1 is
-  not released until it ends SIGNOFF PASS with the release bars.
+- The release run of release 2.1 (run release-2.1, `make release
+  SIGNOFF_JOBS=12` on a fresh clone of commit 4a4ad63 beside the
+  specification's lock, with an empty build folder) rebuilt route-r21n and
+  its sign-off ended SIGNOFF PASS with the release bars: 30 checks passed,
+  lock and record 17 of 17 among them, the figures of signoff-r21d. Its
+  project checks (`make signoff-own`) had not ended when this was written,
+  so release 2.1 is not yet declared released.
 - The project checks of `make signoff-own` were last run in full on
   route-r21m (signoff-r21c); on route-r21n only the sign-off command ran.
 - Hold at FF read +3.5 ps on route-r21m, under release 2.0's +3.8 ps; the
