@@ -58,7 +58,7 @@ builds release 1.2's layout, makes ECO 1 on it and signs off both
 configurations (release 1.3). Release 2.0 is commit 080fb57, release 1.3
 commit 5c1faba, release 1.2 commit c338eb3, release 1.1 commit c1eaf03 and
 release 1.0 commit c8316f6; the files of each are unchanged in its commit.
-Release 2.1 has no release run yet (see Closed and open).
+Release 2.1 is commit 4a4ad63, signed off by the release run release-2.1.
 
 The record of release 2.0 is `runs/release20.rst`: the first synthesis, the
 outline, the layouts that decided something, a before-and-after table and
@@ -113,7 +113,7 @@ the change moved it.
 | Four-state reset | no unknown control output or gate enable | 0 errors; its fault cases fail | signoff-r21c, `make reset-check` |
 | DRC, LVS, routing | no marker beyond a stock block | 0, pass, 0 | signoff-r21c |
 | Hand-off views | LEF pins equal, Liberty arcs within 2 ps | pass; LEF unchanged | signoff-r21c, `make views-check` |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open; project checks not yet ended | release-2.1 |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks (lock and record 17 of 17 among them), nothing open, every project check passed | release-2.1 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -138,15 +138,12 @@ SIGNOFF PASS at 75.00 mW, hold at FF +5.2 ps, the figures recorded in
 bare environment (run ci-15, 13.0 minutes beside a sign-off run). `signoff/pending` is empty.
 
 Open or weak:
-- The release run of release 2.1 (run release-2.1, `make release
+- Release 2.1 is commit 4a4ad63. The release run (run release-2.1, `make release
   SIGNOFF_JOBS=12` on a fresh clone of commit 4a4ad63 beside the
   specification's lock, with an empty build folder) rebuilt route-r21n and
   its sign-off ended SIGNOFF PASS with the release bars: 30 checks passed,
-  lock and record 17 of 17 among them, the figures of signoff-r21d. Its
-  project checks (`make signoff-own`) had not ended when this was written,
-  so release 2.1 is not yet declared released.
-- The project checks of `make signoff-own` were last run in full on
-  route-r21m (signoff-r21c); on route-r21n only the sign-off command ran.
+  lock and record 17 of 17 among them, the figures of signoff-r21d, and
+  every project check of `make signoff-own` passed, in 34.6 minutes.
 - Hold at FF read +3.5 ps on route-r21m, under release 2.0's +3.8 ps; the
   repair at FF now aims at 7 ps, and route-r21n reads +5.2 ps.
 - The saving rests on the macros' typical Liberty, which charges the clock
