@@ -135,17 +135,17 @@ section 4); the outline's area difference traced (specification, section
 mW, every project check passed) and on route-r21n (run signoff-r21d,
 SIGNOFF PASS at 75.00 mW, hold at FF +5.2 ps, the figures recorded in
 `runs/signoff.csv`); `.ci/run` on a clean clone of commit 3a8da33 with a
-bare environment (run ci-15, 13.0 minutes beside a sign-off run). `signoff/pending` is empty.
+bare environment (run ci-15, 13.0 minutes beside a sign-off run). Release
+2.1 is commit 4a4ad63: its release run (run release-2.1, `make release
+SIGNOFF_JOBS=12` on a fresh clone beside the specification's lock, with an
+empty build folder) rebuilt route-r21n, and its sign-off ended SIGNOFF PASS
+with the release bars (30 checks, lock and record 17 of 17 among them, the
+figures of signoff-r21d), with every project check of `make signoff-own`
+passing, in 34.6 minutes. Hold at FF, which read +3.5 ps on route-r21m,
+reads +5.2 ps with the repair at FF aimed at 7 ps. `signoff/pending` is
+empty. Commits after 4a4ad63 change records and documents only.
 
 Open or weak:
-- Release 2.1 is commit 4a4ad63. The release run (run release-2.1, `make release
-  SIGNOFF_JOBS=12` on a fresh clone of commit 4a4ad63 beside the
-  specification's lock, with an empty build folder) rebuilt route-r21n and
-  its sign-off ended SIGNOFF PASS with the release bars: 30 checks passed,
-  lock and record 17 of 17 among them, the figures of signoff-r21d, and
-  every project check of `make signoff-own` passed, in 34.6 minutes.
-- Hold at FF read +3.5 ps on route-r21m, under release 2.0's +3.8 ps; the
-  repair at FF now aims at 7 ps, and route-r21n reads +5.2 ps.
 - The saving rests on the macros' typical Liberty, which charges the clock
   pin's energy on every edge; a compiled SRAM that stops its own clock when
   idle would gain less.
