@@ -41,7 +41,21 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $env(SYNTH_TOP) -parameter LANES=$env(SYNTH_LANES) -ignore_assertions {*}$env(SYNTH_RTL)
-read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
+# The constraints take clk_core's period from the design file, so its folder
+# may be read too. A constraint that fails is only a warning (SDC-002), so
+# the clock and its period are checked against the design file here.
+set design_json $env(DESIGN_JSON)
+read_sdc -read_dir $env(SIGNOFF_DIR) -read_dir [file dirname $design_json] $env(SYNTH_SDC)
+set design_stream [open $design_json]
+set design_text   [read $design_stream]
+close $design_stream
+if { ![regexp {"period_ns"\s*:\s*([0-9.]+)} $design_text -> design_period] } {
+  error "synthesis: $design_json gives no period_ns"
+}
+if { [llength [get_clocks -quiet clk_core]] != 1 ||
+     abs([get_property [get_clocks clk_core] period] - 1000.0 * $design_period) > 0.5 } {
+  error "synthesis: the constraints did not create clk_core at [expr { 1000.0 * $design_period }] ps"
+}
 
 # Clock gates of the RTL stay, also one whose enable is found constant.
 set_dont_touch [get_cells -hierarchical *u_cell]
