@@ -73,7 +73,7 @@ synth: $(SYNTH_NETLIST)
 synth-lanes: $(BUILD)/synth/lanes4/$(TOP).v $(BUILD)/synth/lanes5/$(TOP).v
 
 $(BUILD)/synth/lanes%/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_DIR)/sdc.tcl \
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) design.json $(SIGNOFF_DIR)/sdc.tcl \
 	    $(SYNTH_TOOL_FILES) scripts/slvt_share.py, \
 	    lanes=$* $(SYNTH_SETTINGS))
 

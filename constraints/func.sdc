@@ -6,10 +6,31 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period 943 [get_ports clk_core]
+# The period of clk_core is set in one place, the first clock of design.json
+# (period_ns), which the testbench's clock and the sign-off configuration
+# read too. DESIGN_JSON names the file where this SDC is read from a copy.
+if { [info exists ::env(DESIGN_JSON)] } {
+  set design_json $::env(DESIGN_JSON)
+} else {
+  set design_json [file join [file dirname [file dirname [file normalize [info script]]]] design.json]
+}
+if { ![file readable $design_json] } {
+  error "func.sdc: no design file at $design_json, so clk_core has no period"
+}
+set design_stream [open $design_json]
+set design_text   [read $design_stream]
+close $design_stream
+if { ![regexp {"clocks"\s*:\s*\[\s*\{[^\}]*"port"\s*:\s*"clk_core"[^\}]*"period_ns"\s*:\s*([0-9]+\.?[0-9]*)} \
+         $design_text -> core_period_ns] } {
+  error "func.sdc: $design_json gives clk_core no period_ns as its first clock"
+}
+set core_period [expr { round($core_period_ns * 1000.0) }]
 
-# clk_axi is clk_core passed by the divider gate in every other cycle. Synthesis
-# flattens the wrapper, so the gate is found by its instance names.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# clk_axi is clk_core passed by the divider gate in every other cycle, so its
+# period is twice clk_core's. Synthesis flattens the wrapper, so the gate is
+# found by its instance names.
 set divider_gate [get_cells -hierarchical *u_divider_gate*u_cell]
 create_generated_clock -name clk_axi -source [get_ports clk_core] -master_clock clk_core \
     -edges {1 2 5} [get_pins -of_objects $divider_gate -filter "direction == output"]
@@ -85,7 +106,7 @@ set_output_delay {*}$axi_clock -max 945 $north_outputs
 set_output_delay {*}$axi_clock -min 0   $north_outputs
 
 # south: scan data, 40% of the core period
-set scan_budget [expr {0.4 * 943}]
+set scan_budget [expr {0.4 * $core_period}]
 set_input_delay  {*}$core_clock -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core_clock -min 0            [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]

@@ -15,6 +15,10 @@ LAYOUT_NETLIST ?= $(FLOW_ROOT)/build/synth/lanes$(LANES)/attribute_setup.v
 LAYOUT_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/shift.sdc
 
+# The functional SDC takes the period of clk_core from the first clock of
+# the design file, wherever a tool reads the SDC or a copy of it.
+export DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/attribute_setup/base
 FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/attribute_setup/base
 FLOW_CONFIG    := $(FLOW_DIR)/config.mk
@@ -43,7 +47,7 @@ run_script = env STAGE_DB=$(1) FLOW_ROOT=$(FLOW_ROOT) $(ORFS) run RUN_SCRIPT=$(2
 run_corner = env STAGE_DB=$(1) $(ORFS) CORNERS=$(4) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
 # Files that every step from the clock tree on reads
-TIMING_INPUTS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(FLOW_DIR)/timing_modes.tcl
+TIMING_INPUTS = $(LAYOUT_SDC) $(DESIGN_JSON) $(LAYOUT_SHIFT_SDC) $(FLOW_DIR)/timing_modes.tcl
 
 # Files of the SRAM clock report
 SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram_clock_timing.tcl \
@@ -62,7 +66,7 @@ IMAGE_EXE ?= openroad
 
 layout-synth:
 	@$(STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) Design \
-	  -- $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
+	  -- $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(DESIGN_JSON) \
 	  -- bash -c 'mkdir -p $(FLOW_RESULTS) && \
 	       cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	       cp $(LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
@@ -115,7 +119,7 @@ layout-global-place: layout-floorplan
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_def.tcl \
 	  -- $(call run_script,3_3_place_gp,$(FLOW_DIR)/write_def.tcl,3_3_place_gp_export)
 	@$(STAGE) 3_3_place_gp_check $(FLOW_REPORTS)/3_3_place_gp_check.rpt $(FLOW_CONFIG) Design \
-	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(LAYOUT_SDC) $(FLOW_DIR)/load_stage.tcl \
+	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(LAYOUT_SDC) $(DESIGN_JSON) $(FLOW_DIR)/load_stage.tcl \
 	     $(FLOW_DIR)/place_check.tcl \
 	  -- $(call run_script,3_3_place_gp,$(FLOW_DIR)/place_check.tcl,3_3_place_gp_check)
 
@@ -136,12 +140,12 @@ layout-place: layout-global-place
 	  -- $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/write_def.tcl \
 	  -- $(call run_script,3_place,$(FLOW_DIR)/write_def.tcl,3_place_export)
 	@$(STAGE) 3_place_check $(FLOW_REPORTS)/3_place_check.rpt $(FLOW_CONFIG) Design \
-	  -- $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) $(FLOW_DIR)/load_stage.tcl \
+	  -- $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) $(DESIGN_JSON) $(FLOW_DIR)/load_stage.tcl \
 	     $(FLOW_DIR)/place_check.tcl \
 	  -- env CHECK_LEGAL=1 $(call run_script,3_place,$(FLOW_DIR)/place_check.tcl,3_place_check)
 	@$(STAGE) 3_place_timing $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_CONFIG) \
 	  "Design,Detailed placement" \
-	  -- $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) $(FLOW_DIR)/load_stage.tcl \
+	  -- $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) $(DESIGN_JSON) $(FLOW_DIR)/load_stage.tcl \
 	     $(FLOW_DIR)/place_timing.tcl $(FLOW_ROOT)/scripts/stage_report.tcl \
 	  -- $(call run_script,3_place,$(FLOW_DIR)/place_timing.tcl,3_place_timing)
 

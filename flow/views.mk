@@ -53,13 +53,13 @@ views-files:
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_OUT)/$(VIEWS_TOP).v && \
 	       $(VIEWS_ENV) $(call run_script,6_final,$(FLOW_DIR)/views_abstract.tcl,views_abstract)'
 	@$(VIEWS_STAGE) views_timing_ss $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef $(FLOW_CONFIG) Design \
-	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
+	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(DESIGN_JSON) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
 	     $(FLOW_DIR)/views_label.tcl \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef && \
 	       $(VIEWS_ENV) VIEW_CORNER=ss \
 	       $(call run_corner,6_final,$(FLOW_DIR)/views_timing.tcl,views_timing_ss,slow)'
 	@$(VIEWS_STAGE) views_timing_ff $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef $(FLOW_CONFIG) Design \
-	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
+	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(DESIGN_JSON) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
 	     $(FLOW_DIR)/views_label.tcl \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_ff.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef && \
 	       $(VIEWS_ENV) VIEW_CORNER=ff \
