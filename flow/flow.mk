@@ -56,7 +56,7 @@ SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
-.PHONY: layout-synth layout-floorplan layout-global-place layout-place \
+.PHONY: layout-classes layout-synth layout-floorplan layout-global-place layout-place \
         layout-cts layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
@@ -226,6 +226,12 @@ CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),6_final,4_cts)
 layout-clock:
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_slow,slow)
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_fast,fast)
+
+# Path classes and stage parts at SS, and the port registers' clock
+# arrivals at SS and FF, of the last step with a tree
+layout-classes:
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_slow,slow)
+	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_fast,fast)
 
 # Arrival and lead of every SRAM macro, and the enable checks of its gate
 layout-sram-clock:
