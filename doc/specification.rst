@@ -848,6 +848,20 @@ flip-flop table and its gates spanned a die a third larger. Each macro's
 arrival and lead beside release 2.0's are given in the record of the
 change (*Release 2.1: gated macro clocks*, section 5).
 
+Release 2.2 is a speed grade of release 2.1: ``clk_core`` at 893 ps
+(1.12 GHz) at SS and ``clk_axi`` at 1,786 ps (560 MHz), with the same
+function, cycle behaviour, pins, outline and macro places. The period is set
+once, as the first clock of the design file (``design.json``), from which
+the functional constraints take the clock, ``clk_axi`` and the scan budget,
+the testbench its clock and the sign-off configuration its period. The
+uncertainty, the derates and the port budgets keep their values in
+picoseconds, since they stand for the neighbours' own paths. The tree
+keeps the limits and bars above. The macro taps and the bank registers'
+lags are chosen by the flow from the clocked placement against two
+windows, each macro's lead at FF of release 2.0 and an earliest arrival
+at SS that keeps the skew over all sinks within its bar, and reported
+(section 12.9).
+
 12.6 Power grid
 ---------------
 
@@ -1118,3 +1132,41 @@ On the layout of release 2.1 (run route-r21m, sign-off run signoff-r21c)
 the block draws 74.99 mW, of which the macros take 48.89 mW (15.47 mW less
 than in release 2.0) and the clock tree 5.38 mW with the twelve gates.
 
+At 1.12 GHz (release 2.2) the power that scales with the clock rises by
+943 / 893. Of release 2.1's 74.99 mW (run signoff-r21d), 28.0 mW of macro
+power and about 2.3 mW of leakage do not scale, so the block is expected
+to draw about 77.5 mW, and about 78 mW with the larger netlist of 893 ps,
+against the goal of 82.6 mW. The clock tree is expected at about 5.7 mW,
+and its bar becomes 6.3 mW, release 2.1's 6.0 mW at the new frequency.
+The block's power at 1.06 GHz, for the top's budget, is taken from a
+sign-off power run of its own at 943 ps on the same layout.
+
+12.9 Timing of the 1.12 GHz grade
+---------------------------------
+
+Release 2.1's routed block, timed at 893 ps with its own wiring, fails
+seven setup stages by 0.9 to 14.7 ps (A+15, A+7, A+13, A+9, A+3, A+8, A+2)
+and passes every other class of paths (*Release 2.2: a 1.12 GHz speed
+grade*, section 1). Every failing path is cells, with the wires at 3 to
+18 ps. A+7 fails only on the paths from the frame-cycle register that
+selects the reciprocal's operand, and A+9 mostly on those from the lane
+operand select. Sizing on the routed block gains nothing, so the grade is
+taken first by synthesis and the repairs at 893 ps with the RTL unchanged.
+If A+7 or A+9 stays short, the select registers (``at_cycle`` and
+``frame_at``, whose inputs have 450 ps or more of setup) are clocked
+earlier within the skew bar. A register boundary moves inside a unit only
+if a stage is still short after both, and then with the project's review
+before its RTL (section 12.3).
+
+Every setup stage must be positive at 893 ps after routing and use at least
+60% of the period (536 ps), and A+1 and A+2 must keep at least 20 ps. Hold
+at FF must be at least +3.8 ps at sign-off, and the other bars of release
+2.1 stay.
+
+SLVT may be taken by synthesis, by the repairs and by the clock tree. After
+the route repairs, SLVT logic cells with at least 11% of the period of
+setup slack at SS (100 ps at 893 ps) go back to LVT until the share is
+30%, and a path's swapped cells return where it falls under 6.7% of the
+period (60 ps). The share is expected at about 23% after synthesis, 35 to
+38% after the repairs and 30% after the swap, under the bar of 32% of the
+cells, and is reported after each step that changes it.

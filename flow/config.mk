@@ -220,10 +220,12 @@ export ROUTE_SLEW_MARGIN      = 30
 # SLVT cells of ample slack go back to LVT after the repairs (vt_recover.tcl):
 # the share goal in percent of the logic cells, under the specification's
 # 32 %, the least setup slack at SS of a cell that may be swapped, and the
-# slack in ps under which a path's swapped cells return to SLVT.
-export VT_RECOVER_SHARE       = 30
-export VT_RECOVER_SLACK_PS    = 100
-export VT_RECOVER_FLOOR_PS    = 60
+# slack under which a path's swapped cells return to SLVT, both in percent
+# of the clk_core period (100 and 60 ps at 893 ps; release 2.1 used 100 and
+# 60 ps at 943 ps).
+export VT_RECOVER_SHARE           = 30
+export VT_RECOVER_SLACK_PERCENT   = 11.2
+export VT_RECOVER_FLOOR_PERCENT   = 6.72
 
 # ------------------------------------------------------------------------------
 # Clock power

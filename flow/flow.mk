@@ -56,7 +56,7 @@ SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
-.PHONY: layout-classes layout-synth layout-floorplan layout-global-place layout-place \
+.PHONY: layout-classes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
         layout-cts layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
@@ -232,6 +232,16 @@ layout-clock:
 layout-classes:
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_slow,slow)
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_fast,fast)
+
+# SLVT share after each step that resizes cells. The route step's share
+# before and after its swap to LVT is in 5_route_vt.rpt.
+SLVT_STEPS = 3_place 4_cts 5_1_grt 6_final
+
+layout-slvt:
+	@$(foreach step,$(SLVT_STEPS),$(call run_script,$(step),$(FLOW_DIR)/slvt_count.tcl,$(step)_slvt) > /dev/null &&) true
+	@grep slvt_share $(dir $(LAYOUT_NETLIST))slvt.txt
+	@cat $(foreach step,$(SLVT_STEPS),$(FLOW_REPORTS)/$(step)_slvt.rpt)
+	@grep -E 'SLVT (before|after)' $(FLOW_REPORTS)/5_route_vt.rpt
 
 # Arrival and lead of every SRAM macro, and the enable checks of its gate
 layout-sram-clock:

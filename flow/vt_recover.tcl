@@ -11,12 +11,13 @@
 #
 # A cell is a candidate when it is an SLVT logic cell outside the clock
 # network (no pin on a clock net, no clock gate, no register), not
-# dont_touch, and every path through it has at least VT_RECOVER_SLACK_PS of
-# setup slack at SS in both modes. Candidates go in order of falling
-# slack. After each batch the block is timed again, and a swapped cell on
-# any path that fell under VT_RECOVER_FLOOR_PS goes back to SLVT. A swap
-# only slows the data paths, so hold slack does not fall, but for the
-# small change in the input capacitance that the upstream cells see.
+# dont_touch, and every path through it has a setup slack at SS in both
+# modes of at least VT_RECOVER_SLACK_PERCENT of the period. Candidates go
+# in order of falling slack. After each batch the block is timed again, and
+# a swapped cell on any path that fell under VT_RECOVER_FLOOR_PERCENT of
+# the period goes back to SLVT. A swap only slows the data paths, so hold
+# slack does not fall, but for the small change in the input capacitance
+# that the upstream cells see.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -25,9 +26,11 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FLOW_DIR)/timing_modes.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
+# The slack bounds are shares of the clk_core period
+set period     [get_property [get_clocks clk_core] period]
 set share_goal $::env(VT_RECOVER_SHARE)
-set min_slack  $::env(VT_RECOVER_SLACK_PS)
-set floor      $::env(VT_RECOVER_FLOOR_PS)
+set min_slack  [expr { $::env(VT_RECOVER_SLACK_PERCENT) * $period / 100.0 }]
+set floor      [expr { $::env(VT_RECOVER_FLOOR_PERCENT) * $period / 100.0 }]
 set rounds     10
 set report     $::env(REPORTS_DIR)/5_route_vt.rpt
 
@@ -195,8 +198,9 @@ puts $stream [format "%-32s %10.1f %%" "goal" $share_goal]
 puts $stream [format "%-32s %10d" "candidates" [llength $candidates]]
 puts $stream [format "%-32s %10d" "swapped to LVT" [dict size $swapped]]
 puts $stream [format "%-32s %10d" "put back under the floor" [dict size $kept]]
-puts $stream [format "%-32s %10.1f ps" "least slack of a candidate" $min_slack]
-puts $stream [format "%-32s %10.1f ps" "floor" $floor]
+puts $stream [format "%-32s %10.1f ps (%.1f %% of %.0f ps)" "least slack of a candidate" $min_slack \
+  $::env(VT_RECOVER_SLACK_PERCENT) $period]
+puts $stream [format "%-32s %10.1f ps (%.1f %% of %.0f ps)" "floor" $floor $::env(VT_RECOVER_FLOOR_PERCENT) $period]
 puts $stream ""
 puts $stream [format "%-14s %12s %12s %12s %12s" scene "setup before" "setup after" "hold before" "hold after"]
 foreach { scene setup hold } $slacks_before { - setup_after hold_after } $slacks_after {

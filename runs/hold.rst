@@ -597,3 +597,34 @@ cells. The banks' launching registers, which now take a lag on 11 of their
 register. The hold cells of the layouts before route-r21l ranged from 484
 to 858 (same record, section 4), most of it in the data-input and untraced
 classes; route-r21n's repair at FF to 7 ps added 14 to route-r21m's 484.
+
+10 Release 2.2 budget
+=====================
+
+Release 2.2 runs at 893 ps with the RTL of release 2.1, and its taps and
+lags are chosen by the flow against each macro's lead at FF of release
+2.0. Hold does not depend on the period, but synthesis and the repairs at
+893 ps make faster logic, so short paths between registers lose some of
+their own delay, and a tap chosen at the edge of its window leaves each
+macro's lead near its need. The budget below is written from route-r21n
+before the first layout of release 2.2. The cap stays at 3% of the routed
+cells, about 1,450.
+
+==============================  ======  ======  ==================================
+Hold cells                      r21n    Budget  Reason
+==============================  ======  ======  ==================================
+scan input, one leaf            1       10      r21n, with room for a changed
+                                                chain order
+scan input, two branches        27      40      r21n plus a half
+scan input, other               62      80      r21n plus a quarter
+data inputs                     190     300     r21n plus a half, for faster
+                                                logic at 893 ps
+SRAM inputs, banks              14      50      release 2.1's budget
+SRAM inputs, position macros    0       25      release 2.1's budget
+SRAM inputs, record macros      8       25      release 2.1's budget
+on no traced wire               196     300     r21n plus a half (route repairs)
+all                             498     830
+share of standard cells         1.04%   1.7%    of about 49,000
+==============================  ======  ======  ==================================
+
+The routed block is judged by ``6_final_hold_cells.rpt``.

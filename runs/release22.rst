@@ -1,0 +1,161 @@
+==============================================
+Release 2.2: a 1.12 GHz speed grade
+==============================================
+
+1 Cause
+=======
+
+Release 2.2 is a faster grade of release 2.1 for the same place at the GPU
+top: ``clk_core`` at 893 ps (1.12 GHz) at SS, 0.63 V and 100 C, and
+``clk_axi`` at its divide by two (1,786 ps, 560 MHz). Function, ports,
+cycle behaviour, outline, pins and macro places stay those of release 2.1.
+
+Release 2.1's routed block was built again from commit 4a4ad63 (its flow
+is unchanged to b64eba6, and the rebuilt DEF, netlist and stage report are
+byte for byte those of route-r21n) and timed at 893 ps with its extracted
+wiring at SS, nothing else changed (run meas-r21-893: ``make
+layout-classes`` of commit f582ed8 on that build, with the design file's
+period at 0.893). The stage report and its parts are given below, in ps.
+Launch and capture are the clock arrivals at the launching and capturing
+clock pins (late and early), clock to output is the macro's read or the
+register's, and setup includes the 28 ps of uncertainty.
+
+======  ======  ======  ======  =======  =====  =====  =====  =========  =====
+Stage   Slack   Share   Launch  Capture  Clock  Cells  Wires  Setup and  Cells
+                                         to                   uncer-     (SLVT)
+                                         output               tainty
+======  ======  ======  ======  =======  =====  =====  =====  =========  =====
+A+1     +7.1    97.3%   193.7   211.9    239.8  625.3  3.7    35.4       22 (20)
+A+2     -0.9    98.5%   193.7   207.8    239.8  629.0  10.6   28.6       19 (13)
+A+3     -7.6    93.8%   245.5   211.7    57.4   776.6  4.0    28.8       27 (17)
+A+4     +15.5   91.9%   248.0   212.4    83.3   734.3  2.9    21.3       25 (14)
+A+5     +13.5   90.9%   247.2   208.7    71.5   722.5  18.2   28.9       21 (19)
+A+7     -12.7   95.0%   245.7   213.3    63.9   775.1  9.6    24.7       28 (28)
+A+8     -3.3    92.5%   244.9   209.4    60.1   756.9  9.1    34.8       31 (31)
+A+9     -8.3    95.5%   245.2   220.8    58.6   782.3  12.2   23.7       23 (18)
+A+10    +13.7   90.1%   259.1   214.6    80.5   712.8  10.9   30.4       24 (23)
+A+13    -12.4   93.9%   258.8   214.2    69.5   760.3  8.5    22.5       29 (29)
+A+14    +33.0   90.1%   244.2   212.7    62.0   736.5  6.5    23.5       27 (24)
+A+15    -14.7   84.8%   248.5   167.0    81.7   668.2  7.3    69.0       23 (23)
+======  ======  ======  ======  =======  =====  =====  =====  =========  =====
+
+Seven stages fail: A+15, A+7, A+13, A+9, A+3, A+8 (by 3.3 ps) and A+2. Every worst path is cells: the
+wires take 3 to 18 ps, and 13 to 31 of each path's cells are SLVT already
+(all of them in A+7, A+8, A+13 and A+15). The worst paths and the room
+beside each stage in the same unit are:
+
+- A+1 and A+2 read the position macros (240 ps from the macro's clock pin
+  to its data) and convert differences to FP32. They launch 52 ps before
+  the registers, and A+2 is the next cycle's read, so neither has a
+  neighbour with room.
+- A+3 (determinant products) starts at the difference registers. A+4 has
+  +15.5 ps, so the pair sums to +7.9 ps. The front stages A+3 to A+5 have
+  the free cycle A+6 (cull test) after them.
+- A+7 starts at ``u_lane_scheduler.frame_at[0]``, the frame-cycle register
+  that selects the determinant or a vertex's w as the reciprocal's operand,
+  through the select, the seed table and the first product. Every path into
+  A+7 that fails starts at a select register: the paths from the operand
+  registers have more than 60 ps. A+8 (second product, rounding) has no
+  room, and the pair sums to -16.0 ps.
+- A+9 starts at ``u_lane_scheduler.at_cycle[9]``, the select of the lane
+  operands, through the partial products. Its worst path from an operand
+  register has +3.8 ps. A+10 has +13.7 ps, and the pair sums to +5.4 ps.
+- A+13 adds the lane products (g1x + g2x, then g1y + g2y) into
+  ``partial_sum``. A+14 (to ``gwx``) has +33.0 ps and A+15 (to the record
+  macro's data) -14.7 ps, so the three sum to +5.9 ps. A+15 is captured by
+  the 256x64 record macro, whose clock comes 81.5 ps before the launching
+  register's, because each macro leads its launching registers for the
+  50 ps of hold that its inputs need.
+
+The other classes of paths are given below at SS (functional mode, setup,
+``6_final_classes.rpt`` of meas-r21-893). Failing endpoints and TNS count
+each endpoint once.
+
+=======================================  ======  =======  ======
+Class                                    Worst   Failing  TNS
+=======================================  ======  =======  ======
+west inputs (``vtx_valid`` first)        +16.7   0        0
+west outputs                             +164.4  0        0
+east inputs                              +48.2   0        0
+east outputs                             +215.7  0        0
+north (AXI) inputs                       +227.4  0        0
+north (AXI) outputs                      +634.5  0        0
+scan data                                +286.5  0        0
+``clk_axi`` to ``clk_axi``               +227.4  0        0
+``clk_core`` to ``clk_axi``              +127.2  0        0
+``clk_axi`` to ``clk_core``              +119.6  0        0
+quad fetch registers                     +85.2   0        0
+parameter bank inputs                    +243.5  0        0
+parameter write registers                +228.4  0        0
+operand selects (``at_cycle``,           -12.7   15       -104.5
+``frame_at``)
+1/w and reciprocal results               +24.4   0        0
+premultiply operands                     +7.6    0        0
+clock gate enables                       +183.8  0        0
+all of ``clk_core``                      -14.7   59       -338.0
+=======================================  ======  =======  ======
+
+The west inputs keep 425 ps of budget outside, so the block has 440 ps
+from the registers' mean clock arrival less the uncertainty, and the
+``vtx_valid`` path to the premultiply lane valid registers uses all but
+16.7 ps of it. The port registers stand within 12.2 ps of the mean of all
+7,076 ``clk_core`` registers at SS (231.5 ps) and 8.8 ps at FF (159.0 ps),
+against a window of 5% of the period (44.7 ps)
+(``6_final_port_arrivals_*.rpt``). Every class outside the stages passes
+at 893 ps, and the quad fetch (arbiters, conflict stall and the crossbar
+across the banks) keeps 85.2 ps.
+
+Each lever was estimated as follows.
+
+==============================  =====================================================
+Lever                           Estimate
+==============================  =====================================================
+Sizing and threshold voltage    none on the routed block: the repair at 893 ps (with
+on the routed block             the flow's settings, and again with more area allowed
+                                for each picosecond) kept no move, WNS -14.70 to
+                                -14.75 ps (meas-r21-893, scratch sessions)
+Synthesis at 893 ps             the netlist of 893 ps has 40,484 cells (+2.5%), SLVT
+                                23.2% (20.3% at 943 ps), and synthesis' estimate
+                                meets 893 ps with 2 ps as it met 943 ps with 2 ps
+                                (synth-893). Release 2.1's netlist then closed at
+                                +35.3 ps after the repairs, so most of the 50 ps is
+                                expected here
+Clock, select registers         the 27 ``at_cycle`` and ``frame_at`` registers have
+                                450 ps or more of setup at their inputs; clocking them
+                                20 to 30 ps earlier gives A+7 that much (up to the
+                                operand paths' 60 ps) and A+9 up to +3.8 ps, at some
+                                hold on their loads
+Floorplan and placement         small: wires are 3 to 18 ps of a stage, and the macro
+                                places are fixed
+Register boundary in a unit     lane: +5.4 ps for the pair; reciprocal: -16 ps, so the
+                                select would move into A+6, which only the
+                                determinant can use; adds: +5.9 ps, with A+15 bound by
+                                the record macro's setup
+Skew within its bar             the macros' leads at FF are bars, so the record
+                                macro cannot come later for A+15
+==============================  =====================================================
+
+2 Decision
+==========
+
+The RTL stays frozen for the first layout. Synthesis and every repair run
+at 893 ps from the design file, and the flow is otherwise that of release
+2.1 with the macro taps and lags chosen by query (section 3). If A+7 or
+A+9 stays short, the select registers are clocked earlier, within the
+skew bar. A register boundary moves inside a unit only if both leave a
+stage short, and then with the project's review before its RTL.
+
+SLVT may be taken by synthesis, by the repairs and by the clock tree, as in
+release 2.1. After the route repairs the scripted swap returns SLVT logic
+cells with at least 11% of the period of setup slack at SS (100 ps at
+893 ps) to LVT until the share is 30%, and puts a path's swapped cells back
+where it falls under 6.7% of the period (60 ps). The expected share is
+about 23% after synthesis, 35 to 38% after the repairs, and 30% after the
+swap, under the bar of 32%.
+
+Release 2.1 draws 74.99 mW (signoff-r21d): clock tree 5.38, sequential
+9.66, combinational 11.06 and macros 48.89 mW. Of this, 28.0 mW of macro
+power and about 2.3 mW of leakage do not scale with frequency. The rest
+scales by 943 / 893, which gives about 77.5 mW at 1.12 GHz, and about 78
+mW with the larger netlist, under the goal of 82.6 mW. The clock tree is
+expected at about 5.7 mW, under its bar of 6.3 mW.
