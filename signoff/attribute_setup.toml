@@ -101,3 +101,9 @@ max    = 33035
 [[goal]]
 figure = "power_mw"
 max    = 82.6
+
+# Release 2.2 is the 1.12 GHz grade: clk_core at 893 ps at SS, set in the
+# design file (specification, section 12.9)
+[[goal]]
+figure = "period_ns"
+max    = 0.893
