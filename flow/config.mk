@@ -101,6 +101,12 @@ export SPARE_MOVE_UM          = 14
 export SPARE_SEARCH_UM        = 3
 
 export SCAN_CHAINS            = 16
+
+# The chain ends must lie within a fifth of the die height (51.4 um) of
+# their pins. The stitch trades an end beyond this reach for a nearer
+# register of another chain, 5 um inside the check's reach for the moves
+# after stitching. In route-r22a four strips had no register within reach.
+export SCAN_END_REACH_UM      = 46
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

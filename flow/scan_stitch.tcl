@@ -309,6 +309,64 @@ dict for { pair chain } $::holder {
 set chains $numbered
 utl::info FLW 938 [format "Scan: chain ends at most %.1f um from their pins." \
   [expr { double($limit) / [$block getDbUnitsPerMicron] }]]
+
+# A strip whose registers all stand far from the south edge leaves its ends
+# out of reach of the pins. Such an end trades places with the nearest
+# register inside another chain, so that every chain keeps its length and
+# the spares stay off the ends.
+set end_goal [expr { round($::env(SCAN_END_REACH_UM) * [$block getDbUnitsPerMicron]) }]
+set ends [dict create]
+foreach members $chains {
+  dict set ends [[lindex $members 0] getName] 1
+  dict set ends [[lindex $members end] getName] 1
+}
+set traded 0
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  foreach side {0 end} port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set members [lindex $chains $chain]
+    set pin     [port_center $port]
+    set end     [lindex $members $side]
+    set far     [manhattan [center $end] $pin]
+    if { $far <= $end_goal } {
+      continue
+    }
+    set best {}
+    for { set other 0 } { $other < $core_chains } { incr other } {
+      set index 0
+      foreach flop [lindex $chains $other] {
+        set distance [manhattan [center $flop] $pin]
+        if { $distance < $far && ![dict exists $ends [$flop getName]]
+             && ![string match spare_g* [$flop getName]]
+             && ($best eq "" || $distance < [lindex $best 2]) } {
+          set best [list $other $index $distance $flop]
+        }
+        incr index
+      }
+    }
+    if { $best eq "" } {
+      continue
+    }
+    lassign $best other index distance flop
+    set members [lreplace $members [expr { $side eq "end" ? [llength $members] - 1 : 0 }] \
+                  [expr { $side eq "end" ? [llength $members] - 1 : 0 }] $flop]
+    lset chains $chain $members
+    lset chains $other [lreplace [lindex $chains $other] $index $index $end]
+    dict unset ends [$end getName]
+    dict set ends [$flop getName] 1
+    incr traded
+    utl::info FLW 939 [format "Scan: chain %d takes %s as its end at %s, %.1f um from it, for %.1f um." \
+      $chain [$flop getName] $port [expr { double($distance) / [$block getDbUnitsPerMicron] }] \
+      [expr { double($far) / [$block getDbUnitsPerMicron] }]]
+  }
+}
+set limit 0
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  set members [lindex $chains $chain]
+  set limit [expr { max($limit, [manhattan [center [lindex $members 0]] [port_center "scan_in\[$chain\]"]],
+                                [manhattan [center [lindex $members end]] [port_center "scan_out\[$chain\]"]]) }]
+}
+utl::info FLW 940 [format "Scan: %d chain ends traded, chain ends now at most %.1f um from their pins." \
+  $traded [expr { double($limit) / [$block getDbUnitsPerMicron] }]]
 # The clk_axi registers sit together by the AXI pins on the north edge,
 # while the chain's pins lie far apart on the south edge, so that chain runs
 # across its registers from one side to the other.
