@@ -18,7 +18,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own release ci ci-function ci-layout FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 release ci ci-function ci-layout FORCE
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -136,32 +136,68 @@ signoff: layout-route
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
 
+# The block's power at 943 ps (1.06 GHz) on the same layout, for the top's
+# budget: the design file with the period of release 2.1, from which the
+# constraints and the power run take it
+POWER_943 := $(BUILD)/power-943
+
+signoff-power-943:
+	@mkdir -p $(POWER_943)
+	sed -e 's/"period_ns": *[0-9.]*/"period_ns": 0.943/' -e 's/"target_ns": *[0-9.]*/"target_ns": 0.943/' \
+	  design.json > $(POWER_943)/design.json
+	DESIGN_JSON=$(CURDIR)/$(POWER_943)/design.json $(SIGNOFF) run $(SIGNOFF_CONFIG) \
+	  -D design_file=$(POWER_943)/design.json --only power -j $(SIGNOFF_JOBS) --out $(POWER_943)/signoff
+
 # The release run is the whole sign-off with the release bars, under which
 # nothing may be open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# The project's own checks run to their end, each in its own make call, and
+# the target fails afterwards with the list of those that missed.
+OWN_DIR    := $(BUILD)/own
+OWN_CHECKS := layout-check pin-map-check spare-check spare-check-fault views-check-damage \
+              slvt-share layout-clock setup-stages scan-shift reset-check reset-check-fault \
+              reset-check-axi-fault reset-check-gate-fault gate-check gate-check-fault \
+              gate-check-mutant position-check position-check-lanes5 position-check-fault \
+              bench-faults
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+
 signoff-own:
-	$(MAKE) layout-check
-	$(MAKE) pin-map-check
-	$(MAKE) spare-check
-	$(MAKE) spare-check-fault
-	$(MAKE) views-check-damage
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)
+	-@$(MAKE) -k $(addprefix own-,$(OWN_CHECKS))
+	@missed=""; for check in $(OWN_CHECKS); do \
+	  [ -f $(OWN_DIR)/$$check.passed ] || missed="$$missed $$check"; done; \
+	if [ -n "$$missed" ]; then echo "signoff-own: missed:$$missed"; exit 1; fi; \
+	echo "signoff-own: all $(words $(OWN_CHECKS)) checks passed"
+
+own-layout-check own-pin-map-check own-spare-check own-spare-check-fault own-views-check-damage \
+own-layout-clock own-reset-check own-reset-check-fault own-reset-check-gate-fault own-gate-check \
+own-gate-check-fault own-gate-check-mutant own-position-check own-position-check-fault \
+own-bench-faults:
+	$(MAKE) $(patsubst own-%,%,$@)
+	@touch $(OWN_DIR)/$(patsubst own-%,%,$@).passed
+
+own-slvt-share:
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_NETLIST)
-	$(MAKE) layout-clock
+	@touch $(OWN_DIR)/slvt-share.passed
+
+own-setup-stages:
 	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt
+	@touch $(OWN_DIR)/setup-stages.passed
+
+own-scan-shift:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) reset-check
-	$(MAKE) reset-check-fault
+	@touch $(OWN_DIR)/scan-shift.passed
+
+own-reset-check-axi-fault:
 	$(MAKE) reset-check-fault RESET_FAULT_SOURCE=rtl/axi_regs.sv RESET_FAULT_REGISTER=cull_cw
-	$(MAKE) reset-check-gate-fault
-	$(MAKE) gate-check
-	$(MAKE) gate-check-fault
-	$(MAKE) gate-check-mutant
-	$(MAKE) position-check
+	@touch $(OWN_DIR)/reset-check-axi-fault.passed
+
+own-position-check-lanes5:
 	$(MAKE) position-check SIM_LANES=5
-	$(MAKE) position-check-fault
-	$(MAKE) bench-faults
+	@touch $(OWN_DIR)/position-check-lanes5.passed
 
 # ------------------------------------------------------------------------------
 # Pin map

@@ -3,12 +3,15 @@
 # ==============================================================================
 
 include = "signoff/attribute_setup.limits.toml"
-design  = "design.json"
+design  = "$design_file"
 
 # The layout folder can be pointed at a copy of a routed run with
 # -D layout=FOLDER, so that a long sign-off run reads one consistent layout.
+# -D design_file=FILE names a design file of another period, as the power
+# run at 943 ps does (make signoff-power-943).
 [vars]
-layout = "build/flow/results/asap7/attribute_setup/base"
+layout      = "build/flow/results/asap7/attribute_setup/base"
+design_file = "design.json"
 
 [files]
 synth = "build/synth/lanes4/attribute_setup.v"
