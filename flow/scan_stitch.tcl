@@ -354,7 +354,7 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
     dict unset ends [$end getName]
     dict set ends [$flop getName] 1
     incr traded
-    utl::info FLW 939 [format "Scan: chain %d takes %s as its end at %s, %.1f um from it, for %.1f um." \
+    utl::info FLW 904 [format "Scan: chain %d takes %s as its end at %s, %.1f um from it, for %.1f um." \
       $chain [$flop getName] $port [expr { double($distance) / [$block getDbUnitsPerMicron] }] \
       [expr { double($far) / [$block getDbUnitsPerMicron] }]]
   }
@@ -365,7 +365,7 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set limit [expr { max($limit, [manhattan [center [lindex $members 0]] [port_center "scan_in\[$chain\]"]],
                                 [manhattan [center [lindex $members end]] [port_center "scan_out\[$chain\]"]]) }]
 }
-utl::info FLW 940 [format "Scan: %d chain ends traded, chain ends now at most %.1f um from their pins." \
+utl::info FLW 905 [format "Scan: %d chain ends traded, chain ends now at most %.1f um from their pins." \
   $traded [expr { double($limit) / [$block getDbUnitsPerMicron] }]]
 # The clk_axi registers sit together by the AXI pins on the north edge,
 # while the chain's pins lie far apart on the south edge, so that chain runs
