@@ -125,49 +125,82 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export CLOCK_PORT             = clk_core
 export SRAM_COUNT             = 12
-export SRAM_LEAF_CELL         = BUFx12f_ASAP7_75t_SL
-
-# Every macro gets a tap fed from the net this many buffers below
-# clock_root on the way to its nearest leaf (0 is clock_root, -1 the trunk
-# net at the root buffer's input), ahead of the registers that launch into
-# its inputs, which want 50 ps of hold. The tap is a row of cells, where
-# gate is the macro's own clock gate, resized to SRAM_GATE_CELL. The gate
-# adds about 15 ps at FF over the inverter that drove the pin, so the taps
-# start at the root, a buffer beside it carries the long wire and the gate
-# stands at the pin.
-export SRAM_TAP_MACROS        = u_param_buffer.* u_position_table.* u_triangle_buffer.*
-export SRAM_TAP_DEPTH         = 0
-export SRAM_TAP_CELLS         = BUFx12f_ASAP7_75t_SL gate
 export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
 
-# Rows of their own (pattern:depth:cell+cell), first match first. The record
-# macros and banks 0, 3 and 4 came 4 to 11 ps short of their hold lead at FF
-# on the root, so they take the trunk with a small first buffer, which
-# keeps the root's own delay. The database escapes the brackets of g_bank,
-# which ?? matches. Every macro must lead its launching registers at FF by
-# at least release 2.0's lead, and no macro should come earlier at SS than
-# about 176 ps, or the skew over all sinks passes release 2.0's 70.4 ps.
-# The rows share the root and trunk nets, so a change in one moves the
-# others by a few picoseconds.
-export SRAM_TAP_ROWS          = u_triangle_buffer.u_record_high*:-1:BUFx5_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
-                                u_triangle_buffer.*:-1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??0*:-1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??[34]*:-1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
-                                u_param_buffer.g_bank??[1256]*:0:BUFx5_ASAP7_75t_SL+gate \
-                                u_position_table.u_sram1*:0:BUFx6f_ASAP7_75t_SL+gate
+# Tap rows that the flow times for every macro after the tree
+# (depth:cell+cell+gate, where depth 0 is clock_root and -1 the trunk net
+# at the root buffer's input, and gate is the macro's own clock gate,
+# resized to SRAM_GATE_CELL). The first cell stands beside the root buffer
+# and carries the long wire, so that the registers keep their arrival, and
+# the gate stands at the pin. The gate is about 15 ps slower at FF than the
+# inverter that drove the pin in release 2.0, so no row starts below the
+# root. The rows run roughly from the latest clock to the earliest, but the
+# order of the drive strengths changes with the wire, so every row is
+# timed. The weakest first cell is a BUFx4, as in release 2.1's rows.
+export SRAM_TAP_CANDIDATES    = 0:BUFx4_ASAP7_75t_SL+gate \
+                                0:BUFx4f_ASAP7_75t_SL+gate \
+                                0:BUFx5_ASAP7_75t_SL+gate \
+                                0:BUFx6f_ASAP7_75t_SL+gate \
+                                0:BUFx8_ASAP7_75t_SL+gate \
+                                0:BUFx10_ASAP7_75t_SL+gate \
+                                0:BUFx12_ASAP7_75t_SL+gate \
+                                0:BUFx12f_ASAP7_75t_SL+gate \
+                                0:BUFx16f_ASAP7_75t_SL+gate \
+                                0:BUFx24_ASAP7_75t_SL+gate \
+                                -1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
+                                -1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
+                                -1:BUFx4_ASAP7_75t_SL+BUFx6f_ASAP7_75t_SL+gate \
+                                -1:BUFx4_ASAP7_75t_SL+BUFx8_ASAP7_75t_SL+gate \
+                                -1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+                                -1:BUFx5_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+                                -1:BUFx4_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate \
+                                -1:BUFx6f_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate
+
+# The rows share the root and trunk nets, so each macro's row is timed
+# again with the others in place, for at most this many rounds.
+export SRAM_TAP_ROUNDS        = 4
+
+# Lead window at FF, in ps (pattern:ps, first match first): the mean clock
+# arrival of the registers that launch into a macro less the macro's own
+# must be at least its lead of release 2.0 (route-r20a), the head start of
+# the macro's hold checks. The database escapes the brackets of g_bank,
+# which ?? matches.
+export SRAM_LEAD_NEEDS        = u_param_buffer.g_bank??0*:33.5 \
+                                u_param_buffer.g_bank??1*:32.9 \
+                                u_param_buffer.g_bank??2*:33.1 \
+                                u_param_buffer.g_bank??3*:37.6 \
+                                u_param_buffer.g_bank??4*:38.4 \
+                                u_param_buffer.g_bank??5*:31.7 \
+                                u_param_buffer.g_bank??6*:35.7 \
+                                u_param_buffer.g_bank??7*:31.8 \
+                                u_position_table.u_sram0*:28.4 \
+                                u_position_table.u_sram1*:35.9 \
+                                u_triangle_buffer.u_record_high*:29.2 \
+                                u_triangle_buffer.u_record_low*:27.2
+
+# Skew window at SS, in ps: no macro may come earlier than the latest
+# clk_core sink less this figure. It keeps the skew over all sinks 8 ps
+# under the clock report's limit of 80 ps (release 2.1: 69.9 ps).
+export SRAM_SKEW_LIMIT_PS     = 72
+
+# The tree step times the rows on the placement estimate, so both windows
+# are narrowed by what the routed block may lose against it. In taps-a
+# the routed leads at FF came up to 1.0 ps under the step's (bank 7), and
+# the routed skew equalled the step's 69.9 ps.
+export SRAM_LEAD_MARGIN_PS    = 1.0
+export SRAM_SKEW_MARGIN_PS    = 2
 
 # The tree clocks the banks' launching registers up to 8 ps earlier than
 # release 2.0's tree did, which closed the window between a bank's lead and
-# the skew, so those registers take a lag of one buffer on each leaf net.
-# A lag of 9 to 32 ps at SS (route-r21c to route-r21f) made a lagged
-# register the latest sink of the block wherever its leaf was late already,
-# so a lag that lifts its leaf past the latest of the other flip-flops, less
-# SRAM_LAUNCH_MARGIN_PS, is taken out. A fixed limit of 246 ps took out
-# every lag in route-r21g, because the tree step's late arrivals at SS lie
-# above the routed means. A BUFx8 lagged a leaf by about 20 ps in the tree
-# step's estimate, so that only 6 of 46 lags stayed (route-r21h and
-# route-r21i), and the lag is a BUFx16f.
-export SRAM_LAUNCH_LAG        = u_param_buffer.g_bank??[0-7]??.bank_[aew]*:BUFx16f_ASAP7_75t_SL
+# the skew. Registers that launch into one macro of SRAM_LAG_MACROS and
+# into no other macro therefore take a lag cell on each leaf net. A lag
+# that lifts its leaf past the latest of the other flip-flops, less
+# SRAM_LAUNCH_MARGIN_PS, would make a lagged register the latest sink of
+# the block, and the next cell of the list is tried. A BUFx8 lagged a leaf
+# by about 20 ps in the tree step's estimate, so that only 6 of 46 lags
+# stayed (route-r21h and route-r21i).
+export SRAM_LAG_MACROS        = u_param_buffer.*
+export SRAM_LAG_CELLS         = BUFx16f_ASAP7_75t_SL
 # With 2 ps, 8 of 43 lags stayed in route-r21k and bank 6 came 0.1 ps short
 # of its lead.
 export SRAM_LAUNCH_MARGIN_PS  = 1

@@ -1,0 +1,623 @@
+# ==============================================================================
+# sram_taps.tcl
+# SRAM clock taps and bank lags chosen by timing
+# ==============================================================================
+
+# Sourced by cts_repair.tcl once the register tree stands, with both
+# corners and both modes loaded. Every macro gets a tap of its own, a row of
+# cells in which the token gate stands for the macro's own clock gate. The
+# row is taken from SRAM_TAP_CANDIDATES by the lead at FF and the arrival at
+# SS that the placed and clocked block gives, so no row names a macro.
+
+source $::env(FLOW_DIR)/clock_nets.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# get_property gives the extremes over every scene of the session, the
+# early arrival at FF and the late one at SS, so each corner is read from
+# report_arrival of its own scene.
+proc scene_arrival { pin scene } {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if { ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+    utl::error FLW 953 "No rising clock arrival at [get_full_name $pin] in scene $scene."
+  }
+  return [list $early $late]
+}
+
+# Mean of the early and late arrival, as in the clock reports
+proc mean_arrival { pin scene } {
+  lassign [scene_arrival $pin $scene] early late
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc mean_of { pins scene } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [mean_arrival $pin $scene] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc latest_late { pins scene } {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr { max($latest, [lindex [scene_arrival $pin $scene] 1]) }]
+  }
+  return $latest
+}
+
+proc latest_mean { pins scene } {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr { max($latest, [mean_arrival $pin $scene]) }]
+  }
+  return $latest
+}
+
+proc clock_pin { inst } {
+  return [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"]
+}
+
+# ------------------------------------------------------------------------------
+# Tap rows
+# ------------------------------------------------------------------------------
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Masters of a row, with gate for the macro's gate. The gate must see the
+# clock, and the macro too, in its own phase: an odd count of inverters on
+# either side would latch the enable on the wrong level or clock the macro
+# on the falling edge.
+proc tap_row { cells setting } {
+  set masters {}
+  set gate_stage -1
+  foreach cell $cells {
+    if { $cell eq "gate" } {
+      if { $gate_stage >= 0 } {
+        utl::error FLW 976 "$setting names the gate twice."
+      }
+      set gate_stage [llength $masters]
+      lappend masters gate
+      continue
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if { $master eq "NULL" } {
+      utl::error FLW 975 "No SRAM tap cell $cell."
+    }
+    lappend masters $master
+  }
+  if { $gate_stage < 0 } {
+    utl::error FLW 977 "$setting has no place for the macro's gate."
+  }
+
+  set inverters [lmap master $masters {
+    expr { $master ne "gate" && [string match INV* [$master getName]] }
+  }]
+  set before [tcl::mathop::+ 0 {*}[lrange $inverters 0 $gate_stage]]
+  set after  [tcl::mathop::+ 0 {*}[lrange $inverters $gate_stage end]]
+  if { $before % 2 || $after % 2 } {
+    utl::error FLW 978 "$setting has $before inverters before the gate and $after after it,\
+      each of which must be even."
+  }
+  return $masters
+}
+
+# Builds a row for a macro from the net depth buffers below clock_root on
+# the way to the macro's leaf (-1 is the trunk net at the root buffer's
+# input). The first cell stands beside that net's driver and carries the
+# long wire, so that the registers below the same net keep their arrival,
+# and the last beside the clock pin. Returns what it made.
+proc build_tap { macro depth masters } {
+  set block [ord::get_db_block]
+  dict with macro {}
+  if { [llength $path] <= $depth } {
+    utl::error FLW 974 "The leaf of $name is only [expr { [llength $path] - 1 }] levels below clock_root."
+  }
+  if { $depth < 0 } {
+    set root   [net_driver [lindex $path 0]]
+    set net    [[$root findITerm A] getNet]
+    set source [$root getBBox]
+    $net setDoNotTouch 0
+  } else {
+    set net    [lindex $path $depth]
+    set source [[net_driver $net] getBBox]
+  }
+
+  set pin    [$iterm getBBox]
+  set cells  {}
+  set nets   {}
+  set stages [llength $masters]
+  set input  $net
+  $iterm disconnect
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set master [lindex $masters $stage]
+    if { $master eq "gate" } {
+      set tap     $gate
+      set master  [$gate getMaster]
+      set tap_net $gated_net
+      [$tap findITerm CLK] connect $input
+    } else {
+      set tap     [odb::dbInst_create $block $master "clock_sram_tap_${index}_$stage"]
+      set tap_net [odb::dbNet_create $block "clock_sram_tap_net_${index}_$stage"]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $input
+      [$tap findITerm Y] connect $tap_net
+      lappend cells $tap
+      lappend nets $tap_net
+    }
+    set share [expr { $stages == 1 ? 1.0 : double($stage) / ($stages - 1) }]
+    set x [expr { round([$source xMax] + $share * ([$pin xMin] - [$master getWidth] - [$source xMax])) }]
+    set y [expr { round([$source yMin] + $share * ([$pin yMin] - [$source yMin])) }]
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    set input $tap_net
+  }
+  $iterm connect $input
+  if { $depth < 0 } {
+    $net setDoNotTouch 1
+  }
+  return [list $cells $nets $net]
+}
+
+# Takes a row out again and leaves the macro on its gate alone
+proc remove_tap { macro built } {
+  dict with macro {}
+  lassign $built cells nets source
+  set kept [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  [$gate findITerm CLK] disconnect
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  $iterm disconnect
+  $iterm connect $gated_net
+  $source setDoNotTouch $kept
+}
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set candidates {}
+foreach entry $::env(SRAM_TAP_CANDIDATES) {
+  lassign [split $entry :] depth cells
+  if { ![string is integer -strict $depth] || $depth < -1 } {
+    utl::error FLW 969 "SRAM_TAP_CANDIDATES entry $entry has no depth of -1 or more."
+  }
+  lappend candidates [list $entry $depth [tap_row [split $cells +] "SRAM_TAP_CANDIDATES ($entry)"]]
+}
+if { [llength $candidates] == 0 } {
+  utl::error FLW 954 "SRAM_TAP_CANDIDATES is empty."
+}
+
+set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+if { $gate_master eq "NULL" } {
+  utl::error FLW 979 "No SRAM gate cell $::env(SRAM_GATE_CELL)."
+}
+
+set lead_margin $::env(SRAM_LEAD_MARGIN_PS)
+set skew_window [expr { $::env(SRAM_SKEW_LIMIT_PS) - $::env(SRAM_SKEW_MARGIN_PS) }]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Ungated leaf nets of the register tree, found down from clock_root
+set leaves {}
+set pending [list [$block findNet clock_root]]
+while { [llength $pending] > 0 } {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] } {
+      set drives_registers 1
+    } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  if { $drives_registers } {
+    lappend leaves [list $net [[net_driver $net] getBBox]]
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 970 "The clock tree has no ungated leaf net."
+}
+
+# Each macro's path runs from clock_root to the leaf nearest its clock pin,
+# and its need is the first SRAM_LEAD_NEEDS entry (pattern:ps) that matches
+# its name. The database escapes the brackets of g_bank, which ?? matches.
+set macros {}
+set need_used [dict create]
+foreach iterm $::sram_clock_pins gate $::sram_gates {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set pin  [$iterm getBBox]
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set distance [expr { abs([$driver xMin] - [$pin xMin]) + abs([$driver yMin] - [$pin yMin]) }]
+    if { $best eq "" || $distance < [lindex $best 1] } {
+      set best [list $net $distance]
+    }
+  }
+  set net  [lindex $best 0]
+  set path [list $net]
+  while { [$net getName] ne "clock_root" } {
+    set driver [net_driver $net]
+    if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      utl::error FLW 972 "The leaf of $name does not lead to clock_root through buffers."
+    }
+    set net  [[$driver findITerm A] getNet]
+    set path [linsert $path 0 $net]
+  }
+
+  set need ""
+  foreach entry $::env(SRAM_LEAD_NEEDS) {
+    lassign [split $entry :] pattern value
+    if { [string match $pattern $name] } {
+      set need $value
+      dict set need_used $entry 1
+      break
+    }
+  }
+  if { $need eq "" } {
+    utl::error FLW 955 "No SRAM_LEAD_NEEDS entry matches $name."
+  }
+
+  set launch {}
+  foreach register [launching_registers $inst] {
+    lappend launch {*}[clock_pin $register]
+  }
+  if { [llength $launch] == 0 } {
+    utl::error FLW 956 "No register launches into $name."
+  }
+
+  $gate swapMaster $gate_master
+  lappend macros [dict create index [llength $macros] name $name inst $inst iterm $iterm \
+    gate $gate gated_net [$iterm getNet] path $path need $need launch $launch \
+    pin [clock_pin $inst]]
+}
+foreach entry $::env(SRAM_LEAD_NEEDS) {
+  if { ![dict exists $need_used $entry] } {
+    utl::error FLW 968 "SRAM_LEAD_NEEDS entry $entry matches no macro."
+  }
+}
+
+# Every clk_core sink, for the latest arrival at SS. The clk_axi registers
+# are left out by their clock, since all_registers -clock takes in the
+# clocks generated from the one named.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]] eq $::env(CLOCK_PORT) } {
+    lappend sinks $pin
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Launching registers of the banks
+# ------------------------------------------------------------------------------
+
+# Every macro starts on the first row, so that the root and trunk nets
+# carry their load while the lags are judged.
+set built [dict create]
+set chosen [dict create]
+set round [dict create]
+foreach macro $macros {
+  set index [dict get $macro index]
+  lassign [lindex $candidates 0] entry depth masters
+  dict set built $index [build_tap $macro $depth $masters]
+  dict set chosen $index 0
+  dict set round $index 1
+}
+estimate_parasitics -placement
+
+# A register that launches into one macro of SRAM_LAG_MACROS and into no
+# other macro takes its clock through a lag cell on its leaf net, so that
+# the bank leads it at FF without a clock so early at SS that the skew over
+# all sinks grows. The cells of SRAM_LAG_CELLS are tried in turn on each
+# leaf net, and one is kept where it raises the registers' mean arrival at
+# FF and leaves the leaf's latest late arrival at SS at least
+# SRAM_LAUNCH_MARGIN_PS under the latest of every other register, so that
+# a lagged leaf never becomes the latest sink. Leaves that keep none go
+# without a lag.
+set launches [dict create]
+foreach macro $macros {
+  foreach pin [dict get $macro launch] {
+    dict incr launches [get_full_name $pin]
+  }
+}
+set lag_pins [dict create]
+foreach macro $macros {
+  set lagged 0
+  foreach pattern $::env(SRAM_LAG_MACROS) {
+    if { [string match $pattern [dict get $macro name]] } {
+      set lagged 1
+    }
+  }
+  if { !$lagged } {
+    continue
+  }
+  foreach pin [dict get $macro launch] {
+    if { [dict get $launches [get_full_name $pin]] == 1 } {
+      dict set lag_pins [get_full_name $pin] 1
+    }
+  }
+}
+
+set by_net [dict create]
+set others {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  if { [dict exists $lag_pins $name] } {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+  } else {
+    lappend others $pin
+  }
+}
+if { [llength $::env(SRAM_LAG_CELLS)] > 0 && [dict size $by_net] == 0 } {
+  utl::error FLW 957 "SRAM_LAG_MACROS ($::env(SRAM_LAG_MACROS)) leaves no register to lag."
+}
+set lag_limit [expr { [latest_late $others slow] - $::env(SRAM_LAUNCH_MARGIN_PS) }]
+
+set lag_rows [dict create]
+dict for { net registers } $by_net {
+  set pins [lmap inst $registers { clock_pin $inst }]
+  dict set lag_rows $net [dict create registers $registers pins $pins \
+    before [mean_of $pins fast] cell none rise 0.0 latest [latest_late $pins slow]]
+}
+
+set lag_count 0
+foreach cell $::env(SRAM_LAG_CELLS) {
+  set trials {}
+  dict for { net row } $lag_rows {
+    if { [dict get $row cell] ne "none" } {
+      continue
+    }
+    set registers [dict get $row registers]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [ord::dbu_to_microns [expr { $sum_x / [llength $registers] }]] \
+                       [ord::dbu_to_microns [expr { $sum_y / [llength $registers] }]]]
+    insert_buffer -buffer_cell $cell -load_pins [dict get $row pins] -location $location \
+      -buffer_name clock_lag_$lag_count -net_name clock_lag_net_$lag_count
+    incr lag_count
+    set lag_net [[[lindex $registers 0] findITerm CLK] getNet]
+    $lag_net setSigType CLOCK
+    lappend trials [list $net [[$lag_net getFirstOutput] getInst] $lag_net]
+  }
+  if { [llength $trials] == 0 } {
+    break
+  }
+
+  estimate_parasitics -placement
+  foreach trial $trials {
+    lassign $trial net buffer lag_net
+    set row    [dict get $lag_rows $net]
+    set rise   [expr { [mean_of [dict get $row pins] fast] - [dict get $row before] }]
+    set latest [latest_late [dict get $row pins] slow]
+    if { $rise > 0 && $latest <= $lag_limit } {
+      dict set lag_rows $net cell $cell
+      dict set lag_rows $net rise $rise
+      dict set lag_rows $net latest $latest
+      continue
+    }
+    foreach inst [dict get $row registers] {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect [$block findNet $net]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lag_net
+  }
+}
+estimate_parasitics -placement
+
+set lag_kept 0
+dict for { net row } $lag_rows {
+  if { [dict get $row cell] ne "none" } {
+    incr lag_kept
+  }
+}
+utl::info FLW 958 [format "Launching registers of the lagged macros lagged on %d of %d leaf nets,\
+  below %.1f ps at SS" $lag_kept [dict size $lag_rows] $lag_limit]
+
+# ------------------------------------------------------------------------------
+# Tap choice
+# ------------------------------------------------------------------------------
+
+# Lead at FF, mean arrival at SS and the earliest arrival that the skew
+# window allows, for every macro on its present row
+proc tap_windows { macros sinks skew_window } {
+  set latest [latest_mean $sinks slow]
+  set figures [dict create]
+  foreach macro $macros {
+    set pin  [dict get $macro pin]
+    set lead [expr { [mean_of [dict get $macro launch] fast] - [mean_arrival $pin fast] }]
+    dict set figures [dict get $macro index] [list $lead [mean_arrival $pin slow] [expr { $latest - $skew_window }]]
+  }
+  return [list $latest $figures]
+}
+
+proc swap_tap { macro built candidate } {
+  remove_tap $macro $built
+  lassign $candidate entry depth masters
+  return [build_tap $macro $depth $masters]
+}
+
+# Of the rows timed for a macro ({row lead arrival earliest}), the one of
+# least lead that meets both windows, since an early macro clock costs the
+# setup of the stages that write the macro. Empty if none does.
+proc pick_row { macro timed lead_margin } {
+  set best {}
+  foreach entry $timed {
+    lassign $entry row lead arrival earliest
+    if { $lead >= [dict get $macro need] + $lead_margin && $arrival >= $earliest
+         && ($best eq "" || $lead < [lindex $best 1]) } {
+      set best $entry
+    }
+  }
+  return $best
+}
+
+# How far a macro misses: the least lead shortfall among the rows within
+# the skew window, and the least skew shortfall among the rows that meet
+# the lead
+proc window_miss { macro timed lead_margin } {
+  set need  [expr { [dict get $macro need] + $lead_margin }]
+  set short {}
+  set early {}
+  foreach entry $timed {
+    lassign $entry row lead arrival earliest
+    if { $arrival >= $earliest } {
+      lappend short [expr { $need - $lead }]
+    }
+    if { $lead >= $need } {
+      lappend early [expr { $earliest - $arrival }]
+    }
+  }
+  set text {}
+  if { [llength $short] > 0 } {
+    lappend text [format "leads %.1f ps short of %.1f ps on its best row within the skew window" \
+      [tcl::mathfunc::min {*}$short] $need]
+  } else {
+    lappend text "has no row within the skew window"
+  }
+  if { [llength $early] > 0 } {
+    lappend text [format "comes %.1f ps early at SS on its latest row that meets the lead" \
+      [tcl::mathfunc::min {*}$early]]
+  } else {
+    lappend text "has no row that meets the lead"
+  }
+  return [join $text " and "]
+}
+
+# Round 1 times every row of the list on all macros at once. Each macro
+# then takes the row of least lead that meets both windows. The rows share
+# the root and trunk nets, so the block is timed again with the chosen rows
+# in place, and a macro that now misses a window takes its next row from
+# the figures of its own row updated, for at most SRAM_TAP_ROUNDS rounds.
+set timed [dict create]
+set last [expr { [llength $candidates] - 1 }]
+for { set row 0 } { $row <= $last } { incr row } {
+  foreach macro $macros {
+    set index [dict get $macro index]
+    if { $row > 0 } {
+      dict set built $index [swap_tap $macro [dict get $built $index] [lindex $candidates $row]]
+    }
+    dict set chosen $index $row
+  }
+  estimate_parasitics -placement
+  lassign [tap_windows $macros $sinks $skew_window] latest figures
+  foreach macro $macros {
+    set index [dict get $macro index]
+    dict lappend timed $index [list $row {*}[dict get $figures $index]]
+  }
+}
+
+for { set pass 1 } { $pass <= $::env(SRAM_TAP_ROUNDS) } { incr pass } {
+  set moved 0
+  foreach macro $macros {
+    set index [dict get $macro index]
+    set pick  [pick_row $macro [dict get $timed $index] $lead_margin]
+    if { $pick eq "" || [lindex $pick 0] == [dict get $chosen $index] } {
+      continue
+    }
+    set row [lindex $pick 0]
+    dict set built $index [swap_tap $macro [dict get $built $index] [lindex $candidates $row]]
+    dict set chosen $index $row
+    dict set round $index $pass
+    set moved 1
+  }
+  if { !$moved } {
+    break
+  }
+  estimate_parasitics -placement
+  lassign [tap_windows $macros $sinks $skew_window] latest figures
+  foreach macro $macros {
+    set index [dict get $macro index]
+    set row   [dict get $chosen $index]
+    dict set timed $index [lreplace [dict get $timed $index] $row $row [list $row {*}[dict get $figures $index]]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set stream [open $::env(REPORTS_DIR)/4_cts_sram_taps.rpt w]
+puts $stream "SRAM clock taps at the tree step (ps, mean of early and late arrival, placement estimate)"
+puts $stream ""
+puts $stream [format "Lead window at FF: need + %.1f ps. Skew window at SS: latest sink less %.1f ps\
+  (%.1f ps less %.1f ps)." $lead_margin $skew_window $::env(SRAM_SKEW_LIMIT_PS) $::env(SRAM_SKEW_MARGIN_PS)]
+puts $stream [format "Latest of %d clk_core sinks at SS: %.1f ps, so no macro earlier than %.1f ps." \
+  [llength $sinks] $latest [expr { $latest - $skew_window }]]
+puts $stream ""
+puts $stream [format "%-42s %-36s %5s %7s %6s %7s %7s %7s %7s" \
+  macro row round "FF lead" need margin "SS pin" window margin]
+puts $stream [string repeat - 131]
+set faults {}
+set earliest_pin 1e9
+foreach order [lsort -index 0 [lmap macro $macros { list [dict get $macro name] $macro }]] {
+  set macro [lindex $order 1]
+  set index [dict get $macro index]
+  set name  [string map {\\ ""} [dict get $macro name]]
+  set entry [lindex $candidates [dict get $chosen $index] 0]
+  lassign [dict get $figures $index] lead arrival earliest
+  set need [dict get $macro need]
+  set lead_spare [expr { $lead - $need - $lead_margin }]
+  set skew_spare [expr { $arrival - $earliest }]
+  set earliest_pin [expr { min($earliest_pin, $arrival) }]
+  puts $stream [format "%-42s %-36s %5d %7.1f %6.1f %7.1f %7.1f %7.1f %7.1f" $name \
+    [string map {_ASAP7_75t_SL ""} $entry] [dict get $round $index] $lead $need $lead_spare \
+    $arrival $earliest $skew_spare]
+  utl::info FLW 973 [format "%s tap %s (round %d): lead %.1f ps at FF (need %.1f), %.1f ps at SS\
+    (window %.1f)" $name $entry [dict get $round $index] $lead $need $arrival $earliest]
+  if { $lead_spare < 0 || $skew_spare < 0 } {
+    lappend faults "$name [window_miss $macro [dict get $timed $index] $lead_margin]"
+  }
+}
+puts $stream ""
+puts $stream [format "Earliest macro at SS %.1f ps, skew over all sinks %.1f ps." \
+  $earliest_pin [expr { $latest - $earliest_pin }]]
+puts $stream ""
+
+puts $stream [format "Lags of the launching registers of %s, limit %.1f ps (late arrival at SS)" \
+  $::env(SRAM_LAG_MACROS) $lag_limit]
+puts $stream ""
+puts $stream [format "%-36s %9s %-12s %8s %9s" "leaf net" registers lag "FF rise" "SS latest"]
+puts $stream [string repeat - 78]
+dict for { net row } $lag_rows {
+  puts $stream [format "%-36s %9d %-12s %8.1f %9.1f" $net [llength [dict get $row registers]] \
+    [string map {_ASAP7_75t_SL ""} [dict get $row cell]] [dict get $row rise] [dict get $row latest]]
+}
+close $stream
+
+if { [llength $faults] > 0 } {
+  utl::error FLW 959 "No tap row meets both SRAM clock windows: [join $faults {; }]."
+}
