@@ -152,13 +152,22 @@ export SRAM_TAP_CANDIDATES    = 0:BUFx4_ASAP7_75t_SL+gate \
                                 -1:BUFx4_ASAP7_75t_SL+BUFx6f_ASAP7_75t_SL+gate \
                                 -1:BUFx4_ASAP7_75t_SL+BUFx8_ASAP7_75t_SL+gate \
                                 -1:BUFx4_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
+                                -1:BUFx5_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate \
+                                -1:BUFx5_ASAP7_75t_SL+BUFx6f_ASAP7_75t_SL+gate \
+                                -1:BUFx5_ASAP7_75t_SL+BUFx8_ASAP7_75t_SL+gate \
                                 -1:BUFx5_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 -1:BUFx4_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate \
                                 -1:BUFx6f_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate
 
+# Wire in um that a cell of a row may drive for each unit of its drive
+# strength. Against the routed block, the placement estimate read a BUFx4
+# over 74 um of tap wire (18.5 um a unit) 13 ps early at SS in taps-b,
+# and a BUFx5 over 75 um (15 um a unit) up to 6 ps early in taps-a.
+export SRAM_TAP_REACH_UM      = 16
+
 # The rows share the root and trunk nets, so each macro's row is timed
 # again with the others in place, for at most this many rounds.
-export SRAM_TAP_ROUNDS        = 4
+export SRAM_TAP_ROUNDS        = 8
 
 # Lead window at FF, in ps (pattern:ps, first match first): the mean clock
 # arrival of the registers that launch into a macro less the macro's own
@@ -185,21 +194,27 @@ export SRAM_SKEW_LIMIT_PS     = 72
 
 # The tree step times the rows on the placement estimate, so both windows
 # are narrowed by what the routed block may lose against it. In taps-a
-# the routed leads at FF came up to 1.0 ps under the step's (bank 7), and
-# the routed skew equalled the step's 69.9 ps.
-export SRAM_LEAD_MARGIN_PS    = 1.0
-export SRAM_SKEW_MARGIN_PS    = 2
+# to taps-e the routed leads at FF came up to 2.2 ps under the step's
+# and the routed skew up to 3.7 ps over it. Margins of 2.5 ps and 4 ps left
+# banks 3 and 6 and position 1 no row at 943 ps (taps-f), so the
+# margins cover the usual loss and the spare of each choice the rest.
+export SRAM_LEAD_MARGIN_PS    = 1.5
+export SRAM_SKEW_MARGIN_PS    = 3
 
 # The tree clocks the banks' launching registers up to 8 ps earlier than
 # release 2.0's tree did, which closed the window between a bank's lead and
-# the skew. Registers that launch into one macro of SRAM_LAG_MACROS and
-# into no other macro therefore take a lag cell on each leaf net. A lag
-# that lifts its leaf past the latest of the other flip-flops, less
-# SRAM_LAUNCH_MARGIN_PS, would make a lagged register the latest sink of
-# the block, and the next cell of the list is tried. A BUFx8 lagged a leaf
-# by about 20 ps in the tree step's estimate, so that only 6 of 46 lags
-# stayed (route-r21h and route-r21i).
-export SRAM_LAG_MACROS        = u_param_buffer.*
+# the skew. Registers that launch into macros of SRAM_LAG_MACROS alone
+# therefore take a lag cell on each leaf net. At 893 ps, on the placement
+# of taps-b, the tree step found no row for position 1 with lags on the
+# banks alone (2.2 ps short of its lead window within the skew window), nor
+# with lags on the position registers that launch into one macro alone
+# (0.5 ps short), so the registers shared by both position macros are
+# lagged too. A lag that lifts its leaf past the latest of the other
+# flip-flops, less SRAM_LAUNCH_MARGIN_PS, would make a lagged register the
+# latest sink of the block, and the next cell of the list is tried. A BUFx8
+# lagged a leaf by about 20 ps in the tree step's estimate, so that only 6
+# of 46 lags stayed (route-r21h and route-r21i).
+export SRAM_LAG_MACROS        = u_param_buffer.* u_position_table.*
 export SRAM_LAG_CELLS         = BUFx16f_ASAP7_75t_SL
 # With 2 ps, 8 of 43 lags stayed in route-r21k and bank 6 came 0.1 ps short
 # of its lead.

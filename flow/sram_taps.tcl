@@ -1,6 +1,6 @@
 # ==============================================================================
 # sram_taps.tcl
-# SRAM clock taps and bank lags chosen by timing
+# SRAM clock taps and launch lags chosen by timing
 # ==============================================================================
 
 # Sourced by cts_repair.tcl once the register tree stands, with both
@@ -292,10 +292,13 @@ foreach iterm $::sram_clock_pins gate $::sram_gates {
     utl::error FLW 956 "No register launches into $name."
   }
 
+  set root [[net_driver [lindex $path 0]] getBBox]
+  set distance [ord::dbu_to_microns [expr { abs([$pin xMin] - [$root xMax]) + abs([$pin yMin] - [$root yMin]) }]]
+
   $gate swapMaster $gate_master
   lappend macros [dict create index [llength $macros] name $name inst $inst iterm $iterm \
     gate $gate gated_net [$iterm getNet] path $path need $need launch $launch \
-    pin [clock_pin $inst]]
+    pin [clock_pin $inst] distance $distance]
 }
 foreach entry $::env(SRAM_LEAD_NEEDS) {
   if { ![dict exists $need_used $entry] } {
@@ -314,7 +317,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # ------------------------------------------------------------------------------
-# Launching registers of the banks
+# Launch lags
 # ------------------------------------------------------------------------------
 
 # Every macro starts on the first row, so that the root and trunk nets
@@ -331,21 +334,14 @@ foreach macro $macros {
 }
 estimate_parasitics -placement
 
-# A register that launches into one macro of SRAM_LAG_MACROS and into no
-# other macro takes its clock through a lag cell on its leaf net, so that
-# the bank leads it at FF without a clock so early at SS that the skew over
-# all sinks grows. The cells of SRAM_LAG_CELLS are tried in turn on each
-# leaf net, and one is kept where it raises the registers' mean arrival at
-# FF and leaves the leaf's latest late arrival at SS at least
-# SRAM_LAUNCH_MARGIN_PS under the latest of every other register, so that
-# a lagged leaf never becomes the latest sink. Leaves that keep none go
-# without a lag.
-set launches [dict create]
-foreach macro $macros {
-  foreach pin [dict get $macro launch] {
-    dict incr launches [get_full_name $pin]
-  }
-}
+# A register that launches into macros of SRAM_LAG_MACROS alone takes its
+# clock through a lag cell on its leaf net, so that the macro leads it at
+# FF without a clock so early at SS that the skew over all sinks grows.
+# The cells of SRAM_LAG_CELLS are tried in turn on each leaf net, and one
+# is kept where it raises the registers' mean arrival at FF and leaves the
+# leaf's latest late arrival at SS at least SRAM_LAUNCH_MARGIN_PS under the
+# latest of every other register, so that a lagged leaf never becomes the
+# latest sink. Leaves that keep none go without a lag.
 set lag_pins [dict create]
 foreach macro $macros {
   set lagged 0
@@ -354,12 +350,12 @@ foreach macro $macros {
       set lagged 1
     }
   }
-  if { !$lagged } {
-    continue
-  }
   foreach pin [dict get $macro launch] {
-    if { [dict get $launches [get_full_name $pin]] == 1 } {
-      dict set lag_pins [get_full_name $pin] 1
+    set name [get_full_name $pin]
+    if { !$lagged } {
+      dict set lag_pins $name 0
+    } elseif { ![dict exists $lag_pins $name] } {
+      dict set lag_pins $name 1
     }
   }
 }
@@ -368,7 +364,7 @@ set by_net [dict create]
 set others {}
 foreach pin $sinks {
   set name [get_full_name $pin]
-  if { [dict exists $lag_pins $name] } {
+  if { [dict exists $lag_pins $name] && [dict get $lag_pins $name] } {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
   } else {
@@ -470,6 +466,24 @@ proc swap_tap { macro built candidate } {
   return [build_tap $macro $depth $masters]
 }
 
+# Whether every cell of a row that drives a stretch of the wire to the pin
+# stays within its reach, SRAM_TAP_REACH_UM for each unit of its drive
+# strength (the x figure of its name). The rows are spaced evenly from the
+# root buffer to the pin.
+proc row_within_reach { macro masters } {
+  set stretch [expr { [dict get $macro distance] / max(1, [llength $masters] - 1) }]
+  foreach master [lrange $masters 0 end-1] {
+    set cell [expr { $master eq "gate" ? [[dict get $macro gate] getMaster] : $master }]
+    if { ![regexp {x([0-9]+)} [$cell getName] -> drive] } {
+      utl::error FLW 948 "No drive strength in the name of [$cell getName]."
+    }
+    if { $stretch > $drive * $::env(SRAM_TAP_REACH_UM) } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Of the rows timed for a macro ({row lead arrival earliest}), the one of
 # least lead that meets both windows, since an early macro clock costs the
 # setup of the stages that write the macro. Empty if none does.
@@ -480,6 +494,25 @@ proc pick_row { macro timed lead_margin } {
     if { $lead >= [dict get $macro need] + $lead_margin && $arrival >= $earliest
          && ($best eq "" || $lead < [lindex $best 1]) } {
       set best $entry
+    }
+  }
+  return $best
+}
+
+# Of the rows not yet timed with the chosen rows in place, the one that
+# misses both windows by the least in total. Empty if none is left.
+proc next_trial { macro timed fresh lead_margin } {
+  set best {}
+  set best_miss 0
+  foreach entry $timed {
+    lassign $entry row lead arrival earliest
+    if { [lsearch -exact $fresh $row] >= 0 } {
+      continue
+    }
+    set miss [expr { max(0.0, [dict get $macro need] + $lead_margin - $lead) + max(0.0, $earliest - $arrival) }]
+    if { $best eq "" || $miss < $best_miss } {
+      set best $entry
+      set best_miss $miss
     }
   }
   return $best
@@ -519,9 +552,12 @@ proc window_miss { macro timed lead_margin } {
 
 # Round 1 times every row of the list on all macros at once. Each macro
 # then takes the row of least lead that meets both windows. The rows share
-# the root and trunk nets, so the block is timed again with the chosen rows
-# in place, and a macro that now misses a window takes its next row from
-# the figures of its own row updated, for at most SRAM_TAP_ROUNDS rounds.
+# the root and trunk nets, and with every macro on one row the latest sink
+# moves by several picoseconds, so the block is timed again with the chosen
+# rows in place. A macro that now misses a window takes its next row from
+# its figures, each row updated once it has been timed in place, and a macro
+# that no row meets by its figures tries the row that misses by the least
+# of those not yet timed in place, for at most SRAM_TAP_ROUNDS rounds.
 set timed [dict create]
 set last [expr { [llength $candidates] - 1 }]
 for { set row 0 } { $row <= $last } { incr row } {
@@ -536,15 +572,22 @@ for { set row 0 } { $row <= $last } { incr row } {
   lassign [tap_windows $macros $sinks $skew_window] latest figures
   foreach macro $macros {
     set index [dict get $macro index]
-    dict lappend timed $index [list $row {*}[dict get $figures $index]]
+    if { [row_within_reach $macro [lindex $candidates $row 2]] } {
+      dict lappend timed $index [list $row {*}[dict get $figures $index]]
+    }
   }
 }
 
+set fresh [dict create]
 for { set pass 1 } { $pass <= $::env(SRAM_TAP_ROUNDS) } { incr pass } {
   set moved 0
   foreach macro $macros {
     set index [dict get $macro index]
     set pick  [pick_row $macro [dict get $timed $index] $lead_margin]
+    if { $pick eq "" && $pass > 1 } {
+      set tried [expr { [dict exists $fresh $index] ? [dict get $fresh $index] : {} }]
+      set pick  [next_trial $macro [dict get $timed $index] $tried $lead_margin]
+    }
     if { $pick eq "" || [lindex $pick 0] == [dict get $chosen $index] } {
       continue
     }
@@ -562,7 +605,11 @@ for { set pass 1 } { $pass <= $::env(SRAM_TAP_ROUNDS) } { incr pass } {
   foreach macro $macros {
     set index [dict get $macro index]
     set row   [dict get $chosen $index]
-    dict set timed $index [lreplace [dict get $timed $index] $row $row [list $row {*}[dict get $figures $index]]]
+    set place [lsearch -exact -index 0 [dict get $timed $index] $row]
+    dict set timed $index [lreplace [dict get $timed $index] $place $place [list $row {*}[dict get $figures $index]]]
+    if { ![dict exists $fresh $index] || [lsearch -exact [dict get $fresh $index] $row] < 0 } {
+      dict lappend fresh $index $row
+    }
   }
 }
 
@@ -582,6 +629,7 @@ puts $stream [format "%-42s %-36s %5s %7s %6s %7s %7s %7s %7s" \
   macro row round "FF lead" need margin "SS pin" window margin]
 puts $stream [string repeat - 131]
 set faults {}
+set missed {}
 set earliest_pin 1e9
 foreach order [lsort -index 0 [lmap macro $macros { list [dict get $macro name] $macro }]] {
   set macro [lindex $order 1]
@@ -600,6 +648,7 @@ foreach order [lsort -index 0 [lmap macro $macros { list [dict get $macro name] 
     (window %.1f)" $name $entry [dict get $round $index] $lead $need $arrival $earliest]
   if { $lead_spare < 0 || $skew_spare < 0 } {
     lappend faults "$name [window_miss $macro [dict get $timed $index] $lead_margin]"
+    lappend missed $macro
   }
 }
 puts $stream ""
@@ -615,6 +664,21 @@ puts $stream [string repeat - 78]
 dict for { net row } $lag_rows {
   puts $stream [format "%-36s %9d %-12s %8.1f %9.1f" $net [llength [dict get $row registers]] \
     [string map {_ASAP7_75t_SL ""} [dict get $row cell]] [dict get $row rise] [dict get $row latest]]
+}
+
+# Every row timed for a macro that misses, with the latest figures of each
+foreach macro $missed {
+  puts $stream ""
+  puts $stream "Rows timed for [string map {\\ ""} [dict get $macro name]]"
+  puts $stream ""
+  puts $stream [format "%-36s %7s %7s %7s %7s" row "FF lead" margin "SS pin" margin]
+  puts $stream [string repeat - 68]
+  foreach entry [dict get $timed [dict get $macro index]] {
+    lassign $entry row lead arrival earliest
+    puts $stream [format "%-36s %7.1f %7.1f %7.1f %7.1f" \
+      [string map {_ASAP7_75t_SL ""} [lindex $candidates $row 0]] $lead \
+      [expr { $lead - [dict get $macro need] - $lead_margin }] $arrival [expr { $arrival - $earliest }]]
+  }
 }
 close $stream
 
