@@ -24,7 +24,7 @@ south edge, with ``clk_core`` at the southwest corner.
 =====================  =====  =====  =========  =========================================
 Port                   Dir    Width  Clock      Function
 =====================  =====  =====  =========  =========================================
-``clk_core``           in     1      (clock)    core clock, 943 ps
+``clk_core``           in     1      (clock)    core clock, 893 ps
 ``rst_core_n``         in     1      clk_core   core reset, active low, synchronous
 ``clk_axi_phase``      in     1      clk_core   high in every other cycle
 ``vtx_valid``          in     1      clk_core   vertex beat valid

@@ -11,7 +11,8 @@ and triangles from the tile-list reader, computes the perspective plane
 equations of each triangle, premultiplies each new vertex's varyings by its 1/w,
 and serves both to the fragment front end through two quad ports and one plane
 port. It is hardened as one flat ASAP7 block with twelve SRAM macros and runs at
-1.06 GHz (943 ps) at the SS corner.
+1.12 GHz (893 ps) at the SS corner in release 2.2, and at 1.06 GHz (943 ps)
+in releases 1.0 to 2.1.
 
 The sizing parameter ``LANES`` sets the number of FP32 multiply lanes. A
 triangle occupies the lanes for one frame of F = ceil(9/LANES) + ceil(16/LANES)
@@ -560,7 +561,8 @@ through a clock gate whose enable is the phase register, which samples
 controller drives ``clk_axi_phase`` high in every other cycle from power-up on,
 through both resets, so that all ten cores and the AXI fabric share one phase.
 ``clk_axi`` rises at the ``clk_core`` edge after the one that samples
-``clk_axi_phase`` high, and the fabric's 530 MHz edges coincide with those. It
+``clk_axi_phase`` high, and the fabric's edges (560 MHz in release 2.2, 530
+MHz before) coincide with those. It
 therefore runs in every reset. In test mode the gate is open. Paths between the
 clocks are synchronous and timed, and the block has no synchronizer.
 

@@ -159,3 +159,57 @@ power and about 2.3 mW of leakage do not scale with frequency. The rest
 scales by 943 / 893, which gives about 77.5 mW at 1.12 GHz, and about 78
 mW with the larger netlist, under the goal of 82.6 mW. The clock tree is
 expected at about 5.7 mW, under its bar of 6.3 mW.
+
+3 Design and flow
+=================
+
+The RTL is that of release 2.1 (commit 68d6f64 on the freeze of release
+2.0). The period of ``clk_core`` is set once, in the design file, and the
+functional SDC reads it from there (commit b64eba6), so that the clock,
+``clk_axi`` (twice the period), the scan budget (40% of the period), the
+testbench's clock and the sign-off configuration cannot disagree. At 943
+ps the netlist and the routed DEF of that commit are byte for byte those
+of route-r21n. Synthesis reads its constraints in a closed interpreter
+that turns a failing line into a warning, so its script checks the clock
+against the design file and stops on a mismatch (it stopped on a design
+file without a period). Commit c24f491 sets the period to 893 ps and gives
+the sign-off configuration a goal of ``period_ns`` at most 0.893.
+
+The SLVT swap after the route repairs takes its slack bounds as shares of
+the period (11.2% and 6.72%, 100 and 60 ps at 893 ps), and ``make
+layout-slvt`` reports the share after synthesis and after each layout step
+that resizes cells. ``make layout-classes`` writes the stage parts, the path
+classes and the port registers' clock arrivals of section 1 for any routed
+block.
+
+4 Layouts
+=========
+
+Every layout below ran from a commit on main with ``make layout-route``
+(four threads, about 5 minutes), and its figures come from its own reports:
+the setup stages from ``6_final_stages.rpt``, the hold cells from
+``6_final_hold_cells.rpt``, the leads from ``6_final_sram_clock_fast.rpt``
+against release 2.0's lead of each macro, and the skew from ``make
+layout-clock`` at SS.
+
+- route-r22a (commit c24f491) is the first layout at 893 ps, with the
+  netlist of synthesis at 893 ps (40,484 cells, SLVT 23.2%). Every stage
+  closed after routing, the worst at +13.8 ps (A+15), with A+1 and A+2 at
+  +45.5 and +44.7 ps (``make layout-classes``). The flow stopped at its
+  scan check: the stitch had left chain ends up to 59.9 um from their pins
+  (reach 51.4 um), because four strips of this placement have no register
+  near the south edge.
+- route-r22b (commit bb0b21a) trades an end beyond 46 um for the nearest
+  register inside another chain (18 ends traded, ends at most 46.0 um). All
+  12 stages close, the worst at +32.8 ps (A+15), A+1 and A+2 at +55.3 and
+  +50.5 ps, hold at FF +7.1 ps in the flow, skew 70.2 ps over all sinks,
+  SLVT 30.0% after the swap. The hand-set taps of release 2.1 left banks 3
+  and 4 2.8 and 1.7 ps under their leads at FF (34.8 and 36.7 ps against
+  37.6 and 38.4 ps). Hold cells were 738 (1.48%), of which 369 on data
+  inputs, over that class's budget of 300.
+- signoff-r22a (the sign-off command on a copy of route-r22b, configuration
+  of commit 4409e17) passed every check but two: the rebuilt views, which
+  were those of 943 ps, and the record, whose figures moved. It read setup
+  +39.2 ps at SS, hold +6.6 ps at FF and 77.97 mW, of which the clock tree
+  5.69 mW. ``make signoff-power-943`` on the same layout read 75.42 mW at
+  943 ps (power-943-r22b).

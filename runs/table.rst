@@ -109,4 +109,10 @@ route-r21n         f4240a6         GDS                                     +35.3
 ci-15              3a8da33         CI passed                               -            -         -          -           -    -           signoff.rst
 signoff-r21d       f4240a6         SIGNOFF PASS, baseline recorded         +45.5        0         +5.2 (FF)  -           0    6,865.0     signoff.rst
 release-2.1        4a4ad63         SIGNOFF PASS, release bars, lock        +45.5        0         +5.2 (FF)  -           0    6,865.0     signoff.rst
+meas-r21-893       f582ed8         route-r21n timed at 893 ps              -14.7        -338.0    -          -           -    -           release22.rst
+synth-893          c24f491         synthesis at 893 ps                     +2 (est.)    -         -          -           -    -           release22.rst
+route-r22a         c24f491         GDS, scan check failed                  +13.8        0         +7.1 (FF)  -           -    -           release22.rst
+route-r22b         bb0b21a         GDS, banks 3, 4 lead short              +32.8        0         +7.1 (FF)  -           -    -           release22.rst
+signoff-r22a       4409e17         SIGNOFF FAIL, rebuilt and record only   +39.2        0         +6.6 (FF)  -           0    7,076.3     release22.rst
+power-943-r22b     4409e17         power at 943 ps, 75.42 mW               -            -         -          -           -    -           release22.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
