@@ -194,9 +194,11 @@ export SRAM_LEAD_NEEDS        = u_param_buffer.g_bank??0*:33.5 \
                                 u_triangle_buffer.u_record_low*:27.2
 
 # Skew window at SS, in ps: no macro may come earlier than the latest
-# clk_core sink less this figure. It keeps the skew over all sinks 8 ps
-# under the clock report's limit of 80 ps (release 2.1: 69.9 ps).
-export SRAM_SKEW_LIMIT_PS     = 72
+# clk_core sink less this figure. It keeps the skew over all sinks 5 ps
+# under the clock report's limit of 80 ps (release 2.1: 69.9 ps). With 72
+# ps the placement of route-r22c at 893 ps left bank 6 no row: its latest
+# row that met its lead came 1.5 ps early.
+export SRAM_SKEW_LIMIT_PS     = 75
 
 # The tree step times the rows on the placement estimate, so both windows
 # are narrowed by what the routed block may lose against it. In taps-a
