@@ -767,3 +767,106 @@ mW against the goal of 82.6 mW, recorded; G5, the goal was met at the
 first layout that closed, so no pending row was needed. Hold at FF read
 +3.5 ps on route-r21m, 0.3 ps under release 2.0's +3.8 ps; with the repair
 at FF aimed at 7 ps, route-r21n (signoff-r21d) reads +5.2 ps.
+
+10 Review of the 1.12 GHz grade
+===============================
+
+Release 2.2 runs the RTL of release 2.1 at 893 ps. The timing of section 1
+of its record (*Release 2.2: a 1.12 GHz speed grade*) asked for no change
+of the RTL, since synthesis and the repairs at 893 ps closed every stage,
+so no review of an RTL change was held. The rows below are the findings
+of the review of release 2.1 (R1 to R3 and the items left as they are)
+and the faults that a reviewer with no part in the text of the change
+found in its first version, which asked for 870 ps (S1 to S6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The macro taps and the bank registers' lag were rows of cells by
+       macro pattern, found over fourteen layouts, and a change of
+       placement moved every macro by up to 20 ps, so a new placement
+       needed retuning by hand.
+     - The flow times candidate rows and lags on the clocked placement
+       and keeps, for each macro, the latest row whose lead at FF meets
+       its need within the skew window; the settings hold the windows and
+       the candidates, and the choice is reported.
+     - ``4_cts_sram_taps.rpt`` and the routed leads of route-r22d; route-r22c,
+       where the step stopped on a macro with no row.
+   * - R2
+     - serious
+     - The repairs left 33.4% SLVT at 943 ps and a swap after routing took
+       it to 30%; at 893 ps the bar of 32% binds.
+     - The swap's bounds are shares of the period (11.2% and 6.72%), and
+       ``make layout-slvt`` reports the share after synthesis and after
+       each layout step.
+     - ``5_route_vt.rpt`` and ``make layout-slvt`` of route-r22d; the
+       project's SLVT check.
+   * - R3
+     - moderate
+     - The integration notes did not give release 2.1's mean clock
+       arrivals at the port registers.
+     - ``make layout-classes`` reports the port registers' arrivals by
+       interface at SS and FF, and the integration notes give those of
+       release 2.2.
+     - *Attribute setup block: integration notes*, section 12.6.
+   * - K1
+     - minor
+     - Hold at FF of +5.2 ps and skew of 69.9 ps against 80 ps are thin.
+     - Kept as bars: hold at FF at least +3.8 ps at sign-off, skew within
+       80 ps over all sinks.
+     - The sign-off slack figures and ``make layout-clock``.
+   * - K2
+     - minor
+     - The power saving rests on the macros' typical Liberty.
+     - Left as it is; the README lists it as open.
+     - README, section on what is open.
+   * - S1
+     - serious
+     - The period stood in the design file (from which the testbench takes
+       its clock) and twice in the SDC, and the sign-off power run
+       simulates at the main clock's period, so a change of the
+       constraints alone fails the power check.
+     - The period is set in the design file alone, and the SDC, the
+       scan budget and ``clk_axi`` follow from it; synthesis checks it.
+     - The sign-off power check at 893 ps and the power run at 943 ps
+       (``make signoff-power-943``).
+   * - S2
+     - serious
+     - The release bars fail on any pending row, and the project's checks
+       stopped at their first miss.
+     - A fallback would run ``make signoff`` without the bars; the project's
+       checks now run to their end and list their misses.
+     - ``make signoff-own``; the release run.
+   * - S3
+     - serious
+     - At 870 ps the lane, reciprocal and add pairs would each be 20 to 31
+       ps short after balancing.
+     - The grade is 893 ps, and the levers were estimated before the
+       first layout.
+     - meas-r21-893 and the routed stage report of route-r22d.
+   * - S4
+     - moderate
+     - A+1 and A+2 at least 20 ps was left out of the kept bars.
+     - Kept.
+     - The routed stage report.
+   * - S5
+     - moderate
+     - The clock tree bar of 6.0 mW was dropped.
+     - Restated as 6.3 mW, the same energy per cycle.
+     - The sign-off power check's parts.
+   * - S6
+     - moderate
+     - The west inputs have about 420 ps of the block's own path against
+       417 ps at 870 ps, and the port registers may not move more than 5%
+       of the period from their mean.
+     - A class of its own in the measurement, with the window stated.
+     - The port classes of ``6_final_classes.rpt`` and the port budget
+       items of the sign-off slack check.

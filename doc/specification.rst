@@ -864,6 +864,12 @@ windows, each macro's lead at FF of release 2.0 and an earliest arrival
 at SS that keeps the skew over all sinks within its bar, and reported
 (section 12.9).
 
+On the layout of release 2.2 (run route-r22d) the latest ``clk_core``
+sink is at 240.5 ps at SS, the skew over all sinks is 72.9 ps at SS and
+54.4 ps at FF, and every macro leads its launching registers at FF by 2.3
+to 8.4 ps more than its lead of release 2.0 (*Release 2.2: a 1.12 GHz
+speed grade*, section 5).
+
 12.6 Power grid
 ---------------
 
@@ -1143,6 +1149,12 @@ and its bar becomes 6.3 mW, release 2.1's 6.0 mW at the new frequency.
 The block's power at 1.06 GHz, for the top's budget, is taken from a
 sign-off power run of its own at 943 ps on the same layout.
 
+On the layout of release 2.2 (run route-r22d, sign-off run signoff-r22b)
+the block draws 77.98 mW at 1.12 GHz, of which the clock tree takes 5.73
+mW, the sequential cells 10.22 mW, the combinational cells 12.06 mW and
+the macros 49.96 mW. The same layout draws 75.42 mW at 943 ps (run
+power-943-r22d).
+
 12.9 Timing of the 1.12 GHz grade
 ---------------------------------
 
@@ -1172,3 +1184,11 @@ setup slack at SS (100 ps at 893 ps) go back to LVT until the share is
 period (60 ps). The share is expected at about 23% after synthesis, 35 to
 38% after the repairs and 30% after the swap, under the bar of 32% of the
 cells, and is reported after each step that changes it.
+
+On the layout of release 2.2 (run route-r22d) every setup stage closes at
+893 ps after routing with 22.9 ps (A+15) to 68.1 ps of slack, using 81.4%
+to 93.9% of the period, and A+1 and A+2 keep 48.3 and 43.6 ps, so no
+select register is clocked early and the RTL is unchanged. The SLVT share
+is 23.2% after synthesis, 33.7% after the route repairs and 30.0% after
+the swap. Sign-off reads +29.2 ps of setup at SS and +6.7 ps of hold at FF
+(run signoff-r22b).

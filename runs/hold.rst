@@ -628,3 +628,32 @@ share of standard cells         1.04%   1.7%    of about 49,000
 ==============================  ======  ======  ==================================
 
 The routed block is judged by ``6_final_hold_cells.rpt``.
+
+10.1 Result
+-----------
+
+The hold cells of route-r22d, the layout of release 2.2, are given below
+by class against the budget (``6_final_hold_cells.rpt``), beside
+route-r22b (hand-set taps of release 2.1 at 893 ps) and route-r21n.
+
+==============================  ======  ======  ======  ======
+Hold cells                      Budget  r22d    r22b    r21n
+==============================  ======  ======  ======  ======
+scan input, one leaf            10      1       2       1
+scan input, two branches        40      26      35      27
+scan input, other               80      73      72      62
+data inputs                     300     312     369     190
+SRAM inputs, banks              50      11      0       14
+SRAM inputs, position macros    25      0       0       0
+SRAM inputs, record macros      25      8       9       8
+on no traced wire               300     243     251     196
+all                             830     674     738     498
+share of standard cells         1.7%    1.36%   1.48%   1.04%
+==============================  ======  ======  ======  ======
+
+The block stays under the cap of 3% and under the total of the budget, but
+the data-input class took 312 cells against its budget of 300, and
+route-r22b 369. Both layouts of 893 ps have the netlist of synthesis at
+893 ps, whose faster logic leaves short register-to-register paths less
+delay of their own. The rise was not traced register by register, and
+the class's budget is recorded as missed by 12 cells.

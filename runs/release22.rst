@@ -213,3 +213,131 @@ layout-clock`` at SS.
   +39.2 ps at SS, hold +6.6 ps at FF and 77.97 mW, of which the clock tree
   5.69 mW. ``make signoff-power-943`` on the same layout read 75.42 mW at
   943 ps (power-943-r22b).
+- The macro taps and the bank registers' lags are then chosen by the flow
+  (section 5). Its settings were found in trial layouts of the change
+  (taps-a to taps-h), which ran from the work that became commits 810b79e
+  and d93c482 of its branch, some with edits between them, so they are
+  trials and not layouts of main. Their figures are in the comments of
+  ``flow/config.mk`` (section "Clock tree").
+- route-r22c (commit 9b955f3, the merge) stopped at the tree step: bank 6
+  had no tap row within both windows. Its latest row that met its lead at
+  FF came 1.5 ps earlier at SS than the skew window of 72 ps less 3 ps.
+- route-r22d (commit 64a2268) widens the skew window to 75 ps, 5 ps under
+  the bar of 80 ps. Every macro found a row, every stage closes (worst
+  +22.9 ps at A+15), A+1 and A+2 keep +48.3 and +43.6 ps, every macro leads
+  its launching registers at FF by at least release 2.0's lead (by 2.3 to
+  8.4 ps), the skew over all sinks is 72.9 ps at SS, hold at FF reads +7.1
+  ps in the flow and the hold cells are 674 (1.36%). It is the layout of
+  release 2.2.
+
+5 Macro clocks
+==============
+
+After the tree is built the flow times every candidate tap row for every
+macro on the placement estimate, with the arrivals of each corner read in
+its own scene, and gives each macro the row with the least lead at FF that
+still meets its need plus 1.5 ps, within a skew window at SS of the latest
+sink less 75 ps less 3 ps. The rows share the root and trunk nets, so the
+choice is timed again with every row in place, for up to eight rounds.
+The registers that launch only into the banks or the position macros take
+a BUFx16f on their leaf net where it raises their mean arrival at FF and
+keeps the leaf 1 ps under the latest other register at SS. The choice is
+reported in ``4_cts_sram_taps.rpt``, and the step stops on a macro with no
+row. The rows chosen for route-r22d, and the routed pins and leads (``6_final_sram_clock_*.rpt``), are
+given below in ps, as the mean of early and late arrival.
+
+================  ====================  =====  =====  =====  =====  =====
+Macro             Tap row               SS     SS     FF     FF     Need
+                                        pin    lead   pin    lead   (2.0)
+================  ====================  =====  =====  =====  =====  =====
+bank 0            trunk, BUFx4, BUFx5   179.1  48.0   120.0  37.4   33.5
+bank 1            root, BUFx16f         169.4  55.7   116.2  38.9   32.9
+bank 2            root, BUFx16f         169.3  54.6   116.3  38.3   33.1
+bank 3            trunk, BUFx4, BUFx16f 175.5  51.6   119.0  39.9   37.6
+bank 4            trunk, BUFx4, BUFx16f 168.3  62.0   115.1  44.7   38.4
+bank 5            root, BUFx4           182.8  50.0   122.3  39.3   31.7
+bank 6            root, BUFx6f          167.5  58.6   113.4  41.3   35.7
+bank 7            root, BUFx8           185.2  47.1   126.8  35.9   31.8
+position 0        root, BUFx12f         175.4  51.5   121.7  35.7   28.4
+position 1        root, BUFx6f          172.1  54.6   116.4  40.7   35.9
+record, 256x64    trunk, BUFx5, BUFx6f  182.8  42.6   123.3  35.0   29.2
+record, 256x256   trunk, BUFx5, BUFx6f  180.6  44.6   122.4  35.6   27.2
+================  ====================  =====  =====  =====  =====  =====
+
+Every routed lead at FF is at least its need, by 2.3 ps (bank 3) to 8.4
+ps. The macro pins span 167.5 to 185.2 ps at SS, and the skew over all
+``clk_core`` sinks is 72.9 ps at SS and 54.4 ps at FF (``make
+layout-clock``), under the bar of 80 ps and 3.0 ps over release 2.1's
+69.9 ps. The worst enable path of the twelve gates keeps 188.3 ps of setup
+at SS and 103.6 ps of hold at FF.
+
+6 Before and after
+==================
+
+Release 2.2 (route-r22d, sign-off run signoff-r22b) is compared below with
+release 2.1 (route-r21n, signoff-r21d). The stages at 893 ps of release
+2.1 are those of meas-r21-893, and the stages at 943 ps of release 2.2
+come from ``make layout-classes`` on route-r22d with the design file at
+0.943. The power at 943 ps of release 2.2 is that of ``make
+signoff-power-943`` on route-r22d (run power-943-r22d).
+
+========================================  ==================  ==================
+Figure                                    Release 2.1         Release 2.2
+========================================  ==================  ==================
+``clk_core`` period                       943 ps              893 ps
+Worst stage at 943 ps (A+1, A+2)          +35.3 (+57.1,       +72.9 (+98.3,
+                                          +49.1) ps           +93.6) ps
+Worst stage at 893 ps (A+1, A+2)          -14.7 (+7.1, -0.9)  +22.9 (+48.3,
+                                          ps, 7 of 12 fail    +43.6) ps
+Share of the period, stages               80.3 to 93.3%       81.4 to 93.9%
+Setup at SS, sign-off, and TNS            +45.5 ps, 0         +29.2 ps, 0
+Hold at FF, sign-off                      +5.2 ps             +6.7 ps
+Power at its own clock                    75.00 mW            77.98 mW
+  clock tree                              5.38 mW             5.73 mW
+  sequential                              9.66 mW             10.22 mW
+  combinational                           11.06 mW            12.06 mW
+  macros                                  48.89 mW            49.96 mW
+Power at 943 ps                           75.00 mW            75.42 mW
+  (clock, sequential, combinational,      (5.38, 9.66,        (5.43, 9.68,
+  macros)                                 11.06, 48.89)       11.43, 48.88)
+SLVT after synthesis, repairs, swap       20.3, 33.4, 30.0%   23.2, 33.7, 30.0%
+Synthesized cells                         39,502              40,472
+Routed standard cells                     47,928              49,619
+Cell area                                 6,865.0 um2         7,030.4 um2
+Hold cells (1 / 2 / other scan, data,     498 (1, 27, 62,     674 (1, 26, 73,
+SRAM, untraced)                           190, 22, 196)       312, 19, 243)
+Insertion at SS, clk_core / clk_axi       245.5 / 234.1 ps    240.5 / 228.7 ps
+Skew at SS, all sinks / registers         69.9 / 28.5 ps      72.9 / 25.8 ps
+Macro lead at FF over release 2.0's       +1.1 to +9.3 ps     +2.3 to +8.4 ps
+Static IR drop, worst rail                0.92% (VSS)         0.61% (VSS)
+DRC and router violations                 0, 0                0, 0
+========================================  ==================  ==================
+
+The block draws 77.98 mW at 1.12 GHz against the expected 78 mW and the
+goal of 82.6 mW, and its clock tree 5.73 mW against 6.3 mW. At 943 ps the
+same layout draws 75.42 mW, 0.42 mW over release 2.1, for its larger
+netlist. The skew is 3.0 ps over release 2.1's and 7.1 ps inside its bar.
+
+7 Sign-off
+==========
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit 3c9f877
+(run signoff-r22b) rebuilt nothing of the layout, built the views, ran the
+sign-off command and the project's checks, and recorded the figures in
+``runs/signoff.csv`` (commit 3b1f5af):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 120 s
+   PASS  power        3 of 3 items passed, 355 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+   signoff-own: all 20 checks passed
+
+Its figures: setup +29.2 ps at SS, hold +6.7 ps at FF, ``period_ns`` 0.893
+(goal at most 0.893), 77.98 mW (goal 82.6 mW), static drop 0.61% (4.24
+mV, VSS), 0 DRC and router violations. The project's checks include the
+SLVT share (30.0%), the routed stage report (12 of 12), the clock report,
+scan shift, the reset and gate checks with their fault cases, and the
+views check.
