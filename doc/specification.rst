@@ -712,6 +712,10 @@ with its chip enable (section 10.1) and adds ``test_mode`` to the three
 units that hold macros. Function, ports, their cycle behaviour and the
 outline are unchanged.
 
+Release 2.2 changes no RTL. Its timing at 893 ps (section 12.9) closed
+with synthesis and the repairs at the new period, so the register
+boundaries stay those of release 2.1.
+
 Releases 1.0 to 1.3 were frozen at commit 6ee2236. The group gates of the
 position table were added after that freeze for release 1.1, from the
 project's clock power estimate, and ECO 1 (release 1.3, culling by facing)

@@ -318,6 +318,11 @@ goal of 82.6 mW, and its clock tree 5.73 mW against 6.3 mW. At 943 ps the
 same layout draws 75.42 mW, 0.42 mW over release 2.1, for its larger
 netlist. The skew is 3.0 ps over release 2.1's and 7.1 ps inside its bar.
 
+With ``LANES`` 5, synthesis at 893 ps (``make synth-lanes`` on commit
+546865e) gives 42,222 cells with an SLVT share of 25.7%, and its estimate
+meets 893 ps with 1 ps to spare. That configuration was not laid out, as
+in the earlier releases.
+
 7 Sign-off
 ==========
 

@@ -757,3 +757,54 @@ four damaged copies, the SLVT share (30.0 %), the scan shift (16 chains,
 check, its fault case and its mutant case, the position check at four and
 five lanes and its fault case, and the testbench's four fault cases. The
 command ended with exit 0 after 34.6 minutes (2,074 s).
+
+16 Release 2.2
+==============
+
+Release 2.2 is the 1.12 GHz grade (``release22.rst``). The goal of
+``period_ns`` at most 0.893 stands beside the power goal in
+``signoff/attribute_setup.toml``.
+
+signoff-r22a (the sign-off command on a copy of route-r22b, configuration
+of commit 4409e17) passed every check but the rebuilt views, which were
+still those of 943 ps, and the record, whose figures had moved.
+
+signoff-r22b (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on
+route-r22d, commit 3c9f877, after ``make views-update``) ended SIGNOFF
+PASS with every project check of ``make signoff-own`` passing, and its
+figures became the baseline in ``signoff.csv`` (commit 3b1f5af).
+``make signoff-power-943`` on the same layout (power-943-r22d) read 75.42
+mW at 943 ps.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  power        3 of 3 items passed, 355 s
+   SIGNOFF PASS attribute_setup: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+   signoff-own: all 20 checks passed
+
+``.ci/run`` was run on a fresh clone of commit 3b1f5af with a bare
+environment (run ci-16), beside the release run on the same machine. It
+passed in 5.4 minutes (327 s).
+
+``make release SIGNOFF_JOBS=12`` was run as one command on a fresh clone of
+commit 3b1f5af beside the specification's lock, with an empty build folder
+(run release-2.2). It synthesized the RTL, made the layout to GDS, built
+the views and ran the sign-off command with the release bars, which ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=40472 die_area_um2=33035 core_area_um2=31388
+     cell_area_um2=7030.4 wire_length_um=4.2646e+05 power_mw=77.979
+     period_ns=0.893 setup_slack_ns=0.02924 hold_slack_ns=0.006728 ...
+   SIGNOFF PASS attribute_setup: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+   signoff-own: all 20 checks passed
+
+The rebuilt DEF and netlist are byte for byte those of route-r22d. The run
+took 21.8 minutes.

@@ -115,4 +115,11 @@ route-r22a         c24f491         GDS, scan check failed                  +13.8
 route-r22b         bb0b21a         GDS, banks 3, 4 lead short              +32.8        0         +7.1 (FF)  -           -    -           release22.rst
 signoff-r22a       4409e17         SIGNOFF FAIL, rebuilt and record only   +39.2        0         +6.6 (FF)  -           0    7,076.3     release22.rst
 power-943-r22b     4409e17         power at 943 ps, 75.42 mW               -            -         -          -           -    -           release22.rst
+route-r22c         9b955f3         tree step, bank 6 without a tap row     -            -         -          -           -    -           release22.rst
+route-r22d         64a2268         GDS                                     +22.9        0         +7.1 (FF)  -           -    -           release22.rst
+signoff-r22b       3c9f877         SIGNOFF PASS, baseline recorded         +29.2        0         +6.7 (FF)  -           0    7,030.4     signoff.rst
+power-943-r22d     3c9f877         power at 943 ps, 75.42 mW               -            -         -          -           -    -           release22.rst
+synth-lanes5-893   546865e         synthesis, LANES 5, at 893 ps           +1 (est.)    -         -          -           -    -           release22.rst
+ci-16              3b1f5af         CI passed                               -            -         -          -           -    -           signoff.rst
+release-2.2        3b1f5af         SIGNOFF PASS, release bars, lock        +29.2        0         +6.7 (FF)  -           0    7,030.4     signoff.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
