@@ -7,6 +7,10 @@
 # Design
 # ------------------------------------------------------------------------------
 
+# The outline, its macro arrangement, pins, grid pitch, trunk and windows
+OUTLINE                   ?= tall
+include $(FLOW_DIR)/outline/$(OUTLINE).mk
+
 export DESIGN_NAME         = attribute_setup
 export DESIGN_NICKNAME     = attribute_setup
 export PLATFORM            = asap7
@@ -59,18 +63,12 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 export TARGET_UTILIZATION  = 53
 export CORE_MARGIN_UM      = 2.16
-export MACRO_EDGE_UM       = 15
-export MACRO_CHANNEL_UM    = 22
 export MACRO_HALO_UM       = 2.16
 export MACRO_STACK_GAP_UM  = 2.16
 
 export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
-
-# Pitch of the M9 straps, which are the supply pins, from one VDD strap to
-# the next
-export PDN_M9_PITCH_UM     = 5.4
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -102,11 +100,6 @@ export SPARE_SEARCH_UM        = 3
 
 export SCAN_CHAINS            = 16
 
-# The chain ends must lie within a fifth of the die height (51.4 um) of
-# their pins. The stitch trades an end beyond this reach for a nearer
-# register of another chain, 5 um inside the check's reach for the moves
-# after stitching. In route-r22a four strips had no register within reach.
-export SCAN_END_REACH_UM      = 46
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -175,31 +168,6 @@ export SRAM_TAP_REACH_UM      = 16
 # again with the others in place, for at most this many rounds.
 export SRAM_TAP_ROUNDS        = 8
 
-# Lead window at FF, in ps (pattern:ps, first match first): the mean clock
-# arrival of the registers that launch into a macro less the macro's own
-# must be at least its lead of release 2.0 (route-r20a), the head start of
-# the macro's hold checks. The database escapes the brackets of g_bank,
-# which ?? matches.
-export SRAM_LEAD_NEEDS        = u_param_buffer.g_bank??0*:33.5 \
-                                u_param_buffer.g_bank??1*:32.9 \
-                                u_param_buffer.g_bank??2*:33.1 \
-                                u_param_buffer.g_bank??3*:37.6 \
-                                u_param_buffer.g_bank??4*:38.4 \
-                                u_param_buffer.g_bank??5*:31.7 \
-                                u_param_buffer.g_bank??6*:35.7 \
-                                u_param_buffer.g_bank??7*:31.8 \
-                                u_position_table.u_sram0*:28.4 \
-                                u_position_table.u_sram1*:35.9 \
-                                u_triangle_buffer.u_record_high*:29.2 \
-                                u_triangle_buffer.u_record_low*:27.2
-
-# Skew window at SS, in ps: no macro may come earlier than the latest
-# clk_core sink less this figure. It keeps the skew over all sinks 5 ps
-# under the clock report's limit of 80 ps (release 2.1: 69.9 ps). With 72
-# ps the placement of route-r22c at 893 ps left bank 6 no row: its latest
-# row that met its lead came 1.5 ps early.
-export SRAM_SKEW_LIMIT_PS     = 75
-
 # The tree step times the rows on the placement estimate, so both windows
 # are narrowed by what the routed block may lose against it. In taps-a
 # to taps-e the routed leads at FF came up to 2.2 ps under the step's
@@ -229,8 +197,6 @@ export SRAM_LAG_CELLS         = BUFx16f_ASAP7_75t_SL
 export SRAM_LAUNCH_MARGIN_PS  = 1
 
 export CLOCK_TRUNK_LAYERS     = M6-M7
-export CLOCK_TRUNK_START_UM   = 2
-export CLOCK_TRUNK_STEP_UM    = 120
 
 # The corner-fed tree misses its insertion limit in LVT by about 30 ps, so
 # the trunk and the tree are built from SLVT buffers of one family.

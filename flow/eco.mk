@@ -30,13 +30,13 @@ ECO_BASE ?= layout-route
 layout-eco: $(ECO_BASE)
 	$(if $(ECO_SCRIPT),,$(error no change: ECO_SCRIPT names none))
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	@$(STAGE) $(ECO_VARIANT)_edit $(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_edit $(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT) \
 	  -- bash -c 'env ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_EDIT_ODB=$(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb \
 	       ECO_NETS=$(ECO_RESULTS)/$(ECO_VARIANT)_nets.txt ECO_SPARES=$(ECO_RESULTS)/$(ECO_VARIANT)_spares.txt \
 	       $(PNR_EXE) -threads 4 -exit $(ECO_SCRIPT) > $(ECO_LOGS)/$(ECO_VARIANT)_edit.log 2>&1 \
 	       || { tail -20 $(ECO_LOGS)/$(ECO_VARIANT)_edit.log; exit 1; }'
-	@$(STAGE) $(ECO_VARIANT)_route $(ECO_RESULTS)/6_1_fill.odb $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_route $(ECO_RESULTS)/6_1_fill.odb $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb $(ECO_RESULTS)/$(ECO_VARIANT)_nets.txt $(FLOW_DIR)/eco_route.tcl \
 	     $(FLOW_RESULTS)/5_route.sdc \
 	  -- bash -c 'cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
@@ -47,23 +47,23 @@ layout-eco: $(ECO_BASE)
 	       ECO_ROUTED_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(ECO_REPORTS)/$(ECO_VARIANT)_drc.rpt \
 	       $(PNR_EXE) -threads 4 -exit $(FLOW_DIR)/eco_route.tcl > $(ECO_LOGS)/$(ECO_VARIANT)_route.log 2>&1 \
 	       || { tail -20 $(ECO_LOGS)/$(ECO_VARIANT)_route.log; exit 1; }'
-	@$(STAGE) $(ECO_VARIANT)_report $(ECO_RESULTS)/6_final.def $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_report $(ECO_RESULTS)/6_final.def $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
 	  -- $(ECO_ORFS) do-6_final.sdc do-6_report
-	@$(STAGE) $(ECO_VARIANT)_gds $(ECO_RESULTS)/6_final.gds $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_gds $(ECO_RESULTS)/6_final.gds $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/6_final.def \
 	  -- $(ECO_ORFS) do-gds
-	@$(STAGE) $(ECO_VARIANT)_scan $(ECO_REPORTS)/6_final_scan.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_scan $(ECO_REPORTS)/6_final_scan.rpt $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
 	  -- $(call ECO_STEP,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
-	@$(STAGE) $(ECO_VARIANT)_parts $(ECO_REPORTS)/6_final_parts.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_parts $(ECO_REPORTS)/6_final_parts.rpt $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v $(FLOW_DIR)/cell_parts.tcl \
 	  -- $(call ECO_STEP,6_final,$(FLOW_DIR)/cell_parts.tcl,6_final_parts)
-	@$(STAGE) $(ECO_VARIANT)_timing_slow $(ECO_REPORTS)/6_final_timing_slow.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_timing_slow $(ECO_REPORTS)/6_final_timing_slow.rpt $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	     $(FLOW_ROOT)/scripts/stage_report.tcl \
 	  -- $(call ECO_CORNER,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_slow,slow)
-	@$(STAGE) $(ECO_VARIANT)_timing_fast $(ECO_REPORTS)/6_final_timing_fast.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) $(ECO_VARIANT)_timing_fast $(ECO_REPORTS)/6_final_timing_fast.rpt $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	  -- $(call ECO_CORNER,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
 

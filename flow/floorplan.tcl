@@ -45,17 +45,21 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The die is exactly twice as high as wide, and the core is inset by the
-# margin on every side, so core area = (w - 2m)(2w - 2m). The width is
-# rounded to 1.08 um, so that both core edges fall on whole rows and on the
-# M4 pitch, where a macro can stand flush with the edge with its pins on track.
+# The die is OUTLINE_ASPECT times as high as wide (2 for the tall block, 1
+# for the square one), and the core is inset by the margin on every side, so
+# core area = (w - 2m)(a w - 2m). The width is rounded to 1.08 um, so that
+# both core edges fall on whole rows and on the M4 pitch, where a macro can
+# stand flush with the edge with its pins on track.
 set target     [expr { $::env(TARGET_UTILIZATION) / 100.0 }]
 set margin     $::env(CORE_MARGIN_UM)
+set aspect     $::env(OUTLINE_ASPECT)
 set grid       1.08
 set core_need  [expr { ($cell_area + $scan_area + $macro_area) / $target }]
-set width      [expr { (6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_need)) / 4.0 }]
+set linear     [expr { 2.0 * $margin * (1.0 + $aspect) }]
+set width      [expr { ($linear + sqrt($linear * $linear - 4.0 * $aspect * (4.0 * $margin * $margin - $core_need))) \
+                         / (2.0 * $aspect) }]
 set width      [expr { round($width / $grid) * $grid }]
-set height     [expr { 2.0 * $width }]
+set height     [expr { $aspect * $width }]
 set core_area  [expr { ($width - 2.0 * $margin) * ($height - 2.0 * $margin) }]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
@@ -70,8 +74,10 @@ foreach {label value} [list \
     "macros"                        $macro_count \
     "macro area (um2)"              [format %.1f $macro_area] \
     "target utilization (%)"        $::env(TARGET_UTILIZATION) \
+    "die height over width"         $aspect \
     "core area needed (um2)"        [format %.1f $core_need] \
     "die (um)"                      [format "%.3f x %.3f" $width $height] \
+    "die area (um2)"                [format %.1f [expr { $width * $height }]] \
     "core area (um2)"               [format %.1f $core_area] \
     "utilization at outline (%)"    [format %.2f [expr { 100.0 * ($cell_area + $scan_area + $macro_area) / $core_area }]] \
     "DIE_AREA"                      $::env(DIE_AREA) \

@@ -6,7 +6,13 @@
 FLOW_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR       := $(FLOW_ROOT)/flow
 FLOW_WORK      ?= $(FLOW_ROOT)/build/flow
-FLOW_STAMPS    := $(FLOW_WORK)/stamps
+
+# The outline of the block: tall (2:1, the default) or square. Each has its
+# settings file and its own results folder.
+OUTLINE        ?= tall
+OUTLINE_CONFIG := $(FLOW_DIR)/outline/$(OUTLINE).mk
+FLOW_VARIANT   ?= $(if $(filter tall,$(OUTLINE)),base,$(OUTLINE))
+FLOW_STAMPS    := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 include $(FLOW_ROOT)/tools/layout.mk
 
@@ -19,9 +25,12 @@ LAYOUT_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/shift.sdc
 # the design file, wherever a tool reads the SDC or a copy of it.
 export DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 
-FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/attribute_setup/base
-FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/attribute_setup/base
+FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/attribute_setup/$(FLOW_VARIANT)
+FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/attribute_setup/$(FLOW_VARIANT)
 FLOW_CONFIG    := $(FLOW_DIR)/config.mk
+
+# Steps are stamped with the settings of both files
+STAGE_CONFIG   := $(FLOW_CONFIG):$(OUTLINE_CONFIG)
 
 # Netlist of the last step that continuous integration runs, for the
 # equivalence proof
@@ -32,6 +41,8 @@ PLACED_NETLIST ?= $(FLOW_RESULTS)/3_3_place_gp.v
 # settings or its command changed.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_DIR=$(FLOW_DIR) \
+         OUTLINE=$(OUTLINE) FLOW_VARIANT=$(FLOW_VARIANT) \
+         $(if $(SQUARE_ARRANGEMENT),SQUARE_ARRANGEMENT=$(SQUARE_ARRANGEMENT)) \
          LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
          LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) FLOW_ROOT=$(FLOW_ROOT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4
 
@@ -65,7 +76,7 @@ IMAGE_EXE ?= openroad
 # ------------------------------------------------------------------------------
 
 layout-synth:
-	@$(STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) Design \
+	@$(STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(STAGE_CONFIG) Design \
 	  -- $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(DESIGN_JSON) \
 	  -- bash -c 'mkdir -p $(FLOW_RESULTS) && \
 	       cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
@@ -77,20 +88,20 @@ layout-synth:
 # ------------------------------------------------------------------------------
 
 layout-floorplan: layout-synth
-	@$(STAGE) 2_1_floorplan $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_CONFIG) Design,Floorplan \
+	@$(STAGE) 2_1_floorplan $(FLOW_RESULTS)/2_1_floorplan.odb $(STAGE_CONFIG) Design,Floorplan \
 	  -- $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_DIR)/layer_rc.tcl \
 	     $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_cells.tcl $(FLOW_DIR)/scan_swap.tcl \
 	  -- $(ORFS) do-2_1_floorplan
-	@$(STAGE) 2_2_floorplan_macro $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_CONFIG) Design,Floorplan \
+	@$(STAGE) 2_2_floorplan_macro $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(STAGE_CONFIG) Design,Floorplan \
 	  -- $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc $(FLOW_DIR)/macro_place.tcl \
 	  -- $(ORFS) do-2_2_floorplan_macro
-	@$(STAGE) 2_3_floorplan_tapcell $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_CONFIG) Design,Floorplan \
+	@$(STAGE) 2_3_floorplan_tapcell $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAGE_CONFIG) Design,Floorplan \
 	  -- $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
 	  -- $(ORFS) do-2_3_floorplan_tapcell
-	@$(STAGE) 2_4_floorplan_pdn $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) Design,Floorplan \
+	@$(STAGE) 2_4_floorplan_pdn $(FLOW_RESULTS)/2_floorplan.odb $(STAGE_CONFIG) Design,Floorplan \
 	  -- $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl \
 	  -- $(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-	@$(STAGE) 2_floorplan_export $(FLOW_RESULTS)/2_floorplan.v $(FLOW_CONFIG) Design \
+	@$(STAGE) 2_floorplan_export $(FLOW_RESULTS)/2_floorplan.v $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/write_def.tcl \
 	  -- $(call run_script,2_floorplan,$(FLOW_DIR)/write_def.tcl,2_floorplan_export)
 
@@ -101,24 +112,24 @@ layout-floorplan: layout-synth
 # Continuous integration stops here, after the checks of the constraints,
 # the macros and the supply nets.
 layout-global-place: layout-floorplan
-	@$(STAGE) 3_1_place_gp_skip_io $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_CONFIG) \
+	@$(STAGE) 3_1_place_gp_skip_io $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(STAGE_CONFIG) \
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	  -- $(ORFS) do-3_1_place_gp_skip_io
-	@$(STAGE) 3_2_place_iop $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_CONFIG) \
+	@$(STAGE) 3_2_place_iop $(FLOW_RESULTS)/3_2_place_iop.odb $(STAGE_CONFIG) \
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_order.txt \
 	  -- $(ORFS) do-3_2_place_iop
-	@$(STAGE) 3_3_place_gp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) \
+	@$(STAGE) 3_3_place_gp $(FLOW_RESULTS)/3_3_place_gp.odb $(STAGE_CONFIG) \
 	  "Design,Global placement" \
 	  -- $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl \
 	     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/gate_split.tcl \
 	     $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/pin_order.txt \
 	  -- $(ORFS) do-3_3_place_gp
-	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(FLOW_CONFIG) Design \
+	@$(STAGE) 3_3_place_gp_export $(FLOW_RESULTS)/3_3_place_gp.v $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_def.tcl \
 	  -- $(call run_script,3_3_place_gp,$(FLOW_DIR)/write_def.tcl,3_3_place_gp_export)
-	@$(STAGE) 3_3_place_gp_check $(FLOW_REPORTS)/3_3_place_gp_check.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 3_3_place_gp_check $(FLOW_REPORTS)/3_3_place_gp_check.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(LAYOUT_SDC) $(DESIGN_JSON) $(FLOW_DIR)/load_stage.tcl \
 	     $(FLOW_DIR)/place_check.tcl \
 	  -- $(call run_script,3_3_place_gp,$(FLOW_DIR)/place_check.tcl,3_3_place_gp_check)
@@ -128,22 +139,22 @@ layout-global-place: layout-floorplan
 # ------------------------------------------------------------------------------
 
 layout-place: layout-global-place
-	@$(STAGE) 3_4_place_resized $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_CONFIG) \
+	@$(STAGE) 3_4_place_resized $(FLOW_RESULTS)/3_4_place_resized.odb $(STAGE_CONFIG) \
 	  "Design,Detailed placement" \
 	  -- $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	  -- $(ORFS) do-3_4_place_resized
-	@$(STAGE) 3_5_place_dp $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) \
+	@$(STAGE) 3_5_place_dp $(FLOW_RESULTS)/3_place.odb $(STAGE_CONFIG) \
 	  "Design,Detailed placement" \
 	  -- $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_DIR)/place_repair.tcl \
 	  -- $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
-	@$(STAGE) 3_place_export $(FLOW_RESULTS)/3_place.v $(FLOW_CONFIG) Design \
+	@$(STAGE) 3_place_export $(FLOW_RESULTS)/3_place.v $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/write_def.tcl \
 	  -- $(call run_script,3_place,$(FLOW_DIR)/write_def.tcl,3_place_export)
-	@$(STAGE) 3_place_check $(FLOW_REPORTS)/3_place_check.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 3_place_check $(FLOW_REPORTS)/3_place_check.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) $(DESIGN_JSON) $(FLOW_DIR)/load_stage.tcl \
 	     $(FLOW_DIR)/place_check.tcl \
 	  -- env CHECK_LEGAL=1 $(call run_script,3_place,$(FLOW_DIR)/place_check.tcl,3_place_check)
-	@$(STAGE) 3_place_timing $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_CONFIG) \
+	@$(STAGE) 3_place_timing $(FLOW_REPORTS)/3_place_timing.rpt $(STAGE_CONFIG) \
 	  "Design,Detailed placement" \
 	  -- $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) $(DESIGN_JSON) $(FLOW_DIR)/load_stage.tcl \
 	     $(FLOW_DIR)/place_timing.tcl $(FLOW_ROOT)/scripts/stage_report.tcl \
@@ -154,15 +165,15 @@ layout-place: layout-global-place
 # ------------------------------------------------------------------------------
 
 layout-cts: layout-place
-	@$(STAGE) 4_1_cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) "Design,Clock tree" \
+	@$(STAGE) 4_1_cts $(FLOW_RESULTS)/4_cts.odb $(STAGE_CONFIG) "Design,Clock tree" \
 	  -- $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(TIMING_INPUTS) \
 	     $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/cts_repair.tcl \
 	     $(FLOW_DIR)/sram_taps.tcl $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/scan_order.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
-	@$(STAGE) 4_cts_sram_clock_slow $(FLOW_REPORTS)/4_cts_sram_clock_slow.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 4_cts_sram_clock_slow $(FLOW_REPORTS)/4_cts_sram_clock_slow.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/4_cts.odb $(SRAM_CLOCK_INPUTS) \
 	  -- $(call run_corner,4_cts,$(FLOW_DIR)/sram_clock_timing.tcl,4_cts_sram_clock_slow,slow)
-	@$(STAGE) 4_cts_sram_clock_fast $(FLOW_REPORTS)/4_cts_sram_clock_fast.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 4_cts_sram_clock_fast $(FLOW_REPORTS)/4_cts_sram_clock_fast.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/4_cts.odb $(SRAM_CLOCK_INPUTS) \
 	  -- $(call run_corner,4_cts,$(FLOW_DIR)/sram_clock_timing.tcl,4_cts_sram_clock_fast,fast)
 
@@ -171,47 +182,47 @@ layout-cts: layout-place
 # ------------------------------------------------------------------------------
 
 layout-route: layout-cts
-	@$(STAGE) 5_1_grt $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) "Design,Clock tree,Global route" \
+	@$(STAGE) 5_1_grt $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_CONFIG) "Design,Clock tree,Global route" \
 	  -- $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_modes.tcl \
 	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_ROOT)/tools/layout.mk \
 	  -- $(ORFS) do-5_1_grt
-	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Global route,Detailed route" \
+	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(STAGE_CONFIG) "Design,Clock tree,Global route,Detailed route" \
 	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
 	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/vt_recover.tcl \
 	     $(FLOW_ROOT)/tools/layout.mk \
 	  -- bash -c '$(ORFS) do-5_2_route && \
 	       $(call run_corner,5_2_route,$(FLOW_DIR)/route_eco.tcl,5_2_route_eco,fast) && \
 	       $(call run_corner,5_2_route,$(FLOW_DIR)/vt_recover.tcl,5_2_route_vt,slow)'
-	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) Design \
+	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/5_2_route.odb \
 	  -- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	@$(STAGE) 6_report $(FLOW_RESULTS)/6_final.def $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_report $(FLOW_RESULTS)/6_final.def $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	@$(STAGE) 6_gds $(FLOW_RESULTS)/6_final.gds $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_gds $(FLOW_RESULTS)/6_final.gds $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.def \
 	  -- $(ORFS) do-gds
-	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
-	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/hold_links.tcl \
 	     $(FLOW_DIR)/hold_cells.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/hold_cells.tcl,6_final_hold_cells)
-	@$(STAGE) 6_final_parts $(FLOW_REPORTS)/6_final_parts.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_parts $(FLOW_REPORTS)/6_final_parts.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/cell_parts.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/cell_parts.tcl,6_final_parts)
-	@$(STAGE) 6_final_timing_slow $(FLOW_REPORTS)/6_final_timing_slow.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_timing_slow $(FLOW_REPORTS)/6_final_timing_slow.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	     $(FLOW_ROOT)/scripts/stage_report.tcl \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_slow,slow)
-	@$(STAGE) 6_final_timing_fast $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_timing_fast $(FLOW_REPORTS)/6_final_timing_fast.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
-	@$(STAGE) 6_final_sram_clock_slow $(FLOW_REPORTS)/6_final_sram_clock_slow.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_sram_clock_slow $(FLOW_REPORTS)/6_final_sram_clock_slow.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_slow,slow)
-	@$(STAGE) 6_final_sram_clock_fast $(FLOW_REPORTS)/6_final_sram_clock_fast.rpt $(FLOW_CONFIG) Design \
+	@$(STAGE) 6_final_sram_clock_fast $(FLOW_REPORTS)/6_final_sram_clock_fast.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_fast,fast)
 
@@ -228,10 +239,16 @@ layout-clock:
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/clock_timing.tcl,$(CLOCK_STAGE)_clock_fast,fast)
 
 # Path classes and stage parts at SS, and the port registers' clock
-# arrivals at SS and FF, of the last step with a tree
+# arrivals at SS and FF, of the last step with a tree, or of the step named
+# by CLASS_STAGE in this outline's results folder: a placement step with an
+# ideal clock (no arrivals), the tree or global route step on estimated
+# wires.
+CLASS_STAGE ?= $(CLOCK_STAGE)
+
 layout-classes:
-	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_slow,slow)
-	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_fast,fast)
+	@test -s $(FLOW_RESULTS)/$(CLASS_STAGE).odb || { echo "layout-classes: no $(CLASS_STAGE).odb in $(FLOW_RESULTS)"; exit 1; }
+	$(call run_corner,$(CLASS_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLASS_STAGE)_classes_slow,slow)
+	$(if $(filter 2_% 3_%,$(CLASS_STAGE)),,$(call run_corner,$(CLASS_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLASS_STAGE)_classes_fast,fast))
 
 # SLVT share after each step that resizes cells. The route step's share
 # before and after its swap to LVT is in 5_route_vt.rpt.
@@ -261,7 +278,7 @@ layout-clock-power:
 # cells are not on legal sites yet.
 CHECK_DEF    ?= $(firstword $(wildcard $(FLOW_RESULTS)/3_place.def) $(FLOW_RESULTS)/3_3_place_gp.def)
 CHECK_LEGAL  ?= $(if $(filter %/3_place.def,$(CHECK_DEF)),1,0)
-CHECK_CONFIG ?= $(FLOW_CONFIG)
+CHECK_CONFIG ?= $(STAGE_CONFIG)
 CHECK_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
 
 layout-check:

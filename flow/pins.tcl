@@ -50,13 +50,19 @@ dict for { name layer } $layers {
 # Placement
 # ------------------------------------------------------------------------------
 
-# Each edge's pins run at one pitch over the core's extent along it,
-# centred. The pitch is the largest whole number of the layer's tracks that
-# fits, and every pin stands on a track.
+# Each edge's pins run at the pitch of the outline's settings, centred in
+# the span that the settings give along the edge, every pin on a track.
 set die    [$block getDieArea]
-set margin [expr { round($::env(CORE_MARGIN_UM) * $dbu) }]
 set depth  [expr { round(0.084 * $dbu) }]
 set width  [expr { round(0.024 * $dbu) }]
+
+set spans [dict create]
+foreach entry $::env(PIN_EDGES) {
+  if { ![regexp {^(west|north|east|south):([0-9.]+):([0-9.]+):([0-9.]+)$} $entry -> edge pitch from to] } {
+    utl::error FLW 928 "Unreadable entry in PIN_EDGES: $entry"
+  }
+  dict set spans $edge [list [expr { round($pitch * $dbu) }] [expr { round($from * $dbu) }] [expr { round($to * $dbu) }]]
+}
 
 set report [open $::env(REPORTS_DIR)/pins.rpt w]
 puts $report [format "%-6s %-6s %6s %10s %10s %10s" edge layer pins "pitch um" "first um" "last um"]
@@ -72,21 +78,20 @@ dict for { edge names } $edges {
       utl::error FLW 925 "The $edge edge mixes layers $layer and [dict get $layers $name]."
     }
   }
-  set grid [$block findTrackGrid [$tech findLayer $layer]]
-  if { $edge in {west east} } {
-    set tracks [$grid getGridY]
-    set low    [expr { [$die yMin] + $margin }]
-    set high   [expr { [$die yMax] - $margin }]
-  } else {
-    set tracks [$grid getGridX]
-    set low    [expr { [$die xMin] + $margin }]
-    set high   [expr { [$die xMax] - $margin }]
+  if { ![dict exists $spans $edge] } {
+    utl::error FLW 928 "PIN_EDGES gives no pitch and span for the $edge edge."
   }
+  lassign [dict get $spans $edge] pitch low high
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set tracks [expr { $edge in {west east} ? [$grid getGridY] : [$grid getGridX] }]
   set origin [lindex $tracks 0]
   set step   [expr { [lindex $tracks 1] - $origin }]
-  set pitch  [expr { $count > 1 ? (($high - $low) / ($count - 1) / $step) * $step : $step }]
-  if { $pitch < $step } {
-    utl::error FLW 926 "The $edge edge cannot hold its $count pins on $layer tracks."
+  if { $pitch % $step != 0 || $pitch < 2 * $step } {
+    utl::error FLW 926 "The $edge edge's pitch of [expr { double($pitch) / $dbu }] um is not a whole number of\
+      $layer tracks, two or more."
+  }
+  if { ($count - 1) * $pitch > $high - $low } {
+    utl::error FLW 926 "The $edge edge's span cannot hold its $count pins at [expr { double($pitch) / $dbu }] um."
   }
   set first [expr { ($low + $high - ($count - 1) * $pitch) / 2 }]
   set first [expr { $origin + (($first - $origin + $step / 2) / $step) * $step }]

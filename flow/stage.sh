@@ -5,12 +5,13 @@
 # ==============================================================================
 set -euo pipefail
 
-# stage.sh STAMP_DIR NAME OUTPUT CONFIG SECTIONS -- INPUTS... -- COMMAND...
+# stage.sh STAMP_DIR NAME OUTPUT CONFIGS SECTIONS -- INPUTS... -- COMMAND...
+# CONFIGS is one settings file or several, separated by colons.
 
 stamp_dir=$1
 name=$2
 output=$3
-config=$4
+IFS=: read -r -a configs <<< "$4"
 sections=$5
 shift 5
 [ "$1" = "--" ] || { echo "stage.sh: missing -- before the inputs" >&2; exit 2; }
@@ -23,20 +24,21 @@ done
 [ $# -gt 0 ] || { echo "stage.sh: missing -- before the command" >&2; exit 2; }
 shift
 
-# Settings sections of the config file, by their ruled titles
+# Settings sections of the config files, by their ruled titles
 settings() {
   awk -v wanted="$sections" '
     BEGIN { n = split(wanted, list, ","); for (i = 1; i <= n; i++) keep[list[i]] = 1 }
+    FNR == 1 { section = "" }
     /^# -{20,}$/ { ruled = 1; next }
     ruled && /^# [A-Z]/ { section = substr($0, 3); ruled = 0; next }
     { ruled = 0 }
     section in keep && !/^#/ && NF > 0 { print section ": " $0 }
-  ' "$config"
+  ' "${configs[@]}"
 }
 
 IFS=, read -r -a wanted <<< "$sections"
 for section in "${wanted[@]}"; do
-  grep -qx "# $section" "$config" || { echo "stage.sh: $name: no section '$section' in $config" >&2; exit 5; }
+  cat "${configs[@]}" | grep -qx "# $section" || { echo "stage.sh: $name: no section '$section' in ${configs[*]}" >&2; exit 5; }
 done
 
 key=$(

@@ -44,27 +44,27 @@ views-files:
 	@test -s $(VIEWS_FROM)/6_final.odb || { echo "views: no routed layout in $(VIEWS_FROM)"; exit 1; }
 	@sed '/^set_driving_cell/d' $(LAYOUT_SDC) > $(VIEWS_SDC)
 	@! grep -n 'set_driving_cell' $(VIEWS_SDC) || { echo "views: a port driver is left in $(VIEWS_SDC)"; exit 1; }
-	@$(VIEWS_STAGE) views_gds $(VIEWS_OUT)/$(VIEWS_TOP).gds $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_gds $(VIEWS_OUT)/$(VIEWS_TOP).gds $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FROM)/6_final.gds \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP).gds && \
 	       cp $(VIEWS_FROM)/6_final.gds $(VIEWS_OUT)/$(VIEWS_TOP).gds'
-	@$(VIEWS_STAGE) views_abstract $(VIEWS_OUT)/$(VIEWS_TOP).lef $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_abstract $(VIEWS_OUT)/$(VIEWS_TOP).lef $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FROM)/6_final.odb $(FLOW_DIR)/views_abstract.tcl $(FLOW_DIR)/views_label.tcl \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_OUT)/$(VIEWS_TOP).v && \
 	       $(VIEWS_ENV) $(call run_script,6_final,$(FLOW_DIR)/views_abstract.tcl,views_abstract)'
-	@$(VIEWS_STAGE) views_timing_ss $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_timing_ss $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(DESIGN_JSON) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
 	     $(FLOW_DIR)/views_label.tcl \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ss.spef && \
 	       $(VIEWS_ENV) VIEW_CORNER=ss \
 	       $(call run_corner,6_final,$(FLOW_DIR)/views_timing.tcl,views_timing_ss,slow)'
-	@$(VIEWS_STAGE) views_timing_ff $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_timing_ff $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FROM)/6_final.odb $(VIEWS_SDC) $(DESIGN_JSON) $(VIEWS_HELPER) $(FLOW_DIR)/views_timing.tcl \
 	     $(FLOW_DIR)/views_label.tcl \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_ff.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ff.spef && \
 	       $(VIEWS_ENV) VIEW_CORNER=ff \
 	       $(call run_corner,6_final,$(FLOW_DIR)/views_timing.tcl,views_timing_ff,fast)'
-	@$(VIEWS_STAGE) views_sdc $(VIEWS_OUT)/$(VIEWS_TOP)_shift.sdc $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_sdc $(VIEWS_OUT)/$(VIEWS_TOP)_shift.sdc $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FROM)/6_final.odb $(TIMING_INPUTS) $(VIEWS_HELPER) $(FLOW_DIR)/views_sdc.tcl \
 	     $(FLOW_DIR)/views_label.tcl \
 	  -- bash -c 'rm -f $(VIEWS_OUT)/$(VIEWS_TOP)_func.sdc $(VIEWS_OUT)/$(VIEWS_TOP)_shift.sdc && \
@@ -90,7 +90,7 @@ views_loads = --capacitance $(1) $(2) $(VIEWS_CHECK)/block_$(1)_loads.txt $(VIEW
 # in a one-instance top, one corner a session:
 # $(call views_table,OF,CORNER,FLOW_CORNER)
 define views_table
-	@$(VIEWS_STAGE) views_table_$(1)_$(2) $(VIEWS_CHECK)/$(1)_$(2).txt $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_table_$(1)_$(2) $(VIEWS_CHECK)/$(1)_$(2).txt $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FILES) $(FLOW_ROOT)/scripts/view_timing.tcl \
 	  -- bash -c 'rm -f $(VIEWS_CHECK)/$(1)_$(2).txt $(VIEWS_CHECK)/$(1)_$(2)_loads.txt && \
 	       env VIEW_FOLDER=$(VIEWS_OUT) VIEW_CORNER=$(2) VIEW_TIMING_OF=$(1) \
@@ -113,7 +113,7 @@ views-tables:
 	$(call views_table,model,ss,slow)
 	$(call views_table,block,ff,fast)
 	$(call views_table,model,ff,fast)
-	@$(VIEWS_STAGE) views_geometry $(VIEWS_CHECK)/geometry.txt $(FLOW_CONFIG) Design \
+	@$(VIEWS_STAGE) views_geometry $(VIEWS_CHECK)/geometry.txt $(STAGE_CONFIG) Design \
 	  -- $(VIEWS_FROM)/6_final.odb $(FLOW_ROOT)/scripts/view_geometry.tcl \
 	  -- bash -c 'rm -f $(VIEWS_CHECK)/geometry.txt && \
 	       env VIEW_LAYOUT=$(VIEWS_FROM) VIEW_GEOMETRY=$(VIEWS_CHECK)/geometry.txt \

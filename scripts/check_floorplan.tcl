@@ -23,7 +23,8 @@ foreach name {CHECK_DEF CHECK_CONFIG CHECK_PIN_ORDER FLOW_HOME} {
     error "$name is not set"
   }
 }
-foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_PIN_ORDER)] {
+set configs [split $::env(CHECK_CONFIG) :]
+foreach file [list $::env(CHECK_DEF) {*}$configs $::env(CHECK_PIN_ORDER)] {
   if { ![file readable $file] } {
     error "cannot read $file"
   }
@@ -34,13 +35,15 @@ foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_PIN_ORDER
 # ------------------------------------------------------------------------------
 
 set settings [dict create]
-set stream [open $::env(CHECK_CONFIG)]
-foreach line [split [read $stream] "\n"] {
-  if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+foreach config $configs {
+  set stream [open $config]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
   }
+  close $stream
 }
-close $stream
 
 proc setting { name } {
   if { ![dict exists $::settings $name] } {

@@ -1,0 +1,92 @@
+# ==============================================================================
+# square.mk
+# Outline settings of the square block
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die height over die width
+export OUTLINE_ASPECT      = 1
+
+# Arrangement a: the banks in two pairs of columns of two, flush with the
+# south core edge in the southeast, each pair facing a channel of 22 um, the
+# east pair 15 um from the east edge; the record macros on the north edge in
+# the northeast, facing each other across a channel of 44 um beside the
+# plane pins; the position macros in one column 15 um from the west edge,
+# centred. Arrangement b keeps the banks 15 um above the south edge, and so
+# moves the 256x256 record macro to the northwest corner, 15 um from the
+# west edge, the position macros below it, flush with the south edge, and
+# narrows the west bank channel to 16.2 um. Lower left corners in die
+# coordinates.
+SQUARE_ARRANGEMENT        ?= a
+
+export MACRO_EDGE_UM       = 15
+export MACRO_CHANNEL_UM    = 22
+
+MACRO_PLACES_a             = u_param_buffer.g_bank??0??.u_bank.u_macro  147.528   2.160 R0 \
+                             u_param_buffer.g_bank??1??.u_bank.u_macro  147.528  46.320 R0 \
+                             u_param_buffer.g_bank??2??.u_bank.u_macro  108.756   2.160 MY \
+                             u_param_buffer.g_bank??3??.u_bank.u_macro  108.756  46.320 MY \
+                             u_param_buffer.g_bank??4??.u_bank.u_macro   87.696   2.160 R0 \
+                             u_param_buffer.g_bank??5??.u_bank.u_macro   87.696  46.320 R0 \
+                             u_param_buffer.g_bank??6??.u_bank.u_macro   48.924   2.160 MY \
+                             u_param_buffer.g_bank??7??.u_bank.u_macro   48.924  46.320 MY \
+                             u_position_table.u_sram0.u_macro            17.172  47.616 MY \
+                             u_position_table.u_sram1.u_macro            17.172  91.776 MY \
+                             u_triangle_buffer.u_record_high.u_macro    147.528 137.280 R0 \
+                             u_triangle_buffer.u_record_low.u_macro      70.200  95.280 MY
+
+MACRO_PLACES_b             = u_param_buffer.g_bank??0??.u_bank.u_macro  147.528  17.184 R0 \
+                             u_param_buffer.g_bank??1??.u_bank.u_macro  147.528  61.344 R0 \
+                             u_param_buffer.g_bank??2??.u_bank.u_macro  108.756  17.184 MY \
+                             u_param_buffer.g_bank??3??.u_bank.u_macro  108.756  61.344 MY \
+                             u_param_buffer.g_bank??4??.u_bank.u_macro   87.696  17.184 R0 \
+                             u_param_buffer.g_bank??5??.u_bank.u_macro   87.696  61.344 R0 \
+                             u_param_buffer.g_bank??6??.u_bank.u_macro   54.756  17.184 MY \
+                             u_param_buffer.g_bank??7??.u_bank.u_macro   54.756  61.344 MY \
+                             u_position_table.u_sram0.u_macro            17.172   2.160 MY \
+                             u_position_table.u_sram1.u_macro            17.172  46.320 MY \
+                             u_triangle_buffer.u_record_high.u_macro    147.528 137.280 R0 \
+                             u_triangle_buffer.u_record_low.u_macro      17.172  95.280 MY
+
+export MACRO_PLACES        = $(MACRO_PLACES_$(SQUARE_ARRANGEMENT))
+
+export PDN_M9_PITCH_UM     = 5.4
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# The east edge's 795 pins take every fourth M4 track, the closest pitch
+# that keeps two free tracks between neighbours.
+export PIN_EDGES           = west:1.056:2.16:179.28 north:1.632:2.16:179.28 \
+                             east:0.192:2.16:179.28 south:4.896:2.16:179.28
+
+export SCAN_END_LIMIT_UM   = 36.3
+export SCAN_END_REACH_UM   = 31.3
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CLOCK_TRUNK_START_UM = 2
+export CLOCK_TRUNK_STEP_UM  = 120
+
+# Lead window at FF, in ps: until the tree step derives each macro's need
+# from the hold of its inputs, the candidates are judged with the 2:1
+# block's needs (release 2.0's leads).
+export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
+                             u_param_buffer.g_bank??1*:32.9 \
+                             u_param_buffer.g_bank??2*:33.1 \
+                             u_param_buffer.g_bank??3*:37.6 \
+                             u_param_buffer.g_bank??4*:38.4 \
+                             u_param_buffer.g_bank??5*:31.7 \
+                             u_param_buffer.g_bank??6*:35.7 \
+                             u_param_buffer.g_bank??7*:31.8 \
+                             u_position_table.u_sram0*:28.4 \
+                             u_position_table.u_sram1*:35.9 \
+                             u_triangle_buffer.u_record_high*:29.2 \
+                             u_triangle_buffer.u_record_low*:27.2
+export SRAM_SKEW_LIMIT_PS  = 75
