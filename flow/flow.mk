@@ -68,7 +68,7 @@ SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram
 IMAGE_EXE ?= openroad
 
 .PHONY: layout-classes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
-        layout-cts layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
+        layout-cts layout-grt layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
 # ------------------------------------------------------------------------------
@@ -181,11 +181,14 @@ layout-cts: layout-place
 # Routing
 # ------------------------------------------------------------------------------
 
-layout-route: layout-cts
+# Candidates are judged here, before detailed routing
+layout-grt: layout-cts
 	@$(STAGE) 5_1_grt $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_CONFIG) "Design,Clock tree,Global route" \
 	  -- $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_modes.tcl \
 	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_ROOT)/tools/layout.mk \
 	  -- $(ORFS) do-5_1_grt
+
+layout-route: layout-grt
 	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(STAGE_CONFIG) "Design,Clock tree,Global route,Detailed route" \
 	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
 	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/vt_recover.tcl \
