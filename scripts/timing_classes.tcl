@@ -216,4 +216,44 @@ class_line "premultiply operands"                -from [register_clock_pins {u_v
 class_line "clock gate enables"                  -to $gate_enables
 class_line "all of clk_core"                     -to [get_clocks clk_core]
 
+# ------------------------------------------------------------------------------
+# Paths that the outline stretches
+# ------------------------------------------------------------------------------
+
+# The quad fetch and the plane port cross the die between the east pins and
+# the macros, so the share of wire in their worst paths shows what an
+# outline costs them.
+proc macro_clock_pins { patterns } {
+  set found [get_pins -quiet $patterns]
+  if { [llength $found] == 0 } {
+    error "no macro clock pin matches $patterns"
+  }
+  return $found
+}
+
+proc wire_line { name args } {
+  global stream
+  set path [lindex [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  if { $path eq "" } {
+    error "path '$name' has no timed path"
+  }
+  lassign [path_parts $path] launch capture to_out cells wires setup count slvt
+  puts $stream [format "%-40s %9.1f %8.1f %8.1f %8.1f %6.1f%%  %s" $name [get_property $path slack] \
+    $to_out $cells $wires [expr { 100.0 * $wires / ($cells + $wires) }] \
+    "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"]
+}
+
+set bank_requests   [macro_input_pins u_param_buffer.*u_macro/addr_in*]
+set record_requests [macro_input_pins u_triangle_buffer.*u_macro/addr_in*]
+
+puts $stream ""
+puts $stream "Worst path of the quad fetch and the plane port at SS, in ps, with the share of wire in cells and wires"
+puts $stream ""
+puts $stream [format "%-40s %9s %8s %8s %8s %7s  %s" path slack "to out" cells wires share "worst path"]
+puts $stream [string repeat - 132]
+wire_line "quad fetch, addresses to the banks"    -to $bank_requests
+wire_line "quad fetch, reads to its registers"     -to [register_data_pins {u_quad_fetch.*}]
+wire_line "plane port, addresses to the records"  -to $record_requests
+wire_line "plane port, record reads"              -from [macro_clock_pins u_triangle_buffer.*u_macro/clk]
+
 close $stream
