@@ -177,8 +177,10 @@ export SRAM_TAP_ROUNDS        = 8
 
 # Lead window at FF, in ps (pattern:ps, first match first): the mean clock
 # arrival of the registers that launch into a macro less the macro's own
-# must be at least its lead of release 2.0 (route-r20a), the head start of
-# the macro's hold checks. The database escapes the brackets of g_bank,
+# must be at least its need, the head start of the macro's hold checks.
+# The need is the larger of the need derived from hold and this floor, the
+# macro's lead of release 2.0 (route-r20a). An outline without a floor
+# leaves the list empty. The database escapes the brackets of g_bank,
 # which ?? matches.
 export SRAM_LEAD_NEEDS        = u_param_buffer.g_bank??0*:33.5 \
                                 u_param_buffer.g_bank??1*:32.9 \
@@ -208,6 +210,13 @@ export SRAM_SKEW_LIMIT_PS     = 75
 # margins cover the usual loss and the spare of each choice the rest.
 export SRAM_LEAD_MARGIN_PS    = 1.5
 export SRAM_SKEW_MARGIN_PS    = 3
+
+# Lead needs derived from hold at FF: the hold cells that the SRAM inputs of
+# each macro group may take (release 2.2's budget), shared evenly by the
+# group's macros, and the hold margin of the last repair at FF, which must
+# follow ROUTE_ECO_HOLD_MARGIN.
+export SRAM_HOLD_BUDGETS      = banks:50 positions:25 records:25
+export SRAM_HOLD_MARGIN_PS    = 7
 
 # The tree clocks the banks' launching registers up to 8 ps earlier than
 # release 2.0's tree did, which closed the window between a bank's lead and

@@ -157,7 +157,8 @@ layout-cts: layout-place
 	@$(STAGE) 4_1_cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) "Design,Clock tree" \
 	  -- $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(TIMING_INPUTS) \
 	     $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/cts_repair.tcl \
-	     $(FLOW_DIR)/sram_taps.tcl $(FLOW_DIR)/hold_links.tcl $(FLOW_DIR)/scan_order.tcl \
+	     $(FLOW_DIR)/sram_taps.tcl $(FLOW_DIR)/sram_tap_rows.tcl $(FLOW_DIR)/hold_links.tcl \
+	     $(FLOW_DIR)/scan_order.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 	@$(STAGE) 4_cts_sram_clock_slow $(FLOW_REPORTS)/4_cts_sram_clock_slow.rpt $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/4_cts.odb $(SRAM_CLOCK_INPUTS) \

@@ -10,183 +10,9 @@
 # SS that the placed and clocked block gives, so no row names a macro.
 
 source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/sram_tap_rows.tcl
 
 set block [ord::get_db_block]
-
-# ------------------------------------------------------------------------------
-# Arrivals
-# ------------------------------------------------------------------------------
-
-# get_property gives the extremes over every scene of the session, the
-# early arrival at FF and the late one at SS, so each corner is read from
-# report_arrival of its own scene.
-proc scene_arrival { pin scene } {
-  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if { ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
-    utl::error FLW 953 "No rising clock arrival at [get_full_name $pin] in scene $scene."
-  }
-  return [list $early $late]
-}
-
-# Mean of the early and late arrival, as in the clock reports
-proc mean_arrival { pin scene } {
-  lassign [scene_arrival $pin $scene] early late
-  return [expr { ($early + $late) / 2.0 }]
-}
-
-proc mean_of { pins scene } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr { $sum + [mean_arrival $pin $scene] }]
-  }
-  return [expr { $sum / [llength $pins] }]
-}
-
-proc latest_late { pins scene } {
-  set latest -1e9
-  foreach pin $pins {
-    set latest [expr { max($latest, [lindex [scene_arrival $pin $scene] 1]) }]
-  }
-  return $latest
-}
-
-proc latest_mean { pins scene } {
-  set latest -1e9
-  foreach pin $pins {
-    set latest [expr { max($latest, [mean_arrival $pin $scene]) }]
-  }
-  return $latest
-}
-
-proc clock_pin { inst } {
-  return [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"]
-}
-
-# ------------------------------------------------------------------------------
-# Tap rows
-# ------------------------------------------------------------------------------
-
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] eq "OUTPUT" } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Masters of a row, with gate for the macro's gate. The gate must see the
-# clock, and the macro too, in its own phase: an odd count of inverters on
-# either side would latch the enable on the wrong level or clock the macro
-# on the falling edge.
-proc tap_row { cells setting } {
-  set masters {}
-  set gate_stage -1
-  foreach cell $cells {
-    if { $cell eq "gate" } {
-      if { $gate_stage >= 0 } {
-        utl::error FLW 976 "$setting names the gate twice."
-      }
-      set gate_stage [llength $masters]
-      lappend masters gate
-      continue
-    }
-    set master [[ord::get_db] findMaster $cell]
-    if { $master eq "NULL" } {
-      utl::error FLW 975 "No SRAM tap cell $cell."
-    }
-    lappend masters $master
-  }
-  if { $gate_stage < 0 } {
-    utl::error FLW 977 "$setting has no place for the macro's gate."
-  }
-
-  set inverters [lmap master $masters {
-    expr { $master ne "gate" && [string match INV* [$master getName]] }
-  }]
-  set before [tcl::mathop::+ 0 {*}[lrange $inverters 0 $gate_stage]]
-  set after  [tcl::mathop::+ 0 {*}[lrange $inverters $gate_stage end]]
-  if { $before % 2 || $after % 2 } {
-    utl::error FLW 978 "$setting has $before inverters before the gate and $after after it,\
-      each of which must be even."
-  }
-  return $masters
-}
-
-# Builds a row for a macro from the net depth buffers below clock_root on
-# the way to the macro's leaf (-1 is the trunk net at the root buffer's
-# input). The first cell stands beside that net's driver and carries the
-# long wire, so that the registers below the same net keep their arrival,
-# and the last beside the clock pin. Returns what it made.
-proc build_tap { macro depth masters } {
-  set block [ord::get_db_block]
-  dict with macro {}
-  if { [llength $path] <= $depth } {
-    utl::error FLW 974 "The leaf of $name is only [expr { [llength $path] - 1 }] levels below clock_root."
-  }
-  if { $depth < 0 } {
-    set root   [net_driver [lindex $path 0]]
-    set net    [[$root findITerm A] getNet]
-    set source [$root getBBox]
-    $net setDoNotTouch 0
-  } else {
-    set net    [lindex $path $depth]
-    set source [[net_driver $net] getBBox]
-  }
-
-  set pin    [$iterm getBBox]
-  set cells  {}
-  set nets   {}
-  set stages [llength $masters]
-  set input  $net
-  $iterm disconnect
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    set master [lindex $masters $stage]
-    if { $master eq "gate" } {
-      set tap     $gate
-      set master  [$gate getMaster]
-      set tap_net $gated_net
-      [$tap findITerm CLK] connect $input
-    } else {
-      set tap     [odb::dbInst_create $block $master "clock_sram_tap_${index}_$stage"]
-      set tap_net [odb::dbNet_create $block "clock_sram_tap_net_${index}_$stage"]
-      $tap_net setSigType CLOCK
-      [$tap findITerm A] connect $input
-      [$tap findITerm Y] connect $tap_net
-      lappend cells $tap
-      lappend nets $tap_net
-    }
-    set share [expr { $stages == 1 ? 1.0 : double($stage) / ($stages - 1) }]
-    set x [expr { round([$source xMax] + $share * ([$pin xMin] - [$master getWidth] - [$source xMax])) }]
-    set y [expr { round([$source yMin] + $share * ([$pin yMin] - [$source yMin])) }]
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    set input $tap_net
-  }
-  $iterm connect $input
-  if { $depth < 0 } {
-    $net setDoNotTouch 1
-  }
-  return [list $cells $nets $net]
-}
-
-# Takes a row out again and leaves the macro on its gate alone
-proc remove_tap { macro built } {
-  dict with macro {}
-  lassign $built cells nets source
-  set kept [$source isDoNotTouch]
-  $source setDoNotTouch 0
-  [$gate findITerm CLK] disconnect
-  foreach cell $cells {
-    odb::dbInst_destroy $cell
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-  $iterm disconnect
-  $iterm connect $gated_net
-  $source setDoNotTouch $kept
-}
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -244,8 +70,9 @@ if { [llength $leaves] == 0 } {
 }
 
 # Each macro's path runs from clock_root to the leaf nearest its clock pin,
-# and its need is the first SRAM_LEAD_NEEDS entry (pattern:ps) that matches
+# and its floor is the first SRAM_LEAD_NEEDS entry (pattern:ps) that matches
 # its name. The database escapes the brackets of g_bank, which ?? matches.
+# An outline without floors leaves SRAM_LEAD_NEEDS empty.
 set macros {}
 set need_used [dict create]
 foreach iterm $::sram_clock_pins gate $::sram_gates {
@@ -271,16 +98,16 @@ foreach iterm $::sram_clock_pins gate $::sram_gates {
     set path [linsert $path 0 $net]
   }
 
-  set need ""
+  set floor ""
   foreach entry $::env(SRAM_LEAD_NEEDS) {
     lassign [split $entry :] pattern value
     if { [string match $pattern $name] } {
-      set need $value
+      set floor $value
       dict set need_used $entry 1
       break
     }
   }
-  if { $need eq "" } {
+  if { $floor eq "" && [llength $::env(SRAM_LEAD_NEEDS)] > 0 } {
     utl::error FLW 955 "No SRAM_LEAD_NEEDS entry matches $name."
   }
 
@@ -297,7 +124,7 @@ foreach iterm $::sram_clock_pins gate $::sram_gates {
 
   $gate swapMaster $gate_master
   lappend macros [dict create index [llength $macros] name $name inst $inst iterm $iterm \
-    gate $gate gated_net [$iterm getNet] path $path need $need launch $launch \
+    gate $gate gated_net [$iterm getNet] path $path floor $floor need $floor launch $launch \
     pin [clock_pin $inst] distance $distance]
 }
 foreach entry $::env(SRAM_LEAD_NEEDS) {
@@ -442,6 +269,67 @@ dict for { net row } $lag_rows {
 }
 utl::info FLW 958 [format "Launching registers of the lagged macros lagged on %d of %d leaf nets,\
   below %.1f ps at SS" $lag_kept [dict size $lag_rows] $lag_limit]
+
+# ------------------------------------------------------------------------------
+# Lead needs
+# ------------------------------------------------------------------------------
+
+# The hold slack at a macro input less the macro's lead does not depend on
+# the macro's own clock, so one timing with every macro on the first row
+# gives each input's t = lead - slack at FF. A macro's share of its group's
+# budget of hold cells is k, and its derived need is the (k+1)-th largest t
+# plus the hold margin of the last repair at FF, so that at that lead at
+# most k of its inputs start that repair under the margin. The need is the
+# larger of the derived need and the floor.
+set budgets [dict create]
+foreach entry $::env(SRAM_HOLD_BUDGETS) {
+  lassign [split $entry :] group cells
+  if { ![string is integer -strict $cells] || $cells < 0 } {
+    utl::error FLW 906 "SRAM_HOLD_BUDGETS entry $entry is not group:cells."
+  }
+  dict set budgets $group $cells
+}
+set group_size [dict create]
+foreach macro $macros {
+  dict incr group_size [sram_group [dict get $macro name]]
+}
+dict for { group size } $group_size {
+  if { ![dict exists $budgets $group] } {
+    utl::error FLW 907 "SRAM_HOLD_BUDGETS has no budget for the macro group $group."
+  }
+}
+
+set hold_margin $::env(SRAM_HOLD_MARGIN_PS)
+set derived_rows [dict create]
+set updated {}
+foreach macro $macros {
+  set name  [dict get $macro name]
+  set group [sram_group $name]
+  set lead  [expr { [mean_of [dict get $macro launch] fast] - [mean_arrival [dict get $macro pin] fast] }]
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -to [sram_input_pins [dict get $macro inst]] \
+                  -scenes {fast shift_fast} -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    set end   [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if { ![dict exists $slacks $end] || $slack < [dict get $slacks $end] } {
+      dict set slacks $end $slack
+    }
+  }
+  if { [dict size $slacks] == 0 } {
+    utl::error FLW 908 "No input of $name has a hold check at FF."
+  }
+  set offsets [lsort -real -decreasing [lmap slack [dict values $slacks] { expr { $lead - $slack } }]]
+  set share [expr { [dict get $budgets $group] / [dict get $group_size $group] }]
+  set derived [expr { [llength $offsets] > $share ? [lindex $offsets $share] + $hold_margin : 0.0 }]
+  set need [expr { [dict get $macro floor] eq "" ? $derived : max($derived, [dict get $macro floor]) }]
+  dict set macro derived $derived
+  dict set macro need $need
+  lappend updated $macro
+  dict set derived_rows [dict get $macro index] [list $group $share [dict size $slacks] $lead \
+    [lindex $offsets 0] [lindex $offsets [expr { min($share, [llength $offsets] - 1) }]]]
+}
+set macros $updated
 
 # ------------------------------------------------------------------------------
 # Tap choice
@@ -625,9 +513,9 @@ puts $stream [format "Lead window at FF: need + %.1f ps. Skew window at SS: late
 puts $stream [format "Latest of %d clk_core sinks at SS: %.1f ps, so no macro earlier than %.1f ps." \
   [llength $sinks] $latest [expr { $latest - $skew_window }]]
 puts $stream ""
-puts $stream [format "%-42s %-36s %5s %7s %6s %7s %7s %7s %7s" \
-  macro row round "FF lead" need margin "SS pin" window margin]
-puts $stream [string repeat - 131]
+puts $stream [format "%-42s %-36s %5s %7s %6s %7s %6s %7s %7s %7s %7s" \
+  macro row round "FF lead" floor derived need margin "SS pin" window margin]
+puts $stream [string repeat - 146]
 set faults {}
 set missed {}
 set earliest_pin 1e9
@@ -641,8 +529,10 @@ foreach order [lsort -index 0 [lmap macro $macros { list [dict get $macro name] 
   set lead_spare [expr { $lead - $need - $lead_margin }]
   set skew_spare [expr { $arrival - $earliest }]
   set earliest_pin [expr { min($earliest_pin, $arrival) }]
-  puts $stream [format "%-42s %-36s %5d %7.1f %6.1f %7.1f %7.1f %7.1f %7.1f" $name \
-    [string map {_ASAP7_75t_SL ""} $entry] [dict get $round $index] $lead $need $lead_spare \
+  set floor [dict get $macro floor]
+  puts $stream [format "%-42s %-36s %5d %7.1f %6s %7.1f %6.1f %7.1f %7.1f %7.1f %7.1f" $name \
+    [string map {_ASAP7_75t_SL ""} $entry] [dict get $round $index] $lead \
+    [expr { $floor eq "" ? "none" : [format %.1f $floor] }] [dict get $macro derived] $need $lead_spare \
     $arrival $earliest $skew_spare]
   utl::info FLW 973 [format "%s tap %s (round %d): lead %.1f ps at FF (need %.1f), %.1f ps at SS\
     (window %.1f)" $name $entry [dict get $round $index] $lead $need $arrival $earliest]
@@ -654,6 +544,21 @@ foreach order [lsort -index 0 [lmap macro $macros { list [dict get $macro name] 
 puts $stream ""
 puts $stream [format "Earliest macro at SS %.1f ps, skew over all sinks %.1f ps." \
   $earliest_pin [expr { $latest - $earliest_pin }]]
+puts $stream ""
+
+puts $stream [format "Derived needs at FF: t = lead - hold slack of each input, k = group budget / macros,\
+  need = (k+1)-th largest t + %.1f ps" $hold_margin]
+puts $stream ""
+puts $stream [format "%-42s %-9s %6s %4s %6s %7s %7s %7s %7s" \
+  macro group budget k inputs lead "max t" "t k+1" derived]
+puts $stream [string repeat - 102]
+foreach order [lsort -index 0 [lmap macro $macros { list [dict get $macro name] $macro }]] {
+  set macro [lindex $order 1]
+  lassign [dict get $derived_rows [dict get $macro index]] group share inputs lead largest offset
+  puts $stream [format "%-42s %-9s %6d %4d %6d %7.1f %7.1f %7.1f %7.1f" \
+    [string map {\\ ""} [dict get $macro name]] $group [dict get $budgets $group] $share $inputs $lead \
+    $largest $offset [dict get $macro derived]]
+}
 puts $stream ""
 
 puts $stream [format "Lags of the launching registers of %s, limit %.1f ps (late arrival at SS)" \
@@ -678,6 +583,19 @@ foreach macro $missed {
     puts $stream [format "%-36s %7.1f %7.1f %7.1f %7.1f" \
       [string map {_ASAP7_75t_SL ""} [lindex $candidates $row 0]] $lead \
       [expr { $lead - [dict get $macro need] - $lead_margin }] $arrival [expr { $arrival - $earliest }]]
+  }
+}
+close $stream
+
+# Needs, chosen rows and every timed row, for the lead check after routing
+set stream [open $::env(RESULTS_DIR)/sram_taps.txt w]
+foreach macro $macros {
+  set index [dict get $macro index]
+  puts $stream [list macro $index [dict get $macro name] [lmap net [dict get $macro path] { $net getName }] \
+    [dict get $macro floor] [dict get $macro derived] \
+    [dict get $macro need] [dict get $chosen $index] {*}[dict get $figures $index]]
+  foreach entry [dict get $timed $index] {
+    puts $stream [list row $index {*}$entry]
   }
 }
 close $stream
