@@ -282,6 +282,10 @@ export ROUTE_ECO_HOLD_MARGIN  = 7
 # Slew and capacitance margin of the repair on extracted wires, in percent
 export ROUTE_SLEW_MARGIN      = 30
 
+# Rounds of tap moves for a macro whose routed lead at FF is under its need
+# (sram_leads.tcl), each with the moved clock nets routed again
+export SRAM_LEAD_ROUNDS       = 3
+
 # SLVT cells of ample slack go back to LVT after the repairs (vt_recover.tcl):
 # the share goal in percent of the logic cells, under the specification's
 # 32 %, the least setup slack at SS of a cell that may be swapped, and the

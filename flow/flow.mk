@@ -53,11 +53,15 @@ TIMING_INPUTS = $(LAYOUT_SDC) $(DESIGN_JSON) $(LAYOUT_SHIFT_SDC) $(FLOW_DIR)/tim
 SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram_clock_timing.tcl \
                     $(FLOW_ROOT)/scripts/sram_clock_report.tcl
 
+# Files of the lead check after routing, with the tree step's needs and rows
+SRAM_LEAD_INPUTS = $(FLOW_RESULTS)/sram_taps.txt $(FLOW_DIR)/sram_leads.tcl $(FLOW_DIR)/sram_tap_rows.tcl \
+                   $(FLOW_DIR)/clock_nets.tcl
+
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
 .PHONY: layout-classes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
-        layout-cts layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
+        layout-cts layout-route layout-clock layout-sram-leads layout-sram-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
 # ------------------------------------------------------------------------------
@@ -179,10 +183,11 @@ layout-route: layout-cts
 	@$(STAGE) 5_2_route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG) "Design,Clock tree,Global route,Detailed route" \
 	  -- $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TIMING_INPUTS) $(FLOW_DIR)/route_repair.tcl \
 	     $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/vt_recover.tcl \
-	     $(FLOW_ROOT)/tools/layout.mk \
+	     $(FLOW_ROOT)/tools/layout.mk $(SRAM_LEAD_INPUTS) \
 	  -- bash -c '$(ORFS) do-5_2_route && \
 	       $(call run_corner,5_2_route,$(FLOW_DIR)/route_eco.tcl,5_2_route_eco,fast) && \
-	       $(call run_corner,5_2_route,$(FLOW_DIR)/vt_recover.tcl,5_2_route_vt,slow)'
+	       $(call run_corner,5_2_route,$(FLOW_DIR)/vt_recover.tcl,5_2_route_vt,slow) && \
+	       $(call run_corner,5_2_route,$(FLOW_DIR)/sram_leads.tcl,5_2_route_leads,fast)'
 	@$(STAGE) 5_3_fillcell $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/5_2_route.odb \
 	  -- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -243,6 +248,11 @@ layout-slvt:
 	@grep slvt_share $(dir $(LAYOUT_NETLIST))slvt.txt
 	@cat $(foreach step,$(SLVT_STEPS),$(FLOW_REPORTS)/$(step)_slvt.rpt)
 	@grep -E 'SLVT (before|after)' $(FLOW_REPORTS)/5_route_vt.rpt
+
+# Lead check and tap moves of the routed step alone, as the route step runs
+# them (SRAM_LEAD_TEST_RAISE in the environment raises needs for a test)
+layout-sram-leads:
+	$(call run_corner,5_2_route,$(FLOW_DIR)/sram_leads.tcl,5_2_route_leads,fast)
 
 # Arrival and lead of every SRAM macro, and the enable checks of its gate
 layout-sram-clock:
