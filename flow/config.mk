@@ -177,6 +177,12 @@ export SRAM_TAP_ROUNDS        = 8
 export SRAM_LEAD_MARGIN_PS    = 1.5
 export SRAM_SKEW_MARGIN_PS    = 3
 
+# Lead needs derived from hold at FF: the hold cells that the SRAM inputs of
+# each macro group may take (SRAM_HOLD_BUDGETS of the outline), shared
+# evenly by the group's macros, and the hold margin of the last repair at
+# FF, which must follow ROUTE_ECO_HOLD_MARGIN.
+export SRAM_HOLD_MARGIN_PS    = 7
+
 # The tree clocks the banks' launching registers up to 8 ps earlier than
 # release 2.0's tree did, which closed the window between a bank's lead and
 # the skew. Registers that launch into macros of SRAM_LAG_MACROS alone
@@ -238,6 +244,10 @@ export ROUTE_ECO_HOLD_MARGIN  = 7
 
 # Slew and capacitance margin of the repair on extracted wires, in percent
 export ROUTE_SLEW_MARGIN      = 30
+
+# Rounds of tap moves for a macro whose routed lead at FF is under its need
+# (sram_leads.tcl), each with the moved clock nets routed again
+export SRAM_LEAD_ROUNDS       = 3
 
 # SLVT cells of ample slack go back to LVT after the repairs (vt_recover.tcl):
 # the share goal in percent of the logic cells, under the specification's

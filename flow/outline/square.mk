@@ -74,19 +74,8 @@ export SCAN_END_REACH_UM   = 31.3
 export CLOCK_TRUNK_START_UM = 2
 export CLOCK_TRUNK_STEP_UM  = 120
 
-# Lead window at FF, in ps: until the tree step derives each macro's need
-# from the hold of its inputs, the candidates are judged with the 2:1
-# block's needs (release 2.0's leads).
-export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
-                             u_param_buffer.g_bank??1*:32.9 \
-                             u_param_buffer.g_bank??2*:33.1 \
-                             u_param_buffer.g_bank??3*:37.6 \
-                             u_param_buffer.g_bank??4*:38.4 \
-                             u_param_buffer.g_bank??5*:31.7 \
-                             u_param_buffer.g_bank??6*:35.7 \
-                             u_param_buffer.g_bank??7*:31.8 \
-                             u_position_table.u_sram0*:28.4 \
-                             u_position_table.u_sram1*:35.9 \
-                             u_triangle_buffer.u_record_high*:29.2 \
-                             u_triangle_buffer.u_record_low*:27.2
+# No floor: each macro's lead need is derived from the hold of its inputs
+# against the SRAM input budgets of the specification's hold budget
+export SRAM_LEAD_NEEDS     =
+export SRAM_HOLD_BUDGETS   = banks:50 positions:25 records:25
 export SRAM_SKEW_LIMIT_PS  = 75

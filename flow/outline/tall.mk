@@ -59,9 +59,10 @@ export CLOCK_TRUNK_STEP_UM  = 120
 
 # Lead window at FF, in ps (pattern:ps, first match first): the mean clock
 # arrival of the registers that launch into a macro less the macro's own
-# must be at least its lead of release 2.0 (route-r20a), the head start of
-# the macro's hold checks. The database escapes the brackets of g_bank,
-# which ?? matches.
+# must be at least its need, the head start of the macro's hold checks.
+# The need is the larger of the need derived from hold and this floor, the
+# macro's lead of release 2.0 (route-r20a). The database escapes the
+# brackets of g_bank, which ?? matches.
 export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
                              u_param_buffer.g_bank??1*:32.9 \
                              u_param_buffer.g_bank??2*:33.1 \
@@ -74,6 +75,10 @@ export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
                              u_position_table.u_sram1*:35.9 \
                              u_triangle_buffer.u_record_high*:29.2 \
                              u_triangle_buffer.u_record_low*:27.2
+
+# Hold cells that the SRAM inputs of each macro group may take, from which
+# the tree step derives each macro's lead need (release 2.2's budget)
+export SRAM_HOLD_BUDGETS   = banks:50 positions:25 records:25
 
 # Skew window at SS, in ps: no macro may come earlier than the latest
 # clk_core sink less this figure. It keeps the skew over all sinks 5 ps
