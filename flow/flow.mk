@@ -56,7 +56,7 @@ SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
-.PHONY: layout-classes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
+.PHONY: layout-classes layout-hold-pairs layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
         layout-cts layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
         layout-route-image layout-clean
 
@@ -232,6 +232,14 @@ layout-clock:
 layout-classes:
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_slow,slow)
 	$(call run_corner,$(CLOCK_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLOCK_STAGE)_classes_fast,fast)
+
+# Data-input hold cells of the routed block by register pair at FF, against
+# the pin file of another layout's run when HOLD_PAIRS_BASE names one
+HOLD_PAIRS_BASE ?=
+
+layout-hold-pairs:
+	env HOLD_PAIRS_BASE=$(HOLD_PAIRS_BASE) \
+	  $(call run_corner,6_final,$(FLOW_DIR)/hold_pairs.tcl,6_final_hold_pairs,fast)
 
 # SLVT share after each step that resizes cells. The route step's share
 # before and after its swap to LVT is in 5_route_vt.rpt.

@@ -188,6 +188,7 @@ sign-off. `build/` may be a link to a cache folder.
 | `make bench-faults` | The testbench on the design without culling by facing, with the facing fields sampled late, with the `record_low` clock gate opening a cycle late and with it closed in write cycles; each must fail |
 | `make gate-check` | Clock edges of each SRAM macro against its read and write cycles on the sign-off workload (`gate-check-fault` shows it failing) |
 | `make layout-classes` | What each setup stage's worst path is made of, the path classes at SS and the port registers' clock arrivals at SS and FF, on the routed block |
+| `make layout-hold-pairs` | The data-input hold cells of the routed block by register pair at FF, each pin's own delay, skew and slack without its cells, and their causes against another layout's pin file (`HOLD_PAIRS_BASE`) |
 | `make layout-slvt` | The SLVT share after synthesis and after each layout step that resizes cells |
 | `make signoff` | The layout to GDS, the views, the whole sign-off run and the project's own checks, which run to their end |
 | `make signoff-power-943` | The sign-off power check on the same layout at 943 ps (1.06 GHz), for the top's budget |
