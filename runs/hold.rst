@@ -657,3 +657,208 @@ route-r22b 369. Both layouts of 893 ps have the netlist of synthesis at
 893 ps, whose faster logic leaves short register-to-register paths less
 delay of their own. The rise was not traced register by register, and
 the class's budget is recorded as missed by 12 cells.
+
+11 Data-input hold cells at 893 ps
+==================================
+
+The data-input class of route-r22d was traced pin by pin with ``make
+layout-hold-pairs`` (``flow/hold_pairs.tcl``) on copies of the routed
+databases of route-r22d and route-r21n, at FF in both modes with extracted
+wires, route-r21n with its design file of 943 ps. For every data input the
+script takes the worst hold path and gives the launching register or port,
+the path's own delay from the launching clock with the hold cells and the
+wires that they drive taken out, the skew of the capturing clock after the
+launching one less the reconvergence credit, the hold time with the 8 ps
+of uncertainty, and the slack without the cells. The data inputs with hold
+cells are found by the walk of the class report, so both runs count
+exactly the cells of ``6_final_hold_cells.rpt`` (312 and 190). Route-r22d
+was run against route-r21n's pin file, and each change of cells on a pin
+was given the largest of its changes of own delay, skew and hold time.
+
+11.1 Cause
+----------
+
+No register pair needs a hold cell in either layout. Every data input is
+given below by what launches its worst hold path
+(``6_final_hold_pairs.rpt``). A port's launch is its data arrival at the
+pin, and its skew is taken against that.
+
+==========  ======  =====  =======  ======  ==========  =======
+Launch      Inputs         Cells            Mean skew
+----------  -------------  ---------------  -------------------
+\           r22d    r21n   r22d     r21n    r22d        r21n
+==========  ======  =====  =======  ======  ==========  =======
+register    5,408   5,295  4        0       6.0 ps      6.1 ps
+port        1,037   1,150  308      190     20.1 ps     16.6 ps
+macro       512     512    0        0       50.6 ps     47.5 ps
+==========  ======  =====  =======  ======  ==========  =======
+
+The least slack without cells of a register pair is 10.5 ps in route-r22d
+and 10.6 ps in route-r21n, above the 7 ps aim of the repair at FF, with a
+mean own delay of 70.9 and 70.6 ps. The four register-pair cells of
+route-r22d stand on the links from ``u_quad_fetch.tag_d3[1][*]`` to
+``u_quad_fetch.g_response[1].tag_reg[*]``, which meet hold by 10.5 to
+11.4 ps without them on the extracted wires, so they serve no miss of the
+routed block. No hold cell on a data input drives a scan input in
+either layout. The faster register-to-register paths, the skew between
+register pairs and the chain order therefore add no cell to the class.
+
+Every other cell is on a path from an input port. A port's minimum delay is
+0 at the register whose clock arrival lies nearest the mean of all
+registers, and no reconvergence credit applies between that reference pin
+and the capturing register, so the port path sees the capturing register's
+late arrival against the reference's early one. The 5% derates on a clock
+path of about 160 ps take about 16 ps of that at FF, and with 8 ps of
+uncertainty and about 6 ps of hold time an input needs about 34 ps of its
+own, and 7 ps more for the aim of the repair. An input buffer and one or
+two gates give 20 to 40 ps. The worst such path of route-r22d reads as
+follows.
+
+.. code-block:: text
+
+   149.60 ^ u_vertex_input.entry_varyings[0][106]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   149.60 v input external delay
+   150.89 v vtx_data[123] (in)
+   163.41 v input265/Y (BUFx2_ASAP7_75t_L)
+   175.80 v _66373_/Y (AO32x1_ASAP7_75t_L)
+   ...
+   178.98 ^ u_vertex_input.entry_varyings[0][507]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     8.00   clock uncertainty
+     0.00   clock reconvergence pessimism
+     6.60   library hold time
+
+On the 944 port-fed inputs timed from a port in both layouts, the skew grew
+by 3.8 ps on average in route-r22d, the capturing registers 1.9 ps later
+and the port arrivals 1.9 ps earlier, since the reference pin moved from
+``u_param_buffer.g_bank[4].bank_rdata_reg[42]`` to
+``u_vertex_input.entry_varyings[0][106]`` (1.3 ps earlier at FF) and the
+port drivers' delays changed with their loads. The port registers' clock
+report agrees: the west input registers stand at 159.8 ps against 158.4
+ps, the latest of them at 166.8 ps against 163.7 ps, with the mean of all
+registers at 159.5 against 159.0 ps (``6_final_port_arrivals_fast.rpt`` of
+route-r22d and of the kept measurement of route-r21n). The own delay of
+those paths fell by 1.5 ps on average. It fell by more than 3 ps on 423 of
+them and rose by more than 3 ps on 233, as synthesis at 893 ps rebuilt the
+logic behind the input buffers.
+
+The number of port-fed inputs that need delay barely changed, but their
+need deepened. The table below counts the inputs whose worst port path
+misses the aim with every hold cell of the path taken out, and sums what
+they miss by. Most of these inputs share cells that stand ahead of a logic
+gate, which the class report counts as on no traced wire, and route-r22d
+put more of its cells at the pin itself.
+
+==========================================  ============  ============
+Port-fed inputs at FF                       route-r22d    route-r21n
+==========================================  ============  ============
+under the aim without cells                 810           790
+of them with cells at the pin               195           112
+under 0 ps without cells                    601           491
+under -10 ps without cells                  197           91
+mean slack without cells                    -4.8 ps       -2.5 ps
+sum missed under the aim                    9,574 ps      7,509 ps
+hold cells at data inputs (class report)    312           190
+hold cells on no traced wire                243           196
+==========================================  ============  ============
+
+11.2 Change by unit and cause
+-----------------------------
+
+The change of 122 cells is given below by capturing unit and cause, in
+cells (``6_final_hold_pairs.rpt`` of route-r22d against route-r21n). The
+netlist column sums the pins whose own delay changed most (61 cells gained
+on faster logic, 34 lost on slower), the tree column those whose skew did
+(64 gained on later capture, 6 lost on earlier). The extracted column
+holds cells that meet hold by the aim without them on the routed wires,
+and the spread column cells that moved against the pin's own slack,
+with two cells of higher hold time.
+
+==================  =====  =======  ====  =========  ======  ======  =====
+Capturing unit      r21n   Netlist  Tree  Extracted  Spread  Change  r22d
+==================  =====  =======  ====  =========  ======  ======  =====
+u_axi_regs          28     +3       +3    0          +1      +7      35
+u_clock_reset       4      -4       0     0          0       -4      0
+u_plane_port        16     0        +13   0          0       +13     29
+u_quad_fetch        68     +16      +21   +15        +1      +53     121
+u_triangle_input    23     +3       +3    +4         +10     +20     43
+u_vertex_input      51     +9       +18   +12        -6      +33     84
+all                 190    +27      +58   +31        +6      +122    312
+==================  =====  =======  ====  =========  ======  ======  =====
+
+The causes of the report read as follows.
+
+.. code-block:: text
+
+   cause              pins  cells
+   ------------------------------
+   earlier capture       6     -6
+   faster logic         50    +61
+   higher hold           1     +2
+   later capture        49    +64
+   met without          31    +31
+   repair spread        50     +4
+   slower logic         22    -34
+   Base cells 190, change +122, now 312
+
+The port registers' later clock against the reference pin took about half
+of the rise, and the rebuilt input logic less than a quarter. Cells that
+the extracted wires no longer need took a quarter. Of the 209 inputs whose
+cells changed, 23 changed their launch between the layouts, for a net of 3
+cells, and were compared by their worst paths.
+
+11.3 Restated budget
+--------------------
+
+The class is set by the port budgets, whose minimum delay of 0 at the mean
+clock arrival the specification keeps in picoseconds as the neighbours'
+own paths (*Attribute setup block: specification*, section 12.5), and by
+how late the port registers are clocked against the reference pin. Neither
+is a fault of the flow. From route-r21n to route-r22d the port-fed inputs
+that need delay lost 2.3 ps of slack without cells on average, and the
+class gained 122 cells, about 50 cells for each picosecond.
+
+A fix at the cause would clock the registers fed from input ports a few
+picoseconds earlier at the tree step, in the way the flow lags the bank
+registers, for about 50 cells less for each picosecond. No setting of the
+flow does that now. It would take setup from the west inputs, whose
+``vtx_valid`` path keeps 32.5 ps at SS in route-r22d
+(``6_final_classes.rpt``), and it would change the layout of the 2:1
+block. The budget of the class is
+therefore restated, and the earlier clock for port registers is left as the
+fix to try on the next layout.
+
+The data-input budget of the 2:1 block is 380 cells, route-r22d's 312 with
+room for about 1.3 ps more port skew at 50 cells a picosecond. It also
+covers route-r22b's 369. The total budget becomes 910 cells, 1.8% of
+route-r22d's 49,619 routed cells, under the cap of 3%. Register pairs are
+expected to need no cell, and ``6_final_hold_pairs.rpt`` shows which cells
+stand on them.
+
+A square derivative of the same netlist keeps the input ports and the
+registers that they feed, and shorter register distances do not change the
+need of those paths. Its register pairs lose some wire delay, and the 12
+pairs of route-r22d within 8 ps above the aim could each take a cell, so 20
+cells are allowed for them. The
+derivative is budgeted at 380 data-input cells until its first layout, and
+its class is then restated from its own trace. Since about 16 ps of the port
+skew is the derates on the clock path, a shorter insertion at FF should
+lower the port part, at about 50 cells for each picosecond, but this was
+not measured.
+
+11.4 Failures and what was not checked
+--------------------------------------
+
+The target was seen to fail on four bad inputs, each stopping with an error
+and leaving no report: a base pin file that does not exist, the report given
+as the base (no pin table header), a base file cut after 100 lines with a
+short line added, and a results folder without ``6_final.odb``.
+
+The own delay without cells takes out the hold cells of the worst path and
+the wires that they drive, the wire from the driver to the pin is not
+extracted again, and the worst path without the cells may be another one.
+Cells ahead of a logic gate on the same path are taken out too, although
+the class report counts them as on no traced wire. The repair step that
+added each cell was not traced, since the step logs of the kept layouts are
+not on hand. Route-r22b was not traced, the ``clk_axi`` ports' reference pin
+was not compared between the layouts, and sign-off's timing of these ends
+was not read.

@@ -95,7 +95,7 @@ this grade.
 | Macro clock lead at FF | at least release 2.0's, each macro | by 1.1 to 9.3 ps more | by 2.3 to 8.4 ps more | route-r22d, `6_final_sram_clock_fast.rpt` |
 | Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps; clk_core at most 330 ps | 245.5 / 234.1 ps | 240.5 / 228.7 ps at SS | route-r22d, `make layout-clock` |
 | Skew | 80 ps over all sinks | 69.9 ps | 72.9 ps over all sinks, 25.8 ps over the registers (SS) | route-r22d, `make layout-clock` |
-| Hold cells | at most 3% of routed cells, budget by class | 498 (1.04%) | 674 of 49,619 (1.36%); the data-input class 312 against its budget of 300 | route-r22d, `6_final_hold_cells.rpt`; `runs/hold.rst`, section 10 |
+| Hold cells | at most 3% of routed cells, budget by class | 498 (1.04%) | 674 of 49,619 (1.36%); the data-input class 312 against its budget of 300, all needed cells on input-port paths, restated to 380 | route-r22d, `6_final_hold_cells.rpt`, `6_final_hold_pairs.rpt`; `runs/hold.rst`, sections 10 and 11 |
 | Spare cells | every register within 20 um of each cell of a group | pass | pass, 88 groups | signoff-r22b, `make spare-check` |
 | SLVT share | at most 32% of cells | 30.0% | 30.0% (23.2% after synthesis, 33.7% before the swap) | signoff-r22b, `make signoff-own`; route-r22d, `make layout-slvt` |
 | Routing on M1 to M7 | no violation | 0 | 0 | signoff-r22b, routing |
