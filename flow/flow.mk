@@ -71,7 +71,7 @@ SRAM_LEAD_INPUTS = $(FLOW_RESULTS)/sram_taps.txt $(FLOW_DIR)/sram_leads.tcl $(FL
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
-.PHONY: layout-classes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
+.PHONY: layout-classes layout-hold-pairs layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
         layout-cts layout-grt layout-route layout-clock layout-sram-leads layout-sram-clock layout-clock-power \
         layout-check layout-image \
         layout-route-image layout-clean
@@ -259,6 +259,14 @@ layout-classes:
 	@test -s $(FLOW_RESULTS)/$(CLASS_STAGE).odb || { echo "layout-classes: no $(CLASS_STAGE).odb in $(FLOW_RESULTS)"; exit 1; }
 	$(call run_corner,$(CLASS_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLASS_STAGE)_classes_slow,slow)
 	$(if $(filter 2_% 3_%,$(CLASS_STAGE)),,$(call run_corner,$(CLASS_STAGE),$(FLOW_DIR)/class_timing.tcl,$(CLASS_STAGE)_classes_fast,fast))
+
+# Data-input hold cells of the routed block by register pair at FF, against
+# the pin file of another layout's run when HOLD_PAIRS_BASE names one
+HOLD_PAIRS_BASE ?=
+
+layout-hold-pairs:
+	env HOLD_PAIRS_BASE=$(HOLD_PAIRS_BASE) \
+	  $(call run_corner,6_final,$(FLOW_DIR)/hold_pairs.tcl,6_final_hold_pairs,fast)
 
 # SLVT share after each step that resizes cells. The route step's share
 # before and after its swap to LVT is in 5_route_vt.rpt.

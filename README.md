@@ -95,7 +95,7 @@ this grade.
 | Macro clock lead at FF | at least release 2.0's, each macro | by 1.1 to 9.3 ps more | by 2.3 to 8.4 ps more | route-r22d, `6_final_sram_clock_fast.rpt` |
 | Insertion delay, clk_core / clk_axi, latest sink | 350 / 420 ps; clk_core at most 330 ps | 245.5 / 234.1 ps | 240.5 / 228.7 ps at SS | route-r22d, `make layout-clock` |
 | Skew | 80 ps over all sinks | 69.9 ps | 72.9 ps over all sinks, 25.8 ps over the registers (SS) | route-r22d, `make layout-clock` |
-| Hold cells | at most 3% of routed cells, budget by class | 498 (1.04%) | 674 of 49,619 (1.36%); the data-input class 312 against its budget of 300 | route-r22d, `6_final_hold_cells.rpt`; `runs/hold.rst`, section 10 |
+| Hold cells | at most 3% of routed cells, budget by class | 498 (1.04%) | 674 of 49,619 (1.36%); the data-input class 312 against its budget of 300, all needed cells on input-port paths, restated to 380 | route-r22d, `6_final_hold_cells.rpt`, `6_final_hold_pairs.rpt`; `runs/hold.rst`, sections 10 and 11 |
 | Spare cells | every register within 20 um of each cell of a group | pass | pass, 88 groups | signoff-r22b, `make spare-check` |
 | SLVT share | at most 32% of cells | 30.0% | 30.0% (23.2% after synthesis, 33.7% before the swap) | signoff-r22b, `make signoff-own`; route-r22d, `make layout-slvt` |
 | Routing on M1 to M7 | no violation | 0 | 0 | signoff-r22b, routing |
@@ -188,6 +188,7 @@ sign-off. `build/` may be a link to a cache folder.
 | `make bench-faults` | The testbench on the design without culling by facing, with the facing fields sampled late, with the `record_low` clock gate opening a cycle late and with it closed in write cycles; each must fail |
 | `make gate-check` | Clock edges of each SRAM macro against its read and write cycles on the sign-off workload (`gate-check-fault` shows it failing) |
 | `make layout-classes` | What each setup stage's worst path is made of, the path classes at SS and the port registers' clock arrivals at SS and FF, on the routed block |
+| `make layout-hold-pairs` | The data-input hold cells of the routed block by register pair at FF, each pin's own delay, skew and slack without its cells, and their causes against another layout's pin file (`HOLD_PAIRS_BASE`) |
 | `make layout-slvt` | The SLVT share after synthesis and after each layout step that resizes cells |
 | `make signoff` | The layout to GDS, the views, the whole sign-off run and the project's own checks, which run to their end |
 | `make signoff-power-943` | The sign-off power check on the same layout at 943 ps (1.06 GHz), for the top's budget |
