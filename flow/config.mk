@@ -156,7 +156,8 @@ export SRAM_TAP_CANDIDATES    = 0:BUFx4_ASAP7_75t_SL+gate \
                                 -1:BUFx5_ASAP7_75t_SL+BUFx8_ASAP7_75t_SL+gate \
                                 -1:BUFx5_ASAP7_75t_SL+BUFx12f_ASAP7_75t_SL+gate \
                                 -1:BUFx4_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate \
-                                -1:BUFx6f_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate
+                                -1:BUFx6f_ASAP7_75t_SL+BUFx16f_ASAP7_75t_SL+gate \
+                                $(SRAM_TAP_LATE_ROWS)
 
 # Wire in um that a cell of a row may drive for each unit of its drive
 # strength. Against the routed block, the placement estimate read a BUFx4

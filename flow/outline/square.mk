@@ -74,6 +74,15 @@ export SCAN_END_REACH_UM   = 31.3
 export CLOCK_TRUNK_START_UM = 2
 export CLOCK_TRUNK_STEP_UM  = 120
 
+# The root stands at the corner of the bank array, and in arrangement a the
+# nearest bank's weakest row from the root came 10.8 ps ahead of the skew
+# window at SS. Rows one buffer below the root, on the way to the macro's
+# leaf, come later.
+export SRAM_TAP_LATE_ROWS  = 1:BUFx4_ASAP7_75t_SL+gate \
+                             1:BUFx6f_ASAP7_75t_SL+gate \
+                             1:BUFx8_ASAP7_75t_SL+gate \
+                             1:BUFx12f_ASAP7_75t_SL+gate
+
 # No floor: each macro's lead need is derived from the hold of its inputs
 # against the SRAM input budgets of the specification's hold budget
 export SRAM_LEAD_NEEDS     =

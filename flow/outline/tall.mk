@@ -76,6 +76,9 @@ export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
                              u_triangle_buffer.u_record_high*:29.2 \
                              u_triangle_buffer.u_record_low*:27.2
 
+# No macro stands beside the root, so no tap row starts below it
+export SRAM_TAP_LATE_ROWS  =
+
 # Hold cells that the SRAM inputs of each macro group may take, from which
 # the tree step derives each macro's lead need (release 2.2's budget)
 export SRAM_HOLD_BUDGETS   = banks:50 positions:25 records:25
