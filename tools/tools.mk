@@ -115,7 +115,7 @@ $(BUILD)/eq/synth-lanes%/verdict.txt: $(BUILD)/eq/synth-lanes%/inputs.sha256
 # search on the placed netlist ended undecided after 15 minutes in every
 # mode. Each clone is first checked to be the same cell on the same input
 # nets as its gate and folded back into it, and the folded netlist is proved.
-$(BUILD)/eq/place/verdict.txt: $(BUILD)/eq/place/inputs.sha256
+$(BUILD)/eq/place$(OUTLINE_NAME)/verdict.txt: $(BUILD)/eq/place$(OUTLINE_NAME)/inputs.sha256
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/merge_gate_clones.py $(PLACED_NETLIST) -o $(@D)/merged.v
 	$(call run_eqcheck,$(@D)/merged.v,$(BUILD)/synth/lanes$(LANES)/stages,$(LANES))
