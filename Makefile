@@ -4,6 +4,11 @@
 
 TOP            := attribute_setup
 LANES          ?= 4
+
+# The 2:1 block (tall) or the square block: each has its own layout settings,
+# results, views and sign-off configuration
+OUTLINE        ?= tall
+OUTLINE_NAME   := $(if $(filter tall,$(OUTLINE)),,-$(OUTLINE))
 BUILD          := build
 PYTHON         ?= python3
 
@@ -12,13 +17,13 @@ FUNC_SDC       := constraints/func.sdc
 
 SIGNOFF        ?= signoff
 SIGNOFF_DIR    ?= /opt/signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG  = signoff/$(TOP)$(subst -,_,$(OUTLINE_NAME)).toml
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 release ci ci-function ci-layout FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 release ci ci-function ci-layout ci-outline FORCE
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -86,13 +91,13 @@ slvt: $(SYNTH_NETLIST)
 
 equiv-synth: $(BUILD)/eq/synth-lanes$(LANES)/verdict.txt
 
-equiv: $(BUILD)/eq/place/verdict.txt
+equiv: $(BUILD)/eq/place$(OUTLINE_NAME)/verdict.txt
 
 $(BUILD)/eq/synth-lanes%/inputs.sha256: $(BUILD)/synth/lanes%/$(TOP).v FORCE
 	$(call content_stamp,$< $(RTL_FILES) $(EQ_TOOL_FILES), \
 	    lanes=$* $(EQ_SETTINGS))
 
-$(BUILD)/eq/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
+$(BUILD)/eq/place$(OUTLINE_NAME)/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES), \
 	    lanes=$(LANES) $(EQ_SETTINGS))
 
@@ -100,6 +105,7 @@ $(BUILD)/eq/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 # differs from its gate's. A copy of the placed netlist has the enable of its
 # first clone moved to the scan enable, and the script must fail on it.
 equiv-merge-fault: $(PLACED_NETLIST)
+	@rm -rf $(BUILD)/eq/merge-fault
 	@mkdir -p $(BUILD)/eq/merge-fault
 	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  clone = re.search(r"_split1\s+\(\.ENA\(([^()]*)\)", text); \
@@ -121,11 +127,11 @@ equiv-merge-fault: $(PLACED_NETLIST)
 # ------------------------------------------------------------------------------
 
 signoff-design:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-design
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-design$(OUTLINE_NAME)
 
 signoff-early: $(PLACED_DEF)
 	$(if $(PLACED_DEF),,$(error no placed layout: the layout flow names none in PLACED_DEF))
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early$(OUTLINE_NAME)
 
 # The whole sign-off: the layout from a clean checkout to GDS, the sign-off
 # command in both modes and every group, and the project's own checks
@@ -139,7 +145,7 @@ signoff: layout-route
 # The block's power at 943 ps (1.06 GHz) on the same layout, for the top's
 # budget: the design file with the period of release 2.1, from which the
 # constraints and the power run take it
-POWER_943 := $(BUILD)/power-943
+POWER_943 := $(BUILD)/power-943$(OUTLINE_NAME)
 
 signoff-power-943:
 	@mkdir -p $(POWER_943)
@@ -149,13 +155,17 @@ signoff-power-943:
 	  -D design_file=$(POWER_943)/design.json --only power -j $(SIGNOFF_JOBS) --out $(POWER_943)/signoff
 
 # The release run is the whole sign-off with the release bars, under which
-# nothing may be open.
+# nothing may be open, of both outlines one after the other: the 2:1 block
+# of the first GPU configuration and the square block of the second.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	@status=0; \
+	$(MAKE) signoff OUTLINE=tall SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) signoff OUTLINE=square SIGNOFF_FLAGS=--release || status=1; \
+	exit $$status
 
 # The project's own checks run to their end, each in its own make call, and
 # the target fails afterwards with the list of those that missed.
-OWN_DIR    := $(BUILD)/own
+OWN_DIR    := $(BUILD)/own$(OUTLINE_NAME)
 OWN_CHECKS := layout-check pin-map-check spare-check spare-check-fault views-check-damage \
               slvt-share layout-clock setup-stages scan-shift reset-check reset-check-fault \
               reset-check-axi-fault reset-check-gate-fault gate-check gate-check-fault \
@@ -209,11 +219,13 @@ PIN_MAP_DEF    ?= $(FLOW_RESULTS)/6_final.def
 PIN_MAP_SOURCE ?= the routed DEF of the layout flow (make layout-route)
 PIN_MAP        := $(PYTHON) scripts/pin_map.py $(PIN_MAP_DEF) --each 'scan_*' --source '$(PIN_MAP_SOURCE)'
 
+PIN_MAP_DOC    := doc/pin_map$(subst -,_,$(OUTLINE_NAME)).rst
+
 pin-map:
-	$(PIN_MAP) -o doc/pin_map.rst
+	$(PIN_MAP) -o $(PIN_MAP_DOC)
 
 pin-map-check:
-	$(PIN_MAP) --check doc/pin_map.rst
+	$(PIN_MAP) --check $(PIN_MAP_DOC)
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -311,6 +323,13 @@ ci-function:
 	$(MAKE) position-check-fault
 
 ci-layout:
+	$(MAKE) ci-outline OUTLINE=tall
+	$(MAKE) ci-outline OUTLINE=square
+	$(MAKE) layout-check-fault
+
+# Each outline through global placement in its own results folder, then
+# the proof against the RTL, the floorplan check and the early sign-off
+ci-outline:
 	$(MAKE) layout-global-place
 	$(MAKE) equiv
 	$(MAKE) equiv-merge-fault

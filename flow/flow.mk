@@ -10,7 +10,12 @@ FLOW_WORK      ?= $(FLOW_ROOT)/build/flow
 # The outline of the block: tall (2:1, the default) or square. Each has its
 # settings file and its own results folder.
 OUTLINE        ?= tall
+$(if $(filter tall square,$(OUTLINE)),,$(error OUTLINE is $(OUTLINE), not tall or square))
 OUTLINE_CONFIG := $(FLOW_DIR)/outline/$(OUTLINE).mk
+
+# Folder and file names of the square block's own results: views-square,
+# attribute_setup_square.toml and so on. The tall block keeps the plain ones.
+OUTLINE_NAME   := $(if $(filter tall,$(OUTLINE)),,-$(OUTLINE))
 FLOW_VARIANT   ?= $(if $(filter tall,$(OUTLINE)),base,$(OUTLINE))
 FLOW_STAMPS    := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 

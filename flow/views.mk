@@ -7,7 +7,7 @@
 # .gds). It defaults to the layout flow's results, which `views` then brings
 # up to date first. Any other folder is read as it stands.
 VIEWS_LAYOUT ?= $(FLOW_RESULTS)
-VIEWS_DIR    ?= $(FLOW_ROOT)/build/views
+VIEWS_DIR    ?= $(FLOW_ROOT)/build/views$(OUTLINE_NAME)
 VIEWS_WORK   ?= $(VIEWS_DIR)/work
 VIEWS_TOP    ?= attribute_setup
 VIEWS_PYTHON ?= $(or $(PYTHON),python3)
@@ -185,8 +185,12 @@ views-damage:
 # Kept copies
 # ------------------------------------------------------------------------------
 
-# The abstract and both timing models are kept in views/, and sign-off holds
-# them equal to the ones just built.
+# The abstract and both timing models are kept in views/ (the square
+# block's in views/square/), and sign-off holds them equal to the ones just
+# built.
+VIEWS_KEEP   ?= $(FLOW_ROOT)/views$(subst -,/,$(OUTLINE_NAME))
+
 views-update: views
+	@mkdir -p $(VIEWS_KEEP)
 	cp $(VIEWS_OUT)/$(VIEWS_TOP).lef $(VIEWS_OUT)/$(VIEWS_TOP)_ss.lib $(VIEWS_OUT)/$(VIEWS_TOP)_ff.lib \
-	  $(FLOW_ROOT)/views/
+	  $(VIEWS_KEEP)/
