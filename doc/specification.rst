@@ -716,6 +716,9 @@ Release 2.2 changes no RTL. Its timing at 893 ps (section 12.9) closed
 with synthesis and the repairs at the new period, so the register
 boundaries stay those of release 2.1.
 
+Release 3.0 changes no RTL either. Its square block (section 12.10) is laid
+out from the netlist of release 2.2.
+
 Releases 1.0 to 1.3 were frozen at commit 6ee2236. The group gates of the
 position table were added after that freeze for release 1.1, from the
 project's clock power estimate, and ECO 1 (release 1.3, culling by facing)
@@ -1196,3 +1199,236 @@ select register is clocked early and the RTL is unchanged. The SLVT share
 is 23.2% after synthesis, 33.7% after the route repairs and 30.0% after
 the swap. Sign-off reads +29.2 ps of setup at SS and +6.7 ps of hold at FF
 (run signoff-r22b).
+
+12.10 Square outline
+--------------------
+
+A second configuration of the GPU arranges its shader cores so that this
+block's slot is square. The neighbours stay where they are: the tile-list
+reader to the west, the fragment front end to the east, AXI4-Lite from the
+north and the clock spine at the southwest corner. Release 3.0 adds a
+square block and keeps the 2:1 block of release 2.2 for the first
+configuration. Both are built from the same RTL, design file (893 ps) and
+flow, and the outline is chosen by the make variable ``OUTLINE`` (``tall``,
+the default, or ``square``). Everything that depends on the outline stands
+in one settings file each (``flow/outline/``), and each block has its own
+results, views and sign-off configuration.
+
+12.10.1 Outline
+~~~~~~~~~~~~~~~
+
+The square core is sized by the formula of section 12.2 with the netlist
+of 893 ps, whose cell area the floorplan reads as 5,586.3 um2 (40,472
+cells) with 507.2 um2 of scan growth:
+
+    (w - 2m)^2 = (5,586.3 + 507.2 + 10,517.6) um2 / 0.53
+               = 31,341.8 um2
+
+With m = 2.16 um this gives w = 181.36 um, rounded to 181.44 um on the
+1.08 um step. The outline is given below beside the 2:1 block's with the
+same netlist (both from the floorplan step's ``outline.rpt``).
+
+===========================  =====================  =====================
+Figure                       Square                 2:1 (release 2.2)
+===========================  =====================  =====================
+die                          181.44 x 181.44 um     128.52 x 257.04 um
+die area                     32,920.5 um2           33,034.8 um2
+core                         177.12 x 177.12 um     124.20 x 252.72 um
+core area                    31,371.5 um2           31,387.8 um2
+utilization at the outline   52.95%                 52.92%
+===========================  =====================  =====================
+
+The die area of 32,921 um2 is a goal of the square block's sign-off
+configuration.
+
+12.10.2 Macro arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement of section 12.4 does not fit. Two columns of four banks at
+their pitch of 44.16 um, 15 um above the south edge, need 189.5 um of core
+height against 177.12 um, and a column of four alone leaves 2.6 um, which
+is neither the edge distance nor flush. The banks therefore stand as two
+pairs of columns of two. In each pair the west column is mirrored, so that
+the pins of all four banks face one channel of 22 um between the columns,
+which holds those banks' registers, arbiters and their part of the read
+crossbar. The east pair stands 15 um from the east edge, so that the strip
+beside the quad pins holds the quad request and response registers as
+before, and the two pairs stand back to back at two halos. Each channel
+meets the pins of four banks over 86 um of its length, the same number of
+pins per um as the single channel of the 2:1 block, so it keeps that
+channel's width of 22 um.
+
+The banks stand flush with the south core edge. This leaves 86.6 um of core
+height above them in the northeast, where the 256x256 record macro (84 um
+tall) stands flush with the north edge, mirrored to face east, across a
+channel of 44 um from the 256x64 record macro, which stands flush with the
+north edge above the east bank column, facing west. The record channel
+holds the record registers and the plane port, beside the plane pins at the
+north end of the east edge. The south pins lie under the banks, and their
+chain ends are taken from the registers in the bank channels and the east
+strip (section 12.10.3).
+
+The position macros stand in one column 15 um from the west edge, mirrored
+to face the setup front, centred on the west pins, which carry the vertex
+and triangle streams. The reciprocal, the lanes and the AXI registers take
+the west and north of the core between the position macros, the bank array
+and the record macros. The places are given below in die coordinates
+(``MACRO_PLACES`` of ``flow/outline/square.mk``).
+
+===============================  ======  ===================
+Macro                            Orient  Lower left (um)
+===============================  ======  ===================
+parameter banks 0 and 1          R0      147.528, 2.16 and 46.32
+parameter banks 2 and 3          MY      108.756, 2.16 and 46.32
+parameter banks 4 and 5          R0      87.696, 2.16 and 46.32
+parameter banks 6 and 7          MY      48.924, 2.16 and 46.32
+record bits 255:0 (256x256)      MY      70.200, 95.28
+record bits 319:256 (256x64)     R0      147.528, 137.28
+position macro 0                 MY      17.172, 47.616
+position macro 1                 MY      17.172, 91.776
+===============================  ======  ===================
+
+Every macro keeps a halo of 2.16 um under a hard keep-out, macros of one
+column stand 2.16 um apart, and each keeps 15 um or nothing to each core
+edge. The 256x256 record macro stands 6.96 um above the bank array.
+
+Two arrangements were judged, each in a results folder of its own, at
+global placement and after the tree step and global route (*Release 3.0:
+the square block*, section 2). The second kept the banks 15 um above the
+south edge, which moves the 256x256 record macro to the northwest corner
+and the position macros below it. It closed every stage at global route,
+but its plane reads carried 46.7 ps of wire against 0.9 ps, its worst
+stage kept 18.9 ps against 29.1 ps, and the quad fetch registers 91.7 ps
+against 141.5 ps, so it was rejected.
+
+12.10.3 Pins
+~~~~~~~~~~~~
+
+The signal pins keep the names, edges, layers and order of release 2.2
+(the order file). Each edge places its pins at one pitch, centred on the
+core's extent, with neighbouring pins at least two tracks apart. The east
+edge's 795 pins would need 229 um at the 2:1 block's pitch of 0.288 um, so
+they take every fourth M4 track (0.192 um) and span 152.4 um. The pitch
+and span of every edge are given below (``PIN_EDGES``).
+
+=====  =====  ====  ==========  ==================
+Edge   Layer  Pins  Pitch (um)  Span (um)
+=====  =====  ====  ==========  ==================
+west   M4     164   1.056       4.67 to 176.80
+north  M5     107   1.632       4.24 to 177.23
+east   M4     795   0.192       14.51 to 166.96
+south  M5     37    4.896       2.60 to 178.86
+=====  =====  ====  ==========  ==================
+
+``clk_core`` stays at the southwest corner. The chain ends must lie within
+36.3 um of their pins (a fifth of the die height, as for the 2:1 block),
+and the stitch trades an end beyond 31.3 um for a nearer register of
+another chain. At the first placement 25 ends were traded and every end
+came within 30.5 um.
+
+12.10.4 Clocking
+~~~~~~~~~~~~~~~~
+
+The trunk is built by the rule of section 12.5 from the southwest pin: three
+BUFx24 on M6 and M7, 176.1 um north and then east to a root at (91.3,
+92.7) um, at the northwest corner of the bank array. The farthest sink lies
+162.6 um beyond the root (165.3 um in the 2:1 block), so the latest
+``clk_core`` sink is expected at about 240 ps at SS, as in release 2.2
+(240.5 ps), under 330 ps. The tree step of the chosen arrangement read
+247.8 ps for the latest sink and 62.4 ps of skew over all sinks at SS on
+the placement estimate.
+
+The macro taps are chosen by the flow against the windows of section 12.5.
+The root stands beside banks 4 and 5, whose weakest row from the root came
+10.8 ps ahead of the skew window, so the square block may also start a tap
+one buffer below the root. Each macro's lead need is derived from the hold
+of its inputs at FF against the SRAM input classes of the budget in section
+12.10.7: for every input, t is the lead less the input's hold slack at FF,
+and the need is the (k+1)-th largest t plus the repair's hold margin of
+7 ps, where k is the macro's even share of its class budget (6 for a bank,
+12 for a position or record macro). The 2:1 block takes the larger of this
+need and its lead of release 2.0. After routing the flow holds each
+macro's routed lead at FF to its need, moves a short macro's tap to a row
+that leads further and routes its clock nets again, and stops if a macro
+is still short.
+
+12.10.5 Power grid
+~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of section 12.6. The square
+core's area is within 0.1% of the 2:1 block's, so at 82.6 mW the mean
+density is again 3.76 uA/um2, and the densities of a square of cells and of
+a macro do not change with the outline. The drops of each layer and their
+shares are therefore those of section 12.6 (``scripts/grid_pitch.py
+--power 82.6 --die 181.44 181.44 --pitch M9=5.4``, exit status 0), as given
+below with the spread.
+
+==========  =================  =========
+Layer       Drop, spread (mV)  Share (mV)
+==========  =================  =========
+M1 and M2   0.35               3
+M5          1.77               3
+M6          1.22               2
+M7          1.64               2
+M8          0.17               2
+M9          5.36               6
+block       10.51              18
+==========  =================  =========
+
+The M9 straps, 32 of VDD and 33 of VSS, are the supply pins. The top feeds every
+strap at most 80 um apart along its length, and the routed square block's
+drop at such feeds is a run of its own beside the sign-off figure, held to
+the block's share of 18 mV per rail.
+
+12.10.6 Expected wire share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire in the worst path of each setup stage is expected to stay a small
+share in the square block, as given below for the chosen arrangement after
+the tree step and global route, beside the routed block of release 2.2 (run
+route-r22d, ``make layout-classes``). The record reads are shorter because
+the 256x256 record macro now stands beside the plane port. Wires are in ps at SS, and the share
+is wire over cells and wire.
+
+==========================  ==================  ==================
+Path                        Square, global      2:1, routed
+                            route               (route-r22d)
+==========================  ==================  ==================
+A+1, A+2                    9.6, 13.6 (2.4%)    6.5, 7.9 (1.3%)
+A+3 to A+10                 3.0 to 12.4         3.0 to 13.4
+                            (at most 1.7%)      (at most 1.8%)
+A+13 to A+15                8.1 to 12.3         5.8 to 8.3
+                            (at most 1.9%)      (at most 1.2%)
+quad fetch addresses        21.5 (12.5%)        26.6 (18.7%)
+quad fetch registers        3.0 (1.1%)          21.1 (3.3%)
+plane port addresses        40.2 (9.4%)         36.9 (9.1%)
+plane port record reads     0.9 (2.2%)          10.9 (21.7%)
+==========================  ==================  ==================
+
+12.10.7 Hold budget
+~~~~~~~~~~~~~~~~~~~
+
+The data-input class of release 2.2 was traced on route-r22d (*Hold repair
+of the attribute setup block*, section 11): its cells sit on paths from the
+input ports, whose budgets count from the mean clock arrival of the port
+registers, and the rise from 190 to 312 cells came from the netlist of
+893 ps and from later capturing registers, not from the scan order. The
+class is restated to 380 for both blocks. The budget of the square block
+is given below. The SRAM input classes set each macro's lead need
+(section 12.10.4).
+
+==============================  ======  ==================================
+Hold cells                      Budget  Reason
+==============================  ======  ==================================
+scan input, one leaf            10      release 2.2
+scan input, two branches        40      release 2.2
+scan input, other               80      release 2.2
+data inputs                     380     route-r22d traced, restated
+SRAM inputs, banks              50      release 2.2
+SRAM inputs, position macros    25      release 2.2
+SRAM inputs, record macros      25      release 2.2
+on no traced wire               300     release 2.2
+all                             910
+share of standard cells         1.8%    of about 49,600, under the cap
+                                        of 3%
+==============================  ======  ==================================
