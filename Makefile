@@ -23,7 +23,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 release ci ci-function ci-layout ci-outline FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 ir-feeds release ci ci-function ci-layout ci-outline FORCE
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -153,6 +153,21 @@ signoff-power-943:
 	  design.json > $(POWER_943)/design.json
 	DESIGN_JSON=$(CURDIR)/$(POWER_943)/design.json $(SIGNOFF) run $(SIGNOFF_CONFIG) \
 	  -D design_file=$(POWER_943)/design.json --only power -j $(SIGNOFF_JOBS) --out $(POWER_943)/signoff
+
+# Static drop with the supply fed at points at most 80 um apart along each
+# M9 strap, as the top feeds it, in place of the whole strap length that
+# sign-off takes. Each rail must keep its drop within the block's share of
+# 18 mV (specification, section 12.6).
+IR_FEEDS       := $(BUILD)/ir-feeds$(OUTLINE_NAME)
+IR_FEED_UM     ?= 80
+IR_SHARE_MV    ?= 18
+
+ir-feeds:
+	@rm -rf $(IR_FEEDS) && mkdir -p $(IR_FEEDS)
+	$(PYTHON) scripts/feed_points.py $(FLOW_RESULTS)/6_final.def --config $(SIGNOFF_CONFIG) \
+	  --name $(TOP)$(OUTLINE_NAME)-feeds --interval $(IR_FEED_UM) -o $(IR_FEEDS)/feeds.toml
+	$(SIGNOFF) run $(IR_FEEDS)/feeds.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_FEEDS)/signoff
+	$(PYTHON) scripts/ir_share.py $(IR_FEEDS)/signoff/report.json --share-mv $(IR_SHARE_MV)
 
 # The release run is the whole sign-off with the release bars, under which
 # nothing may be open, of both outlines one after the other: the 2:1 block
