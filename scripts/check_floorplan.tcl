@@ -438,15 +438,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Signal wires, where there are any, stay on M1 to M7
+# Signal wires, where there are any, stay on M1 to M7. The database gives
+# the layers of a routed net through its paths and their shapes.
+set path_itr [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set shape    [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
     continue
   }
-  set shapes [[$net getWire] getShapes]
-  foreach shape $shapes {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer } {
-      fault "routing: [$net getName] has a wire on [[$shape getTechLayer] getName]"
+  set layers {}
+  $path_itr begin [$net getWire]
+  while { [$path_itr getNextPath $path] } {
+    lappend layers [$path cget -layer]
+    while { [$path_itr getNextShape $shape] } {
+      lappend layers [$shape cget -layer]
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    if { [$layer getRoutingLevel] > $max_layer } {
+      fault "routing: [$net getName] has a wire on [$layer getName]"
       break
     }
   }
