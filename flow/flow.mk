@@ -283,10 +283,11 @@ CHECK_DEF    ?= $(firstword $(wildcard $(FLOW_RESULTS)/3_place.def) $(FLOW_RESUL
 CHECK_LEGAL  ?= $(if $(filter %/3_place.def,$(CHECK_DEF)),1,0)
 CHECK_CONFIG ?= $(STAGE_CONFIG)
 CHECK_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
+CHECK_OUTLINE_REPORT ?= $(FLOW_REPORTS)/outline.rpt
 
 layout-check:
 	env CHECK_DEF=$(CHECK_DEF) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CHECK_CONFIG) \
-	  CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) \
+	  CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) CHECK_OUTLINE_REPORT=$(CHECK_OUTLINE_REPORT) \
 	  $(PNR_EXE) -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 IMAGE_DEF    ?= $(FLOW_RESULTS)/3_place.def

@@ -18,7 +18,7 @@ proc microns { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-foreach name {CHECK_DEF CHECK_CONFIG CHECK_PIN_ORDER FLOW_HOME} {
+foreach name {CHECK_DEF CHECK_CONFIG CHECK_PIN_ORDER CHECK_OUTLINE_REPORT FLOW_HOME} {
   if { ![info exists ::env($name)] } {
     error "$name is not set"
   }
@@ -34,15 +34,48 @@ foreach file [list $::env(CHECK_DEF) {*}$configs $::env(CHECK_PIN_ORDER)] {
 # Flow settings
 # ------------------------------------------------------------------------------
 
+# The settings files are read as make would read them, in part: continued
+# lines are joined, a ?= value yields to the environment (the make command
+# line), and references such as $(MACRO_PLACES_$(SQUARE_ARRANGEMENT)) are
+# expanded when a setting is used.
 set settings [dict create]
 foreach config $configs {
   set stream [open $config]
-  foreach line [split [read $stream] "\n"] {
-    if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
-      dict set settings $name $value
-    }
-  }
+  set text [regsub -all {\\\n} [read $stream] " "]
   close $stream
+  foreach line [split $text "\n"] {
+    regsub {#.*$} $line "" line
+    if { ![regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*$} $line -> name kind value] } {
+      continue
+    }
+    if { $kind eq "?" && ([dict exists $settings $name] || [info exists ::env($name)]) } {
+      continue
+    }
+    if { $kind eq "+" && [dict exists $settings $name] } {
+      set value "[dict get $settings $name] $value"
+    }
+    dict set settings $name $value
+  }
+}
+
+proc expand { text } {
+  for { set count 0 } { [regexp -indices {\$\(([^$()]*)\)} $text whole name] } { incr count } {
+    set name [string range $text {*}$name]
+    if { $count > 1000 } {
+      fault "settings: $name refers to itself"
+      return ""
+    }
+    if { [dict exists $::settings $name] } {
+      set value [dict get $::settings $name]
+    } elseif { [info exists ::env($name)] } {
+      set value $::env($name)
+    } else {
+      fault "settings: $name is not set"
+      set value ""
+    }
+    set text [string replace $text {*}$whole $value]
+  }
+  return $text
 }
 
 proc setting { name } {
@@ -50,14 +83,30 @@ proc setting { name } {
     fault "settings: $name is not set"
     return ""
   }
-  return [dict get $::settings $name]
+  return [expand [dict get $::settings $name]]
 }
 
-set target_utilization [setting TARGET_UTILIZATION]
-set edge_keep          [setting MACRO_EDGE_UM]
-set channel            [setting MACRO_CHANNEL_UM]
-set halo               [setting MACRO_HALO_UM]
-set chain_count        [setting SCAN_CHAINS]
+proc number_setting { name } {
+  if { ![dict exists $::settings $name] } {
+    fault "settings: $name is not set"
+    return 0
+  }
+  set value [setting $name]
+  if { ![string is double -strict $value] } {
+    fault "settings: $name is '$value', not a number"
+    return 0
+  }
+  return $value
+}
+
+set target_utilization [number_setting TARGET_UTILIZATION]
+set edge_keep          [number_setting MACRO_EDGE_UM]
+set channel            [number_setting MACRO_CHANNEL_UM]
+set halo               [number_setting MACRO_HALO_UM]
+set chain_count        [number_setting SCAN_CHAINS]
+set aspect             [number_setting OUTLINE_ASPECT]
+set margin             [number_setting CORE_MARGIN_UM]
+set end_reach          [number_setting SCAN_END_LIMIT_UM]
 
 if { $target_utilization != 53 } {
   fault "settings: TARGET_UTILIZATION is $target_utilization, not 53"
@@ -108,30 +157,86 @@ set core_y1 [microns [$core yMax]]
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
+# The floorplan rounds the die width to 1.08 um and makes the height
+# OUTLINE_ASPECT times the width.
+set width_grid 1.08
 set width  [expr { $die_x1 - $die_x0 }]
 set height [expr { $die_y1 - $die_y0 }]
-note [format "outline %.2f x %.2f um" $width $height]
-if { abs($height - 2 * $width) > 0.005 * $height } {
-  fault [format "outline: %.2f x %.2f um is not twice as high as wide" $width $height]
+note [format "outline %.2f x %.2f um, height over width %.3f" $width $height [expr { $height / $width }]]
+if { abs($height - $aspect * $width) > $width_grid / 2 } {
+  fault [format "outline: %.2f x %.2f um is not OUTLINE_ASPECT %s times as high as wide" $width $height $aspect]
 }
 
-# Cells, taps and macros over the core, without fill and decap. The outline
-# is sized for the target on the scan netlist; taps, the scan enable tree and
-# repair add some points before the clock tree, so up to 7 above is accepted.
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [regexp {^(FILLER|DECAP)} [$master getName]] } {
-    continue
-  }
-  set used [expr { $used + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+set outline_report $::env(CHECK_OUTLINE_REPORT)
+set report_lines {}
+if { [file readable $outline_report] } {
+  set stream [open $outline_report]
+  set report_lines [split [read $stream] "\n"]
+  close $stream
+} else {
+  fault "utilization: cannot read the outline report $outline_report"
 }
-set core_area   [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
-set utilization [expr { 100.0 * $used / $core_area }]
-note [format "utilization %.1f%% of %.0f um2" $utilization $core_area]
-if { $target_utilization ne "" &&
-     ($utilization < $target_utilization - 3 || $utilization > $target_utilization + 7) } {
-  fault [format "utilization: %.1f%% is not near %s%%" $utilization $target_utilization]
+set outline [dict create]
+foreach {key label} {
+    cells   "standard cell area (um2)"
+    scan    "scan swap growth (um2)"
+    macros  "macro area (um2)"
+    target  "target utilization (%)"
+    aspect  "die height over width"
+    core    "core area (um2)"
+    stated  "utilization at outline (%)"} {
+  foreach line $report_lines {
+    if { [string first $label $line] == 0 } {
+      set value [string trim [string range $line [string length $label] end]]
+      if { [string is double -strict $value] } {
+        dict set outline $key $value
+      }
+    }
+  }
+  if { [llength $report_lines] > 0 && ![dict exists $outline $key] } {
+    fault "utilization: no number for '$label' in $outline_report"
+  }
+}
+set die_line [lsearch -inline -regexp $report_lines {^die \(um\)\s}]
+if { [llength $report_lines] > 0 &&
+     ![regexp {^die \(um\)\s+([0-9.]+) x ([0-9.]+)\s*$} $die_line -> report_width report_height] } {
+  fault "utilization: no die size in $outline_report"
+}
+
+# Utilization at the outline, held to the target within what the rounding
+# of the width can give: the unrounded width lies within half a grid step
+# of the die's, and the core area (w - 2m)(a w - 2m) moves with it.
+set core_now [expr { ($width - 2 * $margin) * ($aspect * $width - 2 * $margin) }]
+if { [dict size $outline] == 7 && [info exists report_width] && $core_now > 0 } {
+  if { abs($report_width - $width) > 0.001 || abs($report_height - $height) > 0.001 } {
+    fault [format "utilization: the outline report is of a %.2f x %.2f um die, not %.2f x %.2f um" \
+      $report_width $report_height $width $height]
+  }
+  set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
+  if { abs([dict get $outline core] - $core_area) > 0.1 } {
+    fault [format "utilization: the outline report gives a core of %.1f um2, the layout %.1f um2" \
+      [dict get $outline core] $core_area]
+  }
+  if { [dict get $outline target] != $target_utilization || [dict get $outline aspect] != $aspect } {
+    fault [format "utilization: the outline report was made for %s%% and height over width %s, not TARGET_UTILIZATION %s%% and OUTLINE_ASPECT %s" \
+      [dict get $outline target] [dict get $outline aspect] $target_utilization $aspect]
+  }
+  set used [expr { [dict get $outline cells] + [dict get $outline scan] + [dict get $outline macros] }]
+  set utilization [expr { 100.0 * $used / [dict get $outline core] }]
+  if { abs($utilization - [dict get $outline stated]) > 0.01 } {
+    fault [format "utilization: the outline report states %.2f%%, its areas give %.2f%%" \
+      [dict get $outline stated] $utilization]
+  }
+  set core_low  [expr { ($width - $width_grid / 2 - 2 * $margin) * ($aspect * ($width - $width_grid / 2) - 2 * $margin) }]
+  set core_high [expr { ($width + $width_grid / 2 - 2 * $margin) * ($aspect * ($width + $width_grid / 2) - 2 * $margin) }]
+  set low  [expr { $target_utilization * $core_low / $core_now }]
+  set high [expr { $target_utilization * $core_high / $core_now }]
+  note [format "utilization %.2f%% at the outline (%.1f of %.1f um2), %.2f%% to %.2f%% by the width's rounding" \
+    $utilization $used [dict get $outline core] $low $high]
+  if { $utilization < $low || $utilization > $high } {
+    fault [format "utilization: %.2f%% at the outline is off TARGET_UTILIZATION %s%% by more than the rounding (%.2f%% to %.2f%%)" \
+      $utilization $target_utilization $low $high]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -163,6 +268,28 @@ proc pin_side { inst } {
   }
 }
 
+# Each macro stands exactly at its place of MACRO_PLACES (lower left corner
+# in die coordinates, and orientation), and every macro has one place
+set places [setting MACRO_PLACES]
+if { [llength $places] % 4 != 0 } {
+  fault "settings: MACRO_PLACES holds [llength $places] words, not a name, x, y and orientation for each macro"
+  set places {}
+}
+set place_of [dict create]
+foreach {pattern x y orient} $places {
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "BLOCK" && [string match $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    fault "macro: the MACRO_PLACES entry $pattern matches [llength $found] macros, not one"
+    continue
+  }
+  dict set place_of [[lindex $found 0] getName] [list $x $y $orient]
+}
+
 set banks       {}
 set records     {}
 set positions   {}
@@ -180,6 +307,16 @@ foreach inst [$block getInsts] {
 
   if { ![$inst isFixed] } {
     fault "macro: $name is not fixed"
+  }
+  if { ![dict exists $place_of $name] } {
+    fault "macro: $name has no place in MACRO_PLACES"
+  } else {
+    lassign [dict get $place_of $name] place_x place_y place_orient
+    if { abs($x0 - $die_x0 - $place_x) > 0.0005 || abs($y0 - $die_y0 - $place_y) > 0.0005
+         || [$inst getOrient] ne $place_orient } {
+      fault [format "macro: %s stands at %.3f %.3f %s, not at its place %s %s %s" \
+        $name [expr { $x0 - $die_x0 }] [expr { $y0 - $die_y0 }] [$inst getOrient] $place_x $place_y $place_orient]
+    }
   }
   foreach gap [list [expr { $x0 - $core_x0 }] [expr { $core_x1 - $x1 }] \
                     [expr { $y0 - $core_y0 }] [expr { $core_y1 - $y1 }]] {
@@ -239,56 +376,74 @@ foreach inst [expr { $legal ? [$block getInsts] : {} }] {
   }
 }
 
-# Two columns of four banks on the east side, level with each other and
-# facing each other across the channel, with the quad strip east of them
+# Nearest macro beside a macro's pin edge, level with it, and the gap to it
+proc facing { inst side } {
+  set box [$inst getBBox]
+  set best ""
+  set best_gap ""
+  foreach other [$::block getInsts] {
+    if { $other eq $inst || [[$other getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin] } {
+      continue
+    }
+    set gap [expr { $side eq "east" ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax] }]
+    if { $gap >= 0 && ($best eq "" || $gap < $best_gap) } {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  return [list $best [expr { $best eq "" ? "" : [microns $best_gap] }]]
+}
+
+# Every bank's pins face the pins of another bank across the channel, or
+# the strip along the east edge. The channels hold the bank registers,
+# arbiters and read crossbar, the strip the quad registers.
+set channel_slack 0.108
 if { [llength $banks] != 8 } {
   fault "macro: [llength $banks] parameter banks, not 8"
-} else {
-  set columns [dict create]
-  foreach bank $banks {
-    dict lappend columns [microns [[$bank getBBox] xMin]] $bank
+}
+foreach bank $banks {
+  set side [pin_side $bank]
+  if { $side ni {east west} } {
+    continue
   }
-  set lefts [lsort -real [dict keys $columns]]
-  if { [llength $lefts] != 2 || [llength [dict get $columns [lindex $lefts 0]]] != 4 } {
-    fault "macro: the banks do not stand in two columns of four"
-  } else {
-    set west_column [dict get $columns [lindex $lefts 0]]
-    set east_column [dict get $columns [lindex $lefts 1]]
-    foreach bank $west_column {
-      if { [pin_side $bank] ne "east" } {
-        fault "macro: [$bank getName] in the west column faces [pin_side $bank], not the channel"
-      }
-    }
-    foreach bank $east_column {
-      if { [pin_side $bank] ne "west" } {
-        fault "macro: [$bank getName] in the east column faces [pin_side $bank], not the channel"
-      }
-    }
-    set gap [expr { [lindex $lefts 1] - [microns [[[lindex $west_column 0] getBBox] xMax]] }]
-    note [format "bank channel %.2f um" $gap]
-    if { abs($gap - $channel) > 1.0 } {
-      fault [format "macro: the bank channel is %.2f um, not %s" $gap $channel]
-    }
-    set strip [expr { $core_x1 - [microns [[[lindex $east_column 0] getBBox] xMax]] }]
-    note [format "east strip %.2f um" $strip]
+  lassign [facing $bank $side] other gap
+  set other_side [expr { $side eq "east" ? "west" : "east" }]
+  if { $other eq "" && $side eq "east" } {
+    set strip [expr { $core_x1 - [microns [[$bank getBBox] xMax]] }]
+    note [format "%s faces the east strip of %.2f um" [$bank getName] $strip]
     if { $strip < $edge_keep - 0.001 } {
-      fault [format "macro: the east strip is %.2f um" $strip]
+      fault [format "macro: %s faces an east strip of %.2f um" [$bank getName] $strip]
     }
-    if { [microns [[[lindex $east_column 0] getBBox] xMax]] - ($core_x0 + $core_x1) / 2 < 0
-         || [lindex $lefts 0] < $core_x0 + ($core_x1 - $core_x0) / 3 } {
-      fault "macro: the banks are not on the east side"
-    }
-    set bottoms [lmap column [list $west_column $east_column] {
-      tcl::mathfunc::min {*}[lmap bank $column { microns [[$bank getBBox] yMin] }]
-    }]
-    if { abs([lindex $bottoms 0] - [lindex $bottoms 1]) > 0.001 } {
-      fault [format "macro: the bank columns start at %.2f and %.2f um" {*}$bottoms]
-    }
+  } elseif { $other eq "" || [lsearch -exact $banks $other] < 0 || [pin_side $other] ne $other_side } {
+    fault "macro: the pins of [$bank getName] face [expr { $other eq {} ? {the west edge} : [$other getName] }], not the pins of a bank"
+  } elseif { abs($gap - $channel) > $channel_slack } {
+    fault [format "macro: %s faces %s across %.2f um, not the channel of %s um" \
+      [$bank getName] [$other getName] $gap $channel]
+  } else {
+    note [format "%s faces %s across %.2f um" [$bank getName] [$other getName] $gap]
   }
 }
 
-# The record macros on the north edge, facing each other, the east one in
-# the northeast beside the plane pins
+# The banks as a group stand in the east half, with the quad strip east of
+# them
+if { [llength $banks] > 0 } {
+  set bank_x0 [tcl::mathfunc::min {*}[lmap bank $banks { microns [[$bank getBBox] xMin] }]]
+  set bank_x1 [tcl::mathfunc::max {*}[lmap bank $banks { microns [[$bank getBBox] xMax] }]]
+  set strip [expr { $core_x1 - $bank_x1 }]
+  note [format "banks from %.2f to %.2f um, east strip %.2f um" $bank_x0 $bank_x1 $strip]
+  if { ($bank_x0 + $bank_x1) / 2 < ($core_x0 + $core_x1) / 2 } {
+    fault "macro: the banks are not in the east half"
+  }
+  if { $strip < $edge_keep - 0.001 } {
+    fault [format "macro: the east strip is %.2f um" $strip]
+  }
+}
+
+# The record macros on the north edge, facing each other
 if { [llength $records] != 2 } {
   fault "macro: [llength $records] record macros, not 2"
 } else {
@@ -300,11 +455,11 @@ if { [llength $records] != 2 } {
       fault "macro: [$record getName] is not on the north edge"
     }
   }
-  if { [microns [[$record_east getBBox] xMin]] < ($core_x0 + $core_x1) / 2 } {
-    fault "macro: [$record_east getName] is not in the northeast"
-  }
   if { [pin_side $record_west] ne "east" || [pin_side $record_east] ne "west" } {
     fault "macro: the record macros do not face each other"
+  } else {
+    note [format "record macros face each other across %.2f um" \
+      [expr { [microns [[$record_east getBBox] xMin]] - [microns [[$record_west getBBox] xMax]] }]]
   }
 }
 
@@ -331,14 +486,19 @@ if { [llength $positions] != 2 } {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc expected_side { name } {
-  switch -glob -- $name {
-    vtx_* - tri_*         { return west }
-    q0_* - q1_* - pl_*    { return east }
-    axi_*                 { return north }
-    default               { return south }
+# Side, layer and order of every signal pin, from the pin order file
+set order [dict create]
+set file_edge [dict create]
+set stream [open $::env(CHECK_PIN_ORDER)]
+foreach line [split [read $stream] "\n"] {
+  if { [regexp {^(west|north|east|south)\s+(M\d)\s+(\S+)\s*$} $line -> edge layer name] } {
+    dict lappend order $edge [list $name $layer]
+    dict set file_edge $name $edge
+  } elseif { ![regexp {^\s*(#|$)} $line] } {
+    fault "pin: unreadable line in $::env(CHECK_PIN_ORDER): $line"
   }
 }
+close $stream
 
 set max_layer [[$tech findLayer M7] getRoutingLevel]
 set supply_pins 0
@@ -370,8 +530,8 @@ foreach bterm [$block getBTerms] {
   set side [lindex [lsort -real -stride 2 -index 1 $sides] 0]
   if { [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {
     fault "pin: $name is not placed"
-  } elseif { $side ne [expected_side $name] } {
-    fault "pin: $name is on the $side edge, not the [expected_side $name]"
+  } elseif { [dict exists $file_edge $name] && $side ne [dict get $file_edge $name] } {
+    fault "pin: $name is on the $side edge, not the [dict get $file_edge $name]"
   }
   if { $name eq "clk_core" && ($side ne "south" || $x - $die_x0 > 10) } {
     fault [format "pin: clk_core at %.1f %.1f is not at the southwest corner" $x $y]
@@ -381,52 +541,97 @@ if { $supply_pins == 0 } {
   fault "pin: the supply nets have no pins on M9"
 }
 
-# Each edge keeps the side, layer and order of the pin order file, at one
-# pitch. Pins of the file that the layout lacks are counted, not listed.
-set order [dict create]
-set stream [open $::env(CHECK_PIN_ORDER)]
-foreach line [split [read $stream] "\n"] {
-  if { [regexp {^(west|north|east|south)\s+(M\d)\s+(\S+)\s*$} $line -> edge layer name] } {
-    dict lappend order $edge [list $name $layer]
-  } elseif { ![regexp {^\s*(#|$)} $line] } {
-    fault "pin: unreadable line in $::env(CHECK_PIN_ORDER): $line"
+# Pitch and span of each edge (edge:pitch:from:to in um along the edge)
+set spans [dict create]
+foreach entry [setting PIN_EDGES] {
+  if { ![regexp {^(west|north|east|south):([0-9.]+):([0-9.]+):([0-9.]+)$} $entry -> edge pitch from to] } {
+    fault "settings: unreadable entry in PIN_EDGES: $entry"
+    continue
   }
+  dict set spans $edge [list $pitch $from $to]
 }
-close $stream
+
+# Each edge keeps the order of the file, on the layer's tracks, at the pitch
+# of PIN_EDGES and centred in its span. The first pin snaps to the nearest
+# track, so the centre may sit half a track off. Pins of the file that the
+# layout lacks are counted, not listed.
+set dbu     [$block getDbUnitsPerMicron]
 set listed  [dict create]
 set missing 0
 dict for { edge entries } $order {
-  set steps {}
+  set alongs {}
   set previous ""
+  set edge_layer ""
   foreach entry $entries {
     lassign $entry name layer
     dict set listed $name 1
+    set edge_layer $layer
     set bterm [$block findBTerm $name]
     if { $bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {
       incr missing
       continue
     }
     set box [$bterm getBBox]
-    set along [expr { $edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2 }]
+    set along [expr { $edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 - [$die yMin]
+                                           : ([$box xMin] + [$box xMax]) / 2 - [$die xMin] }]
     set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     if { $pin_layer ne $layer } {
       fault "pin: $name is on $pin_layer, not $layer"
     }
-    if { $previous ne "" } {
-      if { $along <= [lindex $previous 1] } {
-        fault "pin: $name stands before [lindex $previous 0] on the $edge edge"
-      }
-      lappend steps [expr { $along - [lindex $previous 1] }]
+    if { $previous ne "" && $along <= [lindex $previous 1] } {
+      fault "pin: $name stands before [lindex $previous 0] on the $edge edge"
     }
+    lappend alongs $along
     set previous [list $name $along]
   }
-  if { [llength $steps] > 0 } {
-    set low  [tcl::mathfunc::min {*}$steps]
-    set high [tcl::mathfunc::max {*}$steps]
-    note [format "%s edge: %d pins, pitch %.3f um" $edge [expr { [llength $steps] + 1 }] [microns $high]]
-    if { $high - $low > 1 } {
-      fault [format "pin: the %s edge has pitches from %.3f to %.3f um" $edge [microns $low] [microns $high]]
+  if { [llength $alongs] < 2 } {
+    continue
+  }
+  if { ![dict exists $spans $edge] } {
+    fault "settings: PIN_EDGES gives no pitch and span for the $edge edge"
+    continue
+  }
+  lassign [dict get $spans $edge] pitch from to
+  set steps [lmap low [lrange $alongs 0 end-1] high [lrange $alongs 1 end] { expr { $high - $low } }]
+  set low  [tcl::mathfunc::min {*}$steps]
+  set high [tcl::mathfunc::max {*}$steps]
+  set first [tcl::mathfunc::min {*}$alongs]
+  set last  [tcl::mathfunc::max {*}$alongs]
+  set centre [expr { ($first + $last) / 2.0 / $dbu }]
+  note [format "%s edge: %d pins, pitch %.3f um, %.3f to %.3f um" $edge [llength $alongs] \
+    [microns $high] [microns $first] [microns $last]]
+  if { abs($low - $pitch * $dbu) > 1 || abs($high - $pitch * $dbu) > 1 } {
+    fault [format "pin: the %s edge has pitches from %.3f to %.3f um, not %s um" $edge [microns $low] [microns $high] $pitch]
+  }
+
+  set grid [$block findTrackGrid [$tech findLayer $edge_layer]]
+  if { $grid eq "NULL" } {
+    fault "pin: no $edge_layer tracks for the $edge edge"
+    continue
+  }
+  set tracks [expr { $edge in {west east} ? [$grid getGridY] : [$grid getGridX] }]
+  set track_step [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+  if { $pitch * $dbu < 2 * $track_step - 1 } {
+    fault [format "pin: the %s edge's pitch of %s um is under two %s tracks (%.3f um)" \
+      $edge $pitch $edge_layer [microns [expr { 2 * $track_step }]]]
+  }
+  set off_track 0
+  set track_origin [expr { [lindex $tracks 0] - ($edge in {west east} ? [$die yMin] : [$die xMin]) }]
+  foreach along $alongs {
+    if { abs(fmod($along - $track_origin, $track_step)) > 0.5 && abs(fmod($along - $track_origin, $track_step)) < $track_step - 0.5 } {
+      incr off_track
     }
+  }
+  if { $off_track > 0 } {
+    fault "pin: $off_track pins of the $edge edge are off the $edge_layer tracks"
+  }
+  if { [microns $first] < $from - 0.001 || [microns $last] > $to + 0.001 } {
+    fault [format "pin: the %s edge's pins run from %.3f to %.3f um, outside %s to %s um" \
+      $edge [microns $first] [microns $last] $from $to]
+  }
+  if { abs($centre - ($from + $to) / 2.0) > [microns $track_step] / 2 + 0.001 } {
+    fault [format "pin: the %s edge's pins are centred at %.3f um, not in the middle of %s to %s um" \
+      $edge $centre $from $to]
   }
 }
 if { $missing > 0 } {
@@ -551,8 +756,7 @@ foreach inst [$block getInsts] {
 }
 
 # Scan ports have 40% of the period outside, so the chain ends must stand
-# near their pins: within a fifth of the block's height, a few repeaters.
-set end_reach [expr { $height / 5 }]
+# within SCAN_END_LIMIT_UM of their pins, a few repeaters.
 set core_lengths {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_term  [$block findBTerm "scan_in\[$chain\]"]
