@@ -68,7 +68,7 @@ SRAM_CLOCK_INPUTS = $(TIMING_INPUTS) $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/sram
 IMAGE_EXE ?= openroad
 
 .PHONY: layout-classes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
-        layout-cts layout-grt layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-image \
+        layout-cts layout-grt layout-route layout-clock layout-sram-clock layout-clock-power layout-check layout-check-fault layout-image \
         layout-route-image layout-clean
 
 # ------------------------------------------------------------------------------
@@ -289,6 +289,53 @@ layout-check:
 	env CHECK_DEF=$(CHECK_DEF) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CHECK_CONFIG) \
 	  CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) CHECK_OUTLINE_REPORT=$(CHECK_OUTLINE_REPORT) \
 	  $(PNR_EXE) -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# The check must fail on copies of the square block's inputs, each with one
+# damage, and on each for the fault of its damage (mode:text, + for a
+# space). The undamaged copies are checked first, so that a fault they
+# already show counts for none of the damages.
+CHECK_FAULT_VARIANT ?= square
+CHECK_FAULT_RESULTS  = $(FLOW_WORK)/results/asap7/attribute_setup/$(CHECK_FAULT_VARIANT)
+CHECK_FAULT_REPORTS  = $(FLOW_WORK)/reports/asap7/attribute_setup/$(CHECK_FAULT_VARIANT)
+CHECK_FAULT_DIR      = $(FLOW_WORK)/check-fault
+CHECK_FAULTS        := aspect:not+OUTLINE_ASPECT+2+times \
+                       bank:not+at+its+place \
+                       pins:stands+before \
+                       reach:chain+4+ends \
+                       utilization:56.00%+at+the+outline+is+off
+
+check_copies = $(or $(PYTHON),python3) $(FLOW_ROOT)/tests/floorplan/damage.py $(1) \
+  --def $(CHECK_FAULT_RESULTS)/3_3_place_gp.def --settings $(FLOW_DIR)/outline/square.mk \
+  --pins $(FLOW_DIR)/pin_order.txt --report $(CHECK_FAULT_REPORTS)/outline.rpt \
+  --chains $(CHECK_FAULT_RESULTS)/scan_chains_placed.txt --out $(CHECK_FAULT_DIR)/$(1)
+check_copy = env CHECK_DEF=$(CHECK_FAULT_DIR)/$(1)/layout.def CHECK_LEGAL=0 \
+  CHECK_CONFIG=$(FLOW_CONFIG):$(CHECK_FAULT_DIR)/$(1)/outline.mk CHECK_PIN_ORDER=$(CHECK_FAULT_DIR)/$(1)/pin_order.txt \
+  CHECK_OUTLINE_REPORT=$(CHECK_FAULT_DIR)/$(1)/outline.rpt \
+  $(PNR_EXE) -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(CHECK_FAULT_DIR)/$(1).log 2>&1
+
+layout-check-fault:
+	@rm -rf $(CHECK_FAULT_DIR) && mkdir -p $(CHECK_FAULT_DIR)
+	@$(call check_copies,none)
+	@$(call check_copy,none) || true
+	@grep '^FAULT' $(CHECK_FAULT_DIR)/none.log > $(CHECK_FAULT_DIR)/none.faults || true
+	@echo "layout-check-fault: the undamaged copies show $$(wc -l < $(CHECK_FAULT_DIR)/none.faults) faults"
+	@cat $(CHECK_FAULT_DIR)/none.faults
+	@rm -rf $(CHECK_FAULT_DIR)/none
+	@for fault in $(CHECK_FAULTS); do \
+	  mode=$${fault%%:*}; says=$$(echo "$${fault#*:}" | tr + ' '); \
+	  $(call check_copies,$$mode) || exit 1; \
+	  if $(call check_copy,$$mode); then \
+	    tail -n 20 $(CHECK_FAULT_DIR)/$$mode.log; echo "FAIL layout-check-fault: the $$mode copy passed"; exit 1; \
+	  fi; \
+	  grep '^FAULT' $(CHECK_FAULT_DIR)/$$mode.log | grep -v -x -F -f $(CHECK_FAULT_DIR)/none.faults \
+	    > $(CHECK_FAULT_DIR)/$$mode.faults; \
+	  echo "$$mode:"; \
+	  grep -F -- "$$says" $(CHECK_FAULT_DIR)/$$mode.faults | head -n 1 || \
+	    { tail -n 20 $(CHECK_FAULT_DIR)/$$mode.log; \
+	      echo "FAIL layout-check-fault: the $$mode copy failed for another reason"; exit 1; }; \
+	  rm -rf $(CHECK_FAULT_DIR)/$$mode; \
+	done
+	@echo "PASS layout-check-fault: the check failed on each of the $(words $(CHECK_FAULTS)) damaged copies"
 
 IMAGE_DEF    ?= $(FLOW_RESULTS)/3_place.def
 IMAGE_PNG    ?= $(FLOW_ROOT)/runs/placement.png
