@@ -330,7 +330,7 @@ layout-check-fault:
 	  grep '^FAULT' $(CHECK_FAULT_DIR)/$$mode.log | grep -v -x -F -f $(CHECK_FAULT_DIR)/none.faults \
 	    > $(CHECK_FAULT_DIR)/$$mode.faults; \
 	  echo "$$mode:"; \
-	  grep -F -- "$$says" $(CHECK_FAULT_DIR)/$$mode.faults | head -n 1 || \
+	  grep -F -m 1 -- "$$says" $(CHECK_FAULT_DIR)/$$mode.faults || \
 	    { tail -n 20 $(CHECK_FAULT_DIR)/$$mode.log; \
 	      echo "FAIL layout-check-fault: the $$mode copy failed for another reason"; exit 1; }; \
 	  rm -rf $(CHECK_FAULT_DIR)/$$mode; \
