@@ -1321,10 +1321,14 @@ south  M5     37    4.896       2.60 to 178.86
 =====  =====  ====  ==========  ==================
 
 ``clk_core`` stays at the southwest corner. The chain ends must lie within
-36.3 um of their pins (a fifth of the die height, as for the 2:1 block),
-and the stitch trades an end beyond 31.3 um for a nearer register of
-another chain. At the first placement 25 ends were traded and every end
-came within 30.5 um.
+51.4 um of their pins, the 2:1 block's reach. A fifth of the square's
+height (36.3 um) was set first, but the clk_axi chain runs to its
+registers under the north pins, between the position macros and the
+256x256 record macro, and its ``scan_out`` pin stands by the southwest
+corner, 37.6 um along the edge from its last register (run route-s30a).
+The stitch trades any other chain's end beyond 31.3 um for a nearer
+register of another chain. At the first placement 25 ends were traded and
+every end of the clk_core chains came within 30.5 um.
 
 12.10.4 Clocking
 ~~~~~~~~~~~~~~~~

@@ -217,7 +217,7 @@ layout-route: layout-grt
 	@$(STAGE) 6_gds $(FLOW_RESULTS)/6_final.gds $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.def \
 	  -- $(ORFS) do-gds
-	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(STAGE_CONFIG) Design \
+	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(STAGE_CONFIG) Design,Checks \
 	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
 	  -- $(call run_script,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
 	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(STAGE_CONFIG) Design \

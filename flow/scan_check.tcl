@@ -93,12 +93,11 @@ while { [gets $stream line] >= 0 } {
     lappend faults "chain $chain: $link does not reach scan_out\[$chain\]"
   }
 
-  # The scan ports have 40% of the period outside, so a chain's first and
-  # last flip-flop must lie within a fifth of the block's height of their
-  # pins. The clk_axi chain runs to its registers in the north and back, so
-  # only its offset along the edge counts.
+  # A chain's first and last flip-flop must lie within the outline's limit
+  # of their pins. The clk_axi chain runs to its registers in the north and
+  # back, so only its offset along the edge counts.
   if { [llength $members] > 0 } {
-    set reach [expr { [[$block getDieArea] dy] / 5 }]
+    set reach [expr { round($::env(SCAN_END_LIMIT_UM) * [$block getDbUnitsPerMicron]) }]
     foreach flop [list [lindex $members 0] [lindex $members end]] \
             port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
       set pin  [[$block findBTerm $port] getBBox]

@@ -43,11 +43,9 @@ export PDN_M9_PITCH_UM     = 5.4
 export PIN_EDGES           = west:1.536:2.16:254.88 north:1.152:2.16:126.36 \
                              east:0.288:2.16:254.88 south:3.408:2.16:126.36
 
-# The chain ends must lie within a fifth of the die height (51.4 um) of
-# their pins. The stitch trades an end beyond this reach for a nearer
-# register of another chain, 5 um inside the check's reach for the moves
-# after stitching. In route-r22a four strips had no register within reach.
-export SCAN_END_LIMIT_UM   = 51.4
+# The stitch trades a chain end beyond this reach for a nearer register of
+# another chain, 5 um inside the checks' limit for the moves after
+# stitching. In route-r22a four strips had no register within reach.
 export SCAN_END_REACH_UM   = 46
 
 # ------------------------------------------------------------------------------
@@ -89,3 +87,11 @@ export SRAM_HOLD_BUDGETS   = banks:50 positions:25 records:25
 # ps the placement of route-r22c at 893 ps left bank 6 no row: its latest
 # row that met its lead came 1.5 ps early.
 export SRAM_SKEW_LIMIT_PS  = 75
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The chain ends must lie within a fifth of the die height (51.4 um) of
+# their pins.
+export SCAN_END_LIMIT_UM   = 51.4
