@@ -7,8 +7,12 @@
 # Scan order
 # ------------------------------------------------------------------------------
 
+# The tree step writes the chains of the clocked block, so that a placement
+# run again never leaves its own order beside a kept tree.
 if { $::env(SCAN_ORDER_BY_LEAF) } {
   source $::env(FLOW_DIR)/scan_order.tcl
+} else {
+  file copy -force $::env(RESULTS_DIR)/scan_chains_placed.txt $::env(RESULTS_DIR)/scan_chains.txt
 }
 
 # ------------------------------------------------------------------------------

@@ -435,7 +435,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $report
 close $order
-file copy -force $::env(RESULTS_DIR)/scan_chains_placed.txt $::env(RESULTS_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Scan enable and test mode trees
