@@ -152,7 +152,7 @@ puts $report "Scan chains of $::env(STAGE_DB): $chains chains, [dict size $on_ch
   $flops scan flip-flops in the block, [llength $faults] faults"
 puts $report [format "  core chain ends at most %.1f um from their pins (reach %.1f um)" \
   [expr { double($far_end) / [$block getDbUnitsPerMicron] }] \
-  [expr { double([[$block getDieArea] dy]) / 5 / [$block getDbUnitsPerMicron] }]]
+  $::env(SCAN_END_LIMIT_UM)]
 foreach fault [lrange $faults 0 99] {
   puts $report "  $fault"
 }
