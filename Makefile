@@ -231,7 +231,7 @@ own-position-check-lanes5:
 # The pin tables of the integration notes are generated from the routed DEF,
 # and sign-off holds the committed tables to it.
 PIN_MAP_DEF    ?= $(FLOW_RESULTS)/6_final.def
-PIN_MAP_SOURCE ?= the routed DEF of the layout flow (make layout-route)
+PIN_MAP_SOURCE ?= the routed DEF of the layout flow (make layout-route$(if $(OUTLINE_NAME), OUTLINE=$(OUTLINE)))
 PIN_MAP        := $(PYTHON) scripts/pin_map.py $(PIN_MAP_DEF) --each 'scan_*' --source '$(PIN_MAP_SOURCE)'
 
 PIN_MAP_DOC    := doc/pin_map$(subst -,_,$(OUTLINE_NAME)).rst
