@@ -64,7 +64,11 @@ export PDN_M9_PITCH_UM     = 5.4
 export PIN_EDGES           = west:1.056:2.16:179.28 north:1.632:2.16:179.28 \
                              east:0.192:2.16:179.28 south:4.896:2.16:179.28
 
-export SCAN_END_REACH_UM   = 31.3
+# The stitch trades a chain end beyond this reach for a nearer register of
+# another chain, 5 um inside the checks' limit. At 31.3 um route-s30a traded
+# 25 ends and its scan input class of two branches took 60 hold cells
+# against its budget of 40.
+export SCAN_END_REACH_UM   = 46
 
 # ------------------------------------------------------------------------------
 # Clock tree
