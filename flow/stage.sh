@@ -38,7 +38,7 @@ settings() {
 
 IFS=, read -r -a wanted <<< "$sections"
 for section in "${wanted[@]}"; do
-  cat "${configs[@]}" | grep -qx "# $section" || { echo "stage.sh: $name: no section '$section' in ${configs[*]}" >&2; exit 5; }
+  grep -qx "# $section" "${configs[@]}" || { echo "stage.sh: $name: no section '$section' in ${configs[*]}" >&2; exit 5; }
 done
 
 key=$(
