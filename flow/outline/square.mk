@@ -65,10 +65,11 @@ export PIN_EDGES           = west:1.056:2.16:179.28 north:1.632:2.16:179.28 \
                              east:0.192:2.16:179.28 south:4.896:2.16:179.28
 
 # The stitch trades a chain end beyond this reach for a nearer register of
-# another chain, 5 um inside the checks' limit. At 31.3 um route-s30a traded
-# 25 ends and its scan input class of two branches took 60 hold cells
-# against its budget of 40.
-export SCAN_END_REACH_UM   = 46
+# another chain. route-s30a traded 25 ends at 31.3 um, and its scan input
+# class of two branches took 60 hold cells against a budget of 40. At 46 um
+# (route-s30c) the route repairs left 37.7% SLVT, and the swap to LVT
+# stopped at 31.0% against its goal of 30%.
+export SCAN_END_REACH_UM   = 31.3
 
 # ------------------------------------------------------------------------------
 # Clock tree
