@@ -165,8 +165,8 @@ IR_SHARE_MV    ?= 18
 ir-feeds:
 	@rm -rf $(IR_FEEDS) && mkdir -p $(IR_FEEDS)
 	$(PYTHON) scripts/feed_points.py $(FLOW_RESULTS)/6_final.def --config $(SIGNOFF_CONFIG) \
-	  --name $(TOP)$(OUTLINE_NAME)-feeds --interval $(IR_FEED_UM) -o $(IR_FEEDS)/feeds.toml
-	$(SIGNOFF) run $(IR_FEEDS)/feeds.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_FEEDS)/signoff
+	  --interval $(IR_FEED_UM) -o $(IR_FEEDS)/$(TOP)-feeds.toml
+	$(SIGNOFF) run $(IR_FEEDS)/$(TOP)-feeds.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_FEEDS)/signoff
 	$(PYTHON) scripts/ir_share.py $(IR_FEEDS)/signoff/report.json --share-mv $(IR_SHARE_MV)
 
 # The release run is the whole sign-off with the release bars, under which
