@@ -14,3 +14,18 @@ attribute_setup,setup_slack_ns,0.02924
 attribute_setup,synth_cells,40472
 attribute_setup,timed_endpoints,39526
 attribute_setup,wire_length_um,426459
+attribute_setup-square,bench_quad_latency_cycles,5
+attribute_setup-square,bench_setup_latency_cycles,15
+attribute_setup-square,bench_triangle_interval_cycles,7
+attribute_setup-square,cell_area_um2,7092.35
+attribute_setup-square,core_area_um2,31371.5
+attribute_setup-square,die_area_um2,32920.5
+attribute_setup-square,excepted_endpoints,0
+attribute_setup-square,exceptions,3
+attribute_setup-square,hold_slack_ns,0.006581
+attribute_setup-square,period_ns,0.893
+attribute_setup-square,power_mw,78.5236
+attribute_setup-square,setup_slack_ns,0.032332
+attribute_setup-square,synth_cells,40472
+attribute_setup-square,timed_endpoints,39508
+attribute_setup-square,wire_length_um,430946
