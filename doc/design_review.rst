@@ -870,3 +870,111 @@ found in its first version, which asked for 870 ps (S1 to S6).
      - A class of its own in the measurement, with the window stated.
      - The port classes of ``6_final_classes.rpt`` and the port budget
        items of the sign-off slack check.
+
+11 Review of the square derivative
+==================================
+
+Release 3.0 adds a square block with the RTL of release 2.2, so no review
+of an RTL change was held. The rows below are the findings of the review
+of release 2.2 (F1 to F4) and the faults found in the first version of the
+text of the change (Q1 to Q7), each with its fix and the run that covers
+it (*Release 3.0: the square block*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The tap chooser's lead margin is 1.5 ps, while routed leads at FF
+       came up to 2.7 ps under the tree step's estimate, so a routed lead
+       met its need only through the spare of its row.
+     - The tree step keeps its margins. After routing each macro's routed
+       lead at FF is held to its need; a short macro's tap moves to a row
+       that leads further and its clock nets are routed again, hold and
+       skew are timed again, and the flow stops on a macro still short.
+     - ``5_route_sram_leads.rpt`` of every layout, with the loss per
+       macro; the correction and the stop each seen once on a raised
+       need (route-leads-a's records).
+   * - F2
+     - serious
+     - Each macro's need was release 2.0's measured lead, which means
+       nothing on a new floorplan.
+     - The need is derived from the hold of the macro's inputs at FF
+       against the SRAM input classes' budget (the (k+1)-th largest lead
+       less hold slack plus 7 ps, k the macro's share of its class); the
+       2:1 block takes the larger of that and release 2.0's lead.
+     - ``4_cts_sram_taps.rpt`` of both blocks, derived need, floor and
+       need side by side.
+   * - F3
+     - moderate
+     - The chooser's margins came from trial layouts of a branch that
+       cannot be rebuilt.
+     - Every layout of this change ran from a commit on main.
+     - The runs table and the record's section 3.
+   * - F4
+     - moderate
+     - The data-input hold class took 312 cells against 300, untraced.
+     - Traced by register pair: every needed cell is on an input-port
+       path, none on a register pair or a scan link; the budget is
+       restated to 380.
+     - ``make layout-hold-pairs`` on route-r22d and route-r21n
+       (*Hold repair of the attribute setup block*, section 11).
+   * - Q1
+     - serious
+     - A lead margin taken from past layouts' loss is passed by the next
+       layout, and wider margins left macros with no row.
+     - As F1.
+     - The routed lead report of every layout of both blocks.
+   * - Q2
+     - serious
+     - The derived need alone would put the 2:1 block's needs under
+       release 2.0's leads and fail its own bar.
+     - The 2:1 block's need is the larger of the two.
+     - The lead reports of both blocks, needs beside leads.
+   * - Q3
+     - serious
+     - The bar of 3% per rail is measured with the straps fed along their
+       whole length, which hides the drop at the top's 80 um feeds.
+     - The square grid is derived layer by layer against the shares of
+       specification 12.6, and its routed drop at 80 um feeds is held to
+       18 mV.
+     - ``make ir-feeds OUTLINE=square`` (run ir-feeds-s30d) beside
+       signoff-s30d.
+   * - Q4
+     - moderate
+     - Both blocks' views had fixed names, so each block's rebuilt-views
+       check would meet the other's files.
+     - Views, results and sign-off configurations by outline; the square
+       block's views are kept in ``views/square/``.
+     - Both sign-off runs of the release.
+   * - Q5
+     - moderate
+     - The floorplan check faulted any outline not twice as high as wide,
+       expected two columns of four banks and reached chain ends within a
+       fifth of the height, and CI placed one outline only.
+     - The check takes ratio, macro places, channels, pins and the
+       chain-end limit from each outline's settings; CI places both.
+     - ``make layout-check`` on both outlines and ``make
+       layout-check-fault`` in CI, time recorded.
+   * - Q6
+     - moderate
+     - Utilization counted after placement against a band of 50 to 60%
+       cannot show 53% within the rounding.
+     - Read from the floorplan step's outline report by the formula of
+       12.2 and held to 53% within the rounding of the width.
+     - ``outline.rpt`` of the square block through ``make layout-check``.
+   * - Q7
+     - moderate
+     - ``make layout-classes`` timed the final database, or else the tree
+       database, of one results folder, so a candidate could be timed on
+       another's layout.
+     - Each candidate has its own results folder, and ``CLASS_STAGE``
+       names the step: placement with an ideal clock, the tree and global
+       route on estimated wires.
+     - The candidate records (*Release 3.0: the square block*, section 2).
