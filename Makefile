@@ -23,7 +23,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 ir-feeds release ci ci-function ci-layout ci-outline FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -172,11 +172,19 @@ ir-feeds:
 # The release run is the whole sign-off with the release bars, under which
 # nothing may be open, of both outlines one after the other: the 2:1 block
 # of the first GPU configuration and the square block of the second.
-release:
+release: release-layouts
 	@status=0; \
 	$(MAKE) signoff OUTLINE=tall SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) signoff OUTLINE=square SIGNOFF_FLAGS=--release || status=1; \
 	exit $$status
+
+# Both layouts side by side once synthesis is done, each at its own threads
+release-layouts:
+	$(MAKE) synth
+	$(MAKE) -j2 release-layout-tall release-layout-square
+
+release-layout-%:
+	$(MAKE) layout-route OUTLINE=$*
 
 # The project's own checks run to their end, each in its own make call, and
 # the target fails afterwards with the list of those that missed.
