@@ -288,7 +288,7 @@ spare-check-fault:
 	  if $(SPARE_CHECK) $(BUILD)/spare-fault/damaged.def > $(BUILD)/spare-fault/$$mode.txt; then \
 	    cat $(BUILD)/spare-fault/$$mode.txt; echo "FAIL spare-check-fault: the $$mode copy passed"; exit 1; \
 	  fi; \
-	  grep -F "$$says" $(BUILD)/spare-fault/$$mode.txt | head -n 1 || \
+	  grep -F -m 1 "$$says" $(BUILD)/spare-fault/$$mode.txt || \
 	    { cat $(BUILD)/spare-fault/$$mode.txt; echo "FAIL spare-check-fault: the $$mode copy failed for another reason"; exit 1; }; \
 	done
 	@rm -f $(BUILD)/spare-fault/damaged.def
