@@ -42,9 +42,10 @@ STAGE_CONFIG   := $(FLOW_CONFIG):$(OUTLINE_CONFIG)
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_3_place_gp.v
 
 # Each step of the stock flow is called by its do- target, which never looks
-# at dependencies; stage.sh runs it only when the content of its inputs, its
+# at dependencies, so a stage's targets run one after the other even under
+# make -j. stage.sh runs a stage only when the content of its inputs, its
 # settings or its command changed.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_DIR=$(FLOW_DIR) \
          OUTLINE=$(OUTLINE) FLOW_VARIANT=$(FLOW_VARIANT) \
          $(if $(SQUARE_ARRANGEMENT),SQUARE_ARRANGEMENT=$(SQUARE_ARRANGEMENT)) \
