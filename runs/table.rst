@@ -55,7 +55,7 @@ signoff-final      6defad8         SIGNOFF PASS                            +20.6
 ci-6               cbfa5a6         CI passed                               -            -         -          -           -    -           signoff.rst
 ci-7               c1eaf03         CI passed                               -            -         -          -           -    -           signoff.rst
 release-1.1        c1eaf03         SIGNOFF PASS, release bars, lock        +20.6        0         +2.4 (FF)  -           0    18,087      signoff.rst, clock_power.rst
-route-r12a         6222771         GDS, sign-off hold missed -1.6 ps      +3.3         0         +2.1 (FF)  -           0    -           spares.rst, hold.rst
+route-r12a         6222771         GDS, sign-off hold missed -1.6 ps       +3.3         0         +2.1 (FF)  -           0    -           spares.rst, hold.rst
 route-r12b         before a25cea0  GDS, sign-off electrical failed         +17.2        0         +5.0 (FF)  -           0    -           spares.rst, hold.rst
 route-r12c         a25cea0         GDS                                     +14.9        0         +5.1 (FF)  -           0    -           spares.rst, hold.rst
 route-r12d         before 8047781  GDS                                     +20.1        0         +5.1 (FF)  -           0    -           spares.rst, hold.rst
@@ -122,4 +122,22 @@ power-943-r22d     3c9f877         power at 943 ps, 75.42 mW               -    
 synth-lanes5-893   546865e         synthesis, LANES 5, at 893 ps           +1 (est.)    -         -          -           -    -           release22.rst
 ci-16              3b1f5af         CI passed                               -            -         -          -           -    -           signoff.rst
 release-2.2        3b1f5af         SIGNOFF PASS, release bars, lock        +29.2        0         +6.7 (FF)  -           0    7,030.4     signoff.rst
+route-leads-a      61b0860         GDS, 2:1, DEF equal to route-r22d       +22.9        0         +7.1 (FF)  -           -    -           leads.rst
+hold-trace-r22d    21964ed         hold cells traced by register pair      -            -         -          -           -    -           hold.rst
+square-a           2d4632b         global route, square candidate a        +29.1        0         -          15 tracks   -    -           release30.rst
+square-b           a698ff5         global route, square candidate b        +18.9        0         -          4 tracks    -    -           release30.rst
+route-t30          446fb70         GDS, 2:1, DEF equal to route-r22d       +22.9        0         +7.1 (FF)  -           -    -           release30.rst
+route-s30a         446fb70         GDS, square, scan check failed          +24.1        0         +6.8 (FF)  -           -    -           release30.rst
+route-s30b         578582a         checks of route-s30a, limit 51.4 um     +24.1        0         +6.8 (FF)  -           -    -           release30.rst
+route-s30c         139179b         route step, SLVT swap short (31.0%)     -            -         -          -           -    -           release30.rst
+route-s30d         9ec1462         GDS, square, DEF equal to route-s30a    +24.1        0         +6.8 (FF)  -           -    -           release30.rst
+signoff-t30        bbf0f13         SIGNOFF PASS, 2:1, record unchanged     +29.2        0         +6.7 (FF)  -           0    7,030.4     release30.rst
+signoff-s30d       9ec1462         SIGNOFF PASS, square, record written    +32.3        0         +6.6 (FF)  -           0    7,092.4     release30.rst
+ir-feeds-s30d      fbc579e         drop at 80 um feeds, square, 6.97 mV    -            -         -          -           -    -           release30.rst
+power-943-s30d     fbc579e         power at 943 ps, square, 75.94 mW       -            -         -          -           -    -           release30.rst
+ir-feeds-t30       fbc579e         drop at 80 um feeds, 2:1, 8.14 mV       -            -         -          -           -    -           release30.rst
+ci-17              09cc12d         CI passed, both outlines, 380 s         -            -         -          -           -    -           release30.rst
+release-3.0a       09cc12d         stopped in the 2:1 layout (make -j)     -            -         -          -           -    -           release30.rst
+ci-18              4879c98         CI passed, both outlines, 355 s         -            -         -          -           -    -           release30.rst
+release-3.0        4879c98         SIGNOFF PASS both, release bars, lock   +29.2/+32.3  0         +6.7/+6.6  -           0    -           release30.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
