@@ -234,6 +234,7 @@ power at 1.12 GHz                       77.98 mW                     78.52 mW
   macros                                49.96 mW                     50.02 mW
 power at 1.06 GHz                       75.42 mW                     75.94 mW
 SLVT after synthesis, repairs, swap     23.2, 33.7, 30.0%            23.2, 32.4, 30.0%
+SLVT after place, tree, global route    35.1, 34.0, 33.7%            35.8, 32.7, 32.6%
 synthesized cells                       40,472                       40,472
 routed standard cells, cell area        49,619, 7,030.4 um2          50,173, 7,092.4 um2
 hold cells                              674 (1.36%)                  816 (1.63%)
