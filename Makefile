@@ -57,6 +57,7 @@ LAYOUT_SDC     ?= $(CURDIR)/$(FUNC_SDC)
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/eco.mk
 include flow/views.mk
 include tools/sim.mk
 include tests/bench/bench.mk
