@@ -56,14 +56,58 @@ utl::info ECO 43 "[dict size $routed] nets to route, [llength $held] nets held."
 # Route
 # ------------------------------------------------------------------------------
 
+# A change of cells can put a pin beside a held wire. Each further round
+# frees the held signal nets that a design rule fault names, removes their
+# wires and routes them again with the change. Clock nets are never freed.
+set rounds [expr { [info exists ::env(ECO_FREE_ROUNDS)] ? $::env(ECO_FREE_ROUNDS) : 0 }]
+set freed [dict create]
 set start [clock milliseconds]
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -verbose 1
-utl::info ECO 44 [format "Route of the change: %.1f s." [expr { ([clock milliseconds] - $start) / 1000.0 }]]
+for { set round 0 } { 1 } { incr round } {
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -verbose 1
+  if { $round >= $rounds } {
+    break
+  }
+  drt::check_drc -output_file $::env(ECO_DRC_REPORT)
+  set stream [open $::env(ECO_DRC_REPORT) r]
+  set names [regexp -all -inline {net:\S+} [read $stream]]
+  close $stream
+  set free {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet [string range $name 4 end]]
+    if { $net ne "NULL" && [lsearch -exact $held $net] >= 0 && [$net getSigType] eq "SIGNAL" } {
+      lappend free $net
+    }
+  }
+  if { [llength $free] == 0 } {
+    break
+  }
+  foreach net $free {
+    $net clearSpecial
+    set held [lsearch -all -inline -not -exact $held $net]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    dict set routed [$net getName] $net
+    dict set freed [$net getName] 1
+  }
+  utl::info ECO 49 "Round [expr { $round + 1 }]: [llength $free] held nets freed beside the change."
+}
+utl::info ECO 44 [format "Route of the change: %.1f s, %d held nets freed." \
+  [expr { ([clock milliseconds] - $start) / 1000.0 }] [dict size $freed]]
 
 foreach net $held {
   $net clearSpecial
+}
+
+if { [info exists ::env(ECO_FREED)] } {
+  set stream [open $::env(ECO_FREED) w]
+  foreach name [lsort [dict keys $freed]] {
+    puts $stream $name
+  }
+  close $stream
 }
 
 # ------------------------------------------------------------------------------
