@@ -6,7 +6,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 CLOCK_CELL = re.compile(r"^(BUF|INV|HB|ICG)")
 
@@ -113,12 +113,71 @@ def clock_nets(root, components, nets, directions):
     return found
 
 
+def read_sink_nets(path):
+    """Names of the leaf nets that gain sinks, one a line."""
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 1:
+                raise CheckError(f"{path}:{number}: not one net name: {line.strip()}")
+            names.append(words[0].replace("\\", ""))
+    if not names:
+        raise CheckError(f"{path}: no net listed")
+    duplicates = sorted(name for name, count in Counter(names).items() if count > 1)
+    if duplicates:
+        raise CheckError(f"{path}: listed twice: {' '.join(duplicates)}")
+    return names
+
+
+def grown_net(net, start, grown, reference_components, changed_components, directions):
+    """Faults of a net that may only gain pins of new instances and shapes."""
+    pins, shapes = start
+    new_pins, new_shapes = grown
+    faults = []
+
+    lost_pins = Counter(pins) - Counter(new_pins)
+    lost_shapes = Counter(shapes) - Counter(new_shapes)
+    gained_pins = sorted((Counter(new_pins) - Counter(pins)).elements())
+    gained_shapes = sorted((Counter(new_shapes) - Counter(shapes)).elements())
+    if lost_pins:
+        faults.append(f"{net}: lost {sum(lost_pins.values())} of {len(pins)} start pins")
+    if not shapes:
+        faults.append(f"{net}: not routed in the reference DEF")
+    if lost_shapes:
+        faults.append(f"{net}: lost {sum(lost_shapes.values())} of {len(shapes)} start shapes")
+
+    for inst, pin in gained_pins:
+        master = changed_components.get(inst)
+        if inst in reference_components:
+            faults.append(f"{net}: new pin {inst} {pin} on an instance of the reference DEF")
+        elif master is None:
+            faults.append(f"{net}: new pin {inst} {pin} on no component of the changed DEF")
+        elif directions[master].get(pin) != "INPUT":
+            faults.append(f"{net}: new pin {inst} {pin} is not an input of {master}")
+    if not gained_pins:
+        faults.append(f"{net}: gained no pin")
+    if not gained_shapes:
+        faults.append(f"{net}: gained no shape")
+
+    print(f"grown net         {net}, new pins {len(gained_pins)}, new shapes {len(gained_shapes)}")
+    for inst, pin in gained_pins:
+        print(f"  pin    {inst} {pin}")
+    for shape in gained_shapes:
+        print(f"  shape  {shape}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock nets of two routed DEFs, shape by shape")
     parser.add_argument("reference", help="DEF whose clock wires stand")
     parser.add_argument("changed", help="DEF that must hold the same clock wires")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clock", default="clk_core", help="clock port")
+    parser.add_argument("--sink-nets", metavar="FILE",
+                        help="leaf nets that gain the clock pins of new flip-flops, one name a line")
     arguments = parser.parse_args()
 
     try:
@@ -127,12 +186,25 @@ def main():
         changed_components, changed = read_def(arguments.changed)
         clocks = clock_nets(arguments.clock, reference_components, reference, directions)
         traced = clock_nets(arguments.clock, changed_components, changed, directions)
+        sink_nets = read_sink_nets(arguments.sink_nets) if arguments.sink_nets else []
     except (OSError, CheckError) as error:
         print(f"FAIL clock-wires: {error}")
         return 1
 
+    shape_count = sum(len(reference[net][1]) for net in clocks)
+    print(f"clock nets        {len(clocks)} from {arguments.clock}, {shape_count} routed shapes")
+
+    # Listed nets
     faults = []
-    for net in sorted(clocks | traced):
+    for net in sink_nets:
+        if net not in clocks or net not in traced:
+            faults.append(f"{net}: listed, but not a clock net of both DEFs")
+            continue
+        faults += grown_net(net, reference[net], changed[net], reference_components, changed_components,
+                            directions)
+
+    # Every other clock net
+    for net in sorted((clocks | traced) - set(sink_nets)):
         if net not in clocks or net not in traced:
             faults.append(f"{net}: in the clock network of one DEF only")
             continue
@@ -145,14 +217,16 @@ def main():
         elif shapes != new_shapes:
             moved = len(set(shapes) ^ set(new_shapes))
             faults.append(f"{net}: {moved} shapes differ")
-    shape_count = sum(len(reference[net][1]) for net in clocks)
-    print(f"clock nets        {len(clocks)} from {arguments.clock}, {shape_count} routed shapes")
     for fault in faults[:20]:
         print(f"fault: {fault}")
     if faults:
-        print(f"FAIL clock-wires: {len(faults)} of {len(clocks)} clock nets differ")
+        print(f"FAIL clock-wires: {len(faults)} faults in {len(clocks)} clock nets")
         return 1
-    print(f"PASS clock-wires: {len(clocks)} clock nets, every shape equal")
+    if sink_nets:
+        print(f"PASS clock-wires: {len(clocks)} clock nets, {len(sink_nets)} grown by new sinks alone, "
+              "every other shape equal")
+    else:
+        print(f"PASS clock-wires: {len(clocks)} clock nets, every shape equal")
     return 0
 
 
