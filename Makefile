@@ -301,30 +301,37 @@ spare-check-fault:
 
 # The sign-off command compares the clock tree's cells, places and sinks, not
 # its wires, so every clock net of an ECO's DEF is held to the routed shapes
-# of the base layout here.
-CLOCK_WIRES = $(PYTHON) scripts/clock_wires.py --lef $(SPARE_LEFS) --
+# of the base layout here. The leaf nets that the ECO's layout step lists
+# may also gain the clock pins of new flops and the wires to them, and must
+# keep every start shape. An empty CLOCK_SINK_NETS gives the exact check of
+# a metal-only ECO.
+CLOCK_SINK_NETS ?= $(ECO_RESULTS)/eco_clock_nets.txt
+CLOCK_WIRES      = $(PYTHON) scripts/clock_wires.py $(if $(CLOCK_SINK_NETS),--sink-nets $(CLOCK_SINK_NETS)) \
+                     --lef $(SPARE_LEFS) --
 
 clock-wires:
 	$(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
 
-# One segment of the first leaf net moved by one site in a copy
+# Damaged copies of the ECO's DEF, each of which must fail on its own rule:
+# a segment of an unlisted leaf net moved by one site, and a listed net
+# without one of its start shapes
+CLOCK_WIRES_FAULTS := moved:shapes+differ lost:start+shapes
+
 clock-wires-fault:
 	@mkdir -p $(BUILD)/clock-wires-fault
-	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  net = re.search(r"^\s*- clknet_leaf_\S+ .*?\+ ROUTED \S+ \( (\d+) ", text, re.M | re.S); \
-	  net or sys.exit("no routed leaf net in " + sys.argv[1]); \
-	  moved = str(int(net.group(1)) + 54); \
-	  open(sys.argv[2], "w").write(text[:net.start(1)] + moved + text[net.end(1):])' \
-	  $(ECO_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/moved.def
-	@if $(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/moved.def \
-	    > $(BUILD)/clock-wires-fault/log.txt; then \
-	  cat $(BUILD)/clock-wires-fault/log.txt; echo "FAIL clock-wires-fault: the moved segment passed"; exit 1; \
-	fi
-	@cat $(BUILD)/clock-wires-fault/log.txt
-	@grep -q 'shapes differ' $(BUILD)/clock-wires-fault/log.txt || \
-	  { echo "FAIL clock-wires-fault: failed for another reason"; exit 1; }
-	@echo "PASS clock-wires-fault: the moved clock segment was found"
-	@rm -f $(BUILD)/clock-wires-fault/moved.def
+	@for fault in $(CLOCK_WIRES_FAULTS); do \
+	  mode=$${fault%%:*}; says=$$(echo $${fault#*:} | tr + ' '); \
+	  $(PYTHON) tests/clock_wires/damage.py $$mode $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	    $(CLOCK_SINK_NETS) $(BUILD)/clock-wires-fault/damaged.def || exit 1; \
+	  if $(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/damaged.def \
+	      > $(BUILD)/clock-wires-fault/$$mode.txt; then \
+	    cat $(BUILD)/clock-wires-fault/$$mode.txt; echo "FAIL clock-wires-fault: the $$mode copy passed"; exit 1; \
+	  fi; \
+	  grep -F -m 1 "$$says" $(BUILD)/clock-wires-fault/$$mode.txt || \
+	    { cat $(BUILD)/clock-wires-fault/$$mode.txt; echo "FAIL clock-wires-fault: the $$mode copy failed for another reason"; exit 1; }; \
+	done
+	@rm -f $(BUILD)/clock-wires-fault/damaged.def
+	@echo "PASS clock-wires-fault: the check failed on each of the $(words $(CLOCK_WIRES_FAULTS)) damaged copies"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
