@@ -208,3 +208,58 @@ to ``u_axi_regs.counter[2][28]``. The outline of release 2.0 (about 128 x
 it. Scaled by the area outside the macros, it would hold about 57 lattice
 groups at 16 um, some 75 groups (1,100 cells) in all. ECO 1 was not run on
 the new groups, because it is now part of the sources.
+
+6 Clock wires of an ECO with new flops
+======================================
+
+An all-layer ECO adds flops whose clock pins join existing leaf nets of the
+clock tree, with no tree cell added, moved or resized. The ECO's layout step
+lists those nets in ``eco_clock_nets.txt`` (one name a line), and ``make
+clock-wires`` passes the list to the check. A listed net must keep every
+start pin and start shape, gain at least one pin and one shape, and take new
+pins only as inputs of instances that the base DEF lacks. Every other clock
+net must stay exactly equal. With ``CLOCK_SINK_NETS=`` the check is the
+exact one of ECO 1.
+
+No ECO layout existed yet, so the check was run on a copy of the routed
+square block (the DEF of the square sign-off baseline) made by
+``tests/clock_wires/grow.py``. The copy holds one new ``SDFHx1_ASAP7_75t_L``
+(``eco_sink_flop0``, 1.08 um beside ``u_axi_regs.axi_awready$_SDFF_PP0_``),
+its CLK pin on ``clknet_leaf_0__07921_``, and one new M2 segment on that
+net. The cases below were run with ``OUTLINE=square`` and ``ECO_RESULTS``
+set to the copy's folder.
+
+==============================  ======  ==========================================
+Case                            Result  Message
+==============================  ======  ==========================================
+list names the grown net        pass    1 grown by new sinks alone
+no list                         fails   pins differ, 1 shapes differ
+list names another leaf net     fails   gained no pin, gained no shape, and pins
+                                        differ on the grown net
+base DEF against itself, list   fails   gained no pin, gained no shape
+list names a data net           fails   listed, but not a clock net of both DEFs
+new pin is the flop's QN        fails   is not an input of SDFHx1_ASAP7_75t_L
+new pin of an old register      fails   on an instance of the reference DEF
+list file missing, or a line    fails   no such file, not one net name
+of two words
+==============================  ======  ==========================================
+
+The passing run reads:
+
+.. code-block:: text
+
+   clock nets        896 from clk_core, 48063 routed shapes
+   grown net         clknet_leaf_0__07921_, new pins 1, new shapes 1
+     pin    eco_sink_flop0 CLK
+     shape  M2 ( 51813 178857 ) ( 52893 * )
+   PASS clock-wires: 896 clock nets, 1 grown by new sinks alone, every other shape equal
+
+``make clock-wires-fault`` damages the ECO's DEF with
+``tests/clock_wires/damage.py``. It moved the first segment of the first
+unlisted leaf net (``clknet_leaf_0__07928__split13``) by one site, which
+failed with "2 shapes differ", and took one start shape (an M3 segment) off
+the first listed net, which failed with "lost 1 of 59 start shapes". The
+target also failed when a copy was expected to fail for another reason and
+when the list file was missing. The tall block was not run, and the
+check has not yet seen a real ECO layout or a list written by the layout
+step.
