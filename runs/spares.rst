@@ -222,7 +222,7 @@ net must stay exactly equal. With ``CLOCK_SINK_NETS=`` the check is the
 exact one of ECO 1.
 
 No ECO layout existed yet, so the check was run on a copy of the routed
-square block (the DEF of the square sign-off baseline) made by
+square block's ``6_final.def`` made by
 ``tests/clock_wires/grow.py``. The copy holds one new ``SDFHx1_ASAP7_75t_L``
 (``eco_sink_flop0``, 1.08 um beside ``u_axi_regs.axi_awready$_SDFF_PP0_``),
 its CLK pin on ``clknet_leaf_0__07921_``, and one new M2 segment on that
