@@ -77,7 +77,7 @@ SRAM_LEAD_INPUTS = $(FLOW_RESULTS)/sram_taps.txt $(FLOW_DIR)/sram_leads.tcl $(FL
 # The picture comes from the open viewer, which draws offscreen
 IMAGE_EXE ?= openroad
 
-.PHONY: layout-classes layout-hold-pairs layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
+.PHONY: layout-classes layout-hold-pairs layout-hold-causes layout-slvt layout-synth layout-floorplan layout-global-place layout-place \
         layout-cts layout-grt layout-route layout-clock layout-sram-leads layout-sram-clock layout-clock-power \
         layout-check layout-check-fault layout-image \
         layout-route-image layout-clean
@@ -273,6 +273,12 @@ HOLD_PAIRS_BASE ?=
 layout-hold-pairs:
 	env HOLD_PAIRS_BASE=$(HOLD_PAIRS_BASE) \
 	  $(call run_corner,6_final,$(FLOW_DIR)/hold_pairs.tcl,6_final_hold_pairs,fast)
+
+# Every hold cell of the routed block with the worst FF hold path through it
+# and the cause of its cell, by the classes of the class report, whose
+# figures it must find again
+layout-hold-causes:
+	$(call run_corner,6_final,$(FLOW_DIR)/hold_causes.tcl,6_final_hold_causes,fast)
 
 # SLVT share after each step that resizes cells. The route step's share
 # before and after its swap to LVT is in 5_route_vt.rpt.

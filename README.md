@@ -201,6 +201,7 @@ check and sign-off target takes `OUTLINE=square` for the square block; the
 | `make gate-check` | Clock edges of each SRAM macro against its read and write cycles on the sign-off workload (`gate-check-fault` shows it failing) |
 | `make layout-classes` | What each setup stage's worst path is made of, the path classes at SS, the wire share of the quad fetch and plane port and the port registers' clock arrivals at SS and FF, on the routed block or on the step named by `CLASS_STAGE` |
 | `make layout-hold-pairs` | The data-input hold cells of the routed block by register pair at FF, each pin's own delay, skew and slack without its cells, and their causes against another layout's pin file (`HOLD_PAIRS_BASE`) |
+| `make layout-hold-causes` | Every hold cell of the routed block with the worst FF hold path through it, its launch and capture, their clock nets and the cause, by the classes of the hold-cell report, and every scan link of two branches by clock relation |
 | `make layout-slvt` | The SLVT share after synthesis and after each layout step that resizes cells |
 | `make signoff` | The layout to GDS, the views, the whole sign-off run and the project's own checks, which run to their end |
 | `make signoff-power-943` | The sign-off power check on the same layout at 943 ps (1.06 GHz), for the top's budget |
