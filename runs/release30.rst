@@ -198,8 +198,11 @@ but two classes pass their budgets: the scan inputs of two branches by 20
 cells and the cells on no traced wire by 40. The stitch of the square
 traded 25 chain ends with registers of other chains, which links
 registers of different branches of the tree. That cause was tried once
-(route-s30c) and not confirmed, and these two classes were not traced
-register by register. Both misses are listed as open.
+(route-s30c) and not confirmed. Both classes were later traced cell by
+cell (*Hold repair of the attribute setup block*, section 12): the
+untraced cells stand ahead of logic gates on port-fed paths and in front
+of macro inputs, and 41 of the 60 scan cells stand at the tree step's lag
+buffers, none at a traded end. Both misses are listed as open.
 
 6 Before and after
 ==================
@@ -250,9 +253,74 @@ longest signal nets                     scan_en_tree_1_13 227.8 um,  clknet_leaf
 ======================================  ===========================  ===========================
 
 The hold cells by class are given in section 5 and the leads in section 4.
-The square block draws 0.54 mW more, of which 0.33 mW is clock tree: its
-tree has ten macro taps one buffer below the root. Its clock tree stays
-under the bar of 6.3 mW by 0.23 mW.
+The square block draws 0.54 mW more, of which 0.33 mW is clock tree, which
+section 6.1 places at the lag buffers of the bank registers. Its clock
+tree stays under the bar of 6.3 mW by 0.23 mW.
+
+6.1 Longest clock net
+---------------------
+
+The square block's longest signal net, ``clknet_leaf_1_clock_root``
+(218.0 um), was read on a copy of route-s30d's routed database with the
+flow's timer and extracted wires at SS and FF, beside the two longest
+clock nets of route-r22d. Its driver, ``clkbuf_leaf_1_clock_root``
+(BUFx24), stands at (96.55, 92.07) um, 5 um east of the root. The tree
+builder named the net a leaf, but it drives one tree buffer
+(``clkbuf_4_5__f_clock_root``, a BUFx12f at (114, 165) um) and three gate
+clones (ICGx1), two beside the driver and that of
+``u_param_write.g_bank[6]`` at (46, 15) um, so its pins span 67.6 x
+149.8 um. The figures are given below. Slews are the worst at a sink
+(the driver's own in parentheses), and the power is the driver's at the
+typical corner with the workload activity of ``make layout-clock-power``,
+internal power and the switching of the net, in the flow's clock tree of
+6.229 mW (route-s30d) and 5.876 mW (route-r22d).
+
+===============================  ======================  ======================  ======================
+Figure                           Square,                 2:1, ``clock_root``     2:1,
+                                 ``clknet_leaf_1``                               ``clknet_2_2__f``
+===============================  ======================  ======================  ======================
+run                              route-s30d              route-r22d              route-r22d
+routed wire                      218.0 um                185.1 um                179.4 um
+driver                           BUFx24                  BUFx24 (trunk)          BUFx16f
+sinks                            4: 1 buffer, 3 gate     13: 12 buffers, 1       10 buffers
+                                 clones                  gate
+pin capacitance, SS              6.0 to 8.8 fF           18.3 to 24.6 fF         17.1 to 22.3 fF
+wire capacitance                 28.7 fF                 25.4 fF                 24.8 fF
+slew at SS                       64.3 ps (30.8)          58.0 ps (39.7)          56.2 ps (44.5)
+slew at FF                       59.9 ps (17.1)          52.4 ps (26.5)          46.6 ps (27.9)
+power at TT                      0.037 mW                0.047 mW                0.038 mW
+===============================  ======================  ======================  ======================
+
+Every pin of the kit's Liberty has a maximum transition of 320 ps, and
+neither mode's constraints set one of their own. The route repair works
+30% inside the Liberty figure (224 ps, ``ROUTE_SLEW_MARGIN``), so the net
+keeps 160 ps at SS, and its 37.4 fF are 2.5% of the BUFx24's maximum
+capacitance (1,474.6 fF). The net takes 0.6% of the clock tree's power,
+about what the 2:1 block's longest clock nets take, so the square's extra
+clock power does not lie there.
+
+The flow's clock power report reads 0.353 mW more on the square
+(6.229 against 5.876 mW), close to sign-off's 0.33 mW, nearly all of it in the
+ungated tree. Summed by buffer kind in the same sessions, the extra is
+given below.
+
+===============================  ==================  ==================  ========
+Ungated tree buffers             route-s30d          route-r22d          Change
+===============================  ==================  ==================  ========
+lag buffers of bank registers    43, 0.685 mW        3, 0.064 mW         +0.621
+leaf buffers                     290, 3.820 mW       209, 4.188 mW       -0.368
+other tree buffers               18, 0.379 mW        8, 0.205 mW         +0.174
+macro tap buffers                12, 0.136 mW        17, 0.212 mW        -0.076
+trunk                            3, 0.089 mW         3, 0.101 mW         -0.012
+===============================  ==================  ==================  ========
+
+The 40 extra lag buffers take 0.62 mW, and the leaf buffers, more of
+them but mostly BUFx6f where the 2:1 block has BUFx10, take 0.37 mW less.
+The macro taps one buffer below the root draw less than the 2:1 block's.
+The same lag buffers hold most of the square's two-branch scan hold cells
+(*Hold repair of the attribute setup block*, section 12). Changing the
+tree is a base change and was not tried. Sign-off's clock power was not
+split by net.
 
 7 Sign-off
 ==========
@@ -323,8 +391,8 @@ release commit (ci-18) passed in 355 s.
 =============
 
 Two arrangements of the square were judged; others were not laid out. The
-two hold classes of the square block over budget were not traced register
-by register, and the cause tried in route-s30c was not confirmed. The drop
+cause tried in route-s30c was not confirmed, and the fixes that the trace
+of the two hold classes over budget suggests were not tried. The drop
 at the top's feeds rests on points placed by ``scripts/feed_points.py``
 along each strap, centred, not on a bump plan of the top. The power and
 drop rest on the macros' typical Liberty, with one workload seed. The
