@@ -1321,7 +1321,7 @@ south  M5     37    4.896       2.60 to 178.86
 =====  =====  ====  ==========  ==================
 
 ``clk_core`` stays at the southwest corner. The chain ends must lie within
-51.4 um of their pins, the 2:1 block's reach. A fifth of the square's
+51.4 um of their pins, the 2:1 block's reach (section 12.10.8). A fifth of the square's
 height (36.3 um) was set first, but the clk_axi chain runs to its
 registers under the north pins, between the position macros and the
 256x256 record macro, and its ``scan_out`` pin stands by the southwest
@@ -1436,3 +1436,86 @@ all                             910
 share of standard cells         1.8%    of about 49,600, under the cap
                                         of 3%
 ==============================  ======  ==================================
+
+12.10.8 Chain-end limit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chain starts at its ``scan_in`` pin, whose input buffer feeds the
+first register's SI, and ends at a BUFx2 beside its last register
+(``scan_out_buffer_N``), which drives the wire to the ``scan_out`` pin with
+the port's load of 8 fF. The floorplan check and the routed chain check
+hold every chain's first and last register to ``SCAN_END_LIMIT_UM`` of its
+pin, measured Manhattan, and the ``clk_axi`` chain, whose registers lie
+under the north pins, by its offset along the edge alone. The limit guards
+the first and last link, above all the last, whose small buffer drives
+the whole wire to the pin. What a far end costs is
+given below, read with the flow's timer on copies of the routed databases
+at SS and FF with extracted wires (runs route-r22d and route-s30d). The wire of a core chain's last link is
+as long as the Manhattan distance within 2 um.
+
+- Setup in shift mode at 100 MHz. ``scan_in`` and ``scan_out`` keep 4,000 ps
+  of the 10,000 ps period outside the block, and every scan port has at
+  least 5,697 ps of slack at SS. No length within the die comes near it.
+- Setup in the functional mode. Both constraint files time the scan ports,
+  and at 893 ps the budget outside is 357.2 ps. The least slack of a chain
+  end at SS is 233.0 ps (route-r22d, ``scan_out[7]``). The last link took
+  47.5 to 73.7 ps from the register's output to the pin on the core chains
+  (3 to 43 um of wire) and 135.5 ps on the 191.4 um link of the ``clk_axi``
+  chain on route-s30d, about 0.3 ps per um plus 0.001 ps per um squared for
+  the wire's resistance, so the slack lasts to about 360 um.
+- Hold at FF. Both minimum delays are 0 at the mean clock arrival, and a
+  longer link only adds delay. Every ``scan_out`` meets hold by at least
+  31.8 ps without cells. The first registers are the ones that need cells
+  (the scan input class of other links), 36 to 40 ps short on average
+  without them, so hold sets no upper limit.
+- Slew at the pin. The kit gives every pin a maximum transition of 320 ps,
+  the constraints set none of their own, and the route repair works 30%
+  inside it (224 ps). The slew at the ``scan_out`` pin at SS rose from
+  56.8 ps on a link of 5.9 um to 241.9 ps on the ``clk_axi`` chain's link of
+  191.4 um (22.86 fF of wire), about 52 ps plus 1.0 ps per um. It reaches
+  224 ps at about 170 um and 320 ps at about 270 um.
+- Capacitance. The BUFx2 may drive 92.16 fF, of which the port takes 8 fF.
+  At the 0.10 to 0.18 fF per um of the routed links that is about 470 um
+  or more.
+
+The slew at the pin under the repair's margin governs, and the derived
+limit is about 170 um of wire from the last register to its pin. The
+setting of 51.4 um, a fifth of the 2:1 block's height, is a third of that
+and is not derived from these figures. It is part of the released flow
+and is not changed, and the stitch's reach (31.3 and 46 um) is chosen
+inside it. Note that the
+``clk_axi`` chain, measured along the edge, carries the longest last link
+of either block, about the height of the die: 191.4 um on route-s30d at 241.9
+ps at the pin, and 295.3 um on route-r22d, where the repair made its
+buffer a BUFx3 and split the wire with another, at 254.7 ps. Both lie over
+the repair's 224 ps and inside 320 ps.
+
+The chain ends of both blocks are given below in um from their pins, as
+the routed chain check measures them (``6_final_scan.rpt`` gives the
+largest core end, 46.2 um on route-r22d and 31.5 um on route-s30d).
+
+=====  ===========  ===========  ===========  ===========
+Chain  route-r22d                route-s30d
+-----  ------------------------  ------------------------
+\      First        Last         First        Last
+=====  ===========  ===========  ===========  ===========
+0      17.7         15.9         27.1         26.0
+1      46.2         43.3         28.7         14.6
+2      5.3          5.9          10.3         7.8
+3      38.6         42.6         13.8         11.2
+4      17.2         17.8         4.6          4.3
+5      14.1         14.1         4.3          3.7
+6      41.0         41.0         10.4         14.4
+7      24.2         17.6         18.7         29.8
+8      18.9         19.0         22.0         17.7
+9      17.8         19.2         11.9         8.1
+10     16.6         15.3         4.0          4.7
+11     42.0         40.2         3.6          4.1
+12     41.6         41.0         8.9          14.6
+13     25.6         24.4         31.5         15.8
+14     36.5         37.2         17.2         20.2
+15     21.0         43.8         36.2         37.6
+=====  ===========  ===========  ===========  ===========
+
+Chain 15 is the ``clk_axi`` chain, measured along the edge. Every end lies
+within 51.4 um, and within the derived 170 um.
