@@ -103,7 +103,6 @@ foreach inst [$block getInsts] {
       }
       if { [string match hold* [$driver getName]] && ![dict exists $class_of [$driver getName]] } {
         lappend found [$driver getName]
-        dict set class_of [$driver getName] pending
       }
       set net [[$driver findITerm A] getNet]
     }
