@@ -58,6 +58,9 @@ CELL_LEFS    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef          \
 SYNTH_EFFORT     ?= high
 SYNTH_DONT_USE   ?=
 SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+# The message with which synthesis drops a constraint that names nothing
+SYNTH_DROPPED    := SDC-002
 SYNTH_SETTINGS   := effort=$(SYNTH_EFFORT) dont_use=$(SYNTH_DONT_USE) $(GATESYN_VERSION)
 
 # gatesyn writes the netlist, reports and the stage folder that guides eqcheck.
