@@ -23,7 +23,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-base signoff-eco signoff-own-eco views-eco views-eco-update signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -138,10 +138,62 @@ signoff-early: $(PLACED_DEF)
 # command in both modes and every group, and the project's own checks
 FINAL_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/6_final.v)
 
-signoff: layout-route
+signoff-base: layout-route
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
+
+# The release signs off ECO 2 on the routed block of release 3.0, which
+# layout-eco rebuilds and holds to its DEF by hash first.
+signoff: signoff-eco
+
+# ------------------------------------------------------------------------------
+# ECO 2
+# ------------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG  = signoff/$(TOP)$(subst -,_,$(OUTLINE_NAME))_eco2.toml
+ECO_VIEWS           = $(BUILD)/views$(OUTLINE_NAME)-eco2
+ECO_VIEWS_KEPT      = views/$(if $(OUTLINE_NAME),$(OUTLINE)-eco2,eco2)
+ECO_OWN_DIR         = $(BUILD)/own$(OUTLINE_NAME)-eco2
+
+# The top simulates the block as RTL, so the ECO's views also hold the
+# patched RTL and its file list.
+views-eco: layout-eco eco-source
+	$(MAKE) views VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
+	@rm -rf $(ECO_VIEWS)/rtl
+	@mkdir -p $(ECO_VIEWS)/rtl
+	@cp $(ECO_RTL_FILES) $(ECO_VIEWS)/rtl/
+	@printf '%s\n' $(addprefix rtl/,$(notdir $(RTL_FILES))) > $(ECO_VIEWS)/$(TOP)_rtl.f
+	@echo "views-eco: patched RTL in $(ECO_VIEWS)/rtl, file list $(ECO_VIEWS)/$(TOP)_rtl.f"
+
+views-eco-update: views-eco
+	@mkdir -p $(ECO_VIEWS_KEPT)
+	cp $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib $(ECO_VIEWS_KEPT)/
+
+signoff-eco: layout-eco eco-netlist
+	$(MAKE) views-eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-own-eco
+
+# The project's checks on the ECO's variant: the layout checks read its
+# folders, the simulations the patched copies.
+ECO_OWN_CHECKS := pin-map-check spare-check spare-check-fault views-check-damage slvt-share \
+                  layout-clock setup-stages scan-shift clock-wires clock-wires-fault eco-reset-check \
+                  eco-reset-check-fault gate-check eco-hold-classes
+
+signoff-own-eco: eco-source
+	@rm -rf $(ECO_OWN_DIR) && mkdir -p $(ECO_OWN_DIR)
+	-@$(MAKE) -k $(addprefix own-,$(ECO_OWN_CHECKS)) FLOW_VARIANT=$(ECO_VARIANT) OWN_DIR=$(ECO_OWN_DIR) \
+	    VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) VIEWS_ROUTE= \
+	    SIM_ROOT=$(abspath $(ECO_SOURCE)) GATE_WORK=$(abspath $(ECO_DIR))/gate
+	@missed=""; for check in $(ECO_OWN_CHECKS); do \
+	  [ -f $(ECO_OWN_DIR)/$$check.passed ] || missed="$$missed $$check"; done; \
+	if [ -n "$$missed" ]; then echo "signoff-own-eco: missed:$$missed"; exit 1; fi; \
+	echo "signoff-own-eco: all $(words $(ECO_OWN_CHECKS)) checks passed"
+
+own-clock-wires own-clock-wires-fault own-eco-reset-check own-eco-reset-check-fault own-eco-hold-classes:
+	$(MAKE) $(patsubst own-%,%,$@)
+	@touch $(OWN_DIR)/$(patsubst own-%,%,$@).passed
 
 # The block's power at 943 ps (1.06 GHz) on the same layout, for the top's
 # budget: the design file with the period of release 2.1, from which the
@@ -175,17 +227,18 @@ ir-feeds:
 # of the first GPU configuration and the square block of the second.
 release: release-layouts
 	@status=0; \
-	$(MAKE) signoff OUTLINE=tall SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) signoff OUTLINE=square SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) signoff-eco OUTLINE=tall SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) signoff-eco OUTLINE=square SIGNOFF_FLAGS=--release || status=1; \
 	exit $$status
 
 # Both layouts side by side once synthesis is done, each at its own threads
 release-layouts:
 	$(MAKE) synth
+	$(MAKE) eco-netlist
 	$(MAKE) -j2 release-layout-tall release-layout-square
 
 release-layout-%:
-	$(MAKE) layout-route OUTLINE=$*
+	$(MAKE) layout-eco OUTLINE=$*
 
 # The project's own checks run to their end, each in its own make call, and
 # the target fails afterwards with the list of those that missed.

@@ -44,10 +44,16 @@ $(ECO_DESIGN): $(ECO_DIR)/source.sha256
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The project's own synthesis rule, on the patched RTL and into the ECO folder
+# The project's own synthesis rule, on the patched RTL and into the ECO
+# folder, with the constraints of eco/synth.sdc. A constraint that names
+# nothing is dropped with a warning, which stops the target here.
+ECO_SYNTH_SDC := eco/synth.sdc
+
 eco-synth: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DIR) \
-	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_NETLIST)
+	    RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(ECO_SYNTH_SDC) $(ECO_NETLIST)
+	@! grep -q '$(SYNTH_DROPPED)' $(dir $(ECO_NETLIST))synth.log || \
+	  { grep '$(SYNTH_DROPPED)' $(dir $(ECO_NETLIST))synth.log; echo "eco-synth: a constraint was dropped"; exit 1; }
 
 # The registers whose next state the change gives, new ones included. Their
 # cones are copied from the patched synthesis into the released netlist and
@@ -67,7 +73,7 @@ eco-netlist: $(ECO_PATCHED)
 
 $(ECO_DIR)/patched/lanes$(LANES)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	@$(MAKE) --no-print-directory eco-synth
-	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) eco/patch_netlist.py,$(ECO_REGISTERS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) eco/patch_netlist.py $(ECO_SYNTH_SDC),$(ECO_REGISTERS))
 
 $(ECO_PATCHED) $(ECO_CELLS) &: $(ECO_DIR)/patched/lanes$(LANES)/inputs.sha256
 	$(PYTHON) eco/patch_netlist.py $(SYNTH_NETLIST) $(ECO_NETLIST) \

@@ -1,79 +1,138 @@
 # ==============================================================================
 # eco.mk
-# Metal-only ECO on the routed block
+# All-layer ECO on the routed block
 # ==============================================================================
 
 # An ECO starts from the routed database of the layout flow, which
 # layout-route rebuilds from the frozen RTL and scripts, and writes a layout
-# variant of its own beside it. ECO_SCRIPT is the change on the spare cells;
-# no change is made without one.
-ECO_VARIANT   ?= eco
-ECO_RESULTS   := $(FLOW_WORK)/results/asap7/attribute_setup/$(ECO_VARIANT)
-ECO_REPORTS   := $(FLOW_WORK)/reports/asap7/attribute_setup/$(ECO_VARIANT)
-ECO_LOGS      := $(FLOW_WORK)/logs/asap7/attribute_setup/$(ECO_VARIANT)
-ECO_SCRIPT    ?=
-ECO_ORFS       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_STEP       = env STAGE_DB=$(1) $(ECO_ORFS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
-ECO_CORNER     = env STAGE_DB=$(1) $(ECO_ORFS) CORNERS=$(4) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
+# variant of its own beside it. The patch list comes from eco-netlist.
+ECO_BASE_VARIANT := $(if $(filter tall,$(OUTLINE)),base,$(OUTLINE))
+ECO_BASE_RESULTS := $(FLOW_WORK)/results/asap7/attribute_setup/$(ECO_BASE_VARIANT)
+ECO_BASE_REPORTS := $(FLOW_WORK)/reports/asap7/attribute_setup/$(ECO_BASE_VARIANT)
+ECO_VARIANT      ?= $(ECO_BASE_VARIANT)-eco2
+ECO_RESULTS      := $(FLOW_WORK)/results/asap7/attribute_setup/$(ECO_VARIANT)
+ECO_REPORTS      := $(FLOW_WORK)/reports/asap7/attribute_setup/$(ECO_VARIANT)
+ECO_LOGS         := $(FLOW_WORK)/logs/asap7/attribute_setup/$(ECO_VARIANT)
+ECO_ORFS          = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_RUN           = $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: layout-eco layout-eco-clock layout-eco-clock-power
+.PHONY: layout-eco layout-eco-finish layout-eco-clock layout-eco-reports eco-hold-classes
 
 # ------------------------------------------------------------------------------
-# Change and route
+# ECO
 # ------------------------------------------------------------------------------
 
-# The change is made on the spare cells of the routed block, and only its
-# nets are routed, with every other wire held. ECO_BASE names the target
-# that brings the base up to date; empty, the base is read as it stands.
-ECO_BASE ?= layout-route
+# Start cells may not move further than this to let a new cell in, and a
+# leaf net takes at most this many new flip-flops.
+export ECO_MAX_DISPLACEMENT_UM = 40
+export ECO_LEAF_SINKS_MAX      = 6
 
-layout-eco: $(ECO_BASE)
-	$(if $(ECO_SCRIPT),,$(error no change: ECO_SCRIPT names none))
+# Buffer that each start net takes beside its driver for its new loads
+export ECO_TAP_CELL            = BUFx2_ASAP7_75t_L
+
+# New cells keep this far from the clock wires on M1 and M2
+export ECO_CLOCK_KEEPOUT_UM    = 0.1
+
+# Rounds in which the signal route frees held nets that a fault names
+export ECO_FREE_ROUNDS         = 3
+
+ECO_SETTINGS = max=$(ECO_MAX_DISPLACEMENT_UM) leaf=$(ECO_LEAF_SINKS_MAX) tap=$(ECO_TAP_CELL) \
+               keepout=$(ECO_CLOCK_KEEPOUT_UM) rounds=$(ECO_FREE_ROUNDS)
+
+ECO_LISTS = ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_CLOCK_NETS=$(ECO_RESULTS)/eco_clock_nets.txt \
+            ECO_ADDED=$(ECO_RESULTS)/eco_added.txt ECO_REMOVED=$(ECO_RESULTS)/eco_removed.txt
+
+# The start is held to release 3.0's routed DEF by its hash
+ECO_START_SHA256_base   := 2315dffba50660b8867f646c06409ed2f4ee153537d00bffb25d1fb1bc56c5c8
+ECO_START_SHA256_square := 15a113f1493730cbc2eebdbd2d82246bac13b7017bcd7387384ca89b10497c03
+
+layout-eco: layout-route eco-netlist
+	@echo "$(ECO_START_SHA256_$(ECO_BASE_VARIANT))  $(ECO_BASE_RESULTS)/6_final.def" | sha256sum --check --quiet \
+	  || { echo "layout-eco: the routed start is not release 3.0's"; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	@$(STAGE) $(ECO_VARIANT)_edit $(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb $(STAGE_CONFIG) Design \
-	  -- $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT) \
-	  -- bash -c 'env ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_EDIT_ODB=$(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb \
-	       ECO_NETS=$(ECO_RESULTS)/$(ECO_VARIANT)_nets.txt ECO_SPARES=$(ECO_RESULTS)/$(ECO_VARIANT)_spares.txt \
-	       $(PNR_EXE) -threads 4 -exit $(ECO_SCRIPT) > $(ECO_LOGS)/$(ECO_VARIANT)_edit.log 2>&1 \
-	       || { tail -20 $(ECO_LOGS)/$(ECO_VARIANT)_edit.log; exit 1; }'
-	@$(STAGE) $(ECO_VARIANT)_route $(ECO_RESULTS)/6_1_fill.odb $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb $(ECO_RESULTS)/$(ECO_VARIANT)_nets.txt $(FLOW_DIR)/eco_route.tcl \
-	     $(FLOW_RESULTS)/5_route.sdc \
-	  -- bash -c 'cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-	       cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	       cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
-	       cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt && \
-	       env ECO_EDIT_ODB=$(ECO_RESULTS)/$(ECO_VARIANT)_edit.odb ECO_NETS=$(ECO_RESULTS)/$(ECO_VARIANT)_nets.txt \
-	       ECO_ROUTED_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(ECO_REPORTS)/$(ECO_VARIANT)_drc.rpt \
-	       $(PNR_EXE) -threads 4 -exit $(FLOW_DIR)/eco_route.tcl > $(ECO_LOGS)/$(ECO_VARIANT)_route.log 2>&1 \
-	       || { tail -20 $(ECO_LOGS)/$(ECO_VARIANT)_route.log; exit 1; }'
-	@$(STAGE) $(ECO_VARIANT)_report $(ECO_RESULTS)/6_final.def $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
-	  -- $(ECO_ORFS) do-6_final.sdc do-6_report
-	@$(STAGE) $(ECO_VARIANT)_gds $(ECO_RESULTS)/6_final.gds $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/6_final.def \
-	  -- $(ECO_ORFS) do-gds
-	@$(STAGE) $(ECO_VARIANT)_scan $(ECO_REPORTS)/6_final_scan.rpt $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
-	  -- $(call ECO_STEP,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
-	@$(STAGE) $(ECO_VARIANT)_parts $(ECO_REPORTS)/6_final_parts.rpt $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v $(FLOW_DIR)/cell_parts.tcl \
-	  -- $(call ECO_STEP,6_final,$(FLOW_DIR)/cell_parts.tcl,6_final_parts)
-	@$(STAGE) $(ECO_VARIANT)_timing_slow $(ECO_REPORTS)/6_final_timing_slow.rpt $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
+	@$(STAGE) eco2_edit $(ECO_RESULTS)/eco_edit.odb $(STAGE_CONFIG) Design \
+	  -- $(ECO_BASE_RESULTS)/6_final.odb $(ECO_CELLS) $(ECO_BASE_RESULTS)/scan_chains.txt \
+	     $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/scan_cells.tcl \
+	  -- env ECO_START_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_CELLS=$(abspath $(ECO_CELLS)) \
+	       ECO_CHAINS_IN=$(ECO_BASE_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	       ECO_EDIT_ODB=$(ECO_RESULTS)/eco_edit.odb $(ECO_LISTS) $(ECO_SETTINGS) \
+	       $(call ECO_RUN,$(FLOW_DIR)/eco_patch.tcl,eco2_edit)
+	@$(STAGE) eco2_clock $(ECO_RESULTS)/eco_clocked.odb $(STAGE_CONFIG) Design \
+	  -- $(ECO_RESULTS)/eco_edit.odb $(FLOW_DIR)/eco_clock_route.tcl \
+	  -- env ECO_CLOCK_START_ODB=$(ECO_RESULTS)/eco_edit.odb ECO_CLOCKED_ODB=$(ECO_RESULTS)/eco_clocked.odb \
+	       ECO_DRC_REPORT=$(ECO_REPORTS)/eco2_clock_drc.rpt $(ECO_LISTS) \
+	       $(call ECO_RUN,$(FLOW_DIR)/eco_clock_route.tcl,eco2_clock)
+	@$(STAGE) eco2_route $(ECO_RESULTS)/eco_routed.odb $(STAGE_CONFIG) Design \
+	  -- $(ECO_RESULTS)/eco_clocked.odb $(FLOW_DIR)/eco_route.tcl \
+	  -- env ECO_EDIT_ODB=$(ECO_RESULTS)/eco_clocked.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_routed.odb \
+	       ECO_FREED=$(ECO_RESULTS)/eco_freed.txt ECO_DRC_REPORT=$(ECO_REPORTS)/eco2_route_drc.rpt \
+	       $(ECO_LISTS) $(ECO_SETTINGS) $(call ECO_RUN,$(FLOW_DIR)/eco_route.tcl,eco2_route)
+	@$(STAGE) eco2_repair $(ECO_RESULTS)/eco_repaired.odb $(STAGE_CONFIG) Design \
+	  -- $(ECO_RESULTS)/eco_routed.odb $(TIMING_INPUTS) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/hold_repair.tcl \
+	  -- env ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_routed.odb ECO_REPAIRED_ODB=$(ECO_RESULTS)/eco_repaired.odb \
+	       ECO_REPAIR_NETS=$(ECO_RESULTS)/eco_repair_nets.txt ECO_REPAIR_ADDED=$(ECO_RESULTS)/eco_repair_added.txt \
+	       $(ECO_SETTINGS) $(call ECO_RUN,$(FLOW_DIR)/eco_repair.tcl,eco2_repair)
+	@$(STAGE) eco2_reroute $(ECO_RESULTS)/eco_rerouted.odb $(STAGE_CONFIG) Design \
+	  -- $(ECO_RESULTS)/eco_repaired.odb $(FLOW_DIR)/eco_route.tcl \
+	  -- env ECO_EDIT_ODB=$(ECO_RESULTS)/eco_repaired.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_rerouted.odb \
+	       ECO_NETS=$(ECO_RESULTS)/eco_repair_nets.txt ECO_FREED=$(ECO_RESULTS)/eco_refreed.txt ECO_ALLOW_EMPTY=1 \
+	       ECO_DRC_REPORT=$(ECO_REPORTS)/eco2_reroute_drc.rpt $(ECO_SETTINGS) \
+	       $(call ECO_RUN,$(FLOW_DIR)/eco_route.tcl,eco2_reroute)
+	@cp $(ECO_RESULTS)/eco_rerouted.odb $(ECO_RESULTS)/5_route.odb.new
+	@cmp -s $(ECO_RESULTS)/5_route.odb.new $(ECO_RESULTS)/5_route.odb \
+	  && rm $(ECO_RESULTS)/5_route.odb.new || mv $(ECO_RESULTS)/5_route.odb.new $(ECO_RESULTS)/5_route.odb
+	@for file in 5_route.sdc sram_taps.txt; do \
+	  cmp -s $(ECO_BASE_RESULTS)/$$file $(ECO_RESULTS)/$$file || cp $(ECO_BASE_RESULTS)/$$file $(ECO_RESULTS)/$$file; \
+	done
+	@cmp -s $(ECO_PATCHED) $(ECO_RESULTS)/1_2_yosys.v || cp $(ECO_PATCHED) $(ECO_RESULTS)/1_2_yosys.v
+	@$(MAKE) --no-print-directory layout-eco-finish FLOW_VARIANT=$(ECO_VARIANT)
+
+# The final steps of the layout flow on the ECO's variant, where
+# FLOW_RESULTS and FLOW_REPORTS name the ECO's folders
+layout-eco-finish:
+	@$(STAGE) 6_report $(FLOW_RESULTS)/6_final.def $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@$(STAGE) 6_gds $(FLOW_RESULTS)/6_final.gds $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.def \
+	  -- $(ORFS) do-gds
+	@$(STAGE) 6_final_scan $(FLOW_REPORTS)/6_final_scan.rpt $(STAGE_CONFIG) Design,Checks \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_check.tcl \
+	  -- $(call run_script,6_final,$(FLOW_DIR)/scan_check.tcl,6_final_scan)
+	@$(STAGE) 6_final_hold_cells $(FLOW_REPORTS)/6_final_hold_cells.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/hold_links.tcl \
+	     $(FLOW_DIR)/hold_cells.tcl \
+	  -- $(call run_script,6_final,$(FLOW_DIR)/hold_cells.tcl,6_final_hold_cells)
+	@$(STAGE) 6_final_parts $(FLOW_REPORTS)/6_final_parts.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/cell_parts.tcl \
+	  -- $(call run_script,6_final,$(FLOW_DIR)/cell_parts.tcl,6_final_parts)
+	@$(STAGE) 6_final_timing_slow $(FLOW_REPORTS)/6_final_timing_slow.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	     $(FLOW_ROOT)/scripts/stage_report.tcl \
-	  -- $(call ECO_CORNER,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_slow,slow)
-	@$(STAGE) $(ECO_VARIANT)_timing_fast $(ECO_REPORTS)/6_final_timing_fast.rpt $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
-	  -- $(call ECO_CORNER,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_slow,slow)
+	@$(STAGE) 6_final_timing_fast $(FLOW_REPORTS)/6_final_timing_fast.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
+	@$(STAGE) 6_final_sram_clock_slow $(FLOW_REPORTS)/6_final_sram_clock_slow.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_slow,slow)
+	@$(STAGE) 6_final_sram_clock_fast $(FLOW_REPORTS)/6_final_sram_clock_fast.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
+	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_fast,fast)
 
 # ------------------------------------------------------------------------------
-# Clock report
+# Reports
 # ------------------------------------------------------------------------------
 
+# The flow's report targets on the ECO's variant
 layout-eco-clock:
-	$(call ECO_CORNER,6_final,$(FLOW_DIR)/clock_timing.tcl,6_final_clock_slow,slow)
-	$(call ECO_CORNER,6_final,$(FLOW_DIR)/clock_timing.tcl,6_final_clock_fast,fast)
+	$(MAKE) --no-print-directory layout-clock FLOW_VARIANT=$(ECO_VARIANT)
 
-layout-eco-clock-power:
-	$(call ECO_CORNER,6_final,$(FLOW_DIR)/clock_power.tcl,6_final_clock_power,typical)
+layout-eco-reports:
+	$(MAKE) --no-print-directory layout-clock layout-clock-power layout-classes layout-hold-causes \
+	  FLOW_VARIANT=$(ECO_VARIANT)
+
+# Hold cells of the ECO against release 3.0's, class by class
+eco-hold-classes:
+	$(PYTHON) scripts/hold_classes.py $(ECO_BASE_REPORTS)/6_final_hold_cells.rpt \
+	  $(ECO_REPORTS)/6_final_hold_cells.rpt --added $(ECO_RESULTS)/eco_repair_added.txt

@@ -54,6 +54,7 @@ set new_nets   [dict create]
 set border     [dict create]
 set tie_count  0
 set touched    [dict create]
+set lost       [dict create]
 
 proc patch_net { name } {
   global block new_nets
@@ -84,6 +85,27 @@ proc port_net { name } {
   return $net
 }
 
+# A start cell's net takes one tap buffer beside its driver, which drives
+# every new load, so that the start paths through that net see one small
+# load more and keep their wires' length.
+set taps [dict create]
+
+proc tap_net { net driver } {
+  global block db taps
+  if { ![dict exists $taps [$net getName]] } {
+    set name "eco2_tap[dict size $taps]"
+    set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_CELL)] $name]
+    if { $tap eq "NULL" } {
+      utl::error ECO 59 "Tap buffer $name of the patch could not be made."
+    }
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $output
+    dict set taps [$net getName] [list $tap $output $driver]
+  }
+  return [lindex [dict get $taps [$net getName]] 1]
+}
+
 proc border_net { spec } {
   global block touched
   switch -- [lindex $spec 0] {
@@ -97,6 +119,8 @@ proc border_net { spec } {
         utl::error ECO 54 "Pin [lindex $spec 1]/[lindex $spec 2] of the patch has no net in the layout."
       }
       set net [$iterm getNet]
+      dict set touched [$net getName] $net
+      return [tap_net $net $inst]
     }
     port {
       set net [port_net [lindex $spec 1]]
@@ -163,8 +187,14 @@ foreach record $records {
   $iterm connect [border_net $spec]
   lappend old_nets [$old getName]
   dict set touched [$old getName] $old
+  dict set lost [$old getName] 1
 }
-utl::info ECO 60 "Patch: [llength $added] cells made, [llength $registers] of them registers, [llength $old_nets] registers rewired."
+dict for { name tap } $taps {
+  lassign $tap inst output driver
+  lappend added $inst
+  dict set new_nets [$output getName] $output
+}
+utl::info ECO 60 "Patch: [llength $added] cells made, [llength $registers] of them registers and [dict size $taps] tap buffers, [llength $old_nets] registers rewired."
 
 # ------------------------------------------------------------------------------
 # Sweep
@@ -216,6 +246,7 @@ while { [llength $pending] > 0 } {
     if { $input ne "NULL" && [$iterm getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" } {
       lappend pending [$input getName]
       dict set touched [$input getName] $input
+      dict set lost [$input getName] 1
     }
   }
   lappend removed "[$driver getName] $master_name"
@@ -262,8 +293,17 @@ dict for { name points } $fixed_points {
   }
 }
 set centre [list [expr { $sum_x / max($count, 1) }] [expr { $sum_y / max($count, 1) }]]
+set tap_cells [dict create]
+dict for { name tap } $taps {
+  lassign $tap inst output driver
+  dict set tap_cells [$inst getName] [inst_center $driver]
+}
 foreach inst $added {
-  dict set position [$inst getName] $centre
+  if { [dict exists $tap_cells [$inst getName]] } {
+    dict set position [$inst getName] [dict get $tap_cells [$inst getName]]
+  } else {
+    dict set position [$inst getName] $centre
+  }
 }
 
 for { set round 0 } { $round < 60 } { incr round } {
@@ -297,7 +337,9 @@ for { set round 0 } { $round < 60 } { incr round } {
       set sum_y [expr { $sum_y + $net_y / [llength $points] }]
       incr weight
     }
-    if { $weight > 0 } {
+    if { [dict exists $tap_cells [$inst getName]] } {
+      dict set next [$inst getName] [dict get $tap_cells [$inst getName]]
+    } elseif { $weight > 0 } {
       dict set next [$inst getName] [list [expr { $sum_x / $weight }] [expr { $sum_y / $weight }]]
     } else {
       dict set next [$inst getName] [dict get $position [$inst getName]]
@@ -535,6 +577,7 @@ foreach inst $registers {
   set enable [[$before findITerm SE] getNet]
   [$inst findITerm SE] connect $enable
   dict set touched [$link getName] $link
+  dict set lost [$link getName] 1
   dict set touched [$enable getName] $enable
   lset chains $chain [linsert $members [expr { $index + 1 }] [$inst getName]]
 }
@@ -556,12 +599,79 @@ close $stream
 filler_placement $fill_masters
 global_connect
 
-set stream [open $::env(ECO_NETS) w]
-foreach name [lsort [dict keys [dict merge $new_nets $touched]]] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-    puts $stream $name
+# Held signal nets with M1, V1 or M2 shapes over a new cell must make way,
+# and are routed again with the patch's own nets.
+set bin [expr { 10 * $units }]
+set cell_bins [dict create]
+foreach inst $added {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for { set i [expr { [$box xMin] / $bin }] } { $i <= [$box xMax] / $bin } { incr i } {
+    for { set j [expr { [$box yMin] / $bin }] } { $j <= [$box yMax] / $bin } { incr j } {
+      dict lappend cell_bins "$i,$j" $cell
+    }
   }
+}
+set conflicts [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"
+       || [dict exists $new_nets [$net getName]] } {
+    continue
+  }
+  set net_box [[$net getWire] getBBox]
+  if { $net_box eq "NULL" } {
+    continue
+  }
+  set near {}
+  for { set i [expr { [$net_box xMin] / $bin }] } { $i <= [$net_box xMax] / $bin } { incr i } {
+    for { set j [expr { [$net_box yMin] / $bin }] } { $j <= [$net_box yMax] / $bin } { incr j } {
+      if { [dict exists $cell_bins "$i,$j"] } {
+        lappend near {*}[dict get $cell_bins "$i,$j"]
+      }
+    }
+  }
+  if { [llength $near] == 0 } {
+    continue
+  }
+  odb::dbWireShapeItr_begin $shapes [$net getWire]
+  while { [odb::dbWireShapeItr_next $shapes $shape] } {
+    if { [$shape isVia] } {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if { $layer ni {M1 M2} } {
+      continue
+    }
+    foreach cell $near {
+      lassign $cell x0 y0 x1 y1
+      if { [$shape xMin] - $margin <= $x1 && [$shape xMax] + $margin >= $x0
+           && [$shape yMin] - $margin <= $y1 && [$shape yMax] + $margin >= $y0 } {
+        dict set conflicts [$net getName] 1
+        break
+      }
+    }
+    if { [dict exists $conflicts [$net getName]] } {
+      break
+    }
+  }
+}
+
+# Every signal net of the patch is routed again in full: a branch from a
+# held signal net needs its joint pin's access, which the held wire takes.
+set full [dict create]
+foreach name [dict keys [dict merge $new_nets $touched $conflicts]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  dict set full $name 1
+}
+utl::info ECO 68 "Routing: [dict size $full] signal nets, [dict size $conflicts] of them over new cells."
+
+set stream [open $::env(ECO_NETS) w]
+foreach name [lsort [dict keys $full]] {
+  puts $stream $name
 }
 close $stream
 

@@ -24,7 +24,12 @@ while { [gets $stream name] >= 0 } {
 }
 close $stream
 if { [dict size $routed] == 0 } {
-  utl::error ECO 42 "The change names no net."
+  if { ![info exists ::env(ECO_ALLOW_EMPTY)] } {
+    utl::error ECO 42 "The change names no net."
+  }
+  utl::info ECO 39 "No net to route; the design is written as read."
+  write_db $::env(ECO_ROUTED_ODB)
+  exit
 }
 
 dict for { name net } $routed {
