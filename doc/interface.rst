@@ -143,7 +143,7 @@ The registers are 32 bits wide at word addresses on ``axi_awaddr`` and
 =======  ===============  ======  ==========  ====================================
 Offset   Name             Access  Reset       Content
 =======  ===============  ======  ==========  ====================================
-0x000    IDENT            RO      0x415302LL  identification (fields below)
+0x000    IDENT            RO      0x415303LL  identification (fields below)
 0x004    CONTROL          RW      0x00000001  control (fields below)
 0x008    STATUS           RO      -           0 CORE_RESET, 1 IDLE
 0x010    TRIANGLES        RO      0           triangles accepted
@@ -160,18 +160,21 @@ Offset   Name             Access  Reset       Content
 The fields of IDENT and CONTROL are given below. The release column gives
 the first release with the field as stated.
 
-========  =====  ========  ======  ======  ==========================================  =======
-Register  Bits   Field     Access  Reset   Function                                    Release
-========  =====  ========  ======  ======  ==========================================  =======
-IDENT     31:16  ID        RO      0x4153  block code                                  1.0
-IDENT     15:8   REVISION  RO      0x02    register map revision (0x01 up to 1.2)      1.3
-IDENT     7:0    LANES     RO      LANES   number of multiply lanes                    1.0
-CONTROL   0      COUNT_EN  RW      1       the counters count while 1                  1.0
-CONTROL   1      CLEAR     WO      0       1 clears every counter, reads 0             1.0
-CONTROL   2      CULL_CW   RW      0       culling of clockwise triangles              1.3
-CONTROL   3      CULL_CCW  RW      0       culling of counter-clockwise triangles      1.3
-CONTROL   31:4   (none)    RO      0       reads 0                                     1.0
-========  =====  ========  ======  ======  ==========================================  =======
+==========  =====  ==========  ======  ======  ==========================================  =======
+Register    Bits   Field       Access  Reset   Function                                    Release
+==========  =====  ==========  ======  ======  ==========================================  =======
+IDENT       31:16  ID          RO      0x4153  block code                                  1.0
+IDENT       15:8   REVISION    RO      0x03    register map revision (0x01 up to 1.2,      3.1
+                                               0x02 in 1.3 to 3.0)
+IDENT       7:0    LANES       RO      LANES   number of multiply lanes                    1.0
+CONTROL     0      COUNT_EN    RW      1       the counters count while 1                  1.0
+CONTROL     1      CLEAR       WO      0       1 clears every counter, reads 0             1.0
+CONTROL     2      CULL_CW     RW      0       culling of clockwise triangles              1.3
+CONTROL     3      CULL_CCW    RW      0       culling of counter-clockwise triangles      1.3
+CONTROL     4      CULL_SMALL  RW      0       culling of triangles whose bounding box     3.1
+                                               holds no sample point
+CONTROL     31:5   (none)      RO      0       reads 0                                     1.0
+==========  =====  ==========  ======  ======  ==========================================  =======
 
 CORE_RESET is 1 while the core logic is in reset. IDLE is 1 when no vertex
 beat, triangle, lane operation, parameter write, fetch or plane read is in the
@@ -182,21 +185,28 @@ another read in its bank. A WRITE_STALLS cycle is a cycle in which both quad
 readies are low because of a parameter write (specification, section 7.5), so
 each parameter write adds one or two.
 
-A write of CONTROL with ``axi_wstrb[0]`` set loads COUNT_EN, CULL_CW and
-CULL_CCW from bits 0, 2 and 3 whatever bit 1 holds, and with bit 1 set also
-clears every counter. A write with ``axi_wstrb[0]`` clear has no effect and
+A write of CONTROL with ``axi_wstrb[0]`` set loads COUNT_EN, CULL_CW,
+CULL_CCW and CULL_SMALL from bits 0, 2, 3 and 4 whatever bit 1 holds, and
+with bit 1 set also clears every counter. A write with ``axi_wstrb[0]`` clear has no effect and
 answers OKAY. A write to any other mapped address, which is read only, or to
 an unmapped address has no effect and answers SLVERR. A read of an unmapped
 address answers SLVERR with data 0.
 
 CULL_CW and CULL_CCW select the culling by facing of the specification,
-section 2.2. For a triangle accepted in cycle A they are sampled at the
-``clk_core`` edge that closes cycle A + 6. A change of the fields at a
+section 2.2, and CULL_SMALL the culling of triangles whose bounding box holds
+no sample point (same section). For a triangle accepted in cycle A the three
+fields are sampled at the ``clk_core`` edge that closes cycle A + 6. A change of the fields at a
 ``clk_axi`` edge that closes cycle A + 5 or earlier applies to the triangle.
 A change at the edge that closes A + 6 or later does not, and the triangle
 keeps the fields held before that edge, whether the change comes from a
 CONTROL write or from an AXI reset. The edges at which an AXI reset clears
 the fields are given in section 7.2.
+
+The sample test takes one sample point at each pixel centre. A driver must
+set CULL_SMALL only for a render target that is sampled once at each pixel
+centre, which the render targets of both GPU configurations are. With more
+samples, or samples elsewhere in the pixel, the test can cull a triangle
+that covers a sample.
 
 5 AXI4-Lite timing
 ==================
@@ -278,8 +288,8 @@ in cycle R + 3. After a one-cycle reset, cycle R + 1 is N + 1, so a transfer
 completed there is dropped. Response valids
 stay low until a request accepted after the reset returns.
 
-A core reset leaves the control register unchanged, so COUNT_EN, CULL_CW and
-CULL_CCW keep the values last written.
+A core reset leaves the control register unchanged, so COUNT_EN, CULL_CW,
+CULL_CCW and CULL_SMALL keep the values last written.
 
 7.2 AXI reset
 -------------
@@ -291,8 +301,8 @@ takes its reset value at the edges that close cycles N to R. A transfer in
 cycle N is dropped. In cycle R + 2 the three readies are high. An access
 presented in cycle R + 1 is therefore accepted in cycle R + 2. The core runs
 on and, up to release 1.2, is not affected at all. From release 1.3 CULL_CW
-and CULL_CCW are clear after the edge that closes cycle N, and section 4
-gives the triangles to which that applies.
+and CULL_CCW, and from release 3.1 CULL_SMALL, are clear after the edge that
+closes cycle N, and section 4 gives the triangles to which that applies.
 
 7.3 Inputs
 ----------

@@ -80,7 +80,8 @@ be the position-table entry of slot si. With exact fixed-point differences
 dij = (xi - xj, yi - yj), the block computes:
 
 - det = dx10 * dy20 - dx20 * dy10, exact, with 16 fraction bits
-- cull = (det == 0) or (det < 0 and CULL_CW) or (det > 0 and CULL_CCW)
+- cull = (det == 0) or (det < 0 and CULL_CW) or (det > 0 and CULL_CCW) or
+  (CULL_SMALL and no sample point in the bounding box)
 - r = recip(fp32(det))
 - a0 = r * rw0, a1 = r * rw1, a2 = r * rw2 (level 1)
 - g1x = a1 * (y2 - y0), g1y = a1 * (x0 - x2)
@@ -106,6 +107,17 @@ fields of the control register from release 1.3. Both clear, their reset
 value, give the behaviour of release 1.2, in which a negative determinant is
 set up like a positive one. The fields are taken once for each triangle, in
 the cycle that the interface document gives.
+
+Release 3.1 adds CULL_SMALL (ECO 2). The sample points are the pixel
+centres (i + 0.5, j + 0.5) for integers i and j. With CULL_SMALL set, a
+triangle is culled when its bounding box, from the minimum and maximum of
+x0, x1 and x2 and of y0, y1 and y2, holds no sample point on or inside it:
+there is no integer i with xmin <= i + 0.5 <= xmax, or no integer j with
+ymin <= j + 0.5 <= ymax. The test is conservative. A triangle kept may still
+cover no sample point, but a triangle culled by it covers none, because the
+triangle lies inside its box. Such a triangle is written and counted exactly
+as any culled one. With CULL_SMALL clear the block behaves as release 3.0,
+apart from the IDENT revision. CULL_SMALL is sampled with the facing fields.
 
 2.3 Fetch
 ---------
@@ -206,6 +218,29 @@ the magnitude of det before rounding (plus one if rounding carries). It never ov
 underflows. A zero determinant culls the triangle and its fp32 value is not
 used.
 
+3.6 Sample test
+---------------
+
+In 16.8 fixed point the sample points lie at 256 i + 128. The gaps between
+them are numbered, and gap k holds the positions p with 256 k + 128 < p <=
+256 k + 384, so that
+
+    gap(p) = floor((p - 129) / 256)
+
+A box holds no sample column exactly when x0, x1 and x2 lie in one gap and
+none of them lies on a sample, that is, none has the fraction 0x80. The only
+sample in a gap's range is its top end. The same holds for rows. The test
+needs neither the minimum nor the maximum, and gives the same result for
+every order of the vertices.
+
+The positions are signed 24-bit values from -2^23 to 2^23 - 1. gap(p) is
+taken over 25 bits, where p - 129 lies between -2^23 - 129 and 2^23 - 130,
+and its 17 upper bits are the gap number, from -32769 to 32767. A 16-bit
+gap would wrap the most negative position's gap (-32769) onto the most
+positive one (32767). The third vertex is rebuilt as x2 = x0 - (x0 - x2)
+and y2 = y0 + (y2 - y0) from the registered differences of section 3.5,
+exact in 25 bits and within the 24-bit range, since it is a position.
+
 4 Frame schedule
 ================
 
@@ -235,8 +270,9 @@ A+1         1 / 1               differences of s1 and s0 to FP32, position of
                                 s2 read
 A+2         2 / 2               differences with s2 to FP32, second halves of
                                 rw0 and rw1 read
-A+3         3 / 3               determinant products
-A+4         4 / 4               determinant sum and zero test
+A+3         3 / 3               determinant products, third vertex of the box
+A+4         4 / 4               determinant sum and zero test, sample test of
+                                the box
 A+5         5 / 5               determinant to FP32
 A+6         6 / 0               cull test with the facing fields
 A+7         0 / 1               reciprocal, table and first product
@@ -258,6 +294,16 @@ cycle, so each step that uses positions is timed from the macro's clock pin
 (section 4.6). The determinant's sign and zero test wait in their registers
 from A+4 to A+6, where the facing fields of the control register are sampled
 (interface document, section 4). The cull test is not a setup stage.
+
+The sample test of release 3.1 starts from registers of A+3: x0, y0, x1
+and y1, taken at the accept, and the differences of A+2, from which the
+third vertex is rebuilt at the edge that closes A+3. Nothing more loads the
+position macros' outputs, which launch the A+2 stage. The test's result is
+registered at the edge that closes A+4 and read with CULL_SMALL at the edge
+that closes A+6. The third vertex's registers and the result register load
+at every edge: their sources hold from A+3 until the edge that closes A+6,
+and the next triangle's A is A+6 at the earliest (interval 6 with 5 lanes),
+so every edge from A+3 to A+6 loads the same values.
 
 The setup latency ``SETUP_LATENCY`` is the number of cycles from the accept to
 the cycle whose closing edge writes the record: 15 with 4 lanes and 17 with 5.

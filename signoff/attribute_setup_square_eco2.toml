@@ -1,0 +1,56 @@
+# ==============================================================================
+# attribute_setup_square_eco2.toml : sign-off configuration of ECO 2, square block
+# ==============================================================================
+
+include = "signoff/attribute_setup_eco2.common.toml"
+name    = "attribute_setup-square-eco2"
+design  = "build/eco/design.json"
+
+# The ECO's layout is a variant beside the routed block of release 3.0,
+# which is its start.
+[vars]
+layout = "build/flow/results/asap7/attribute_setup/square-eco2"
+start  = "build/flow/results/asap7/attribute_setup/square"
+
+[files]
+synth = "build/eco/patched/lanes4/attribute_setup.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$start/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The exceptions are the ECO's 51 new flip-flops, which join leaf nets of
+# the held tree as sinks, and the cells of the old cones of axi_rdata[4],
+# axi_rdata[8] and cull that the patch leaves without a load and removes
+# (eco_removed.txt of the layout step). No start cell is moved.
+except = ["u_setup_front.box_*", "u_axi_regs.cull_small*", "u_axi_regs.w_data_reg[4]*",
+          "_54905_", "_54926_", "_76189_", "_54904_", "_54925_", "_76187_", "_76188_", "_54903_",
+          "_54924_", "_54902_", "_54898_", "_54923_", "_54922_"]
+reason = "ECO 2 places new cells into release 3.0's routed block: its new flip-flops join leaf nets of the held clock tree, and the gates of the three changed registers' old cones that drive nothing after the change are removed"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract is release 3.0's, unchanged. The timing views gain the arc of
+# axi_wdata[4] and are kept apart from release 3.0's.
+[[rebuilt]]
+committed = "views/square/attribute_setup.lef"
+built     = "build/views-square-eco2/attribute_setup.lef"
+
+[[rebuilt]]
+committed = "views/square-eco2/*.lib"
+built     = "build/views-square-eco2/*.lib"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 32921
