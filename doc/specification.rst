@@ -296,14 +296,15 @@ from A+4 to A+6, where the facing fields of the control register are sampled
 (interface document, section 4). The cull test is not a setup stage.
 
 The sample test of release 3.1 starts from registers of A+3: x0, y0, x1
-and y1, taken at the accept, and the differences of A+2, from which the
-third vertex is rebuilt at the edge that closes A+3. Nothing more loads the
-position macros' outputs, which launch the A+2 stage. The test's result is
-registered at the edge that closes A+4 and read with CULL_SMALL at the edge
-that closes A+6. The third vertex's registers and the result register load
-at every edge: their sources hold from A+3 until the edge that closes A+6,
-and the next triangle's A is A+6 at the earliest (interval 6 with 5 lanes),
-so every edge from A+3 to A+6 loads the same values.
+and y1, registered at the edge that closes A+1, and the differences
+registered at the edge that closes A+2, from which the third vertex is
+rebuilt at the edge that closes A+3. Nothing more loads the position macros'
+outputs, which launch the A+2 stage. The test's result is registered at the
+edge that closes A+4 and read with CULL_SMALL at the edge that closes A+6.
+The third vertex's registers and the result register load at every edge.
+The next triangle's A is A+6 at the earliest (interval 6 with 5 lanes), and
+its positions are registered at the edge that closes A+7, so every edge from
+A+3 to A+6 loads the same values into them.
 
 The setup latency ``SETUP_LATENCY`` is the number of cycles from the accept to
 the cycle whose closing edge writes the record: 15 with 4 lanes and 17 with 5.

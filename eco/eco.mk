@@ -12,7 +12,7 @@ ECO_INPUTS    = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/cells/*.
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_NETLIST   = $(ECO_DIR)/synth/lanes$(LANES)/$(TOP).v
 
-.PHONY: eco-source eco-synth eco-netlist
+.PHONY: eco-source eco-synth eco-netlist eco-equiv
 
 # $(call eco_patch,FOLDER,PATCHES) applies each patch to the copies in FOLDER
 define eco_patch
@@ -79,3 +79,21 @@ $(ECO_PATCHED) $(ECO_CELLS) &: $(ECO_DIR)/patched/lanes$(LANES)/inputs.sha256
 	$(PYTHON) eco/patch_netlist.py $(SYNTH_NETLIST) $(ECO_NETLIST) \
 	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') \
 	  --cells $(ECO_CELLS) -o $(ECO_PATCHED)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the spliced netlist
+# ------------------------------------------------------------------------------
+
+# The sign-off command proves each ECO layout against the spliced netlist
+# (files.synth), and this proves the spliced netlist against the patched RTL
+# in full, so that a wrongly copied cone cannot pass both.
+ECO_EQ := $(ECO_DIR)/eq/netlist-lanes$(LANES)
+
+eco-equiv: $(ECO_EQ)/verdict.txt
+
+$(ECO_EQ)/inputs.sha256: $(ECO_PATCHED) FORCE
+	$(call content_stamp,$(ECO_PATCHED) $(ECO_RTL_FILES) $(EQ_TOOL_FILES),lanes=$(LANES) $(EQ_SETTINGS))
+
+$(ECO_EQ)/verdict.txt: $(ECO_EQ)/inputs.sha256
+	@$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	    EQ_NETLIST=$(ECO_PATCHED) EQ_STAGES=$(BUILD)/synth/lanes$(LANES)/stages $@

@@ -212,15 +212,19 @@ def main():
     for start, end, body in sorted(edits, reverse=True):
         text = text[:start] + body + text[end:]
 
+    # The new nets are declared ahead of the first cell, since a rewired
+    # register may name one before the cells of the patch.
     declarations = "".join(f"  wire {name};\n" for name in names.values())
     cells = "".join(f"  {cell} {name} (\n" + ",\n".join(f"    .{pin}({expr})" for pin, expr in pins) + "\n  );\n"
                     for cell, name, pins in lines)
     end = text.rstrip().rfind("endmodule")
-    if end < 0:
-        sys.exit("patch_netlist: no endmodule in the base netlist")
+    first_cell = INSTANCE.search(text)
+    if end < 0 or not first_cell:
+        sys.exit("patch_netlist: no cell or no endmodule in the base netlist")
     header = (f"  // ECO 2: {len(lines)} cells of the changed netlist, {len(rewired)} registers rewired, "
               f"{len(dead)} cells swept\n")
-    text = text[:end] + header + declarations + cells + text[end:]
+    start = first_cell.start()
+    text = text[:start] + declarations + text[start:end] + header + cells + text[end:]
     open(arguments.output, "w").write(text)
 
     # The patch for the layout database, one Tcl list a line

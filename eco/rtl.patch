@@ -154,7 +154,7 @@ diff --git a/rtl/setup_front.sv b/rtl/setup_front.sv
 +  // The third vertex is rebuilt from x0, y0 and the registered differences,
 +  // so that nothing more loads the macro outputs of A+2. These registers and
 +  // box_empty_q load at every edge: their sources hold from A+3 until the
-+  // edge that closes A+6, where the next triangle's A is at the earliest.
++  // edge that closes A+7, the next triangle's first position load.
 +  logic signed [23:0] box_x2_q;
 +  logic signed [23:0] box_y2_q;
 +  logic               box_empty_q;

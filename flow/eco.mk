@@ -16,14 +16,15 @@ ECO_LOGS         := $(FLOW_WORK)/logs/asap7/attribute_setup/$(ECO_VARIANT)
 ECO_ORFS          = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN           = $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: layout-eco layout-eco-finish layout-eco-clock layout-eco-reports eco-hold-classes
+.PHONY: layout-eco layout-eco-finish layout-eco-clock layout-eco-reports layout-eco-image eco-hold-classes
 
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
 
-# Start cells may not move further than this to let a new cell in, and a
-# leaf net takes at most this many new flip-flops.
+# Legalization may move a new cell this far from its place at the mean of
+# its nets (every start cell is fixed), and a leaf net takes at most this
+# many new flip-flops.
 export ECO_MAX_DISPLACEMENT_UM = 40
 export ECO_LEAF_SINKS_MAX      = 6
 
@@ -136,3 +137,11 @@ layout-eco-reports:
 eco-hold-classes:
 	$(PYTHON) scripts/hold_classes.py $(ECO_BASE_REPORTS)/6_final_hold_cells.rpt \
 	  $(ECO_REPORTS)/6_final_hold_cells.rpt --added $(ECO_RESULTS)/eco_repair_added.txt
+
+# Placement picture of the ECO with its cells marked: the patch's cells and
+# tap buffers in red, its flip-flops in green
+ECO_IMAGE_PNG ?= $(FLOW_ROOT)/runs/eco2_$(OUTLINE).png
+
+layout-eco-image:
+	$(PYTHON) scripts/eco_picture.py $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
+	  --added $(ECO_RESULTS)/eco_added.txt $(ECO_RESULTS)/eco_repair_added.txt -o $(ECO_IMAGE_PNG)
