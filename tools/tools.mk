@@ -114,6 +114,12 @@ endef
 $(BUILD)/eq/synth-lanes%/verdict.txt: $(BUILD)/eq/synth-lanes%/inputs.sha256
 	$(call run_eqcheck,$(BUILD)/synth/lanes$*/$(TOP).v,$(BUILD)/synth/lanes$*/stages,$*)
 
+# Any netlist against the RTL of RTL_FILES, with the stage folder of the
+# synthesis whose cells it holds (EQ_NETLIST, EQ_STAGES), as the ECO's
+# spliced netlist is proved against the patched RTL
+$(BUILD)/eq/netlist-lanes%/verdict.txt: $(BUILD)/eq/netlist-lanes%/inputs.sha256
+	$(call run_eqcheck,$(EQ_NETLIST),$(EQ_STAGES),$*)
+
 # eqcheck pairs no clone of a clock gate with the gate it copies, and its
 # search on the placed netlist ended undecided after 15 minutes in every
 # mode. Each clone is first checked to be the same cell on the same input
