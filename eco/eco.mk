@@ -5,7 +5,7 @@
 ECO_DIR      ?= $(BUILD)/eco
 ECO_SOURCE   := $(ECO_DIR)/src
 ECO_DESIGN   := $(ECO_DIR)/design.json
-ECO_PATCHES  := eco/rtl.patch
+ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_INPUTS    = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/cells/*.sv)) \
                 design.json $(ECO_PATCHES) eco/design.py
 
