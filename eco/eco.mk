@@ -73,3 +73,9 @@ $(ECO_PATCHED) $(ECO_CELLS) &: $(ECO_DIR)/patched/lanes$(LANES)/inputs.sha256
 	$(PYTHON) eco/patch_netlist.py $(SYNTH_NETLIST) $(ECO_NETLIST) \
 	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') \
 	  --cells $(ECO_CELLS) -o $(ECO_PATCHED)
+
+# ------------------------------------------------------------------------------
+# Function checks
+# ------------------------------------------------------------------------------
+
+include eco/bench.mk
