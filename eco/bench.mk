@@ -188,12 +188,13 @@ eco-position-check: $(ECO_DESIGN)
 # The sign-off command's function checks on the patched design: the full
 # draw of mutants over all modules, and a draw held to the modules that the
 # change touches (axi_regs, setup_front and the top), with every other
-# module kept as written.
+# module kept as written. Clock gates, the divider gate, the SRAM wrappers
+# and fp_add have no instance of their own in the mutant check's view, and
+# a keep must match one.
 ECO_FUNCTION_DIR := $(ECO_DIR)/function
 ECO_MUTANTS_DIR  := $(ECO_DIR)/mutants
-ECO_UNTOUCHED    := clock_gate divider_gate sram_256x64 sram_256x256 clock_reset fp_add fp_mul_lane \
-                    reciprocal position_table vertex_input triangle_input lane_scheduler setup_back \
-                    param_write param_buffer quad_fetch triangle_buffer plane_port
+ECO_UNTOUCHED    := clock_reset fp_mul_lane reciprocal position_table vertex_input triangle_input \
+                    lane_scheduler setup_back param_write param_buffer quad_fetch triangle_buffer plane_port
 
 # The settings of both outlines name the macros, and the design file is the
 # patched one.

@@ -1,5 +1,5 @@
 diff --git a/tb/attribute_setup_tb.sv b/tb/attribute_setup_tb.sv
-index 5919d87..09dc273 100644
+index 5919d87..b205f10 100644
 --- a/tb/attribute_setup_tb.sv
 +++ b/tb/attribute_setup_tb.sv
 @@ -295,7 +295,23 @@ module attribute_setup_tb;
@@ -434,7 +434,7 @@ index 5919d87..09dc273 100644
    function automatic void direct_facing(int n);
      case (facing_step)
        // every combination of the fields over both facings and zero area
-@@ -2096,13 +2311,13 @@ module attribute_setup_tb;
+@@ -2096,17 +2311,19 @@ module attribute_setup_tb;
        4: if (triangle_queue.size() == 0 && core_idle() && axi_idle()) begin
          axi_read(REG_CULLED);
          facing_combination++;
@@ -443,15 +443,21 @@ index 5919d87..09dc273 100644
        end
  
 -      // CLEAR written together with both fields
-+      // CLEAR written together with the three fields
++      // CLEAR written together with the three fields, its data three
++      // cycles before its address, so that the held write data clears
        5: if (axi_idle() && n % 2 == 0) begin
          axi_write(REG_CONTROL, 32'h1, 4'h1);
 -        axi_write(REG_CONTROL, 32'hF, 4'h1);
-+        axi_write(REG_CONTROL, 32'h1F, 4'h1);
++        axi_timed(1'b1, REG_CONTROL, 32'h1F, n, 3, 0, 0);
          facing_step = 6;
        end
        6: if (axi_idle() && n % 2 == 0) begin
-@@ -2119,30 +2334,57 @@ module attribute_setup_tb;
+         axi_read(REG_CONTROL);
++        axi_read(REG_TRIANGLES);
+         facing_step = 7;
+       end
+ 
+@@ -2119,30 +2336,57 @@ module attribute_setup_tb;
          aim_request = -1;
          facing_step = 8;
        end
@@ -532,7 +538,7 @@ index 5919d87..09dc273 100644
        9: if (core_idle() && axi_idle() && n % 2 == 0) begin
          axi_write(REG_CONTROL, 32'h1, 4'h1);
          axi_read(REG_CONTROL);
-@@ -2267,16 +2509,37 @@ module attribute_setup_tb;
+@@ -2267,16 +2511,37 @@ module attribute_setup_tb;
    // --------------------------------------------------------------- AXI reset
    // The strip is wound clockwise. Every third triangle is turned
    // counter-clockwise by swapping s0 and s1, and every third has s2 = s0.
@@ -573,7 +579,7 @@ index 5919d87..09dc273 100644
      fetch_pairs      = 6;
      background_quad  = 20;
      background_plane = 20;
-@@ -2286,68 +2549,117 @@ module attribute_setup_tb;
+@@ -2286,68 +2551,117 @@ module attribute_setup_tb;
    endfunction
  
    // Each AXI reset lands while a write and a read are open, with COUNT_EN
@@ -716,7 +722,7 @@ index 5919d87..09dc273 100644
            axi_timed(1'b0, REG_Q0_FETCHES, 32'h0, n, 0, 0, 9);
            phase_cycle = model.triangles[$].accepted + offset - 1;
            phase       = 2;
-@@ -2448,7 +2760,8 @@ module attribute_setup_tb;
+@@ -2448,7 +2762,8 @@ module attribute_setup_tb;
        end else begin
          interval = real'(triangle_accepts[last] - triangle_accepts[first]) / real'(last - first);
          $display("FIGURE triangle_interval_cycles %0.3f", interval);
@@ -726,7 +732,7 @@ index 5919d87..09dc273 100644
            fail($sformatf("triangle interval %0.3f cycles", interval));
        end
      end
-@@ -2486,16 +2799,43 @@ module attribute_setup_tb;
+@@ -2486,16 +2801,43 @@ module attribute_setup_tb;
          if (facing_seen[fields][facing] == 0)
            fail($sformatf("no triangle of facing %0d sampled with fields %b", facing - 1, 2'(fields)));
      if (test_name == "registers")
@@ -773,7 +779,7 @@ index 5919d87..09dc273 100644
      end
  
      if (errors == 0)
-@@ -2570,22 +2910,22 @@ module attribute_setup_tb;
+@@ -2570,22 +2912,22 @@ module attribute_setup_tb;
          if (previous_fields != 0 && facing_culls > culls_at_axi_reset)
            axi_resets_with_fields++;
  
@@ -802,7 +808,7 @@ index 5919d87..09dc273 100644
  
      // power-up resets
      if (n == POWER_UP_CORE + 1)
-@@ -2686,6 +3026,20 @@ module attribute_setup_tb;
+@@ -2686,6 +3028,20 @@ module attribute_setup_tb;
      axi_resets_with_fields = 0;
      previous_fields      = '0;
      axi_round            = 0;
