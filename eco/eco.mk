@@ -5,7 +5,7 @@
 ECO_DIR      ?= $(BUILD)/eco
 ECO_SOURCE   := $(ECO_DIR)/src
 ECO_DESIGN   := $(ECO_DIR)/design.json
-ECO_PATCHES  := eco/rtl.patch
+ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_INPUTS    = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/cells/*.sv)) \
                 design.json $(ECO_PATCHES) eco/design.py
 
@@ -97,3 +97,9 @@ $(ECO_EQ)/inputs.sha256: $(ECO_PATCHED) FORCE
 $(ECO_EQ)/verdict.txt: $(ECO_EQ)/inputs.sha256
 	@$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
 	    EQ_NETLIST=$(ECO_PATCHED) EQ_STAGES=$(BUILD)/synth/lanes$(LANES)/stages $@
+
+# ------------------------------------------------------------------------------
+# Function checks
+# ------------------------------------------------------------------------------
+
+include eco/bench.mk
