@@ -178,8 +178,9 @@ signoff-eco: layout-eco eco-netlist
 # The project's checks on the ECO's variant: the layout checks read its
 # folders, the simulations the patched copies.
 ECO_OWN_CHECKS := pin-map-check spare-check spare-check-fault views-check-damage slvt-share \
-                  layout-clock setup-stages scan-shift clock-wires clock-wires-fault eco-reset-check \
-                  eco-reset-check-fault gate-check eco-hold-classes
+                  layout-clock setup-stages scan-shift clock-wires clock-wires-fault eco-hold-classes \
+                  eco-sram-leads eco-reset-check eco-reset-check-fault gate-check eco-position-check \
+                  eco-bench-lanes5 eco-bench-faults eco-equiv
 
 signoff-own-eco: eco-source
 	@rm -rf $(ECO_OWN_DIR) && mkdir -p $(ECO_OWN_DIR)
@@ -191,7 +192,8 @@ signoff-own-eco: eco-source
 	if [ -n "$$missed" ]; then echo "signoff-own-eco: missed:$$missed"; exit 1; fi; \
 	echo "signoff-own-eco: all $(words $(ECO_OWN_CHECKS)) checks passed"
 
-own-clock-wires own-clock-wires-fault own-eco-reset-check own-eco-reset-check-fault own-eco-hold-classes:
+own-clock-wires own-clock-wires-fault own-eco-reset-check own-eco-reset-check-fault own-eco-hold-classes \
+own-eco-sram-leads own-eco-position-check own-eco-bench-lanes5 own-eco-bench-faults own-eco-equiv:
 	$(MAKE) $(patsubst own-%,%,$@)
 	@touch $(OWN_DIR)/$(patsubst own-%,%,$@).passed
 
@@ -392,7 +394,7 @@ clock-wires-fault:
 
 # The function checks need only the sources, so they run beside the layout
 # chain (make -j2 ci).
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-eco
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
@@ -405,6 +407,19 @@ ci-function:
 	$(MAKE) position-check
 	$(MAKE) position-check SIM_LANES=5
 	$(MAKE) position-check-fault
+
+# ECO 2 on patched copies: its testbench with coverage and mutants, the
+# fault case, the mutants drawn in the changed modules, the reset and
+# position checks, and the spliced netlist proved against the patched RTL
+ci-eco: | ci-layout
+	$(MAKE) eco-source
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/eco-function
+	$(MAKE) eco-bench-faults
+	$(MAKE) eco-mutants
+	$(MAKE) eco-reset-check
+	$(MAKE) eco-reset-check-fault
+	$(MAKE) eco-position-check
+	$(MAKE) eco-equiv
 
 ci-layout:
 	$(MAKE) ci-outline OUTLINE=tall

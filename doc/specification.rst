@@ -1566,3 +1566,58 @@ Chain  route-r22d                route-s30d
 
 Chain 15 is the ``clk_axi`` chain, measured along the edge. Every end lies
 within 51.4 um, and within the derived 170 um.
+
+12.11 ECO 2
+-----------
+
+Release 3.1 adds CULL_SMALL (section 2.2) to both released blocks as an
+all-layer ECO on each routed database of release 3.0 (route-r22d and
+route-s30d). Every start cell keeps its place and the clock tree keeps its
+cells, places and wires. The RTL, model and testbench changes are patches in
+``eco/`` that make applies to copies, and the flow and settings of release
+3.0 are unchanged, so make rebuilds both start databases byte for byte and
+holds each to its DEF by hash before the ECO begins.
+
+The patched RTL is synthesized with the project's synthesis, and the cones
+of the registers that the change gives are copied from that netlist into
+the released synthesized netlist (the netlist that both layouts are proved
+against) and into each routed database. The registers are given below with
+the cells of their cones, counted on the patched synthesis, each cell in the
+first group that reaches it.
+
+==============================  =========  =====  ==============================
+Group                           Registers  Cells  Registers
+==============================  =========  =====  ==============================
+third vertex of the box         48         240    ``box_x2_q``, ``box_y2_q``
+sample test                     1          389    ``box_empty_q``
+cull                            0 (1)      5      ``cull``
+CONTROL and write data          2          37     ``cull_small``, ``w_data_reg[4]``
+read data                       0 (2)      60     ``axi_rdata[4]``, ``axi_rdata[8]``
+all                             51         731
+==============================  =========  =====  ==============================
+
+Registers in parentheses are released registers whose next state changes.
+Their old cones lose 13 cells in the synthesized netlist. The cones of the
+read data copy the read multiplexer of bits 4 and 8, since the cones are
+copied whole.
+
+The first synthesis of the patched RTL, at the period alone, gave 640 cells
+whose adders were ripple chains. Placed into the free sites of a routed
+block, their wires made the box paths miss by 238.7 ps at SS before repair
+(square block). The ECO's synthesis therefore constrains the paths into the
+box registers to 520 ps of the 893 ps (``eco/synth.sdc``), which gave 731
+cells with faster adders and 102.5 ps of slack on the same placement. The
+layout times them at the period.
+
+In each routed database the patch script (``flow/eco_patch.tcl``) makes the
+cells, gives each released net that feeds a new cone one tap buffer beside
+its driver (185 buffers), so that the released paths see one small load
+more, and places each new cell at the mean of its nets, legalized with
+every start cell fixed and clear of the clock wires on M1 and M2. Each new
+flip-flop is the scan twin of its synthesized register, joins the leaf net
+of its clock with the nearest register sink (at most six new sinks a leaf,
+within that leaf's arrival), and enters the chain of its clock after the
+nearest chain member. The clock branches are routed with every start wire
+held and moved into their leaf nets, then every changed signal net is
+routed in full with all other nets held, and setup and hold are repaired on
+extracted wires with every start cell held.

@@ -200,7 +200,7 @@ ECO_UNTOUCHED    := clock_reset fp_mul_lane reciprocal position_table vertex_inp
 # patched one.
 $(ECO_FUNCTION_DIR)/function.toml: $(ECO_DESIGN)
 	@mkdir -p $(@D)
-	@printf '%s\n' 'include = "signoff/$(TOP).common.toml"' 'design  = "$(ECO_DESIGN)"' > $@
+	@printf '%s\n' 'include = "signoff/$(TOP)_eco2.common.toml"' 'design  = "$(ECO_DESIGN)"' > $@
 
 $(ECO_MUTANTS_DIR)/mutants.toml: $(ECO_FUNCTION_DIR)/function.toml
 	@mkdir -p $(@D)

@@ -67,6 +67,7 @@ def main():
         sys.exit(f"patch_netlist: {error}")
 
     ports = set(re.findall(r"^  input (?:\[\d+:\d+\] )?(\w+);", base_text, re.M))
+    output_ports = set(re.findall(r"^  output (?:\[\d+:\d+\] )?(\w+);", base_text, re.M))
     base_registers = {register_name(name): name for name, (cell, _, _) in base.items() if REGISTER.match(cell)}
     changed_registers = {register_name(name): name for name, (cell, _, _) in changed.items() if REGISTER.match(cell)}
 
@@ -184,7 +185,7 @@ def main():
     pending = list(old_d.values())
     while pending:
         net = pending.pop()
-        if base_readers.get(net) or net not in base_drivers or net in ports:
+        if base_readers.get(net) or net not in base_drivers or net.split("[")[0] in ports | output_ports:
             continue
         driver, _ = base_drivers[net]
         cell, pins, _ = base[driver]

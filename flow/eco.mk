@@ -16,7 +16,7 @@ ECO_LOGS         := $(FLOW_WORK)/logs/asap7/attribute_setup/$(ECO_VARIANT)
 ECO_ORFS          = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN           = $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: layout-eco layout-eco-finish layout-eco-clock layout-eco-reports layout-eco-image eco-hold-classes
+.PHONY: layout-eco layout-eco-finish layout-eco-clock layout-eco-reports layout-eco-image eco-hold-classes eco-sram-leads
 
 # ------------------------------------------------------------------------------
 # ECO
@@ -31,14 +31,22 @@ export ECO_LEAF_SINKS_MAX      = 6
 # Buffer that each start net takes beside its driver for its new loads
 export ECO_TAP_CELL            = BUFx2_ASAP7_75t_L
 
+# Buffer of a port that the release left unread, as synthesis buffers ports
+export ECO_PORT_BUFFER_CELL    = BUFx2_ASAP7_75t_L
+
 # New cells keep this far from the clock wires on M1 and M2
 export ECO_CLOCK_KEEPOUT_UM    = 0.1
+
+# Hold margin in ps of the ECO's repair at FF, under the least hold slack
+# of both start layouts on extracted wires (6.8 ps on route-s30d, 7.1 ps
+# on route-r22d), so that only endpoints that the ECO reached are repaired
+export ECO_HOLD_MARGIN_PS      = 6
 
 # Rounds in which the signal route frees held nets that a fault names
 export ECO_FREE_ROUNDS         = 3
 
-ECO_SETTINGS = max=$(ECO_MAX_DISPLACEMENT_UM) leaf=$(ECO_LEAF_SINKS_MAX) tap=$(ECO_TAP_CELL) \
-               keepout=$(ECO_CLOCK_KEEPOUT_UM) rounds=$(ECO_FREE_ROUNDS)
+ECO_SETTINGS = max=$(ECO_MAX_DISPLACEMENT_UM) leaf=$(ECO_LEAF_SINKS_MAX) tap=$(ECO_TAP_CELL) port=$(ECO_PORT_BUFFER_CELL) \
+               keepout=$(ECO_CLOCK_KEEPOUT_UM) rounds=$(ECO_FREE_ROUNDS) hold=$(ECO_HOLD_MARGIN_PS)
 
 ECO_LISTS = ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_CLOCK_NETS=$(ECO_RESULTS)/eco_clock_nets.txt \
             ECO_ADDED=$(ECO_RESULTS)/eco_added.txt ECO_REMOVED=$(ECO_RESULTS)/eco_removed.txt
@@ -145,3 +153,9 @@ ECO_IMAGE_PNG ?= $(FLOW_ROOT)/runs/eco2_$(OUTLINE).png
 layout-eco-image:
 	$(PYTHON) scripts/eco_picture.py $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
 	  --added $(ECO_RESULTS)/eco_added.txt $(ECO_RESULTS)/eco_repair_added.txt -o $(ECO_IMAGE_PNG)
+
+# Each macro's lead at FF on the ECO's wires against the need that the
+# start layout's route step derived (the SRAM inputs do not change)
+eco-sram-leads:
+	$(PYTHON) scripts/lead_needs.py $(ECO_BASE_REPORTS)/5_route_sram_leads.rpt \
+	  $(ECO_REPORTS)/6_final_sram_clock_fast.rpt

@@ -67,9 +67,12 @@ proc patch_net { name } {
   return [dict get $new_nets $name]
 }
 
-# An input port's loads hang on its port buffer where it has one
+# An input port's loads hang on its port buffer. A port that the release
+# left unread has none, and gets one of the synthesis's port buffer cell.
+set port_buffers [dict create]
+
 proc port_net { name } {
-  global block
+  global block db port_buffers touched
   set bterm [$block findBTerm $name]
   if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
     utl::error ECO 53 "Port $name of the patch has no net in the layout."
@@ -82,7 +85,17 @@ proc port_net { name } {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  if { [llength $loads] > 0 } {
+    utl::error ECO 69 "Port $name drives logic with no port buffer."
+  }
+  set buffer_name "eco2_port[dict size $port_buffers]"
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_PORT_BUFFER_CELL)] $buffer_name]
+  set output [odb::dbNet_create $block "${buffer_name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  dict set port_buffers $name [list $buffer $output $bterm]
+  dict set touched [$net getName] $net
+  return $output
 }
 
 # A start cell's net takes one tap buffer beside its driver, which drives
@@ -194,7 +207,12 @@ dict for { name tap } $taps {
   lappend added $inst
   dict set new_nets [$output getName] $output
 }
-utl::info ECO 60 "Patch: [llength $added] cells made, [llength $registers] of them registers and [dict size $taps] tap buffers, [llength $old_nets] registers rewired."
+dict for { name port } $port_buffers {
+  lassign $port inst output bterm
+  lappend added $inst
+  dict set new_nets [$output getName] $output
+}
+utl::info ECO 60 "Patch: [llength $added] cells made, [llength $registers] of them registers, [dict size $taps] tap buffers and [dict size $port_buffers] port buffers, [llength $old_nets] registers rewired."
 
 # ------------------------------------------------------------------------------
 # Sweep
@@ -297,6 +315,12 @@ set tap_cells [dict create]
 dict for { name tap } $taps {
   lassign $tap inst output driver
   dict set tap_cells [$inst getName] [inst_center $driver]
+}
+dict for { name port } $port_buffers {
+  lassign $port inst output bterm
+  set box [$bterm getBBox]
+  dict set tap_cells [$inst getName] [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 foreach inst $added {
   if { [dict exists $tap_cells [$inst getName]] } {

@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/timing_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/hold_repair.tcl
 source $::env(FLOW_DIR)/scan_cells.tcl
-set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_ECO_HOLD_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN_PS)
 set block [ord::get_db_block]
 
 proc report_slack { label } {
@@ -48,8 +48,8 @@ set before [net_pins]
 # Repair
 # ------------------------------------------------------------------------------
 
-# The base met these margins after its own route, so the endpoints that
-# miss them now are the ECO's. Start cells stay fixed while the new buffers
+# The start layouts hold at least 6.7 ps at FF on these wires, so the hold
+# margin below that leaves every endpoint alone that the ECO did not reach. Start cells stay fixed while the new buffers
 # are legalized, and the fill is taken out around them and put back.
 set fill_masters $::env(FILL_CELLS)
 foreach inst [$block getInsts] {
