@@ -978,3 +978,137 @@ it (*Release 3.0: the square block*).
        names the step: placement with an ideal clock, the tree and global
        route on estimated wires.
      - The candidate records (*Release 3.0: the square block*, section 2).
+
+12 Review of ECO 2
+==================
+
+ECO 2 (release 3.1) adds CULL_SMALL to both released blocks as an
+all-layer ECO. The text of the change was reviewed before work began, and
+the faults found in its first version (E1 to E6) were fixed in it. The
+review of release 3.0 left three findings (V1 to V3). The change itself
+(specification 2.2, 3.6, 4.2 and 12.11, the RTL patch, the ECO's scripts
+and sign-off configurations) was then reviewed by one reviewer who had no
+part in it, who worked concrete cases through it and compared a model of
+the RTL's sample test with its definition over every vertex order, the
+range ends and 600,000 random triangles, and simulated the patched
+``setup_front`` for 40,000 back-to-back triangles at intervals 6 and 7.
+No functional fault was found. Its findings are R1 to R4. Each row names
+the test or run that covers it (*ECO 2 on both blocks*, the run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - New flip-flops on existing leaf nets change those nets' pins, so the
+       clock wire check of release 1.3 failed them, and the ECO router
+       stops on any clock net, so the new clock pins could not be routed.
+     - The leaf nets that gain sinks are listed by name; each keeps every
+       start shape and adds only its branches, routed in a step of their
+       own (``flow/eco_clock_route.tcl``); every other clock net stays
+       equal.
+     - ``make clock-wires`` on both ECO layouts with the list, and
+       ``make clock-wires-fault`` (a moved segment, a lost start shape on
+       a listed net).
+   * - E2
+     - serious
+     - ``except`` entries only for removed cells and added flops, while
+       resizes were allowed: one resize that legalization moves fails the
+       frozen placement.
+     - Every start cell is held in the repair (no resize) and fixed in
+       legalization; ``except`` names the added flops and the removed
+       old-cone gates alone.
+     - ``frozen`` of signoff-t31a and signoff-s31b: cells_moved 0,
+       cells_resized 0.
+   * - E3
+     - moderate
+     - Interval 7 and latency 15 were given for LANES 5 too, and with an
+       even interval only one of the two CULL_SMALL change edges is
+       reached without core resets of both parities.
+     - Interval and latency per lane count; both edges reached at LANES 5
+       with core resets of either parity.
+     - ``make eco-position-check`` (LANES 4 and 5) and ``make
+       eco-bench-lanes5``.
+   * - E4
+     - moderate
+     - "Bit for bit with CULL_SMALL clear" is false with IDENT 0x03, and
+       the frozen RTL fails the patched bench at the IDENT read alone.
+     - The claim excepts IDENT; the fault case removes only the box term
+       from the patched RTL (``eco/no_box.patch``).
+     - ``make eco-bench-faults``: the registers, AXI reset and both random
+       runs fail, the other eight pass.
+   * - E5
+     - moderate
+     - s2's positions exist only as the position macros' outputs in A+2,
+       which launch the A+2 stage, so a box test that starts in A+2 loads
+       that stage.
+     - The third vertex is rebuilt at A+3 from x0, y0 and the registered
+       differences; no new load on the macro outputs.
+     - ``6_final_stages.rpt`` of both ECO layouts: A+1 and A+2 within
+       3.0 ps of release 3.0's; the box paths over +20 ps.
+   * - E6
+     - moderate
+     - The square block's hold cells already pass two class budgets in
+       release 3.0, which a held placement cannot cut.
+     - Those two stay open; no class may grow beyond its release 3.0
+       count plus the ECO's own repair cells.
+     - ``make eco-hold-classes`` on both ECO layouts against route-r22d
+       and route-s30d.
+   * - V1
+     - moderate
+     - The class of hold cells on no traced wire named no cause.
+     - Traced register by register (*Hold repair*, section 12); the class
+       script's walk stops at the first gate. No base change.
+     - ``make layout-hold-causes`` on route-r22d and route-s30d.
+   * - V2
+     - minor
+     - The square block's longest signal net is a clock net of 218 um, and
+       its share of the clock power was not given.
+     - Driver, sinks, load, slew and power given; the extra clock power
+       lies in the tree step's lag buffers, not there. No base change.
+     - *Release 3.0: the square block*, section 6.1.
+   * - V3
+     - moderate
+     - The chain-end limit of 51.4 um protected nothing that a document
+       named.
+     - Derived from the slew at ``scan_out`` (about 170 um); 51.4 um stays
+       as the tighter setting.
+     - Specification 12.10.8, chain ends of both blocks.
+   * - R1
+     - moderate
+     - ``files.synth`` of both ECO configurations is the released netlist
+       with the new cones spliced in, so sign-off's ``equiv`` only holds
+       the layout to the splice script's output, and ``rtl`` rests on
+       random runs where a point is undecided, which almost never give an
+       empty box.
+     - The spliced netlist is proved equal to the patched RTL in full by
+       the project's equivalence run (``make eco-equiv``), in CI and in
+       the ECO's checks.
+     - ``make eco-equiv``: equivalent; it rejected the first spliced
+       netlist, whose sweep had removed the drivers of ``axi_rdata[4]``
+       and ``axi_rdata[8]``.
+   * - R2
+     - minor
+     - The ECO configurations named committed timing views that were not
+       yet committed.
+     - ``views/eco2`` and ``views/square-eco2`` committed from ``make
+       views-eco-update``.
+     - ``rebuilt`` of signoff-t31a and signoff-s31b.
+   * - R3
+     - minor
+     - Specification 4.2 said x0, y0, x1 and y1 are taken at the accept;
+       the RTL registers them at the edge that closes A+1.
+     - Text corrected.
+     - Specification 4.2.
+   * - R4
+     - minor
+     - A settings comment said the displacement limit binds start cells,
+       which are all fixed; it binds the new cells.
+     - Comment corrected.
+     - ``flow/eco.mk``.

@@ -37,10 +37,18 @@ export ECO_PORT_BUFFER_CELL    = BUFx2_ASAP7_75t_L
 # New cells keep this far from the clock wires on M1 and M2
 export ECO_CLOCK_KEEPOUT_UM    = 0.1
 
+# A clock branch whose V1 cut stands this close to one of its leaf's cuts
+# is routed again from the next joint, in at most this many rounds
+export ECO_CUT_CLEARANCE_UM    = 0.05
+export ECO_JOINT_ROUNDS        = 4
+
 # Hold margin in ps of the ECO's repair at FF, under the least hold slack
 # of both start layouts on extracted wires (6.8 ps on route-s30d, 7.1 ps
 # on route-r22d), so that only endpoints that the ECO reached are repaired
 export ECO_HOLD_MARGIN_PS      = 6
+
+# Least setup slack in ps at SS of the box test's paths after routing
+export ECO_PATH_SLACK_PS       = 20
 
 # Rounds in which the signal route frees held nets that a fault names
 export ECO_FREE_ROUNDS         = 3
@@ -70,6 +78,7 @@ layout-eco: layout-route eco-netlist
 	  -- $(ECO_RESULTS)/eco_edit.odb $(FLOW_DIR)/eco_clock_route.tcl \
 	  -- env ECO_CLOCK_START_ODB=$(ECO_RESULTS)/eco_edit.odb ECO_CLOCKED_ODB=$(ECO_RESULTS)/eco_clocked.odb \
 	       ECO_DRC_REPORT=$(ECO_REPORTS)/eco2_clock_drc.rpt $(ECO_LISTS) \
+	       clearance=$(ECO_CUT_CLEARANCE_UM) rounds=$(ECO_JOINT_ROUNDS) \
 	       $(call ECO_RUN,$(FLOW_DIR)/eco_clock_route.tcl,eco2_clock)
 	@$(STAGE) eco2_route $(ECO_RESULTS)/eco_routed.odb $(STAGE_CONFIG) Design \
 	  -- $(ECO_RESULTS)/eco_clocked.odb $(FLOW_DIR)/eco_route.tcl \
@@ -122,6 +131,10 @@ layout-eco-finish:
 	@$(STAGE) 6_final_timing_fast $(FLOW_REPORTS)/6_final_timing_fast.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/route_timing.tcl \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/route_timing.tcl,6_final_timing_fast,fast)
+	@$(STAGE) 6_final_eco_paths $(FLOW_REPORTS)/6_final_eco_paths.rpt $(STAGE_CONFIG) Design \
+	  -- $(FLOW_RESULTS)/6_final.odb $(TIMING_INPUTS) $(FLOW_DIR)/eco_paths.tcl \
+	  -- env ECO_PATH_SLACK_PS=$(ECO_PATH_SLACK_PS) \
+	     $(call run_corner,6_final,$(FLOW_DIR)/eco_paths.tcl,6_final_eco_paths,slow)
 	@$(STAGE) 6_final_sram_clock_slow $(FLOW_REPORTS)/6_final_sram_clock_slow.rpt $(STAGE_CONFIG) Design \
 	  -- $(FLOW_RESULTS)/6_final.odb $(SRAM_CLOCK_INPUTS) \
 	  -- $(call run_corner,6_final,$(FLOW_DIR)/sram_clock_timing.tcl,6_final_sram_clock_slow,slow)

@@ -5,6 +5,7 @@
 
 read_db $::env(ECO_CLOCK_START_ODB)
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc inst_center { inst } {
   set box [$inst getBBox]
@@ -18,23 +19,33 @@ while { [gets $stream line] >= 0 } {
 }
 close $stream
 
+# V1 cuts of a wire, as boxes
+set shape  [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+proc wire_cuts { wire } {
+  global shape shapes
+  set cuts {}
+  odb::dbWireShapeItr_begin $shapes $wire
+  while { [odb::dbWireShapeItr_next $shapes $shape] } {
+    if { [$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] eq "M1" } {
+      lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $cuts
+}
+
 # ------------------------------------------------------------------------------
-# Branch nets
+# Leaves and their joints
 # ------------------------------------------------------------------------------
 
 # The router rebuilds a net whose pins change, which would move every start
 # shape of the leaf. Each leaf keeps its wires, held, and a branch net takes
-# its new sinks with the nearest old sink as the joint. The branch's wires
-# reach the joint's pin beside the leaf's own and are moved into the leaf
-# after the route.
-set names {}
+# its new sinks with an old sink as the joint. The branch's wires reach the
+# joint's pin beside the leaf's own and are moved into the leaf after the
+# route. The joints are tried from the nearest old sink outwards.
+set leaves {}
 set stream [open $::env(ECO_CLOCK_NETS) r]
 while { [gets $stream name] >= 0 } {
-  lappend names $name
-}
-close $stream
-set branches {}
-foreach name $names {
   set net [$block findNet $name]
   if { $net eq "NULL" || [$net getWire] eq "NULL" } {
     utl::error ECO 70 "Leaf net $name is not a routed net of the design."
@@ -61,76 +72,116 @@ foreach name $names {
   }
   set x [expr { $sum_x / [llength $new_pins] }]
   set y [expr { $sum_y / [llength $new_pins] }]
-  set joint ""
+  set ranked {}
   foreach iterm $old_pins {
     lassign [inst_center [$iterm getInst]] sink_x sink_y
-    set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
-    if { $joint eq "" || $distance < $joint_distance } {
-      set joint $iterm
-      set joint_distance $distance
-    }
+    lappend ranked [list [expr { abs($sink_x - $x) + abs($sink_y - $y) }] $iterm]
   }
-
-  set branch [odb::dbNet_create $block "${name}_eco_branch"]
-  $branch setSigType [$net getSigType]
-  foreach iterm [concat $new_pins [list $joint]] {
-    $iterm disconnect
-    $iterm connect $branch
+  set joints {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lappend joints [lindex $entry 1]
   }
-  lappend branches [list $net $branch $joint $new_pins]
+  lappend leaves [dict create net $net new_pins $new_pins joints $joints cuts [wire_cuts [$net getWire]]]
 }
-if { [llength $branches] == 0 } {
+close $stream
+if { [llength $leaves] == 0 } {
   utl::error ECO 72 "No leaf net gains a sink."
 }
 
 # ------------------------------------------------------------------------------
-# Route
+# Route, in rounds
 # ------------------------------------------------------------------------------
 
-# Every other net is held as special wiring, as in the signal route.
-set branch_names [dict create]
-foreach branch $branches {
-  dict set branch_names [[lindex $branch 1] getName] 1
-}
-set held {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $branch_names [$net getName]] } {
-    continue
+# A branch's cut on the joint pin can stand diagonally beside the leaf's own
+# cut there, closer than the V1 corner spacing that the router does not see
+# between two nets (30 nm where neither cut has an M2 end cap). A branch
+# with a V1 cut within ECO_CUT_CLEARANCE_UM of one of its leaf's cuts is
+# taken back and routed again from the next joint.
+set clearance [expr { round($::env(ECO_CUT_CLEARANCE_UM) * $units) }]
+set pending   [lmap leaf $leaves { dict set leaf try 0 }]
+set done      {}
+set start     [clock milliseconds]
+for { set round 1 } { [llength $pending] > 0 } { incr round } {
+  if { $round > $::env(ECO_JOINT_ROUNDS) } {
+    utl::error ECO 75 "[llength $pending] leaf nets found no joint in $::env(ECO_JOINT_ROUNDS) rounds."
   }
-  $net setSpecial
-  lappend held $net
-}
-utl::info ECO 73 "[llength $branches] branches to route, [llength $held] nets held."
 
-set start [clock milliseconds]
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -verbose 1
-utl::info ECO 74 [format "Route of the branches: %.1f s." [expr { ([clock milliseconds] - $start) / 1000.0 }]]
-
-foreach net $held {
-  $net clearSpecial
-}
-
-# ------------------------------------------------------------------------------
-# Branches into their leaves
-# ------------------------------------------------------------------------------
-
-foreach branch $branches {
-  lassign $branch net branch_net joint new_pins
-  set wire [$branch_net getWire]
-  if { $wire eq "NULL" } {
-    utl::error ECO 75 "Branch [$branch_net getName] was left without wire."
+  set branch_names [dict create]
+  set routing {}
+  foreach leaf $pending {
+    set net    [dict get $leaf net]
+    set joints [dict get $leaf joints]
+    set try    [dict get $leaf try]
+    if { $try >= [llength $joints] } {
+      utl::error ECO 74 "Leaf net [$net getName] has no joint left."
+    }
+    set joint  [lindex $joints $try]
+    set branch [odb::dbNet_create $block "[$net getName]_eco_branch"]
+    $branch setSigType CLOCK
+    foreach iterm [concat [dict get $leaf new_pins] [list $joint]] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    dict set branch_names [$branch getName] 1
+    lappend routing [dict merge $leaf [dict create branch $branch joint $joint]]
   }
-  foreach iterm [concat $new_pins [list $joint]] {
-    $iterm disconnect
-    $iterm connect $net
+
+  # Every other net is held as special wiring, as in the signal route.
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $branch_names [$net getName]] } {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
   }
-  [$net getWire] append $wire
-  odb::dbNet_destroy $branch_net
-  utl::info ECO 76 [format "%s: %d sinks added through %s." [$net getName] [llength $new_pins] \
-    [[$joint getInst] getName]]
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -verbose 1
+  foreach net $held {
+    $net clearSpecial
+  }
+
+  set pending {}
+  foreach leaf $routing {
+    set net    [dict get $leaf net]
+    set branch [dict get $leaf branch]
+    set wire   [$branch getWire]
+    if { $wire eq "NULL" } {
+      utl::error ECO 73 "Branch [$branch getName] was left without wire."
+    }
+    set close 0
+    foreach cut [wire_cuts $wire] {
+      lassign $cut x0 y0 x1 y1
+      foreach own [dict get $leaf cuts] {
+        lassign $own a0 b0 a1 b1
+        if { $x0 - $clearance < $a1 && $x1 + $clearance > $a0 && $y0 - $clearance < $b1 && $y1 + $clearance > $b0 } {
+          set close 1
+        }
+      }
+    }
+    foreach iterm [concat [dict get $leaf new_pins] [list [dict get $leaf joint]]] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if { $close } {
+      odb::dbWire_destroy $wire
+      odb::dbNet_destroy $branch
+      utl::info ECO 79 [format "%s: the branch's cut stands beside the leaf's at %s, next joint." \
+        [$net getName] [[[dict get $leaf joint] getInst] getName]]
+      dict incr leaf try
+      lappend pending $leaf
+      continue
+    }
+    [$net getWire] append $wire
+    odb::dbNet_destroy $branch
+    lappend done $leaf
+    utl::info ECO 76 [format "%s: %d sinks added through %s." [$net getName] \
+      [llength [dict get $leaf new_pins]] [[[dict get $leaf joint] getInst] getName]]
+  }
 }
+utl::info ECO 83 [format "Route of the branches: %.1f s in %d rounds." \
+  [expr { ([clock milliseconds] - $start) / 1000.0 }] [expr { $round - 1 }]]
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -139,9 +190,9 @@ foreach branch $branches {
 # Faults between the patch's signal nets and held wires are the signal
 # route's to clear, and its wiring check follows. Only faults that touch a
 # leaf count here.
-set leaves [dict create]
-foreach branch $branches {
-  dict set leaves [[lindex $branch 0] getName] 1
+set leaf_names [dict create]
+foreach leaf $done {
+  dict set leaf_names [[dict get $leaf net] getName] 1
 }
 drt::check_drc -output_file $::env(ECO_DRC_REPORT)
 set stream [open $::env(ECO_DRC_REPORT) r]
@@ -151,7 +202,7 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   foreach source [split [string trim $sources]] {
-    if { [regexp {^net:(.*)$} $source -> name] && [dict exists $leaves $name] } {
+    if { [regexp {^net:(.*)$} $source -> name] && [dict exists $leaf_names $name] } {
       incr violations
       break
     }
