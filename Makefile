@@ -179,21 +179,21 @@ signoff-eco: layout-eco eco-netlist
 # folders, the simulations the patched copies.
 ECO_OWN_CHECKS := pin-map-check spare-check spare-check-fault views-check-damage slvt-share \
                   layout-clock setup-stages scan-shift clock-wires clock-wires-fault eco-hold-classes \
-                  eco-sram-leads eco-reset-check eco-reset-check-fault gate-check eco-position-check \
+                  eco-sram-leads eco-reset-check eco-reset-check-fault eco-gate-check eco-position-check \
                   eco-bench-lanes5 eco-bench-faults eco-equiv
 
 signoff-own-eco: eco-source
 	@rm -rf $(ECO_OWN_DIR) && mkdir -p $(ECO_OWN_DIR)
 	-@$(MAKE) -k $(addprefix own-,$(ECO_OWN_CHECKS)) FLOW_VARIANT=$(ECO_VARIANT) OWN_DIR=$(ECO_OWN_DIR) \
-	    VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) VIEWS_ROUTE= \
-	    SIM_ROOT=$(abspath $(ECO_SOURCE)) GATE_WORK=$(abspath $(ECO_DIR))/gate
+	    VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) VIEWS_ROUTE=
 	@missed=""; for check in $(ECO_OWN_CHECKS); do \
 	  [ -f $(ECO_OWN_DIR)/$$check.passed ] || missed="$$missed $$check"; done; \
 	if [ -n "$$missed" ]; then echo "signoff-own-eco: missed:$$missed"; exit 1; fi; \
 	echo "signoff-own-eco: all $(words $(ECO_OWN_CHECKS)) checks passed"
 
 own-clock-wires own-clock-wires-fault own-eco-reset-check own-eco-reset-check-fault own-eco-hold-classes \
-own-eco-sram-leads own-eco-position-check own-eco-bench-lanes5 own-eco-bench-faults own-eco-equiv:
+own-eco-sram-leads own-eco-position-check own-eco-bench-lanes5 own-eco-bench-faults own-eco-equiv \
+own-eco-gate-check:
 	$(MAKE) $(patsubst own-%,%,$@)
 	@touch $(OWN_DIR)/$(patsubst own-%,%,$@).passed
 
@@ -365,7 +365,7 @@ CLOCK_WIRES      = $(PYTHON) scripts/clock_wires.py $(if $(CLOCK_SINK_NETS),--si
                      --lef $(SPARE_LEFS) --
 
 clock-wires:
-	$(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+	$(CLOCK_WIRES) $(ECO_BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
 
 # Damaged copies of the ECO's DEF, each of which must fail on its own rule:
 # a segment of an unlisted leaf net moved by one site, and a listed net
@@ -376,9 +376,9 @@ clock-wires-fault:
 	@mkdir -p $(BUILD)/clock-wires-fault
 	@for fault in $(CLOCK_WIRES_FAULTS); do \
 	  mode=$${fault%%:*}; says=$$(echo $${fault#*:} | tr + ' '); \
-	  $(PYTHON) tests/clock_wires/damage.py $$mode $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(PYTHON) tests/clock_wires/damage.py $$mode $(ECO_BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
 	    $(CLOCK_SINK_NETS) $(BUILD)/clock-wires-fault/damaged.def || exit 1; \
-	  if $(CLOCK_WIRES) $(FLOW_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/damaged.def \
+	  if $(CLOCK_WIRES) $(ECO_BASE_RESULTS)/6_final.def $(BUILD)/clock-wires-fault/damaged.def \
 	      > $(BUILD)/clock-wires-fault/$$mode.txt; then \
 	    cat $(BUILD)/clock-wires-fault/$$mode.txt; echo "FAIL clock-wires-fault: the $$mode copy passed"; exit 1; \
 	  fi; \

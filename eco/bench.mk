@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: eco-bench eco-bench-lanes5 eco-bench-faults eco-reset-check eco-reset-check-fault \
-        eco-position-check eco-function eco-mutants
+        eco-position-check eco-function eco-mutants eco-gate-check
 
 ECO_MACROS := fakeram_256x64 fakeram7_256x256
 
@@ -215,3 +215,18 @@ eco-function: $(ECO_FUNCTION_DIR)/function.toml
 
 eco-mutants: $(ECO_MUTANTS_DIR)/mutants.toml
 	$(SIGNOFF) run $< --only design,bench,mutants -j $(THREADS) --out $(ECO_MUTANTS_DIR)/signoff
+
+# ------------------------------------------------------------------------------
+# Macro gate check
+# ------------------------------------------------------------------------------
+
+# The gate check of the simulator rules on the patched copies, with a copy
+# of its monitor beside them
+ECO_GATE_DIR := $(ECO_DIR)/gate
+
+eco-gate-check: $(ECO_DESIGN)
+	@rm -rf $(ECO_SOURCE)/tests/gates
+	@mkdir -p $(ECO_SOURCE)/tests
+	@cp -r tests/gates $(ECO_SOURCE)/tests/
+	@$(MAKE) --no-print-directory gate-check SIM_ROOT=$(abspath $(ECO_SOURCE)) \
+	    GATE_FILE_LIST=$(abspath $(ECO_SOURCE))/tb/rtl.f GATE_WORK=$(abspath $(ECO_GATE_DIR))

@@ -28,8 +28,22 @@ ECO_RUN           = $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 export ECO_MAX_DISPLACEMENT_UM = 40
 export ECO_LEAF_SINKS_MAX      = 6
 
+# Registers that end the stages whose wires no new cell may sit under: the
+# position reads of A+1 and A+2, which the specification bars at 20 ps
+export ECO_KEEP_ENDPOINTS      = u_setup_front.diff_x10_q* u_setup_front.diff_y01_q* \
+                                 u_setup_front.float_y01_q* u_setup_front.float_x10_q* \
+                                 u_setup_front.diff_y20_q* u_setup_front.diff_x02_q* \
+                                 u_setup_front.float_y20_q* u_setup_front.float_x02_q* \
+                                 u_setup_front.float_y12_q* u_setup_front.float_x21_q*
+
 # Buffer that each start net takes beside its driver for its new loads
 export ECO_TAP_CELL            = BUFx2_ASAP7_75t_L
+
+# A new register must lie, once legalized, within this reach of every cell
+# of a spare group with a flip-flop of its clock (the spare check's 20 um
+# with a margin), or it is placed again at the centre of the nearest one
+export ECO_SPARE_REACH_UM      = 18
+export ECO_PLACE_PASSES        = 4
 
 # Buffer of a port that the release left unread, as synthesis buffers ports
 export ECO_PORT_BUFFER_CELL    = BUFx2_ASAP7_75t_L
@@ -37,10 +51,11 @@ export ECO_PORT_BUFFER_CELL    = BUFx2_ASAP7_75t_L
 # New cells keep this far from the clock wires on M1 and M2
 export ECO_CLOCK_KEEPOUT_UM    = 0.1
 
-# A clock branch whose V1 cut stands this close to one of its leaf's cuts
-# is routed again from the next joint, in at most this many rounds
-export ECO_CUT_CLEARANCE_UM    = 0.05
-export ECO_JOINT_ROUNDS        = 4
+# A clock branch whose V1 cut stands nearer than this to one of its leaf's
+# cuts (the deck's 30 nm corner spacing and a margin) is routed again from
+# the next joint, in at most this many rounds
+export ECO_CUT_CLEARANCE_UM    = 0.04
+export ECO_JOINT_ROUNDS        = 6
 
 # Hold margin in ps of the ECO's repair at FF, under the least hold slack
 # of both start layouts on extracted wires (6.8 ps on route-s30d, 7.1 ps
@@ -50,11 +65,15 @@ export ECO_HOLD_MARGIN_PS      = 6
 # Least setup slack in ps at SS of the box test's paths after routing
 export ECO_PATH_SLACK_PS       = 20
 
+# The signal routes hold the clock nets alone and let the router move
+# signal neighbours (1 holds every other net)
+export ECO_HOLD_SIGNALS        = 0
+
 # Rounds in which the signal route frees held nets that a fault names
 export ECO_FREE_ROUNDS         = 3
 
-ECO_SETTINGS = max=$(ECO_MAX_DISPLACEMENT_UM) leaf=$(ECO_LEAF_SINKS_MAX) tap=$(ECO_TAP_CELL) port=$(ECO_PORT_BUFFER_CELL) \
-               keepout=$(ECO_CLOCK_KEEPOUT_UM) rounds=$(ECO_FREE_ROUNDS) hold=$(ECO_HOLD_MARGIN_PS)
+ECO_SETTINGS = max=$(ECO_MAX_DISPLACEMENT_UM) leaf=$(ECO_LEAF_SINKS_MAX) reach=$(ECO_SPARE_REACH_UM) passes=$(ECO_PLACE_PASSES) keep='$(ECO_KEEP_ENDPOINTS)' tap=$(ECO_TAP_CELL) port=$(ECO_PORT_BUFFER_CELL) \
+               keepout=$(ECO_CLOCK_KEEPOUT_UM) rounds=$(ECO_FREE_ROUNDS) hold=$(ECO_HOLD_MARGIN_PS) signals=$(ECO_HOLD_SIGNALS)
 
 ECO_LISTS = ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_CLOCK_NETS=$(ECO_RESULTS)/eco_clock_nets.txt \
             ECO_ADDED=$(ECO_RESULTS)/eco_added.txt ECO_REMOVED=$(ECO_RESULTS)/eco_removed.txt
@@ -94,6 +113,7 @@ layout-eco: layout-route eco-netlist
 	  -- $(ECO_RESULTS)/eco_repaired.odb $(FLOW_DIR)/eco_route.tcl \
 	  -- env ECO_EDIT_ODB=$(ECO_RESULTS)/eco_repaired.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_rerouted.odb \
 	       ECO_NETS=$(ECO_RESULTS)/eco_repair_nets.txt ECO_FREED=$(ECO_RESULTS)/eco_refreed.txt ECO_ALLOW_EMPTY=1 \
+	       ECO_NEW_CELLS=$(ECO_RESULTS)/eco_repair_added.txt \
 	       ECO_DRC_REPORT=$(ECO_REPORTS)/eco2_reroute_drc.rpt $(ECO_SETTINGS) \
 	       $(call ECO_RUN,$(FLOW_DIR)/eco_route.tcl,eco2_reroute)
 	@cp $(ECO_RESULTS)/eco_rerouted.odb $(ECO_RESULTS)/5_route.odb.new

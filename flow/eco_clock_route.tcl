@@ -34,6 +34,21 @@ proc wire_cuts { wire } {
   return $cuts
 }
 
+# The signal nets of the change are routed in full in the next step. Their
+# old wires can shut in the new flip-flops' clock pins, so they are taken
+# out before the branches are routed.
+set cleared 0
+set stream [open $::env(ECO_NETS) r]
+while { [gets $stream name] >= 0 } {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+close $stream
+utl::info ECO 69 "$cleared wires of the change's signal nets taken out ahead of the branches."
+
 # ------------------------------------------------------------------------------
 # Leaves and their joints
 # ------------------------------------------------------------------------------
@@ -95,8 +110,9 @@ if { [llength $leaves] == 0 } {
 # A branch's cut on the joint pin can stand diagonally beside the leaf's own
 # cut there, closer than the V1 corner spacing that the router does not see
 # between two nets (30 nm where neither cut has an M2 end cap). A branch
-# with a V1 cut within ECO_CUT_CLEARANCE_UM of one of its leaf's cuts is
-# taken back and routed again from the next joint.
+# with a V1 cut nearer than ECO_CUT_CLEARANCE_UM to one of its leaf's cuts,
+# corner to corner or edge to edge, is taken back and routed again from
+# the next joint. A cut on the very place of the leaf's own is one cut.
 set clearance [expr { round($::env(ECO_CUT_CLEARANCE_UM) * $units) }]
 set pending   [lmap leaf $leaves { dict set leaf try 0 }]
 set done      {}
@@ -155,7 +171,12 @@ for { set round 1 } { [llength $pending] > 0 } { incr round } {
       lassign $cut x0 y0 x1 y1
       foreach own [dict get $leaf cuts] {
         lassign $own a0 b0 a1 b1
-        if { $x0 - $clearance < $a1 && $x1 + $clearance > $a0 && $y0 - $clearance < $b1 && $y1 + $clearance > $b0 } {
+        if { $cut eq $own } {
+          continue
+        }
+        set dx [expr { max(0, $a0 - $x1, $x0 - $a1) }]
+        set dy [expr { max(0, $b0 - $y1, $y0 - $b1) }]
+        if { hypot($dx, $dy) < $clearance } {
           set close 1
         }
       }

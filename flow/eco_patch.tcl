@@ -299,6 +299,50 @@ foreach net [dict values [dict merge $new_nets $touched]] {
   dict set fixed_points [$net getName] $points
 }
 
+# Every register must lie within reach of a spare group that holds a spare
+# flip-flop of its clock. A new register whose place at the mean of its
+# nets lies further away is anchored at the centre of the nearest such
+# group, and its cone settles around it.
+proc clock_tree_nets { source } {
+  global block
+  if { [lindex $source 0] eq "port" } {
+    set net [[$block findBTerm [lindex $source 1]] getNet]
+  } else {
+    set net [[[find_inst [lindex $source 1]] findITerm [lindex $source 2]] getNet]
+  }
+  set found [dict create]
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^(spare_g[0-9]+)_} [$inst getName] -> group] } {
+    dict lappend spare_groups $group $inst
+  }
+}
+set reach [expr { $::env(ECO_SPARE_REACH_UM) * $units }]
+set anchors [dict create]
+set tree_cache [dict create]
+
 set position [dict create]
 set sum_x 0
 set sum_y 0
@@ -330,47 +374,95 @@ foreach inst $added {
   }
 }
 
-for { set round 0 } { $round < 60 } { incr round } {
-  set next [dict create]
-  foreach inst $added {
-    set sum_x 0.0
-    set sum_y 0.0
-    set weight 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      set points [expr { [dict exists $fixed_points [$net getName]] ? [dict get $fixed_points [$net getName]] : {} }]
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if { $other_inst ne $inst && [dict exists $position [$other_inst getName]] } {
-          lappend points [dict get $position [$other_inst getName]]
+proc farthest { cells x y } {
+  set distance 0
+  foreach cell $cells {
+    lassign [inst_center $cell] cell_x cell_y
+    set distance [expr { max($distance, hypot($cell_x - $x, $cell_y - $y)) }]
+  }
+  return $distance
+}
+
+proc settle { rounds } {
+  global added position fixed_points tap_cells anchors
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set next [dict create]
+    foreach inst $added {
+      set sum_x 0.0
+      set sum_y 0.0
+      set weight 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
         }
+        set points [expr { [dict exists $fixed_points [$net getName]] ? [dict get $fixed_points [$net getName]] : {} }]
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if { $other_inst ne $inst && [dict exists $position [$other_inst getName]] } {
+            lappend points [dict get $position [$other_inst getName]]
+          }
+        }
+        if { [llength $points] == 0 } {
+          continue
+        }
+        set net_x 0.0
+        set net_y 0.0
+        foreach point $points {
+          set net_x [expr { $net_x + [lindex $point 0] }]
+          set net_y [expr { $net_y + [lindex $point 1] }]
+        }
+        set sum_x [expr { $sum_x + $net_x / [llength $points] }]
+        set sum_y [expr { $sum_y + $net_y / [llength $points] }]
+        incr weight
       }
-      if { [llength $points] == 0 } {
-        continue
+      if { [dict exists $tap_cells [$inst getName]] } {
+        dict set next [$inst getName] [dict get $tap_cells [$inst getName]]
+      } elseif { [dict exists $anchors [$inst getName]] } {
+        dict set next [$inst getName] [dict get $anchors [$inst getName]]
+      } elseif { $weight > 0 } {
+        dict set next [$inst getName] [list [expr { $sum_x / $weight }] [expr { $sum_y / $weight }]]
+      } else {
+        dict set next [$inst getName] [dict get $position [$inst getName]]
       }
-      set net_x 0.0
-      set net_y 0.0
-      foreach point $points {
-        set net_x [expr { $net_x + [lindex $point 0] }]
-        set net_y [expr { $net_y + [lindex $point 1] }]
-      }
-      set sum_x [expr { $sum_x + $net_x / [llength $points] }]
-      set sum_y [expr { $sum_y + $net_y / [llength $points] }]
-      incr weight
     }
-    if { [dict exists $tap_cells [$inst getName]] } {
-      dict set next [$inst getName] [dict get $tap_cells [$inst getName]]
-    } elseif { $weight > 0 } {
-      dict set next [$inst getName] [list [expr { $sum_x / $weight }] [expr { $sum_y / $weight }]]
-    } else {
-      dict set next [$inst getName] [dict get $position [$inst getName]]
+    set position $next
+  }
+}
+
+# The nearest spare group with a flip-flop of a register's clock, and the
+# distance to its farthest cell
+proc spare_group { inst x y {skip {}} } {
+  global clocks tree_cache spare_groups
+  set source [dict get $clocks [$inst getName]]
+  if { ![dict exists $tree_cache $source] } {
+    dict set tree_cache $source [clock_tree_nets $source]
+  }
+  set tree [dict get $tree_cache $source]
+  set best ""
+  dict for { group cells } $spare_groups {
+    set clocked 0
+    foreach cell $cells {
+      set clock_pin [$cell findITerm CLK]
+      if { $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [dict exists $tree [[$clock_pin getNet] getName]] } {
+        set clocked 1
+      }
+    }
+    if { !$clocked || $group in $skip } {
+      continue
+    }
+    set distance [farthest $cells $x $y]
+    if { $best eq "" || $distance < [lindex $best 1] } {
+      set best [list $group $distance]
     }
   }
-  set position $next
+  if { $best eq "" } {
+    utl::error ECO 89 "No spare group left with a flip-flop of the clock of [$inst getName]."
+  }
+  return $best
 }
+
+settle 60
 
 # Onto the rows, then legalized with every start cell fixed. Fill and
 # decap cells are taken out first and put back afterwards.
@@ -392,74 +484,165 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach inst $added {
-  lassign [dict get $position [$inst getName]] x y
-  set best ""
-  foreach row $rows {
-    if { $best eq "" || abs([lindex $row 0] - $y) < abs([lindex $best 0] - $y) } {
-      set best $row
-    }
-  }
-  lassign $best row_y orient row_x0 row_x1
-  set x [expr { max($row_x0, min($row_x1 - [[$inst getMaster] getWidth], $x)) }]
-  set x [expr { $row_x0 + int(($x - $row_x0) / $site_width) * $site_width }]
-  $inst setOrient $orient
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus PLACED
-}
-
-set held [dict create]
+# Legalized, then held to the spare reach: a new register too far from
+# every spare group with a flip-flop of its clock is anchored at the centre
+# of the nearest one, and the patch is placed and legalized once more.
+set keep_nets [dict create]
+set pending {}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $added $inst] >= 0 } {
-    continue
-  }
-  dict set held [$inst getName] [$inst getPlacementStatus]
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus FIRM
+  foreach pattern $::env(ECO_KEEP_ENDPOINTS) {
+    if { [string match $pattern [$inst getName]] && [is_register_master [[$inst getMaster] getName]] } {
+      lappend pending [[$inst findITerm D] getNet]
+      break
+    }
   }
 }
-
-# Clock wires stay where they are, so no new cell may sit under their M1
-# and M2 shapes. Blockages over them hold the cells off while legalizing.
-set margin [expr { round($::env(ECO_CLOCK_KEEPOUT_UM) * $units) }]
-set blockages {}
-set shape [odb::new_dbShape]
-set shapes [odb::new_dbWireShapeItr]
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" } {
+if { [llength $pending] == 0 } {
+  utl::error ECO 86 "ECO_KEEP_ENDPOINTS names no register."
+}
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if { $net eq "NULL" || [dict exists $keep_nets [$net getName]] } {
     continue
   }
-  odb::dbWireShapeItr_begin $shapes [$net getWire]
-  while { [odb::dbWireShapeItr_next $shapes $shape] } {
-    if { [$shape isVia] } {
-      set layer [[[$shape getTechVia] getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if { $layer ni {M1 M2} } {
+  dict set keep_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    set master_name [[$driver getMaster] getName]
+    if { [$iterm getIoType] ne "OUTPUT" || [is_register_master $master_name] || [[$driver getMaster] isBlock] } {
       continue
     }
-    lappend blockages [odb::dbBlockage_create $block [expr { [$shape xMin] - $margin }] \
-      [expr { [$shape yMin] - $margin }] [expr { [$shape xMax] + $margin }] [expr { [$shape yMax] + $margin }]]
+    foreach input [$driver getITerms] {
+      if { [$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL" } {
+        lappend pending [$input getNet]
+      }
+    }
   }
 }
-utl::info ECO 67 "[llength $blockages] clock shapes on M1 and M2 kept clear of new cells."
+utl::info ECO 85 "[dict size $keep_nets] nets of the kept stages."
 
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT_UM)
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-if { [catch { check_placement -verbose } message] } {
-  utl::error ECO 62 "Placement of the patch is not legal: $message"
-}
-
-foreach inst [$block getInsts] {
-  if { [dict exists $held [$inst getName]] } {
-    $inst setPlacementStatus [dict get $held [$inst getName]]
+set anchored_at [dict create]
+set first_place [dict create]
+for { set pass 1 } { 1 } { incr pass } {
+  foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    # Rows are cut at the macros, so the nearest segment counts its
+    # distance across as well as up or down.
+    set best ""
+    foreach row $rows {
+      lassign $row row_y orient row_x0 row_x1
+      set distance [expr { abs($row_y - $y) + max(0, $row_x0 - $x, $x - $row_x1) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    lassign $best row_y orient row_x0 row_x1
+    set x [expr { max($row_x0, min($row_x1 - [[$inst getMaster] getWidth], $x)) }]
+    set x [expr { $row_x0 + int(($x - $row_x0) / $site_width) * $site_width }]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
   }
+
+  set held [dict create]
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $added $inst] >= 0 } {
+      continue
+    }
+    dict set held [$inst getName] [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus FIRM
+    }
+  }
+
+  # Clock wires stay where they are, so no new cell may sit under their M1
+  # and M2 shapes. Nor may one sit under the wires of the stages named in
+  # ECO_KEEP_ENDPOINTS (the position reads of A+1 and A+2, timed from the
+  # macros), whose nets would otherwise be routed again around it.
+  # Blockages over them hold the cells off while legalizing.
+  set margin [expr { round($::env(ECO_CLOCK_KEEPOUT_UM) * $units) }]
+  set blockages {}
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  foreach net [$block getNets] {
+    if { ([$net getSigType] ne "CLOCK" && ![dict exists $keep_nets [$net getName]]) || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWireShapeItr_begin $shapes [$net getWire]
+    while { [odb::dbWireShapeItr_next $shapes $shape] } {
+      if { [$shape isVia] } {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer ni {M1 M2} } {
+        continue
+      }
+      lappend blockages [odb::dbBlockage_create $block [expr { [$shape xMin] - $margin }] \
+        [expr { [$shape yMin] - $margin }] [expr { [$shape xMax] + $margin }] [expr { [$shape yMax] + $margin }]]
+    }
+  }
+  utl::info ECO 67 "[llength $blockages] clock and kept-stage shapes on M1 and M2 kept clear of new cells."
+
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT_UM)
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if { [catch { check_placement -verbose } message] } {
+    utl::error ECO 62 "Placement of the patch is not legal: $message"
+  }
+  foreach inst [$block getInsts] {
+    if { [dict exists $held [$inst getName]] } {
+      $inst setPlacementStatus [dict get $held [$inst getName]]
+    }
+  }
+
+  set far 0
+  foreach inst $registers {
+    lassign [inst_center $inst] x y
+    lassign [spare_group $inst $x $y] group distance
+    if { $distance <= $reach } {
+      continue
+    }
+    incr far
+
+    # A register that missed at the centre of one group tries the next
+    # nearest, since legalization found no room near the first.
+    set missed $distance
+    set tried [expr { [dict exists $anchored_at [$inst getName]] ? [dict get $anchored_at [$inst getName]] : {} }]
+    if { [llength $tried] > 0 } {
+      lassign [dict get $first_place [$inst getName]] x y
+    } else {
+      dict set first_place [$inst getName] [list $x $y]
+    }
+    lassign [spare_group $inst $x $y $tried] group distance
+    dict lappend anchored_at [$inst getName] $group
+    set sum_x 0.0
+    set sum_y 0.0
+    set cells [dict get $spare_groups $group]
+    foreach cell $cells {
+      lassign [inst_center $cell] cell_x cell_y
+      set sum_x [expr { $sum_x + $cell_x }]
+      set sum_y [expr { $sum_y + $cell_y }]
+    }
+    dict set anchors [$inst getName] [list [expr { $sum_x / [llength $cells] }] [expr { $sum_y / [llength $cells] }]]
+    dict set position [$inst getName] [dict get $anchors [$inst getName]]
+    utl::info ECO 88 [format "%s: %.1f um from the farthest cell of its nearest spare group once legalized, anchored at the centre of %s." \
+      [$inst getName] [expr { $missed / double($units) }] $group]
+  }
+  if { $far == 0 } {
+    break
+  }
+  if { $pass >= $::env(ECO_PLACE_PASSES) } {
+    utl::error ECO 87 "$far new registers lie beyond the spare reach after $pass placements."
+  }
+  settle 60
 }
+
 
 set moved 0.0
 set farthest 0.0

@@ -32,6 +32,65 @@ if { [dict size $routed] == 0 } {
   exit
 }
 
+# Held signal nets with M1 or M2 shapes over a cell that the change placed
+# must make way for its pins, so they are routed again with the change.
+if { [info exists ::env(ECO_NEW_CELLS)] } {
+  set units  [$block getDbUnitsPerMicron]
+  set margin [expr { round($::env(ECO_CLOCK_KEEPOUT_UM) * $units) }]
+  set boxes  {}
+  set stream [open $::env(ECO_NEW_CELLS) r]
+  while { [gets $stream line] >= 0 } {
+    set inst [$block findInst [lindex $line 0]]
+    if { $inst eq "NULL" } {
+      utl::error ECO 38 "Cell [lindex $line 0] of the change is not in the design."
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+      [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+  }
+  close $stream
+  set shape  [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  set over 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"
+         || [dict exists $routed [$net getName]] } {
+      continue
+    }
+    set net_box [[$net getWire] getBBox]
+    set near {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { [$net_box xMin] <= $x1 && [$net_box xMax] >= $x0 && [$net_box yMin] <= $y1 && [$net_box yMax] >= $y0 } {
+        lappend near $box
+      }
+    }
+    if { [llength $near] == 0 } {
+      continue
+    }
+    odb::dbWireShapeItr_begin $shapes [$net getWire]
+    while { ![dict exists $routed [$net getName]] && [odb::dbWireShapeItr_next $shapes $shape] } {
+      if { [$shape isVia] } {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer ni {M1 M2} } {
+        continue
+      }
+      foreach box $near {
+        lassign $box x0 y0 x1 y1
+        if { [$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0 } {
+          dict set routed [$net getName] $net
+          incr over
+          break
+        }
+      }
+    }
+  }
+  utl::info ECO 37 "$over held nets lie over cells of the change and are routed with it."
+}
+
 dict for { name net } $routed {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -47,9 +106,16 @@ dict for { name net } $routed {
 # wire type. A special net is never routed, and its wires stand as they are,
 # so every other signal net is made special for the route and made regular
 # again before the design is written.
+# With ECO_HOLD_SIGNALS 0 only the clock nets are held, and the router may
+# move signal neighbours to make way, so that the change's nets and those
+# it lies over keep near their old paths.
+set hold_signals [expr { [info exists ::env(ECO_HOLD_SIGNALS)] ? $::env(ECO_HOLD_SIGNALS) : 1 }]
 set held {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $routed [$net getName]] } {
+    continue
+  }
+  if { !$hold_signals && [$net getSigType] ne "CLOCK" } {
     continue
   }
   $net setSpecial

@@ -44,13 +44,14 @@ def main():
         print(f"FAIL eco-hold-classes: {error}")
         return 1
 
+    # The class report lists a class only where it holds cells
     faults = []
-    if set(start) != set(eco):
-        faults.append("the reports hold other classes")
     print(f"{'pin':6}  {'class':20}  {'start':>6}  {'eco':>6}  {'change':>6}")
-    for key in sorted(set(start) & set(eco)):
-        change = eco[key] - start[key]
-        print(f"{key[0]:6}  {key[1]:20}  {start[key]:6d}  {eco[key]:6d}  {change:+6d}")
+    for key in sorted(set(start) | set(eco)):
+        before = start.get(key, 0)
+        after = eco.get(key, 0)
+        change = after - before
+        print(f"{key[0]:6}  {key[1]:20}  {before:6d}  {after:6d}  {change:+6d}")
         if key[1] != "standard cells" and change > added:
             faults.append(f"{' '.join(key)} grew by {change}, more than the {added} cells of the ECO's repair")
     share = 100.0 * eco[("all", "total")] / eco[("all", "standard cells")]
