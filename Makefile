@@ -23,7 +23,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-base signoff-eco signoff-own-eco views-eco views-eco-update signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
+.PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-base signoff-eco signoff-power-943-eco ir-feeds-eco signoff-own-eco views-eco views-eco-update signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
 .PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
@@ -209,6 +209,16 @@ signoff-power-943:
 	DESIGN_JSON=$(CURDIR)/$(POWER_943)/design.json $(SIGNOFF) run $(SIGNOFF_CONFIG) \
 	  -D design_file=$(POWER_943)/design.json --only power -j $(SIGNOFF_JOBS) --out $(POWER_943)/signoff
 
+# The same for the ECO's layout, from the patched design file
+POWER_943_ECO := $(BUILD)/power-943$(OUTLINE_NAME)-eco2
+
+signoff-power-943-eco: eco-source
+	@mkdir -p $(POWER_943_ECO)
+	sed -e 's/"period_ns": *[0-9.]*/"period_ns": 0.943/' -e 's/"target_ns": *[0-9.]*/"target_ns": 0.943/' \
+	  $(ECO_DESIGN) > $(POWER_943_ECO)/design.json
+	DESIGN_JSON=$(CURDIR)/$(POWER_943_ECO)/design.json $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) \
+	  -D design_file=$(POWER_943_ECO)/design.json --only power -j $(SIGNOFF_JOBS) --out $(POWER_943_ECO)/signoff
+
 # Static drop with the supply fed at points at most 80 um apart along each
 # M9 strap, as the top feeds it, in place of the whole strap length that
 # sign-off takes. Each rail must keep its drop within the block's share of
@@ -223,6 +233,10 @@ ir-feeds:
 	  --interval $(IR_FEED_UM) -o $(IR_FEEDS)/$(TOP)-feeds.toml
 	$(SIGNOFF) run $(IR_FEEDS)/$(TOP)-feeds.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_FEEDS)/signoff
 	$(PYTHON) scripts/ir_share.py $(IR_FEEDS)/signoff/report.json --share-mv $(IR_SHARE_MV)
+
+ir-feeds-eco:
+	$(MAKE) ir-feeds FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+	  IR_FEEDS=$(BUILD)/ir-feeds$(OUTLINE_NAME)-eco2
 
 # The release run is the whole sign-off with the release bars, under which
 # nothing may be open, of both outlines one after the other: the 2:1 block

@@ -4,11 +4,13 @@
 
 include = "signoff/attribute_setup_eco2.common.toml"
 name    = "attribute_setup-eco2"
-design  = "build/eco/design.json"
+design  = "$design_file"
 
 # The ECO's layout is a variant beside the routed block of release 3.0,
-# which is its start.
+# which is its start. -D design_file=FILE names a design file of another
+# period, as the power run at 943 ps does (make signoff-power-943-eco).
 [vars]
+design_file = "build/eco/design.json"
 layout = "build/flow/results/asap7/attribute_setup/base-eco2"
 start  = "build/flow/results/asap7/attribute_setup/base"
 
