@@ -185,3 +185,70 @@ and the LANES 5 copy was not given to coverage or mutants. The frozen RTL
 was run once by hand against the patched testbench: all twelve runs fail,
 the registers run first at the IDENT read in cycle 12 (0x41530204 read,
 0x41530304 expected). No target keeps that case.
+
+2 Layout
+========
+
+2.1 Method
+----------
+
+ECO 2 is made on each block's routed database of release 3.0, which
+``make layout-route`` rebuilds with the frozen flow and ``make layout-eco``
+holds to release 3.0's DEF by its hash before the ECO begins. The steps are
+layout stages of their own, redone only when their inputs change, and write
+the variant ``base-eco2`` (2:1 block) or ``square-eco2`` (square block)
+beside the start. Their settings stand in ``flow/eco.mk`` and hold no
+coordinate of either outline.
+
+==================  ============================  ===================================================
+Step                Script                        Work
+==================  ============================  ===================================================
+netlist             ``patch_netlist.py``          the cones of the changed and new registers copied
+                                                  from the patched synthesis (``synth.sdc``) into the
+                                                  released netlist, the dead gates swept, and the
+                                                  same patch as a list for the databases
+``eco2_edit``       ``flow/eco_patch.tcl``        the cells, a tap buffer beside each start driver,
+                                                  the port buffer of ``axi_wdata[4]``, the sweep of
+                                                  the old cones, placement and legalization with
+                                                  every start cell fixed, the spare reach, the leaf
+                                                  net and chain place of each new flip-flop
+``eco2_clock``      ``flow/eco_clock_route.tcl``  the branches to the new clock pins, every start
+                                                  wire held, moved into their leaf nets
+``eco2_route``      ``flow/eco_route.tcl``        every changed signal net and those over new cells,
+                                                  the clock nets held
+``eco2_repair``     ``flow/eco_repair.tcl``       setup and hold of the ECO's cells on extracted
+                                                  wires, every start cell held
+``eco2_reroute``    ``flow/eco_route.tcl``        the nets of the repair
+final steps         as ``make layout-route``      report, GDS, scan, hold cells, parts, timing at
+                                                  SS and FF, the ECO's paths, SRAM clocks
+==================  ============================  ===================================================
+
+2.2 Targets
+-----------
+
+The layout targets take ``OUTLINE=square`` for the square block.
+
+================================  =============================================
+Target                            Result
+================================  =============================================
+``make eco-netlist``              the spliced netlist and the patch list
+``make eco-equiv``                the spliced netlist proved equal to the patched
+                                  RTL
+``make layout-eco``               the ECO's layout variant of the block
+``make layout-eco-image``         the placement picture with the ECO's cells
+                                  marked (``runs/eco2_tall.png``,
+                                  ``runs/eco2_square.png``)
+``make layout-eco-clock``         insertion delay and skew of the ECO's layout
+``make eco-hold-classes``         the hold cells class by class against the start
+``make eco-sram-leads``           each macro's lead at FF against its need
+``make clock-wires``              every clock net held to the start, the leaf nets
+                                  that gained sinks by their list
+                                  (``clock-wires-fault`` shows it failing)
+``make views-eco``                the ECO's hand-off views, with the patched RTL
+                                  and its file list
+``make signoff``                  the ECO's layout, views, sign-off run and the
+                                  project's checks (``signoff-base`` for release
+                                  3.0's configuration)
+================================  =============================================
+
+The run record is *ECO 2 on both blocks* (``runs/eco2.rst``).
