@@ -34,11 +34,13 @@ all: synth
 
 # $(call content_stamp,FILES,WORDS) rewrites $@ only when the content of FILES
 # or the WORDS change. A fresh checkout gives every file a new date, and the
-# build folder outlives it, so stages are redone by content alone.
+# build folder outlives it, so stages are redone by content alone. The
+# release builds both outlines side by side, whose makes check the same
+# stamps, so each writes its own scratch copy.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 FORCE:

@@ -198,7 +198,8 @@ skew over all sinks (ps)        72.9        73.2       66.7        70.6
 7 What failed on the way
 ========================
 
-- eco2-s31a, the first square layout from the synthesis at the period:
+- eco2-s31a, the first square layout from the synthesis at the period,
+  made from the working copy before commit b24947a:
   the box paths missed by 238.7 ps before repair, the repair resized
   released registers, whose moved clock pins left the leaf nets open, and
   the route's wiring check stopped. The repair holds every start cell now,
@@ -209,8 +210,8 @@ skew over all sinks (ps)        72.9        73.2       66.7        70.6
 - With the new loads on the start nets themselves, A+3 fell from +48.0 to
   -5.1 ps (square); each start net now takes a tap buffer beside its
   driver.
-- signoff-s31a (square, commit 8a4c238's layout before its port buffer),
-  run before the patched testbench was merged: the bench, power, IR,
+- signoff-s31a (square, commit 2e84a4f, on a layout without the port
+  buffer), run before the patched testbench was merged: the bench, power, IR,
   coverage and gate simulation items failed on the released bench's IDENT
   read, ``equiv`` failed because the splice script had removed the drivers
   of ``axi_rdata[4]`` and ``[8]``, and ``electrical`` failed on

@@ -140,4 +140,20 @@ ci-17              09cc12d         CI passed, both outlines, 380 s         -    
 release-3.0a       09cc12d         stopped in the 2:1 layout (make -j)     -            -         -          -           -    -           release30.rst
 ci-18              4879c98         CI passed, both outlines, 355 s         -            -         -          -           -    -           release30.rst
 release-3.0        4879c98         SIGNOFF PASS both, release bars, lock   +29.2/+32.3  0         +6.7/+6.6  -           0    -           release30.rst
+eco2-s31a          uncommitted     ECO, square, first synthesis: box       -238.7       -         -          -           -    -           eco2.rst
+                                   paths before repair, route stopped
+signoff-s31a       2e84a4f         FAIL: bench not yet patched, equiv,     +39.6        0         +6.7 (FF)  -           0    7,188.4     eco2.rst
+                                   port buffer (discovery run)
+signoff-t31a       8a4c238         FAIL: one V1.S.3 at a clock joint       +20.7        0         +5.3 (FF)  -           1    7,129.0     eco2.rst
+signoff-s31b       8a4c238         SIGNOFF PASS, superseded (joints)       +39.5        0         +6.0 (FF)  -           0    7,188.1     eco2.rst
+signoff-t31b       bf4e9eb         stopped: spare reach of cull_small      -            -         -          -           -    -           eco2.rst
+signoff-s31c       bf4e9eb         stopped with signoff-t31b               -            -         -          -           -    -           eco2.rst
+eco2-t31c          cf928d4         ECO 2, 2:1, 992 cells added, none moved +22.0        0         +6.7 (FF)  -           0    7,127.4     eco2.rst
+eco2-s31d          cf928d4         ECO 2, square, 971 added, none moved    +21.3        0         +6.7 (FF)  -           0    7,188.1     eco2.rst
+signoff-t31c       b64ec92         SIGNOFF PASS, 2:1 ECO, record written   +28.9        0         +6.7 (FF)  -           0    7,127.4     eco2.rst
+signoff-s31d       b64ec92         SIGNOFF PASS, square ECO, record        +21.1        0         +6.7 (FF)  -           0    7,188.1     eco2.rst
+                                   written
+power-943-t31c     b64ec92         power at 943 ps, 2:1 ECO, 75.60 mW     -            -         -          -           -    -           eco2.rst
+power-943-s31d     b64ec92         power at 943 ps, square ECO, 76.12 mW  -            -         -          -           -    -           eco2.rst
+ir-feeds-t31c      b64ec92         drop at 80 um feeds, 2:1 ECO, 8.14 mV   -            -         -          -           -    -           eco2.rst
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
