@@ -1024,7 +1024,7 @@ the test or run that covers it (*ECO 2 on both blocks*, the run record).
      - Every start cell is held in the repair (no resize) and fixed in
        legalization; ``except`` names the added flops and the removed
        old-cone gates alone.
-     - ``frozen`` of signoff-t31a and signoff-s31b: cells_moved 0,
+     - ``frozen`` of signoff-t31c and signoff-s31d: cells_moved 0,
        cells_resized 0.
    * - E3
      - moderate
@@ -1050,8 +1050,9 @@ the test or run that covers it (*ECO 2 on both blocks*, the run record).
        that stage.
      - The third vertex is rebuilt at A+3 from x0, y0 and the registered
        differences; no new load on the macro outputs.
-     - ``6_final_stages.rpt`` of both ECO layouts: A+1 and A+2 within
-       3.0 ps of release 3.0's; the box paths over +20 ps.
+     - ``6_final_stages.rpt`` and ``6_final_eco_paths.rpt`` of both ECO
+       layouts: A+1 and A+2 within 5.8 ps of release 3.0's and over
+       +38 ps; the box paths from +21.3 ps.
    * - E6
      - moderate
      - The square block's hold cells already pass two class budgets in
@@ -1099,7 +1100,7 @@ the test or run that covers it (*ECO 2 on both blocks*, the run record).
        yet committed.
      - ``views/eco2`` and ``views/square-eco2`` committed from ``make
        views-eco-update``.
-     - ``rebuilt`` of signoff-t31a and signoff-s31b.
+     - ``rebuilt`` of signoff-t31c and signoff-s31d.
    * - R3
      - minor
      - Specification 4.2 said x0, y0, x1 and y1 are taken at the accept;

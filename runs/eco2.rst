@@ -178,6 +178,12 @@ cells_moved                     -            0            -            0
 nets_rerouted                   -            1,718        -            1,864
 ==============================  ===========  ===========  ===========  ===========
 
+At 943 ps the blocks draw 75.60 mW (power-943-t31c, 75.42 mW in release
+3.0) and 76.12 mW (power-943-s31d, 75.94 mW). Fed at points 80 um apart
+on M9, they drop 8.14 mV on VDD and 7.70 mV on VSS (ir-feeds-t31c) and
+5.94 and 6.97 mV (ir-feeds-s31d), as in release 3.0, within the share of
+18 mV.
+
 The new sinks added 0.04 mW of clock tree power to each block (0.05 and
 0.04 mW by the flow's own clock power report at TT, ``make
 layout-clock-power``), which leaves the square block 0.19 mW under its bar

@@ -156,4 +156,6 @@ signoff-s31d       b64ec92         SIGNOFF PASS, square ECO, record        +21.1
 power-943-t31c     b64ec92         power at 943 ps, 2:1 ECO, 75.60 mW     -            -         -          -           -    -           eco2.rst
 power-943-s31d     b64ec92         power at 943 ps, square ECO, 76.12 mW  -            -         -          -           -    -           eco2.rst
 ir-feeds-t31c      b64ec92         drop at 80 um feeds, 2:1 ECO, 8.14 mV   -            -         -          -           -    -           eco2.rst
+ir-feeds-s31d      b64ec92         drop at 80 um feeds, square ECO, 6.97   -            -         -          -           -    -           eco2.rst
+                                   mV
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

@@ -100,7 +100,7 @@ The limit is the specification's.
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass; new logic 30 of 30, 20 of 20 | pass | both; `make eco-mutants` |
 | Die area (goal) | 2:1 at most 33,035 um2; square at most 32,921 um2 | 33,034.8 um2 | 32,920.5 um2 | goals of both |
 | Frozen against release 3.0 | ports, pins, pin order, outline, placement, clock tree | 992 cells added, 17 removed, 0 resized, 0 moved; 1,718 nets rerouted | 971 added, 13 removed, 0 resized, 0 moved; 1,864 nets rerouted | frozen of both |
-| Block power, sign-off workload (goal) | at most 82.6 mW | 78.17 mW: clock 5.77, sequential 10.30, combinational 12.13, macros 49.96; 75.60 mW at 943 ps | 78.72 mW: clock 6.11, sequential 10.24, combinational 12.35, macros 50.03; POWER943S mW at 943 ps | signoff-t31c, power-943-t31c; signoff-s31d, power-943-s31d |
+| Block power, sign-off workload (goal) | at most 82.6 mW | 78.17 mW: clock 5.77, sequential 10.30, combinational 12.13, macros 49.96; 75.60 mW at 943 ps | 78.72 mW: clock 6.11, sequential 10.24, combinational 12.35, macros 50.03; 76.12 mW at 943 ps | signoff-t31c, power-943-t31c; signoff-s31d, power-943-s31d |
 | Clock tree power | at most 6.3 mW at 1.12 GHz | 5.77 mW | 6.11 mW | power of both |
 | Setup and hold, func and shift, SS, TT and FF, 5% OCV | met; hold at FF at least +3.8 ps | setup +28.9 ps (SS), hold +6.7 ps (FF) | setup +21.1 ps (SS), hold +6.7 ps (FF) | slack of both |
 | Setup stages, routed, SS | positive, at least 60% of the period; A+1 and A+2 at least 20 ps | 12 of 12, worst +22.0 ps, 81.4 to 94.5%; A+1 +43.3, A+2 +38.2 ps | 12 of 12, worst +34.3 ps, 79.5 to 90.4%; A+1 +43.8, A+2 +46.8 ps | `6_final_stages.rpt` of both |
@@ -111,7 +111,7 @@ The limit is the specification's.
 | Hold cells | at most 3% of routed cells, budget by class | 698 of 50,594 (1.38%), every class within its budget | 819 of 51,131 (1.60%); two classes over their budget, neither grew (open) | `make eco-hold-classes` |
 | SLVT share | at most 32% of cells | 30.0% | 30.1% | `make signoff-own-eco` |
 | Static IR drop, whole straps | 3% per rail | 0.61% (4.28 mV) | 0.47% (3.27 mV) | ir of both |
-| Drop at feeds 80 um apart on M9 | block's share 18 mV per rail | IRFT | IRFS | ir-feeds-t31c; ir-feeds-s31d |
+| Drop at feeds 80 um apart on M9 | block's share 18 mV per rail | 8.14 mV VDD, 7.70 mV VSS | 5.94 mV VDD, 6.97 mV VSS | ir-feeds-t31c; ir-feeds-s31d |
 | Routing on M1 to M7, DRC, LVS | no marker beyond a stock block | 0, 0, pass | 0, 0, pass | routing, drc, lvs of both |
 | Spare cells, clock wires, gate check, four-state reset | as the specification states | pass | pass | `make signoff-own-eco` of both |
 | Equivalence | the layout against the spliced netlist, that against the patched RTL | pass, pass | pass, pass | equiv and rtl of both; `make eco-equiv` |
