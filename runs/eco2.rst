@@ -233,8 +233,33 @@ skew over all sinks (ps)        72.9        73.2       66.7        70.6
 - A repair margin of 7 ps at FF repaired 72 hold endpoints on the 2:1
   block, some that the ECO had not reached; 6 ps leaves those alone.
 
-8 Not checked
-=============
+8 CI and release
+================
+
+CI (``.ci/run`` on a clean clone of bbdfd62 with a bare environment, run
+ci-19) passed in 18.4 minutes, beside the release run's sign-off on the
+same machine: both outlines to global placement as before, and ECO 2's
+function checks on the patched copies (design, testbench, coverage and
+mutants, the fault case, the mutants drawn in the changed modules, the
+reset and position checks) and the spliced netlist's proof (``make
+ci-eco``). ci-18 of release 3.0 took 5.9 minutes alone.
+
+The first release run (release-3.1a) stopped in the 2:1 layout: both
+outlines' makes checked the ECO's source stamp at once, and one removed
+the other's scratch file. Each stamp now writes a scratch file of its own
+(commit d0f5f77). It ran on commit 66a1d6b.
+
+The release run (release-3.1) ran ``make release SIGNOFF_JOBS=8`` on a
+fresh clone of commit d0f5f77 beside the specification's lock, with an
+empty build folder. It rebuilt route-r22d and route-s30d and both ECO
+layouts, each DEF equal byte for byte to the one signed off above, and
+ended SIGNOFF PASS with the release bars on both ECO configurations (31
+checks each, lock 2 of 2 and record 17 of 17 among them), with all 19
+project checks passing on each (``make signoff-own-eco``), in 52.4
+minutes.
+
+9 Not checked
+==============
 
 - The DRC deck runs on a draw of windows (68 and 73 of the die's windows
   in the runs above); the joints of the clock branches are held clear by

@@ -158,4 +158,9 @@ power-943-s31d     b64ec92         power at 943 ps, square ECO, 76.12 mW  -     
 ir-feeds-t31c      b64ec92         drop at 80 um feeds, 2:1 ECO, 8.14 mV   -            -         -          -           -    -           eco2.rst
 ir-feeds-s31d      b64ec92         drop at 80 um feeds, square ECO, 6.97   -            -         -          -           -    -           eco2.rst
                                    mV
+release-3.1a       66a1d6b         stopped: two layout makes on one stamp  -            -         -          -           -    -           eco2.rst
+ci-19              bbdfd62         CI passed, both outlines and ECO 2,     -            -         -          -           -    -           eco2.rst
+                                   18.4 min beside a sign-off run
+release-3.1        d0f5f77         SIGNOFF PASS both ECOs, release bars,   +28.9/+21.1  0         +6.7/+6.7  -           0    -           eco2.rst
+                                   lock, 52.4 min
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============

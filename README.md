@@ -65,7 +65,7 @@ The record is `runs/eco2.rst`; the pictures `runs/eco2_tall.png` and
 | Sign-off | base configurations | ECO configurations with `[frozen]`; `make signoff-base` still signs off release 3.0's |
 
 Each release is rebuilt from its own commit with `git checkout COMMIT &&
-make release`. Release 3.1 is commit RELEASE31, which signs off ECO 2 on
+make release`. Release 3.1 is commit d0f5f77, which signs off ECO 2 on
 both blocks; release 3.0 is commit 4879c98, which signs off both blocks as
 released, release 2.2 is commit 3b1f5af, release 2.1 commit 4a4ad63,
 release 2.0 commit 080fb57, release 1.3 commit 5c1faba (which builds release
@@ -116,7 +116,7 @@ The limit is the specification's.
 | Spare cells, clock wires, gate check, four-state reset | as the specification states | pass | pass | `make signoff-own-eco` of both |
 | Equivalence | the layout against the spliced netlist, that against the patched RTL | pass, pass | pass, pass | equiv and rtl of both; `make eco-equiv` |
 | Hand-off views | LEF unchanged, Liberty arcs within 2 ps | pass; LEF unchanged | pass; LEF unchanged | `make views-check` of both |
-| Full sign-off, release bars | SIGNOFF PASS, nothing open | RELEASET | RELEASES | release-3.1 |
+| Full sign-off, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks (lock 2 of 2 and record 17 of 17 among them), every one of the 19 project checks passed | SIGNOFF PASS, 31 checks (lock 2 of 2 and record 17 of 17 among them), every one of the 19 project checks passed | release-3.1 |
 
 The block is one flat level, so the flat timing across a hierarchy that the
 requirements ask of hierarchical designs does not apply.
@@ -145,7 +145,16 @@ records written) with every project check passing (`make signoff-own-eco`,
 the review of release 3.0: both hold classes traced register by register
 (`runs/hold.rst`, section 12), the longest clock net of the square block
 (`runs/release30.rst`, section 6.1) and the chain-end limit derived
-(specification 12.10.8). RELEASE_LINE `signoff/pending` is empty, and no
+(specification 12.10.8); the release run of both blocks (release-3.1:
+`make release SIGNOFF_JOBS=8` on a fresh clone of commit d0f5f77 beside
+the specification's lock, with an empty build folder, rebuilt both start
+layouts and both ECO layouts byte for byte and ended SIGNOFF PASS with the
+release bars on each ECO configuration, 31 checks with lock 2 of 2 and
+record 17 of 17 among them, with every project check passing, in 52.4
+minutes); CI on both outlines and ECO 2 (ci-19, `.ci/run` on a clean clone
+of bbdfd62 with a bare environment, passed in 18.4 minutes beside a
+sign-off run). Commits after d0f5f77 change records, documents and tool
+notes only. `signoff/pending` is empty, and no
 locked limit misstates the requirements.
 
 Open or weak:
@@ -167,6 +176,10 @@ Open or weak:
   pin's energy on every edge.
 - The spare cells are about 2.6% of the routed cells, since the 20 um
   reach to every cell of a group governs; ECO 2 used none of them.
+- The ECO's scripts repeat one walk over the M1 and M2 shapes of held
+  wires (keep-outs and nets over new cells in `flow/eco_patch.tcl`, nets
+  over the repair's cells in `flow/eco_route.tcl`), which the repository's
+  duplicate listing shows; it was not folded into one procedure.
 - The equivalence checker pairs no clock gate clone with its gate, so
   `make equiv` folds the clones back and proves the folded netlist
   (`tools/README.rst`, section 4).
