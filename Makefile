@@ -24,7 +24,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-base signoff-eco signoff-power-943-eco ir-feeds-eco signoff-own-eco views-eco views-eco-update signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
-.PHONY: pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
+.PHONY: setup-stages-fault pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
 
@@ -180,7 +180,7 @@ signoff-eco: layout-eco eco-netlist
 # The project's checks on the ECO's variant: the layout checks read its
 # folders, the simulations the patched copies.
 ECO_OWN_CHECKS := pin-map-check spare-check spare-check-fault views-check-damage slvt-share \
-                  layout-clock setup-stages scan-shift clock-wires clock-wires-fault eco-hold-classes \
+                  layout-clock setup-stages setup-stages-fault scan-shift clock-wires clock-wires-fault eco-hold-classes \
                   eco-sram-leads eco-reset-check eco-reset-check-fault eco-gate-check eco-position-check \
                   eco-bench-lanes5 eco-bench-faults eco-equiv
 
@@ -262,7 +262,7 @@ release-layout-%:
 # the target fails afterwards with the list of those that missed.
 OWN_DIR    := $(BUILD)/own$(OUTLINE_NAME)
 OWN_CHECKS := layout-check pin-map-check spare-check spare-check-fault views-check-damage \
-              slvt-share layout-clock setup-stages scan-shift reset-check reset-check-fault \
+              slvt-share layout-clock setup-stages setup-stages-fault scan-shift reset-check reset-check-fault \
               reset-check-axi-fault reset-check-gate-fault gate-check gate-check-fault \
               gate-check-mutant position-check position-check-lanes5 position-check-fault \
               bench-faults
@@ -291,6 +291,26 @@ own-slvt-share:
 own-setup-stages:
 	grep -q ', 0 missing the slack or the floor' $(FLOW_REPORTS)/6_final_stages.rpt
 	@touch $(OWN_DIR)/setup-stages.passed
+
+own-setup-stages-fault:
+	$(MAKE) setup-stages-fault
+	@touch $(OWN_DIR)/setup-stages-fault.passed
+
+# The stage report on the routed block with the endpoints of A+6 cut to the
+# cull register, which alone loaded at A+6 before the determinant was spread
+# over A+3 to A+6, must count A+6 short.
+STAGES_FAULT := $(BUILD)/stages-fault$(OUTLINE_NAME)
+
+setup-stages-fault:
+	@rm -rf $(STAGES_FAULT) && mkdir -p $(STAGES_FAULT)
+	@STAGE_ROW='A+6: u_setup_front.cull$$*' STAGE_REPORT=$(abspath $(STAGES_FAULT))/stages.rpt \
+	  $(call run_corner,6_final,$(FLOW_DIR)/stage_timing.tcl,6_final_stages_fault,slow) \
+	  > $(STAGES_FAULT)/log.txt 2>&1 || { tail -20 $(STAGES_FAULT)/log.txt; echo "FAIL setup-stages-fault: no report"; exit 1; }
+	@grep -E '^A\+6 .* short ' $(STAGES_FAULT)/stages.rpt || \
+	  { cat $(STAGES_FAULT)/stages.rpt; echo "FAIL setup-stages-fault: A+6 was not counted short"; exit 1; }
+	@grep -q ', 1 missing the slack or the floor' $(STAGES_FAULT)/stages.rpt || \
+	  { cat $(STAGES_FAULT)/stages.rpt; echo "FAIL setup-stages-fault: another stage missed"; exit 1; }
+	@echo "PASS setup-stages-fault: A+6 with the cull register alone was counted short"
 
 own-scan-shift:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)

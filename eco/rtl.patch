@@ -143,7 +143,7 @@ diff --git a/rtl/setup_front.sv b/rtl/setup_front.sv
    // ==========================================================================
    // Stage valids
    // ==========================================================================
-@@ -216,6 +232,37 @@ module setup_front (
+@@ -221,6 +237,37 @@ module setup_front (
      end
    end
  
@@ -181,7 +181,7 @@ diff --git a/rtl/setup_front.sv b/rtl/setup_front.sv
    // ==========================================================================
    // A+4: determinant sum and zero test
    // ==========================================================================
-@@ -293,12 +340,12 @@ module setup_front (
+@@ -319,12 +366,12 @@ module setup_front (
    // A+6: cull
    // ==========================================================================
  

@@ -196,17 +196,22 @@ module setup_front (
   end
 
   // ==========================================================================
-  // A+3: determinant products, the other halves of rw0 and rw1
+  // A+3: determinant partial products, the other halves of rw0 and rw1
   // ==========================================================================
 
-  // det = (x1 - x0)(y2 - y0) - (x0 - x2)(y0 - y1), with 16 fraction bits
-  logic signed [1:0][48:0] det_product_q;
-  logic        [15:0]      rw1_low_q;
-  logic        [15:0]      rw0_high_q;
+  // det = (x1 - x0)(y2 - y0) - (x0 - x2)(y0 - y1), with 16 fraction bits.
+  // Each product is split at bit 12 of its second factor, so that the four
+  // partial products fill A+3 and their sum fills A+4.
+  logic signed [37:0] det_high_q [2];
+  logic signed [37:0] det_low_q  [2];
+  logic        [15:0] rw1_low_q;
+  logic        [15:0] rw0_high_q;
 
   always_ff @(posedge clk) begin
-    det_product_q[0] <= 49'(diff_x10_q * diff_y20_q);
-    det_product_q[1] <= 49'(diff_x02_q * diff_y01_q);
+    det_high_q[0] <= 38'(diff_x10_q * signed'(diff_y20_q[24:12]));
+    det_low_q[0]  <= 38'(diff_x10_q * signed'({1'b0, diff_y20_q[11:0]}));
+    det_high_q[1] <= 38'(diff_x02_q * signed'(diff_y01_q[24:12]));
+    det_low_q[1]  <= 38'(diff_x02_q * signed'({1'b0, diff_y01_q[11:0]}));
   end
 
   always_ff @(posedge clk) begin
@@ -220,61 +225,58 @@ module setup_front (
   // A+4: determinant sum and zero test
   // ==========================================================================
 
-  // The sum is kept as sign and magnitude. Both differences share one carry
-  // network, which leaves the next stage only the leading-one search.
   logic signed [49:0] det_left;
   logic signed [49:0] det_right;
   logic signed [49:0] det_value;
-  logic        [48:0] det_negated;
 
-  assign det_left    = 50'(signed'(det_product_q[0]));
-  assign det_right   = 50'(signed'(det_product_q[1]));
-  assign det_value   = det_left - det_right;
-  assign det_negated = 49'(det_right - det_left);
+  assign det_left  = (50'(det_high_q[0]) <<< 12) + 50'(det_low_q[0]);
+  assign det_right = (50'(det_high_q[1]) <<< 12) + 50'(det_low_q[1]);
+  assign det_value = det_left - det_right;
 
-  logic        det_sign_q;
-  logic [48:0] det_sum_q;
-  logic        det_zero_q;
+  logic signed [49:0] det_value_q;
+  logic               det_sign_q;
+  logic               det_zero_q;
 
   always_ff @(posedge clk) begin
     if (stage_valid_q[4]) begin
       det_sign_q <= det_value[49];
-      det_zero_q <= (det_product_q[0] == det_product_q[1]);
+      det_zero_q <= (det_value == 50'd0);
     end
-    det_sum_q <= det_value[49] ? det_negated : det_value[48:0];
+    det_value_q <= det_value;
   end
 
   // ==========================================================================
-  // A+5: determinant to FP32, output registers
+  // A+5: magnitude and leading one
   // ==========================================================================
 
+  logic [48:0] det_magnitude;
   logic [5:0]  det_leading;
-  logic [47:0] det_normalized;
-  logic [22:0] det_fraction;
-  logic        det_round_bit;
-  logic        det_sticky_bit;
-  logic        det_round_up;
-  logic [30:0] det_rounded;
+
+  assign det_magnitude = det_value_q[49] ? 49'(-det_value_q) : 49'(det_value_q);
 
   always_comb begin
     det_leading = 6'd0;
     for (int position = 0; position < 49; position++) begin
-      if (det_sum_q[position]) begin
+      if (det_magnitude[position]) begin
         det_leading = 6'(position);
       end
     end
   end
 
-  assign det_normalized  = 48'(det_sum_q << (6'd48 - det_leading));
-  assign det_fraction    = det_normalized[47:25];
-  assign det_round_bit   = det_normalized[24];
-  assign det_sticky_bit  = (det_normalized[23:0] != 24'd0);
-  assign det_round_up    = det_round_bit && (det_sticky_bit || det_fraction[0]);
-  assign det_rounded     = {8'd111 + {2'd0, det_leading}, det_fraction} + 31'(det_round_up);
+  logic [48:0] det_sum_q;
+  logic [5:0]  det_leading_q;
+
+  always_ff @(posedge clk) begin
+    det_sum_q     <= det_magnitude;
+    det_leading_q <= det_leading;
+  end
+
+  // ==========================================================================
+  // A+5: output registers
+  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (stage_valid_q[5]) begin
-      det_fp32 <= {det_sign_q, det_rounded};
       d_y2_y0  <= float_y20_q;
       d_x0_x2  <= float_x02_q;
       d_y0_y1  <= float_y01_q;
@@ -286,6 +288,30 @@ module setup_front (
       rw2      <= rw2_q;
       x0       <= 24'(x0_q);
       y0       <= 24'(y0_q);
+    end
+  end
+
+  // ==========================================================================
+  // A+6: determinant to FP32
+  // ==========================================================================
+
+  logic [47:0] det_normalized;
+  logic [22:0] det_fraction;
+  logic        det_round_bit;
+  logic        det_sticky_bit;
+  logic        det_round_up;
+  logic [30:0] det_rounded;
+
+  assign det_normalized  = 48'(det_sum_q << (6'd48 - det_leading_q));
+  assign det_fraction    = det_normalized[47:25];
+  assign det_round_bit   = det_normalized[24];
+  assign det_sticky_bit  = (det_normalized[23:0] != 24'd0);
+  assign det_round_up    = det_round_bit && (det_sticky_bit || det_fraction[0]);
+  assign det_rounded     = {8'd111 + {2'd0, det_leading_q}, det_fraction} + 31'(det_round_up);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q[6]) begin
+      det_fp32 <= {det_sign_q, det_rounded};
     end
   end
 
