@@ -96,10 +96,10 @@ accepted one frame later at the earliest. Consecutive accepts are a multiple of
 F cycles apart.
 
 The tile-list reader presents a triangle only after the last beat of each
-vertex that it references has been accepted. It must not reuse a vertex slot,
-by sending a new beat 0 for it, or a triangle-buffer index, while a triangle
-that refers to the old contents has been presented and its quad and plane
-fetches are not all complete.
+vertex that it references has been accepted. It must not send a new beat 0
+for a slot before the accept of each presented triangle that refers to the
+slot, or while a quad fetch of such a triangle is to come, and must not reuse
+a triangle-buffer index while a plane fetch of the triangle on it is to come.
 
 3.3 Quad ports
 --------------
@@ -145,7 +145,8 @@ Offset   Name             Access  Reset       Content
 =======  ===============  ======  ==========  ====================================
 0x000    IDENT            RO      0x415303LL  identification (fields below)
 0x004    CONTROL          RW      0x00000001  control (fields below)
-0x008    STATUS           RO      -           0 CORE_RESET, 1 IDLE
+0x008    STATUS           RO      -           0 CORE_RESET, 1 IDLE, bits 31:2
+                                              read 0
 0x010    TRIANGLES        RO      0           triangles accepted
 0x014    CULLED           RO      0           culled records written
 0x018    VERTICES         RO      0           vertices received (beat 4 accepted)
@@ -176,10 +177,13 @@ CONTROL     4      CULL_SMALL  RW      0       culling of triangles whose boundi
 CONTROL     31:5   (none)      RO      0       reads 0                                     1.0
 ==========  =====  ==========  ======  ======  ==========================================  =======
 
-CORE_RESET is 1 while the core logic is in reset. IDLE is 1 when no vertex
-beat, triangle, lane operation, parameter write, fetch or plane read is in the
-block. The counters are 32 bits and wrap. Each counts its events on
-``clk_core`` while COUNT_EN is 1. A CONFLICT_STALLS cycle is a stall cycle
+CORE_RESET is 1 while the core logic is in reset. IDLE is 0 from the cycle
+after a beat 0, a triangle, a quad request or a plane request is accepted,
+through the cycle whose closing edge writes the vertex's parameters (W + 1)
+or the record (A + SETUP_LATENCY), or in which the response is valid. It is
+1 in every other cycle. In a core reset it is 1 from cycle N + 3 to R + 2,
+and either value in N + 2 (section 7.1). The counters are 32 bits and wrap.
+Each counts its events on ``clk_core`` while COUNT_EN is 1. A CONFLICT_STALLS cycle is a stall cycle
 (specification, section 7.4) in which some read is not granted because of
 another read in its bank. A WRITE_STALLS cycle is a cycle in which both quad
 readies are low because of a parameter write (specification, section 7.5), so
@@ -236,8 +240,9 @@ plane read and record write on one index        never meet: ``pl_req_ready`` is 
                                                 returns the new record, one accepted in
                                                 A + SETUP_LATENCY - 2 or earlier the old one
 quad fetch and parameter write                  never meet in one cycle: the write owns arbitration
-                                                cycle W. A fetch arbitrated before W returns the old
-                                                varyings and one arbitrated after W the new ones
+                                                cycle W. Each read returns the old varyings if it is
+                                                granted before W and the new ones if it is granted
+                                                after W, so a fetch stalled across W can return both
 both quad ports, one bank, one address          one shared read, no stall
 both quad ports (or two vertices), one bank,    served one address a cycle: port 0 before port 1,
 different addresses                             vertex 0 before 1 before 2. Both ports stall until
@@ -274,19 +279,22 @@ counter event and core reset                    the core reset holds every count
 7.1 Core reset
 --------------
 
-Let N be the first and R the last cycle in which ``rst_core_n`` is low. The
-core logic is in reset in cycles N + 2 to R + 2. ``vtx_ready``,
-``tri_ready``, ``q0_req_ready``, ``q1_req_ready`` and ``pl_req_ready`` and
-every response valid are low in cycles N + 2 to R + 2. A transfer completed in
+Let N be the first and R the last cycle in which ``rst_core_n`` is low.
+``rst_core_n`` must stay low for two cycles or more. The core logic is in
+reset in cycles N + 2 to R + 2. ``vtx_ready``, ``tri_ready``,
+``q0_req_ready``, ``q1_req_ready`` and ``pl_req_ready`` and every response
+valid are low in cycles N + 2 to R + 2. A transfer completed in
 cycle N or N + 1 is dropped by the reset. The first cycle after the reset is
 R + 3, and it has frame cycle k = 0. In cycle R + 3, ``vtx_ready``,
 ``q0_req_ready``, ``q1_req_ready`` and ``pl_req_ready`` are high, and
 ``tri_ready`` is high if ``tri_valid`` was high in cycle R + 2 (an empty
-pending table). For a reset of two cycles or more, a transfer presented in
-cycle R + 1, the first cycle after ``rst_core_n`` rises, is therefore accepted
-in cycle R + 3. After a one-cycle reset, cycle R + 1 is N + 1, so a transfer
-completed there is dropped. Response valids
+pending table). A transfer presented in cycle R + 1, the first cycle after
+``rst_core_n`` rises, is therefore accepted in cycle R + 3. Response valids
 stay low until a request accepted after the reset returns.
+
+The tile-list reader and the fragment front end must be reset with the core,
+or restart with it: the first beat accepted after the reset is a beat 0, and
+a request whose response is not valid by cycle N + 1 is never answered.
 
 A core reset leaves the control register unchanged, so COUNT_EN, CULL_CW,
 CULL_CCW and CULL_SMALL keep the values last written.

@@ -506,8 +506,8 @@ different banks and are written in one cycle.
 -------------------
 
 ``param_write`` captures the four products of each premultiply cycle. In the
-cycle after the last products appear (W = M + 8 with LANES 4, M + 6 with 5), it
-rotates the eight pairs by the slot and loads all eight banks' address and
+first cycle in which the last products are in the lanes' output registers
+(W = M + 8 with LANES 4, M + 6 with 5), it rotates the eight pairs by the slot and loads all eight banks' address and
 write-data registers in place of a read grant. The banks write at the edge that
 closes W + 1. W is known two cycles ahead.
 

@@ -96,7 +96,7 @@ The limit is the specification's.
 | Target | Limit | 2:1 block | Square block | Runs (2:1; square) |
 |---|---|---|---|---|
 | `clk_core` period at SS (goal `period_ns`) | at most 943 ps; goal 893 ps | 893 ps | 893 ps | signoff-t31c; signoff-s31d |
-| Triangle interval, setup latency, quad latency | at most 7, 32, 7 cycles; 7 and 15 (LANES 4), 6 and 17 (LANES 5) | 7, 15, 5 | 7, 15, 5 | bench of both; `make eco-bench-lanes5`, `make eco-position-check` |
+| Triangle interval, setup latency, quad latency | at most 7, 32, 7 cycles; 7 and 15 (LANES 4); 6 and 17 (LANES 5) with a tile-list reader that sends the next vertex before the triangle is accepted, 12 and 17 in order | 7, 15, 5 | 7, 15, 5 | bench of both; `make eco-bench-lanes5`, `make eco-position-check` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass; new logic 30 of 30, 20 of 20 | pass | both; `make eco-mutants` |
 | Die area (goal) | 2:1 at most 33,035 um2; square at most 32,921 um2 | 33,034.8 um2 | 32,920.5 um2 | goals of both |
 | Frozen against release 3.0 | ports, pins, pin order, outline, placement, clock tree | 992 cells added, 17 removed, 0 resized, 0 moved; 1,718 nets rerouted | 971 added, 13 removed, 0 resized, 0 moved; 1,864 nets rerouted | frozen of both |
