@@ -270,30 +270,38 @@ A+1         1 / 1               differences of s1 and s0 to FP32, position of
                                 s2 read
 A+2         2 / 2               differences with s2 to FP32, second halves of
                                 rw0 and rw1 read
-A+3         3 / 3               determinant products, third vertex of the box
+A+3         3 / 3               determinant partial products, third vertex of
+                                the box
 A+4         4 / 4               determinant sum and zero test, sample test of
                                 the box
-A+5         5 / 5               determinant to FP32
-A+6         6 / 0               cull test with the facing fields
+A+5         5 / 5               determinant magnitude and leading one
+A+6         6 / 0               determinant normalized and rounded to FP32,
+                                cull test with the facing fields
 A+7         0 / 1               reciprocal, table and first product
 A+8         1 / 2               reciprocal, second product and rounding
 A+9         2 / 3               level 1 issue (a0, a1, a2 on lanes 0 to 2)
+A+10        3 / 4               level 1 in the lanes' second stage
 A+11        4 / 5               level 2 issue (LANES 4: g1x, g2x, h0x on lanes 0
                                 to 2; LANES 5: g1x, g2x, h0x, g1y, g2y on lanes
                                 0 to 4)
-A+12        5 / -               LANES 4: level 2 issue of g1y, g2y, h0y
+A+12        5 / 0               LANES 4: level 2 issue of g1y, g2y, h0y. Both:
+                                the lanes' second stage of the A+11 issue
 A+13        6 / 1               add g1x + g2x
 A+14        0 / 2               add (g1x + g2x) + h0x, add g1y + g2y
 A+15        1 / 3               LANES 4: add (g1y + g2y) + h0y, record write.
                                 LANES 5: level 2 issue of h0y on lane 3
+A+16        - / 4               LANES 5: h0y in lane 3's second stage
 A+17        - / 5               LANES 5: add (g1y + g2y) + h0y, record write
 ==========  ==================  =================================================
 
 A position read in a cycle returns its word from the macro in the next
 cycle, so each step that uses positions is timed from the macro's clock pin
-(section 4.6). The determinant's sign and zero test wait in their registers
-from A+4 to A+6, where the facing fields of the control register are sampled
-(interface document, section 4). The cull test is not a setup stage.
+(section 4.6). Each determinant product is split at bit 12 of its second
+factor, so that the four partial products fill A+3 and their sum fills A+4.
+The determinant's sign and zero test wait in their registers from A+4 to
+A+6, where the determinant is rounded and the facing fields of the control
+register are sampled (interface document, section 4). Every cycle from A to
+A + SETUP_LATENCY holds a step of its own.
 
 The sample test of release 3.1 starts from registers of A+3: x0, y0, x1
 and y1, registered at the edge that closes A+1, and the differences
@@ -488,8 +496,14 @@ carry-propagate add, normalization, rounding and the special cases.
 
 The per-stage budget is the full period less the flip-flop's clock-to-output
 and setup, uncertainty and derates. Every setup stage must have positive slack
-at SS and use at least 60% of the period (566 ps), so that no stage exists only
-to wait for a slot.
+at SS and use at least 60% of the period (536 ps at 893 ps), so that no stage
+exists only to wait for a slot.
+
+The routed stage report times each cycle from A to A + SETUP_LATENCY by the
+registers that it loads. Cycle A starts at the triangle ports, so its time
+counts their input delay. The lanes' first stage loads in A+9, A+11 and A+12
+and their second in A+10, A+12 and A+13 (LANES 4), and one row times each
+stage for its three cycles.
 
 7 Parameter buffer and quad fetch
 =================================
