@@ -55,24 +55,9 @@ export SCAN_END_REACH_UM   = 46
 export CLOCK_TRUNK_START_UM = 2
 export CLOCK_TRUNK_STEP_UM  = 120
 
-# Lead window at FF, in ps (pattern:ps, first match first): the mean clock
-# arrival of the registers that launch into a macro less the macro's own
-# must be at least its need, the head start of the macro's hold checks.
-# The need is the larger of the need derived from hold and this floor, the
-# macro's lead of release 2.0 (route-r20a). The database escapes the
-# brackets of g_bank, which ?? matches.
-export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
-                             u_param_buffer.g_bank??1*:32.9 \
-                             u_param_buffer.g_bank??2*:33.1 \
-                             u_param_buffer.g_bank??3*:37.6 \
-                             u_param_buffer.g_bank??4*:38.4 \
-                             u_param_buffer.g_bank??5*:31.7 \
-                             u_param_buffer.g_bank??6*:35.7 \
-                             u_param_buffer.g_bank??7*:31.8 \
-                             u_position_table.u_sram0*:28.4 \
-                             u_position_table.u_sram1*:35.9 \
-                             u_triangle_buffer.u_record_high*:29.2 \
-                             u_triangle_buffer.u_record_low*:27.2
+# No floor: each macro's lead need is derived from the hold of its inputs
+# against the SRAM input budgets of the specification's hold budget
+export SRAM_LEAD_NEEDS     =
 
 # No macro stands beside the root, so no tap row starts below it
 export SRAM_TAP_LATE_ROWS  =
