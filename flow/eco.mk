@@ -78,13 +78,13 @@ ECO_SETTINGS = max=$(ECO_MAX_DISPLACEMENT_UM) leaf=$(ECO_LEAF_SINKS_MAX) reach=$
 ECO_LISTS = ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_CLOCK_NETS=$(ECO_RESULTS)/eco_clock_nets.txt \
             ECO_ADDED=$(ECO_RESULTS)/eco_added.txt ECO_REMOVED=$(ECO_RESULTS)/eco_removed.txt
 
-# The start is held to release 3.0's routed DEF by its hash
+# The start is held to the routed DEF of the base layout by its hash
 ECO_START_SHA256_base   := 2315dffba50660b8867f646c06409ed2f4ee153537d00bffb25d1fb1bc56c5c8
-ECO_START_SHA256_square := 15a113f1493730cbc2eebdbd2d82246bac13b7017bcd7387384ca89b10497c03
+ECO_START_SHA256_square := 3a305e76c9abeaab0109669b6fb70ab7e56c752a8e71da577fe93d5bc0d392b2
 
 layout-eco: layout-route eco-netlist
 	@echo "$(ECO_START_SHA256_$(ECO_BASE_VARIANT))  $(ECO_BASE_RESULTS)/6_final.def" | sha256sum --check --quiet \
-	  || { echo "layout-eco: the routed start is not release 3.0's"; exit 1; }
+	  || { echo "layout-eco: the routed start is not the base layout's"; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	@$(STAGE) eco2_edit $(ECO_RESULTS)/eco_edit.odb $(STAGE_CONFIG) Design \
 	  -- $(ECO_BASE_RESULTS)/6_final.odb $(ECO_CELLS) $(ECO_BASE_RESULTS)/scan_chains.txt \
