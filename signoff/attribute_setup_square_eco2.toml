@@ -6,8 +6,8 @@ include = "signoff/attribute_setup_eco2.common.toml"
 name    = "attribute_setup-square-eco2"
 design  = "$design_file"
 
-# The ECO's layout is a variant beside the routed block of release 3.0,
-# which is its start. -D design_file=FILE names a design file of another
+# The ECO's layout is a variant beside the routed base layout, which is its
+# start. -D design_file=FILE names a design file of another
 # period, as the power run at 943 ps does (make signoff-power-943-eco).
 [vars]
 design_file = "build/eco/design.json"
@@ -30,17 +30,17 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the held tree as sinks, and the cells of the old cones of axi_rdata[4],
 # axi_rdata[8] and cull that the patch leaves without a load and removes
 # (eco_removed.txt of the layout step). No start cell is moved.
-except = ["u_setup_front.box_*", "u_axi_regs.cull_small*", "u_axi_regs.w_data_reg[4]*",
-          "_54905_", "_54926_", "_76189_", "_54904_", "_54925_", "_76187_", "_76188_", "_54903_",
-          "_54924_", "_54902_", "_54898_", "_54923_", "_54922_"]
-reason = "ECO 2 places new cells into release 3.0's routed block: its new flip-flops join leaf nets of the held clock tree, and the gates of the three changed registers' old cones that drive nothing after the change are removed"
+except = ["u_setup_front.box_*", "u_axi_regs.cull_small*", "u_axi_regs.w_data_reg[4]*", "_53967_",
+          "_53994_", "_75577_", "_53964_", "_53992_", "_75575_", "_75576_", "_53963_", "_53991_",
+          "_53956_", "_53962_", "_53989_", "_53990_"]
+reason = "ECO 2 places new cells into the routed base layout: its new flip-flops join leaf nets of the held clock tree, and the gates of the three changed registers' old cones that drive nothing after the change are removed"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The abstract is release 3.0's, unchanged. The timing views gain the arc of
-# axi_wdata[4] and are kept apart from release 3.0's.
+# The abstract is the base layout's. The timing views gain the arc of
+# axi_wdata[4] and are kept apart from the base layout's.
 [[rebuilt]]
 committed = "views/square/attribute_setup.lef"
 built     = "build/views-square-eco2/attribute_setup.lef"
