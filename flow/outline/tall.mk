@@ -59,8 +59,12 @@ export CLOCK_TRUNK_STEP_UM  = 120
 # against the SRAM input budgets of the specification's hold budget
 export SRAM_LEAD_NEEDS     =
 
-# No macro stands beside the root, so no tap row starts below it
-export SRAM_TAP_LATE_ROWS  =
+# Bank 6 and position 1 lie nearest the root, where every row of the list
+# can come ahead of the skew window at SS. A third buffer on a trunk row
+# delays the pin by about one buffer, which lies between the rows from the
+# root and rows one buffer below it.
+export SRAM_TAP_LATE_ROWS  = -1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
+                             -1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate
 
 # Hold cells that the SRAM inputs of each macro group may take, from which
 # the tree step derives each macro's lead need (release 2.2's budget)
