@@ -286,7 +286,8 @@ A+11        4 / 5               level 2 issue (LANES 4: g1x, g2x, h0x on lanes 0
                                 0 to 4)
 A+12        5 / 0               LANES 4: level 2 issue of g1y, g2y, h0y. Both:
                                 the lanes' second stage of the A+11 issue
-A+13        6 / 1               add g1x + g2x
+A+13        6 / 1               add g1x + g2x. LANES 4: the lanes' second stage
+                                of the A+12 issue
 A+14        0 / 2               add (g1x + g2x) + h0x, add g1y + g2y
 A+15        1 / 3               LANES 4: add (g1y + g2y) + h0y, record write.
                                 LANES 5: level 2 issue of h0y on lane 3
@@ -500,10 +501,13 @@ at SS and use at least 60% of the period (536 ps at 893 ps), so that no stage
 exists only to wait for a slot.
 
 The routed stage report times each cycle from A to A + SETUP_LATENCY by the
-registers that it loads. Cycle A starts at the triangle ports, so its time
-counts their input delay. The lanes' first stage loads in A+9, A+11 and A+12
-and their second in A+10, A+12 and A+13 (LANES 4), and one row times each
-stage for its three cycles.
+registers that it loads, the box test's registers of release 3.1 with those
+of A+3 and A+4. Cycle A starts at the triangle ports, so its time counts
+their input delay from the clock at the port budgets' reference register.
+The lanes' first stage loads in A+9, A+11 and A+12 and their second in
+A+10, A+12 and A+13, and one row times each stage for its three cycles. The
+rows are those of LANES 4, the lane count of both blocks, and the report
+stops for another.
 
 7 Parameter buffer and quad fetch
 =================================

@@ -12,8 +12,9 @@
 
 # Endpoints of each stage, by the register names of the RTL (triangle_input,
 # setup_front, reciprocal, fp_mul_lane, setup_back). A pattern with a slash
-# names pins. Registers that only copy a value to a later cycle are not
-# stages. The lanes' two stages load in three cycles of each triangle, so
+# names pins, and a pattern led by ? may match nothing (the box test's
+# registers, which only the ECO's layout holds). Registers that only copy a
+# value to a later cycle are not stages. The lanes' two stages load in three cycles of each triangle, so
 # their rows name all three.
 set stage_table {
   {A                 "triangle accept"                     {u_triangle_input.setup_start*
@@ -26,9 +27,10 @@ set stage_table {
   {A+2               "s2 read, differences to FP32"        {u_setup_front.diff_y20_q* u_setup_front.diff_x02_q*
                                                             u_setup_front.float_y20_q* u_setup_front.float_x02_q*
                                                             u_setup_front.float_y12_q* u_setup_front.float_x21_q*}}
-  {A+3               "determinant partial products"        {u_setup_front.det_high_q* u_setup_front.det_low_q*}}
+  {A+3               "determinant partial products"        {u_setup_front.det_high_q* u_setup_front.det_low_q*
+                                                            ?u_setup_front.box_x2_q* ?u_setup_front.box_y2_q*}}
   {A+4               "determinant sum, zero test"          {u_setup_front.det_value_q* u_setup_front.det_sign_q*
-                                                            u_setup_front.det_zero_q*}}
+                                                            u_setup_front.det_zero_q* ?u_setup_front.box_empty_q*}}
   {A+5               "determinant magnitude, leading one"  {u_setup_front.det_sum_q* u_setup_front.det_leading_q*}}
   {A+6               "determinant to FP32, cull test"      {u_setup_front.det_fp32* u_setup_front.cull$*}}
   {A+7               "reciprocal table, first product"     {u_reciprocal.stage1_*}}
@@ -43,6 +45,11 @@ set stage_table {
 }
 
 set floor_share 0.6
+
+# The rows above are the cycles of LANES 4, the lane count of both blocks
+if { [info exists ::env(LANES)] && $::env(LANES) != 4 } {
+  error "the stage table holds the cycles of LANES 4, not of LANES $::env(LANES)"
+}
 
 # STAGE_ROW replaces the endpoints of one row ("cycle: patterns"), so that
 # the report can be seen to fail on a stage that holds only a short path.
@@ -64,11 +71,18 @@ if { [info exists ::env(STAGE_ROW)] && $::env(STAGE_ROW) ne "" } {
 proc stage_endpoints { patterns } {
   set endpoints {}
   foreach pattern $patterns {
+    set optional [string match {[?]*} $pattern]
+    if { $optional } {
+      set pattern [string range $pattern 1 end]
+    }
     if { [string first / $pattern] >= 0 } {
       set found [get_pins -quiet $pattern]
     } else {
       set found {}
       set cells [get_cells -quiet $pattern]
+      if { [llength $cells] == 0 && $optional } {
+        continue
+      }
       if { [llength $cells] == 0 } {
         error "stage pattern '$pattern' matches no register"
       }
@@ -112,11 +126,17 @@ foreach entry $stage_table {
   # ideal and propagated clocks. The path's own source latency leaves out a
   # propagated tree, so the arrival is read at the register's clock pin.
   # A stage that starts at an input port counts the port's input delay as
-  # time used, with no clock latency.
+  # time used. The delay counts from the clock at the port budgets'
+  # reference register, whose arrival is left out as a launching register's.
   set start       [get_property $path startpoint]
-  set latency     0
   set start_name  [string map {[ \\[ ] \\]} [get_full_name $start]]
-  if { [llength [get_ports -quiet $start_name]] == 0 } {
+  if { [llength [get_ports -quiet $start_name]] > 0 } {
+    set reference [at_mean_arrival clk_core]
+    set latency   0
+    if { [dict exists $reference -reference_pin] } {
+      set latency [get_property [dict get $reference -reference_pin] arrival_max_rise]
+    }
+  } else {
     set clock_pin ""
     foreach pin [get_pins -of_objects [get_property $start instance]] {
       if { [get_property $pin is_register_clock] } {
