@@ -79,7 +79,7 @@ ECO_LISTS = ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_CLOCK_NETS=$(ECO_RESULTS)/e
             ECO_ADDED=$(ECO_RESULTS)/eco_added.txt ECO_REMOVED=$(ECO_RESULTS)/eco_removed.txt
 
 # The start is held to the routed DEF of the base layout by its hash
-ECO_START_SHA256_base   := 1a4c731b10480e2db9f3ad0a9136daf3effc48afadce4f288ba52f35508ec18b
+ECO_START_SHA256_base   := 319c9528e4c07d15a382a1ddabcb62e1173a6a9a5a90aafbe65f12c716fb3edd
 ECO_START_SHA256_square := 3a305e76c9abeaab0109669b6fb70ab7e56c752a8e71da577fe93d5bc0d392b2
 
 layout-eco: layout-route eco-netlist

@@ -55,9 +55,26 @@ export SCAN_END_REACH_UM   = 46
 export CLOCK_TRUNK_START_UM = 2
 export CLOCK_TRUNK_STEP_UM  = 120
 
-# No floor: each macro's lead need is derived from the hold of its inputs
-# against the SRAM input budgets of the specification's hold budget
-export SRAM_LEAD_NEEDS     =
+# Lead window at FF, in ps (pattern:ps, first match first): the mean clock
+# arrival of the registers that launch into a macro less the macro's own
+# must be at least its need, the head start of the macro's hold checks.
+# Each macro's need is derived from the hold of its inputs against the SRAM
+# input budgets of the specification's hold budget. The banks take the
+# larger of that and their lead of release 2.0 (route-r20a), since a bank
+# input short of its lead takes a chain of delay cells, and the derived
+# needs alone gave the bank inputs 135 hold cells against their 50. The
+# other macros have no floor. The database escapes the brackets of g_bank,
+# which ?? matches.
+export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
+                             u_param_buffer.g_bank??1*:32.9 \
+                             u_param_buffer.g_bank??2*:33.1 \
+                             u_param_buffer.g_bank??3*:37.6 \
+                             u_param_buffer.g_bank??4*:38.4 \
+                             u_param_buffer.g_bank??5*:31.7 \
+                             u_param_buffer.g_bank??6*:35.7 \
+                             u_param_buffer.g_bank??7*:31.8 \
+                             u_position_table.*:0 \
+                             u_triangle_buffer.*:0
 
 # Bank 6 and position 1 lie nearest the root, where every row of the list
 # can come ahead of the skew window at SS. A third buffer on a trunk row
