@@ -7,8 +7,8 @@ name    = "attribute_setup-square-eco2"
 design  = "$design_file"
 
 # The ECO's layout is a variant beside the routed base layout, which is its
-# start. -D design_file=FILE names a design file of another
-# period, as the power run at 943 ps does (make signoff-power-943-eco).
+# start. -D design_file=FILE names a design file of another period, as the
+# power run at 943 ps does (make signoff-power-943-eco).
 [vars]
 design_file = "build/eco/design.json"
 layout = "build/flow/results/asap7/attribute_setup/square-eco2"
