@@ -24,7 +24,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth synth-lanes equiv-synth equiv equiv-merge-fault slvt signoff-design signoff-early signoff signoff-base signoff-eco signoff-power-943-eco ir-feeds-eco signoff-own-eco views-eco views-eco-update signoff-own signoff-power-943 ir-feeds release release-layouts ci ci-function ci-layout ci-outline FORCE
-.PHONY: setup-stages-fault pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
+.PHONY: setup-stages-fault readme-picture pin-map pin-map-check spare-check spare-check-fault clock-wires clock-wires-fault
 
 all: synth
 
@@ -323,6 +323,21 @@ own-reset-check-axi-fault:
 own-position-check-lanes5:
 	$(MAKE) position-check SIM_LANES=5
 	@touch $(OWN_DIR)/position-check-lanes5.passed
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The README's picture: both released layouts at one scale, side by side,
+# from the routed pictures of their ECO layouts (make layout-route-image
+# FLOW_VARIANT=base-eco2, and the same with OUTLINE=square
+# FLOW_VARIANT=square-eco2 ROUTE_IMAGE_PNG=runs/route_square.png)
+README_PICTURE := doc/layout_small.png
+
+readme-picture:
+	convert \( runs/route.png -resize x305 \) \
+	  \( runs/route_square.png -resize x215 -background white -gravity west -splice 8x0 \) \
+	  -gravity south +append -strip $(README_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Pin map
