@@ -1113,3 +1113,57 @@ the test or run that covers it (*ECO 2 on both blocks*, the run record).
        which are all fixed; it binds the new cells.
      - Comment corrected.
      - ``flow/eco.mk``.
+
+13 Review of the determinant's stages
+======================================
+
+Release 3.2 spreads the determinant over A+3 to A+6, so that A+6 holds a
+stage of its own, and gives the routed stage report a row for every cycle
+of the setup pipeline (specification 4.2 and 6). The change was reviewed by
+one reviewer who had no part in it. The reviewer simulated the old and new
+``setup_front`` side by side for 1.5 million triangles at intervals 6 and
+7, with random core resets and with the differences forced over their full
+range, with and without the ECO 2 patch, and checked ``det_fp32`` and
+``cull`` against an independent reference: every output matched in every
+cycle. Five wrong designs put into that comparison were all caught. No
+functional fault was found. The findings below were shown on the routed
+square block of the change (route-s32a, eco2-s32a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - moderate
+     - Row A counted the clock arrival at the input delays' reference
+       register (252.7 ps) as time used: 920.2 ps, 103% of the period, on
+       a path with +148.3 ps of slack. The floor could not fail there.
+     - A stage that starts at a port counts its time from the clock at the
+       port budgets' reference register, as a register start counts from
+       its own clock pin.
+     - Row A reads 671.8 ps (75.2%) on eco2-s32a, and 611.7 ps with its
+       endpoints cut to ``setup_start`` alone.
+   * - R2
+     - minor
+     - The box test's registers of ECO 2 (A+3 and A+4) were in no row.
+     - They join the A+3 and A+4 rows as patterns that may match nothing
+       on the base layouts.
+     - The routed stage reports of eco2-t32e and eco2-s32a (200 and 53
+       endpoints).
+   * - R3
+     - minor
+     - Specification 4.2 left the lanes' second stage of the A+12 issue out
+       of A+13, which the report's lane row counts.
+     - Text added.
+     - Specification 4.2.
+   * - R4
+     - minor
+     - The report's rows are the cycles of LANES 4; with LANES 5 the lane
+       rows would be labelled wrongly and A+16 and A+17 have no row.
+     - The report stops for another lane count, and section 6 says so.
+     - Found by reading; no five-lane layout is built.

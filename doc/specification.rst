@@ -1415,8 +1415,9 @@ of its inputs at FF against the SRAM input classes of the budget in section
 12.10.7: for every input, t is the lead less the input's hold slack at FF,
 and the need is the (k+1)-th largest t plus the repair's hold margin of
 7 ps, where k is the macro's even share of its class budget (6 for a bank,
-12 for a position or record macro). The 2:1 block takes the larger of this
-need and its lead of release 2.0. After routing the flow holds each
+12 for a position or record macro). The 2:1 block's banks take the larger of
+this need and their leads of release 2.0, since a bank input short of its
+lead takes a chain of delay cells, which a count of inputs does not see. After routing the flow holds each
 macro's routed lead at FF to its need, moves a short macro's tap to a row
 that leads further and routes its clock nets again, and stops if a macro
 is still short.
@@ -1588,13 +1589,13 @@ within 51.4 um, and within the derived 170 um.
 12.11 ECO 2
 -----------
 
-Release 3.1 adds CULL_SMALL (section 2.2) to both released blocks as an
-all-layer ECO on each routed database of release 3.0 (route-r22d and
-route-s30d). Every start cell keeps its place and the clock tree keeps its
-cells, places and wires. The RTL, model and testbench changes are patches in
-``eco/`` that make applies to copies, and the flow and settings of release
-3.0 are unchanged, so make rebuilds both start databases byte for byte and
-holds each to its DEF by hash before the ECO begins.
+CULL_SMALL (section 2.2, release 3.1) is added to both blocks as an
+all-layer ECO on each routed base layout, which the layout flow builds from
+the sources in ``rtl/`` (route-t32e and route-s32a). Every start cell keeps
+its place and the clock tree keeps its cells, places and wires. The RTL,
+model and testbench changes are patches in ``eco/`` that make applies to
+copies, so make rebuilds both start databases byte for byte and holds each
+to its DEF by hash before the ECO begins.
 
 The patched RTL is synthesized with the project's synthesis, and the cones
 of the registers that the change gives are copied from that netlist into

@@ -192,9 +192,9 @@ the registers run first at the IDENT read in cycle 12 (0x41530204 read,
 2.1 Method
 ----------
 
-ECO 2 is made on each block's routed database of release 3.0, which
-``make layout-route`` rebuilds with the frozen flow and ``make layout-eco``
-holds to release 3.0's DEF by its hash before the ECO begins. The steps are
+ECO 2 is made on each block's routed base layout, which ``make
+layout-route`` builds from the sources in ``rtl/`` and ``make layout-eco``
+holds to its DEF by hash before the ECO begins (route-t32e and route-s32a). The steps are
 layout stages of their own, redone only when their inputs change, and write
 the variant ``base-eco2`` (2:1 block) or ``square-eco2`` (square block)
 beside the start. Their settings stand in ``flow/eco.mk`` and hold no
