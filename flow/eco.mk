@@ -105,8 +105,10 @@ layout-eco: layout-route eco-netlist
 	       ECO_FREED=$(ECO_RESULTS)/eco_freed.txt ECO_DRC_REPORT=$(ECO_REPORTS)/eco2_route_drc.rpt \
 	       $(ECO_LISTS) $(ECO_SETTINGS) $(call ECO_RUN,$(FLOW_DIR)/eco_route.tcl,eco2_route)
 	@$(STAGE) eco2_repair $(ECO_RESULTS)/eco_repaired.odb $(STAGE_CONFIG) Design \
-	  -- $(ECO_RESULTS)/eco_routed.odb $(TIMING_INPUTS) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/hold_repair.tcl \
+	  -- $(ECO_RESULTS)/eco_routed.odb $(ECO_RESULTS)/eco_added.txt $(TIMING_INPUTS) $(FLOW_DIR)/eco_repair.tcl \
+	     $(FLOW_DIR)/hold_repair.tcl \
 	  -- env ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_routed.odb ECO_REPAIRED_ODB=$(ECO_RESULTS)/eco_repaired.odb \
+	       ECO_ADDED=$(ECO_RESULTS)/eco_added.txt \
 	       ECO_REPAIR_NETS=$(ECO_RESULTS)/eco_repair_nets.txt ECO_REPAIR_ADDED=$(ECO_RESULTS)/eco_repair_added.txt \
 	       $(ECO_SETTINGS) $(call ECO_RUN,$(FLOW_DIR)/eco_repair.tcl,eco2_repair)
 	@$(STAGE) eco2_reroute $(ECO_RESULTS)/eco_rerouted.odb $(STAGE_CONFIG) Design \

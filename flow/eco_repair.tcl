@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_repair.tcl
-# Setup and hold repair of an ECO's paths on extracted wires
+# Slew, setup and hold repair of an ECO's paths on extracted wires
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -71,6 +71,40 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# Slew and capacitance on the nets that the ECO's cells drive, with the
+# route repair's margin, since sign-off reads a long wire slower than this
+# extraction. A new flip-flop's output can run to a far chain link. Every
+# other net is held.
+set eco_cells [dict create]
+set stream [open $::env(ECO_ADDED)]
+foreach line [split [read $stream] "\n"] {
+  if { [llength $line] > 0 } {
+    dict set eco_cells [lindex $line 0] 1
+  }
+}
+close $stream
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+    continue
+  }
+  set eco_driven 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [dict exists $eco_cells [[$iterm getInst] getName]] } {
+      set eco_driven 1
+      break
+    }
+  }
+  if { !$eco_driven } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 foreach inst [$block getInsts] {
