@@ -17,18 +17,18 @@ attribute_setup,wire_length_um,426459
 attribute_setup-eco2,bench_quad_latency_cycles,5
 attribute_setup-eco2,bench_setup_latency_cycles,15
 attribute_setup-eco2,bench_triangle_interval_cycles,7
-attribute_setup-eco2,cell_area_um2,7127.39
+attribute_setup-eco2,cell_area_um2,7089.8
 attribute_setup-eco2,core_area_um2,31387.8
 attribute_setup-eco2,die_area_um2,33034.8
 attribute_setup-eco2,excepted_endpoints,0
 attribute_setup-eco2,exceptions,3
-attribute_setup-eco2,hold_slack_ns,0.006739
+attribute_setup-eco2,hold_slack_ns,0.006328
 attribute_setup-eco2,period_ns,0.893
-attribute_setup-eco2,power_mw,78.1678
-attribute_setup-eco2,setup_slack_ns,0.028927
-attribute_setup-eco2,synth_cells,41241
-attribute_setup-eco2,timed_endpoints,39781
-attribute_setup-eco2,wire_length_um,438893
+attribute_setup-eco2,power_mw,78.5867
+attribute_setup-eco2,setup_slack_ns,0.040569
+attribute_setup-eco2,synth_cells,40928
+attribute_setup-eco2,timed_endpoints,40326
+attribute_setup-eco2,wire_length_um,439634
 attribute_setup-square,bench_quad_latency_cycles,5
 attribute_setup-square,bench_setup_latency_cycles,15
 attribute_setup-square,bench_triangle_interval_cycles,7
@@ -47,15 +47,15 @@ attribute_setup-square,wire_length_um,430946
 attribute_setup-square-eco2,bench_quad_latency_cycles,5
 attribute_setup-square-eco2,bench_setup_latency_cycles,15
 attribute_setup-square-eco2,bench_triangle_interval_cycles,7
-attribute_setup-square-eco2,cell_area_um2,7188.1
+attribute_setup-square-eco2,cell_area_um2,7262.85
 attribute_setup-square-eco2,core_area_um2,31371.5
 attribute_setup-square-eco2,die_area_um2,32920.5
 attribute_setup-square-eco2,excepted_endpoints,0
 attribute_setup-square-eco2,exceptions,3
-attribute_setup-square-eco2,hold_slack_ns,0.006658
+attribute_setup-square-eco2,hold_slack_ns,0.005962
 attribute_setup-square-eco2,period_ns,0.893
-attribute_setup-square-eco2,power_mw,78.7208
-attribute_setup-square-eco2,setup_slack_ns,0.021086
-attribute_setup-square-eco2,synth_cells,41241
-attribute_setup-square-eco2,timed_endpoints,39763
-attribute_setup-square-eco2,wire_length_um,443646
+attribute_setup-square-eco2,power_mw,78.9268
+attribute_setup-square-eco2,setup_slack_ns,0.047324
+attribute_setup-square-eco2,synth_cells,40928
+attribute_setup-square-eco2,timed_endpoints,40314
+attribute_setup-square-eco2,wire_length_um,432889

@@ -163,4 +163,34 @@ ci-19              bbdfd62         CI passed, both outlines and ECO 2,     -    
                                    18.4 min beside a sign-off run
 release-3.1        d0f5f77         SIGNOFF PASS both ECOs, release bars,   +28.9/+21.1  0         +6.7/+6.7  -           0    -           eco2.rst
                                    lock, 52.4 min
+present-t31        d0f5f77         stage report with A and A+6 on          +22.0        -         -          -           -    -           release32.rst
+                                   eco2-t31c: A+6 short, 364.8 ps used
+present-s31        d0f5f77         the same on eco2-s31d: A+6 short,       +34.5        -         -          -           -    -           release32.rst
+                                   257.5 ps used
+func-a6a           3269e0b         locked bench, coverage, mutants on the  -            -         -          -           -    -           release32.rst
+                                   determinant over A+3 to A+6: pass
+route-t32a         3269e0b         tree step, 2:1: no tap row for          -            -         -          -           -    -           release32.rst
+                                   record_high, bank 6, position 1
+route-s32a         3269e0b         GDS, square, 14 of 14 stages            +39.4        0         +7.1 (FF)  19          -    -           release32.rst
+route-t32b         379c7fb         tree step: no row for bank 6,           -            -         -          -           -    -           release32.rst
+                                   position 1 (needs derived alone)
+route-t32c         uncommitted     tree step: rows below the root, bank 4  -            -         -          -           -    -           release32.rst
+                                   between its rows
+route-t32d         6689e6c         GDS, 2:1, bank inputs 135 hold cells    +26.1        0         +5.8 (FF)  3           -    -           release32.rst
+eco2-s32a          83fcae9         ECO 2, square, 985 cells added          +38.7        0         +7.6 (FF)  -           0    -           release32.rst
+signoff-s32a       5d305a8         SIGNOFF PASS, square ECO, record        +47.3        0         +6.0 (FF)  -           0    7,262.9     release32.rst
+                                   written, 20 of 20 project checks
+route-t32e         4953c5d         GDS, 2:1, bank floors, 14 of 14 stages  +32.9        0         +7.1 (FF)  3           -    -           release32.rst
+eco2-t32e          4953c5d         ECO 2, 2:1                              +28.4        0         +6.3 (FF)  -           0    -           release32.rst
+signoff-t32e       33fc131         FAIL: slew 368.2 ps at one chain link   +28.4        0         -          -           -    -           release32.rst
+                                   of a new flip-flop (stopped)
+eco2-t32f          50bf414         ECO 2, 2:1, slew repair of ECO nets     +28.5        0         +6.3 (FF)  -           0    -           release32.rst
+power-943-s32a     50bf414         power at 943 ps, square ECO, 76.32 mW   -            -         -          -           -    -           release32.rst
+signoff-t32f       50bf414         SIGNOFF PASS, 2:1 ECO, record written,  +40.6        0         +6.3 (FF)  -           0    7,089.8     release32.rst
+                                   20 of 20 project checks
+power-943-t32f     50bf414         power at 943 ps, 2:1 ECO, 76.00 mW      -            -         -          -           -    -           release32.rst
+ir-feeds-s32a      50bf414         drop at 80 um feeds, square ECO, 6.14   -            -         -          -           -    -           release32.rst
+                                   and 6.58 mV
+ir-feeds-t32f      50bf414         drop at 80 um feeds, 2:1 ECO, 9.70 and  -            -         -          -           -    -           release32.rst
+                                   9.58 mV
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
