@@ -270,30 +270,39 @@ A+1         1 / 1               differences of s1 and s0 to FP32, position of
                                 s2 read
 A+2         2 / 2               differences with s2 to FP32, second halves of
                                 rw0 and rw1 read
-A+3         3 / 3               determinant products, third vertex of the box
+A+3         3 / 3               determinant partial products, third vertex of
+                                the box
 A+4         4 / 4               determinant sum and zero test, sample test of
                                 the box
-A+5         5 / 5               determinant to FP32
-A+6         6 / 0               cull test with the facing fields
+A+5         5 / 5               determinant magnitude and leading one
+A+6         6 / 0               determinant normalized and rounded to FP32,
+                                cull test with the facing fields
 A+7         0 / 1               reciprocal, table and first product
 A+8         1 / 2               reciprocal, second product and rounding
 A+9         2 / 3               level 1 issue (a0, a1, a2 on lanes 0 to 2)
+A+10        3 / 4               level 1 in the lanes' second stage
 A+11        4 / 5               level 2 issue (LANES 4: g1x, g2x, h0x on lanes 0
                                 to 2; LANES 5: g1x, g2x, h0x, g1y, g2y on lanes
                                 0 to 4)
-A+12        5 / -               LANES 4: level 2 issue of g1y, g2y, h0y
-A+13        6 / 1               add g1x + g2x
+A+12        5 / 0               LANES 4: level 2 issue of g1y, g2y, h0y. Both:
+                                the lanes' second stage of the A+11 issue
+A+13        6 / 1               add g1x + g2x. LANES 4: the lanes' second stage
+                                of the A+12 issue
 A+14        0 / 2               add (g1x + g2x) + h0x, add g1y + g2y
 A+15        1 / 3               LANES 4: add (g1y + g2y) + h0y, record write.
                                 LANES 5: level 2 issue of h0y on lane 3
+A+16        - / 4               LANES 5: h0y in lane 3's second stage
 A+17        - / 5               LANES 5: add (g1y + g2y) + h0y, record write
 ==========  ==================  =================================================
 
 A position read in a cycle returns its word from the macro in the next
 cycle, so each step that uses positions is timed from the macro's clock pin
-(section 4.6). The determinant's sign and zero test wait in their registers
-from A+4 to A+6, where the facing fields of the control register are sampled
-(interface document, section 4). The cull test is not a setup stage.
+(section 4.6). Each determinant product is split at bit 12 of its second
+factor, so that the four partial products fill A+3 and their sum fills A+4.
+The determinant's sign and zero test wait in their registers from A+4 to
+A+6, where the determinant is rounded and the facing fields of the control
+register are sampled (interface document, section 4). Every cycle from A to
+A + SETUP_LATENCY holds a step of its own.
 
 The sample test of release 3.1 starts from registers of A+3: x0, y0, x1
 and y1, registered at the edge that closes A+1, and the differences
@@ -488,8 +497,17 @@ carry-propagate add, normalization, rounding and the special cases.
 
 The per-stage budget is the full period less the flip-flop's clock-to-output
 and setup, uncertainty and derates. Every setup stage must have positive slack
-at SS and use at least 60% of the period (566 ps), so that no stage exists only
-to wait for a slot.
+at SS and use at least 60% of the period (536 ps at 893 ps), so that no stage
+exists only to wait for a slot.
+
+The routed stage report times each cycle from A to A + SETUP_LATENCY by the
+registers that it loads, the box test's registers of release 3.1 with those
+of A+3 and A+4. Cycle A starts at the triangle ports, so its time counts
+their input delay from the clock at the port budgets' reference register.
+The lanes' first stage loads in A+9, A+11 and A+12 and their second in
+A+10, A+12 and A+13, and one row times each stage for its three cycles. The
+rows are those of LANES 4, the lane count of both blocks, and the report
+stops for another.
 
 7 Parameter buffer and quad fetch
 =================================
@@ -1397,8 +1415,9 @@ of its inputs at FF against the SRAM input classes of the budget in section
 12.10.7: for every input, t is the lead less the input's hold slack at FF,
 and the need is the (k+1)-th largest t plus the repair's hold margin of
 7 ps, where k is the macro's even share of its class budget (6 for a bank,
-12 for a position or record macro). The 2:1 block takes the larger of this
-need and its lead of release 2.0. After routing the flow holds each
+12 for a position or record macro). The 2:1 block's banks take the larger of
+this need and their leads of release 2.0, since a bank input short of its
+lead takes a chain of delay cells, which a count of inputs does not see. After routing the flow holds each
 macro's routed lead at FF to its need, moves a short macro's tap to a row
 that leads further and routes its clock nets again, and stops if a macro
 is still short.
@@ -1570,13 +1589,13 @@ within 51.4 um, and within the derived 170 um.
 12.11 ECO 2
 -----------
 
-Release 3.1 adds CULL_SMALL (section 2.2) to both released blocks as an
-all-layer ECO on each routed database of release 3.0 (route-r22d and
-route-s30d). Every start cell keeps its place and the clock tree keeps its
-cells, places and wires. The RTL, model and testbench changes are patches in
-``eco/`` that make applies to copies, and the flow and settings of release
-3.0 are unchanged, so make rebuilds both start databases byte for byte and
-holds each to its DEF by hash before the ECO begins.
+CULL_SMALL (section 2.2, release 3.1) is added to both blocks as an
+all-layer ECO on each routed base layout, which the layout flow builds from
+the sources in ``rtl/`` (route-t32e and route-s32a). Every start cell keeps
+its place and the clock tree keeps its cells, places and wires. The RTL,
+model and testbench changes are patches in ``eco/`` that make applies to
+copies, so make rebuilds both start databases byte for byte and holds each
+to its DEF by hash before the ECO begins.
 
 The patched RTL is synthesized with the project's synthesis, and the cones
 of the registers that the change gives are copied from that netlist into

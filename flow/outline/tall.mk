@@ -58,9 +58,13 @@ export CLOCK_TRUNK_STEP_UM  = 120
 # Lead window at FF, in ps (pattern:ps, first match first): the mean clock
 # arrival of the registers that launch into a macro less the macro's own
 # must be at least its need, the head start of the macro's hold checks.
-# The need is the larger of the need derived from hold and this floor, the
-# macro's lead of release 2.0 (route-r20a). The database escapes the
-# brackets of g_bank, which ?? matches.
+# Each macro's need is derived from the hold of its inputs against the SRAM
+# input budgets of the specification's hold budget. The banks take the
+# larger of that and their lead of release 2.0 (route-r20a), since a bank
+# input short of its lead takes a chain of delay cells, and the derived
+# needs alone gave the bank inputs 135 hold cells against their 50. The
+# other macros have no floor. The database escapes the brackets of g_bank,
+# which ?? matches.
 export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
                              u_param_buffer.g_bank??1*:32.9 \
                              u_param_buffer.g_bank??2*:33.1 \
@@ -69,13 +73,15 @@ export SRAM_LEAD_NEEDS     = u_param_buffer.g_bank??0*:33.5 \
                              u_param_buffer.g_bank??5*:31.7 \
                              u_param_buffer.g_bank??6*:35.7 \
                              u_param_buffer.g_bank??7*:31.8 \
-                             u_position_table.u_sram0*:28.4 \
-                             u_position_table.u_sram1*:35.9 \
-                             u_triangle_buffer.u_record_high*:29.2 \
-                             u_triangle_buffer.u_record_low*:27.2
+                             u_position_table.*:0 \
+                             u_triangle_buffer.*:0
 
-# No macro stands beside the root, so no tap row starts below it
-export SRAM_TAP_LATE_ROWS  =
+# Bank 6 and position 1 lie nearest the root, where every row of the list
+# can come ahead of the skew window at SS. A third buffer on a trunk row
+# delays the pin by about one buffer, which lies between the rows from the
+# root and rows one buffer below it.
+export SRAM_TAP_LATE_ROWS  = -1:BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+gate \
+                             -1:BUFx4_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+BUFx5_ASAP7_75t_SL+gate
 
 # Hold cells that the SRAM inputs of each macro group may take, from which
 # the tree step derives each macro's lead need (release 2.2's budget)
