@@ -1616,7 +1616,9 @@ all                             51         731
 ==============================  =========  =====  ==============================
 
 Registers in parentheses are released registers whose next state changes.
-Their old cones lose 13 cells in the synthesized netlist. The cones of the
+Their old cones lose 13 cells in the synthesized netlist. The counts are
+those of release 3.1's patched synthesis; on the netlist of release 3.2 the
+cones hold 737 cells in all. The cones of the
 read data copy the read multiplexer of bits 4 and 8, since the cones are
 copied whole.
 

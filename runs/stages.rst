@@ -160,3 +160,64 @@ the smallest share of the period in use is 80.5% (A+15). The sign-off
 command's slack check of signoff-r20b read a worst setup slack of +30.8 ps
 at SS over the whole block. The testbench's figures in signoff-r20b read a
 setup latency of 15, an interval of 7 and a quad latency of 5.
+
+4 Release 3.2
+=============
+
+From release 3.2 the report has a row for every cycle from A to
+A + SETUP_LATENCY (*Attribute setup block: specification*, section 6), and
+the determinant fills A+3 to A+6. The routed reports of the ECO layouts
+eco2-t32f (2:1 block) and eco2-s32a (square block)
+(``build/flow/reports/asap7/attribute_setup/base-eco2/6_final_stages.rpt``
+and ``square-eco2/6_final_stages.rpt``) read as below, without their last
+column.
+
+.. code-block:: text
+
+   Setup stages at SS, clk_core 893 ps, floor 536 ps (60% of the period)
+
+   cycle             step                                     ends     slack     used  share  resu
+   -----------------------------------------------------------------------------------------------
+   A                 triangle accept                            33     116.7    696.0  77.9%  ok
+   A+1               s0 and s1 read, differences to FP32       114      45.3    818.4  91.6%  ok
+   A+2               s2 read, differences to FP32              178      43.2    813.5  91.1%  ok
+   A+3               determinant partial products              200      37.8    784.4  87.8%  ok
+   A+4               determinant sum, zero test                 53      28.5    795.2  89.1%  ok
+   A+5               determinant magnitude, leading one         54      76.4    759.2  85.0%  ok
+   A+6               determinant to FP32, cull test             33      92.6    718.1  80.4%  ok
+   A+7               reciprocal table, first product            52      35.8    811.6  90.9%  ok
+   A+8               reciprocal second product, rounding        32      45.7    773.2  86.6%  ok
+   A+9, A+11, A+12   lane operands, partial products           340      48.7    791.6  88.6%  ok
+   A+10, A+12, A+13  lane final add, rounding                  128      50.9    768.0  86.0%  ok
+   A+13              add g1x + g2x, then g1y + g2y              32      39.4    783.3  87.7%  ok
+   A+14              add partial sum + h0x                      32      73.5    762.5  85.4%  ok
+   A+15              add partial sum + h0y, record write       320      33.0    723.4  81.0%  ok
+
+   14 stages, 0 missing the slack or the floor
+
+.. code-block:: text
+
+   Setup stages at SS, clk_core 893 ps, floor 536 ps (60% of the period)
+
+   cycle             step                                     ends     slack     used  share  resu
+   -----------------------------------------------------------------------------------------------
+   A                 triangle accept                            33     146.5    671.8  75.2%  ok
+   A+1               s0 and s1 read, differences to FP32       114      41.5    815.0  91.3%  ok
+   A+2               s2 read, differences to FP32              178      44.6    811.4  90.9%  ok
+   A+3               determinant partial products              200      41.2    796.1  89.1%  ok
+   A+4               determinant sum, zero test                 53      56.6    778.5  87.2%  ok
+   A+5               determinant magnitude, leading one         54      82.9    755.9  84.6%  ok
+   A+6               determinant to FP32, cull test             33     102.7    732.9  82.1%  ok
+   A+7               reciprocal table, first product            52      44.6    789.3  88.4%  ok
+   A+8               reciprocal second product, rounding        32      44.8    791.1  88.6%  ok
+   A+9, A+11, A+12   lane operands, partial products           340      46.5    782.7  87.7%  ok
+   A+10, A+12, A+13  lane final add, rounding                  128      60.3    761.1  85.2%  ok
+   A+13              add g1x + g2x, then g1y + g2y              32      50.6    758.9  85.0%  ok
+   A+14              add partial sum + h0x                      32      79.2    755.6  84.6%  ok
+   A+15              add partial sum + h0y, record write       320      38.7    703.9  78.8%  ok
+
+   14 stages, 0 missing the slack or the floor
+
+The same report on release 3.1's layouts counts A+6 short, with 364.8 ps
+(2:1) and 257.5 ps (square) used against the floor of 536 ps (*Release 3.2:
+a stage in every cycle*, section 1).
