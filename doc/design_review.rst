@@ -1153,7 +1153,7 @@ square block of the change (route-s32a, eco2-s32a).
      - The box test's registers of ECO 2 (A+3 and A+4) were in no row.
      - They join the A+3 and A+4 rows as patterns that may match nothing
        on the base layouts.
-     - The routed stage reports of eco2-t32e and eco2-s32a (200 and 53
+     - The routed stage reports of eco2-t32f and eco2-s32a (200 and 53
        endpoints).
    * - R3
      - minor

@@ -216,8 +216,9 @@ netlist             ``patch_netlist.py``          the cones of the changed and n
                                                   wire held, moved into their leaf nets
 ``eco2_route``      ``flow/eco_route.tcl``        every changed signal net and those over new cells,
                                                   the clock nets held
-``eco2_repair``     ``flow/eco_repair.tcl``       setup and hold of the ECO's cells on extracted
-                                                  wires, every start cell held
+``eco2_repair``     ``flow/eco_repair.tcl``       slew and capacitance of the nets that the ECO's
+                                                  cells drive, then setup and hold of the ECO's
+                                                  cells, on extracted wires, every start cell held
 ``eco2_reroute``    ``flow/eco_route.tcl``        the nets of the repair
 final steps         as ``make layout-route``      report, GDS, scan, hold cells, parts, timing at
                                                   SS and FF, the ECO's paths, SRAM clocks
