@@ -195,3 +195,22 @@ written. The 2:1 block's larger drop sits at a buffer of the trunk rows
   count; no five-lane layout was built.
 - The reviewer's side-by-side simulation of the setup front was run by hand
   and is not a make target.
+
+8 CI and release
+================
+
+ci-20 ran ``.ci/run`` on a clean clone of commit 2a5e88c with a bare
+environment and passed in 13.8 minutes, beside the release run.
+release-3.2 ran ``make release SIGNOFF_JOBS=8`` on a fresh clone of the
+same commit beside the specification's lock, with an empty build folder. It
+rebuilt route-t32e, route-s32a, eco2-t32f and eco2-s32a byte for byte
+(equal DEF hashes), and both ECO configurations ended SIGNOFF PASS with the
+release bars: 31 checks each, lock 2 of 2 and record 17 of 17 among them.
+All 20 project checks passed on each, and the run took 41 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS attribute_setup-eco2: 31 passed; not applicable: antenna, levels, faults
+   signoff-own-eco: all 20 checks passed
+   SIGNOFF PASS attribute_setup-square-eco2: 31 passed; not applicable: antenna, levels, faults
+   signoff-own-eco: all 20 checks passed

@@ -193,4 +193,8 @@ ir-feeds-s32a      50bf414         drop at 80 um feeds, square ECO, 6.14   -    
                                    and 6.58 mV
 ir-feeds-t32f      50bf414         drop at 80 um feeds, 2:1 ECO, 9.70 and  -            -         -          -           -    -           release32.rst
                                    9.58 mV
+ci-20              2a5e88c         CI passed, both outlines and ECO 2,     -            -         -          -           -    -           release32.rst
+                                   13.8 min beside the release run
+release-3.2        2a5e88c         SIGNOFF PASS both ECOs, release bars,   +40.6/+47.3  0         +6.3/+6.0  -           0    -           release32.rst
+                                   lock, record, 41 min
 =================  ==============  ======================================  ===========  ========  =========  ==========  ===  ==========  =============
